@@ -1,0 +1,265 @@
+Lane partition boundary
+=======================
+
+The lane ``wla_lane`` is hardened once and placed four times. Its ports are registered on both sides of the boundary, so every path between a lane and the top's band starts or ends at a flop next to the pin. A lane has no parameter that the top overrides, and it does not know its own index.
+
+All lane ports are on ``core_clk``. The lane's reset ``rst_sync_n`` is the top's synchronized ``core_rst_n``, already released on ``core_clk``. The lane registers it once more before use.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Signal
+     - Dir
+     - Meaning
+   * - clock, reset
+     - ``core_clk``, ``rst_sync_n``
+     - in
+     - Clock and synchronized reset, active low.
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, in, out
+     - Eight chains. ``scan_out`` is tied low in the RTL, and the chains are stitched in the flow.
+   * - record input
+     - ``rec_tvalid``, ``rec_tready``, ``rec_tdata[127:0]``, ``rec_tkeep[15:0]``, ``rec_tlast``, ``rec_tag[23:0]``, ``rec_commit``
+     - as at the top
+     - The lane's record input, wired straight to ``rec<i>_`` at the top.
+   * - reservation
+     - ``res_req_valid``
+     - out
+     - One-cycle pulse: a new record needs an LSN range.
+   * -
+     - ``res_req_units[9:0]``, ``res_req_commit``, ``res_req_tag[23:0]``
+     - out
+     - Record length in 16-byte units (2 to 512), commit flag and tag, with ``res_req_valid``.
+   * -
+     - ``res_gnt_valid``, ``res_gnt_lsn[39:0]``
+     - in
+     - One-cycle pulse: the oldest requested record of this lane starts at this LSN. Grants come in request order.
+   * -
+     - ``res_done``
+     - out
+     - One-cycle pulse: every unit of the oldest granted record that was not yet done is written into its bank. Done pulses come in grant order, at most one a cycle.
+   * -
+     - ``res_enable``
+     - in
+     - Record input may accept descriptors. Low after a core reset until software enables grants.
+   * -
+     - ``res_frame_error``, ``res_length_error``
+     - out
+     - One-cycle pulses, one for each record whose ``tlast`` disagreed with its descriptor, or whose length was cut.
+   * - crossbar source
+     - ``xbo_valid``, ``xbo_ready``
+     - out, in
+     - One transfer a cycle at most, taken when both are high. ``xbo_ready`` is a register in the top.
+   * -
+     - ``xbo_lane[1:0]``, ``xbo_bank``, ``xbo_row[7:0]``
+     - out
+     - Destination stripe: LSN bits [7:6], [8] and [16:9].
+   * -
+     - ``xbo_mask[3:0]``
+     - out
+     - Units of the stripe in this transfer (LSN bits [5:4]): one bit, or two adjacent bits.
+   * -
+     - ``xbo_data[255:0]``
+     - out
+     - Slot 0 (bits 127:0) holds the unit of the lower set mask bit, slot 1 the unit of the higher one.
+   * -
+     - ``xbo_ack[15:0]``
+     - in
+     - Bit 4d+p pulses once for each unit of this lane that destination lane d has written at position p. For each (d, p) the units are written in the order in which this lane sent them.
+   * - crossbar destination
+     - ``xbi_valid[3:0]``
+     - in
+     - Position p holds one unit to be written into SRAM position p.
+   * -
+     - ``xbi_bank[3:0]``, ``xbi_row[31:0]``, ``xbi_src[7:0]``, ``xbi_data[511:0]``
+     - in
+     - For position p: bank (bit p), row (bits 8p+7:8p), source lane (bits 2p+1:2p) and unit (bits 128p+127:128p).
+   * -
+     - ``xbi_written[3:0]``, ``xbi_written_src[7:0]``
+     - out
+     - Position p wrote the unit at the head of its write queue into its SRAM in the previous cycle, for source lane ``xbi_written_src[2p+1:2p]``. The top forwards it as ``xbo_ack`` to the source and uses it to return the queue slot to the crossbar's credit count.
+   * - flush read
+     - ``flr_req``, ``flr_bank``, ``flr_row[7:0]``
+     - in
+     - Read one stripe: all four SRAMs of the bank at the row. At most one request every four cycles.
+   * -
+     - ``flr_valid``, ``flr_data[127:0]``
+     - out
+     - The stripe comes back as four beats, units 0 to 3 in order, starting a fixed 3 cycles after ``flr_req``.
+   * - MBIST
+     - ``mbist_en``
+     - in
+     - The SRAMs are under MBIST control.
+   * -
+     - ``mbist_ce``, ``mbist_we``, ``mbist_addr[7:0]``, ``mbist_wdata``
+     - in
+     - One operation on all eight SRAMs at once. ``mbist_wdata`` is repeated over the word.
+   * -
+     - ``mbist_cmp``, ``mbist_exp``
+     - in
+     - With a read: compare every bit of the word read by this operation with ``mbist_exp``.
+   * -
+     - ``mbist_clear``
+     - in
+     - Clears the fail flags.
+   * -
+     - ``mbist_fail[7:0]``
+     - out
+     - Sticky fail flag of SRAM 4b+p (bank b, position p).
+
+Write queue and credits
+-----------------------
+
+Each position of a lane has a write queue of ``WQ_DEPTH`` entries (the size parameter, 1 to 4, default 2). An entry holds bank, row, source lane and one unit. The crossbar in the top grants a unit to destination position p only while it holds a credit for that queue. It starts with ``WQ_DEPTH`` credits per queue, spends one per granted unit and gets one back with each ``xbi_written`` pulse. The lane writes the head of a queue into its SRAM in any cycle in which that bank is not being read for flush.
+
+``WQ_DEPTH`` is the default of the lane's parameter and of the top's credit count. Both take it from ``wla_pkg::WQ_DEPTH``, and the top never overrides the lane's parameter.
+
+Reservation and done
+--------------------
+
+The lane sends a request when it accepts a descriptor and holds at most four requests without a grant. The top queues them, four deep per lane. The top also keeps, for each lane, the start LSN of every granted record that is not yet done (at most eight), and the lane holds back a request that would make more than eight records granted and not done. The oldest start LSN over those queues, or the tail when all are empty, bounds what the flush sequencer may read.
+
+A lane emits one unit a cycle: the header, the payload units and the trailer of each granted record in order. The CRC takes two pipeline stages, and the units wait beside it so that the trailer follows the last payload unit without a gap. Two units that fall into one stripe go as one transfer.
+
+Flush read
+----------
+
+The flush sequencer reads stripes in LSN order, one a cycle across the lanes, so each lane gets at most one request every four cycles. A read has priority over writes to the same bank in that cycle. The lane returns the four units over ``flr_data`` in the following cycles.
+
+Module files
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Level
+     - Function
+   * - ``wla_pkg``
+     - both
+     - Constants and the serial LSN comparison function.
+   * - ``wla_lane``
+     - lane
+     - Lane top: boundary registers and the units below.
+   * - ``wla_lane_ingress``
+     - lane
+     - Ingress FIFO, descriptor parsing, request issue.
+   * - ``wla_lane_framer``
+     - lane
+     - Header build on grant, payload units, padding and cutting, trailer.
+   * - ``wla_crc32c``
+     - lane
+     - CRC32C over 16 bytes a cycle in two stages.
+   * - ``wla_lane_packer``
+     - lane
+     - Pairs units of one stripe into crossbar transfers.
+   * - ``wla_lane_done``
+     - lane
+     - Per-destination sent and written counts, record done pulses.
+   * - ``wla_lane_bank``
+     - lane
+     - Write queues, eight SRAM wrappers, flush read port, MBIST compare.
+   * - ``wla_top``
+     - top
+     - Top: port registers, four lanes, the units below.
+   * - ``wla_reserve``
+     - top
+     - Request queues, two-cycle tail loop, prefix sum, seal, claim, commit FIFO write.
+   * - ``wla_sealer``
+     - top
+     - Segment table, timer, segment ID use.
+   * - ``wla_flush_seq``
+     - top
+     - Oldest undone LSN, flush gate, stripe read requests.
+   * - ``wla_flush_gather``
+     - top
+     - Link returns, boundary stripe, 512-bit egress beats.
+   * - ``wla_xbar``
+     - top
+     - Source holding registers, replicated arbiters, destination registers, credits, acks.
+   * - ``wla_xbar_arbiter``
+     - top
+     - One copy of the round-robin arbiter.
+   * - ``wla_scoreboard``
+     - top
+     - Outstanding segments, acknowledgment checks, durable watermark.
+   * - ``wla_commit_fifo``
+     - top
+     - Four 256x64 SRAMs, even-write odd-read schedule, head buffer with bypass.
+   * - ``wla_release``
+     - top
+     - Release of up to four tags a cycle.
+   * - ``wla_regfile``
+     - top
+     - AXI4-Lite slave and cfg-side registers.
+   * - ``wla_core_csr``
+     - top
+     - Core-side enable, counters, sticky flags, command take-over on the cfg phase.
+   * - ``wla_tap``
+     - top
+     - IEEE 1149.1 TAP controller and data registers.
+   * - ``wla_mbist``
+     - top
+     - March C- controller, broadcast to lanes, commit-FIFO compare.
+   * - ``wla_sram_256x128``, ``wla_sram_256x64``
+     - both
+     - SRAM wrappers: MBIST multiplexer, clock gated while chip enable is low.
+   * - ``wla_clock_gate``
+     - both
+     - ICG wrapper, test enable from ``scan_en | test_mode``.
+   * - ``wla_sync``
+     - top
+     - Two-flop synchronizer.
+   * - ``wla_reset_sync``
+     - top
+     - Reset synchronizer: asynchronous assertion, synchronous release.
+
+Wrappers
+--------
+
+Every SRAM, clock gate and synchronizer stands behind one of these wrappers.
+
+.. code-block:: systemverilog
+
+   module wla_sram_256x128 (
+     input  logic         clk,
+     input  logic         test_en,      // scan_en | test_mode
+     input  logic         ce,
+     input  logic         we,
+     input  logic [7:0]   addr,
+     input  logic [127:0] wdata,
+     output logic [127:0] rdata,        // the cycle after a read
+     input  logic         mbist_en,
+     input  logic         mbist_ce,
+     input  logic         mbist_we,
+     input  logic [7:0]   mbist_addr,
+     input  logic         mbist_wdata   // repeated over the word
+   );
+
+   module wla_sram_256x64 (/* the same with 64-bit wdata and rdata */);
+
+   module wla_clock_gate (
+     input  logic clk,
+     input  logic enable,
+     input  logic test_en,
+     output logic gated_clk
+   );
+
+   module wla_sync #(parameter int WIDTH = 1) (
+     input  logic             clk,
+     input  logic [WIDTH-1:0] d,     // independent bits only
+     output logic [WIDTH-1:0] q
+   );
+
+   module wla_reset_sync (
+     input  logic clk,
+     input  logic rst_in_n,         // asynchronous assertion
+     output logic rst_out_n         // released on clk after two flops
+   );
+
+The SRAM wrapper gates the macro's clock while the selected chip enable is low, so a macro draws no clock power when idle. Read data holds its last value while the macro is not enabled. In MBIST the wrapper takes address, enables and data from the MBIST ports.
