@@ -176,7 +176,11 @@ A record waits (and so does every later record of every lane) while any of these
 - the record needs a new segment and its ID is still in use,
 - the record is a commit record and the commit FIFO (1,024 entries) is full.
 
-While a record waits for one of these resources, no later record from any lane is granted, so a long record cannot be starved by short ones. When several lanes wait at once, the claim rotates among them.
+Note that 16 segment IDs of at most 8 KB cover exactly the 128 KB buffer, and a segment leaves the buffer before its ID is freed. A record that lacks buffer room therefore always waits for a segment ID as well, and the block implements the room rule through the ID rule.
+
+A record that waits for one of these resources, or that stands behind a second crossing in its round, takes a claim. While a claim is held, no record of any other lane is granted before the claiming record, so a long record cannot be starved by short ones. A round with a claim starts at the claiming lane, and lanes before it in lane order wait for the next round. When several lanes are refused in one round, the claim rotates among them.
+
+A segment that reaches exactly 8,192 bytes is sealed at the start of the next round, which uses that round's one seal. The seal timer restarts with every seal.
 
 Flush egress
 ------------
@@ -259,7 +263,7 @@ Commit release
      - in
      - All valid slots are taken when high.
 
-Every commit record's tag is released exactly once, in LSN order, once the durable watermark is at or past the record's end LSN (its start LSN plus its length). Records without the commit flag are not released. While ``rel_ready`` is low, ``rel_valid`` and ``rel_tag`` hold their values. Up to four tags are released a cycle.
+Every commit record's tag is released exactly once, in LSN order, once the durable watermark is at or past the record's end LSN (its start LSN plus its length). Records without the commit flag are not released. While ``rel_ready`` is low, ``rel_valid`` and ``rel_tag`` hold their values. Up to four tags are released in one cycle. A long burst of released tags drains at two a cycle, the rate at which commit records are granted.
 
 Without contention (``rel_ready`` high, no other tags waiting), a tag is on ``rel_valid`` at most 6 cycles after the cycle in which ``ack_valid`` brought the acknowledgment that moved the watermark past it.
 

@@ -1,0 +1,24 @@
+# Nontronite-WLA build
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+JOBS ?= 8
+
+-include flow/flow.mk
+-include flow/wla_top.mk
+
+.PHONY: ci model signoff bench-top bench-lane
+
+# run the CI checks
+ci:
+	bash scripts/ci.sh
+
+# check the protocol models
+model:
+	bash scripts/model_check.sh
+
+# bench on the RTL, both levels
+bench-top:
+	signoff run signoff/wla_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_top
+
+bench-lane:
+	signoff run signoff/wla_lane.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_lane

@@ -1,0 +1,117 @@
+{
+  "top": "wla_top",
+  "files": [
+    "rtl/wla_pkg.sv",
+    "rtl/wla_clock_gate.sv",
+    "rtl/wla_sram_256x128.sv",
+    "rtl/wla_crc32c.sv",
+    "rtl/wla_lane_ingress.sv",
+    "rtl/wla_lane_framer.sv",
+    "rtl/wla_lane_packer.sv",
+    "rtl/wla_lane_done.sv",
+    "rtl/wla_lane_bank.sv",
+    "rtl/wla_lane.sv",
+    "rtl/wla_commit_fifo.sv",
+    "rtl/wla_control.sv",
+    "rtl/wla_core_csr.sv",
+    "rtl/wla_datapath.sv",
+    "rtl/wla_flush_gather.sv",
+    "rtl/wla_flush_seq.sv",
+    "rtl/wla_mbist.sv",
+    "rtl/wla_regfile.sv",
+    "rtl/wla_release.sv",
+    "rtl/wla_reserve.sv",
+    "rtl/wla_reset_sync.sv",
+    "rtl/wla_scoreboard.sv",
+    "rtl/wla_sealer.sv",
+    "rtl/wla_shift_fifo.sv",
+    "rtl/wla_sram_256x64.sv",
+    "rtl/wla_sync.sv",
+    "rtl/wla_tap.sv",
+    "rtl/wla_top.sv",
+    "rtl/wla_undone.sv",
+    "rtl/wla_xbar.sv",
+    "rtl/wla_xbar_arbiter.sv",
+    "rtl/wla_xbar_dest.sv",
+    "rtl/wla_xbar_source.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wla_tb",
+    "files": [
+      "tb/wla_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=virus_workload",
+      "+test=odd32",
+      "+test=ack_release",
+      "+test=lsn_wrap",
+      "+test=timer_long",
+      "+test=ack_errors",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=mbist",
+      "+test=resets",
+      "+test=starve"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/wla_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wla_top/config.mk",
+    "sdc": [
+      "constraints/wla_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_flush_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. Each row gives a failing case that the review showed, its severity, the fix now in the plan and the test or run that covers it. Bench runs are named by their ``+test`` argument in ``tb/wla_tb.sv``. Run records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Arbitration at each crossbar destination makes a loop of valid, arbiter and hold enable that crosses the strip twice, about 1,036 ps against 915 ps.
+     - high
+     - Requests go one cycle ahead of data, and four identical arbiter copies below the lanes compute the same grants, so no grant crosses the strip and back.
+     - Placed timing of the top at SS on the lane-0 to lane-3 crossbar paths (top placement run record)
+   * - R2
+     - Commit-FIFO SRAMs at the centre of a 70 um band leave too few M4 and M6 tracks for about 1,072 crossbar bits plus control.
+     - high
+     - The commit-FIFO SRAMs stand at the east end. Cross-strip nets use M4 and M6 only, and the band height comes from an M4 and M6 track count.
+     - Global-route congestion map of the top with the added straps (top routing run record)
+   * - R3
+     - A lane fed over its whole M6 pin layer leaves the current along M6 between the top's M7 landings counted by neither level.
+     - medium
+     - The lane's IR sources are the top's M7 landing points on its M6 pins.
+     - Lane IR run with landing-point sources, per-rail IR maps
+   * - R4
+     - The SRAM Liberty gives about 3.0 mW per macro with an ungated clock, above the specified 2.4 and 1.4 mW, so IR would run on the wrong figure.
+     - medium
+     - Each SRAM wrapper gates the macro clock while chip enable is low, and the power run adds the difference up to 2.4 and 1.4 mW.
+     - Power report per SRAM instance in the power-virus run
+   * - R5
+     - The planned top registers, multiplexers and repeaters come to about 21,000 cells against the 17,000 estimate.
+     - medium
+     - The plan records about 21,000. The locked ceiling of 34,000, judged at 1.5 times, covers it.
+     - Cell count of the first synthesis of each level (README)
+   * - R6
+     - After one 48-byte record, 32-byte records on all lanes start on an odd unit, so every unit needs its own transfer and one transfer per destination gives about 48 B a cycle.
+     - high
+     - Each destination takes two transfers a cycle that write different SRAMs, with a write queue per SRAM position.
+     - ``odd32``, which prints ``grants_per_cycle``
+   * - R7
+     - A record ending at 2^40 has end LSN 0, so a plain comparison releases its tag before its segment is sealed and stalls the flush.
+     - high
+     - Every LSN order is a serial comparison modulo 2^40. ``START_LSN`` sets the first LSN after reset.
+     - ``lsn_wrap``, starting near 2^40
+   * - R8
+     - Reading a stripe shared by two segments twice costs its lane's link four cycles, and partial beats cap the flush below 64 B a cycle.
+     - medium
+     - The boundary stripe is read once and kept in the gather stage when that is safe (see C1). The flush figure counts valid bytes, and the specification states L / ceil(L/64) as the sustained rate.
+     - ``virus_workload``, which prints ``flush_bytes_per_cycle``
+   * - R9
+     - With 32-byte commit records, two entry writes and two refill reads a cycle use all four single-port SRAMs, and 1,024 entries cover only about 512 cycles.
+     - medium
+     - A fixed even-write, odd-read schedule per SRAM, a head buffer of at least eight entries with a bypass, and a stated acknowledgment latency of about 250 cycles for full rate.
+     - ``virus_workload`` with out-of-order acknowledgments, ``backpressure`` with a full commit FIFO
+   * - R10
+     - A timer seal ends segment k 48 B into a stripe that an 8 KB record of segment k+1 starts in. A stripe-level gate holds segment k's last beat, and its commits, for about 512 cycles.
+     - medium
+     - The flush gate works per unit of the segment being flushed.
+     - ``timer_long``
+   * - R11
+     - A core reset alone with 16 segments awaiting acknowledgment frees every ID. A new segment reuses ID 0, and the pending acknowledgment of the old ID 0 releases tags whose data is not durable.
+     - high
+     - A segment is outstanding only from its last accepted beat to its first acknowledgment, and any other acknowledgment is an error. After a core reset alone, grants and flush wait for software. The integration notes require the storage engine to be reset or drained with the core.
+     - ``resets``, ``ack_errors``
+   * - R12
+     - The kit's SRAM models OR each write into the old word and start at X, so March C- fails on all 36 macros and the buffer corrupts after its first wrap.
+     - high
+     - The project's own models of both macros write plainly and are used in every simulation.
+     - ``mbist`` on RTL and netlists, and a fault in which a broken SRAM model must make MBIST fail
+   * - R13
+     - A one-cycle core event sent to a counter on ``cfg_clk`` is missed between two cfg edges, and a one-cycle cfg command is seen twice by the core. Static timing passes.
+     - medium
+     - Counters, sticky flags and status live on ``core_clk`` and are read over the synchronous path. Commands are taken once on the core side using the cfg phase.
+     - ``registers``, with events and writes on both cfg phases
+
+A second review of the plan added these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A timer seal ends segment A at 0x1020. Segment B's first record is granted at 0x1020 but not yet written when stripe 0x1000 is read for A. Kept for B, that read would send stale units 2 and 3 as B's data.
+     - high
+     - A unit of the next segment is kept from a shared stripe only if it was below the oldest undone record when the stripe was read. Otherwise the stripe is read again once that segment's units are done.
+     - ``timer_long``
+   * - C2
+     - A core reset in mid-record leaves the host holding payload beat 11 valid. After reset the lane would take it as a descriptor and, once enabled, log a false record with a valid CRC.
+     - high
+     - Record inputs keep ``tready`` low after a core reset until software sets ``CTRL.ENABLE``. The host must reset its record streams together with the core, so each restarts at a descriptor.
+     - ``resets``
+   * - C3
+     - With the buffer kept full, lanes 0 to 2 take every freed byte with short records in lane order, and lane 3's 8 KB record is never granted.
+     - high
+     - A record refused for lack of buffer room, a segment ID or commit-FIFO space holds a claim, and no later record of any lane is granted until it is. Among lanes refused in one round the claim rotates.
+     - ``starve``

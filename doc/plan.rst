@@ -1,0 +1,200 @@
+Nontronite-WLA design plan
+==========================
+
+Nontronite-WLA assembles the write-ahead log of a database offload accelerator. Four lanes take records from the host DMA complex, frame each one with a header and a CRC32C trailer, and write it into a 128 KB circular log buffer at an LSN that the top grants. The top closes the log into segments of up to 8 KB, streams each sealed segment to the storage engine, and releases a commit tag once the storage engine has acknowledged every segment up to that record. The block is built in ASAP7 for 1.06 GHz as four hardened lane partitions and a top level.
+
+This plan is the specification of the block. What is seen at the ports and registers is in :doc:`interface`, the lane boundary in :doc:`partition`, and the protocol model in :doc:`protocol_model`.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - Lane partition
+     - ``wla_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 22,000 each
+     - 8 x ``fakeram_256x128``
+   * - Top
+     - ``wla_top``
+     - one
+     - 17,000 to 21,000 own
+     - 4 x ``fakeram_256x64``, 4 x ``wla_lane``
+
+The locked ceilings are 44,000 cells for the lane and 34,000 for the top, judged at 1.5 times. The size parameter is ``WQ_DEPTH``, the depth of each position's write queue in a lane, 1 to 4 with 2 planned. It is the default of the lane's parameter and of the crossbar's credit count, both taken from ``wla_pkg``, and the top never overrides it because the lane is hardened. A deeper queue absorbs more bank conflicts between flush reads and writes. It does not raise the peak rate, which the crossbar and the banks set.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.943 ns
+     - Datapath and MBIST, both levels
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 1.886 ns
+     - AXI4-Lite and the register file
+   * - ``tck``
+     - ``tap_tck``
+     - 20 ns
+     - TAP
+
+``cfg_clk`` is ``core_clk`` divided by two outside the block. Its rising edges coincide with every other rising edge of ``core_clk``, so paths between the two are timed as synchronous and their insertion delays must be balanced. The core side learns the cfg phase from a toggle flop on ``cfg_clk``, and takes each register command exactly once on the first core edge of a cfg cycle. ``tck`` is asynchronous. Its crossings use two-flop synchronizers (``wla_sync``) and a request and acknowledge handshake.
+
+Each domain has its own active-low reset, asserted asynchronously and released on its own clock: ``core_rst_n``, ``cfg_rst_n`` and ``tap_trst_n``. The top synchronizes ``core_rst_n`` and hands it to the lanes as ``rst_sync_n``. Datapath flops use synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. :doc:`interface` gives the minimum length of each reset and what a reset of one domain alone does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``, ``cfg_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 0.943 ns, 1.886 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 5 ns each
+     - 1
+     - 1
+   * - ``capture``
+     - 0.943 ns, 1.886 ns
+     - 0
+     - 1
+   * - ``mbist``
+     - 0.943 ns, 1.886 ns
+     - 0
+     - 0
+
+Clock gates are ASAP7 ``ICGx1`` cells behind ``wla_clock_gate``. Their test enable is ``scan_en | test_mode``, so every gated register is clocked in shift and capture.
+
+Log layout
+----------
+
+An LSN is a 40-bit byte address. Every record starts on a 16-byte unit, and LSN bits select where each unit lives in the buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LSN bits
+     - Meaning
+   * - [5:4]
+     - Unit within a 64-byte stripe, which is the SRAM position within a bank
+   * - [7:6]
+     - Lane that owns the stripe
+   * - [8]
+     - Bank within that lane
+   * - [16:9]
+     - SRAM row
+
+Consecutive stripes rotate over the four lanes, and each lane alternates banks every fourth stripe. A bank is four 128-bit SRAMs side by side, so one stripe is one row of one bank, and a write of any subset of units uses only those SRAMs.
+
+The LSN wraps after 2^40 bytes, about 16 s at full rate. Every LSN order in the block is therefore a serial comparison modulo 2^40, which is sound because at most 128 KB of the log is live. The first LSN after a core reset comes from ``START_LSN``.
+
+Data flow
+---------
+
+Record input and lane
+~~~~~~~~~~~~~~~~~~~~~
+
+The first beat of a record is a descriptor with the payload length, so a lane requests its LSN range before the payload arrives and streams the payload without storing the whole record. The lane pipeline is an 8-beat ingress FIFO, a request queue of up to four records without a grant, the header build on grant, CRC32C over 16 bytes a cycle in two stages, the stripe packer, and the crossbar source. The receiving side of each lane has the crossbar input, one write queue per SRAM position, the two banks and the flush read port.
+
+A lane emits one unit a cycle. The units of a record pass beside the two CRC stages, so the trailer follows the last payload unit without a gap and 32-byte records stream at one every two cycles.
+
+Reservation
+~~~~~~~~~~~
+
+Each round of two cycles takes at most one waiting record from each lane, forms the exclusive prefix sum of their lengths in lane order onto the tail LSN, and grants each record its start LSN. The tail register, the prefix sum and the seal decision form a loop that closes in exactly two cycles and is not pipelined further. Four grants a round give two records a cycle, which matches four lanes of 32-byte records.
+
+A record that would cross the open segment's 8 KB limit seals the segment at the current tail and starts the next one, so the log has no gaps and no record spans two segments. At most one seal happens in a round. A record waits while the buffer lacks room, while its new segment's ID is still in use, or while the commit FIFO is full for a commit record. While a record waits for one of these, no later record of any lane is granted, and the claim rotates among lanes refused in the same round. Without this rule, a lane with a long record can wait forever while short records from other lanes take every freed byte.
+
+Crossbar
+~~~~~~~~
+
+The crossbar in the top carries writes of up to two units of one stripe from the lane that built them to the lane that owns the stripe. Each source lane offers one transfer a cycle into a holding register below it in the band. The head request of every source crosses the strip once to four identical copies of a round-robin arbiter, one below each lane, and every copy computes the same grants in the same cycle from the same state. A source's copy releases its data in the next cycle, and a destination's copy selects what to capture, so no grant crosses the strip and back in one cycle. Each source bus is registered below its source and below each destination.
+
+A destination takes up to two transfers a cycle if they write different SRAMs. Records that start on an odd unit split most transfers into single units, and two transfers a destination keep four such lanes at full rate. Credits per destination position bound what is sent to the lane's write queues. The destination reports each unit written into its bank, and the source lane counts these per destination and position. A lane reports a record as done once every unit of it is written.
+
+Flush
+~~~~~
+
+The flush sequencer takes sealed segments in order and reads their stripes in LSN order, one a cycle across the lanes, so each lane serves one stripe every four cycles over its 128-bit link. It reads a stripe once every unit of the segment being flushed in that stripe lies below the oldest granted record that is not yet done. A segment sealed by the timer therefore does not wait for a long record that follows it.
+
+A stripe shared by two segments is read once for the first segment. Its units of the second segment are kept in the gather stage only if they were already below the oldest undone record when the stripe was read. Otherwise the stripe is read again once those units are done, so a kept copy never holds data from before the second segment's write. The gather stage builds 512-bit beats packed from the segment's start, and the sustained rate is L / ceil(L/64) bytes a cycle for segments of L bytes. A flush read has priority over a write to the same bank, and the write queue absorbs the delay. The buffer space of a segment is free once its last beat is accepted.
+
+Acknowledgment and release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scoreboard records each acknowledged segment and moves the durable watermark over contiguous acknowledged segments only. A segment ID is reused only after the watermark has passed it. A segment is outstanding from the acceptance of its last beat to its first acknowledgment, and every other acknowledgment is counted as an error and ignored. This keeps a stale acknowledgment, for example one from before a core reset, from releasing tags whose data is not durable.
+
+The commit-waiter FIFO holds 1,024 entries of a 24-bit tag and a 40-bit end LSN in four 256x64 SRAMs, one entry in each SRAM in turn. Entries are written in LSN order as records are granted. Each SRAM writes on even cycles and reads on odd cycles, which matches two commits a cycle. A head buffer with a bypass for a nearly empty FIFO releases up to four tags a cycle once their end LSN is at or below the watermark. At two commits a cycle the FIFO covers about 512 cycles, so full rate holds while the storage engine acknowledges within about 250 cycles.
+
+Registers, TAP and MBIST
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file on ``cfg_clk`` holds control, the seal timer, the start LSN and the interrupt enables. Counters, sticky error flags and status live on ``core_clk`` and are read over the synchronous path. The TAP holds IDCODE, BYPASS and two MBIST instructions. The MBIST controller runs March C- on all 36 SRAMs at once, broadcasts operation, address and data background to the lanes through registers below each lane, and collects one fail flag per SRAM.
+
+Floorplan
+---------
+
+The top is an east-west strip of about 5:1 between the host DMA complex on the north and the storage engine on the south. The four lanes stand in a row along the north edge, lane 0 in the west, with plain channels of at most 12 um between them. A band along the south edge holds the top's own logic. From west to east it holds the register file, TAP and MBIST controller, then the crossbar and flush gather spread under their lanes, and at the centre the reservation unit, sealer, scoreboard, commit head buffer and egress. The four commit-FIFO SRAMs stand at the east end beyond lane 3's crossbar registers, so they take no tracks from the crossbar span. The commit-release pins sit on the north edge at the channel between lanes 1 and 2.
+
+Nets that cross the strip run on M4 and M6 only, because M2 is too slow over 700 um. The band carries about 1,072 crossbar wires and 256 flush wires past its centre, plus control, beside the power straps, which asks for a band of at least 70 um. The band height is set from a track count at global route, and the die area is fixed when the RTL is frozen.
+
+Inside a lane the eight SRAMs stand in one row. Their pins are on the west edge on M4, so they are placed in mirrored pairs that face a shared pin channel. Ingress, CRC and packing lie north of the SRAM row, towards the record pins. The crossbar ports, write queues and flush port lie south of it, towards the band.
+
+The sizes derived from synthesis are recorded in the README with the run that gave them.
+
+Power and IR drop
+-----------------
+
+Lanes route signals on M2 to M5 and carry their grid on M6, with supply pins on M6. The top routes signals up to M7. M8 and M9 carry power from a 50 um bump array with alternating VDD and VSS bumps, and the top's M7 straps connect down to the lanes' M6 pins.
+
+The target is a static drop of at most 3% of the supply at 1.25 times the power-virus power. Static drop scales with current, so this is 2.4% at the virus power, which sign-off measures. The drops of the two levels add, so the budget is shared as 1.7% for the top (bumps to lane pins and the band's cells) and 0.7% for a lane (its pins to its cells). The top's analysis is fed at the bumps only. A lane's own analysis is fed where the top's M7 straps land on its M6 pins, so the current along M6 between landings is counted in the lane.
+
+SRAM power for IR is 2.4 mW for each 256x128 and 1.4 mW for each 256x64. Each SRAM wrapper gates the macro's clock while chip enable is low, so the Liberty power follows the activity, and the difference to these figures is added per macro.
+
+Timing budgets
+--------------
+
+All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin, and every path between a lane and the band is registered on both sides of the lane boundary, so a lane's port budget is a fixed share of the period. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
+
+Test
+----
+
+There are eight scan chains at the top. Each runs through all four lanes (eight chains each) and then the top's own flops, with lockup latches where a chain changes clock. No chain ends on the first stage of a synchronizer. MBIST must pass on all 36 SRAMs on the final netlist. MBIST results in simulation rest on the project's own SRAM models, which write plainly and give X only where the macro gives no data.
+
+Verification
+------------
+
+The self-checking testbench ``tb/wla_tb.sv`` is written from :doc:`interface`. It checks properties that hold for any legal timing: every record appears once in the flushed log with its header, payload and CRC, records of a lane stay in order, the log is gap-free and no record spans two segments, segments and beats follow the egress rules, and every commit tag is released once, in LSN order, after the watermark covers it. The reference model in ``model/`` computes the same framing and CRC in Python.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Goal
+   * - ``flush_bytes_per_cycle``
+     - Valid bytes accepted on the flush egress per core cycle over the steady-state window of the power-virus run
+     - at least 60.0
+   * - ``grants_per_cycle``
+     - Records accepted on the four record inputs per core cycle over the steady-state window of the 32-byte odd-unit run
+     - at least 1.9
+   * - ``ack_release_cycles``
+     - Cycles from an acknowledgment at ``ack_valid`` to its tag on ``rel_valid``, without contention, largest over the run
+     - at most 6

@@ -1,0 +1,191 @@
+// Top control
+module wla_control (
+  input  logic          core_clk,
+  input  logic          rst_n,
+  input  logic          test_en,
+  // lane reservation
+  input  logic [3:0]    lane_req_valid,
+  input  logic [39:0]   lane_req_units,
+  input  logic [3:0]    lane_req_commit,
+  input  logic [95:0]   lane_req_tag,
+  output logic [3:0]    lane_gnt_valid,
+  output logic [159:0]  lane_gnt_lsn,
+  input  logic [3:0]    lane_done,
+  output logic          lane_enable,
+  // flush datapath
+  output logic          seal_valid,
+  output logic [3:0]    seal_id,
+  output logic [39:0]   seal_start,
+  output logic [13:0]   seal_length,
+  output logic [39:0]   undone_lsn,
+  input  logic          flushed_valid,
+  input  logic [3:0]    flushed_id,
+  input  logic [39:0]   flushed_end,
+  // acknowledgment and release ports
+  input  logic          ack_valid,
+  input  logic [3:0]    ack_seg_id,
+  output logic [3:0]    rel_valid,
+  output logic [95:0]   rel_tag,
+  input  logic          rel_ready,
+  // core control and status
+  input  logic          enable,
+  input  logic          load_start,
+  input  logic [39:0]   start_lsn,
+  input  logic [15:0]   seal_timer,
+  input  logic          seal_cmd,
+  output logic [2:0]    evt_grants,
+  output logic          evt_seal,
+  output logic          evt_ack_error,
+  output logic [2:0]    evt_releases,
+  output logic [39:0]   tail_lsn,
+  output logic [39:0]   flushed_lsn,
+  output logic [39:0]   durable_lsn,
+  output logic [3:0]    open_seg_id,
+  // commit-FIFO MBIST
+  input  logic          mbist_en,
+  input  logic          mbist_ce,
+  input  logic          mbist_we,
+  input  logic [7:0]    mbist_addr,
+  input  logic          mbist_wdata,
+  input  logic          mbist_cmp,
+  input  logic          mbist_exp,
+  input  logic          mbist_clear,
+  output logic [3:0]    mbist_fail
+);
+
+  logic         seal_request;
+  logic         id_free_current;
+  logic         id_free_next;
+  logic         seal_now;
+  logic [9:0]   seal_units;
+  logic [39:0]  segment_start;
+  logic         open_current;
+  logic         open_next;
+  logic         round_first;
+  logic [3:0]   commit_valid;
+  logic [95:0]  commit_tag;
+  logic [15:0]  retire;
+  logic [3:0]   window_valid;
+  logic [95:0]  window_tag;
+  logic [159:0] window_end;
+  logic [2:0]   pop_count;
+
+  wla_reserve u_reserve (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .lane_req_valid(lane_req_valid),
+    .lane_req_units(lane_req_units),
+    .lane_req_commit(lane_req_commit),
+    .lane_req_tag(lane_req_tag),
+    .lane_gnt_valid(lane_gnt_valid),
+    .lane_gnt_lsn(lane_gnt_lsn),
+    .lane_enable(lane_enable),
+    .enable(enable),
+    .load_start(load_start),
+    .start_lsn(start_lsn),
+    .seal_request(seal_request),
+    .id_free_current(id_free_current),
+    .id_free_next(id_free_next),
+    .seal_now(seal_now),
+    .seal_units(seal_units),
+    .segment_start(segment_start),
+    .open_current(open_current),
+    .open_next(open_next),
+    .round_first(round_first),
+    .commit_valid(commit_valid),
+    .commit_tag(commit_tag),
+    .released(evt_releases),
+    .tail_lsn(tail_lsn),
+    .evt_grants(evt_grants)
+  );
+
+  wla_sealer u_sealer (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .round_first(round_first),
+    .seal_timer(seal_timer),
+    .seal_cmd(seal_cmd),
+    .seal_request(seal_request),
+    .id_free_current(id_free_current),
+    .id_free_next(id_free_next),
+    .seal_now(seal_now),
+    .seal_units(seal_units),
+    .segment_start(segment_start),
+    .open_current(open_current),
+    .open_next(open_next),
+    .retire(retire),
+    .seal_valid(seal_valid),
+    .seal_id(seal_id),
+    .seal_start(seal_start),
+    .seal_length(seal_length),
+    .open_seg_id(open_seg_id)
+  );
+
+  assign evt_seal = seal_valid;
+
+  wla_undone u_undone (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .grant_valid(lane_gnt_valid),
+    .grant_units({lane_gnt_lsn[137:124], lane_gnt_lsn[97:84], lane_gnt_lsn[57:44], lane_gnt_lsn[17:4]}),
+    .lane_done(lane_done),
+    .tail_lsn(tail_lsn),
+    .undone_lsn(undone_lsn)
+  );
+
+  wla_scoreboard u_scoreboard (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .ack_valid(ack_valid),
+    .ack_seg_id(ack_seg_id),
+    .flushed_valid(flushed_valid),
+    .flushed_id(flushed_id),
+    .flushed_end(flushed_end),
+    .load_start(load_start),
+    .start_lsn(start_lsn),
+    .evt_ack_error(evt_ack_error),
+    .retire(retire),
+    .flushed_lsn(flushed_lsn),
+    .durable_lsn(durable_lsn)
+  );
+
+  // Each commit ends where the next lane of its round starts, and the last
+  // granted lane ends at the tail.
+  wla_commit_fifo u_commit_fifo (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .test_en(test_en),
+    .write_cycle(round_first),
+    .commit_valid(commit_valid),
+    .commit_tag(commit_tag),
+    .commit_end({tail_lsn, lane_gnt_lsn[159:40]}),
+    .pop_count(pop_count),
+    .window_valid(window_valid),
+    .window_tag(window_tag),
+    .window_end(window_end),
+    .mbist_en(mbist_en),
+    .mbist_ce(mbist_ce),
+    .mbist_we(mbist_we),
+    .mbist_addr(mbist_addr),
+    .mbist_wdata(mbist_wdata),
+    .mbist_cmp(mbist_cmp),
+    .mbist_exp(mbist_exp),
+    .mbist_clear(mbist_clear),
+    .mbist_fail(mbist_fail)
+  );
+
+  wla_release u_release (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .window_valid(window_valid),
+    .window_tag(window_tag),
+    .window_end(window_end),
+    .durable_lsn(durable_lsn),
+    .pop_count(pop_count),
+    .rel_valid(rel_valid),
+    .rel_tag(rel_tag),
+    .rel_ready(rel_ready),
+    .evt_releases(evt_releases)
+  );
+
+endmodule

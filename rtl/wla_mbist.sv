@@ -1,0 +1,242 @@
+// MBIST controller
+module wla_mbist (
+  input  logic        core_clk,
+  input  logic        rst_n,
+
+  // start
+  input  logic        enable,
+  input  logic        command_start,
+  input  logic        tap_start,
+  output logic        start,
+
+  // lane broadcast, one registered copy for each lane
+  output logic [3:0]  lane_mbist_en,
+  output logic [3:0]  lane_mbist_ce,
+  output logic [3:0]  lane_mbist_we,
+  output logic [31:0] lane_mbist_addr,
+  output logic [3:0]  lane_mbist_wdata,
+  output logic [3:0]  lane_mbist_cmp,
+  output logic [3:0]  lane_mbist_exp,
+  output logic [3:0]  lane_mbist_clear,
+  input  logic [31:0] lane_mbist_fail,
+
+  // commit FIFO copy
+  output logic        control_mbist_en,
+  output logic        control_mbist_ce,
+  output logic        control_mbist_we,
+  output logic [7:0]  control_mbist_addr,
+  output logic        control_mbist_wdata,
+  output logic        control_mbist_cmp,
+  output logic        control_mbist_exp,
+  output logic        control_mbist_clear,
+  input  logic [3:0]  control_mbist_fail,
+
+  // result
+  output logic        busy,
+  output logic        done,
+  output logic        pass,
+  output logic [35:0] fail,
+  output logic        failed
+);
+
+  // The last read reaches the fail flags of a lane within 8 cycles, so 16 leaves margin for the lane pipelines.
+  localparam int DRAIN_CYCLES = 16;
+
+  // March C- elements
+  localparam logic [2:0] ELEMENT_UP_W0 = 3'd0;
+  localparam logic [2:0] ELEMENT_UP_R0_W1 = 3'd1;
+  localparam logic [2:0] ELEMENT_UP_R1_W0 = 3'd2;
+  localparam logic [2:0] ELEMENT_DOWN_R0_W1 = 3'd3;
+  localparam logic [2:0] ELEMENT_DOWN_R1_W0 = 3'd4;
+  localparam logic [2:0] ELEMENT_UP_R0 = 3'd5;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    CLEAR,
+    RUN,
+    DRAIN
+  } mbist_state_t;
+
+  mbist_state_t state;
+  logic [2:0]   element;
+  logic         second;
+  logic [7:0]   address;
+  logic [4:0]   drain_count;
+  logic         two_operations;
+  logic         descending;
+  logic         read_operation;
+  logic         last_operation;
+  logic         op_en;
+  logic         op_ce;
+  logic         op_we;
+  logic [7:0]   op_addr;
+  logic         op_wdata;
+  logic         op_cmp;
+  logic         op_exp;
+  logic         op_clear;
+  logic [31:0]  lane_fail;
+  logic [3:0]   control_fail;
+  logic [35:0]  collected_fail;
+
+  // Start only while the core is disabled
+  assign start = (command_start | tap_start) & !enable & !busy;
+
+  // Decode the element
+  assign two_operations = element != ELEMENT_UP_W0 && element != ELEMENT_UP_R0;
+  assign descending = element == ELEMENT_DOWN_R0_W1 || element == ELEMENT_DOWN_R1_W0;
+  assign read_operation = element != ELEMENT_UP_W0 && !second;
+  assign last_operation = !two_operations || second;
+
+  // Step through the march
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= CLEAR;
+          end
+        end
+        CLEAR: begin
+          state <= RUN;
+        end
+        RUN: begin
+          if (last_operation && address == 8'hFF && element == ELEMENT_UP_R0) begin
+            state <= DRAIN;
+          end
+        end
+        default: begin
+          if (drain_count == DRAIN_CYCLES[4:0] - 5'd1) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (state == CLEAR) begin
+      element <= ELEMENT_UP_W0;
+      second <= 1'b0;
+      address <= '0;
+    end else if (state == RUN) begin
+      if (last_operation) begin
+        second <= 1'b0;
+        address <= address + 8'd1;
+        if (address == 8'hFF) begin
+          element <= element + 3'd1;
+        end
+      end else begin
+        second <= 1'b1;
+      end
+    end
+
+    if (state == RUN) begin
+      drain_count <= '0;
+    end else begin
+      drain_count <= drain_count + 5'd1;
+    end
+  end
+
+  // Register the operation
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      op_en <= 1'b0;
+      op_ce <= 1'b0;
+      op_we <= 1'b0;
+      op_cmp <= 1'b0;
+      op_clear <= 1'b0;
+    end else begin
+      op_en <= state != IDLE;
+      op_ce <= state == RUN;
+      op_we <= state == RUN && !read_operation;
+      op_cmp <= state == RUN && read_operation;
+      op_clear <= state == CLEAR;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    op_addr <= descending ? ~address : address;
+    op_wdata <= element == ELEMENT_UP_R0_W1 || element == ELEMENT_DOWN_R0_W1;
+    op_exp <= element == ELEMENT_UP_R1_W0 || element == ELEMENT_DOWN_R1_W0;
+  end
+
+  // Copy the operation below each lane
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_copy
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        lane_mbist_en[lane] <= 1'b0;
+        lane_mbist_ce[lane] <= 1'b0;
+        lane_mbist_we[lane] <= 1'b0;
+        lane_mbist_cmp[lane] <= 1'b0;
+        lane_mbist_clear[lane] <= 1'b0;
+      end else begin
+        lane_mbist_en[lane] <= op_en;
+        lane_mbist_ce[lane] <= op_ce;
+        lane_mbist_we[lane] <= op_we;
+        lane_mbist_cmp[lane] <= op_cmp;
+        lane_mbist_clear[lane] <= op_clear;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      lane_mbist_addr[8*lane +: 8] <= op_addr;
+      lane_mbist_wdata[lane] <= op_wdata;
+      lane_mbist_exp[lane] <= op_exp;
+      lane_fail[8*lane +: 8] <= lane_mbist_fail[8*lane +: 8];
+    end
+  end
+
+  // Copy the operation beside the commit FIFO
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      control_mbist_en <= 1'b0;
+      control_mbist_ce <= 1'b0;
+      control_mbist_we <= 1'b0;
+      control_mbist_cmp <= 1'b0;
+      control_mbist_clear <= 1'b0;
+    end else begin
+      control_mbist_en <= op_en;
+      control_mbist_ce <= op_ce;
+      control_mbist_we <= op_we;
+      control_mbist_cmp <= op_cmp;
+      control_mbist_clear <= op_clear;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    control_mbist_addr <= op_addr;
+    control_mbist_wdata <= op_wdata;
+    control_mbist_exp <= op_exp;
+    control_fail <= control_mbist_fail;
+  end
+
+  // Collect the result after the drain
+  assign collected_fail = {control_fail, lane_fail};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      pass <= 1'b0;
+      fail <= '0;
+      failed <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+      done <= 1'b0;
+      pass <= 1'b0;
+      fail <= '0;
+      failed <= 1'b0;
+    end else if (state == DRAIN && drain_count == DRAIN_CYCLES[4:0] - 5'd1) begin
+      busy <= 1'b0;
+      done <= 1'b1;
+      pass <= collected_fail == '0;
+      fail <= collected_fail;
+      failed <= collected_fail != '0;
+    end else begin
+      failed <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,108 @@
+// Segment sealer
+module wla_sealer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        round_first,
+  input  logic [15:0] seal_timer,
+  input  logic        seal_cmd,
+  output logic        seal_request,
+  output logic        id_free_current,
+  output logic        id_free_next,
+  input  logic        seal_now,
+  input  logic [9:0]  seal_units,
+  input  logic [39:0] segment_start,
+  input  logic        open_current,
+  input  logic        open_next,
+  input  logic [15:0] retire,
+  output logic        seal_valid,
+  output logic [3:0]  seal_id,
+  output logic [39:0] seal_start,
+  output logic [13:0] seal_length,
+  output logic [3:0]  open_seg_id
+);
+
+  logic        command_pending;
+  logic        timer_active;
+  logic [15:0] age;
+  logic        expired;
+  logic [3:0]  open_id;
+  logic [15:0] in_use;
+
+  // hold a seal command until a round samples it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_pending <= 1'b0;
+    end else begin
+      command_pending <= seal_cmd || (command_pending && !round_first);
+    end
+  end
+
+  // age the open segment from its first grant
+  logic        active_next;
+  logic [15:0] age_next;
+
+  // A round can fill the empty segment, seal it and open the next one.
+  assign active_next = open_next || ((open_current || timer_active) && !seal_now);
+
+  always_comb begin
+    age_next = age;
+    if (open_current || open_next) begin
+      age_next = 16'd1;
+    end else if (timer_active && age != '1) begin
+      age_next = age + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timer_active <= 1'b0;
+      age <= '0;
+      expired <= 1'b0;
+    end else begin
+      timer_active <= active_next;
+      age <= age_next;
+      expired <= active_next && seal_timer != '0 && age_next >= seal_timer;
+    end
+  end
+
+  assign seal_request = expired || command_pending;
+
+  // track segment IDs in use
+  logic [3:0] next_id;
+
+  assign next_id = open_id + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_id <= '0;
+      in_use <= '0;
+    end else begin
+      if (seal_now) begin
+        open_id <= next_id;
+      end
+      in_use <= (in_use & ~retire) | ({15'd0, open_current} << open_id) | ({15'd0, open_next} << next_id);
+    end
+  end
+
+  assign id_free_current = !in_use[open_id];
+  assign id_free_next = !in_use[next_id];
+  assign open_seg_id = open_id;
+
+  // register the sealed segment
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seal_valid <= 1'b0;
+      seal_id <= '0;
+      seal_start <= '0;
+      seal_length <= '0;
+    end else begin
+      seal_valid <= seal_now;
+      if (seal_now) begin
+        seal_id <= open_id;
+        seal_start <= segment_start;
+        seal_length <= {seal_units, 4'd0};
+      end
+    end
+  end
+
+endmodule

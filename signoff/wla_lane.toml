@@ -1,0 +1,35 @@
+# Lane partition sign-off configuration
+include = "signoff/wla_lane.limits.toml"
+design = "designs/wla_lane.json"
+patience = 3
+
+[files]
+synth = "build/wla_lane/results/asap7/wla_lane/base/1_2_yosys.v"
+odb = "build/wla_lane/results/asap7/wla_lane/base/6_final.odb"
+gds = "build/wla_lane/results/asap7/wla_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wla_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wla_lane/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/wla_lane/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/wla_lane/mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow after placement; the RTL ties scan_out low"

@@ -1,0 +1,50 @@
+# Top sign-off configuration
+include = "signoff/wla_top.limits.toml"
+design = "designs/wla_top.json"
+patience = 4
+
+[files]
+synth = "build/wla_top/results/asap7/wla_top/base/1_2_yosys.v"
+odb = "build/wla_top/results/asap7/wla_top/base/6_final.odb"
+gds = "build/wla_top/results/asap7/wla_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wla_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wla_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/wla_top/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/wla_top/mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "wla_lane"
+lef = "build/wla_lane/views/wla_lane.lef"
+gds = "build/wla_lane/results/asap7/wla_lane/base/6_final.gds"
+lib = { slow = "build/wla_lane/views/wla_lane_slow.lib", fast = "build/wla_lane/views/wla_lane_fast.lib", typical = "build/wla_lane/views/wla_lane_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chain segments are stitched in the flow after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[1:0]", "csr_araddr[1:0]"]
+reason = "register addresses are word addresses; the byte offset is ignored as the interface specifies"
