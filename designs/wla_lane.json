@@ -68,7 +68,8 @@
       "+test=registers",
       "+test=mbist",
       "+test=resets",
-      "+test=starve"
+      "+test=starve",
+      "+test=random_mix"
     ],
     "instance": "dut.u_lane0"
   },

@@ -90,7 +90,8 @@
       "+test=registers",
       "+test=mbist",
       "+test=resets",
-      "+test=starve"
+      "+test=starve",
+      "+test=random_mix"
     ]
   },
   "spec": "doc/plan.rst",

@@ -104,3 +104,25 @@ A second review of the plan added these cases.
      - high
      - A record refused for lack of buffer room, a segment ID or commit-FIFO space holds a claim, and no later record of any lane is granted until it is. Among lanes refused in one round the claim rotates.
      - ``starve``
+
+The first bench runs on the RTL changed two sizes of the plan. Both changes were worked through the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With at most eight records granted and not done per lane, the loop from grant to done (about 24 cycles) caps 32-byte records near 1.15 grants a cycle.
+     - high
+     - The limit is sixteen records, in the lane and in the top's undone queues, both from ``wla_pkg``.
+     - ``odd32``
+   * - D2
+     - With at most four requests without a grant per lane, the request-to-grant loop caps 32-byte records at 1.6 grants a cycle. Five reach 2.0 in the RTL.
+     - high
+     - The limit is six requests, with the top's request queues six deep, which leaves one request of margin.
+     - ``odd32``

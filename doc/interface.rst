@@ -104,7 +104,7 @@ The longest payload is 8,160 bytes, so that a record with its header and trailer
 
 If ``tlast`` comes before the last payload beat, the missing units are written as zeros. If the last payload beat has ``tlast`` low, the lane drops the following beats up to and including the one with ``tlast``. Either case sets the framing bit in the record's trailer, counts in ``FRAME_ERROR_COUNT`` and sets ``ERROR.FRAME``. The record keeps the LSN range that its descriptor reserved.
 
-``rec<i>_tready`` is low while ``CTRL.ENABLE`` reads 0. It can also be low when the lane's ingress FIFO (8 beats) is full or when the lane already holds four records that wait for their LSN. Every record of a lane is written to the log in the order in which its descriptors were accepted.
+``rec<i>_tready`` is low while ``CTRL.ENABLE`` reads 0. It can also be low when the lane's ingress FIFO (8 beats) is full or when the lane already holds six records that wait for their LSN. Every record of a lane is written to the log in the order in which its descriptors were accepted.
 
 Log format
 ----------

@@ -122,7 +122,7 @@ Each position of a lane has a write queue of ``WQ_DEPTH`` entries (the size para
 Reservation and done
 --------------------
 
-The lane sends a request when it accepts a descriptor and holds at most four requests without a grant. The top queues them, four deep per lane. The top also keeps, for each lane, the start LSN of every granted record that is not yet done (at most sixteen), and the lane holds back a request that would make more than sixteen records granted and not done. The oldest start LSN over those queues, or the tail when all are empty, bounds what the flush sequencer may read.
+The lane sends a request when it accepts a descriptor and holds at most six requests without a grant. The top queues them, six deep per lane. The top also keeps, for each lane, the start LSN of every granted record that is not yet done (at most sixteen), and the lane holds back a request that would make more than sixteen records granted and not done. The oldest start LSN over those queues, or the tail when all are empty, bounds what the flush sequencer may read.
 
 A lane emits one unit a cycle: the header, the payload units and the trailer of each granted record in order. The CRC takes two pipeline stages, and the units wait beside it so that the trailer follows the last payload unit without a gap. Two units that fall into one stripe go as one transfer.
 

@@ -111,7 +111,7 @@ Data flow
 Record input and lane
 ~~~~~~~~~~~~~~~~~~~~~
 
-The first beat of a record is a descriptor with the payload length, so a lane requests its LSN range before the payload arrives and streams the payload without storing the whole record. The lane pipeline is an 8-beat ingress FIFO, a request queue of up to four records without a grant, the header build on grant, CRC32C over 16 bytes a cycle in two stages, the stripe packer, and the crossbar source. The receiving side of each lane has the crossbar input, one write queue per SRAM position, the two banks and the flush read port.
+The first beat of a record is a descriptor with the payload length, so a lane requests its LSN range before the payload arrives and streams the payload without storing the whole record. The lane pipeline is an 8-beat ingress FIFO, a request queue of up to six records without a grant, the header build on grant, CRC32C over 16 bytes a cycle in two stages, the stripe packer, and the crossbar source. The receiving side of each lane has the crossbar input, one write queue per SRAM position, the two banks and the flush read port.
 
 A lane emits one unit a cycle. The units of a record pass beside the two CRC stages, so the trailer follows the last payload unit without a gap and 32-byte records stream at one every two cycles.
 
