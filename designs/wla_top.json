@@ -98,7 +98,8 @@
   "model": "model/wla_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "wla_lane"
   ],
   "platform": "asap7",
   "flow": {
