@@ -88,17 +88,35 @@ module wla_lane_done (
     assign snapshot[e] = value;
   end
 
-  // Check the two oldest records
-  // Both results are registered. After a pop the second one belongs to the
-  // new oldest record, and counts only grow, so a result one cycle old is safe.
+  // Select the snapshots of the two oldest records
+  // The selection is registered a cycle ahead of the compare, from the
+  // pointers of the next cycle, so the 16-way select and the compare sit in
+  // separate cycles. A snapshot written in this cycle is not yet readable,
+  // so the entry counts exclude this cycle's push. Counts only grow, so a
+  // compare against a snapshot taken one cycle earlier is safe.
+  logic [PTR_W-1:0]  after_pointer;
+  logic [SNAP_W-1:0] first_target;
+  logic [SNAP_W-1:0] second_target;
+  logic              first_valid;
+  logic              second_valid;
+
   assign pop = res_done ? second_reached : first_reached;
 
+  always_ff @(posedge clk) begin
+    first_target <= pop ? snapshot[next_pointer] : snapshot[read_pointer];
+    second_target <= pop ? snapshot[after_pointer] : snapshot[next_pointer];
+  end
+
+  // Check the two oldest records
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       next_pointer <= PTR_W'(1);
+      after_pointer <= PTR_W'(2);
       count <= '0;
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
       first_reached <= 1'b0;
       second_reached <= 1'b0;
       res_done <= 1'b0;
@@ -106,9 +124,12 @@ module wla_lane_done (
       write_pointer <= write_pointer + PTR_W'(push);
       read_pointer <= read_pointer + PTR_W'(pop);
       next_pointer <= next_pointer + PTR_W'(pop);
+      after_pointer <= after_pointer + PTR_W'(pop);
       count <= count + (PTR_W+1)'(push) - (PTR_W+1)'(pop);
-      first_reached <= count != 0 && reached(snapshot[read_pointer], written_count);
-      second_reached <= count > (PTR_W+1)'(1) && reached(snapshot[next_pointer], written_count);
+      first_valid <= count > (PTR_W+1)'(pop);
+      second_valid <= count > (PTR_W+1)'(pop) + (PTR_W+1)'(1);
+      first_reached <= first_valid && reached(first_target, written_count);
+      second_reached <= second_valid && reached(second_target, written_count);
       res_done <= pop;
     end
   end

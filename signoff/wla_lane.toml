@@ -1,4 +1,5 @@
 # Lane partition sign-off configuration
+name = "wla_lane"
 include = "signoff/wla_lane.limits.toml"
 design = "designs/wla_lane.json"
 patience = 3
@@ -27,6 +28,24 @@ sdc = ["constraints/wla_lane/mbist.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+
+# Drive and load at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Record stream, straight to the top's record ports
+[[timing.port]]
+name = ["rec_*"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+# Band ports, 60% of the period outside the lane
+[[timing.port]]
+name = ["res_*", "xbo_*", "xbi_*", "flr_*", "mbist_*", "scan_*", "test_mode", "rst_sync_n"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,48 @@
+# Lane clock and port constraints
+
+# Clock margins
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Derate cells and nets by 5%
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has only a typical view, so its own arcs take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Limit slew and fanout
+set_max_transition 200 [current_design]
+set_max_fanout 32 [current_design]
+
+# Find the port groups
+set record_inputs [get_ports -filter "direction == input" rec_*]
+set record_outputs [get_ports -filter "direction == output" rec_*]
+set band_inputs [get_ports -filter "direction == input" {res_* xbo_* xbi_* flr_* mbist_* scan_* test_mode rst_sync_n}]
+set band_outputs [get_ports -filter "direction == output" {res_* xbo_* xbi_* flr_* mbist_* scan_*}]
+
+# Budget the ports against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set period [get_property [get_clocks core_clk] period]
+
+# Record stream, straight to the top's record ports with their 380 ps outside the block
+set_input_delay {*}$outside -max 380 $record_inputs
+set_input_delay {*}$outside -min 0 $record_inputs
+set_output_delay {*}$outside -max 380 $record_outputs
+set_output_delay {*}$outside -min 0 $record_outputs
+
+# Band ports, registered next to the pin on both sides of the boundary.
+# The top's side holds its flop, up to 70 um of band wire and repeaters
+# (about 250 ps at SS), the lane's side only its flop and pin buffer
+# (about 150 ps), so the outside gets 60% of the period and the lane 40%.
+set band_share [expr {0.6 * $period}]
+set_input_delay {*}$outside -max $band_share $band_inputs
+set_input_delay {*}$outside -min 0 $band_inputs
+set_output_delay {*}$outside -max $band_share $band_outputs
+set_output_delay {*}$outside -min 0 $band_outputs

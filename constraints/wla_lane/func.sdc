@@ -1,0 +1,8 @@
+# Lane constraints, functional mode
+create_clock -name core_clk -period 943 [get_ports core_clk]
+
+# Scan and test logic stand still in functional operation, so both enables are held low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/wla_lane/boundary.tcl
