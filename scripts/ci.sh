@@ -54,17 +54,16 @@ mkdir -p build/ci
 step model python3 -m model.selftest
 
 # bench and mutants at both levels
-step top_function signoff_only signoff/wla_top.toml lock,design,bench build/ci/top_function
-step lane_function signoff_only signoff/wla_lane.toml lock,design,bench build/ci/lane_function
+step top_function signoff_only signoff/wla_top.toml lock,design,bench,mutants build/ci/top_function
+step lane_function signoff_only signoff/wla_lane.toml lock,design,bench,mutants build/ci/lane_function
 
-# lane flow through global placement
-step lane_place make lane-ci-place
-step lane_floorplan_rules python3 scripts/check_floorplan.py --level wla_lane
-step lane_early signoff_early signoff/wla_lane.toml build/wla_lane/ci/3_3_place_gp.odb build/ci/lane_early
+# lane flow through placement, with its constraint, macro, supply and floorplan checks
+step lane_place make lane-ci-place WLA_THREADS=$JOBS
+step lane_early signoff_early signoff/wla_lane.toml build/wla_lane/results/asap7/wla_lane/base/3_place.odb build/ci/lane_early
 
-# top synthesis and its early check
-step top_synth make top-synth
-step top_early signoff_early signoff/wla_top.toml build/wla_top/synth/1_synth.v build/ci/top_early
+# top synthesis and its early check on the netlist
+step top_synth make top-synth WLA_THREADS=$JOBS
+step top_early signoff_early signoff/wla_top.toml build/wla_top/results/asap7/wla_top/base/1_2_yosys.v build/ci/top_early
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

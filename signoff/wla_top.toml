@@ -48,3 +48,42 @@ reason = "the top's own chain segments are stitched in the flow after placement"
 what = "unread_input"
 names = ["csr_awaddr[1:0]", "csr_araddr[1:0]"]
 reason = "register addresses are word addresses; the byte offset is ignored as the interface specifies"
+
+# Scan ports in the functional-period modes, 40% of the core period outside
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.3772]
+output_ns = [0.0, 0.3772]
+
+# Scan ports in shift, at 200 MHz
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Test access port, against tck
+[[timing.port]]
+name = ["tap_*"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Functional ports keep their budgets in shift
+[[timing.port]]
+name = ["rec*", "rel_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["flush_*", "ack_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["csr_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
