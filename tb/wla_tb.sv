@@ -1174,6 +1174,7 @@ module wla_tb;
     figure = real'(window_flush_bytes) / real'(window_cycles);
     phase($sformatf("%0d valid bytes in %0d cycles", window_flush_bytes, window_cycles));
     $display("FIGURE flush_bytes_per_cycle %0.2f", figure);
+    if (figure < 60.0) fail($sformatf("flush_bytes_per_cycle %0.2f below 60.0", figure));
     drain_and_check();
   endtask
 
@@ -1200,6 +1201,13 @@ module wla_tb;
     figure = real'(window_grants) / real'(window_cycles);
     phase($sformatf("%0d records in %0d cycles", window_grants, window_cycles));
     $display("FIGURE grants_per_cycle %0.3f", figure);
+    if (figure < 1.9) fail($sformatf("grants_per_cycle %0.3f below 1.9", figure));
+
+    // Align 256-byte records on every lane
+    phase("256-byte records on all lanes, seal timer 4");
+    reg_write(REG_SEAL_TIMER, 32'd4);
+    set_traffic(2, 224, 50);
+    core_cycles(2000);
     drain_and_check();
   endtask
 
@@ -1238,6 +1246,7 @@ module wla_tb;
 
     // Edges from ack_valid sampled high to rel_valid sampled with the tag, worst over all tags
     $display("FIGURE ack_release_cycles %0d", max_ack_release);
+    if (max_ack_release > 6) fail($sformatf("ack_release_cycles %0d above 6", max_ack_release));
     drain_and_check();
   endtask
 
@@ -1611,6 +1620,25 @@ module wla_tb;
     core_cycles(60);
     if (count_segments != 1) fail("empty segment sealed");
 
+    // Error flags from each lane
+    phase("length and framing errors from each lane");
+    for (int i = 0; i < 4; i++) begin
+      send_q[i].push_back(make_record(i, MAX_PAYLOAD + 1 + 8 * i, 1'b0, 0));
+      wait_lane_idle(i);
+      core_cycles(40);
+      reg_expect(REG_ERROR, 32'h4, 32'h4);
+      reg_write(REG_ERROR, 32'h6);
+      error_length = 0;
+      error_frame = 0;
+      reg_expect(REG_ERROR, 32'h0, 32'h6);
+      send_q[i].push_back(make_record(i, 64, 1'b0, 1 + i % 2));
+      wait_lane_idle(i);
+      core_cycles(40);
+      reg_expect(REG_ERROR, 32'h2, 32'h6);
+      reg_write(REG_ERROR, 32'h2);
+      error_frame = 0;
+    end
+
     // Disable and enable again
     phase("CTRL.ENABLE off and on");
     set_traffic(1, 0, 50);
@@ -1774,6 +1802,29 @@ module wla_tb;
     reg_read(REG_STATUS, status);
     if (status[2]) fail("a second MBIST run followed the joint request");
     mbist_expect_pass("both");
+
+    // Sweep an enable write across the TAP start
+    // Odd steps start one tck period later, which moves the TAP edge by
+    // about half a cfg cycle against the register write.
+    phase("CTRL.ENABLE and MBIST_START together");
+    tready_check_off = 1;
+    for (int step = 0; step < 64; step++) begin
+      core_reset(16);
+      core_cycles(4);
+      repeat (1 + step % 2) @(negedge tap_tck);
+      fork
+        tap_shift_ir(4'h8, captured);
+        begin
+          #(198.0 + 0.4715 * (step / 2));
+          reg_write(REG_CTRL, 32'h1);
+        end
+      join
+      reg_read(REG_STATUS, status);
+      if (status[0] && status[2]) fail($sformatf("step %0d: ENABLED and MBIST_BUSY both set", step));
+    end
+    core_reset(16);
+    core_cycles(10);
+    tready_check_off = 0;
 
     // Ignored while enabled
     phase("MBIST ignored while enabled");
@@ -1998,6 +2049,9 @@ module wla_tb;
   // A long record among short ones with the buffer full
   task automatic test_starve();
     wla_record long_record;
+    int crossing_pairs [6][2];
+    int first;
+    int second;
     bring_up(40'h00_0000_0000, 16'h0400, 4'h0);
     ack_auto = 1;
     ack_delay_min = 0;
@@ -2017,6 +2071,27 @@ module wla_tb;
     phase($sformatf("long record taken in %0d cycles", long_record.done_cycle - long_record.accept_cycle));
     if (long_record.done_cycle - long_record.accept_cycle > 3600) fail("long record starved");
     core_cycles(500);
+    drain_and_check();
+
+    // Two records in one round that both cross the segment end
+    reg_write(REG_SEAL_TIMER, 32'h0);
+    crossing_pairs = '{'{0, 1}, '{0, 2}, '{0, 3}, '{1, 2}, '{1, 3}, '{2, 3}};
+    // Each pair runs twice, with the requests arriving in either cycle of a round
+    for (int k = 0; k < 12; k++) begin
+      first = crossing_pairs[k / 2][0];
+      second = crossing_pairs[k / 2][1];
+      phase($sformatf("lanes %0d and %0d cross the segment end in one round", first, second));
+      reg_write(REG_COMMAND, CMD_SEAL);
+      core_cycles(40);
+      send_q[first].push_back(make_record(first, 98 * 16, 1'b1, 0));
+      wait_lane_idle(first);
+      core_cycles(40 + k % 2);
+      send_q[first].push_back(make_record(first, 448 * 16, 1'b1, 0));
+      send_q[second].push_back(make_record(second, 298 * 16, 1'b1, 0));
+      wait_lane_idle(first);
+      wait_lane_idle(second);
+      core_cycles(100);
+    end
     drain_and_check();
   endtask
 
