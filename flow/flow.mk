@@ -97,3 +97,17 @@ lane-image: lane-place
 	  DEF_ODB=$(LANE_RESULTS)/3_place.odb DEF_FILE=$(WLA_BUILD)/wla_lane/images/lane_placed.def
 	IMAGE_LEFS="$(WLA_IMAGE_LEFS)" IMAGE_DEF=$(WLA_BUILD)/wla_lane/images/lane_placed.def \
 	  IMAGE_PNG=runs/lane_placed.png klayout -zz -r flow/common/save_image.py
+
+# Lane views for the top, from the placed lane, one corner a session
+LANE_VIEWS = $(WLA_BUILD)/wla_lane/abstract
+
+.PHONY: lane-views
+lane-views: lane-place
+	$(WLA_STAGE) --name lane-views --stamp $(call wla_stamp,wla_lane,views) \
+	  --inputs flow/common/write_views.tcl constraints/wla_lane \
+	  --after $(call wla_stamp,wla_lane,place) \
+	  --results $(LANE_VIEWS)/wla_lane.lef $(LANE_VIEWS)/wla_lane_SS.lib $(LANE_VIEWS)/wla_lane_FF.lib \
+	  -- sh -c "$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_ss \
+	    VIEW_CORNER=SS VIEW_ODB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=constraints/wla_lane/func.sdc VIEW_DIR=$(CURDIR)/$(LANE_VIEWS) && \
+	    $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_ff \
+	    VIEW_CORNER=FF VIEW_ODB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=constraints/wla_lane/func.sdc VIEW_DIR=$(CURDIR)/$(LANE_VIEWS)"

@@ -110,3 +110,37 @@ Not run
 
 Clock tree, timing repair, global and detailed routing, IR drop and signoff were not run.
 The real lane abstract was not available.
+
+Second run through the make targets
+-----------------------------------
+
+``make top-place`` then ran on later top RTL (89,050 instances, 17,810 scan flops) with the
+corrected pins, as ``wla_top_place_02`` in the run table. It took 2.2 minutes of synthesis,
+4.4 of floorplan and 11.2 of placement at 4 threads, and no GRT-0036 was reported. The
+figures moved as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 01
+     - Run 02
+   * - Setup WNS at global placement
+     - -419.0 ps
+     - -568.9 ps
+   * - Register paths across more than half the strip
+     - 709
+     - 1,211
+   * - Worst of them
+     - -318.6 ps, crossbar arbiter
+     - -383.3 ps, ``u_reserve/staged_limit`` to lane 0's request queue (502 um)
+   * - Nets spanning the centre line
+     - 2,500
+     - 2,610
+   * - Routability weighted congestion, inflation
+     - 1.27, +30%
+     - 1.24, +43%
+
+``scripts/check_floorplan_top.py`` passes on run 02. Global placement still leaves 785 cells
+over macro and keep-out edges (41 of them more than 5 um inside), so the check judges that
+rule only with ``--legalized``, on a detailed-placed database.

@@ -1,0 +1,67 @@
+# Top implementation targets
+
+TOP_BUILD := build/wla_top
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/wla_top/base
+TOP_STAGE = python3 flow/common/stage.py
+FLOW_HOME ?= /opt/orfs/flow
+
+# Top RTL: everything except the lane's own modules
+TOP_LANE_ONLY := $(wildcard rtl/wla_lane*.sv) rtl/wla_crc32c.sv
+WLA_TOP_RTL ?= $(filter-out $(TOP_LANE_ONLY),$(sort $(wildcard rtl/*.sv)))
+
+# Lane views (LEF and Liberty per corner) from the lane flow
+WLA_LANE_VIEWS ?= build/wla_lane/abstract
+TOP_LANE_FILES = $(WLA_LANE_VIEWS)/wla_lane.lef $(WLA_LANE_VIEWS)/wla_lane_SS.lib $(WLA_LANE_VIEWS)/wla_lane_FF.lib
+
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/wla_top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=4 \
+  WLA_TOP_RTL='$(WLA_TOP_RTL)' WLA_LANE_VIEWS=$(abspath $(WLA_LANE_VIEWS)) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+TOP_COMMON_INPUTS = flow/common flow/wla_top/config.mk flow/wla_top.mk
+
+.PHONY: top-synth top-floorplan top-place top-congestion top-check top-check-floorplan top-ci-place top-image
+
+top-synth: lane-views
+	$(TOP_STAGE) --name top-synth --stamp $(TOP_BUILD)/stamps/synth \
+	  --inputs $(WLA_TOP_RTL) $(TOP_LANE_FILES) constraints/wla_top $(TOP_COMMON_INPUTS) \
+	  --results $(TOP_RESULTS)/1_synth.odb \
+	  -- $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+top-floorplan: top-synth
+	$(TOP_STAGE) --name top-floorplan --stamp $(TOP_BUILD)/stamps/floorplan \
+	  --inputs flow/wla_top $(TOP_COMMON_INPUTS) \
+	  --after $(TOP_BUILD)/stamps/synth \
+	  --results $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/bump_sources.toml \
+	  -- sh -c "$(TOP_ORFS) do-floorplan && openroad -no_init -exit flow/wla_top/bumps.tcl"
+
+top-place: top-floorplan
+	$(TOP_STAGE) --name top-place --stamp $(TOP_BUILD)/stamps/place \
+	  --inputs $(TOP_COMMON_INPUTS) \
+	  --after $(TOP_BUILD)/stamps/floorplan \
+	  --results $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_BUILD)/place_report.txt \
+	  -- $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Global-route congestion of the placed band (takes longer than the placement)
+top-congestion: top-place
+	openroad -no_init -exit -threads 4 flow/wla_top/congestion.tcl
+
+# Constraints, macros and supplies of the placed top
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift and capture
+# the gated registers are left unclocked here. Sign-off times those modes in full.
+top-check: top-place
+	python3 flow/common/ci_check.py --orfs "$(TOP_ORFS)" \
+	  --odb $(TOP_RESULTS)/3_3_place_gp.odb \
+	  --sdc $(foreach mode,func shift capture mbist,constraints/wla_top/$(mode).sdc) \
+	  --gated-modes shift capture --logs $(TOP_BUILD)/checks
+
+# Floorplan targets of the placed top
+top-check-floorplan: top-place
+	openroad -python -exit scripts/check_floorplan_top.py \
+	  --odb $(TOP_RESULTS)/3_3_place_gp.odb --config flow/wla_top/config.mk
+
+top-ci-place: top-check top-check-floorplan
+
+# Picture of the placed top for the run records
+top-image: top-place
+	openroad -python -exit flow/wla_top/image.py $(TOP_RESULTS)/3_3_place_gp.odb runs/wla_top_place.png
