@@ -87,3 +87,8 @@ name = ["csr_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.940]
 output_ns = [0.0, 0.940]
+
+# A broken SRAM model must make the MBIST run fail
+[[fault]]
+patch = "tests/faults/broken_sram.patch"
+fails = "bench:test=mbist"
