@@ -8,7 +8,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ## Targets and results
 
-Figures come from commit `b9696d2` and the runs named in the last column (records in `runs/`). The design is not signed off: no level has been routed, so every layout target is still open.
+Figures come from commit `b9696d2` (RTL and flow as measured) and the runs named in the last column (records in `runs/`). The design is not signed off: no level has been routed, so every layout target is still open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,11 +21,11 @@ Figures come from commit `b9696d2` and the runs named in the last column (record
 | Coverage, lines and branches | 90% each | top 99.2% and 95.8%, lane 100% | `signoff --only coverage` |
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models; not run on a netlist | bench run `mbist` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 43,429 (8,895 flops) | `lane_place_03` |
-| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | about 89,000 (17,878 flops), **missed** | `wla_top_place_02` |
+| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 89,042 (17,878 flops), **missed** | `wla_top_place_02` |
 | Lane setup WNS at SS, placed | within 47 ps of 0 at placement | +27.7 ps (ideal clocks) | `lane_place_03` |
-| Top setup WNS at SS, placed | within 47 ps of 0 at placement | -569 ps, **missed** | `wla_top_place_02` (stand-in lane views) |
+| Top setup WNS at SS, placed | within 47 ps of 0 at placement | -569 ps on stand-in lane views, -1,934.8 ps on the placed lane's views after resizing, **missed** | `wla_top_place_02`, `wla_top_place_03` |
 | Lane utilization | 53% | 55.3% | `lane_place_03` |
-| SLVT share per level | at most 28% | lane 0% (LVT and RVT only) | `lane_place_03` |
+| SLVT share per level | at most 28% | lane 0% (LVT and RVT only), top 27.1% | `lane_place_03`, `wla_top_place_03` |
 | Hold at FF | no violation | not judged yet (ideal clocks) | |
 | Core clock skew across the hierarchy | at most 100 ps | not measured (no clock tree yet) | |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | not run | |
@@ -72,6 +72,7 @@ Closed:
 
 Open, with the next work:
 - The top is about 1.75 times its cell ceiling. The flush gather's eleven 512-bit slots, the crossbar's source and destination registers and the commit FIFO's head logic are the largest parts (`signoff/pending`).
+- `make top-place` stops in timing-driven global placement with RSZ-2008 on the placed lane's views (`wla_top_place_03`), and paths into lane pins read about 1.1 ns worse than the lane's views explain.
 - Top timing at placement: the crossbar's arbiter copies take their requests across the strip unregistered, so the cross-strip wire and the arbiter fall in one cycle (design review R1), and the reservation loop misses too.
 - The band offers about 1,933 M4 and M6 tracks at its centre against about 2,600 nets (design review R2); the band or the crossing nets must change.
 - `WQ_DEPTH` affects the peak rate through the credit loop, which the requirements rule out; credits should cover the units in flight.
