@@ -14,6 +14,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
+export DFF_MAP_FILE = flow/common/dff_map.v
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
