@@ -3,6 +3,7 @@
   "files": [
     "rtl/wla_pkg.sv",
     "rtl/wla_clock_gate.sv",
+    "rtl/wla_copy.sv",
     "rtl/wla_sram_256x128.sv",
     "rtl/wla_crc32c.sv",
     "rtl/wla_lane_ingress.sv",

@@ -162,53 +162,42 @@ module wla_mbist (
     op_exp <= element == ELEMENT_UP_R1_W0 || element == ELEMENT_DOWN_R1_W0;
   end
 
-  // Copy the operation below each lane
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_copy
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        lane_mbist_en[lane] <= 1'b0;
-        lane_mbist_ce[lane] <= 1'b0;
-        lane_mbist_we[lane] <= 1'b0;
-        lane_mbist_cmp[lane] <= 1'b0;
-        lane_mbist_clear[lane] <= 1'b0;
-      end else begin
-        lane_mbist_en[lane] <= op_en;
-        lane_mbist_ce[lane] <= op_ce;
-        lane_mbist_we[lane] <= op_we;
-        lane_mbist_cmp[lane] <= op_cmp;
-        lane_mbist_clear[lane] <= op_clear;
-      end
-    end
+  // Copy the operation below each lane and beside the commit FIFO
+  for (genvar copy = 0; copy < 5; copy++) begin : g_copy
+    logic [4:0] control;
+    logic [9:0] operand;
 
-    always_ff @(posedge core_clk) begin
-      lane_mbist_addr[8*lane +: 8] <= op_addr;
-      lane_mbist_wdata[lane] <= op_wdata;
-      lane_mbist_exp[lane] <= op_exp;
-      lane_fail[8*lane +: 8] <= lane_mbist_fail[8*lane +: 8];
-    end
-  end
+    wla_copy #(
+      .WIDTH (5),
+      .RESET (1'b1)
+    ) u_control (
+      .clk   (core_clk),
+      .rst_n (rst_n),
+      .d     ({op_en, op_ce, op_we, op_cmp, op_clear}),
+      .q     (control)
+    );
 
-  // Copy the operation beside the commit FIFO
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      control_mbist_en <= 1'b0;
-      control_mbist_ce <= 1'b0;
-      control_mbist_we <= 1'b0;
-      control_mbist_cmp <= 1'b0;
-      control_mbist_clear <= 1'b0;
-    end else begin
-      control_mbist_en <= op_en;
-      control_mbist_ce <= op_ce;
-      control_mbist_we <= op_we;
-      control_mbist_cmp <= op_cmp;
-      control_mbist_clear <= op_clear;
+    wla_copy #(
+      .WIDTH (10)
+    ) u_operand (
+      .clk   (core_clk),
+      .rst_n (rst_n),
+      .d     ({op_addr, op_wdata, op_exp}),
+      .q     (operand)
+    );
+
+    if (copy < 4) begin : g_lane
+      assign {lane_mbist_en[copy], lane_mbist_ce[copy], lane_mbist_we[copy], lane_mbist_cmp[copy], lane_mbist_clear[copy]} = control;
+      assign {lane_mbist_addr[8*copy +: 8], lane_mbist_wdata[copy], lane_mbist_exp[copy]} = operand;
+    end else begin : g_control
+      assign {control_mbist_en, control_mbist_ce, control_mbist_we, control_mbist_cmp, control_mbist_clear} = control;
+      assign {control_mbist_addr, control_mbist_wdata, control_mbist_exp} = operand;
     end
   end
 
+  // Register the fail flags on their way back
   always_ff @(posedge core_clk) begin
-    control_mbist_addr <= op_addr;
-    control_mbist_wdata <= op_wdata;
-    control_mbist_exp <= op_exp;
+    lane_fail <= lane_mbist_fail;
     control_fail <= control_mbist_fail;
   end
 
