@@ -20,7 +20,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 TOP_COMMON_INPUTS = flow/common flow/wla_top/config.mk flow/wla_top.mk
 
-.PHONY: top-synth top-floorplan top-place top-congestion top-check top-check-floorplan top-ci-place top-image
+.PHONY: top-synth top-floorplan top-place top-detail-place top-report top-congestion top-check top-check-floorplan top-ci-place top-image
 
 top-synth: lane-views
 	$(TOP_STAGE) --name top-synth --stamp $(TOP_BUILD)/stamps/synth \
@@ -41,6 +41,19 @@ top-place: top-floorplan
 	  --after $(TOP_BUILD)/stamps/floorplan \
 	  --results $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_BUILD)/place_report.txt \
 	  -- $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Scan stitching, placement resizing and detailed placement
+top-detail-place: top-place
+	$(TOP_STAGE) --name top-detail-place --stamp $(TOP_BUILD)/stamps/detail_place \
+	  --inputs $(TOP_COMMON_INPUTS) flow/wla_top/scan_stitch.tcl \
+	  --after $(TOP_BUILD)/stamps/place \
+	  --results $(TOP_RESULTS)/3_place.odb \
+	  -- $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Placed timing at both corners and the cell mix
+top-report: top-detail-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
+	  REPORT_ODB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=constraints/wla_top/func.sdc
 
 # Global-route congestion of the placed band (takes longer than the placement)
 top-congestion: top-place

@@ -49,6 +49,11 @@ what = "unread_input"
 names = ["csr_awaddr[1:0]", "csr_araddr[1:0]"]
 reason = "register addresses are word addresses; the byte offset is ignored as the interface specifies"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each top chain passes from core_clk to cfg_clk flops through a lockup latch, open while core_clk is low"
+
 # Scan ports in the functional-period modes, 40% of the core period outside
 [[timing.port]]
 name = ["scan_*"]

@@ -49,6 +49,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = flow/wla_top/report_place.tcl
+export PRE_RESIZE_TCL = flow/wla_top/scan_stitch.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
