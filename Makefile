@@ -5,6 +5,7 @@ JOBS ?= 8
 
 -include flow/flow.mk
 -include flow/wla_top.mk
+-include flow/checks.mk
 
 .PHONY: ci model signoff bench-top bench-lane
 
@@ -22,3 +23,6 @@ bench-top:
 
 bench-lane:
 	signoff run signoff/wla_lane.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_lane
+
+# Own checks once every level is built
+signoff: checks

@@ -44,3 +44,117 @@ The sign-off draw leaves three survivors at each level. These were worked throug
 - An extra write in a lane bank writes the last unit again with the same data, and an extra read of the other bank during a flush only delays writes by a cycle.
 
 These stay open: a framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a write-slot compare in lane 1's request queue, and the lane's MBIST fail-flag logic, which only shows with a failing SRAM. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
+
+Own sign-off checks
+-------------------
+
+The ``signoff`` command does not measure the SLVT share, the utilization, clock skew across the hierarchy, timing of the flat design or unknown outputs after reset. Five scripts of the project cover these. ``make checks`` runs them all on the final databases and carries on past a miss, and ``make signoff`` runs them once every level is built. Each one prints its progress, a ``FIGURE`` line and a verdict, and exits non-zero on a miss. A missing input, a tool that stops, or a run that ends without its verdict also fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Reads
+     - Passes when
+   * - ``check-slvt``
+     - ``scripts/check_slvt.py``
+     - ``6_final.odb`` of each level
+     - At most 28% of the level's logic cells are SLVT (``*_SL``).
+   * - ``check-utilization``
+     - ``scripts/check_utilization.py``
+     - ``6_final.odb`` of each level
+     - The lane is within 3 points of 53%. The top's figure is reported without a limit.
+   * - ``check-skew``
+     - ``scripts/check_flat.py skew``
+     - Final netlist and SPEF of the top and the lane, at SS and at FF
+     - ``core_clk`` arrivals spread by at most 100 ps in the functional mode.
+   * - ``check-flat-timing``
+     - ``scripts/check_flat.py setup`` and ``hold``
+     - The same, with every mode's SDC of the top
+     - Setup at SS and hold at FF have no negative slack in any mode.
+   * - ``check-fourstate``
+     - ``scripts/check_fourstate.py``
+     - The RTL, and the top's synthesized netlist with the lane as RTL and as its synthesized netlist
+     - No control output is X or Z after reset.
+
+The SLVT share counts standard cells by the threshold suffix of their master. Fill, decap, tap and end-cap cells and macros are left out, and a master without a known suffix fails the check. Utilization is the area of the standard cells, taps and macros over the core area. Fill and decap cells are left out. The lane's band of 3 points is the one that the floorplan check holds the placed lane to.
+
+Skew and flat timing run in OpenSTA on the whole hierarchy. The script reads the top's netlist and the lane's netlist, links ``wla_top``, finds every instance of ``wla_lane`` and reads the lane's SPEF into each copy with ``read_spef -path``. Once every netlist has its parasitics, a driver with a load and no parasitics fails the run. The SDC is read after ``clock_tree_built`` is set, so the port budgets count from the tree, and the clocks are propagated. Each level's own SDC derates its SRAMs, which have a typical view only, so the flat session derates every ``fakeram_256x128`` and ``fakeram_256x64`` by 10% each way.
+
+The skew check takes the arrival of the rising ``core_clk`` edge at every register clock pin: the flops of the top and of all four lanes, and the SRAM clock pins. It reports each copy and the top apart and names the earliest and latest pin. Late and early arrivals are spread separately, so the derates do not add to the figure, and the larger of the two spreads is judged. The timing check opens one session for each mode and corner, because the SDC of one mode cannot be replaced in a session. It reports the ten worst endpoints and the worst path of each path group, WNS and TNS. Registers that no clock reaches in a mode are counted and printed, since their paths are not timed. On the synthesized top with four placed lanes (285,000 instances, 53,000 register clock pins) a session took about 1.5 minutes with ideal clocks and 4 minutes with propagated clocks on two threads.
+
+The four-state simulation ``tb/fourstate/wla_fourstate_tb.sv`` holds every input at a known value from time zero, releases each reset after its minimum length, reads ``ID``, writes ``CTRL.ENABLE`` and reads ``STATUS``. From the release of the last reset it checks these outputs at every ``core_clk`` cycle for 400 cycles: ``rec<i>_tready``, ``flush_tvalid``, ``flush_tlast``, ``rel_valid``, ``csr_awready``, ``csr_wready``, ``csr_bvalid``, ``csr_arready``, ``csr_rvalid``, ``csr_irq`` and ``tap_tdo``. The buses that a valid qualifies (``flush_tdata``, ``flush_tkeep``, the segment fields, ``rel_tag``, ``csr_bresp``, ``csr_rdata``, ``csr_rresp``) and ``scan_out``, which carries data only in shift, are not checked. The RTL run uses the project's SRAM and clock-gate models. The netlist runs use the kit's cell models, with copies renamed for the LVT and SLVT cells in the build folder.
+
+Each check is seen to fail on a bad input in ``tests/cases/checks/``. ``make check-selftest`` runs every script on its bad input and passes only when the script fails with its own miss line, not for another reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Script
+     - Expected miss
+   * - ``slvt_heavy.def`` (12 of 16 cells SLVT)
+     - ``check_slvt.py``
+     - SLVT share 75%
+   * - ``utilization_dense.def`` (75% of the core)
+     - ``check_utilization.py``
+     - utilization 75%
+   * - ``flat_bad.v`` and ``flat_bad.sdc`` (a block whose second copy gets its clock through eight buffers, a long path into the first copy)
+     - ``check_flat.py`` skew, setup and hold
+     - skew 180 ps at SS, setup WNS -853 ps at SS, hold WNS -75 ps at FF
+   * - ``fourstate_release_no_reset.patch`` (``rel_valid`` loses its reset)
+     - ``check_fourstate.py``
+     - ``rel_valid[0]`` is X
+   * - a missing database and a missing netlist
+     - ``check_slvt.py``, ``check_flat.py``
+     - the file is missing
+
+You can point the checks at other databases with the variables in ``flow/checks.mk`` (for example ``CHECK_LANE_ODB``), and run ``scripts/check_flat.py`` on one level with ``--ideal-clocks`` before it has a clock tree. Skew needs propagated clocks and refuses that option.
+
+Results so far
+~~~~~~~~~~~~~~
+
+No level is routed yet, so the checks have run only on the placed lane (``3_place.odb``, its netlist written by OpenROAD and its parasitics estimated from placement) and on the top's first synthesized netlist. These figures show that the scripts work at full size. They are not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Figure
+     - Verdict
+   * - SLVT share, lane
+     - placed lane
+     - 0% (13,464 LVT, 31,925 RVT)
+     - pass
+   * - SLVT share, top
+     - synthesized top (``1_synth.odb``)
+     - 30.62% (27,263 of 89,042 cells)
+     - fail
+   * - Utilization, lane
+     - placed lane
+     - 55.26% (6,627 um2 cells, 107 um2 taps, 11,236 um2 SRAM over 32,517 um2)
+     - pass
+   * - Setup at SS, four modes
+     - synthesized top, four placed lanes, ideal clocks, no parasitics in the top
+     - WNS +20.3 ps (functional, capture and MBIST), +3,755 ps in shift
+     - pass
+   * - Hold at FF, functional mode
+     - the same
+     - WNS -6.8 ps, 86 endpoints (register-file and flush inputs, not yet repaired)
+     - fail
+   * - Skew at SS
+     - the same, clocks propagated with no tree
+     - 4,463 ps
+     - fail, as expected without a tree
+   * - Four-state, RTL
+     - RTL
+     - Icarus 13 stops on ``rtl/wla_flush_gather.sv`` lines 96 to 98, a continuous assignment to one element of an unpacked array whose other elements are written in ``always_ff``
+     - fail, cannot run
+   * - Four-state, netlists
+     - top synthesized, lane as RTL and as synthesized netlist
+     - ``flush_tlast`` is X from the release of reset until the first flush beat, because its register has no reset
+     - fail
+
+With the three assignments in ``wla_flush_gather.sv`` written as ``always_comb``, the RTL run gives the same ``flush_tlast`` miss and nothing else, and the bad input ``fourstate_release_no_reset.patch`` is caught. Until then ``make check-selftest`` fails on its four-state case because the RTL does not compile.

@@ -1,0 +1,42 @@
+# Flat timing across the hierarchy, one mode and one corner
+
+source [file join [file dirname [info script]] check_flat_design.tcl]
+
+set check $::env(FLAT_CHECK)
+set label "$::env(FLAT_MODE) $::env(FLAT_CORNER) $check"
+
+# Count registers that no clock reaches in this mode
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  if {![llength [get_property $pin clocks]]} {
+    incr unclocked
+  }
+}
+if {$unclocked} {
+  puts "check_flat_timing: note, $unclocked register clock pins have no clock in $::env(FLAT_MODE), their paths are not timed"
+}
+
+# Report the worst endpoints and the worst path
+set delay [expr {$check eq "setup" ? "max" : "min"}]
+report_checks -path_delay $delay -group_path_count $::env(FLAT_PATHS) -format end
+report_checks -path_delay $delay -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+report_wns -$delay -digits 1
+report_tns -$delay -digits 1
+
+# Judge the worst slack
+set worst [worst_slack -$delay]
+set violations [sta::endpoint_violation_count $delay]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]
+if {$worst eq "" || ![string is double -strict $worst]} {
+  puts "check_flat_timing: FAIL, $label has no constrained path"
+  exit 1
+}
+puts [format "FIGURE %s_wns_ps %s %s %.1f" $check $::env(FLAT_MODE) $::env(FLAT_CORNER) $worst]
+puts [format "FIGURE %s_tns_ps %s %s %.1f" $check $::env(FLAT_MODE) $::env(FLAT_CORNER) $total]
+set summary [format "WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $worst $total $violations]
+if {$worst >= 0.0} {
+  puts "check_flat_timing: pass, $label $summary"
+  exit 0
+}
+puts "check_flat_timing: FAIL, $label $summary"
+exit 1
