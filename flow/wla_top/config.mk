@@ -16,7 +16,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export DFF_MAP_FILE = flow/common/dff_map.v
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+# SLVT stays out: the first synthesis mapped 30.6% of the cells to it, over the 28% a level may have.
+export ASAP7_USE_VT = LVT RVT
 
 # Macro views: the hardened lane and the commit-FIFO SRAM
 export ADDITIONAL_LEFS = $(WLA_LANE_VIEWS)/wla_lane.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
