@@ -97,6 +97,10 @@ module wla_top (
   logic          core_reset_n;
   logic          cfg_reset_n;
   logic [3:0]    lane_reset_n;
+  logic          control_reset_n;
+  logic          datapath_reset_n;
+  logic          csr_reset_n;
+  logic          mbist_reset_n;
   logic          test_en;
 
   // lane reservation
@@ -217,10 +221,46 @@ module wla_top (
     .rst_out_n (cfg_reset_n)
   );
 
-  // Distribute the core reset to the lanes
-  always_ff @(posedge core_clk) begin
-    lane_reset_n <= {4{core_reset_n}};
+  // Distribute the core reset
+  // Each lane and each top unit takes the synchronized reset through a
+  // register of its own, placed beside it, so that no single register
+  // drives the whole strip.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
+    wla_copy u_copy (
+      .clk   (core_clk),
+      .rst_n (1'b1),
+      .d     (core_reset_n),
+      .q     (lane_reset_n[lane])
+    );
   end
+
+  wla_copy u_control_reset (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_reset_n),
+    .q     (control_reset_n)
+  );
+
+  wla_copy u_datapath_reset (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_reset_n),
+    .q     (datapath_reset_n)
+  );
+
+  wla_copy u_csr_reset (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_reset_n),
+    .q     (csr_reset_n)
+  );
+
+  wla_copy u_mbist_reset (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_reset_n),
+    .q     (mbist_reset_n)
+  );
 
   assign test_en = scan_en | test_mode;
 
@@ -450,7 +490,7 @@ module wla_top (
   // Reservation, segments and release
   wla_control u_control (
     .core_clk        (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (control_reset_n),
     .test_en         (test_en),
     .lane_req_valid  (lane_req_valid),
     .lane_req_units  (lane_req_units),
@@ -500,7 +540,7 @@ module wla_top (
   // Crossbar and flush
   wla_datapath u_datapath (
     .core_clk        (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (datapath_reset_n),
     .test_en         (test_en),
     .xbo_valid       (xbo_valid),
     .xbo_ready       (xbo_ready),
@@ -585,7 +625,7 @@ module wla_top (
   // Core-side registers
   wla_core_csr u_core_csr (
     .core_clk           (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (csr_reset_n),
     .cfg_phase          (cfg_phase),
     .write_ctrl         (write_ctrl),
     .write_command      (write_command),
@@ -639,7 +679,7 @@ module wla_top (
   // March C- on all SRAMs
   wla_mbist u_mbist (
     .core_clk            (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (mbist_reset_n),
     .enable              (enable),
     .command_start       (mbist_cmd),
     .tap_start           (mbist_tap_start),
