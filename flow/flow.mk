@@ -31,19 +31,21 @@ WLA_PLACE_SCRIPTS = flow/common/connect_supplies.tcl
 LANE_RTL = rtl/wla_pkg.sv rtl/wla_lane*.sv rtl/wla_crc32c.sv rtl/wla_sram_256x128.sv rtl/wla_clock_gate.sv
 LANE_CONFIG = flow/wla_lane/config.mk
 LANE_RESULTS = $(call wla_results,wla_lane)
+LANE_FLOW_SDC = constraints/wla_lane/func.sdc constraints/wla_lane/boundary.tcl
+LANE_FLOORPLAN = flow/wla_lane/macros.tcl flow/wla_lane/pins.tcl flow/wla_lane/tapcell.tcl flow/wla_lane/pdn.tcl
 LANE_ORFS = $(call wla_orfs,wla_lane)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-check lane-check-floorplan lane-ci-place lane-report lane-image
 
 lane-synth:
 	$(WLA_STAGE) --name lane-synth --stamp $(call wla_stamp,wla_lane,synth) \
-	  --inputs $(LANE_RTL) $(LANE_CONFIG) constraints/wla_lane \
+	  --inputs $(LANE_RTL) $(LANE_CONFIG) $(LANE_FLOW_SDC) \
 	  --results $(LANE_RESULTS)/1_synth.odb \
 	  -- $(LANE_ORFS) $(WLA_SYNTH_STEPS)
 
 lane-floorplan: lane-synth
 	$(WLA_STAGE) --name lane-floorplan --stamp $(call wla_stamp,wla_lane,floorplan) \
-	  --inputs $(LANE_CONFIG) flow/wla_lane $(WLA_FLOORPLAN_SCRIPTS) \
+	  --inputs $(LANE_CONFIG) $(LANE_FLOORPLAN) $(WLA_FLOORPLAN_SCRIPTS) \
 	  --after $(call wla_stamp,wla_lane,synth) \
 	  --results $(LANE_RESULTS)/2_floorplan.odb \
 	  -- $(LANE_ORFS) $(WLA_FLOORPLAN_STEPS)
@@ -57,10 +59,49 @@ lane-global-place: lane-floorplan
 
 lane-place: lane-global-place
 	$(WLA_STAGE) --name lane-place --stamp $(call wla_stamp,wla_lane,place) \
-	  --inputs $(LANE_CONFIG) $(WLA_PLACE_SCRIPTS) \
+	  --inputs $(LANE_CONFIG) $(WLA_PLACE_SCRIPTS) flow/common/scan_stitch.tcl \
 	  --after $(call wla_stamp,wla_lane,global_place) \
 	  --results $(LANE_RESULTS)/3_place.odb \
 	  -- $(LANE_ORFS) $(WLA_DETAIL_PLACE_STEPS)
+
+# Back-end stages
+WLA_CTS_STEPS = do-4_1_cts do-4_cts
+WLA_GLOBAL_ROUTE_STEPS = do-5_1_grt
+WLA_DETAIL_ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+WLA_FINAL_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+LANE_BACKEND = flow/wla_lane/backend.mk
+
+.PHONY: lane-cts lane-global-route lane-route lane-final
+
+lane-cts: lane-place
+	$(WLA_STAGE) --name lane-cts --stamp $(call wla_stamp,wla_lane,cts) \
+	  --inputs $(LANE_CONFIG) $(LANE_BACKEND) flow/wla_lane/cts.tcl flow/common/cts_repair.tcl $(LANE_FLOW_SDC) \
+	  --after $(call wla_stamp,wla_lane,place) \
+	  --results $(LANE_RESULTS)/4_cts.odb \
+	  -- $(LANE_ORFS) $(WLA_CTS_STEPS)
+
+# Judge overflow and slack here, ahead of detailed routing
+lane-global-route: lane-cts
+	$(WLA_STAGE) --name lane-global-route --stamp $(call wla_stamp,wla_lane,global_route) \
+	  --inputs $(LANE_CONFIG) $(LANE_BACKEND) flow/common/route_report.tcl \
+	  --after $(call wla_stamp,wla_lane,cts) \
+	  --results $(LANE_RESULTS)/5_1_grt.odb \
+	  -- $(LANE_ORFS) $(WLA_GLOBAL_ROUTE_STEPS)
+
+lane-route: lane-global-route
+	$(WLA_STAGE) --name lane-route --stamp $(call wla_stamp,wla_lane,route) \
+	  --inputs $(LANE_CONFIG) $(LANE_BACKEND) $(WLA_PLACE_SCRIPTS) \
+	  --after $(call wla_stamp,wla_lane,global_route) \
+	  --results $(LANE_RESULTS)/5_route.odb \
+	  -- $(LANE_ORFS) $(WLA_DETAIL_ROUTE_STEPS)
+
+lane-final: lane-route
+	$(WLA_STAGE) --name lane-final --stamp $(call wla_stamp,wla_lane,final) \
+	  --inputs $(LANE_CONFIG) $(LANE_BACKEND) flow/common/final_spef.tcl \
+	  --after $(call wla_stamp,wla_lane,route) \
+	  --results $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v \
+	    $(LANE_RESULTS)/6_final_SS.spef $(LANE_RESULTS)/6_final_FF.spef \
+	  -- $(LANE_ORFS) $(WLA_FINAL_STEPS)
 
 # Constraints, macros and supplies of the placed lane. OpenSTA passes no
 # clock edge through an ICG whose SE is held at 1, so in shift and capture
@@ -98,16 +139,65 @@ lane-image: lane-place
 	IMAGE_LEFS="$(WLA_IMAGE_LEFS)" IMAGE_DEF=$(WLA_BUILD)/wla_lane/images/lane_placed.def \
 	  IMAGE_PNG=runs/lane_placed.png klayout -zz -r flow/common/save_image.py
 
-# Lane views for the top, from the placed lane, one corner a session
+# Lane views for the top, one corner a session
+# Until the lane routes, the top reads views of the lane after its clock
+# tree (lane-views), so that the lane's insertion delay and its arcs agree.
+# lane-views-final writes them from the routed lane with its netlist and
+# parasitics, into the same folder.
 LANE_VIEWS = $(WLA_BUILD)/wla_lane/abstract
+LANE_VIEW_RUN = $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+  VIEW_SDC=constraints/wla_lane/view.sdc VIEW_DIR=$(CURDIR)/$(LANE_VIEWS)
+LANE_VIEW_FILES = $(LANE_VIEWS)/wla_lane.lef $(LANE_VIEWS)/wla_lane_SS.lib $(LANE_VIEWS)/wla_lane_FF.lib
 
-.PHONY: lane-views
-lane-views: lane-place
+.PHONY: lane-views lane-views-final
+lane-views: lane-cts
 	$(WLA_STAGE) --name lane-views --stamp $(call wla_stamp,wla_lane,views) \
-	  --inputs flow/common/write_views.tcl constraints/wla_lane \
-	  --after $(call wla_stamp,wla_lane,place) \
-	  --results $(LANE_VIEWS)/wla_lane.lef $(LANE_VIEWS)/wla_lane_SS.lib $(LANE_VIEWS)/wla_lane_FF.lib \
-	  -- sh -c "$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_ss \
-	    VIEW_CORNER=SS VIEW_ODB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=constraints/wla_lane/func.sdc VIEW_DIR=$(CURDIR)/$(LANE_VIEWS) && \
-	    $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_ff \
-	    VIEW_CORNER=FF VIEW_ODB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=constraints/wla_lane/func.sdc VIEW_DIR=$(CURDIR)/$(LANE_VIEWS)"
+	  --inputs flow/common/write_views.tcl constraints/wla_lane/view.sdc $(LANE_FLOW_SDC) \
+	  --after $(call wla_stamp,wla_lane,cts) \
+	  --results $(LANE_VIEW_FILES) \
+	  -- sh -c "$(LANE_VIEW_RUN) VIEW_ODB=$(LANE_RESULTS)/4_cts.odb RUN_LOG_NAME_STEM=views_ss VIEW_CORNER=SS && \
+	    $(LANE_VIEW_RUN) VIEW_ODB=$(LANE_RESULTS)/4_cts.odb RUN_LOG_NAME_STEM=views_ff VIEW_CORNER=FF"
+
+lane-views-final: lane-final
+	$(WLA_STAGE) --name lane-views-final --stamp $(call wla_stamp,wla_lane,views_final) \
+	  --inputs flow/common/write_views.tcl constraints/wla_lane/view.sdc $(LANE_FLOW_SDC) \
+	  --after $(call wla_stamp,wla_lane,final) \
+	  --results $(LANE_VIEW_FILES) \
+	    $(LANE_VIEWS)/wla_lane.v $(LANE_VIEWS)/wla_lane_SS.spef $(LANE_VIEWS)/wla_lane_FF.spef \
+	    $(LANE_VIEWS)/wla_lane_scan_chains.txt \
+	  -- sh -c "$(LANE_VIEW_RUN) VIEW_ODB=$(LANE_RESULTS)/6_final.odb RUN_LOG_NAME_STEM=views_final_ss VIEW_CORNER=SS \
+	      VIEW_SPEF=$(LANE_RESULTS)/6_final_SS.spef && \
+	    $(LANE_VIEW_RUN) VIEW_ODB=$(LANE_RESULTS)/6_final.odb RUN_LOG_NAME_STEM=views_final_ff VIEW_CORNER=FF \
+	      VIEW_SPEF=$(LANE_RESULTS)/6_final_FF.spef && \
+	    cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/wla_lane.v && \
+	    cp $(LANE_RESULTS)/6_final_SS.spef $(LANE_VIEWS)/wla_lane_SS.spef && \
+	    cp $(LANE_RESULTS)/6_final_FF.spef $(LANE_VIEWS)/wla_lane_FF.spef && \
+	    cp $(LANE_RESULTS)/scan_chains.txt $(LANE_VIEWS)/wla_lane_scan_chains.txt"
+
+# Scan shift through every lane chain on the final netlist
+LANE_SCAN = $(WLA_BUILD)/wla_lane/scan
+
+.PHONY: lane-scan-check lane-scan-check-fault
+lane-scan-check: lane-final
+	python3 scripts/check_scan_shift.py --netlist $(LANE_RESULTS)/6_final.v \
+	  --chains $(LANE_RESULTS)/scan_chains.txt --work $(LANE_SCAN)/final
+
+# The same shift on a copy with two scan inputs swapped must fail
+lane-scan-check-fault: lane-final
+	python3 scripts/break_scan_chain.py --netlist $(LANE_RESULTS)/6_final.v \
+	  --chains $(LANE_RESULTS)/scan_chains.txt --out $(LANE_SCAN)/broken.v
+	if python3 scripts/check_scan_shift.py --netlist $(LANE_SCAN)/broken.v \
+	  --chains $(LANE_RESULTS)/scan_chains.txt --work $(LANE_SCAN)/broken; then \
+	  echo "scan check: the broken chain passed"; exit 1; \
+	else echo "scan check: the broken chain is caught"; fi
+
+# IR feed points where the top's M7 straps land on the lane's M6 pins
+LANE_IR_SOURCES = $(WLA_BUILD)/wla_lane/ir/power_sources.toml
+
+.PHONY: lane-ir-sources lane-signoff
+lane-ir-sources:
+	python3 flow/wla_lane/ir_sources.py --lane 0 --out $(LANE_IR_SOURCES)
+
+# Full lane sign-off
+lane-signoff: lane-final lane-ir-sources
+	signoff run signoff/wla_lane.toml --out $(WLA_BUILD)/signoff/lane_full -j $(WLA_THREADS)

@@ -4,3 +4,10 @@ lane_place_01,3_3 global placement (functional SDC),-88.4,-141.0,2.1,0.0996,,162
 lane_place_02,3_5 detailed placement (240.0 x 127.98 um die),-117.0,-159.6,2.0,0.0989,,17435
 lane_place_02,3_5 detailed placement (250.0 x 133.38 um die),-123.6,-205.0,2.0,0.0989,,17429
 lane_place_03,3_5 detailed placement (250.0 x 133.38 um die),27.7,0.0,2.0,,,17762
+lane_cts_01,4_1 clock tree before repair (chains by location; hold repair stopped at RSZ-0060),-97.7,,-127.4,,,
+lane_route_01,4_1 clock tree after repair (chains by clock gate; gates in pairs),-13.3,-13.3,0.7,,,
+lane_route_01,5_1 global routing (banks in halves; stopped in extra iteration 13),,,,10519 cells,,
+lane_route_02,4_1 clock tree after repair (positions in pairs; scan_en buffered),-72.9,-96.6,-2.1,,,
+lane_route_02,5_1 global routing (positions in pairs; stopped in extra iteration 5),,,,10456 cells,,
+lane_route_03,4_1 clock tree after repair (soft blockages over the pin channels; density 0.68),-198.5,-2070.2,9.0,,,
+lane_route_03,5_1 global routing (soft blockages over the pin channels; stopped in extra iteration 6),,,,11756 cells,,

@@ -37,11 +37,13 @@ LEVELS = {
         "supply_pin_layers": {"M6"},
         "routing_layers": ("M2", "M5"),
         "non_scan_flops": [],
+        "scan_chains": 8,
     },
 }
 
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDFH")
+REPEATER = re.compile(r"^(BUF|INV|HB)")
 
 
 def dump(path):
@@ -76,7 +78,25 @@ def dump(path):
                 shapes.append({"layer": shape.getTechLayer().getName(), "box": box(shape)})
         pins.append({"name": term.getName(), "type": term.getSigType(), "shapes": shapes})
     rows = [box(row.getBBox()) for row in block.getRows()]
+
+    # Scan flops, repeaters and scan ports by net, for the chain trace
+    def net_of(inst, pin):
+        iterm = inst.findITerm(pin)
+        return iterm.getNet().getName() if iterm is not None and iterm.getNet() is not None else None
+
+    scan = {"flops": {}, "repeaters": [], "ports": {}}
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if SCAN_FLOP.match(master):
+            scan["flops"][inst.getName()] = {"si": net_of(inst, "SI"), "qn": net_of(inst, "QN")}
+        elif REPEATER.match(master):
+            scan["repeaters"].append({"in": net_of(inst, "A"), "out": net_of(inst, "Y"),
+                                      "inverting": master.startswith("INV")})
+    for term in block.getBTerms():
+        if term.getName().startswith("scan_"):
+            scan["ports"][term.getName()] = term.getNet().getName() if term.getNet() is not None else None
     print("DUMP " + json.dumps({
+        "scan": scan,
         "die": box(block.getDieArea()),
         "core": box(block.getCoreArea()),
         "cells": cells,
@@ -211,6 +231,64 @@ def check_scan(report, rules, design):
                  f"{len(flops) - len(plain)} of {len(flops)} flops are SDFH {' '.join(plain[:5])}")
 
 
+def trace_chains(scan, count):
+    """Follows each chain from scan_in[i] through repeaters and SI pins."""
+    loads = {}
+    for name, flop in scan["flops"].items():
+        loads.setdefault(flop["si"], []).append(("flop", name))
+    for repeater in scan["repeaters"]:
+        loads.setdefault(repeater["in"], []).append(("repeater", repeater))
+    chains = []
+    for index in range(count):
+        net = scan["ports"].get(f"scan_in[{index}]")
+        end = scan["ports"].get(f"scan_out[{index}]")
+        flops = []
+        while net is not None:
+            nets = [net]
+            following = []
+            while nets:
+                current = nets.pop()
+                for kind, item in loads.get(current, []):
+                    if kind == "flop":
+                        following.append(item)
+                    else:
+                        nets.append(item["out"])
+            if len(following) != 1 or len(flops) > len(scan["flops"]):
+                break
+            flops.append(following[0])
+            net = scan["flops"][following[0]]["qn"]
+        reached = net is not None and reaches(net, end, loads)
+        chains.append((flops, reached))
+    return chains
+
+
+def reaches(net, end, loads):
+    """Whether a net reaches the scan output through repeaters alone."""
+    nets = [net]
+    while nets:
+        current = nets.pop()
+        if current == end:
+            return True
+        nets.extend(item["out"] for kind, item in loads.get(current, []) if kind == "repeater")
+    return False
+
+
+def check_chains(report, rules, design):
+    scan = design["scan"]
+    count = rules["scan_chains"]
+    chains = trace_chains(scan, count)
+    lengths = [len(flops) for flops, _ in chains]
+    stitched = [name for flops, _ in chains for name in flops]
+    open_ends = [index for index, (_, reached) in enumerate(chains) if not reached]
+    report.check("scan chains", not open_ends and lengths and min(lengths) > 0,
+                 f"{count} chains of {min(lengths)} to {max(lengths)} flops"
+                 + (f", chains {open_ends} do not reach their scan_out" if open_ends else ""))
+    report.check("scan chain balance", max(lengths) - min(lengths) <= 1, f"lengths {' '.join(map(str, lengths))}")
+    missing = len(scan["flops"]) - len(set(stitched))
+    report.check("scan flops on a chain", missing == 0 and len(stitched) == len(set(stitched)),
+                 f"{len(set(stitched))} of {len(scan['flops'])} SDFH flops, each once")
+
+
 def main():
     if os.environ.get("CHECK_FLOORPLAN_DUMP"):
         dump(os.environ["CHECK_FLOORPLAN_DUMP"])
@@ -237,6 +315,7 @@ def main():
     check_macros(report, rules, design)
     check_pins(report, rules, design, settings)
     check_scan(report, rules, design)
+    check_chains(report, rules, design)
     print(f"check_floorplan: {'FAIL' if report.failures else 'pass'}, {report.failures} failed")
     return 1 if report.failures else 0
 

@@ -53,6 +53,9 @@ mkdir -p build/ci
 # reference model self-test
 step model python3 -m model.selftest
 
+# lane IR feed points, which the lane's sign-off configuration includes
+step lane_ir_sources make lane-ir-sources
+
 # bench and mutants at both levels
 step top_function signoff_only signoff/wla_top.toml lock,design,bench,mutants build/ci/top_function
 step lane_function signoff_only signoff/wla_lane.toml lock,design,bench,mutants build/ci/lane_function

@@ -1,6 +1,7 @@
 # Lane partition sign-off configuration
 name = "wla_lane"
-include = "signoff/wla_lane.limits.toml"
+# The IR feed points come from flow/wla_lane/ir_sources.py (make lane-ir-sources)
+include = ["signoff/wla_lane.limits.toml", "build/wla_lane/ir/power_sources.toml"]
 design = "designs/wla_lane.json"
 patience = 3
 
@@ -12,18 +13,29 @@ gds = "build/wla_lane/results/asap7/wla_lane/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/wla_lane/func.sdc"]
+corners = ["SS", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/wla_lane/shift.sdc"]
+corners = ["SS", "FF"]
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/wla_lane/capture.sdc"]
+corners = ["SS", "FF"]
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/wla_lane/mbist.sdc"]
+corners = ["SS", "FF"]
+
+# Power-virus activity. The SRAM Liberty gives less than the 2.4 mW per
+# fakeram_256x128 that the specification's IR budget assumes, so the
+# difference is added to each instance.
+[power]
+workload = "test=virus_workload"
+macro_mw.fakeram_256x128 = 1.6
 
 [[macro]]
 name = "fakeram_256x128"

@@ -12,8 +12,12 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drive and load every port. The timing views leave the inputs undriven,
+# because write_timing_model counts a driving cell into every arc and the
+# top's own driver stands at each pin.
+if {![info exists ::lane_view] || !$::lane_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Limit slew and fanout

@@ -14,11 +14,23 @@ foreach library $libraries {
   read_liberty $library
 }
 
-# Read the placed block and its functional constraints
+# Read the routed block, its parasitics at this corner and the view constraints
 read_db $::env(VIEW_ODB)
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Take extracted parasitics where the block is routed, else estimate them
+# from placement with the clocks propagated through the built tree
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+report_clock_min_period
+puts [format "VIEW %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Write the timing view and, once, the abstract
 file mkdir $::env(VIEW_DIR)

@@ -49,5 +49,9 @@ export MAX_ROUTING_LAYER = M5
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = flow/common/connect_supplies.tcl
+export PRE_RESIZE_TCL = flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and finishing
+include flow/wla_lane/backend.mk

@@ -11,8 +11,11 @@
 # Row of eight, unrotated, in mirrored pairs. In each pair the west SRAM
 # is flipped (MY), so both face the shared pin channel between them. The
 # pairs stand back to back and the outer ones flush with the core edge,
-# so no sliver of rows is left beside an SRAM. Bank 0 is the west half,
-# bank 1 the east half, positions 0 to 3 from west to east.
+# so no sliver of rows is left beside an SRAM. Each pair holds one
+# position of both banks, bank 0 to the west, positions 0 to 3 from west
+# to east. A position's write queue feeds the same word to both banks, so
+# its 128 data wires end in one pin channel and need not cross the SRAM
+# row, where M2 and M4 are blocked.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -20,12 +23,12 @@ set core [$block getCoreArea]
 set grid [$tech getManufacturingGrid]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# Find the SRAMs and order them by bank and position
+# Find the SRAMs and order them by position and bank
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set indices [regexp -all -inline {\d+} [string map {fakeram_256x128 {} 256x128 {}} [$inst getName]]]
-    lappend srams [list $indices [$inst getName] $inst]
+    lassign [regexp -all -inline {\d+} [string map {fakeram_256x128 {} 256x128 {}} [$inst getName]]] bank position
+    lappend srams [list [list $position $bank] [$inst getName] $inst]
   }
 }
 if {[llength $srams] != 8} {

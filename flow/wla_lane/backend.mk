@@ -1,0 +1,29 @@
+# Lane clock tree, routing and finishing settings
+
+# Clock tree
+# The tree is built on its own and timing is repaired in the hook, after
+# the port budgets have been set again against the built tree.
+# The tree builder takes the 67 clock gates for macro sinks. Clustered
+# four at a time over up to 168 um, the gated branches came 110 ps apart;
+# pairs within 30 um bring the spread at SS from 132 to 107 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+  -macro_clustering_size 2 -macro_clustering_max_diameter 30
+export PRE_CTS_TCL = flow/wla_lane/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/common/cts_repair.tcl
+export WLA_SDC_FILE = constraints/wla_lane/func.sdc
+
+# Repair margins
+# Hold inside a block reads 4 to 6 ps worse in flat timing than alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Global routing
+export POST_GLOBAL_ROUTE_TCL = flow/common/route_report.tcl
+
+# Detailed routing and filler cells
+export POST_DETAIL_ROUTE_TCL = flow/common/connect_supplies.tcl
+export POST_FILLCELL_TCL = flow/common/connect_supplies.tcl
+
+# Final database and parasitics
+export POST_FINAL_REPORT_TCL = flow/common/final_spef.tcl
