@@ -49,6 +49,7 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_PLACE_TCL = flow/wla_top/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/wla_top/report_place.tcl
 export PRE_RESIZE_TCL = flow/wla_top/scan_stitch.tcl
 

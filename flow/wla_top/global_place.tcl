@@ -1,0 +1,34 @@
+# Top global placement preparation
+
+set block [ord::get_db_block]
+
+# Keep port nets that only reach a lane as they are
+# The record pins stand on the north edge right above their lane's pins,
+# with no row between, so a port buffer there can only be placed far away,
+# and timing-driven placement stops with RSZ-2008 ("wire step options
+# empty") while it rebuffers one.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set lanes_only [expr {[llength $iterms] > 0}]
+  foreach iterm $iterms {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set lanes_only 0
+    }
+  }
+  if {$lanes_only} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Global placement: $kept port nets to lane pins kept unbuffered"
+
+# Keep the rel_ready net as it is
+# Its pin stands in the channel between lanes 1 and 2, and rebuffering its
+# port buffer stops with the same RSZ-2008. The net drives three gates of
+# the release logic, so it needs no repair.
+[[$block findBTerm rel_ready] getNet] setDoNotTouch 1
