@@ -15,8 +15,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R1
      - Arbitration at each crossbar destination makes a loop of valid, arbiter and hold enable that crosses the strip twice, about 1,036 ps against 915 ps.
      - high
-     - Requests go one cycle ahead of data, and four identical arbiter copies below the lanes compute the same grants, so no grant crosses the strip and back.
-     - Placed timing of the top at SS on the lane-0 to lane-3 crossbar paths (top placement run record)
+     - Requests go one cycle ahead of data. Four identical arbiter copies below the lanes take every request through registers of their own and compute the same grants, so no grant crosses the strip. The granted data goes from the source's holding entry through the destination's select straight into the lane's input register.
+     - An assertion in ``wla_xbar`` that the four copies agree, in every bench run. Placed timing of the top at SS on the lane-0 to lane-3 crossbar paths (top placement run record)
    * - R2
      - Commit-FIFO SRAMs at the centre of a 70 um band leave too few M4 and M6 tracks for about 1,072 crossbar bits plus control.
      - high
@@ -40,8 +40,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R6
      - After one 48-byte record, 32-byte records on all lanes start on an odd unit, so every unit needs its own transfer and one transfer per destination gives about 48 B a cycle.
      - high
-     - Each destination takes two transfers a cycle that write different SRAMs, with a write queue per SRAM position.
-     - ``odd32``, which prints ``grants_per_cycle``
+     - Each destination takes two transfers a cycle that write different SRAMs, with a write queue per SRAM position. The credits of each queue cover the four units in flight plus ``WQ_DEPTH``, so the rate does not depend on ``WQ_DEPTH``.
+     - ``odd32``, which prints ``grants_per_cycle``, and ``virus_workload``, both at ``WQ_DEPTH`` 1 to 4
    * - R7
      - A record ending at 2^40 has end LSN 0, so a plain comparison releases its tag before its segment is sealed and stalls the flush.
      - high

@@ -1,7 +1,7 @@
 Lane partition boundary
 =======================
 
-The lane ``wla_lane`` is hardened once and placed four times. Its ports are registered on both sides of the boundary, so every path between a lane and the top's band starts or ends at a flop next to the pin. A lane has no parameter that the top overrides, and it does not know its own index.
+The lane ``wla_lane`` is hardened once and placed four times. Its ports are registered inside the lane next to their pins, so every path between a lane and the top's band starts or ends at a flop next to the pin. A lane has no parameter that the top overrides, and it does not know its own index.
 
 All lane ports are on ``core_clk``. The lane's reset ``rst_sync_n`` is the top's synchronized ``core_rst_n``, already released on ``core_clk``. The lane registers it once more before use.
 
@@ -66,7 +66,7 @@ Ports
    * -
      - ``xbo_data[255:0]``
      - out
-     - Slot 0 (bits 127:0) holds the unit of the lower set mask bit, slot 1 the unit of the higher one.
+     - The unit of position p is in bits 128(p mod 2)+127 to 128(p mod 2), so an even position is always in the low half. The other half is free when the mask has one bit.
    * -
      - ``xbo_ack[15:0]``
      - in
@@ -74,7 +74,7 @@ Ports
    * - crossbar destination
      - ``xbi_valid[3:0]``
      - in
-     - Position p holds one unit to be written into SRAM position p.
+     - Position p holds one unit to be written into SRAM position p. The lane puts it into that position's write queue at the end of the cycle.
    * -
      - ``xbi_bank[3:0]``, ``xbi_row[31:0]``, ``xbi_src[7:0]``, ``xbi_data[511:0]``
      - in
@@ -115,9 +115,29 @@ Ports
 Write queue and credits
 -----------------------
 
-Each position of a lane has a write queue of ``WQ_DEPTH`` entries (the size parameter, 1 to 4, default 2). An entry holds bank, row, source lane and one unit. The crossbar in the top grants a unit to destination position p only while it holds a credit for that queue. It starts with ``WQ_DEPTH`` credits per queue, spends one per granted unit and gets one back with each ``xbi_written`` pulse. The lane writes the head of a queue into its SRAM in any cycle in which that bank is not being read for flush.
+Each SRAM position of a lane has a write queue of ``XBAR_LOOP + WQ_DEPTH`` entries, which is 6 with the planned ``WQ_DEPTH`` of 2. An entry holds bank, row, source lane and one unit. The queue entries are the lane's input registers for ``xbi_*``, so an arriving unit is written into the next free entry, and the lane writes the head of a queue into its SRAM in any cycle in which that bank is not being read for flush. With an empty queue a unit is written into its SRAM in the cycle after it arrives.
 
-``WQ_DEPTH`` is the default of the lane's parameter and of the top's credit count. Both take it from ``wla_pkg::WQ_DEPTH``, and the top never overrides the lane's parameter.
+The crossbar in the top grants a unit to destination position p only while it holds a credit for that queue. It starts with one credit for each queue entry, spends one per granted unit and gets one back with each ``xbi_written`` pulse. From a grant to the cycle in which its credit can be spent again takes ``XBAR_LOOP`` cycles, 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - The arbiter copies grant the unit and spend its credit.
+   * - 1
+     - The unit goes from the source's holding entry through the destination's select into the lane's queue entry.
+   * - 2
+     - The lane writes it into the SRAM and registers ``xbi_written``.
+   * - 3
+     - ``xbi_written`` crosses to every arbiter copy, which registers it.
+   * - 4
+     - The copies count the returned credit, which a grant in this cycle may already spend.
+
+The credits therefore cover the four units that one position can have in flight, plus ``WQ_DEPTH`` units of queue. A position takes a unit every cycle while its bank is free, and ``WQ_DEPTH`` sets how many flush-read conflicts it absorbs at that rate without slowing the crossbar. Because every credited unit has its own entry, no queue overflows, however long the writes wait.
+
+``WQ_DEPTH`` and ``XBAR_LOOP`` are taken from ``wla_pkg`` by the lane's parameter default and by the top's credit count, and the top never overrides the lane's parameter.
 
 Reservation and done
 --------------------
@@ -181,10 +201,16 @@ Module files
      - Link returns, boundary stripe, 512-bit egress beats.
    * - ``wla_xbar``
      - top
-     - Source holding registers, replicated arbiters, destination registers, credits, acks.
+     - Four arbiter copies, source buffers and destination selects, acknowledgments, the check that the copies agree.
    * - ``wla_xbar_arbiter``
      - top
-     - One copy of the round-robin arbiter.
+     - One copy of the round-robin arbiter, with its own request registers, the holding state of every source, and the credits.
+   * - ``wla_xbar_source``
+     - top
+     - Two holding entries of one source and the drive of its bus.
+   * - ``wla_xbar_dest``
+     - top
+     - Selects of one destination, from the four buses into the lane's input registers.
    * - ``wla_scoreboard``
      - top
      - Outstanding segments, acknowledgment checks, durable watermark.

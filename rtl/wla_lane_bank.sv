@@ -31,19 +31,17 @@ module wla_lane_bank #(
   output logic [7:0]   mbist_fail
 );
 
+  // Every unit in flight on the crossbar holds a queue entry, so the queue
+  // covers the crossbar's credit loop and WQ_DEPTH more units for conflicts.
   localparam int ENTRY_W = 1 + 8 + 2 + 128;
-  localparam int PTR_W = WQ_DEPTH > 1 ? $clog2(WQ_DEPTH) : 1;
+  localparam int ENTRIES = wla_pkg::XBAR_LOOP + WQ_DEPTH;
+  localparam int PTR_W = $clog2(ENTRIES);
+  localparam int COUNT_W = $clog2(ENTRIES + 1);
 
-  logic [3:0]               arrival_valid;
-  logic [3:0]               arrival_clk;
-  logic [ENTRY_W-1:0]       arrival [4];
-
-  logic [ENTRY_W-1:0]       queue [4][WQ_DEPTH];
+  logic [ENTRY_W-1:0]       queue [4][ENTRIES];
   logic [PTR_W-1:0]         write_pointer [4];
   logic [PTR_W-1:0]         read_pointer [4];
-  logic [PTR_W:0]           count [4];
-  logic [3:0]               push;
-  logic [3:0]               pop;
+  logic [COUNT_W-1:0]       count [4];
   logic [3:0]               write;
 
   logic [ENTRY_W-1:0]       head [4];
@@ -86,34 +84,8 @@ module wla_lane_bank #(
     if (!advance) begin
       return pointer;
     end
-    return pointer == PTR_W'(WQ_DEPTH - 1) ? '0 : pointer + PTR_W'(1);
+    return pointer == PTR_W'(ENTRIES - 1) ? '0 : pointer + PTR_W'(1);
   endfunction
-
-  // Register the arriving units
-  for (genvar p = 0; p < 4; p++) begin : g_arrival
-    wla_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (xbi_valid[p]),
-      .test_en   (test_en),
-      .gated_clk (arrival_clk[p])
-    );
-
-    logic [ENTRY_W-1:0] value;
-
-    always_ff @(posedge arrival_clk[p]) begin
-      value <= {xbi_bank[p], xbi_row[8*p +: 8], xbi_src[2*p +: 2], xbi_data[128*p +: 128]};
-    end
-
-    assign arrival[p] = value;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrival_valid <= '0;
-    end else begin
-      arrival_valid <= xbi_valid;
-    end
-  end
 
   // Register the flush read request
   always_ff @(posedge clk) begin
@@ -176,25 +148,23 @@ module wla_lane_bank #(
   end
 
   // Write queue of each position
-  // The top sends a unit only against a credit, so a queue never overflows.
+  // Arriving units go straight into their entry, which is the lane's input
+  // register. The top sends a unit only against a credit, so a queue never
+  // overflows.
   for (genvar p = 0; p < 4; p++) begin : g_queue
-    logic [WQ_DEPTH-1:0] entry_clk;
+    logic [ENTRIES-1:0] entry_clk;
 
-    assign head_valid[p] = count[p] != 0 || arrival_valid[p];
-    assign head[p] = count[p] != 0 ? queue[p][read_pointer[p]] : arrival[p];
+    assign head_valid[p] = count[p] != 0;
+    assign head[p] = queue[p][read_pointer[p]];
     assign {head_bank[p], head_row[p], head_src[p], head_data[p]} = head[p];
 
     // A flush read of the same SRAM goes first, and MBIST owns every SRAM
     assign write[p] = head_valid[p] && !bist_en && !(head_bank[p] ? read_now[1][p] : read_now[0][p]);
 
-    // Queue an arrival unless it goes straight to the SRAM
-    assign push[p] = arrival_valid[p] && (count[p] != 0 || !write[p]);
-    assign pop[p] = write[p] && count[p] != 0;
-
-    for (genvar e = 0; e < WQ_DEPTH; e++) begin : g_entry
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       wla_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push[p] && write_pointer[p] == PTR_W'(e)),
+        .enable    (xbi_valid[p] && write_pointer[p] == PTR_W'(e)),
         .test_en   (test_en),
         .gated_clk (entry_clk[e])
       );
@@ -202,7 +172,7 @@ module wla_lane_bank #(
       logic [ENTRY_W-1:0] value;
 
       always_ff @(posedge entry_clk[e]) begin
-        value <= arrival[p];
+        value <= {xbi_bank[p], xbi_row[8*p +: 8], xbi_src[2*p +: 2], xbi_data[128*p +: 128]};
       end
 
       assign queue[p][e] = value;
@@ -214,9 +184,9 @@ module wla_lane_bank #(
         read_pointer[p] <= '0;
         count[p] <= '0;
       end else begin
-        write_pointer[p] <= step(write_pointer[p], push[p]);
-        read_pointer[p] <= step(read_pointer[p], pop[p]);
-        count[p] <= count[p] + (PTR_W+1)'(push[p]) - (PTR_W+1)'(pop[p]);
+        write_pointer[p] <= step(write_pointer[p], xbi_valid[p]);
+        read_pointer[p] <= step(read_pointer[p], write[p]);
+        count[p] <= count[p] + COUNT_W'(xbi_valid[p]) - COUNT_W'(write[p]);
       end
     end
   end

@@ -35,11 +35,11 @@ module wla_lane_packer (
   logic [2:0]        count;
   logic [2:0]        credits;
 
-  logic [127:0]      first_data;
   logic [12:0]       first_address;
   logic              first_last;
-  logic [127:0]      second_data;
   logic              second_last;
+  logic [2:0]        even_pointer;
+  logic [2:0]        odd_pointer;
   logic [1:0]        position;
   logic              paired;
   logic              transfer_ready;
@@ -74,9 +74,13 @@ module wla_lane_packer (
 
   // Read the two oldest units
   assign next_pointer = step(read_pointer, 2'd1);
-  assign {first_last, first_address, first_data} = slot[read_pointer];
-  assign second_data = slot[next_pointer][127:0];
+  assign {first_last, first_address} = slot[read_pointer][SLOT_W-1:128];
   assign second_last = slot[next_pointer][SLOT_W-1];
+
+  // Put each unit in the half of its position's parity
+  // The destination then takes position p from one half of every source bus.
+  assign even_pointer = first_address[0] ? next_pointer : read_pointer;
+  assign odd_pointer = first_address[0] ? read_pointer : next_pointer;
 
   // Pair a unit with the next one of its record in the same stripe
   assign position = first_address[1:0];
@@ -123,7 +127,7 @@ module wla_lane_packer (
     xbo_bank <= first_address[4];
     xbo_row <= first_address[12:5];
     xbo_mask <= paired ? 4'b0011 << position : 4'b0001 << position;
-    xbo_data <= {second_data, first_data};
+    xbo_data <= {slot[odd_pointer][127:0], slot[even_pointer][127:0]};
     sent_last <= first_last || (paired && second_last);
   end
 

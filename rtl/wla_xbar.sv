@@ -20,30 +20,17 @@ module wla_xbar (
   input  logic [31:0]    xbi_written_src
 );
 
-  logic [3:0]    request_valid;
-  logic [7:0]    request_lane;
-  logic [15:0]   request_mask;
-  logic [3:0]    source_grant;
+  logic [3:0]    take;
+  logic [3:0]    tail;
+  logic [3:0]    grant;
+  logic [3:0]    head;
+  logic [15:0]   capture_valid;
+  logic [63:0]   capture_select;
+  logic [31:0]   capture_source;
   logic [3:0]    bus_bank;
   logic [31:0]   bus_row;
   logic [1023:0] bus_data;
-  logic [15:0]   capture_valid;
-  logic [31:0]   capture_source;
-  logic [15:0]   written;
-  logic [31:0]   written_source;
-
-  // Register write reports below each destination
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      written <= '0;
-    end else begin
-      written <= xbi_written;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    written_source <= xbi_written_src;
-  end
+  logic [131:0]  copy_state [4];
 
   // Return acknowledgments below each source
   always_ff @(posedge clk) begin
@@ -52,7 +39,7 @@ module wla_xbar (
     end else begin
       for (int s = 0; s < 4; s++) begin
         for (int q = 0; q < 16; q++) begin
-          xbo_ack[16*s + q] <= written[q] && (written_source[2*q +: 2] == 2'(s));
+          xbo_ack[16*s + q] <= xbi_written[q] && (xbi_written_src[2*q +: 2] == 2'(s));
         end
       end
     end
@@ -60,48 +47,49 @@ module wla_xbar (
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
 
-    // Hold requests below the source
-    wla_xbar_source u_source (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .test_en       (test_en),
-      .in_valid      (xbo_valid[i]),
-      .in_ready      (xbo_ready[i]),
-      .in_lane       (xbo_lane[2*i +: 2]),
-      .in_bank       (xbo_bank[i]),
-      .in_row        (xbo_row[8*i +: 8]),
-      .in_mask       (xbo_mask[4*i +: 4]),
-      .in_data       (xbo_data[256*i +: 256]),
-      .request_valid (request_valid[i]),
-      .request_lane  (request_lane[2*i +: 2]),
-      .request_mask  (request_mask[4*i +: 4]),
-      .grant         (source_grant[i]),
-      .bus_bank      (bus_bank[i]),
-      .bus_row       (bus_row[8*i +: 8]),
-      .bus_data      (bus_data[256*i +: 256])
-    );
-
     // Arbitrate identically below every lane
     wla_xbar_arbiter #(
       .LANE (i)
     ) u_arbiter (
       .clk            (clk),
       .rst_n          (rst_n),
-      .request_valid  (request_valid),
-      .request_lane   (request_lane),
-      .request_mask   (request_mask),
-      .written        (written),
-      .source_grant   (source_grant[i]),
+      .test_en        (test_en),
+      .offer_valid    (xbo_valid),
+      .offer_lane     (xbo_lane),
+      .offer_mask     (xbo_mask),
+      .offer_written  (xbi_written),
+      .source_ready   (xbo_ready[i]),
+      .source_take    (take[i]),
+      .source_tail    (tail[i]),
+      .source_grant   (grant[i]),
+      .source_head    (head[i]),
       .capture_valid  (capture_valid[4*i +: 4]),
-      .capture_source (capture_source[8*i +: 8])
+      .capture_select (capture_select[16*i +: 16]),
+      .capture_source (capture_source[8*i +: 8]),
+      .state          (copy_state[i])
     );
 
-    // Capture units below the destination
+    // Hold transfers below the source
+    wla_xbar_source u_source (
+      .clk      (clk),
+      .test_en  (test_en),
+      .in_bank  (xbo_bank[i]),
+      .in_row   (xbo_row[8*i +: 8]),
+      .in_data  (xbo_data[256*i +: 256]),
+      .take     (take[i]),
+      .tail     (tail[i]),
+      .grant    (grant[i]),
+      .head     (head[i]),
+      .bus_bank (bus_bank[i]),
+      .bus_row  (bus_row[8*i +: 8]),
+      .bus_data (bus_data[256*i +: 256])
+    );
+
+    // Select units below the destination
     wla_xbar_dest u_dest (
       .clk            (clk),
-      .rst_n          (rst_n),
-      .test_en        (test_en),
       .capture_valid  (capture_valid[4*i +: 4]),
+      .capture_select (capture_select[16*i +: 16]),
       .capture_source (capture_source[8*i +: 8]),
       .bus_bank       (bus_bank),
       .bus_row        (bus_row),
@@ -112,6 +100,32 @@ module wla_xbar (
       .xbi_src        (xbi_src[8*i +: 8]),
       .xbi_data       (xbi_data[512*i +: 512])
     );
+  end
+
+  // Check that the arbiter copies agree
+  // A held request counts only while its entry waits, since entries that
+  // were never written start unknown.
+  always_ff @(posedge clk) begin
+    logic [131:0] reference;
+    logic [131:0] other;
+    if (rst_n) begin
+      reference = copy_state[0];
+      for (int s = 0; s < 4; s++) begin
+        if (!reference[2*s + reference[32 + s]]) begin
+          reference[8 + 6*s +: 6] = '0;
+        end
+      end
+      for (int i = 1; i < 4; i++) begin
+        other = copy_state[i];
+        for (int s = 0; s < 4; s++) begin
+          if (!other[2*s + other[32 + s]]) begin
+            other[8 + 6*s +: 6] = '0;
+          end
+        end
+        assert (other == reference)
+        else $error("crossbar arbiter copy %0d differs from copy 0", i);
+      end
+    end
   end
 
 endmodule

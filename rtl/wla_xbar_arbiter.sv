@@ -4,86 +4,163 @@ module wla_xbar_arbiter #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [3:0]  request_valid,
-  input  logic [7:0]  request_lane,
-  input  logic [15:0] request_mask,
-  input  logic [15:0] written,
+  input  logic        test_en,
+  input  logic [3:0]  offer_valid,
+  input  logic [7:0]  offer_lane,
+  input  logic [15:0] offer_mask,
+  input  logic [15:0] offer_written,
+  output logic        source_ready,
+  output logic        source_take,
+  output logic        source_tail,
   output logic        source_grant,
+  output logic        source_head,
   output logic [3:0]  capture_valid,
-  output logic [7:0]  capture_source
+  output logic [15:0] capture_select,
+  output logic [7:0]  capture_source,
+  output logic [131:0] state
 );
 
   import wla_pkg::*;
 
-  localparam int CREDIT_W = $clog2(WQ_DEPTH + 1);
+  localparam int CREDITS = XBAR_LOOP + WQ_DEPTH;
+  localparam int CREDIT_W = $clog2(CREDITS + 1);
 
-  logic [CREDIT_W-1:0] credit [16];
+  logic [1:0]          waiting [4];
+  logic [1:0]          waiting_next [4];
+  logic [3:0]          head;
+  logic [3:0]          tail;
+  logic [3:0]          ready;
+  logic [3:0]          take;
+  logic [1:0]          entry_lane [4][2];
+  logic [3:0]          entry_mask [4][2];
+  logic [7:0]          entry_clk;
+  logic [15:0]         written;
   logic [1:0]          pointer [4];
+  logic [CREDIT_W-1:0] credit [16];
+
+  logic [3:0]          request_valid;
+  logic [1:0]          request_lane [4];
+  logic [3:0]          request_mask [4];
   logic [3:0]          grant [4];
   logic [3:0]          first [4];
   logic [3:0]          used [4];
-  logic [3:0]          source_granted;
+  logic [3:0]          granted;
+  logic [3:0]          overlap [4];
 
-  // Round-robin pick, one-hot
-  function automatic logic [3:0] pick(input logic [3:0] request, input logic [1:0] start);
-    logic [3:0] result;
-    logic [1:0] index;
-    result = '0;
-    for (int i = 3; i >= 0; i--) begin
-      index = start + 2'(i);
-      if (request[index]) begin
-        result = '0;
-        result[index] = 1'b1;
+  // Copy the request of every source as its holding entry takes it
+  // Every copy sees the same lane outputs and keeps the same ready, so the
+  // copies stay equal without a grant crossing the strip.
+  assign take = offer_valid & ready;
+
+  for (genvar s = 0; s < 4; s++) begin : g_source
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      wla_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (take[s] && tail[s] == 1'(e)),
+        .test_en   (test_en),
+        .gated_clk (entry_clk[2*s + e])
+      );
+
+      logic [5:0] value;
+
+      always_ff @(posedge entry_clk[2*s + e]) begin
+        value <= {offer_lane[2*s +: 2], offer_mask[4*s +: 4]};
+      end
+
+      assign {entry_lane[s][e], entry_mask[s][e]} = value;
+    end
+
+    assign request_valid[s] = waiting[s][head[s]];
+    assign request_lane[s] = entry_lane[s][head[s]];
+    assign request_mask[s] = entry_mask[s][head[s]];
+  end
+
+  // Find sources whose requests share a position
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        overlap[s][j] = (request_mask[s] & request_mask[j]) != '0;
       end
     end
-    return result;
-  endfunction
+  end
 
   // Arbitrate every destination
+  // Priority starts at the pointer. A source is granted unless a candidate
+  // ahead of it wants one of its positions, so grants never share a
+  // position and the first candidate is always granted.
   always_comb begin
     logic [3:0] candidate;
-    logic [3:0] second;
-    logic [3:0] first_mask;
+    logic       ahead;
 
-    source_granted = '0;
+    granted = '0;
     for (int d = 0; d < 4; d++) begin
 
       // Match destination and credits, counting a credit returned this cycle
       for (int s = 0; s < 4; s++) begin
-        candidate[s] = request_valid[s] && (request_lane[2*s +: 2] == 2'(d));
+        candidate[s] = request_valid[s] && (request_lane[s] == 2'(d));
         for (int p = 0; p < 4; p++) begin
-          if (request_mask[4*s + p] && (credit[4*d + p] == '0) && !written[4*d + p]) begin
+          if (request_mask[s][p] && (credit[4*d + p] == '0) && !written[4*d + p]) begin
             candidate[s] = 1'b0;
           end
         end
       end
 
-      // Pick the first source
-      first[d] = pick(candidate, pointer[d]);
-      first_mask = '0;
+      // Grant candidates that no candidate ahead of them blocks
       for (int s = 0; s < 4; s++) begin
-        if (first[d][s]) begin
-          first_mask = request_mask[4*s +: 4];
+        first[d][s] = candidate[s];
+        grant[d][s] = candidate[s];
+        for (int j = 0; j < 4; j++) begin
+          ahead = j != s && 2'(j - pointer[d]) < 2'(s - pointer[d]);
+          if (ahead && candidate[j]) begin
+            first[d][s] = 1'b0;
+            if (overlap[s][j]) begin
+              grant[d][s] = 1'b0;
+            end
+          end
         end
       end
-
-      // Pick a second source on other positions
-      for (int s = 0; s < 4; s++) begin
-        if (first[d][s] || ((request_mask[4*s +: 4] & first_mask) != '0)) begin
-          candidate[s] = 1'b0;
-        end
-      end
-      second = pick(candidate, pointer[d]);
-      grant[d] = first[d] | second;
 
       // Collect positions in use
       used[d] = '0;
       for (int s = 0; s < 4; s++) begin
         if (grant[d][s]) begin
-          used[d] = used[d] | request_mask[4*s +: 4];
+          used[d] = used[d] | request_mask[s];
         end
       end
-      source_granted = source_granted | grant[d];
+      granted = granted | grant[d];
+    end
+  end
+
+  // Track the holding entries of every source
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      waiting_next[s] = waiting[s];
+      if (granted[s]) begin
+        waiting_next[s][head[s]] = 1'b0;
+      end
+      if (take[s]) begin
+        waiting_next[s][tail[s]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        waiting[s] <= '0;
+      end
+      head <= '0;
+      tail <= '0;
+      ready <= '0;
+      written <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        waiting[s] <= waiting_next[s];
+        ready[s] <= !(waiting_next[s][0] && waiting_next[s][1]);
+      end
+      head <= head ^ granted;
+      tail <= tail ^ take;
+      written <= offer_written;
     end
   end
 
@@ -106,24 +183,49 @@ module wla_xbar_arbiter #(
   always_ff @(posedge clk) begin
     for (int q = 0; q < 16; q++) begin
       if (!rst_n) begin
-        credit[q] <= CREDIT_W'(WQ_DEPTH);
+        credit[q] <= CREDIT_W'(CREDITS);
       end else begin
         credit[q] <= credit[q] - CREDIT_W'(used[q / 4][q % 4]) + CREDIT_W'(written[q]);
       end
     end
   end
 
-  // Select own source and destination
+  // Serve own source and destination
   always_comb begin
-    source_grant = source_granted[LANE];
+    source_ready = ready[LANE];
+    source_take = take[LANE];
+    source_tail = tail[LANE];
+    source_grant = granted[LANE];
+    source_head = head[LANE];
     capture_valid = used[LANE];
+    capture_select = '0;
     capture_source = '0;
     for (int p = 0; p < 4; p++) begin
       for (int s = 0; s < 4; s++) begin
-        if (grant[LANE][s] && request_mask[4*s + p]) begin
+        if (grant[LANE][s] && request_mask[s][p]) begin
+          capture_select[4*p + s] = 1'b1;
           capture_source[2*p +: 2] = 2'(s);
         end
       end
+    end
+  end
+
+  // Expose the registers for the check that the copies agree
+  always_comb begin
+    state = '0;
+    for (int s = 0; s < 4; s++) begin
+      state[2*s +: 2] = waiting[s];
+      state[8 + 6*s +: 6] = {request_lane[s], request_mask[s]};
+    end
+    state[32 +: 4] = head;
+    state[36 +: 4] = tail;
+    state[40 +: 4] = ready;
+    state[44 +: 16] = written;
+    for (int d = 0; d < 4; d++) begin
+      state[60 + 2*d +: 2] = pointer[d];
+    end
+    for (int q = 0; q < 16; q++) begin
+      state[68 + 4*q +: 4] = 4'(credit[q]);
     end
   end
 
