@@ -40,7 +40,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R6
      - After one 48-byte record, 32-byte records on all lanes start on an odd unit, so every unit needs its own transfer and one transfer per destination gives about 48 B a cycle.
      - high
-     - Each destination takes two transfers a cycle that write different SRAMs, with a write queue per SRAM position. The credits of each queue cover the four units in flight plus ``WQ_DEPTH``, so the rate does not depend on ``WQ_DEPTH``.
+     - Each destination takes transfers from several sources in one cycle if they write different SRAMs, one unit per SRAM position, with a write queue per position. The credits of each queue cover the four units in flight plus ``WQ_DEPTH``, so the rate does not depend on ``WQ_DEPTH``.
      - ``odd32``, which prints ``grants_per_cycle``, and ``virus_workload``, both at ``WQ_DEPTH`` 1 to 4
    * - R7
      - A record ending at 2^40 has end LSN 0, so a plain comparison releases its tag before its segment is sealed and stalls the flush.

@@ -127,7 +127,7 @@ Crossbar
 
 The crossbar in the top carries writes of up to two units of one stripe from the lane that built them to the lane that owns the stripe. Each source lane offers one transfer a cycle into two holding entries below it in the band. Four identical copies of a round-robin arbiter stand in the band, one below each lane. As a holding entry takes a transfer, every copy takes the transfer's request (destination lane and unit mask) from the lane's outputs into a register of its own, so requests go one cycle ahead of data. Every copy then computes the same grants in the same cycle from the same state. The source's copy drives the granted entry onto the source's bus in the next cycle, and the destination's copy sets the select through which that bus goes straight into the destination lane's input registers. No grant crosses the strip, and each source bus is registered only below its source. An assertion in the RTL checks in every simulation that the four copies hold the same state.
 
-A destination takes up to two transfers a cycle if they write different SRAMs. Records that start on an odd unit split most transfers into single units, and two transfers a destination keep four such lanes at full rate.
+A destination takes one unit a cycle at each SRAM position, so it takes transfers from several sources in one cycle if they write different SRAMs. Each copy orders the sources that ask for a destination in round-robin order, starting after the source that was first in the previous grant, and grants every source that has credits unless a source ahead of it that also has credits wants one of its SRAMs. Records that start on an odd unit split most transfers into single units, and several transfers a destination keep four such lanes at full rate.
 
 Credits per destination position bound what is sent to the lane's write queues. They cover the four units that the loop from grant to returned credit holds in flight plus ``WQ_DEPTH`` units of queue, and the queue has an entry for every credit (:doc:`partition`). A position therefore takes a unit every cycle while its bank is free, whatever ``WQ_DEPTH`` is. The destination reports each unit written into its bank, and the source lane counts these per destination and position. A lane reports a record as done once every unit of it is written.
 
@@ -173,7 +173,7 @@ SRAM power for IR is 2.4 mW for each 256x128 and 1.4 mW for each 256x64. Each SR
 Timing budgets
 --------------
 
-All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period, and the band registers the path on its side as well, with two exceptions in the crossbar. The data bus runs from a source's holding entry through a two-input select and the destination's four-input select into the destination lane. The longest, from below lane 0 to lane 3's pins, is about 750 um, or about 370 ps of buffered wire, and with clock-to-output and the selects it takes about 500 ps of the 566 ps that the lane's budget leaves outside the lane. The write reports go from a lane's pins into the arbiter copies' registers and, through one gate, into the acknowledgment registers below the source. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
+All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period. The band registers these paths on its side as well, except the crossbar's data bus, which runs from a source's holding entry through a two-input select and the destination's four-input select into the destination lane. The longest, from below lane 0 to lane 3's pins, is about 750 um, or about 370 ps of buffered wire, and with clock-to-output and the two selects it takes about 560 ps. That fits the period with margin, because inside the lane the path from the pins to the queue entries is only a buffer and a setup time, but it uses nearly all of the 566 ps that the lane's port budget leaves outside the lane. The crossbar's requests and write reports also cross the strip, from a lane's pins through a few gates into the registers of the arbiter copies and of the acknowledgments. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
 
 Test
 ----
