@@ -36,11 +36,10 @@ The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks
 Mutants
 -------
 
-The sign-off draw leaves three survivors at each level. These were worked through, and the ones below change nothing that the specification makes visible at the ports:
+The sign-off draw leaves three survivors of all kinds at each level, and two control survivors at the top and one in the lane. These were worked through, and the ones below change nothing that the specification makes visible at the ports:
 
-- A wrong reset value in a crossbar destination register gives one valid pulse while the lane behind it is still held in reset, so the lane drops it.
 - A commit-FIFO SRAM write enable stuck at 1 writes back the word just read, which the FIFO writes again before it is next read.
 - The first stage of the core reset synchronizer stuck at 1 releases the reset one cycle earlier. The specification does not fix the release latency.
-- An extra write in a lane bank writes the last unit again with the same data, and an extra read of the other bank during a flush only delays writes by a cycle.
+- An extra write in a lane bank writes the stale entry at the head of an empty write queue again, to the address that it already holds, and an extra read of the other bank during a flush only delays writes by a cycle.
 
-These stay open: a framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a write-slot compare in lane 1's request queue, and the lane's MBIST fail-flag logic, which only shows with a failing SRAM. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
+These stay open: a framer that ignores the packer's credit (the crossbar takes several transfers per destination, so the bench never holds the credit at zero long enough), a lost bit of the pointer to the second-oldest undone record in lane 1, the lane's MBIST fail-flag logic, which only shows with a failing SRAM, and an arbiter copy whose round-robin pointer ignores credits. The last one makes that copy's pointer differ from the other copies', which the RTL assertion that the copies agree reports at once, but sign-off runs its mutants without assertions, and the bench rarely has a candidate without credits at the head of the order while another source conflicts with it. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
