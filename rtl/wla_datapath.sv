@@ -41,21 +41,17 @@ module wla_datapath (
   output logic [13:0]    flush_length
 );
 
-  // Eleven gather slots cover the ten cycles from a freed slot to its refilled
-  // beat, plus the second stripe that an unaligned beat holds
-  localparam int SLOTS = 11;
-  localparam int SLOT_W = $clog2(SLOTS);
+  // Two gather slots a lane cover the eight cycles from a stripe's read to its
+  // beat, because a slot freed by a beat is read into again in the same cycle
+  localparam int LANE_SLOTS = 2;
 
-  logic              head_valid;
-  logic [3:0]        head_id;
-  logic [39:0]       head_start;
-  logic [13:0]       head_length;
-  logic              segment_take;
-  logic [1:0]        slot_release;
-  logic              issue_valid;
-  logic [SLOT_W-1:0] issue_slot;
-  logic [1:0]        issue_lane;
-  logic              issue_whole;
+  logic        head_valid;
+  logic [9:0]  head_units;
+  logic        segment_take;
+  logic [3:0]  lane_release;
+  logic        issue_valid;
+  logic [1:0]  issue_lane;
+  logic        issue_whole;
 
   // Crossbar
   wla_xbar u_xbar (
@@ -81,24 +77,20 @@ module wla_datapath (
 
   // Flush sequencer
   wla_flush_seq #(
-    .SLOTS (SLOTS)
+    .LANE_SLOTS (LANE_SLOTS)
   ) u_flush_seq (
     .clk          (core_clk),
     .rst_n        (rst_n),
     .test_en      (test_en),
     .seal_valid   (seal_valid),
-    .seal_id      (seal_id),
-    .seal_start   (seal_start),
-    .seal_length  (seal_length),
-    .undone_lsn   (undone_lsn),
+    .seal_start   (seal_start[18:4]),
+    .seal_units   (seal_length[13:4]),
+    .undone_lsn   (undone_lsn[18:4]),
     .segment_take (segment_take),
-    .slot_release (slot_release),
+    .lane_release (lane_release),
     .head_valid   (head_valid),
-    .head_id      (head_id),
-    .head_start   (head_start),
-    .head_length  (head_length),
+    .head_units   (head_units),
     .issue_valid  (issue_valid),
-    .issue_slot   (issue_slot),
     .issue_lane   (issue_lane),
     .issue_whole  (issue_whole),
     .flr_req      (flr_req),
@@ -108,7 +100,7 @@ module wla_datapath (
 
   // Flush gather and egress
   wla_flush_gather #(
-    .SLOTS (SLOTS)
+    .LANE_SLOTS (LANE_SLOTS)
   ) u_flush_gather (
     .clk             (core_clk),
     .rst_n           (rst_n),
@@ -116,15 +108,14 @@ module wla_datapath (
     .flr_valid       (flr_valid),
     .flr_data        (flr_data),
     .issue_valid     (issue_valid),
-    .issue_slot      (issue_slot),
     .issue_lane      (issue_lane),
     .issue_whole     (issue_whole),
     .head_valid      (head_valid),
-    .head_id         (head_id),
-    .head_start      (head_start),
-    .head_length     (head_length),
+    .head_units      (head_units),
+    .seal_valid      (seal_valid),
+    .seal_start      (seal_start),
     .segment_take    (segment_take),
-    .slot_release    (slot_release),
+    .lane_release    (lane_release),
     .flushed_valid   (flushed_valid),
     .flushed_id      (flushed_id),
     .flushed_end     (flushed_end),

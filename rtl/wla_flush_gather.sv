@@ -1,278 +1,302 @@
 // Flush gather and egress
 module wla_flush_gather #(
-  parameter int SLOTS = 12
+  parameter int LANE_SLOTS = 2
 ) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     test_en,
-  input  logic [3:0]               flr_valid,
-  input  logic [511:0]             flr_data,
-  input  logic                     issue_valid,
-  input  logic [$clog2(SLOTS)-1:0] issue_slot,
-  input  logic [1:0]               issue_lane,
-  input  logic                     issue_whole,
-  input  logic                     head_valid,
-  input  logic [3:0]               head_id,
-  input  logic [39:0]              head_start,
-  input  logic [13:0]              head_length,
-  output logic                     segment_take,
-  output logic [1:0]               slot_release,
-  output logic                     flushed_valid,
-  output logic [3:0]               flushed_id,
-  output logic [39:0]              flushed_end,
-  output logic                     flush_tvalid,
-  input  logic                     flush_tready,
-  output logic [511:0]             flush_tdata,
-  output logic [63:0]              flush_tkeep,
-  output logic                     flush_tlast,
-  output logic [3:0]               flush_seg_id,
-  output logic [39:0]              flush_start_lsn,
-  output logic [13:0]              flush_length
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_en,
+  input  logic [3:0]   flr_valid,
+  input  logic [511:0] flr_data,
+  input  logic         issue_valid,
+  input  logic [1:0]   issue_lane,
+  input  logic         issue_whole,
+  input  logic         head_valid,
+  input  logic [9:0]   head_units,
+  input  logic         seal_valid,
+  input  logic [39:0]  seal_start,
+  output logic         segment_take,
+  output logic [3:0]   lane_release,
+  output logic         flushed_valid,
+  output logic [3:0]   flushed_id,
+  output logic [39:0]  flushed_end,
+  output logic         flush_tvalid,
+  input  logic         flush_tready,
+  output logic [511:0] flush_tdata,
+  output logic [63:0]  flush_tkeep,
+  output logic         flush_tlast,
+  output logic [3:0]   flush_seg_id,
+  output logic [39:0]  flush_start_lsn,
+  output logic [13:0]  flush_length
 );
 
-  localparam int SLOT_W = $clog2(SLOTS);
+  localparam int SLOT_W = (LANE_SLOTS > 1) ? $clog2(LANE_SLOTS) : 1;
 
-  // A link returns unit u of a stripe LINK_LATENCY + 1 + u cycles after the request leaves
-  localparam int LINK_LATENCY = 3;
-  localparam int TRACK_DEPTH = LINK_LATENCY + 5;
-
-  logic [3:0]        link_valid;
-  logic [127:0]      link_data [4];
-  logic              track_valid [TRACK_DEPTH];
-  logic [SLOT_W-1:0] track_slot [TRACK_DEPTH];
-  logic [1:0]        track_lane [TRACK_DEPTH];
-  logic [3:0]        write_enable;
-  logic [SLOT_W-1:0] write_slot [4];
-  logic [127:0]      write_unit [4];
-  logic [127:0]      slot_unit [SLOTS][4];
-  logic [SLOTS-1:0]  complete;
-  logic [SLOTS-1:0]  whole;
-  logic              loaded;
-  logic              waiting;
-  logic              advance;
-  logic [3:0]        waiting_id;
-  logic [39:0]       waiting_start;
-  logic [13:0]       waiting_length;
-  logic [6:0]        waiting_beats_left;
-  logic              waiting_extra;
-  logic              waiting_tail_open;
-  logic [3:0]        segment_id;
-  logic [39:0]       segment_start;
-  logic [13:0]       segment_length;
+  logic [127:0]      slot_unit [4][LANE_SLOTS][4];
+  logic [1:0]        arrive_unit [4];
+  logic [SLOT_W-1:0] arrive_slot [4];
+  logic [SLOT_W-1:0] issue_slot [4];
+  logic [SLOT_W-1:0] read_slot [4];
+  logic              full [4][LANE_SLOTS];
+  logic              whole [4][LANE_SLOTS];
+  logic              fresh;
+  logic [7:4]        next_start;
+  logic              active;
+  logic              first_beat;
   logic [1:0]        offset;
+  logic [1:0]        lane;
   logic [6:0]        beats_left;
   logic              extra;
   logic              tail_open;
+  logic [9:0]        units;
   logic [8:0]        head_beats;
   logic [8:0]        head_stripes;
-  logic [SLOT_W-1:0] read_slot;
-  logic [SLOT_W-1:0] next_slot;
+  logic [1:0]        next_lane;
+  logic [1:0]        final_lane;
   logic              last_beat;
   logic              need_next;
+  logic              next_full;
+  logic              next_landed;
   logic              beat_ready;
-  logic              load_beat;
   logic              keep_stripe;
+  logic              push;
+  logic [3:0]        unit_select [4];
   logic [127:0]      native_unit [4];
   logic [511:0]      beat_data;
-  logic [63:0]       beat_keep;
+  logic [3:0]        beat_keep;
+  logic              skid_valid;
+  logic [511:0]      skid_data;
+  logic [3:0]        skid_keep;
+  logic              skid_last;
+  logic              skid_first;
+  logic [9:0]        skid_units;
+  logic              skid_clock;
+  logic              egress_load;
+  logic              egress_first;
+  logic [9:0]        egress_units;
   logic              egress_clock;
+  logic              header_clock;
 
-  // Register the links below each lane
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_valid <= '0;
-    end else begin
-      link_valid <= flr_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      link_data[l] <= flr_data[128*l +: 128];
-    end
-  end
-
-  // Track each read until its units return
-  assign track_valid[0] = issue_valid;
-  assign track_slot[0] = issue_slot;
-  assign track_lane[0] = issue_lane;
-
-  for (genvar j = 1; j < TRACK_DEPTH; j++) begin : g_track
+  // Land each returning unit in its lane's slot
+  // A lane returns the four units of a stripe in order, so a unit count and a
+  // slot pointer per lane place every unit without a tag.
+  for (genvar l = 0; l < 4; l++) begin : g_lane
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        track_valid[j] <= 1'b0;
+        arrive_unit[l] <= '0;
+        arrive_slot[l] <= '0;
+        issue_slot[l] <= '0;
+        read_slot[l] <= '0;
       end else begin
-        track_valid[j] <= track_valid[j-1];
+        if (flr_valid[l]) begin
+          arrive_unit[l] <= arrive_unit[l] + 2'd1;
+          if (arrive_unit[l] == 2'd3) begin
+            arrive_slot[l] <= (arrive_slot[l] == SLOT_W'(LANE_SLOTS - 1)) ? '0 : arrive_slot[l] + SLOT_W'(1);
+          end
+        end
+        if (issue_valid && (issue_lane == 2'(l))) begin
+          issue_slot[l] <= (issue_slot[l] == SLOT_W'(LANE_SLOTS - 1)) ? '0 : issue_slot[l] + SLOT_W'(1);
+        end
+        if (lane_release[l]) begin
+          read_slot[l] <= (read_slot[l] == SLOT_W'(LANE_SLOTS - 1)) ? '0 : read_slot[l] + SLOT_W'(1);
+        end
       end
     end
 
-    always_ff @(posedge clk) begin
-      track_slot[j] <= track_slot[j-1];
-      track_lane[j] <= track_lane[j-1];
-    end
-  end
-
-  // Route each returning unit to its slot
-  always_comb begin
-    for (int u = 0; u < 4; u++) begin
-      write_enable[u] = track_valid[LINK_LATENCY + 1 + u] && link_valid[track_lane[LINK_LATENCY + 1 + u]];
-      write_slot[u] = track_slot[LINK_LATENCY + 1 + u];
-      write_unit[u] = link_data[track_lane[LINK_LATENCY + 1 + u]];
-    end
-  end
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    for (genvar u = 0; u < 4; u++) begin : g_unit
-      logic unit_clock;
-
-      wla_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (write_enable[u] && (write_slot[u] == SLOT_W'(s))),
-        .test_en   (test_en),
-        .gated_clk (unit_clock)
-      );
-
-      logic [127:0] stored;
-
-      always_ff @(posedge unit_clock) begin
-        stored <= write_unit[u];
+    for (genvar k = 0; k < LANE_SLOTS; k++) begin : g_slot
+      // Mark the slot full once its last unit has landed
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          full[l][k] <= 1'b0;
+        end else if (flr_valid[l] && (arrive_unit[l] == 2'd3) && (arrive_slot[l] == SLOT_W'(k))) begin
+          full[l][k] <= 1'b1;
+        end else if (lane_release[l] && (read_slot[l] == SLOT_W'(k))) begin
+          full[l][k] <= 1'b0;
+        end
       end
 
-      assign slot_unit[s][u] = stored;
-    end
-  end
-
-  // Mark slots whose last unit has landed
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (!rst_n) begin
-        complete[s] <= 1'b0;
-      end else if (write_enable[3] && (write_slot[3] == SLOT_W'(s))) begin
-        complete[s] <= 1'b1;
-      end else if (load_beat && (slot_release != 2'd0) && (read_slot == SLOT_W'(s))) begin
-        complete[s] <= 1'b0;
-      end else if (load_beat && (slot_release == 2'd2) && (next_slot == SLOT_W'(s))) begin
-        complete[s] <= 1'b0;
+      // Note whether the whole stripe was written when it was read
+      always_ff @(posedge clk) begin
+        if (issue_valid && (issue_lane == 2'(l)) && (issue_slot[l] == SLOT_W'(k))) begin
+          whole[l][k] <= issue_whole;
+        end
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (issue_valid && (issue_slot == SLOT_W'(s))) begin
-        whole[s] <= issue_whole;
+      for (genvar u = 0; u < 4; u++) begin : g_unit
+        logic         unit_clock;
+        logic [127:0] stored;
+
+        wla_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (flr_valid[l] && (arrive_unit[l] == 2'(u)) && (arrive_slot[l] == SLOT_W'(k))),
+          .test_en   (test_en),
+          .gated_clk (unit_clock)
+        );
+
+        always_ff @(posedge unit_clock) begin
+          stored <= flr_data[128*l +: 128];
+        end
+
+        assign slot_unit[l][k][u] = stored;
       end
     end
   end
 
-  // Take the next segment to send
-  assign head_beats = 9'((15'(head_length) + 15'd63) >> 6);
-  assign head_stripes = 9'((15'({head_start[5:4], 4'b0000}) + 15'(head_length) + 15'd63) >> 6);
-
-  // Hold one segment ahead, so that segments follow without a gap
-  assign advance = !loaded || (load_beat && last_beat);
-  assign segment_take = head_valid && (!waiting || advance);
+  // Take the next segment when the last beat of this one goes
+  // Segments are contiguous, so each starts at the lane and unit where the
+  // one before it ended.
+  assign head_beats = 9'((10'(head_units) + 10'd3) >> 2);
+  assign head_stripes = 9'((11'(next_start[5:4]) + 11'(head_units) + 11'd3) >> 2);
+  assign segment_take = head_valid && (!active || (push && last_beat));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting <= 1'b0;
-      loaded <= 1'b0;
+      fresh <= 1'b1;
+      active <= 1'b0;
     end else begin
-      waiting <= segment_take || (waiting && !advance);
-      loaded <= waiting || !advance;
+      if (seal_valid && fresh) begin
+        fresh <= 1'b0;
+        next_start <= seal_start[7:4];
+      end
+      if (segment_take) begin
+        active <= 1'b1;
+        next_start <= next_start + head_units[3:0];
+      end else if (push && last_beat) begin
+        active <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (segment_take) begin
-      waiting_id <= head_id;
-      waiting_start <= head_start;
-      waiting_length <= head_length;
-      waiting_beats_left <= 7'(head_beats - 9'd1);
-      waiting_extra <= head_stripes != head_beats;
-      waiting_tail_open <= head_start[5:0] + 6'(head_length) != 6'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      segment_id <= waiting_id;
-      segment_start <= waiting_start;
-      segment_length <= waiting_length;
-      offset <= waiting_start[5:4];
-      beats_left <= waiting_beats_left;
-      extra <= waiting_extra;
-      tail_open <= waiting_tail_open;
-    end else if (load_beat) begin
+      first_beat <= 1'b1;
+      offset <= next_start[5:4];
+      lane <= next_start[7:6];
+      beats_left <= 7'(head_beats - 9'd1);
+      extra <= head_stripes != head_beats;
+      tail_open <= next_start[5:4] + head_units[1:0] != 2'd0;
+      units <= head_units;
+    end else if (push) begin
+      first_beat <= 1'b0;
+      lane <= lane + 2'd1;
       beats_left <= beats_left - 7'd1;
     end
   end
 
   // Build a beat from two adjacent stripes
-  assign next_slot = (read_slot == SLOT_W'(SLOTS - 1)) ? '0 : read_slot + SLOT_W'(1);
+  // Stripe S of the beat is in the oldest slot of its lane, and stripe S+1 in
+  // the oldest slot of the next lane, where it may still be landing.
+  assign next_lane = lane + 2'd1;
   assign last_beat = beats_left == '0;
+  // A last beat frees stripe S+1 as well, so it waits for that stripe in full.
   assign need_next = (offset != 2'd0) && !(last_beat && !extra);
-  assign beat_ready = loaded && complete[read_slot] && (!need_next || complete[next_slot]);
-  assign load_beat = beat_ready && (!flush_tvalid || flush_tready);
-  assign keep_stripe = whole[extra ? next_slot : read_slot] && tail_open;
+  assign next_full = full[next_lane][read_slot[next_lane]];
+  assign next_landed = next_full || (!last_beat && (arrive_slot[next_lane] == read_slot[next_lane]) && (arrive_unit[next_lane] >= offset));
+  assign beat_ready = active && full[lane][read_slot[lane]] && (!need_next || next_landed);
+  assign push = beat_ready && !skid_valid;
 
   always_comb begin
     for (int u = 0; u < 4; u++) begin
-      native_unit[u] = slot_unit[(2'(u) < offset) ? next_slot : read_slot][u];
+      unit_select[u] = '0;
+      unit_select[u][(2'(u) < offset) ? next_lane : lane] = 1'b1;
+      native_unit[u] = '0;
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < LANE_SLOTS; k++) begin
+          native_unit[u] = native_unit[u] | (slot_unit[l][k][u] & {128{unit_select[u][l] && (read_slot[l] == SLOT_W'(k))}});
+        end
+      end
     end
+    beat_data = '0;
     for (int p = 0; p < 4; p++) begin
-      beat_data[128*p +: 128] = native_unit[2'(p) + offset];
-      beat_keep[16*p +: 16] = {16{!last_beat || (segment_length[5:4] == 2'd0) || (2'(p) < segment_length[5:4])}};
+      for (int u = 0; u < 4; u++) begin
+        beat_data[128*p +: 128] = beat_data[128*p +: 128] | (native_unit[u] & {128{2'(p) + offset == 2'(u)}});
+      end
+      beat_keep[p] = !last_beat || (units[1:0] == 2'd0) || (2'(p) < units[1:0]);
     end
   end
 
-  // Free the stripes the beat used up
+  // Free the stripes the beat used up, keeping a shared last stripe
+  assign final_lane = extra ? next_lane : lane;
+  assign keep_stripe = tail_open && whole[final_lane][read_slot[final_lane]];
+
   always_comb begin
-    if (!load_beat) begin
-      slot_release = 2'd0;
-    end else if (!last_beat) begin
-      slot_release = 2'd1;
-    end else begin
-      slot_release = 2'd1 + 2'(extra) - 2'(keep_stripe);
+    lane_release = '0;
+    if (push) begin
+      lane_release[lane] = !(last_beat && !extra && keep_stripe);
+      lane_release[next_lane] = last_beat && extra && !keep_stripe;
     end
   end
 
+  // Register the egress at its pins, with one skid beat behind it
+  // The beat register is the only logic that sees flush_tready in the cycle
+  // it arrives: it holds the beat until accepted. Everything behind it moves
+  // on skid_valid, which is registered, and a beat pushed while the egress
+  // stalls waits in the skid register.
+  assign egress_load = (skid_valid || push) && (!flush_tvalid || flush_tready);
+  assign egress_first = skid_valid ? skid_first : first_beat;
+  assign egress_units = skid_valid ? skid_units : units;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_slot <= '0;
-    end else if (slot_release == 2'd1) begin
-      read_slot <= next_slot;
-    end else if (slot_release == 2'd2) begin
-      read_slot <= (next_slot == SLOT_W'(SLOTS - 1)) ? '0 : next_slot + SLOT_W'(1);
-    end
+  wla_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (push && flush_tvalid && !flush_tready),
+    .test_en   (test_en),
+    .gated_clk (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= beat_data;
+    skid_keep <= beat_keep;
+    skid_last <= last_beat;
+    skid_first <= first_beat;
+    skid_units <= units;
   end
 
-  // Hold the egress beat until accepted. flush_tready drives the gate enable
-  // and the ring pointers directly, so the beat register needs no skid copy.
   wla_clock_gate u_egress_gate (
     .clk       (clk),
-    .enable    (load_beat),
+    .enable    (egress_load),
     .test_en   (test_en),
     .gated_clk (egress_clock)
   );
 
   always_ff @(posedge egress_clock) begin
-    flush_tdata <= beat_data;
-    flush_tkeep <= beat_keep;
-    flush_tlast <= last_beat;
-    flush_seg_id <= segment_id;
-    flush_start_lsn <= segment_start;
-    flush_length <= segment_length;
+    for (int p = 0; p < 4; p++) begin
+      flush_tkeep[16*p +: 16] <= {16{skid_valid ? skid_keep[p] : beat_keep[p]}};
+    end
+    flush_tdata <= skid_valid ? skid_data : beat_data;
+    flush_tlast <= skid_valid ? skid_last : last_beat;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
       flushed_valid <= 1'b0;
     end else begin
-      flush_tvalid <= load_beat || (flush_tvalid && !flush_tready);
+      flush_tvalid <= skid_valid || push || (flush_tvalid && !flush_tready);
+      skid_valid <= (skid_valid || push) && flush_tvalid && !flush_tready;
       flushed_valid <= flush_tvalid && flush_tready && flush_tlast;
+    end
+  end
+
+  // Step the segment fields with each first beat
+  // The start LSN runs on from the first sealed segment, so the register at
+  // the pin holds the only full copy.
+  wla_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (seal_valid && fresh) || (egress_load && egress_first)),
+    .test_en   (test_en),
+    .gated_clk (header_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
+    if (!rst_n) begin
+      flush_seg_id <= '1;
+      flush_length <= '0;
+    end else if (seal_valid && fresh) begin
+      flush_start_lsn <= seal_start;
+    end else begin
+      flush_seg_id <= flush_seg_id + 4'd1;
+      flush_start_lsn <= flush_start_lsn + 40'(flush_length);
+      flush_length <= {egress_units, 4'b0000};
     end
   end
 
