@@ -50,7 +50,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R8
      - Reading a stripe shared by two segments twice costs its lane's link four cycles, and partial beats cap the flush below 64 B a cycle.
      - medium
-     - The boundary stripe is read once and kept in the gather stage when that is safe (see C1). The flush figure counts valid bytes, and the specification states L / ceil(L/64) as the sustained rate.
+     - The boundary stripe is read once and kept in the gather stage when that is safe (see C1). It stays in its lane's gather slot until the second segment's first beat has used it. The flush figure counts valid bytes, and the specification states L / ceil(L/64) as the sustained rate.
      - ``virus_workload``, which prints ``flush_bytes_per_cycle``
    * - R9
      - With 32-byte commit records, two entry writes and two refill reads a cycle use all four single-port SRAMs, and 1,024 entries cover only about 512 cycles.
@@ -60,7 +60,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R10
      - A timer seal ends segment k 48 B into a stripe that an 8 KB record of segment k+1 starts in. A stripe-level gate holds segment k's last beat, and its commits, for about 512 cycles.
      - medium
-     - The flush gate works per unit of the segment being flushed.
+     - The flush gate works per unit of the segment being flushed. It compares LSN bits 18 to 4 serially, which is exact because every segment that waits for flush lies within the 128 KB buffer.
      - ``timer_long``
    * - R11
      - A core reset alone with 16 segments awaiting acknowledgment frees every ID. A new segment reuses ID 0, and the pending acknowledgment of the old ID 0 releases tags whose data is not durable.

@@ -131,6 +131,8 @@ Flush read
 
 The flush sequencer reads stripes in LSN order, one a cycle across the lanes, so each lane gets at most one request every four cycles. A read has priority over writes to the same bank in that cycle. The lane returns the four units over ``flr_data`` in the following cycles.
 
+The top writes each returning unit straight from the lane's ``flr_data`` register into a gather slot of that lane, with no register of its own in between. It places the units by counting ``flr_valid`` beats, so a lane must return exactly four beats for each request, units 0 to 3 in order.
+
 Module files
 ------------
 
@@ -175,10 +177,10 @@ Module files
      - Segment table, timer, segment ID use.
    * - ``wla_flush_seq``
      - top
-     - Oldest undone LSN, flush gate, stripe read requests.
+     - Queue of sealed segment lengths, flush gate, free gather slots per lane, stripe read requests.
    * - ``wla_flush_gather``
      - top
-     - Link returns, boundary stripe, 512-bit egress beats.
+     - Two stripe slots per lane, boundary stripe, 512-bit egress beats, skid register.
    * - ``wla_xbar``
      - top
      - Source holding registers, replicated arbiters, destination registers, credits, acks.

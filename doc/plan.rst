@@ -136,6 +136,12 @@ The flush sequencer takes sealed segments in order and reads their stripes in LS
 
 A stripe shared by two segments is read once for the first segment. Its units of the second segment are kept in the gather stage only if they were already below the oldest undone record when the stripe was read. Otherwise the stripe is read again once those units are done, so a kept copy never holds data from before the second segment's write. The gather stage builds 512-bit beats packed from the segment's start, and the sustained rate is L / ceil(L/64) bytes a cycle for segments of L bytes. A flush read has priority over a write to the same bank, and the write queue absorbs the delay. The buffer space of a segment is free once its last beat is accepted.
 
+The sequencer keeps only the length of each sealed segment. Segment IDs are issued in sequence and each segment starts where the one before it ended, so the flush side counts IDs and adds lengths, starting from the start LSN of the first segment sealed after a core reset.
+
+The gather stage holds two stripes for each lane. Each unit that a lane returns is written straight into one of that lane's two slots, so the lane's output register is the only register on the link. A beat takes the oldest stripe of one lane and the oldest of the next, and a slot is freed when its stripe is used up, which for a kept stripe is after the second segment's first beat. The sequencer reads into a freed slot in the same cycle, so the eight cycles from a read to its beat fit in two slots a lane at one stripe a cycle.
+
+The egress beat register at the pins holds each beat until it is accepted. A skid register behind it takes the beat that was already on its way when ``flush_tready`` fell. Only these two registers and the valid flags beside them see ``flush_tready`` in the cycle it arrives. The gather and the sequencer move on registered state, so no path runs from the pin into their pointers or credits.
+
 Acknowledgment and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -48,6 +48,11 @@ module wla_flush_gather #(
   logic              extra;
   logic              tail_open;
   logic [9:0]        units;
+  logic [3:0]        turn [4];
+  logic              pick [4][4][LANE_SLOTS];
+  logic [1:0]        lane_after;
+  logic [1:0]        offset_after;
+  logic [SLOT_W-1:0] read_slot_after [4];
   logic [8:0]        head_beats;
   logic [8:0]        head_stripes;
   logic [1:0]        next_lane;
@@ -59,7 +64,6 @@ module wla_flush_gather #(
   logic              beat_ready;
   logic              keep_stripe;
   logic              push;
-  logic [3:0]        unit_select [4];
   logic [127:0]      native_unit [4];
   logic [511:0]      beat_data;
   logic [3:0]        beat_keep;
@@ -175,6 +179,11 @@ module wla_flush_gather #(
       extra <= head_stripes != head_beats;
       tail_open <= next_start[5:4] + head_units[1:0] != 2'd0;
       units <= head_units;
+      for (int p = 0; p < 4; p++) begin
+        for (int u = 0; u < 4; u++) begin
+          turn[p][u] <= 2'(p) + next_start[5:4] == 2'(u);
+        end
+      end
     end else if (push) begin
       first_beat <= 1'b0;
       lane <= lane + 2'd1;
@@ -184,33 +193,55 @@ module wla_flush_gather #(
 
   // Build a beat from two adjacent stripes
   // Stripe S of the beat is in the oldest slot of its lane, and stripe S+1 in
-  // the oldest slot of the next lane, where it may still be landing.
+  // the oldest slot of the next lane, where it may still be landing. The unit
+  // and turn selects are registered one-hot, a cycle ahead of their use.
   assign next_lane = lane + 2'd1;
   assign last_beat = beats_left == '0;
-  // A last beat frees stripe S+1 as well, so it waits for that stripe in full.
+  // A last beat that frees stripe S+1 as well waits for that stripe in full.
   assign need_next = (offset != 2'd0) && !(last_beat && !extra);
   assign next_full = full[next_lane][read_slot[next_lane]];
-  assign next_landed = next_full || (!last_beat && (arrive_slot[next_lane] == read_slot[next_lane]) && (arrive_unit[next_lane] >= offset));
+  assign next_landed = next_full || ((!last_beat || keep_stripe) && (arrive_slot[next_lane] == read_slot[next_lane]) && (arrive_unit[next_lane] >= offset));
   assign beat_ready = active && full[lane][read_slot[lane]] && (!need_next || next_landed);
   assign push = beat_ready && !skid_valid;
 
   always_comb begin
     for (int u = 0; u < 4; u++) begin
-      unit_select[u] = '0;
-      unit_select[u][(2'(u) < offset) ? next_lane : lane] = 1'b1;
       native_unit[u] = '0;
       for (int l = 0; l < 4; l++) begin
         for (int k = 0; k < LANE_SLOTS; k++) begin
-          native_unit[u] = native_unit[u] | (slot_unit[l][k][u] & {128{unit_select[u][l] && (read_slot[l] == SLOT_W'(k))}});
+          native_unit[u] = native_unit[u] | (slot_unit[l][k][u] & {128{pick[u][l][k]}});
         end
       end
     end
     beat_data = '0;
     for (int p = 0; p < 4; p++) begin
       for (int u = 0; u < 4; u++) begin
-        beat_data[128*p +: 128] = beat_data[128*p +: 128] | (native_unit[u] & {128{2'(p) + offset == 2'(u)}});
+        beat_data[128*p +: 128] = beat_data[128*p +: 128] | (native_unit[u] & {128{turn[p][u]}});
       end
       beat_keep[p] = !last_beat || (units[1:0] == 2'd0) || (2'(p) < units[1:0]);
+    end
+  end
+
+  // Select each unit from the slots of the next cycle
+  assign lane_after = segment_take ? next_start[7:6] : lane + 2'(push);
+  assign offset_after = segment_take ? next_start[5:4] : offset;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      read_slot_after[l] = read_slot[l];
+      if (lane_release[l]) begin
+        read_slot_after[l] = (read_slot[l] == SLOT_W'(LANE_SLOTS - 1)) ? '0 : read_slot[l] + SLOT_W'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < LANE_SLOTS; k++) begin
+          pick[u][l][k] <= (2'(l) == ((2'(u) < offset_after) ? lane_after + 2'd1 : lane_after)) && (read_slot_after[l] == SLOT_W'(k));
+        end
+      end
     end
   end
 
