@@ -61,7 +61,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A timer seal ends segment k 48 B into a stripe that an 8 KB record of segment k+1 starts in. A stripe-level gate holds segment k's last beat, and its commits, for about 512 cycles.
      - medium
      - The flush gate works per unit of the segment being flushed. It compares LSN bits 18 to 4 serially, which is exact because every segment that waits for flush lies within the 128 KB buffer.
-     - ``timer_long``
+     - ``timer_long``, and ``lsn_wrap`` for the comparison across the wrap
    * - R11
      - A core reset alone with 16 segments awaiting acknowledgment frees every ID. A new segment reuses ID 0, and the pending acknowledgment of the old ID 0 releases tags whose data is not durable.
      - high
