@@ -310,20 +310,20 @@ module wla_flush_gather #(
 
   // Step the segment fields with each first beat
   // The start LSN runs on from the first sealed segment, so the register at
-  // the pin holds the only full copy.
+  // the pin holds the only full copy. The first seal after reset sets the
+  // fields one segment back, so that its first beat steps them to ID 0.
   wla_clock_gate u_header_gate (
     .clk       (clk),
-    .enable    (!rst_n || (seal_valid && fresh) || (egress_load && egress_first)),
+    .enable    ((seal_valid && fresh) || (egress_load && egress_first)),
     .test_en   (test_en),
     .gated_clk (header_clock)
   );
 
   always_ff @(posedge header_clock) begin
-    if (!rst_n) begin
+    if (fresh) begin
       flush_seg_id <= '1;
-      flush_length <= '0;
-    end else if (seal_valid && fresh) begin
       flush_start_lsn <= seal_start;
+      flush_length <= '0;
     end else begin
       flush_seg_id <= flush_seg_id + 4'd1;
       flush_start_lsn <= flush_start_lsn + 40'(flush_length);
