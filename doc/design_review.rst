@@ -45,7 +45,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R7
      - A record ending at 2^40 has end LSN 0, so a plain comparison releases its tag before its segment is sealed and stalls the flush.
      - high
-     - Every LSN order is a serial comparison modulo 2^40. ``START_LSN`` sets the first LSN after reset.
+     - Every LSN order is a serial comparison modulo 2^40. Values that lie within 128 KB of the watermark or the tail (commit entries, segment ends, undone records) are compared on bits [17:4], which gives the same order. ``START_LSN`` sets the first LSN after reset.
      - ``lsn_wrap``, starting near 2^40
    * - R8
      - Reading a stripe shared by two segments twice costs its lane's link four cycles, and partial beats cap the flush below 64 B a cycle.
@@ -55,7 +55,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R9
      - With 32-byte commit records, two entry writes and two refill reads a cycle use all four single-port SRAMs, and 1,024 entries cover only about 512 cycles.
      - medium
-     - A fixed even-write, odd-read schedule per SRAM, a head buffer of at least eight entries with a bypass, and a stated acknowledgment latency of about 250 cycles for full rate.
+     - A fixed even-write, odd-read schedule per SRAM, a head buffer of eight entries (two behind each SRAM) with a bypass, and a stated acknowledgment latency of about 250 cycles for full rate.
      - ``virus_workload`` with out-of-order acknowledgments, ``backpressure`` with a full commit FIFO
    * - R10
      - A timer seal ends segment k 48 B into a stripe that an 8 KB record of segment k+1 starts in. A stripe-level gate holds segment k's last beat, and its commits, for about 512 cycles.

@@ -190,7 +190,7 @@ Module files
      - Outstanding segments, acknowledgment checks, durable watermark.
    * - ``wla_commit_fifo``
      - top
-     - Four 256x64 SRAMs, even-write odd-read schedule, head buffer with bypass.
+     - Four 256x64 SRAMs, even-write odd-read schedule, head buffer of two entries per SRAM with bypass.
    * - ``wla_release``
      - top
      - Release of up to four tags a cycle.

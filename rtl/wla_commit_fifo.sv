@@ -6,11 +6,12 @@ module wla_commit_fifo (
   input  logic         write_cycle,
   input  logic [3:0]   commit_valid,
   input  logic [95:0]  commit_tag,
-  input  logic [159:0] commit_end,
+  input  logic [55:0]  commit_end,
   input  logic [2:0]   pop_count,
-  output logic [3:0]   window_valid,
-  output logic [95:0]  window_tag,
-  output logic [159:0] window_end,
+  output logic [1:0]   head_bank,
+  output logic [3:0]   bank_valid,
+  output logic [95:0]  bank_tag,
+  output logic [55:0]  bank_end,
   input  logic         mbist_en,
   input  logic         mbist_ce,
   input  logic         mbist_we,
@@ -22,24 +23,25 @@ module wla_commit_fifo (
   output logic [3:0]   mbist_fail
 );
 
+  // An entry is a 24-bit tag and end LSN bits [17:4]. Waiting entries end
+  // at most 128 KB past the watermark, so these bits order them against it.
   localparam int SRAMS = 4;
+  localparam int ENTRY_W = 38;
   localparam int BUFFER_DEPTH = 8;
 
-  logic [10:0]      write_entry;
-  logic [10:0]      read_entry;
-  logic [2:0]       buffer_head;
+  logic [9:0]       write_entry;
+  logic [9:0]       read_entry;
+  logic [10:0]      stored;
   logic [3:0]       buffer_count;
-  logic [7:0][63:0] buffer;
   logic [3:0]       read_enable;
-  logic [3:0][7:0]  read_row;
-  logic [2:0]       read_count;
+  logic [7:0]       read_row;
   logic [1:0]       read_first;
+  logic [2:0]       read_count;
   logic [3:0][63:0] read_data;
 
-  // pack the granted commits in lane order
-  logic [3:0][1:0]  commit_rank;
-  logic [2:0]       batch_count;
-  logic [3:0][63:0] batch;
+  // rank the granted commits in lane order
+  logic [3:0][1:0] commit_rank;
+  logic [2:0]      batch_count;
 
   assign commit_rank[0] = 2'd0;
   assign commit_rank[1] = 2'(commit_valid[0]);
@@ -47,51 +49,40 @@ module wla_commit_fifo (
   assign commit_rank[3] = 2'(commit_valid[0]) + 2'(commit_valid[1]) + 2'(commit_valid[2]);
   assign batch_count = 3'(commit_valid[0]) + 3'(commit_valid[1]) + 3'(commit_valid[2]) + 3'(commit_valid[3]);
 
+  // route the commit of rank r to SRAM (entry + r) mod 4
+  logic [3:0]                    batch_hit;
+  logic [3:0][ENTRY_W-1:0]       batch_data;
+
   always_comb begin
-    batch = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (commit_valid[lane]) begin
-        batch[commit_rank[lane]] = batch[commit_rank[lane]] | {commit_tag[lane*24 +: 24], commit_end[lane*40 +: 40]};
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      batch_hit[sram] = 1'b0;
+      batch_data[sram] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (commit_valid[lane] && commit_rank[lane] == 2'(2'(sram) - write_entry[1:0])) begin
+          batch_hit[sram] = 1'b1;
+          batch_data[sram] = batch_data[sram] | {commit_tag[lane*24 +: 24], commit_end[lane*14 +: 14]};
+        end
       end
     end
   end
 
   // bypass the SRAMs while they hold nothing and the buffer has room
-  logic [10:0] stored;
-  logic        bypass;
+  logic bypass;
 
   assign bypass = batch_count != '0 && stored == '0 && read_count == '0 && 4'(batch_count) + buffer_count <= 4'(BUFFER_DEPTH);
-
-  // route each entry to SRAM n mod 4, row n / 4
-  logic [3:0]       write_enable;
-  logic [3:0][7:0]  write_row;
-  logic [3:0][63:0] write_data;
-
-  always_comb begin
-    for (int sram = 0; sram < SRAMS; sram++) begin
-      logic [1:0] offset;
-
-      offset = 2'(sram) - write_entry[1:0];
-      write_enable[sram] = !bypass && 3'(offset) < batch_count;
-      write_row[sram] = write_entry[9:2] + 8'(2'(sram) < write_entry[1:0]);
-      write_data[sram] = batch[offset];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_entry <= '0;
     end else begin
-      write_entry <= write_entry + 11'(batch_count);
+      write_entry <= write_entry + 10'(batch_count);
     end
   end
 
   // issue reads for the next cycle while the buffer has room
-  logic [3:0]      read_enable_next;
-  logic [3:0][7:0] read_row_next;
-  logic [3:0]      buffer_after;
-  logic [3:0]      buffer_free;
-  logic [2:0]      read_issue;
+  logic [3:0] buffer_after;
+  logic [3:0] buffer_free;
+  logic [2:0] read_issue;
 
   assign buffer_after = buffer_count - 4'(pop_count) + 4'(read_count);
   assign buffer_free = 4'(BUFFER_DEPTH) - buffer_after;
@@ -118,47 +109,58 @@ module wla_commit_fifo (
     end
   end
 
+  logic [3:0] read_enable_next;
+
+  always_comb begin
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      read_enable_next[sram] = 3'(2'(2'(sram) - read_entry[1:0])) < read_issue;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_entry <= '0;
       read_enable <= '0;
       read_count <= '0;
-      read_first <= '0;
     end else begin
-      read_entry <= read_entry + 11'(read_issue) + (bypass ? 11'(batch_count) : 11'd0);
+      read_entry <= read_entry + 10'(read_issue) + (bypass ? 10'(batch_count) : 10'd0);
       if (write_cycle) begin
         read_count <= read_issue;
-        read_first <= read_entry[1:0];
         read_enable <= read_enable_next;
       end
     end
   end
 
-  always_comb begin
-    for (int sram = 0; sram < SRAMS; sram++) begin
-      logic [1:0] offset;
-
-      offset = 2'(sram) - read_entry[1:0];
-      read_enable_next[sram] = 3'(offset) < read_issue;
-      read_row_next[sram] = read_entry[9:2] + 8'(2'(sram) < read_entry[1:0]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (write_cycle) begin
-      read_row <= read_row_next;
+      read_row <= read_entry[9:2];
+      read_first <= read_entry[1:0];
     end
   end
 
   // SRAMs write in the first cycle of a round and read in the second
+  logic [7:0] write_row;
+  logic [7:0] write_row_next;
+
+  assign write_row = write_entry[9:2];
+  assign write_row_next = write_entry[9:2] + 8'd1;
+
   for (genvar sram = 0; sram < SRAMS; sram++) begin : g_sram
+    logic       write_enable;
+    logic [7:0] sram_row;
+
+    // An entry placed before the write pointer's SRAM is on the next row.
+    assign write_enable = !bypass && batch_hit[sram];
+    assign sram_row = write_cycle ? (2'(sram) < write_entry[1:0] ? write_row_next : write_row)
+                                  : (2'(sram) < read_first ? read_row + 8'd1 : read_row);
+
     wla_sram_256x64 u_sram (
       .clk(clk),
       .test_en(test_en),
-      .ce(write_cycle ? write_enable[sram] : read_enable[sram]),
+      .ce(write_cycle ? write_enable : read_enable[sram]),
       .we(write_cycle),
-      .addr(write_cycle ? write_row[sram] : read_row[sram]),
-      .wdata(write_data[sram]),
+      .addr(sram_row),
+      .wdata({26'd0, batch_data[sram]}),
       .rdata(read_data[sram]),
       .mbist_en(mbist_en),
       .mbist_ce(mbist_ce),
@@ -168,55 +170,69 @@ module wla_commit_fifo (
     );
   end
 
-  // append read returns or bypassed entries behind the buffer
-  logic [2:0]       append_count;
-  logic [3:0][63:0] append_data;
-  logic [2:0]       buffer_tail;
-
-  assign append_count = bypass ? batch_count : (write_cycle ? read_count : 3'd0);
-  assign buffer_tail = buffer_head + buffer_count[2:0];
+  // Head buffer: two entries per SRAM, the older one in slot 0. Entries of
+  // SRAM n arrive in order, either from a read or bypassed, so each bank is
+  // a two-entry queue and the four bank heads are the four oldest entries.
+  logic [3:0] arrive;
+  logic [3:0] popped;
 
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      append_data[index] = bypass ? batch[index] : read_data[2'(read_first + 2'(index))];
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      arrive[sram] = bypass ? batch_hit[sram] : write_cycle && read_enable[sram];
+      popped[sram] = 3'(2'(2'(sram) - head_bank)) < pop_count;
     end
   end
 
-  logic [7:0][2:0] append_index;
+  for (genvar sram = 0; sram < SRAMS; sram++) begin : g_bank
+    logic [1:0]         offset;
+    logic               bank_full;
+    logic [ENTRY_W-1:0] incoming;
+    logic [ENTRY_W-1:0] head;
+    logic [ENTRY_W-1:0] second;
+    logic               head_clock;
+    logic               second_clock;
 
-  always_comb begin
-    for (int position = 0; position < BUFFER_DEPTH; position++) begin
-      append_index[position] = 3'(position) - buffer_tail;
-    end
-  end
+    // This bank holds the entries at offsets offset and offset + 4 from the head.
+    assign offset = 2'(sram) - head_bank;
+    assign bank_full = buffer_count > 4'(offset) + 4'd4;
+    assign incoming = bypass ? batch_data[sram] : read_data[sram][ENTRY_W-1:0];
 
-  for (genvar position = 0; position < BUFFER_DEPTH; position++) begin : g_buffer
-    always_ff @(posedge clk) begin
-      if (append_index[position] < append_count) begin
-        buffer[position] <= append_data[append_index[position][1:0]];
-      end
+    // The head loads on a pop or into an empty bank, and the second slot
+    // takes every arrival, which is don't-care when it lands in the head.
+    wla_clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (popped[sram] || (arrive[sram] && !bank_valid[sram])),
+      .test_en   (test_en),
+      .gated_clk (head_clock)
+    );
+
+    wla_clock_gate u_second_gate (
+      .clk       (clk),
+      .enable    (arrive[sram]),
+      .test_en   (test_en),
+      .gated_clk (second_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      head <= bank_full ? second : incoming;
     end
+
+    always_ff @(posedge second_clock) begin
+      second <= incoming;
+    end
+
+    assign bank_valid[sram] = buffer_count > 4'(offset);
+    assign bank_tag[sram*24 +: 24] = head[37:14];
+    assign bank_end[sram*14 +: 14] = head[13:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_head <= '0;
+      head_bank <= '0;
       buffer_count <= '0;
     end else begin
-      buffer_head <= buffer_head + pop_count;
-      buffer_count <= buffer_count - 4'(pop_count) + 4'(append_count);
-    end
-  end
-
-  // present the four oldest entries
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      logic [63:0] entry;
-
-      entry = buffer[3'(buffer_head + 3'(slot))];
-      window_valid[slot] = 4'(slot) < buffer_count;
-      window_tag[slot*24 +: 24] = entry[63:40];
-      window_end[slot*40 +: 40] = entry[39:0];
+      head_bank <= head_bank + 2'(pop_count);
+      buffer_count <= buffer_count - 4'(pop_count) + 4'(arrive[0]) + 4'(arrive[1]) + 4'(arrive[2]) + 4'(arrive[3]);
     end
   end
 

@@ -58,21 +58,22 @@ module wla_control (
   logic         id_free_next;
   logic         seal_now;
   logic [9:0]   seal_units;
-  logic [39:0]  segment_start;
   logic         open_current;
   logic         open_next;
   logic         round_first;
   logic [3:0]   commit_valid;
   logic [95:0]  commit_tag;
   logic [15:0]  retire;
-  logic [3:0]   window_valid;
-  logic [95:0]  window_tag;
-  logic [159:0] window_end;
+  logic [1:0]   head_bank;
+  logic [3:0]   bank_valid;
+  logic [95:0]  bank_tag;
+  logic [55:0]  bank_end;
   logic [2:0]   pop_count;
 
   wla_reserve u_reserve (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .lane_req_valid(lane_req_valid),
     .lane_req_units(lane_req_units),
     .lane_req_commit(lane_req_commit),
@@ -88,7 +89,6 @@ module wla_control (
     .id_free_next(id_free_next),
     .seal_now(seal_now),
     .seal_units(seal_units),
-    .segment_start(segment_start),
     .open_current(open_current),
     .open_next(open_next),
     .round_first(round_first),
@@ -102,7 +102,10 @@ module wla_control (
   wla_sealer u_sealer (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .round_first(round_first),
+    .load_start(load_start),
+    .start_lsn(start_lsn),
     .seal_timer(seal_timer),
     .seal_cmd(seal_cmd),
     .seal_request(seal_request),
@@ -110,7 +113,6 @@ module wla_control (
     .id_free_next(id_free_next),
     .seal_now(seal_now),
     .seal_units(seal_units),
-    .segment_start(segment_start),
     .open_current(open_current),
     .open_next(open_next),
     .retire(retire),
@@ -126,8 +128,9 @@ module wla_control (
   wla_undone u_undone (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .grant_valid(lane_gnt_valid),
-    .grant_units({lane_gnt_lsn[137:124], lane_gnt_lsn[97:84], lane_gnt_lsn[57:44], lane_gnt_lsn[17:4]}),
+    .grant_units({lane_gnt_lsn[136:124], lane_gnt_lsn[96:84], lane_gnt_lsn[56:44], lane_gnt_lsn[16:4]}),
     .lane_done(lane_done),
     .tail_lsn(tail_lsn),
     .undone_lsn(undone_lsn)
@@ -136,6 +139,7 @@ module wla_control (
   wla_scoreboard u_scoreboard (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .ack_valid(ack_valid),
     .ack_seg_id(ack_seg_id),
     .flushed_valid(flushed_valid),
@@ -158,11 +162,12 @@ module wla_control (
     .write_cycle(round_first),
     .commit_valid(commit_valid),
     .commit_tag(commit_tag),
-    .commit_end({tail_lsn, lane_gnt_lsn[159:40]}),
+    .commit_end({tail_lsn[17:4], lane_gnt_lsn[137:124], lane_gnt_lsn[97:84], lane_gnt_lsn[57:44]}),
     .pop_count(pop_count),
-    .window_valid(window_valid),
-    .window_tag(window_tag),
-    .window_end(window_end),
+    .head_bank(head_bank),
+    .bank_valid(bank_valid),
+    .bank_tag(bank_tag),
+    .bank_end(bank_end),
     .mbist_en(mbist_en),
     .mbist_ce(mbist_ce),
     .mbist_we(mbist_we),
@@ -177,9 +182,11 @@ module wla_control (
   wla_release u_release (
     .clk(core_clk),
     .rst_n(rst_n),
-    .window_valid(window_valid),
-    .window_tag(window_tag),
-    .window_end(window_end),
+    .test_en(test_en),
+    .head_bank(head_bank),
+    .bank_valid(bank_valid),
+    .bank_tag(bank_tag),
+    .bank_end(bank_end),
     .durable_lsn(durable_lsn),
     .pop_count(pop_count),
     .rel_valid(rel_valid),

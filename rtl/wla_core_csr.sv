@@ -180,15 +180,24 @@ module wla_core_csr (
   end
 
   // Register the status
+  // LSNs are whole units, so their low four bits are not stored.
+  logic [39:4] tail_copy;
+  logic [39:4] flushed_copy;
+  logic [39:4] durable_copy;
+
   always_ff @(posedge core_clk) begin
     in_reset <= !rst_n;
-    status_tail_lsn <= tail_lsn;
-    status_flushed_lsn <= flushed_lsn;
-    status_durable_lsn <= durable_lsn;
+    tail_copy <= tail_lsn[39:4];
+    flushed_copy <= flushed_lsn[39:4];
+    durable_copy <= durable_lsn[39:4];
     open_segment <= open_seg_id;
-    empty <= status_flushed_lsn == status_tail_lsn;
-    durable <= status_durable_lsn == status_tail_lsn;
+    empty <= flushed_copy == tail_copy;
+    durable <= durable_copy == tail_copy;
   end
+
+  assign status_tail_lsn = {tail_copy, 4'd0};
+  assign status_flushed_lsn = {flushed_copy, 4'd0};
+  assign status_durable_lsn = {durable_copy, 4'd0};
 
   assign status = {open_segment, 1'b0, durable, empty, mbist_pass, mbist_done, mbist_busy, in_reset, enable};
 

@@ -118,37 +118,48 @@ module wla_regfile (
   logic [31:0] read_value;
 
   // Accept one write and one read at a time
-  assign csr_awready = rst_n & !aw_full & !csr_bvalid;
-  assign csr_wready = rst_n & !w_full & !csr_bvalid;
-  assign csr_arready = rst_n & !ar_full & !csr_rvalid;
+  // Each ready is a register loaded from the next state, so the port
+  // pins see flops only.
+  logic aw_take;
+  logic w_take;
+  logic ar_take;
+  logic aw_full_next;
+  logic w_full_next;
+  logic b_valid_next;
+  logic r_valid_next;
+
+  assign aw_take = csr_awvalid && csr_awready;
+  assign w_take = csr_wvalid && csr_wready;
+  assign ar_take = csr_arvalid && csr_arready;
   assign write_fire = aw_full & w_full;
+  assign aw_full_next = aw_take || (aw_full && !write_fire);
+  assign w_full_next = w_take || (w_full && !write_fire);
+  assign b_valid_next = write_fire || (csr_bvalid && !csr_bready);
+  assign r_valid_next = ar_full || (csr_rvalid && !csr_rready);
 
   // Hold write address and data
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
+      csr_awready <= 1'b0;
+      csr_wready <= 1'b0;
+      csr_arready <= 1'b0;
     end else begin
-      if (csr_awvalid && csr_awready) begin
-        aw_full <= 1'b1;
-      end else if (write_fire) begin
-        aw_full <= 1'b0;
-      end
-
-      if (csr_wvalid && csr_wready) begin
-        w_full <= 1'b1;
-      end else if (write_fire) begin
-        w_full <= 1'b0;
-      end
+      aw_full <= aw_full_next;
+      w_full <= w_full_next;
+      csr_awready <= !aw_full_next && !b_valid_next;
+      csr_wready <= !w_full_next && !b_valid_next;
+      csr_arready <= !ar_take && !r_valid_next;
     end
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (csr_awvalid && csr_awready) begin
+    if (aw_take) begin
       aw_word <= csr_awaddr[11:2];
     end
 
-    if (csr_wvalid && csr_wready) begin
+    if (w_take) begin
       w_data <= csr_wdata;
       w_strb <= csr_wstrb;
     end
@@ -159,11 +170,11 @@ module wla_regfile (
     if (!rst_n) begin
       csr_bvalid <= 1'b0;
       csr_bresp <= RESP_OKAY;
-    end else if (write_fire) begin
-      csr_bvalid <= 1'b1;
-      csr_bresp <= mapped(aw_word) ? RESP_OKAY : RESP_SLVERR;
-    end else if (csr_bready) begin
-      csr_bvalid <= 1'b0;
+    end else begin
+      csr_bvalid <= b_valid_next;
+      if (write_fire) begin
+        csr_bresp <= mapped(aw_word) ? RESP_OKAY : RESP_SLVERR;
+      end
     end
   end
 
@@ -261,15 +272,13 @@ module wla_regfile (
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       ar_full <= 1'b0;
-    end else if (csr_arvalid && csr_arready) begin
-      ar_full <= 1'b1;
     end else begin
-      ar_full <= 1'b0;
+      ar_full <= ar_take;
     end
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (csr_arvalid && csr_arready) begin
+    if (ar_take) begin
       ar_word <= csr_araddr[11:2];
     end
   end
@@ -280,11 +289,11 @@ module wla_regfile (
     if (!rst_n) begin
       csr_rvalid <= 1'b0;
       csr_rresp <= RESP_OKAY;
-    end else if (ar_full) begin
-      csr_rvalid <= 1'b1;
-      csr_rresp <= mapped(ar_word) ? RESP_OKAY : RESP_SLVERR;
-    end else if (csr_rready) begin
-      csr_rvalid <= 1'b0;
+    end else begin
+      csr_rvalid <= r_valid_next;
+      if (ar_full) begin
+        csr_rresp <= mapped(ar_word) ? RESP_OKAY : RESP_SLVERR;
+      end
     end
   end
 

@@ -1,91 +1,106 @@
 // Commit release
 module wla_release (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic [3:0]   window_valid,
-  input  logic [95:0]  window_tag,
-  input  logic [159:0] window_end,
-  input  logic [39:0]  durable_lsn,
-  output logic [2:0]   pop_count,
-  output logic [3:0]   rel_valid,
-  output logic [95:0]  rel_tag,
-  input  logic         rel_ready,
-  output logic [2:0]   evt_releases
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
+  input  logic [1:0]  head_bank,
+  input  logic [3:0]  bank_valid,
+  input  logic [95:0] bank_tag,
+  input  logic [55:0] bank_end,
+  input  logic [39:0] durable_lsn,
+  output logic [2:0]  pop_count,
+  output logic [3:0]  rel_valid,
+  output logic [95:0] rel_tag,
+  input  logic        rel_ready,
+  output logic [2:0]  evt_releases
 );
 
-  logic [3:0]  durable_seen;
-  logic        skid_valid;
-  logic [3:0]  skid_slots;
-  logic [95:0] skid_tag;
+  logic [3:0] durable_seen;
 
-  // compare the oldest entries with the watermark
+  // compare each bank head with the watermark
+  // Bits [17:4] give the serial order because a waiting entry ends at most
+  // 128 KB past the watermark.
   logic [3:0] reached;
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_reached
-    assign reached[slot] = window_valid[slot] && wla_pkg::lsn_at_or_after(window_end[slot*40 +: 40], durable_lsn);
+  for (genvar bank = 0; bank < 4; bank++) begin : g_reached
+    logic [13:0] behind;
+
+    assign behind = durable_lsn[17:4] - bank_end[bank*14 +: 14];
+    assign reached[bank] = bank_valid[bank] && !behind[13];
   end
 
-  // offer the durable entries at the head
-  logic [3:0] offer_slots;
+  // put the flags in age order
+  logic [3:0] seen_slot;
 
   always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      seen_slot[slot] = durable_seen[2'(head_bank + 2'(slot))];
+    end
+  end
+
+  // Offer the durable entries at the head while the port is empty. The
+  // decision uses only registers, so rel_ready reaches nothing but the
+  // valid flags and the release count.
+  always_comb begin
     pop_count = '0;
-    if (durable_seen[0]) begin
+    if (seen_slot[0]) begin
       pop_count = 3'd1;
     end
-    if (durable_seen[1:0] == 2'b11) begin
+    if (seen_slot[1:0] == 2'b11) begin
       pop_count = 3'd2;
     end
-    if (durable_seen[2:0] == 3'b111) begin
+    if (seen_slot[2:0] == 3'b111) begin
       pop_count = 3'd3;
     end
-    if (durable_seen == 4'b1111) begin
+    if (seen_slot == 4'b1111) begin
       pop_count = 3'd4;
     end
-    if (skid_valid) begin
+    if (rel_valid[0]) begin
       pop_count = '0;
     end
   end
 
-  assign offer_slots = ~(4'b1111 << pop_count);
+  // Flags follow their bank heads. A flag set from this cycle's compare
+  // stays unless its head is popped, so the release decision never waits
+  // on a compare.
+  logic [3:0] popped;
 
-  // Flags follow their entries. A flag set from this cycle's compare moves
-  // with the pop, so the release decision itself never waits on a compare.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      popped[bank] = 3'(2'(2'(bank) - head_bank)) < pop_count;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       durable_seen <= '0;
     end else begin
-      durable_seen <= (durable_seen | reached) >> pop_count;
+      durable_seen <= (durable_seen | reached) & ~popped;
     end
   end
 
-  // hold the release port until taken, with one skid batch behind it
-  logic take;
+  // load the port with the popped tags, oldest in slot 0
+  logic tag_clock;
 
-  assign take = rel_ready && rel_valid[0];
+  wla_clock_gate u_tag_gate (
+    .clk       (clk),
+    .enable    (pop_count != '0),
+    .test_en   (test_en),
+    .gated_clk (tag_clock)
+  );
 
+  always_ff @(posedge tag_clock) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      rel_tag[slot*24 +: 24] <= bank_tag[24*(2'(head_bank + 2'(slot))) +: 24];
+    end
+  end
+
+  // hold the valid slots until taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_valid <= '0;
-      rel_tag <= '0;
-      skid_valid <= 1'b0;
-      skid_slots <= '0;
-      skid_tag <= '0;
-    end else if (skid_valid) begin
-      if (take) begin
-        rel_valid <= skid_slots;
-        rel_tag <= skid_tag;
-        skid_valid <= 1'b0;
-      end
-    end else if (!rel_valid[0] || take) begin
-      rel_valid <= offer_slots;
-      if (pop_count != '0) begin
-        rel_tag <= window_tag;
-      end
-    end else if (pop_count != '0) begin
-      skid_valid <= 1'b1;
-      skid_slots <= offer_slots;
-      skid_tag <= window_tag;
+    end else if (!rel_valid[0] || rel_ready) begin
+      rel_valid <= ~(4'b1111 << pop_count);
     end
   end
 
@@ -94,7 +109,7 @@ module wla_release (
     if (!rst_n) begin
       evt_releases <= '0;
     end else begin
-      evt_releases <= take ? 3'(rel_valid[0]) + 3'(rel_valid[1]) + 3'(rel_valid[2]) + 3'(rel_valid[3]) : 3'd0;
+      evt_releases <= rel_ready && rel_valid[0] ? 3'(rel_valid[0]) + 3'(rel_valid[1]) + 3'(rel_valid[2]) + 3'(rel_valid[3]) : 3'd0;
     end
   end
 

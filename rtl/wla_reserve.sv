@@ -4,6 +4,7 @@ module wla_reserve
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_en,
   // lane requests and grants
   input  logic [3:0]   lane_req_valid,
   input  logic [39:0]  lane_req_units,
@@ -22,7 +23,6 @@ module wla_reserve
   input  logic         id_free_next,
   output logic         seal_now,
   output logic [9:0]   seal_units,
-  output logic [39:0]  segment_start,
   output logic         open_current,
   output logic         open_next,
   // commit FIFO
@@ -41,7 +41,8 @@ module wla_reserve
 
   logic second;
   logic loaded;
-  lsn_t tail;
+  logic [39:4] tail;
+  logic [13:4] segment_start;
   logic claim_valid;
   logic [1:0] claim_lane;
   logic [1:0] claim_next;
@@ -87,6 +88,7 @@ module wla_reserve
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .test_en(test_en),
       .push(req_valid[lane]),
       .push_data(push_entry),
       .pop(granted[lane]),
@@ -281,7 +283,7 @@ module wla_reserve
   assign stop[4] = blocked == '0;
 
   // place each lane at the tail
-  lsn_t [4:0] place;
+  logic [4:0][39:4] place;
 
   assign place[0] = tail;
 
@@ -290,10 +292,10 @@ module wla_reserve
     logic [12:0] low_sum;
 
     assign low_sum = {1'b0, tail[15:4]} + {1'b0, staged_end[index-1]};
-    assign place[index] = {low_sum[12] ? staged_tail_upper_next : tail[39:16], low_sum[11:0], tail[3:0]};
+    assign place[index] = {low_sum[12] ? staged_tail_upper_next : tail[39:16], low_sum[11:0]};
   end
 
-  lsn_t new_tail;
+  logic [39:4] new_tail;
 
   always_comb begin
     new_tail = '0;
@@ -306,18 +308,18 @@ module wla_reserve
 
   // seal before the crossing record when that record is granted
   logic [3:0] seal_taken;
-  lsn_t       seal_lsn;
+  logic [13:4] seal_lsn;
   logic [9:0] seal_sum;
 
   assign seal_taken = seal_point & granted;
   assign seal_now = second && (staged_pre_seal || seal_taken != '0);
 
   always_comb begin
-    seal_lsn = staged_pre_seal ? tail : '0;
+    seal_lsn = staged_pre_seal ? tail[13:4] : '0;
     seal_sum = staged_pre_seal ? staged_segment_units : '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (seal_taken[lane]) begin
-        seal_lsn = seal_lsn | place[lane];
+        seal_lsn = seal_lsn | place[lane][13:4];
         seal_sum = seal_sum | (staged_segment_units + (lane == 0 ? 10'd0 : 10'(staged_end[lane-1])));
       end
     end
@@ -379,8 +381,8 @@ module wla_reserve
       segment_start <= '0;
     end else if (load_start) begin
       loaded <= 1'b1;
-      tail <= start_lsn;
-      segment_start <= start_lsn;
+      tail <= start_lsn[39:4];
+      segment_start <= start_lsn[13:4];
     end else begin
       if (second) begin
         tail <= new_tail;
@@ -395,9 +397,7 @@ module wla_reserve
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_gnt_valid <= '0;
-      lane_gnt_lsn <= '0;
       commit_valid <= '0;
-      commit_tag <= '0;
       evt_grants <= '0;
       lane_enable <= 1'b0;
     end else begin
@@ -405,13 +405,31 @@ module wla_reserve
       commit_valid <= granted & head_commit;
       evt_grants <= 3'(granted[0]) + 3'(granted[1]) + 3'(granted[2]) + 3'(granted[3]);
       lane_enable <= enable;
-      if (second) begin
-        lane_gnt_lsn <= {place[3], place[2], place[1], place[0]};
-        commit_tag <= {head_tag[3], head_tag[2], head_tag[1], head_tag[0]};
-      end
     end
   end
 
-  assign tail_lsn = tail;
+  // The grant LSNs and tags change only in the second cycle of a round.
+  logic              round_clock;
+  logic [3:0][39:4]  grant_lsn;
+
+  wla_clock_gate u_round_gate (
+    .clk       (clk),
+    .enable    (second),
+    .test_en   (test_en),
+    .gated_clk (round_clock)
+  );
+
+  always_ff @(posedge round_clock) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      grant_lsn[lane] <= place[lane];
+      commit_tag[lane*24 +: 24] <= head_tag[lane];
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
+    assign lane_gnt_lsn[lane*40 +: 40] = {grant_lsn[lane], 4'd0};
+  end
+
+  assign tail_lsn = {tail, 4'd0};
 
 endmodule

@@ -2,6 +2,7 @@
 module wla_scoreboard (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        ack_valid,
   input  logic [3:0]  ack_seg_id,
   input  logic        flushed_valid,
@@ -24,7 +25,10 @@ module wla_scoreboard (
   logic [15:0]      outstanding;
   logic [15:0]      acked;
   logic [15:0]      oldest;
-  logic [15:0][39:0] segment_end;
+  logic [39:4]      flushed;
+  logic [39:18]     durable_upper;
+  logic [17:4]      durable_lower;
+  logic [15:0][17:4] segment_end;
 
   // register the acknowledgment port
   always_ff @(posedge clk) begin
@@ -42,20 +46,37 @@ module wla_scoreboard (
   // which is an error, and an acknowledgment one cycle later is taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flushed_lsn <= '0;
+      flushed <= '0;
     end else begin
       if (load_start) begin
-        flushed_lsn <= start_lsn;
+        flushed <= start_lsn[39:4];
       end else if (flushed_valid) begin
-        flushed_lsn <= flushed_end;
+        flushed <= flushed_end[39:4];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flushed_valid) begin
-      segment_end[flushed_id] <= flushed_end;
+  assign flushed_lsn = {flushed, 4'd0};
+
+  // Keep only end bits [17:4] of each segment. The segments that wait for
+  // the watermark span at most 128 KB, so the upper bits follow from the
+  // watermark.
+  for (genvar index = 0; index < 16; index++) begin : g_end
+    logic        end_clock;
+    logic [17:4] stored_end;
+
+    wla_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (flushed_valid && flushed_id == 4'(index)),
+      .test_en   (test_en),
+      .gated_clk (end_clock)
+    );
+
+    always_ff @(posedge end_clock) begin
+      stored_end <= flushed_end[17:4];
     end
+
+    assign segment_end[index] = stored_end;
   end
 
   // check the acknowledgment
@@ -116,7 +137,8 @@ module wla_scoreboard (
   end
 
   // move the watermark to the end of the last retired segment
-  logic [39:0] retired_end;
+  logic [17:4] retired_end;
+  logic        wrapped;
 
   always_comb begin
     retired_end = '0;
@@ -127,14 +149,23 @@ module wla_scoreboard (
     end
   end
 
+  // The watermark moves forward by 1 to 8,192 units, so the lower bits
+  // wrap exactly when they come out smaller.
+  assign wrapped = retired_end < durable_lower;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      durable_lsn <= '0;
+      durable_upper <= '0;
+      durable_lower <= '0;
     end else if (load_start) begin
-      durable_lsn <= start_lsn;
+      durable_upper <= start_lsn[39:18];
+      durable_lower <= start_lsn[17:4];
     end else if (retire != '0) begin
-      durable_lsn <= retired_end;
+      durable_upper <= durable_upper + 22'(wrapped);
+      durable_lower <= retired_end;
     end
   end
+
+  assign durable_lsn = {durable_upper, durable_lower, 4'd0};
 
 endmodule

@@ -2,7 +2,10 @@
 module wla_sealer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        round_first,
+  input  logic        load_start,
+  input  logic [39:0] start_lsn,
   input  logic [15:0] seal_timer,
   input  logic        seal_cmd,
   output logic        seal_request,
@@ -10,7 +13,6 @@ module wla_sealer (
   output logic        id_free_next,
   input  logic        seal_now,
   input  logic [9:0]  seal_units,
-  input  logic [39:0] segment_start,
   input  logic        open_current,
   input  logic        open_next,
   input  logic [15:0] retire,
@@ -89,20 +91,41 @@ module wla_sealer (
   assign open_seg_id = open_id;
 
   // register the sealed segment
+  logic        seal_clock;
+  logic [39:4] open_start;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seal_valid <= 1'b0;
-      seal_id <= '0;
-      seal_start <= '0;
-      seal_length <= '0;
     end else begin
       seal_valid <= seal_now;
-      if (seal_now) begin
-        seal_id <= open_id;
-        seal_start <= segment_start;
-        seal_length <= {seal_units, 4'd0};
-      end
     end
   end
+
+  wla_clock_gate u_seal_gate (
+    .clk       (clk),
+    .enable    (seal_now),
+    .test_en   (test_en),
+    .gated_clk (seal_clock)
+  );
+
+  always_ff @(posedge seal_clock) begin
+    seal_id <= open_id;
+    seal_length <= {seal_units, 4'd0};
+  end
+
+  // The open segment's start is the sealed start while seal_valid is high
+  // and moves to the sealed end after it. The next seal is a round later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_start <= '0;
+    end else if (load_start) begin
+      open_start <= start_lsn[39:4];
+    end else if (seal_valid) begin
+      open_start <= open_start + 36'(seal_length[13:4]);
+    end
+  end
+
+  assign seal_start = {open_start, 4'd0};
 
 endmodule
