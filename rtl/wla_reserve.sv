@@ -76,13 +76,10 @@ module wla_reserve
   logic [3:0]       granted;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_queue
-    logic [34:0] push_entry;
-    logic [34:0] head_entry;
-
-    assign push_entry = {req_tag[lane*24 +: 24], req_commit[lane], req_units[lane*10 +: 10]};
+    logic [10:0] head_entry;
 
     wla_shift_fifo #(
-      .WIDTH(35),
+      .WIDTH(11),
       .DEPTH(REQ_OUTSTANDING),
       .COUNT_WIDTH(3)
     ) u_queue (
@@ -90,7 +87,7 @@ module wla_reserve
       .rst_n(rst_n),
       .test_en(test_en),
       .push(req_valid[lane]),
-      .push_data(push_entry),
+      .push_data({req_commit[lane], req_units[lane*10 +: 10]}),
       .pop(granted[lane]),
       .head_valid(head_valid[lane]),
       .head_data(head_entry)
@@ -98,7 +95,56 @@ module wla_reserve
 
     assign head_units[lane] = head_entry[9:0];
     assign head_commit[lane] = head_entry[10];
-    assign head_tag[lane] = head_entry[34:11];
+
+    // The tags are needed only at the grant, so they wait in a ring beside
+    // the queue instead of shifting with it. Its positions are one-hot.
+    logic [REQ_OUTSTANDING-1:0]       tag_write;
+    logic [REQ_OUTSTANDING-1:0]       tag_read;
+    logic [REQ_OUTSTANDING-1:0][23:0] tag_entry;
+    logic [23:0]                      tag_head;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tag_write <= REQ_OUTSTANDING'(1);
+        tag_read <= REQ_OUTSTANDING'(1);
+      end else begin
+        if (req_valid[lane]) begin
+          tag_write <= {tag_write[REQ_OUTSTANDING-2:0], tag_write[REQ_OUTSTANDING-1]};
+        end
+        if (granted[lane]) begin
+          tag_read <= {tag_read[REQ_OUTSTANDING-2:0], tag_read[REQ_OUTSTANDING-1]};
+        end
+      end
+    end
+
+    for (genvar slot = 0; slot < REQ_OUTSTANDING; slot++) begin : g_tag
+      logic        tag_clock;
+      logic [23:0] value;
+
+      wla_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (req_valid[lane] && tag_write[slot]),
+        .test_en   (test_en),
+        .gated_clk (tag_clock)
+      );
+
+      always_ff @(posedge tag_clock) begin
+        value <= req_tag[lane*24 +: 24];
+      end
+
+      assign tag_entry[slot] = value;
+    end
+
+    always_comb begin
+      tag_head = '0;
+      for (int slot = 0; slot < REQ_OUTSTANDING; slot++) begin
+        if (tag_read[slot]) begin
+          tag_head = tag_head | tag_entry[slot];
+        end
+      end
+    end
+
+    assign head_tag[lane] = tag_head;
   end
 
   // alternate the two cycles of a round

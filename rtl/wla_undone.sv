@@ -11,6 +11,7 @@ module wla_undone (
 );
 
   localparam int LANES = 4;
+  localparam int DEPTH = wla_pkg::UNDONE_RECORDS;
 
   logic [3:0]       done;
   logic [39:4]      tail_seen;
@@ -38,21 +39,64 @@ module wla_undone (
   // Only the start LSN bits [16:4] are kept. An undone record is not yet
   // durable and starts below the tail, so it lies less than 128 KB below
   // the tail and its distance from the tail fits.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_queue
-    wla_shift_fifo #(
-      .WIDTH(13),
-      .DEPTH(wla_pkg::UNDONE_RECORDS),
-      .COUNT_WIDTH(5)
-    ) u_queue (
-      .clk(clk),
-      .rst_n(rst_n),
-      .test_en(test_en),
-      .push(grant_valid[lane]),
-      .push_data(grant_units[lane*13 +: 13]),
-      .pop(done[lane]),
-      .head_valid(head_valid[lane]),
-      .head_data(head_units[lane])
-    );
+  // Each lane keeps its starts in a ring of sixteen entries. The write and
+  // read positions are one-hot, so an entry's clock enable and the head
+  // select take one gate each.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [DEPTH-1:0]       write_slot;
+    logic [DEPTH-1:0]       read_slot;
+    logic [4:0]             count;
+    logic [DEPTH-1:0][12:0] start;
+    logic [12:0]            head;
+
+    // step the ring positions
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_slot <= DEPTH'(1);
+        read_slot <= DEPTH'(1);
+        count <= '0;
+      end else begin
+        if (grant_valid[lane]) begin
+          write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+        end
+        if (done[lane]) begin
+          read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+        end
+        count <= count + 5'(grant_valid[lane]) - 5'(done[lane]);
+      end
+    end
+
+    // write the granted start
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+      logic        slot_clock;
+      logic [12:0] value;
+
+      wla_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (grant_valid[lane] && write_slot[slot]),
+        .test_en   (test_en),
+        .gated_clk (slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        value <= grant_units[lane*13 +: 13];
+      end
+
+      assign start[slot] = value;
+    end
+
+    // select the oldest start
+    always_comb begin
+      head = '0;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (read_slot[slot]) begin
+          head = head | start[slot];
+        end
+      end
+    end
+
+    assign head_valid[lane] = count != '0;
+    assign head_units[lane] = head;
   end
 
   // measure each head from the tail
