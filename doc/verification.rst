@@ -36,11 +36,15 @@ The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks
 Mutants
 -------
 
-The sign-off draw leaves three survivors at each level. These were worked through, and the ones below change nothing that the specification makes visible at the ports:
+At the top the sign-off draw catches 25 of 30 mutants and 17 of 20 in control logic, one short of the bar for all mutants. The lane's draw leaves three survivors. The survivors below change nothing that the specification makes visible at the ports:
 
 - A wrong reset value in a crossbar destination register gives one valid pulse while the lane behind it is still held in reset, so the lane drops it.
-- A commit-FIFO SRAM write enable stuck at 1 writes back the word just read, which the FIFO writes again before it is next read.
+- A commit-FIFO SRAM write enable stuck at 1 turns each refill read into a write. The macro still returns the old word, and the word it clears has already been read.
 - The first stage of the core reset synchronizer stuck at 1 releases the reset one cycle earlier. The specification does not fix the release latency.
 - An extra write in a lane bank writes the last unit again with the same data, and an extra read of the other bank during a flush only delays writes by a cycle.
 
-These stay open: a framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a write-slot compare in lane 1's request queue, and the lane's MBIST fail-flag logic, which only shows with a failing SRAM. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
+These stay open, each for want of a test:
+
+- ``csr_arready`` stuck at 1. A second read address offered while a read response waits for ``rready`` would show it, and the bench never offers one.
+- A stuck read or write position in the oldest-undone rings. It moves the oldest undone LSN only when a lane has many records granted and not done and the flush waits on that record, which no run sets up.
+- A framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a done pointer reset in lane 1, a write-slot compare in lane 1's request queue, and the lane's MBIST fail-flag logic, which only shows with a failing SRAM. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
