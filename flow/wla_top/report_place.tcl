@@ -1,6 +1,6 @@
 # Placed top timing report
 
-set report build/wla_top/place_report.txt
+set report [file join $::env(WORK_HOME) place_report.txt]
 set out [open $report w]
 proc note {out line} {
   puts $line
