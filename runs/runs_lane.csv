@@ -11,3 +11,5 @@ lane_route_02,4_1 clock tree after repair (positions in pairs; scan_en buffered)
 lane_route_02,5_1 global routing (positions in pairs; stopped in extra iteration 5),,,,10456 cells,,
 lane_route_03,4_1 clock tree after repair (soft blockages over the pin channels; density 0.68),-198.5,-2070.2,9.0,,,
 lane_route_03,5_1 global routing (soft blockages over the pin channels; stopped in extra iteration 6),,,,11756 cells,,
+lane_place_04,3_5 detailed placement (credit-loop write queue; xbo_ready at 60% outside),-83.8,-629.5,0.4,,,19024
+lane_place_04,3_5 detailed placement (same placement read with xbo_ready at 40% outside),-38.6,-242.8,0.3,,,19024

@@ -4,3 +4,5 @@ wla_top_place_01,3_4 placement buffering,-419.0,-4087513,-148.2,0.0996,,130185
 wla_top_place_02,3_3 global placement,-568.9,-4361018,-148.3,0.0998,,129648
 wla_top_place_03,3_4 placement resizing (placed lane views; GPL_TIMING_DRIVEN=0),-1934.8,-2540061,-1009.1,,,153037
 wla_top_place_04,3_4 placement resizing (dff map; views after lane CTS; GPL_TIMING_DRIVEN=0),-1345.3,-801291,,,,
+wla_top_place_05,3_3 global placement (stopped: RSZ-2008 on port buffers),,,,,,
+wla_top_place_06,3_4 placement resizing (reduced RTL; views after lane CTS; chains stitched; 3_5 stopped DPL-0036),-458.3,-513316,39.6,,,

@@ -34,9 +34,9 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "wla_lane"
-lef = "build/wla_lane/views/wla_lane.lef"
+lef = "build/wla_lane/abstract/wla_lane.lef"
 gds = "build/wla_lane/results/asap7/wla_lane/base/6_final.gds"
-lib = { slow = "build/wla_lane/views/wla_lane_slow.lib", fast = "build/wla_lane/views/wla_lane_fast.lib", typical = "build/wla_lane/views/wla_lane_typical.lib" }
+lib = { slow = "build/wla_lane/abstract/wla_lane_SS.lib", fast = "build/wla_lane/abstract/wla_lane_FF.lib", typical = "build/wla_lane/abstract/wla_lane_TT.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

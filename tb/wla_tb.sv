@@ -1550,6 +1550,9 @@ module wla_tb;
     phase("read and write in the same cycle");
     reg_write(REG_SEAL_TIMER, 32'h0000_0400);
     read_with_write();
+    phase("second read address while a response waits");
+    reg_write(REG_SEAL_TIMER, 32'h0000_0555);
+    read_behind_held_response();
     reg_write(REG_START_LSN_LO, 32'h0);
     reg_write(REG_START_LSN_HI, 32'h0);
 
@@ -1660,6 +1663,34 @@ module wla_tb;
     set_traffic(1, 0, 50);
     core_cycles(400);
     drain_and_check();
+  endtask
+
+  // Offer a second read address while the first response is held
+  // The held response must keep its data until it is taken, and must carry
+  // the data of its own address.
+  task automatic read_behind_held_response();
+    logic [31:0] held;
+    int quiet;
+    @(posedge cfg_clk);
+    csr_rready <= 1'b0;
+    csr_arvalid <= 1'b1;
+    csr_araddr <= REG_ID;
+    do @(posedge cfg_clk); while (!csr_rvalid);
+    held = csr_rdata;
+    csr_araddr <= REG_SEAL_TIMER;
+    repeat (8) begin
+      @(posedge cfg_clk);
+      if (!csr_rvalid) fail("read response dropped before it was taken");
+      if (csr_rdata !== held) fail($sformatf("held read response changed from %h to %h", held, csr_rdata));
+    end
+    if (held !== 32'h5741_0001) fail($sformatf("held read response gave %h, not the ID", held));
+    csr_rready <= 1'b1;
+    quiet = 0;
+    while (quiet < 4) begin
+      @(posedge cfg_clk);
+      if (csr_ar_taken) csr_arvalid <= 1'b0;
+      quiet = (!csr_arvalid && !csr_rvalid) ? quiet + 1 : 0;
+    end
   endtask
 
   // Read and write one register in the same cycle

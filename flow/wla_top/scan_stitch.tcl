@@ -145,6 +145,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$net eq "NULL"} {
     utl::error FLW 755 "scan_out\[$chain\] is not driven by the lanes."
   }
+  # Global placement kept this lane-to-port net unbuffered; it is rewired now
+  $net setDoNotTouch 0
   $port disconnect
   set core_part [lrange $core_order [expr {$chain * $core_count / $chain_count}] \
     [expr {($chain + 1) * $core_count / $chain_count - 1}]]

@@ -4,34 +4,35 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![placed top](runs/wla_top_place.png)
 
-**Status: not signed off.** The design is at the trial-netlist stage: RTL, testbench and protocol models are complete and pass, and both levels have been taken through placement. Routing, GDS and the full sign-off run have not been done yet.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass; the top has been cut to its cell ceiling. Both levels have been placed, and the lane has its scan chains and clock tree, but neither level is routed, so GDS and the full sign-off run are still missing.
 
 ## Targets and results
 
-Figures come from commit `b9696d2` (RTL and flow as measured) and the runs named in the last column (records in `runs/`). The design is not signed off: no level has been routed, so every layout target is still open.
+Figures come from the commit that carries this README and the runs named in the last column (records in `runs/`). The design is not signed off: no level has been routed, so every layout target is still open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Flush rate, power-virus workload | at least 60 B/cycle | 62.96 B/cycle | `signoff --only bench`, top |
+| Flush rate, power-virus workload | at least 60 B/cycle | 63.39 B/cycle | `signoff --only bench`, top |
 | Grants, 32-byte records from an odd unit | at least 1.9 a cycle | 2.000 a cycle | `signoff --only bench`, top |
 | Acknowledgment to commit release, uncontended | at most 6 cycles | 5 cycles | `signoff --only bench`, top |
+| Rate against `WQ_DEPTH` 1 to 4 | rate independent of the depth | 63.48 B/cycle, 2.000 grants and 5 cycles at each depth | bench on copies with `WQ_DEPTH` changed (crossbar rework) |
 | Tail-LSN loop | two cycles | two cycles by construction; modelled in the tail-loop model | `make model` |
-| Mutants, all and control (top) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, top |
-| Mutants, all and control (lane) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants`, lane |
-| Coverage, lines and branches | 90% each | top 99.2% and 95.8%, lane 100% | `signoff --only coverage` |
+| Mutants, all and control (top) | 26 of 30, 14 of 20 | see `doc/verification.rst` | `signoff --only mutants`, top |
+| Mutants, all and control (lane) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`, lane (crossbar rework) |
+| Coverage, lines and branches | 90% each | top 99.0% and 95.6%, lane 100% and 100% | `signoff --only coverage` (crossbar rework) |
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models; not run on a netlist | bench run `mbist` |
-| Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 43,429 (8,895 flops) | `lane_place_03` |
-| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 89,042 (17,878 flops), **missed** | `wla_top_place_02` |
-| Lane setup WNS at SS, placed | within 47 ps of 0 at placement | +27.7 ps (ideal clocks) | `lane_place_03` |
-| Top setup WNS at SS, placed | within 47 ps of 0 at placement | -569 ps on stand-in lane views, -1,934.8 ps on the placed lane's views after resizing, **missed** | `wla_top_place_02`, `wla_top_place_03` |
-| Lane utilization | 53% | 55.3% | `lane_place_03` |
-| SLVT share per level | at most 28% | lane 0% (LVT and RVT only), top 27.1% | `lane_place_03`, `wla_top_place_03` |
-| Hold at FF | no violation | not judged yet (ideal clocks) | |
-| Core clock skew across the hierarchy | at most 100 ps | not measured (no clock tree yet) | |
+| Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 48,547 | `lane_place_04` |
+| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 47,477 in the flow's own count, buffers included; sign-off's size check not run (needs a typical lane view) | `wla_top_place_06` |
+| Lane setup WNS at SS, placed | no worse than -47 ps at placement | -38.6 ps (ideal clocks) | `lane_place_04` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -458.3 ps after placement resizing (ideal clocks), **missed**; detailed placement stops with DPL-0036 | `wla_top_place_06` |
+| Lane utilization | 53% | 59% after placement | `lane_place_04` |
+| SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_04`, `wla_top_place_06` |
+| Hold at FF | no violation | lane after its clock tree -2.1 ps (earlier RTL); top not judged | `lane_route_02` |
+| Core clock skew across the hierarchy | at most 100 ps | inside one lane alone 107 ps at SS, **missed**; across the hierarchy not measured | `lane_cts_01` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | not run | |
-| Routing, DRC, LVS, antennas | clean | not run | |
+| Routing, DRC, LVS, antennas | clean | lane global routing overflows (10,456 cells at best); top not routed | `lane_route_01` to `lane_route_03` |
 
-`WQ_DEPTH` is 2. It is the smallest depth that meets the rate goals: with 1 the bench gives 46.34 B/cycle and 1.19 grants a cycle, because the crossbar's credit loop spends the queue's credits while units are in flight. The lane is 250.0 x 133.38 um and the top outline 1,040.0 x 208.44 um with a 72.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. These are trial figures; the RTL is not frozen.
+`WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its four-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane is 250.0 x 133.38 um and the top outline 1,040.0 x 208.44 um with a 72.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. These are trial figures; the RTL is not frozen.
 
 ## Using the repository
 
@@ -43,7 +44,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference-mode
 | `make bench-top`, `make bench-lane` | `signoff run --only lock,design,bench` on one level |
 | `make model` | The two Murphi protocol models with rumur (outside CI, about 4 minutes) |
 | `make lane-synth`, `lane-floorplan`, `lane-place` | Lane flow stages; each reruns only when the content of its inputs changes |
-| `make top-synth`, `top-floorplan`, `top-place` | Top flow stages |
+| `make lane-cts`, `lane-global-route`, `lane-route`, `lane-final` | Lane clock tree, routing and finishing |
+| `make lane-views`, `lane-views-final` | Lane abstract and timing views for the top, from the clock-tree or the final database |
+| `make lane-scan-check`, `lane-scan-check-fault` | Shift through every lane chain, and the same on a broken copy, which must fail |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-detail-place`, `top-report` | Top flow stages |
+| `make checks`, `make check-selftest` | The project's own checks (SLVT share, utilization, flat skew and timing, four-state), and each on its bad input |
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its asap7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package) for `make model`. Make `build/` a link to a folder with room for the flow databases, for example under `/var/cache`.
 
@@ -67,15 +72,14 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/partition.rst`, `doc/integration.rst`) and the design review table (`doc/design_review.rst`).
 - The protocol models (`doc/protocol_model.rst`, `make model`, about 4 minutes).
-- Full RTL of both levels with all 36 SRAMs, the reference model and the twelve-run testbench. All runs pass on the RTL, mutants and coverage pass at both levels.
-- Lane flow through detailed placement with timing met at SS, and its CI checks.
+- Full RTL of both levels with all 36 SRAMs, the reference model and the testbench. The top's crossbar registers every request at each arbiter copy (design review R1), the crossbar's credits cover its loop so that `WQ_DEPTH` no longer sets the rate, and the top fits its cell ceiling.
+- Scan: eight chains a lane stitched by location with a shift check that fails on a broken chain; the top's segments joined behind the lanes with lockup latches.
+- The project's own checks in `make checks`, each seen to fail on its bad input.
 
 Open, with the next work:
-- The top is about 1.75 times its cell ceiling. The flush gather's eleven 512-bit slots, the crossbar's source and destination registers and the commit FIFO's head logic are the largest parts (`signoff/pending`).
-- `make top-place` stops in timing-driven global placement with RSZ-2008 on the placed lane's views (`wla_top_place_03`), and paths into lane pins read about 1.1 ns worse than the lane's views explain.
-- Top timing at placement: the crossbar's arbiter copies take their requests across the strip unregistered, so the cross-strip wire and the arbiter fall in one cycle (design review R1), and the reservation loop misses too.
-- The band offers about 1,933 M4 and M6 tracks at its centre against about 2,600 nets (design review R2); the band or the crossing nets must change.
-- `WQ_DEPTH` affects the peak rate through the credit loop, which the requirements rule out; credits should cover the units in flight.
-- Scan chains are not stitched, no clock tree, routing, GDS, power, IR or sign-off run exists, and the lane views are written from the placed lane with the functional SDC, which still sets a driving cell.
-- The 8 `scan_out` paths run from lane 3 across the strip to the west pins until the chains are stitched.
-- Three mutants of the top and three of the lane survive (`doc/verification.rst`). The broken-SRAM fault is listed in `signoff/wla_top.toml`. It has been run by hand only, where the `mbist` run failed with `MBIST_FAIL_LO` reading 0xffffffff; sign-off's `faults` check has not run it yet.
+- Top timing at placement (-458.3 ps): the band's logic is pulled to the centre instead of under its lanes, and repeaters land on lane 2 (`wla_top_place_06`). Region constraints for each lane's crossbar slice and flush slots come next.
+- The lane does not route: its row of eight SRAMs blocks M2 and M4 over most of its width (`lane_route_03`). The lane floorplan must change.
+- Clock skew inside one lane already takes 107 ps; the top's own clock tree is not written.
+- No GDS, power, IR or full sign-off run at either level; `signoff/pending` lists each miss.
+- `xbo_ready` and `xbi_valid` reach lane logic ahead of a lane register, against the plan's rule for band ports; `xbo_ready` has its own port budget with the reason in `constraints/wla_lane/boundary.tcl`.
+- Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in `signoff/wla_top.toml` and has been run by hand only.
