@@ -36,7 +36,7 @@ The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks
 Mutants
 -------
 
-At the top the sign-off draw catches 25 of 30 mutants and 17 of 20 in control logic, one short of the bar for all mutants. The lane's draw leaves three survivors. The survivors below change nothing that the specification makes visible at the ports:
+At the top the sign-off draw catches 26 of 30 mutants and 16 of 20 in control logic. A ``csr_arready`` stuck at 1 survived until the ``registers`` run held a read response while a second read address waited; the response must then keep its own data. The lane's draw catches 27 of 30 and 19 of 20. The survivors below change nothing that the specification makes visible at the ports:
 
 - A wrong reset value in a crossbar destination register gives one valid pulse while the lane behind it is still held in reset, so the lane drops it.
 - A commit-FIFO SRAM write enable stuck at 1 turns each refill read into a write. The macro still returns the old word, and the word it clears has already been read.
@@ -45,7 +45,6 @@ At the top the sign-off draw catches 25 of 30 mutants and 17 of 20 in control lo
 
 These stay open, each for want of a test:
 
-- ``csr_arready`` stuck at 1. A second read address offered while a read response waits for ``rready`` would show it, and the bench never offers one.
 - A stuck read or write position in the oldest-undone rings. It moves the oldest undone LSN only when a lane has many records granted and not done and the flush waits on that record, which no run sets up.
 - An arbiter copy whose round-robin pointer ignores credits. The RTL assertion that the copies agree reports it at once, but sign-off runs its mutants without assertions, and the bench rarely has a candidate without credits at the head of the order while another source conflicts with it.
 - A framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a done pointer reset in lane 1, a write-slot compare in lane 1's request queue, and the lane's MBIST fail-flag logic, which only shows with a failing SRAM. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.

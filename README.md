@@ -17,7 +17,7 @@ Figures come from the commit that carries this README and the runs named in the 
 | Acknowledgment to commit release, uncontended | at most 6 cycles | 5 cycles | `signoff --only bench`, top |
 | Rate against `WQ_DEPTH` 1 to 4 | rate independent of the depth | 63.48 B/cycle, 2.000 grants and 5 cycles at each depth | bench on copies with `WQ_DEPTH` changed (crossbar rework) |
 | Tail-LSN loop | two cycles | two cycles by construction; modelled in the tail-loop model | `make model` |
-| Mutants, all and control (top) | 26 of 30, 14 of 20 | see `doc/verification.rst` | `signoff --only mutants`, top |
+| Mutants, all and control (top) | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff --only mutants`, top |
 | Mutants, all and control (lane) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`, lane (crossbar rework) |
 | Coverage, lines and branches | 90% each | top 99.0% and 95.6%, lane 100% and 100% | `signoff --only coverage` (crossbar rework) |
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models; not run on a netlist | bench run `mbist` |
