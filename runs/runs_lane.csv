@@ -13,3 +13,4 @@ lane_route_03,4_1 clock tree after repair (soft blockages over the pin channels;
 lane_route_03,5_1 global routing (soft blockages over the pin channels; stopped in extra iteration 6),,,,11756 cells,,
 lane_place_04,3_5 detailed placement (credit-loop write queue; xbo_ready at 60% outside),-83.8,-629.5,0.4,,,19024
 lane_place_04,3_5 detailed placement (same placement read with xbo_ready at 40% outside),-38.6,-242.8,0.3,,,19024
+lane_place_05,3_5 detailed placement (262.0 x 139.32 um die),-21.3,-103.3,-0.1,,,19062

@@ -33,8 +33,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # Die from the synthesized and scan-swapped cell area, derived in macros.tcl
-export DIE_AREA = 0 0 250.0 133.38
-export CORE_AREA = 1.08 1.08 248.92 132.30
+export DIE_AREA = 0 0 262.0 139.32
+export CORE_AREA = 1.08 1.08 260.92 138.24
 export FOOTPRINT_TCL = flow/wla_lane/pins.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/wla_lane/macros.tcl

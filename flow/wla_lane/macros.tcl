@@ -5,8 +5,10 @@
 # 8,569 x 0.0729 = 625 um2 (SDFHx1 against DFFHQNx1), and taps and end
 # caps about 100 um2, so 53% utilization needs a core of
 # (5,257 + 625 + 100 + 11,236) / 0.53 = 32,490 um2. The SRAM row fixes the
-# width at 8 x 16.72 um plus four pin channels of about 28.5 um, which gives
-# a core of 247.84 x 131.22 um (486 rows) and a die of 250.0 x 133.38 um.
+# width at 8 x 16.72 um plus four pin channels. The credit-loop write
+# queue then brought the placed content to 19,022 um2 (lane_place_04), so
+# 53% now needs 35,890 um2: a core of 259.84 x 137.16 um (508 rows, pin
+# channels of about 31.5 um) and a die of 262.0 x 139.32 um.
 #
 # Row of eight, unrotated, in mirrored pairs. In each pair the west SRAM
 # is flipped (MY), so both face the shared pin channel between them. The

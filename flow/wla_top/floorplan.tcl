@@ -14,10 +14,10 @@
 # Outline
 # Four lanes stand in a row with 11.872 um channels (at most 12 um, and a lane pitch of
 # whole M5 tracks, so lane pins and top pins share tracks). With the placed lane of
-# 250.0 x 133.38 um the row is 4 x 250.0 + 3 x 11.872 = 1,035.62 um wide. The core is the
-# band plus the lane height, 72.90 + 133.38 = 206.28 um (764 rows). Margins of 2.16 um at
-# the west and east and 1.08 um at the south and north give the 1,040.0 x 208.44 um
-# outline in config.mk, an aspect ratio of 4.99.
+# 262.0 x 139.32 um the row is 4 x 262.0 + 3 x 11.872 = 1,083.62 um wide. The core is the
+# band plus the lane height, 72.90 + 139.32 = 212.22 um (786 rows). Margins of 2.16 um at
+# the west and east and 1.08 um at the south and north give the 1,088.0 x 214.38 um
+# outline in config.mk, an aspect ratio of 5.08.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set band_height 72.90

@@ -23,16 +23,16 @@ Figures come from the commit that carries this README and the runs named in the 
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models; not run on a netlist | bench run `mbist` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 48,547 | `lane_place_04` |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 47,477 in the flow's own count, buffers included; sign-off's size check not run (needs a typical lane view) | `wla_top_place_06` |
-| Lane setup WNS at SS, placed | no worse than -47 ps at placement | -38.6 ps (ideal clocks) | `lane_place_04` |
+| Lane setup WNS at SS, placed | no worse than -47 ps at placement | -21.3 ps (ideal clocks) | `lane_place_05` |
 | Top setup WNS at SS, placed | no worse than -47 ps at placement | -458.3 ps after placement resizing (ideal clocks), **missed**; detailed placement stops with DPL-0036 | `wla_top_place_06` |
-| Lane utilization | 53% | 59% after placement | `lane_place_04` |
-| SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_04`, `wla_top_place_06` |
+| Lane utilization | 53% | 53% after placement (58.5% on the earlier die) | `lane_place_05` |
+| SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_06` |
 | Hold at FF | no violation | lane after its clock tree -2.1 ps (earlier RTL); top not judged | `lane_route_02` |
 | Core clock skew across the hierarchy | at most 100 ps | inside one lane alone 107 ps at SS, **missed**; across the hierarchy not measured | `lane_cts_01` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | not run | |
 | Routing, DRC, LVS, antennas | clean | lane global routing overflows (10,456 cells at best); top not routed | `lane_route_01` to `lane_route_03` |
 
-`WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its four-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane is 250.0 x 133.38 um and the top outline 1,040.0 x 208.44 um with a 72.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. These are trial figures; the RTL is not frozen.
+`WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its four-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die grows to 262.0 x 139.32 um, because the credit-loop write queue placed at 58.5% utilization on the earlier 250.0 x 133.38 um die, and the top outline to 1,088.0 x 214.38 um (aspect ratio 5.08) with the same 72.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. The lane's placement figures come from the new die; the top has not been placed on it yet. These are trial figures; the RTL is not frozen.
 
 ## Using the repository
 
