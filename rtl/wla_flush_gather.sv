@@ -293,15 +293,19 @@ module wla_flush_gather #(
       flush_tkeep[16*p +: 16] <= {16{skid_valid ? skid_keep[p] : beat_keep[p]}};
     end
     flush_tdata <= skid_valid ? skid_data : beat_data;
-    flush_tlast <= skid_valid ? skid_last : last_beat;
   end
 
+  // tlast is a control output, so it has a reset and is never unknown
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_tvalid <= 1'b0;
+      flush_tlast <= 1'b0;
       skid_valid <= 1'b0;
       flushed_valid <= 1'b0;
     end else begin
+      if (egress_load) begin
+        flush_tlast <= skid_valid ? skid_last : last_beat;
+      end
       flush_tvalid <= skid_valid || push || (flush_tvalid && !flush_tready);
       skid_valid <= (skid_valid || push) && flush_tvalid && !flush_tready;
       flushed_valid <= flush_tvalid && flush_tready && flush_tlast;

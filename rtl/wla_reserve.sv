@@ -360,14 +360,27 @@ module wla_reserve
   assign seal_taken = seal_point & granted;
   assign seal_now = second && (staged_pre_seal || seal_taken != '0);
 
+  // each lane's share of the seal: its place and the units ahead of it
+  logic [3:0][9:0] units_before;
+  logic [3:0][13:4] seal_lsn_part;
+  logic [3:0][9:0] seal_sum_part;
+
+  assign units_before[0] = '0;
+  for (genvar index = 1; index < LANES; index++) begin : g_before
+    assign units_before[index] = 10'(staged_end[index-1]);
+  end
+
+  for (genvar index = 0; index < LANES; index++) begin : g_seal_part
+    assign seal_lsn_part[index] = seal_taken[index] ? place[index][13:4] : '0;
+    assign seal_sum_part[index] = seal_taken[index] ? staged_segment_units + units_before[index] : '0;
+  end
+
   always_comb begin
     seal_lsn = staged_pre_seal ? tail[13:4] : '0;
     seal_sum = staged_pre_seal ? staged_segment_units : '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (seal_taken[lane]) begin
-        seal_lsn = seal_lsn | place[lane][13:4];
-        seal_sum = seal_sum | (staged_segment_units + (lane == 0 ? 10'd0 : 10'(staged_end[lane-1])));
-      end
+      seal_lsn = seal_lsn | seal_lsn_part[lane];
+      seal_sum = seal_sum | seal_sum_part[lane];
     end
   end
 
