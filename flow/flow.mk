@@ -147,7 +147,8 @@ lane-image: lane-place
 LANE_VIEWS = $(WLA_BUILD)/wla_lane/abstract
 LANE_VIEW_RUN = $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
   VIEW_SDC=constraints/wla_lane/view.sdc VIEW_DIR=$(CURDIR)/$(LANE_VIEWS)
-LANE_VIEW_FILES = $(LANE_VIEWS)/wla_lane.lef $(LANE_VIEWS)/wla_lane_SS.lib $(LANE_VIEWS)/wla_lane_FF.lib
+LANE_VIEW_FILES = $(LANE_VIEWS)/wla_lane.lef $(LANE_VIEWS)/wla_lane_SS.lib $(LANE_VIEWS)/wla_lane_FF.lib \
+  $(LANE_VIEWS)/wla_lane_TT.lib
 
 .PHONY: lane-views lane-views-final
 lane-views: lane-cts
@@ -156,7 +157,8 @@ lane-views: lane-cts
 	  --after $(call wla_stamp,wla_lane,cts) \
 	  --results $(LANE_VIEW_FILES) \
 	  -- sh -c "$(LANE_VIEW_RUN) VIEW_ODB=$(LANE_RESULTS)/4_cts.odb RUN_LOG_NAME_STEM=views_ss VIEW_CORNER=SS && \
-	    $(LANE_VIEW_RUN) VIEW_ODB=$(LANE_RESULTS)/4_cts.odb RUN_LOG_NAME_STEM=views_ff VIEW_CORNER=FF"
+	    $(LANE_VIEW_RUN) VIEW_ODB=$(LANE_RESULTS)/4_cts.odb RUN_LOG_NAME_STEM=views_ff VIEW_CORNER=FF && \
+	    $(LANE_VIEW_RUN) VIEW_ODB=$(LANE_RESULTS)/4_cts.odb RUN_LOG_NAME_STEM=views_tt VIEW_CORNER=TT"
 
 lane-views-final: lane-final
 	$(WLA_STAGE) --name lane-views-final --stamp $(call wla_stamp,wla_lane,views_final) \
@@ -169,6 +171,8 @@ lane-views-final: lane-final
 	      VIEW_SPEF=$(LANE_RESULTS)/6_final_SS.spef && \
 	    $(LANE_VIEW_RUN) VIEW_ODB=$(LANE_RESULTS)/6_final.odb RUN_LOG_NAME_STEM=views_final_ff VIEW_CORNER=FF \
 	      VIEW_SPEF=$(LANE_RESULTS)/6_final_FF.spef && \
+	    $(LANE_VIEW_RUN) VIEW_ODB=$(LANE_RESULTS)/6_final.odb RUN_LOG_NAME_STEM=views_final_tt VIEW_CORNER=TT \
+	      VIEW_SPEF=$(LANE_RESULTS)/6_final_SS.spef && \
 	    cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/wla_lane.v && \
 	    cp $(LANE_RESULTS)/6_final_SS.spef $(LANE_VIEWS)/wla_lane_SS.spef && \
 	    cp $(LANE_RESULTS)/6_final_FF.spef $(LANE_VIEWS)/wla_lane_FF.spef && \

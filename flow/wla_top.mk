@@ -11,7 +11,8 @@ WLA_TOP_RTL ?= $(filter-out $(TOP_LANE_ONLY),$(sort $(wildcard rtl/*.sv)))
 
 # Lane views (LEF and Liberty per corner) from the lane flow
 WLA_LANE_VIEWS ?= build/wla_lane/abstract
-TOP_LANE_FILES = $(WLA_LANE_VIEWS)/wla_lane.lef $(WLA_LANE_VIEWS)/wla_lane_SS.lib $(WLA_LANE_VIEWS)/wla_lane_FF.lib
+TOP_LANE_FILES = $(WLA_LANE_VIEWS)/wla_lane.lef $(WLA_LANE_VIEWS)/wla_lane_SS.lib $(WLA_LANE_VIEWS)/wla_lane_FF.lib \
+  $(WLA_LANE_VIEWS)/wla_lane_TT.lib
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

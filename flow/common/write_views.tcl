@@ -7,6 +7,17 @@ if {[info exists ::env(PLATFORM_TCL)] && [file exists $::env(PLATFORM_TCL)]} {
 set corner $::env(VIEW_CORNER)
 if {$corner eq "SS"} {
   set libraries $::env(SLOW_LIB_FILES)
+} elseif {$corner eq "TT"} {
+  # The kit names its corners in the file names: the typical files are the
+  # slow ones with the tag changed (the SRAM view serves every corner)
+  set libraries {}
+  foreach library $::env(SLOW_LIB_FILES) {
+    set typical [string map {_SS_ _TT_} $library]
+    if {![file exists $typical]} {
+      error "no typical library $typical"
+    }
+    lappend libraries $typical
+  }
 } else {
   set libraries $::env(FAST_LIB_FILES)
 }
