@@ -11,6 +11,7 @@
     "rtl/wla_lane_packer.sv",
     "rtl/wla_lane_done.sv",
     "rtl/wla_lane_bank.sv",
+    "rtl/wla_lane_read_link.sv",
     "rtl/wla_lane.sv",
     "rtl/wla_commit_fifo.sv",
     "rtl/wla_control.sv",

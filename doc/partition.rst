@@ -151,6 +151,8 @@ Flush read
 
 The flush sequencer reads stripes in LSN order, one a cycle across the lanes, so each lane gets at most one request every four cycles. A read has priority over writes to the same bank in that cycle. The lane returns the four units over ``flr_data`` in the following cycles.
 
+Position p is read p cycles after the request, so exactly one position is read in each cycle. The read data pass along the SRAM row as an AND-OR chain from position 0 in the west to position 3 in the east, so only 128 wires run under each SRAM pair, and an RTL assertion checks that the read steps never overlap. The crossbar input pins of each position stand on the south edge right under that position's pin channel, where its write queue is placed.
+
 The top writes each returning unit straight from the lane's ``flr_data`` register into a gather slot of that lane, with no register of its own in between. It places the units by counting ``flr_valid`` beats, so a lane must return exactly four beats for each request, units 0 to 3 in order.
 
 Module files

@@ -58,7 +58,6 @@ module wla_lane_bank #(
   logic [7:0]               read_row;
   logic [3:0]               read_step;
   logic [3:0]               beat_step;
-  logic [1:0]               beat_index;
   logic [1:0][3:0]          read_now;
 
   logic                     bist_en;
@@ -139,11 +138,40 @@ module wla_lane_bank #(
     end
   end
 
-  assign beat_index = {beat_step[3] || beat_step[2], beat_step[3] || beat_step[1]};
+  // Gather the unit along the SRAM row, west to east
+  // The select is an AND-OR chain through the four pin channels, so only
+  // 128 wires pass each SRAM pair, where a mux of all eight SRAMs in one
+  // place had 1,024 wires converge under the row. Each link is a module of
+  // its own, so that synthesis keeps the chain and each link stays in its
+  // position's channel.
+  logic [3:0][127:0] beat_chain;
+
+  for (genvar p = 0; p < 4; p++) begin : g_beat
+    wla_lane_read_link #(
+      .FIRST (p == 0)
+    ) u_link (
+      .step       (beat_step[p]),
+      .bank       (read_bank),
+      .bank0_data (sram_rdata[p]),
+      .bank1_data (sram_rdata[4 + p]),
+      .chain_in   (p == 0 ? 128'd0 : beat_chain[p == 0 ? 0 : p - 1]),
+      .chain_out  (beat_chain[p])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (|beat_step) begin
-      flr_data <= sram_rdata[{read_bank, beat_index}];
+      flr_data <= beat_chain[3];
+    end
+  end
+
+  // Check that one position is read at a time
+  // The port takes at most one request every four cycles, so the steps are
+  // one-hot and the chain equals a select by position.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($onehot0(beat_step))
+      else $error("flush read steps %b overlap", beat_step);
     end
   end
 
