@@ -29,16 +29,18 @@ top-synth: lane-views
 	  --results $(TOP_RESULTS)/1_synth.odb \
 	  -- $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
+TOP_FLOORPLAN_SCRIPTS = flow/wla_top/floorplan.tcl flow/wla_top/pins.tcl flow/wla_top/pdn.tcl flow/wla_top/bumps.tcl
+
 top-floorplan: top-synth
 	$(TOP_STAGE) --name top-floorplan --stamp $(TOP_BUILD)/stamps/floorplan \
-	  --inputs flow/wla_top $(TOP_COMMON_INPUTS) \
+	  --inputs $(TOP_FLOORPLAN_SCRIPTS) $(TOP_COMMON_INPUTS) \
 	  --after $(TOP_BUILD)/stamps/synth \
 	  --results $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/bump_sources.toml \
 	  -- sh -c "$(TOP_ORFS) do-floorplan && openroad -no_init -exit flow/wla_top/bumps.tcl"
 
 top-place: top-floorplan
 	$(TOP_STAGE) --name top-place --stamp $(TOP_BUILD)/stamps/place \
-	  --inputs $(TOP_COMMON_INPUTS) flow/wla_top/global_place.tcl \
+	  --inputs $(TOP_COMMON_INPUTS) flow/wla_top/global_place.tcl flow/wla_top/fences.tcl \
 	  --after $(TOP_BUILD)/stamps/floorplan \
 	  --results $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_BUILD)/place_report.txt \
 	  -- $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -192,3 +192,5 @@ close $handle
 puts "Scan stitch: $kept_off tap_tck flops kept off the chains"
 puts "Scan stitch: $core_count core_clk and $cfg_count cfg_clk flops on $chain_count chains, order in $chain_file"
 
+# Release scan_en for repair_design
+[[$block findBTerm scan_en] getNet] setDoNotTouch 0

@@ -1,0 +1,92 @@
+# Fences that hold each lane's band logic under its lane
+#
+# The plan spreads the crossbar and the flush gather under their lanes. Left
+# free, timing-driven placement pulled them into the middle third of the strip,
+# and resizing put the repeaters of the flush links on top of lane 2, which
+# detailed placement could not legalize (wla_top_place_06). Each lane therefore
+# gets an exclusive fence along the top of the band, right under its south
+# pins, holding the logic that serves that lane alone:
+#   - the crossbar's source, destination and arbiter copy of the lane,
+#   - the flush gather's slots for the lane, with their clock gates,
+#   - the lane's MBIST broadcast register and its reset copy.
+# The lower band stays free for the centre units and the long nets' repeaters.
+#
+# Sizing: the members take about 430 um2 a lane at global placement and
+# 970 um2 after resizing (wla_top_place_06). Global placement also counts the
+# four commit-FIFO SRAMs (2,798 um2) as fixed area inside every region, and
+# stops with GPL-0301 when a fence leaves no room beside that. A fence of the
+# lane's width less 2.16 um at each end and 64 rows (17.28 um) holds about
+# 4,450 um2, which leaves 1,650 um2 for the members by that count. Lane 3's
+# fence ends 2.16 um west of the SRAM keep-out at the east end and gets more
+# rows for the same area.
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height 0.27
+set fence_rows 64
+set fence_margin 2.16
+
+# Members of lane l's fence, by instance name (the names escape brackets)
+proc fence_lane {name} {
+  foreach pattern {
+    {^u_datapath/u_xbar/g_lane\\\[(\d)\\\]\.u_(source|dest|arbiter)/}
+    {^u_datapath/u_flush_gather/g_lane\\\[(\d)\\\]\.}
+    {^u_mbist/g_copy\\\[(\d)\\\]\.}
+    {^g_lane_reset\\\[(\d)\\\]\.}
+  } {
+    if {[regexp $pattern $name -> lane] && $lane < 4} {
+      return $lane
+    }
+  }
+  return -1
+}
+
+# The SRAM keep-out's west edge
+set keep_out_west [$core xMax]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] < $keep_out_west} {
+    set keep_out_west [$box xMin]
+  }
+}
+
+set groups {}
+foreach lane $lanes {
+  set box [$lane getBBox]
+  set x0 [expr {[$box xMin] + [ord::microns_to_dbu $fence_margin]}]
+  set x1 [expr {[$box xMax] - [ord::microns_to_dbu $fence_margin]}]
+  if {$x1 > $keep_out_west - [ord::microns_to_dbu $fence_margin]} {
+    set x1 [expr {$keep_out_west - [ord::microns_to_dbu $fence_margin]}]
+  }
+  # A narrower fence gets more rows, for the same area as a full one
+  set full [expr {[$box getDX] - 2 * [ord::microns_to_dbu $fence_margin]}]
+  set rows [expr {int(ceil($fence_rows * double($full) / ($x1 - $x0)))}]
+  # Snap to the placement grid: the rows start at the core's south edge
+  set y1 [expr {[$box yMin] - [ord::microns_to_dbu 1.08]}]
+  set y0 [expr {$y1 - [ord::microns_to_dbu [expr {$rows * $row_height}]]}]
+  set site [ord::microns_to_dbu 0.054]
+  set x0 [expr {[$core xMin] + (($x0 - [$core xMin] + $site - 1) / $site) * $site}]
+  set x1 [expr {[$core xMin] + (($x1 - [$core xMin]) / $site) * $site}]
+  set name "[$lane getName]_band"
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  $region setRegionType EXCLUSIVE
+  lappend groups [odb::dbGroup_create $region $name]
+}
+
+set counts {0 0 0 0}
+foreach inst [$block getInsts] {
+  set lane [fence_lane [$inst getName]]
+  if {$lane >= 0} {
+    [lindex $groups $lane] addInst $inst
+    lset counts $lane [expr {[lindex $counts $lane] + 1}]
+  }
+}
+foreach group $groups count $counts {
+  if {$count < 1000} {
+    utl::error FLW 5 "fence [$group getName] holds only $count cells"
+  }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  puts [format "Fence %-14s %5d cells in %.2f x %.2f um" [$group getName] $count \
+    [ord::dbu_to_microns [$box getDX]] [ord::dbu_to_microns [$box getDY]]]
+}
