@@ -76,6 +76,13 @@ module wla_lane #(
   logic         grant_valid;
   logic [39:0]  grant_lsn;
   logic [15:0]  written;
+  logic         crossbar_ready;
+
+  logic [3:0]   incoming_valid;
+  logic [3:0]   incoming_bank;
+  logic [31:0]  incoming_row;
+  logic [7:0]   incoming_src;
+  logic [511:0] incoming_data;
 
   logic         head_valid;
   logic [127:0] head_data;
@@ -109,11 +116,15 @@ module wla_lane #(
       enable <= 1'b0;
       grant_valid <= 1'b0;
       written <= '0;
+      crossbar_ready <= 1'b0;
+      incoming_valid <= '0;
     end else begin
       beat_offered <= rec_tvalid;
       enable <= res_enable;
       grant_valid <= res_gnt_valid;
       written <= xbo_ack;
+      crossbar_ready <= xbo_ready;
+      incoming_valid <= xbi_valid;
     end
   end
 
@@ -124,6 +135,16 @@ module wla_lane #(
     beat_tag <= rec_tag;
     beat_commit <= rec_commit;
     grant_lsn <= res_gnt_lsn;
+  end
+
+  // Take crossbar units on plain flops
+  // These have no clock gate and no enable, so the crossbar's path across
+  // the strip ends at a D pin beside the lane's pins.
+  always_ff @(posedge core_clk) begin
+    incoming_bank <= xbi_bank;
+    incoming_row <= xbi_row;
+    incoming_src <= xbi_src;
+    incoming_data <= xbi_data;
   end
 
   wla_lane_ingress u_ingress (
@@ -173,24 +194,24 @@ module wla_lane #(
   );
 
   wla_lane_packer u_packer (
-    .clk          (core_clk),
-    .rst_n        (rst_n),
-    .test_en      (test_en),
-    .unit_valid   (unit_valid),
-    .unit_data    (unit_data),
-    .unit_address (unit_address),
-    .unit_last    (unit_last),
-    .unit_issue   (unit_issue),
-    .unit_credit  (unit_credit),
-    .xbo_valid    (xbo_valid),
-    .xbo_ready    (xbo_ready),
-    .xbo_lane     (xbo_lane),
-    .xbo_bank     (xbo_bank),
-    .xbo_row      (xbo_row),
-    .xbo_mask     (xbo_mask),
-    .xbo_data     (xbo_data),
-    .sent_valid   (sent_valid),
-    .sent_last    (sent_last)
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .test_en        (test_en),
+    .unit_valid     (unit_valid),
+    .unit_data      (unit_data),
+    .unit_address   (unit_address),
+    .unit_last      (unit_last),
+    .unit_issue     (unit_issue),
+    .unit_credit    (unit_credit),
+    .xbo_valid      (xbo_valid),
+    .crossbar_ready (crossbar_ready),
+    .xbo_lane       (xbo_lane),
+    .xbo_bank       (xbo_bank),
+    .xbo_row        (xbo_row),
+    .xbo_mask       (xbo_mask),
+    .xbo_data       (xbo_data),
+    .sent_valid     (sent_valid),
+    .sent_last      (sent_last)
   );
 
   wla_lane_done u_done (
@@ -211,11 +232,11 @@ module wla_lane #(
     .clk             (core_clk),
     .rst_n           (rst_n),
     .test_en         (test_en),
-    .xbi_valid       (xbi_valid),
-    .xbi_bank        (xbi_bank),
-    .xbi_row         (xbi_row),
-    .xbi_src         (xbi_src),
-    .xbi_data        (xbi_data),
+    .incoming_valid  (incoming_valid),
+    .incoming_bank   (incoming_bank),
+    .incoming_row    (incoming_row),
+    .incoming_src    (incoming_src),
+    .incoming_data   (incoming_data),
     .xbi_written     (xbi_written),
     .xbi_written_src (xbi_written_src),
     .flr_req         (flr_req),

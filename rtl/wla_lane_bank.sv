@@ -6,11 +6,11 @@ module wla_lane_bank #(
   input  logic         rst_n,
   input  logic         test_en,
 
-  input  logic [3:0]   xbi_valid,
-  input  logic [3:0]   xbi_bank,
-  input  logic [31:0]  xbi_row,
-  input  logic [7:0]   xbi_src,
-  input  logic [511:0] xbi_data,
+  input  logic [3:0]   incoming_valid,
+  input  logic [3:0]   incoming_bank,
+  input  logic [31:0]  incoming_row,
+  input  logic [7:0]   incoming_src,
+  input  logic [511:0] incoming_data,
   output logic [3:0]   xbi_written,
   output logic [7:0]   xbi_written_src,
 
@@ -148,9 +148,8 @@ module wla_lane_bank #(
   end
 
   // Write queue of each position
-  // Arriving units go straight into their entry, which is the lane's input
-  // register. The top sends a unit only against a credit, so a queue never
-  // overflows.
+  // Units come from the lane's input registers. The top sends a unit only
+  // against a credit, so a queue never overflows.
   for (genvar p = 0; p < 4; p++) begin : g_queue
     logic [ENTRIES-1:0] entry_clk;
 
@@ -164,7 +163,7 @@ module wla_lane_bank #(
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       wla_clock_gate u_gate (
         .clk       (clk),
-        .enable    (xbi_valid[p] && write_pointer[p] == PTR_W'(e)),
+        .enable    (incoming_valid[p] && write_pointer[p] == PTR_W'(e)),
         .test_en   (test_en),
         .gated_clk (entry_clk[e])
       );
@@ -172,7 +171,7 @@ module wla_lane_bank #(
       logic [ENTRY_W-1:0] value;
 
       always_ff @(posedge entry_clk[e]) begin
-        value <= {xbi_bank[p], xbi_row[8*p +: 8], xbi_src[2*p +: 2], xbi_data[128*p +: 128]};
+        value <= {incoming_bank[p], incoming_row[8*p +: 8], incoming_src[2*p +: 2], incoming_data[128*p +: 128]};
       end
 
       assign queue[p][e] = value;
@@ -184,9 +183,9 @@ module wla_lane_bank #(
         read_pointer[p] <= '0;
         count[p] <= '0;
       end else begin
-        write_pointer[p] <= step(write_pointer[p], xbi_valid[p]);
+        write_pointer[p] <= step(write_pointer[p], incoming_valid[p]);
         read_pointer[p] <= step(read_pointer[p], write[p]);
-        count[p] <= count[p] + COUNT_W'(xbi_valid[p]) - COUNT_W'(write[p]);
+        count[p] <= count[p] + COUNT_W'(incoming_valid[p]) - COUNT_W'(write[p]);
       end
     end
   end

@@ -12,7 +12,7 @@ module wla_lane_packer (
   output logic         unit_credit,
 
   output logic         xbo_valid,
-  input  logic         xbo_ready,
+  input  logic         crossbar_ready,
   output logic [1:0]   xbo_lane,
   output logic         xbo_bank,
   output logic [7:0]   xbo_row,
@@ -89,10 +89,10 @@ module wla_lane_packer (
   assign popped = load ? (paired ? 2'd2 : 2'd1) : 2'd0;
 
   // Load the output register when it is empty or taken
-  // The handshake needs xbo_ready in the same cycle, so it is the one input
-  // used before a lane register. It only steers this load, the slot pointers
-  // and the credit count.
-  assign load = transfer_ready && (!xbo_valid || xbo_ready);
+  // The lane registers xbo_ready at its pin, and the crossbar takes a
+  // transfer in a cycle in which xbo_valid is high and xbo_ready was high in
+  // the cycle before, so the registered copy tells exactly what was taken.
+  assign load = transfer_ready && (!xbo_valid || crossbar_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,7 +107,7 @@ module wla_lane_packer (
       read_pointer <= step(read_pointer, popped);
       count <= count + 3'(unit_valid) - 3'(popped);
       credits <= credits - 3'(unit_issue) + 3'(popped);
-      xbo_valid <= load || (xbo_valid && !xbo_ready);
+      xbo_valid <= load || (xbo_valid && !crossbar_ready);
       sent_valid <= load;
     end
   end

@@ -11,7 +11,7 @@ package wla_pkg;
 
   // lane sizing
   localparam int WQ_DEPTH = 2;
-  localparam int XBAR_LOOP = 4;
+  localparam int XBAR_LOOP = 5;
   localparam int REQ_OUTSTANDING = 6;
   localparam int UNDONE_RECORDS = 16;
 

@@ -21,16 +21,16 @@ module wla_xbar (
 );
 
   logic [3:0]    take;
-  logic [3:0]    tail;
+  logic [1:0]    tail [4];
   logic [3:0]    grant;
-  logic [3:0]    head;
+  logic [1:0]    head [4];
   logic [15:0]   capture_valid;
   logic [63:0]   capture_select;
   logic [31:0]   capture_source;
   logic [3:0]    bus_bank;
   logic [31:0]   bus_row;
   logic [1023:0] bus_data;
-  logic [131:0]  copy_state [4];
+  logic [147:0]  copy_state [4];
 
   // Return acknowledgments below each source
   always_ff @(posedge clk) begin
@@ -103,26 +103,10 @@ module wla_xbar (
   end
 
   // Check that the arbiter copies agree
-  // A held request counts only while its entry waits, since entries that
-  // were never written start unknown.
   always_ff @(posedge clk) begin
-    logic [131:0] reference;
-    logic [131:0] other;
     if (rst_n) begin
-      reference = copy_state[0];
-      for (int s = 0; s < 4; s++) begin
-        if (!reference[2*s + reference[32 + s]]) begin
-          reference[8 + 6*s +: 6] = '0;
-        end
-      end
       for (int i = 1; i < 4; i++) begin
-        other = copy_state[i];
-        for (int s = 0; s < 4; s++) begin
-          if (!other[2*s + other[32 + s]]) begin
-            other[8 + 6*s +: 6] = '0;
-          end
-        end
-        assert (other == reference)
+        assert (copy_state[i] == copy_state[0])
         else $error("crossbar arbiter copy %0d differs from copy 0", i);
       end
     end

@@ -11,13 +11,13 @@ module wla_xbar_arbiter #(
   input  logic [15:0] offer_written,
   output logic        source_ready,
   output logic        source_take,
-  output logic        source_tail,
+  output logic [1:0]  source_tail,
   output logic        source_grant,
-  output logic        source_head,
+  output logic [1:0]  source_head,
   output logic [3:0]  capture_valid,
   output logic [15:0] capture_select,
   output logic [7:0]  capture_source,
-  output logic [131:0] state
+  output logic [147:0] state
 );
 
   import wla_pkg::*;
@@ -25,15 +25,16 @@ module wla_xbar_arbiter #(
   localparam int CREDITS = XBAR_LOOP + WQ_DEPTH;
   localparam int CREDIT_W = $clog2(CREDITS + 1);
 
-  logic [1:0]          waiting [4];
-  logic [1:0]          waiting_next [4];
-  logic [3:0]          head;
-  logic [3:0]          tail;
+  logic [2:0]          waiting [4];
+  logic [2:0]          waiting_next [4];
+  logic [1:0]          head [4];
+  logic [1:0]          tail [4];
   logic [3:0]          ready;
+  logic [3:0]          ready_seen;
   logic [3:0]          take;
-  logic [1:0]          entry_lane [4][2];
-  logic [3:0]          entry_mask [4][2];
-  logic [7:0]          entry_clk;
+  logic [1:0]          entry_lane [4][3];
+  logic [3:0]          entry_mask [4][3];
+  logic [11:0]         entry_clk;
   logic [15:0]         written;
   logic [1:0]          pointer [4];
   logic [CREDIT_W-1:0] credit [16];
@@ -47,23 +48,33 @@ module wla_xbar_arbiter #(
   logic [3:0]          granted;
   logic [3:0]          overlap [4];
 
+  // Step a holding entry pointer
+  function automatic logic [1:0] step(input logic [1:0] entry, input logic advance);
+    if (!advance) begin
+      return entry;
+    end
+    return entry == 2'd2 ? 2'd0 : entry + 2'd1;
+  endfunction
+
   // Copy the request of every source as its holding entry takes it
   // Every copy sees the same lane outputs and keeps the same ready, so the
-  // copies stay equal without a grant crossing the strip.
-  assign take = offer_valid & ready;
+  // copies stay equal without a grant crossing the strip. A transfer is
+  // taken when xbo_valid is high and xbo_ready was high in the cycle
+  // before, which is what the lane sees through its own ready register.
+  assign take = offer_valid & ready_seen;
 
   for (genvar s = 0; s < 4; s++) begin : g_source
-    for (genvar e = 0; e < 2; e++) begin : g_entry
+    for (genvar e = 0; e < 3; e++) begin : g_entry
       wla_clock_gate u_gate (
         .clk       (clk),
-        .enable    (take[s] && tail[s] == 1'(e)),
+        .enable    (take[s] && tail[s] == 2'(e)),
         .test_en   (test_en),
-        .gated_clk (entry_clk[2*s + e])
+        .gated_clk (entry_clk[3*s + e])
       );
 
       logic [5:0] value;
 
-      always_ff @(posedge entry_clk[2*s + e]) begin
+      always_ff @(posedge entry_clk[3*s + e]) begin
         value <= {offer_lane[2*s +: 2], offer_mask[4*s +: 4]};
       end
 
@@ -132,6 +143,9 @@ module wla_xbar_arbiter #(
   end
 
   // Track the holding entries of every source
+  // Ready is high only while at most one entry waits. The transfer that
+  // ready allowed in this cycle then still leaves room for the one that the
+  // lane may send in the next cycle, before it sees ready fall.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       waiting_next[s] = waiting[s];
@@ -148,18 +162,22 @@ module wla_xbar_arbiter #(
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
         waiting[s] <= '0;
+        head[s] <= '0;
+        tail[s] <= '0;
       end
-      head <= '0;
-      tail <= '0;
       ready <= '0;
+      ready_seen <= '0;
       written <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         waiting[s] <= waiting_next[s];
-        ready[s] <= !(waiting_next[s][0] && waiting_next[s][1]);
+        head[s] <= step(head[s], granted[s]);
+        tail[s] <= step(tail[s], take[s]);
+        ready[s] <= !(waiting_next[s][0] && waiting_next[s][1])
+                 && !(waiting_next[s][0] && waiting_next[s][2])
+                 && !(waiting_next[s][1] && waiting_next[s][2]);
       end
-      head <= head ^ granted;
-      tail <= tail ^ take;
+      ready_seen <= ready;
       written <= offer_written;
     end
   end
@@ -211,21 +229,24 @@ module wla_xbar_arbiter #(
   end
 
   // Expose the registers for the check that the copies agree
+  // A held request counts only while its entry waits, since entries that
+  // were never written start unknown.
   always_comb begin
     state = '0;
     for (int s = 0; s < 4; s++) begin
-      state[2*s +: 2] = waiting[s];
-      state[8 + 6*s +: 6] = {request_lane[s], request_mask[s]};
+      state[3*s +: 3] = waiting[s];
+      state[12 + 6*s +: 6] = request_valid[s] ? {request_lane[s], request_mask[s]} : 6'd0;
+      state[36 + 2*s +: 2] = head[s];
+      state[44 + 2*s +: 2] = tail[s];
     end
-    state[32 +: 4] = head;
-    state[36 +: 4] = tail;
-    state[40 +: 4] = ready;
-    state[44 +: 16] = written;
+    state[52 +: 4] = ready;
+    state[56 +: 4] = ready_seen;
+    state[60 +: 16] = written;
     for (int d = 0; d < 4; d++) begin
-      state[60 + 2*d +: 2] = pointer[d];
+      state[76 + 2*d +: 2] = pointer[d];
     end
     for (int q = 0; q < 16; q++) begin
-      state[68 + 4*q +: 4] = 4'(credit[q]);
+      state[84 + 4*q +: 4] = 4'(credit[q]);
     end
   end
 
