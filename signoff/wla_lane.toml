@@ -53,12 +53,11 @@ name = ["rec_*"]
 input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 
-# Crossbar ready, the one band input used ahead of a lane register: the
-# top drives it from the source buffer's ready flop beside the pin, so the
-# outside keeps 40% of the period (reason in constraints/wla_lane/boundary.tcl)
+# Crossbar inputs, on plain flops at the lane's pins: the crossing path
+# keeps 85% of the period outside (constraints/wla_lane/boundary.tcl)
 [[timing.port]]
-name = ["xbo_ready"]
-input_pct = [0.0, 40.0]
+name = ["xbi_*"]
+input_pct = [0.0, 85.0]
 
 # Band ports, 60% of the period outside the lane
 [[timing.port]]

@@ -51,9 +51,9 @@ set_input_delay {*}$outside -min 0 $band_inputs
 set_output_delay {*}$outside -max $band_share $band_outputs
 set_output_delay {*}$outside -min 0 $band_outputs
 
-# Crossbar ready, the one band input used ahead of a lane register
-# The packer's output load needs xbo_ready in the same cycle. The top drives
-# it from the source buffer's ready flop, which stands right below the pin,
-# so the outside keeps 40% of the period and the lane's logic gets 60%.
-set ready_share [expr {0.4 * $period}]
-set_input_delay {*}$outside -max $ready_share [get_ports xbo_ready]
+# Crossbar inputs, on plain flops right at the lane's pins
+# Their path starts at a holding entry below the source lane and crosses up
+# to 820 um of the band, while the lane adds only its flop's setup behind a
+# pin buffer, so the outside gets 85% of the period.
+set crossbar_share [expr {0.85 * $period}]
+set_input_delay {*}$outside -max $crossbar_share [get_ports -filter "direction == input" xbi_*]

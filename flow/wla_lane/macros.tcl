@@ -47,10 +47,15 @@ if {$channel < [ord::microns_to_dbu 18.0]} {
   utl::error FLW 712 "Pin channels of [ord::dbu_to_microns $channel] um are too narrow."
 }
 
-# Centre the row between the north and south logic, on a multiple of
-# 2.16 um, which is on the rows (0.27 um) and on the M4 pin tracks (0.048 um)
+# Place the row north of the centre, on a multiple of 2.16 um, which is on
+# the rows (0.27 um) and on the M4 pin tracks (0.048 um)
+# Over the row only the pin channels carry M2 and M4, so every horizontal wire
+# runs in the strips north and south of it. With the row centred, the south
+# strip (24.8 um) overflowed by about 230 tracks across the middle of the lane
+# while the north one had room (lane_route_05), so the south gets 64% of the
+# height beside the row, about 33.5 um against 19.7 um.
 set step [ord::microns_to_dbu 2.16]
-set y [expr {[$core yMin] + ([$core dy] - $sram_height) / 2}]
+set y [expr {[$core yMin] + int(([$core dy] - $sram_height) * 0.64)}]
 set y [expr {($y / $step) * $step}]
 
 # Place each pair, then check that the row is legal
