@@ -52,6 +52,10 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_PLACE_TCL = flow/wla_top/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/wla_top/report_place.tcl
 export PRE_RESIZE_TCL = flow/wla_top/scan_stitch.tcl
+# Global placement leaves some buffers of nets between the band and the lane
+# channels over a lane, up to 20 um from the nearest row, beyond the legalizer's
+# default reach of 100 rows (wla_top_place_07).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -9,7 +9,11 @@
 #   - the crossbar's source, destination and arbiter copy of the lane,
 #   - the flush gather's slots for the lane, with their clock gates,
 #   - the lane's MBIST broadcast register and its reset copy.
-# The lower band stays free for the centre units and the long nets' repeaters.
+# The lower band stays free for the centre units and the long nets' repeaters,
+# and so do 24 rows (6.48 um) right under the lanes, where the buffers of nets
+# to lane pins are legalized. Cells of no fence that land inside one have to
+# leave it, and detailed placement moves a cell by at most 100 rows
+# (wla_top_place_07: 59 cells failed, most of them just under the lanes).
 #
 # Sizing: the members take about 430 um2 a lane at global placement and
 # 970 um2 after resizing (wla_top_place_06). Global placement also counts the
@@ -25,6 +29,7 @@ set core [$block getCoreArea]
 set row_height 0.27
 set fence_rows 64
 set fence_margin 2.16
+set free_rows 24
 
 # Members of lane l's fence, by instance name (the names escape brackets)
 proc fence_lane {name} {
@@ -62,7 +67,7 @@ foreach lane $lanes {
   set full [expr {[$box getDX] - 2 * [ord::microns_to_dbu $fence_margin]}]
   set rows [expr {int(ceil($fence_rows * double($full) / ($x1 - $x0)))}]
   # Snap to the placement grid: the rows start at the core's south edge
-  set y1 [expr {[$box yMin] - [ord::microns_to_dbu 1.08]}]
+  set y1 [expr {[$box yMin] - [ord::microns_to_dbu [expr {1.08 + $free_rows * $row_height}]]}]
   set y0 [expr {$y1 - [ord::microns_to_dbu [expr {$rows * $row_height}]]}]
   set site [ord::microns_to_dbu 0.054]
   set x0 [expr {[$core xMin] + (($x0 - [$core xMin] + $site - 1) / $site) * $site}]
@@ -90,3 +95,4 @@ foreach group $groups count $counts {
   puts [format "Fence %-14s %5d cells in %.2f x %.2f um" [$group getName] $count \
     [ord::dbu_to_microns [$box getDX]] [ord::dbu_to_microns [$box getDY]]]
 }
+
