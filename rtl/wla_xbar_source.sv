@@ -16,7 +16,6 @@ module wla_xbar_source (
 
   logic [264:0] entry [3];
   logic [2:0]   entry_clk;
-  logic [2:0]   send;
 
   // Hold three transfers
   // The lane registers xbo_ready, so a transfer can arrive in the cycle
@@ -40,14 +39,37 @@ module wla_xbar_source (
 
   // Drive the granted entry one cycle later, and zeros otherwise
   // The copies grant nothing during reset, so the selects clear without one.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      send[i] <= grant && head == 2'(i);
-    end
+  // Four copies of the selects each drive a quarter of the bus, so the path
+  // that crosses the strip starts after one buffer instead of three.
+  logic [3:0][2:0] send;
+  logic [2:0]      send_next;
+
+  for (genvar i = 0; i < 3; i++) begin : g_send_next
+    assign send_next[i] = grant && head == 2'(i);
   end
 
-  assign {bus_bank, bus_row, bus_data} = ({265{send[0]}} & entry[0])
-                                       | ({265{send[1]}} & entry[1])
-                                       | ({265{send[2]}} & entry[2]);
+  for (genvar k = 0; k < 4; k++) begin : g_send
+    wla_copy #(
+      .WIDTH (3)
+    ) u_copy (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .d     (send_next),
+      .q     (send[k])
+    );
+  end
+
+  logic [264:0] bus_word;
+
+  for (genvar k = 0; k < 4; k++) begin : g_bus
+    localparam int LOW = 67 * k;
+    localparam int HIGH = k == 3 ? 264 : 67 * k + 66;
+
+    assign bus_word[HIGH:LOW] = ({(HIGH - LOW + 1){send[k][0]}} & entry[0][HIGH:LOW])
+                              | ({(HIGH - LOW + 1){send[k][1]}} & entry[1][HIGH:LOW])
+                              | ({(HIGH - LOW + 1){send[k][2]}} & entry[2][HIGH:LOW]);
+  end
+
+  assign {bus_bank, bus_row, bus_data} = bus_word;
 
 endmodule

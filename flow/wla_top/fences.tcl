@@ -96,3 +96,47 @@ foreach group $groups count $counts {
     [ord::dbu_to_microns [$box getDX]] [ord::dbu_to_microns [$box getDY]]]
 }
 
+
+# Hold the release port registers at their pins
+# The release pins stand on the north edge in the channel between lanes 1
+# and 2, and each port is registered next to its pin. Left free, placement
+# pulled these registers down into the band, and the port nets' repeaters
+# then stood on lane 2, 87 um from any row (wla_top_place_08). The registers
+# are set in the channel's top rows and stay fixed through global placement;
+# flow/wla_top/scan_stitch.tcl hands them back to the legalizer.
+proc release_register {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set channel_west [expr {[[[lindex $lanes 1] getBBox] xMax] + [ord::microns_to_dbu 1.08]}]
+set channel_east [expr {[[[lindex $lanes 2] getBBox] xMin] - [ord::microns_to_dbu 1.08]}]
+set row_dbu [ord::microns_to_dbu $row_height]
+set x $channel_west
+set y [expr {[$core yMax] - $row_dbu}]
+set held 0
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  if {![string match rel_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set register [release_register $bterm]
+  if {$register eq "NULL"} {
+    utl::error FLW 6 "port [$bterm getName] is not driven by a register"
+  }
+  set width [[$register getMaster] getWidth]
+  if {$x + $width > $channel_east} {
+    set x $channel_west
+    set y [expr {$y - $row_dbu}]
+  }
+  $register setLocation $x $y
+  $register setPlacementStatus FIRM
+  set x [expr {$x + $width}]
+  incr held
+}
+puts [format "Release registers: %d held in the channel's top %.2f um" $held \
+  [ord::dbu_to_microns [expr {[$core yMax] - $y}]]]

@@ -194,3 +194,14 @@ puts "Scan stitch: $core_count core_clk and $cfg_count cfg_clk flops on $chain_c
 
 # Release scan_en for repair_design
 [[$block findBTerm scan_en] getNet] setDoNotTouch 0
+
+# Hand the release port registers back to the legalizer
+# They are the only standard cells that global placement kept fixed.
+set handed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr handed
+  }
+}
+puts "Scan stitch: $handed release registers handed back to the legalizer"
