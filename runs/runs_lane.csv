@@ -14,3 +14,6 @@ lane_route_03,5_1 global routing (soft blockages over the pin channels; stopped 
 lane_place_04,3_5 detailed placement (credit-loop write queue; xbo_ready at 60% outside),-83.8,-629.5,0.4,,,19024
 lane_place_04,3_5 detailed placement (same placement read with xbo_ready at 40% outside),-38.6,-242.8,0.3,,,19024
 lane_place_05,3_5 detailed placement (262.0 x 139.32 um die),-21.3,-103.3,-0.1,,,19062
+lane_route_04,5_1 global route (grown die; stopped in extra iteration 25),-131.0,-2993.5,18.5,overflowing,,
+lane_route_05,5_1 global route (crossbar pins by position; chained flush read; stopped in iteration 7),-29.2,-376.1,14.7,59431 at iteration 5,,
+lane_route_06,5_1 global route (SRAM row 8.64 um north; registered crossbar inputs; worst setup on scan paths at the functional period),-493.5,-740.9,-119.8,0,,

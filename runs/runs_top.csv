@@ -6,3 +6,6 @@ wla_top_place_03,3_4 placement resizing (placed lane views; GPL_TIMING_DRIVEN=0)
 wla_top_place_04,3_4 placement resizing (dff map; views after lane CTS; GPL_TIMING_DRIVEN=0),-1345.3,-801291,,,,
 wla_top_place_05,3_3 global placement (stopped: RSZ-2008 on port buffers),,,,,,
 wla_top_place_06,3_4 placement resizing (reduced RTL; views after lane CTS; chains stitched; 3_5 stopped DPL-0036),-458.3,-513316,39.6,,,
+wla_top_place_07,3_5 detailed placement (lane fences; stopped DPL-0036 on 59 cells),,,,,,
+wla_top_place_08,3_4 placement resizing (fences end 24 rows under lanes; 3_5 stopped on one repeater),-511.0,-810177,39.4,,,
+wla_top_place_09,3_5 detailed placement (release registers at pins; keep-out lifted before resizing),-538.3,-441953,39.8,,,

@@ -4,35 +4,36 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![placed top](runs/wla_top_place.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass; the top has been cut to its cell ceiling. Both levels have been placed, and the lane has its scan chains and clock tree, but neither level is routed, so GDS and the full sign-off run are still missing.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane routes globally with no overflow; its detailed routing has not ended. The top is placed through detailed placement with ideal clocks. Neither level has a GDS or a full sign-off run.
 
 ## Targets and results
 
-Figures come from the commit that carries this README and the runs named in the last column (records in `runs/`). The design is not signed off: no level has been routed, so every layout target is still open.
+Figures come from the commit that carries this README and the runs named in the last column (records in `runs/`). The design is not signed off: no level has been routed in detail, so every layout target is still open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Flush rate, power-virus workload | at least 60 B/cycle | 63.39 B/cycle | `signoff --only bench`, top |
+| Flush rate, power-virus workload | at least 60 B/cycle | 63.43 B/cycle | `signoff --only bench`, top |
 | Grants, 32-byte records from an odd unit | at least 1.9 a cycle | 2.000 a cycle | `signoff --only bench`, top |
 | Acknowledgment to commit release, uncontended | at most 6 cycles | 5 cycles | `signoff --only bench`, top |
-| Rate against `WQ_DEPTH` 1 to 4 | rate independent of the depth | 63.48 B/cycle, 2.000 grants and 5 cycles at each depth | bench on copies with `WQ_DEPTH` changed (crossbar rework) |
+| Rate against `WQ_DEPTH` 1 to 4 | rate independent of the depth | 63.48 B/cycle, 2.000 grants and 5 cycles at each depth, before the registered crossbar inputs; not run since | bench on copies with `WQ_DEPTH` changed (crossbar rework) |
 | Tail-LSN loop | two cycles | two cycles by construction; modelled in the tail-loop model | `make model` |
-| Mutants, all and control (top) | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff --only mutants`, top |
-| Mutants, all and control (lane) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`, lane (crossbar rework) |
-| Coverage, lines and branches | 90% each | top 99.0% and 95.6%, lane 100% and 100% | `signoff --only coverage` (crossbar rework) |
+| Mutants, all and control (lane) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95%) | `make ci` on a clean clone of `a7902e3`, lane_function |
+| Mutants, all and control (top) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 16 of 20 (80%) | `make ci` on a clean clone of `a7902e3`, top_function |
+| Coverage, lines and branches | 90% each | top 99.0% and 95.6%, lane 100% and 100%, before the registered crossbar inputs | `signoff --only coverage` (crossbar rework) |
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models; not run on a netlist | bench run `mbist` |
-| Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 48,547 | `lane_place_04` |
-| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 47,477 in the flow's own count, buffers included; sign-off's size check not run (needs a typical lane view) | `wla_top_place_06` |
-| Lane setup WNS at SS, placed | no worse than -47 ps at placement | -21.3 ps (ideal clocks) | `lane_place_05` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -458.3 ps after placement resizing (ideal clocks), **missed**; detailed placement stops with DPL-0036 | `wla_top_place_06` |
-| Lane utilization | 53% | 53% after placement (58.5% on the earlier die) | `lane_place_05` |
-| SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_06` |
-| Hold at FF | no violation | lane after its clock tree -2.1 ps (earlier RTL); top not judged | `lane_route_02` |
-| Core clock skew across the hierarchy | at most 100 ps | inside one lane alone 107 ps at SS, **missed**; across the hierarchy not measured | `lane_cts_01` |
+| Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,110 | `signoff --only lock,size`, lane |
+| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 50,189 | `signoff --only lock,size`, top (`wla_top_place_09`) |
+| Lane setup WNS at SS | no worse than -47 ps at placement | -12.1 ps after the clock tree; functional paths meet at global route | `lane_route_06` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -538.3 ps after detailed placement (ideal clocks), **missed**: the release unit's state held at its pin | `wla_top_place_09` |
+| Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
+| SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
+| Hold at FF and SS | no violation | lane -119.8 ps at SS at global route on the crossbar input flops, **missed**; top not judged | `lane_route_06` |
+| Core clock skew across the hierarchy | at most 100 ps | register arrivals inside one lane from about 400 to 534 ps at SS, **missed**; across the hierarchy not measured | `lane_route_06` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | not run | |
-| Routing, DRC, LVS, antennas | clean | lane global routing overflows (10,456 cells at best); top not routed | `lane_route_01` to `lane_route_03` |
+| Routing, DRC, LVS, antennas | clean | lane global routing with no overflow; detailed routing had 23,141 violations after its first pass and had not ended; top not routed | `lane_route_06` |
+| Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both synthesized netlists | `make check-fourstate-rtl` and the netlist targets |
 
-`WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die grows to 262.0 x 139.32 um, because the credit-loop write queue placed at 58.5% utilization on the earlier 250.0 x 133.38 um die, and the top outline to 1,088.0 x 214.38 um (aspect ratio 5.08) with the same 72.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. The lane's placement figures come from the new die; the top has not been placed on it yet. These are trial figures; the RTL is not frozen.
+`WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,088.0 x 214.38 um (aspect ratio 5.08) with a 72.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. These are trial figures; the RTL is not frozen.
 
 ## Using the repository
 
@@ -75,11 +76,14 @@ Closed:
 - Full RTL of both levels with all 36 SRAMs, the reference model and the testbench. The top's crossbar registers every request at each arbiter copy (design review R1), the crossbar's credits cover its loop so that `WQ_DEPTH` no longer sets the rate, and the top fits its cell ceiling.
 - Scan: eight chains a lane stitched by location with a shift check that fails on a broken chain; the top's segments joined behind the lanes with lockup latches.
 - The project's own checks in `make checks`, each seen to fail on its bad input.
+- The crossbar inputs land on flops at the lane pins and `xbo_ready` is registered in the lane, so every band port is registered at the lane boundary (85% of the period outside for `xbi_*`).
+- Lane routability: crossbar pins by position, a chained flush read and the SRAM row moved north take global routing from overflow to none (`lane_route_04` to `lane_route_06`).
+- Top placement: fences hold each lane's crossbar slice and gather slots under its lane, and the top passes detailed placement (`wla_top_place_07` to `wla_top_place_09`).
+- CI runs the function steps beside the flow steps; on a clean clone of `a7902e3` with an empty HOME it passed all 8 steps in about 45 minutes at 6 and 2 threads.
 
 Open, with the next work:
-- Top timing at placement (-458.3 ps): the band's logic is pulled to the centre instead of under its lanes, and repeaters land on lane 2 (`wla_top_place_06`). Region constraints for each lane's crossbar slice and flush slots come next.
-- The lane does not route: its row of eight SRAMs blocks M2 and M4 over most of its width (`lane_route_03`). The lane floorplan must change.
-- Clock skew inside one lane already takes 107 ps; the top's own clock tree is not written.
+- Top timing at detailed placement (-538.3 ps, `wla_top_place_09`): `rel_valid` is both a port register and the release unit's state, and needs an output copy beside its pin. The crossbar's crossing paths (about 900 um) rest on placement's average wire resistance; their figure waits for global routing of the top. The next placement, with only the `rel_tag` registers held at their pins, had not ended.
+- Lane hold: the crossbar input flops at the lane pins are clocked 133 ps after the mean arrival that their input budget counts from (`lane_route_06`). The lane needs its own clock distribution and a minimum input delay that the top's earliest path can back.
+- The lane's detailed routing had not ended; clock skew inside one lane is about 130 ps; the top has no clock tree.
 - No GDS, power, IR or full sign-off run at either level; `signoff/pending` lists each miss.
-- Every lane input now lands on a flop at its pin, but the lane's constraints still give `xbi_*` 60% and `xbo_ready` 40% of the period outside the lane; the plan's budget for these ports is about 85% outside.
 - Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in `signoff/wla_top.toml` and has been run by hand only.
