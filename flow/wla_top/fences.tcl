@@ -102,14 +102,16 @@ foreach group $groups count $counts {
 # and 2, and each port is registered next to its pin. Left free, placement
 # pulled these registers down into the band, and the port nets' repeaters
 # then stood on lane 2, 87 um from any row (wla_top_place_08). The registers
-# are set in the channel's top rows and stay fixed through global placement;
+# that drive only their port are set in the channel's top rows and stay fixed through global placement;
 # flow/wla_top/scan_stitch.tcl hands them back to the legalizer.
 proc release_register {bterm} {
   set net [$bterm getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
-      return [$iterm getInst]
-    }
+  if {[llength [$net getITerms]] != 1} {
+    return NULL
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+    return [$iterm getInst]
   }
   return NULL
 }
@@ -124,9 +126,12 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   if {![string match rel_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
     continue
   }
+  # A register that also feeds the release logic stays with that logic, since
+  # holding rel_valid at the pin put the release's own loop across 140 um
+  # of channel twice (-538.3 ps, wla_top_place_09).
   set register [release_register $bterm]
   if {$register eq "NULL"} {
-    utl::error FLW 6 "port [$bterm getName] is not driven by a register"
+    continue
   }
   set width [[$register getMaster] getWidth]
   if {$x + $width > $channel_east} {
