@@ -144,7 +144,9 @@ module wla_lane_bank #(
   // place had 1,024 wires converge under the row. Each link is a module of
   // its own, so that synthesis keeps the chain and each link stays in its
   // position's channel.
-  logic [3:0][127:0] beat_chain;
+  logic [127:0] beat_chain [5];
+
+  assign beat_chain[0] = '0;
 
   for (genvar p = 0; p < 4; p++) begin : g_beat
     wla_lane_read_link #(
@@ -154,14 +156,14 @@ module wla_lane_bank #(
       .bank       (read_bank),
       .bank0_data (sram_rdata[p]),
       .bank1_data (sram_rdata[4 + p]),
-      .chain_in   (p == 0 ? 128'd0 : beat_chain[p == 0 ? 0 : p - 1]),
-      .chain_out  (beat_chain[p])
+      .chain_in   (beat_chain[p]),
+      .chain_out  (beat_chain[p + 1])
     );
   end
 
   always_ff @(posedge clk) begin
     if (|beat_step) begin
-      flr_data <= beat_chain[3];
+      flr_data <= beat_chain[4];
     end
   end
 

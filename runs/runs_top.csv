@@ -9,3 +9,4 @@ wla_top_place_06,3_4 placement resizing (reduced RTL; views after lane CTS; chai
 wla_top_place_07,3_5 detailed placement (lane fences; stopped DPL-0036 on 59 cells),,,,,,
 wla_top_place_08,3_4 placement resizing (fences end 24 rows under lanes; 3_5 stopped on one repeater),-511.0,-810177,39.4,,,
 wla_top_place_09,3_5 detailed placement (release registers at pins; keep-out lifted before resizing),-538.3,-441953,39.8,,,
+wla_top_place_10,3_5 detailed placement (only pure release port registers at pins),-408.6,-437266,39.7,,,

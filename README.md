@@ -24,13 +24,13 @@ Figures come from the commit that carries this README and the runs named in the 
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,110 | `signoff --only lock,size`, lane |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 50,189 | `signoff --only lock,size`, top (`wla_top_place_09`) |
 | Lane setup WNS at SS | no worse than -47 ps at placement | -12.1 ps after the clock tree; functional paths meet at global route | `lane_route_06` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -538.3 ps after detailed placement (ideal clocks), **missed**: the release unit's state held at its pin | `wla_top_place_09` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -408.6 ps after detailed placement (ideal clocks), **missed**: release logic to its port registers 140 um up the channel | `wla_top_place_10` |
 | Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
 | SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
 | Hold at FF and SS | no violation | lane -119.8 ps at SS at global route on the crossbar input flops, **missed**; top not judged | `lane_route_06` |
 | Core clock skew across the hierarchy | at most 100 ps | register arrivals inside one lane from about 400 to 534 ps at SS, **missed**; across the hierarchy not measured | `lane_route_06` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | not run | |
-| Routing, DRC, LVS, antennas | clean | lane global routing with no overflow; detailed routing had 23,141 violations after its first pass and had not ended; top not routed | `lane_route_06` |
+| Routing, DRC, LVS, antennas | clean | lane global routing with no overflow; detailed routing had 5,101 violations after its second pass and had not ended; top not routed | `lane_route_06` |
 | Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both synthesized netlists | `make check-fourstate-rtl` and the netlist targets |
 
 `WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,088.0 x 214.38 um (aspect ratio 5.08) with a 72.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. These are trial figures; the RTL is not frozen.
@@ -78,11 +78,11 @@ Closed:
 - The project's own checks in `make checks`, each seen to fail on its bad input.
 - The crossbar inputs land on flops at the lane pins and `xbo_ready` is registered in the lane, so every band port is registered at the lane boundary (85% of the period outside for `xbi_*`).
 - Lane routability: crossbar pins by position, a chained flush read and the SRAM row moved north take global routing from overflow to none (`lane_route_04` to `lane_route_06`).
-- Top placement: fences hold each lane's crossbar slice and gather slots under its lane, and the top passes detailed placement (`wla_top_place_07` to `wla_top_place_09`).
+- Top placement: fences hold each lane's crossbar slice and gather slots under its lane, and the top passes detailed placement (`wla_top_place_07` to `wla_top_place_10`).
 - CI runs the function steps beside the flow steps; on a clean clone of `a7902e3` with an empty HOME it passed all 8 steps in about 45 minutes at 6 and 2 threads.
 
 Open, with the next work:
-- Top timing at detailed placement (-538.3 ps, `wla_top_place_09`): `rel_valid` is both a port register and the release unit's state, and needs an output copy beside its pin. The crossbar's crossing paths (about 900 um) rest on placement's average wire resistance; their figure waits for global routing of the top. The next placement, with only the `rel_tag` registers held at their pins, had not ended.
+- Top timing at detailed placement (-408.6 ps, `wla_top_place_10`): the release logic reaches its port registers 140 um up the channel between lanes 1 and 2, and needs an output stage in the channel. The crossbar's crossing paths (about 900 um) rest on placement's average wire resistance; their figure waits for global routing of the top.
 - Lane hold: the crossbar input flops at the lane pins are clocked 133 ps after the mean arrival that their input budget counts from (`lane_route_06`). The lane needs its own clock distribution and a minimum input delay that the top's earliest path can back.
 - The lane's detailed routing had not ended; clock skew inside one lane is about 130 ps; the top has no clock tree.
 - No GDS, power, IR or full sign-off run at either level; `signoff/pending` lists each miss.
