@@ -36,7 +36,7 @@ The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks
 Mutants
 -------
 
-At the top the sign-off draw catches 26 of 30 mutants and 16 of 20 in control logic. A ``csr_arready`` stuck at 1 survived until the ``registers`` run held a read response while a second read address waited; the response must then keep its own data. The lane's draw catches 27 of 30 and 19 of 20. The survivors below change nothing that the specification makes visible at the ports:
+At the top the sign-off draw catches 26 of 30 mutants and 16 of 20 in control logic (CI on commit ``a7902e3``). A ``csr_arready`` stuck at 1 survived until the ``registers`` run held a read response while a second read address waited; the response must then keep its own data. The lane's draw catches 26 of 30 and 19 of 20 (the same run). The survivors below change nothing that the specification makes visible at the ports:
 
 - A wrong reset value in a crossbar destination register gives one valid pulse while the lane behind it is still held in reset, so the lane drops it.
 - A commit-FIFO SRAM write enable stuck at 1 turns each refill read into a write. The macro still returns the old word, and the word it clears has already been read.
@@ -45,8 +45,10 @@ At the top the sign-off draw catches 26 of 30 mutants and 16 of 20 in control lo
 
 These stay open, each for want of a test:
 
-- A stuck read or write position in the oldest-undone rings. It moves the oldest undone LSN only when a lane has many records granted and not done and the flush waits on that record, which no run sets up.
+- A stuck read or write position in the oldest-undone rings. The ``timer_long`` run now ends with each lane running alone under a seal timer of 4, so that short records are granted while a long one is still written; it was added against these two mutants, and the draw on ``a7902e3`` predates it.
+- Bit 0 of the framer's grant write pointer inverted. Grants always come in the same phase of the two-cycle reservation round, so a wrong pointer still lands every grant where it is read, and no test at the ports is expected to catch it.
 - An arbiter copy whose round-robin pointer ignores credits. The RTL assertion that the copies agree reports it at once, but sign-off runs its mutants without assertions, and the bench rarely has a candidate without credits at the head of the order while another source conflicts with it.
+- The RTL assertion that the crossbar copies agree fires at time zero, before reset acts, when the simulator starts from random register values (Verilator's ``+verilator+rand+reset``). Sign-off's bench runs start from zeros, so it does not show there. The check should wait for the first reset.
 - A framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a done pointer reset in lane 1, a write-slot compare in lane 1's request queue, and the lane's MBIST fail-flag logic, which only shows with a failing SRAM. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
 
 Own sign-off checks
@@ -161,4 +163,4 @@ No level is routed yet, so the checks have run only on the placed lane (``3_plac
      - ``flush_tlast`` is X from the release of reset until the first flush beat, because its register has no reset
      - fail
 
-With the three assignments in ``wla_flush_gather.sv`` written as ``always_comb``, the RTL run gives the same ``flush_tlast`` miss and nothing else, and the bad input ``fourstate_release_no_reset.patch`` is caught. Until then ``make check-selftest`` fails on its four-state case because the RTL does not compile.
+Since then ``flush_tlast`` has a reset, and the RTL expressions that Icarus could not elaborate (in the gather, the reservation unit's seal sums and the lane's flush read chain) are written in forms that it can. All three four-state runs pass: on the RTL at commit ``dd69c92``, and on the synthesized top and both synthesized netlists from the runs of ``lane_route_06`` and ``wla_top_place_09``. The other figures in the table have not been measured again.
