@@ -146,7 +146,7 @@ Timing of the placed levels changed the lane boundary. These changes were worked
    * - E2
      - The crossbar path from a holding entry below lane 0 to lane 3's ``xbi_data`` pins, about 820 um, misses by 458 ps after placement, because the lane keeps 40% of the period for its side of the port.
      - high
-     - With ``xbi_*`` on flops at the pins the lane needs about 15% of the period, and the band gets about 85%.
+     - With ``xbi_*`` on flops at the pins the lane keeps 25% of the period (pin buffer, setup, hold buffers and OCV on its insertion delay), and the band gets 75%.
      - Placed timing of the top at SS on the lane-0 to lane-3 crossbar paths (top placement run record)
    * - E3
      - Once the lane registers ``xbo_ready``, it sees ready a cycle late. With two holding entries, a transfer that the lane sends in the cycle after ready fell finds no free entry and is lost, and a ready that waits for two free entries slows a source that sends a transfer every cycle, as 32-byte records from an odd unit need.

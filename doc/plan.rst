@@ -185,7 +185,7 @@ SRAM power for IR is 2.4 mW for each 256x128 and 1.4 mW for each 256x64. Each SR
 Timing budgets
 --------------
 
-All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period. The band registers these paths on its side as well, except the crossbar's data bus, which runs from a source's holding entry through a three-input select and the destination's four-input select into the destination lane. The longest, from below lane 0 to lane 3's pins, is about 820 um of wire. The lane takes ``xbi_*`` on plain flops beside its pins, with no enable and no clock gate, so its side of this path is a pin buffer, a setup time and the spread of the lane's clock, about 15% of the period, and the band's side can take about 85% (800 ps). ``xbo_ready`` runs from its register in the band below the pin to a lane flop at the pin, so it can take the same share. The crossbar's requests and write reports also cross the strip, from a lane's pins through a few gates into the registers of the arbiter copies and of the acknowledgments. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
+All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period. The band registers these paths on its side as well, except the crossbar's data bus, which runs from a source's holding entry through a three-input select and the destination's four-input select into the destination lane. The longest, from below lane 0 to lane 3's pins, is about 820 um of wire. The lane takes ``xbi_*`` on plain flops beside its pins, with no enable and no clock gate, so its side of this path is a pin buffer, a setup time, the spread of the lane's clock and the 5% OCV on its insertion delay, taken once for setup and once for the hold buffers on these inputs. The lane keeps 25% of the period and the band's side takes 75% (707 ps). ``xbo_ready`` runs from its register in the band below the pin to a lane flop at the pin, so it can take the same share. The crossbar's requests and write reports also cross the strip, from a lane's pins through a few gates into the registers of the arbiter copies and of the acknowledgments. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
 
 Test
 ----

@@ -54,10 +54,10 @@ input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 
 # Crossbar inputs, on plain flops at the lane's pins: the crossing path
-# keeps 85% of the period outside (constraints/wla_lane/boundary.tcl)
+# keeps 75% of the period outside (constraints/wla_lane/boundary.tcl)
 [[timing.port]]
 name = ["xbi_*"]
-input_pct = [0.0, 85.0]
+input_pct = [0.0, 75.0]
 
 # Band ports, 60% of the period outside the lane
 [[timing.port]]

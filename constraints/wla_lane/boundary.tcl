@@ -53,7 +53,10 @@ set_output_delay {*}$outside -min 0 $band_outputs
 
 # Crossbar inputs, on plain flops right at the lane's pins
 # Their path starts at a holding entry below the source lane and crosses up
-# to 820 um of the band, while the lane adds only its flop's setup behind a
-# pin buffer, so the outside gets 85% of the period.
-set crossbar_share [expr {0.85 * $period}]
+# to 820 um of the band, while the lane adds only a pin buffer and its flop,
+# so the outside gets 75% of the period. The lane keeps 25% because 5% OCV
+# on about 470 ps of insertion takes some 47 ps from setup and as much from
+# hold, and the hold buffers on these inputs need setup slack to stand in
+# (lane_route_06 missed hold by 120 ps at 85%).
+set crossbar_share [expr {0.75 * $period}]
 set_input_delay {*}$outside -max $crossbar_share [get_ports -filter "direction == input" xbi_*]

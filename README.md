@@ -76,7 +76,7 @@ Closed:
 - Full RTL of both levels with all 36 SRAMs, the reference model and the testbench. The top's crossbar registers every request at each arbiter copy (design review R1), the crossbar's credits cover its loop so that `WQ_DEPTH` no longer sets the rate, and the top fits its cell ceiling.
 - Scan: eight chains a lane stitched by location with a shift check that fails on a broken chain; the top's segments joined behind the lanes with lockup latches.
 - The project's own checks in `make checks`, each seen to fail on its bad input.
-- The crossbar inputs land on flops at the lane pins and `xbo_ready` is registered in the lane, so every band port is registered at the lane boundary (85% of the period outside for `xbi_*`).
+- The crossbar inputs land on flops at the lane pins and `xbo_ready` is registered in the lane, so every band port is registered at the lane boundary (75% of the period outside for `xbi_*`).
 - Lane routability: crossbar pins by position, a chained flush read and the SRAM row moved north take global routing from overflow to none (`lane_route_04` to `lane_route_06`).
 - Top placement: fences hold each lane's crossbar slice and gather slots under its lane, and the top passes detailed placement (`wla_top_place_07` to `wla_top_place_10`).
 - CI runs the function steps beside the flow steps; on a clean clone of `a7902e3` with an empty HOME it passed all 8 steps in about 45 minutes at 6 and 2 threads.
