@@ -37,6 +37,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 
+# Reserve the flops nearest each scan pin for the chains' ends
+# The scan ports keep 60% of the period outside, so the wire between a pin
+# and its chain's end flop must stay short (lane_route_06 missed by 493 ps
+# where a chain ended far from scan_out). The hop from such a flop into the
+# rest of its chain has the whole period.
+set ends [dict create]
+foreach kind {out in} {
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set box [[lindex [set ports_$kind] $chain] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set index 0
+    set best_distance -1
+    for {set member 0} {$member < [llength $flops]} {incr member} {
+      lassign [lindex $flops $member] inst flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set index $member
+        set best_distance $distance
+      }
+    }
+    dict set ends $kind,$chain [lindex $flops $index]
+    set flops [lreplace $flops $index $index]
+  }
+}
+set pool_count [llength $flops]
+
 # Order flops nearest-neighbour from a point
 proc scan_nearest {flops x y} {
   set order {}
@@ -93,8 +120,8 @@ foreach group [scan_nearest $centroids $x $y] {
 # Cut the order into chains of equal length
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set order [lrange $ordered [expr {$chain * $flop_count / $chain_count}] \
-    [expr {($chain + 1) * $flop_count / $chain_count - 1}]]
+  set order [list [dict get $ends in,$chain] {*}[lrange $ordered [expr {$chain * $pool_count / $chain_count}] \
+    [expr {($chain + 1) * $pool_count / $chain_count - 1}]] [dict get $ends out,$chain]]
 
   # Keep a synchronizer's first stage off the chain's end
   set last [lindex $order end 0]
