@@ -85,7 +85,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {$chosen eq ""} {
       continue
     }
-    insert_buffer -buffer_cell [get_lib_cells $chosen] -load_pins $pin -buffer_name hold_pad_$padded -net_name hold_pad_net_$padded
+    insert_buffer -buffer_cell [lindex [get_lib_cells $chosen] 0] -load_pins $pin -buffer_name hold_pad_$padded -net_name hold_pad_net_$padded
     incr padded
     incr count
   }
