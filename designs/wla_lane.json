@@ -38,6 +38,7 @@
       "rtl/wla_mbist.sv",
       "rtl/wla_regfile.sv",
       "rtl/wla_release.sv",
+      "rtl/wla_release_port.sv",
       "rtl/wla_reserve.sv",
       "rtl/wla_reset_sync.sv",
       "rtl/wla_scoreboard.sv",

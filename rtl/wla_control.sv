@@ -21,12 +21,13 @@ module wla_control (
   input  logic          flushed_valid,
   input  logic [3:0]    flushed_id,
   input  logic [39:0]   flushed_end,
-  // acknowledgment and release ports
+  // acknowledgment port and release port stage
   input  logic          ack_valid,
   input  logic [3:0]    ack_seg_id,
-  output logic [3:0]    rel_valid,
-  output logic [95:0]   rel_tag,
-  input  logic          rel_ready,
+  output logic [3:0]    group_valid,
+  output logic [95:0]   group_tag,
+  input  logic          group_taken,
+  input  logic [2:0]    evt_releases,
   // core control and status
   input  logic          enable,
   input  logic          load_start,
@@ -36,7 +37,6 @@ module wla_control (
   output logic [2:0]    evt_grants,
   output logic          evt_seal,
   output logic          evt_ack_error,
-  output logic [2:0]    evt_releases,
   output logic [39:0]   tail_lsn,
   output logic [39:0]   flushed_lsn,
   output logic [39:0]   durable_lsn,
@@ -189,10 +189,9 @@ module wla_control (
     .bank_end(bank_end),
     .durable_lsn(durable_lsn),
     .pop_count(pop_count),
-    .rel_valid(rel_valid),
-    .rel_tag(rel_tag),
-    .rel_ready(rel_ready),
-    .evt_releases(evt_releases)
+    .group_valid(group_valid),
+    .group_tag(group_tag),
+    .group_taken(group_taken)
   );
 
 endmodule

@@ -9,10 +9,9 @@ module wla_release (
   input  logic [55:0] bank_end,
   input  logic [39:0] durable_lsn,
   output logic [2:0]  pop_count,
-  output logic [3:0]  rel_valid,
-  output logic [95:0] rel_tag,
-  input  logic        rel_ready,
-  output logic [2:0]  evt_releases
+  output logic [3:0]  group_valid,
+  output logic [95:0] group_tag,
+  input  logic        group_taken
 );
 
   logic [3:0] durable_seen;
@@ -38,9 +37,13 @@ module wla_release (
     end
   end
 
-  // Offer the durable entries at the head while the port is empty. The
-  // decision uses only registers, so rel_ready reaches nothing but the
-  // valid flags and the release count.
+  // Pop the durable entries at the head into the group register while it is
+  // empty or the port stage took its group at the last edge. group_taken is
+  // the port stage's own register, so rel_ready never reaches this decision.
+  logic group_free;
+
+  assign group_free = !group_valid[0] || group_taken;
+
   always_comb begin
     pop_count = '0;
     if (seen_slot[0]) begin
@@ -55,7 +58,7 @@ module wla_release (
     if (seen_slot == 4'b1111) begin
       pop_count = 3'd4;
     end
-    if (rel_valid[0]) begin
+    if (!group_free) begin
       pop_count = '0;
     end
   end
@@ -79,7 +82,7 @@ module wla_release (
     end
   end
 
-  // load the port with the popped tags, oldest in slot 0
+  // load the group with the popped tags, oldest in slot 0
   logic tag_clock;
 
   wla_clock_gate u_tag_gate (
@@ -91,25 +94,16 @@ module wla_release (
 
   always_ff @(posedge tag_clock) begin
     for (int slot = 0; slot < 4; slot++) begin
-      rel_tag[slot*24 +: 24] <= bank_tag[24*(2'(head_bank + 2'(slot))) +: 24];
+      group_tag[slot*24 +: 24] <= bank_tag[24*(2'(head_bank + 2'(slot))) +: 24];
     end
   end
 
-  // hold the valid slots until taken
+  // hold the group until the port stage takes it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rel_valid <= '0;
-    end else if (!rel_valid[0] || rel_ready) begin
-      rel_valid <= ~(4'b1111 << pop_count);
-    end
-  end
-
-  // count tags taken at the port
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      evt_releases <= '0;
-    end else begin
-      evt_releases <= rel_ready && rel_valid[0] ? 3'(rel_valid[0]) + 3'(rel_valid[1]) + 3'(rel_valid[2]) + 3'(rel_valid[3]) : 3'd0;
+      group_valid <= '0;
+    end else if (group_free) begin
+      group_valid <= ~(4'b1111 << pop_count);
     end
   end
 

@@ -147,6 +147,11 @@ module wla_top (
   logic [3:0]    flushed_id;
   logic [39:0]   flushed_end;
 
+  // release groups between the band and the port stage
+  logic [3:0]    group_valid;
+  logic [95:0]   group_tag;
+  logic          group_taken;
+
   // MBIST
   logic [3:0]    lane_mbist_en;
   logic [3:0]    lane_mbist_ce;
@@ -510,9 +515,10 @@ module wla_top (
     .flushed_end     (flushed_end),
     .ack_valid       (ack_valid),
     .ack_seg_id      (ack_seg_id),
-    .rel_valid       (rel_valid),
-    .rel_tag         (rel_tag),
-    .rel_ready       (rel_ready),
+    .group_valid     (group_valid),
+    .group_tag       (group_tag),
+    .group_taken     (group_taken),
+    .evt_releases    (evt_releases),
     .enable          (enable),
     .load_start      (load_start),
     .start_lsn       (start_lsn),
@@ -521,7 +527,6 @@ module wla_top (
     .evt_grants      (evt_grants),
     .evt_seal        (evt_seal),
     .evt_ack_error   (evt_ack_error),
-    .evt_releases    (evt_releases),
     .tail_lsn        (tail_lsn),
     .flushed_lsn     (flushed_lsn),
     .durable_lsn     (durable_lsn),
@@ -535,6 +540,22 @@ module wla_top (
     .mbist_exp       (control_mbist_exp),
     .mbist_clear     (control_mbist_clear),
     .mbist_fail      (control_mbist_fail)
+  );
+
+  // Release port stage
+  // It is placed at the rel_* pins in the channel between lanes 1 and 2, away
+  // from the band, so every signal between the two starts at a register.
+  wla_release_port u_release_port (
+    .clk          (core_clk),
+    .rst_sync_n   (core_reset_n),
+    .test_en      (test_en),
+    .group_valid  (group_valid),
+    .group_tag    (group_tag),
+    .group_taken  (group_taken),
+    .rel_valid    (rel_valid),
+    .rel_tag      (rel_tag),
+    .rel_ready    (rel_ready),
+    .evt_releases (evt_releases)
   );
 
   // Crossbar and flush
