@@ -303,6 +303,7 @@ module wla_tb;
   int flush_ready_pct;
   int rel_ready_mode;
   int rel_ready_pct;
+  bit rel_ready_low_in_reset;
 
   // Traffic counts since the last counter clear
   int unsigned count_records;
@@ -755,7 +756,7 @@ module wla_tb;
       end
       ack_valid <= 1'b0;
       flush_tready <= 1'b1;
-      rel_ready <= 1'b1;
+      rel_ready <= !rel_ready_low_in_reset;
     end else if (checking) begin
       core_reset_cycles = 0;
 
@@ -1900,6 +1901,7 @@ module wla_tb;
     bit started;
     wla_record partial;
     string outcome;
+    int waited;
     real reset_delays [10];
     reset_delays = '{-1.0, 0.5, 1.4, 2.3, 3.2, 4.1, 6.0, 12.0, 30.0, 50.0};
     bring_up(40'h00_0000_0000, 16'h0200, 4'h0);
@@ -1917,6 +1919,28 @@ module wla_tb;
     reg_expect(REG_CTRL, 32'h0);
     reg_expect(REG_RECORD_COUNT, 32'h0);
     reg_expect(REG_STATUS, 32'h0, 32'h3);
+    enable_core();
+    core_cycles(1200);
+
+    // Core reset with a release held at the port
+    // rel_ready stays low through the reset, so only the port stage's own
+    // reset can clear rel_valid.
+    phase("core reset while a release waits for rel_ready");
+    set_traffic(1, 0, 100);
+    rel_ready_mode = 3;
+    waited = 0;
+    while (rel_valid == '0 && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (rel_valid == '0) fail("no release waiting at the port before the reset");
+    core_cycles(20);
+    rel_ready_low_in_reset = 1;
+    core_reset(16);
+    core_cycles(30);
+    rel_ready_low_in_reset = 0;
+    rel_ready_mode = 0;
+    reg_expect(REG_RELEASE_COUNT, 32'h0);
     enable_core();
     core_cycles(1200);
 
