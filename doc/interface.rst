@@ -263,7 +263,7 @@ Commit release
      - in
      - All valid slots are taken when high.
 
-Every commit record's tag is released exactly once, in LSN order, once the durable watermark is at or past the record's end LSN (its start LSN plus its length). Records without the commit flag are not released. While ``rel_ready`` is low, ``rel_valid`` and ``rel_tag`` hold their values. Up to four tags are released in one cycle. ``rel_valid`` is low for at least one cycle after each transfer, so a long burst of released tags drains at two a cycle, the rate at which commit records are granted.
+Every commit record's tag is released exactly once, in LSN order, once the durable watermark is at or past the record's end LSN (its start LSN plus its length). Records without the commit flag are not released. While ``rel_ready`` is low, ``rel_valid`` and ``rel_tag`` hold their values. Up to four tags are released in one cycle. While ``rel_ready`` stays high, ``rel_valid`` is low for at least one cycle after each transfer, so a long burst of released tags drains at up to four tags every two cycles, the rate at which commit records are granted. A group that was already waiting when ``rel_ready`` was low can follow a transfer in the next cycle.
 
 Without contention (``rel_ready`` high, no other tags waiting), a tag is on ``rel_valid`` at most 6 cycles after the cycle in which ``ack_valid`` brought the acknowledgment that moved the watermark past it.
 

@@ -271,7 +271,10 @@ Module files
      - Four 256x64 SRAMs, even-write odd-read schedule, head buffer of two entries per SRAM with bypass.
    * - ``wla_release``
      - top
-     - Release of up to four tags a cycle.
+     - Release decision in the band: durable flags, pop of up to four tags into the group register.
+   * - ``wla_release_port``
+     - top
+     - Release port stage at the ``rel_*`` pins: port registers, the registered take back to the band, the release count.
    * - ``wla_regfile``
      - top
      - AXI4-Lite slave and cfg-side registers.

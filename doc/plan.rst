@@ -155,7 +155,33 @@ The commit-waiter FIFO holds 1,024 entries of a 24-bit tag and an end LSN in fou
 
 A segment ID stays in use until the watermark passes it, so the 16 IDs of at most 8 KB span at most 128 KB from the watermark to the tail. Every waiting commit entry, every segment that waits for the watermark and every undone record therefore lies within 128 KB of the watermark or the tail. These units keep only LSN bits [17:4] (bits [16:4] for undone records), and the full 40-bit value follows from the watermark or the tail, so the serial comparison on the kept bits gives the same order as on 40 bits. The watermark itself is a full 40-bit register, whose upper bits step when the kept bits wrap.
 
-The release port is loaded only while it holds no valid tags, so ``rel_ready`` reaches only the valid flags and the release count, and a burst drains at up to four tags every two cycles. An acknowledgment passes the port register, the scoreboard, the watermark register, the release flags and the port register, 5 cycles in all.
+The release is split between the band and a port stage at the pins. The release unit in the band compares the bank heads with the watermark and pops up to four durable entries into its group register, oldest in slot 0. The port stage (``wla_release_port``, instance ``u_release_port`` of ``wla_top``) stands at the ``rel_*`` pins, about 140 um up the channel from the band, and holds the registers that drive ``rel_valid`` and ``rel_tag``. It takes the core reset through a register of its own beside the pins. Only registers drive the wires between the two, in both directions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Use
+   * - ``group_valid[3:0]``, ``group_tag[95:0]``
+     - band group register
+     - port stage
+     - The popped group, held until the port stage takes it.
+   * - ``group_taken``
+     - port stage register
+     - band
+     - The port registers took the group at the last edge.
+   * - ``evt_releases[2:0]``
+     - port stage register
+     - counters, reservation
+     - Tags taken at the port in the last cycle.
+
+The port stage loads its registers from the group register when they are empty or being taken, and sets ``group_taken`` for one cycle. It ignores the group register in that cycle, because the band still holds the old group. The band pops the next group while its group register is empty or ``group_taken`` is high. ``rel_ready`` therefore reaches only the port stage, where it enables the port registers and counts the tags taken.
+
+The band learns of a take one cycle late, so it pops at most every other cycle. With ``rel_ready`` held high a group reaches the port every other cycle, up to four tags every two cycles. This matches the commit FIFO, whose SRAMs read on odd cycles only and so refill the head buffer with at most four entries every two cycles, and it matches the grant rate of two commit records a cycle. Entries that become durable while a group waits collect in the head buffer, so the groups of a long burst are full. A credit loop with a FIFO of groups in the port stage could release a group every cycle, but its round trip of three cycles needs three groups of storage in the port stage instead of one, about 200 more flops and their selects, for a rate that the SRAM refill still holds at two tags a cycle. After ``rel_ready`` was low, the group waiting in the band follows the taken one without a gap.
+
+An acknowledgment passes the acknowledgment port register, the scoreboard, the watermark register, the release flags, the group register and the port register, 6 cycles in all.
 
 Registers, TAP and MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,7 +191,7 @@ The register file on ``cfg_clk`` holds control, the seal timer, the start LSN an
 Floorplan
 ---------
 
-The top is an east-west strip of about 5:1 between the host DMA complex on the north and the storage engine on the south. The four lanes stand in a row along the north edge, lane 0 in the west, with plain channels of at most 12 um between them. A band along the south edge holds the top's own logic. From west to east it holds the register file, TAP and MBIST controller, then the crossbar and flush gather spread under their lanes, and at the centre the reservation unit, sealer, scoreboard, commit head buffer and egress. The four commit-FIFO SRAMs stand at the east end beyond lane 3's crossbar registers, so they take no tracks from the crossbar span. The commit-release pins sit on the north edge at the channel between lanes 1 and 2.
+The top is an east-west strip of about 5:1 between the host DMA complex on the north and the storage engine on the south. The four lanes stand in a row along the north edge, lane 0 in the west, with plain channels of at most 12 um between them. A band along the south edge holds the top's own logic. From west to east it holds the register file, TAP and MBIST controller, then the crossbar and flush gather spread under their lanes, and at the centre the reservation unit, sealer, scoreboard, commit head buffer and egress. The four commit-FIFO SRAMs stand at the east end beyond lane 3's crossbar registers, so they take no tracks from the crossbar span. The commit-release pins sit on the north edge at the channel between lanes 1 and 2, and the release port stage (``u_release_port``) is placed in that channel beside them.
 
 Nets that cross the strip run on M4 and M6 only, because M2 is too slow over 700 um. The band carries about 1,072 crossbar wires and 256 flush wires past its centre, plus control, beside the power straps, which asks for a band of at least 70 um. The band height is set from a track count at global route, and the die area is fixed when the RTL is frozen.
 
@@ -185,7 +211,7 @@ SRAM power for IR is 2.4 mW for each 256x128 and 1.4 mW for each 256x64. Each SR
 Timing budgets
 --------------
 
-All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period. The band registers these paths on its side as well, except the crossbar's data bus, which runs from a source's holding entry through a three-input select and the destination's four-input select into the destination lane. The longest, from below lane 0 to lane 3's pins, is about 820 um of wire. The lane takes ``xbi_*`` on plain flops beside its pins, with no enable and no clock gate, so its side of this path is a pin buffer, a setup time and the spread of the lane's clock, about 15% of the period, and the band's side can take about 85% (800 ps). ``xbo_ready`` runs from its register in the band below the pin to a lane flop at the pin, so it can take the same share. The crossbar's requests and write reports also cross the strip, from a lane's pins through a few gates into the registers of the arbiter copies and of the acknowledgments. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
+All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin. The release port stage stands at its pins, so ``rel_ready`` passes a few gates into its registers and their clock gate, and the wires down the channel to the band start at registers. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period. The band registers these paths on its side as well, except the crossbar's data bus, which runs from a source's holding entry through a three-input select and the destination's four-input select into the destination lane. The longest, from below lane 0 to lane 3's pins, is about 820 um of wire. The lane takes ``xbi_*`` on plain flops beside its pins, with no enable and no clock gate, so its side of this path is a pin buffer, a setup time and the spread of the lane's clock, about 15% of the period, and the band's side can take about 85% (800 ps). ``xbo_ready`` runs from its register in the band below the pin to a lane flop at the pin, so it can take the same share. The crossbar's requests and write reports also cross the strip, from a lane's pins through a few gates into the registers of the arbiter copies and of the acknowledgments. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
 
 Test
 ----
