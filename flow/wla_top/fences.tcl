@@ -97,51 +97,43 @@ foreach group $groups count $counts {
 }
 
 
-# Hold the release port registers at their pins
+# Hold the release port stage at its pins
 # The release pins stand on the north edge in the channel between lanes 1
 # and 2, and each port is registered next to its pin. Left free, placement
-# pulled these registers down into the band, and the port nets' repeaters
-# then stood on lane 2, 87 um from any row (wla_top_place_08). The registers
-# that drive only their port are set in the channel's top rows and stay fixed through global placement;
-# flow/wla_top/scan_stitch.tcl hands them back to the legalizer.
-proc release_register {bterm} {
-  set net [$bterm getNet]
-  if {[llength [$net getITerms]] != 1} {
-    return NULL
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
-    return [$iterm getInst]
-  }
-  return NULL
-}
-
+# pulled the port registers down into the band, and the port nets' repeaters
+# then stood on lane 2, 87 um from any row (wla_top_place_08). The port
+# stage's cells are packed into the channel's top rows and stay fixed
+# through global placement; flow/wla_top/scan_stitch.tcl hands them back to
+# the legalizer. A fence can't serve here, because global placement counts
+# the commit-FIFO SRAMs' area inside every region, more than the channel has.
 set channel_west [expr {[[[lindex $lanes 1] getBBox] xMax] + [ord::microns_to_dbu 1.08]}]
 set channel_east [expr {[[[lindex $lanes 2] getBBox] xMin] - [ord::microns_to_dbu 1.08]}]
+set site [ord::microns_to_dbu 0.054]
+set channel_west [expr {[$core xMin] + (($channel_west - [$core xMin] + $site - 1) / $site) * $site}]
 set row_dbu [ord::microns_to_dbu $row_height]
 set x $channel_west
 set y [expr {[$core yMax] - $row_dbu}]
 set held 0
-foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
-  if {![string match rel_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
-    continue
+set port_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_release_port/* [$inst getName]]} {
+    lappend port_cells [list [$inst getName] $inst]
   }
-  # A register that also feeds the release logic stays with that logic, since
-  # holding rel_valid at the pin put the release's own loop across 140 um
-  # of channel twice (-538.3 ps, wla_top_place_09).
-  set register [release_register $bterm]
-  if {$register eq "NULL"} {
-    continue
-  }
-  set width [[$register getMaster] getWidth]
+}
+foreach entry [lsort -index 0 $port_cells] {
+  set inst [lindex $entry 1]
+  set width [[$inst getMaster] getWidth]
   if {$x + $width > $channel_east} {
     set x $channel_west
     set y [expr {$y - $row_dbu}]
   }
-  $register setLocation $x $y
-  $register setPlacementStatus FIRM
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
   set x [expr {$x + $width}]
   incr held
 }
-puts [format "Release registers: %d held in the channel's top %.2f um" $held \
+if {$held < 50} {
+  utl::error FLW 6 "release port stage: only $held cells found"
+}
+puts [format "Release port stage: %d cells held in the channel's top %.2f um" $held \
   [ord::dbu_to_microns [expr {[$core yMax] - $y}]]]

@@ -30,7 +30,7 @@ puts "Global placement: $kept port nets to lane pins kept unbuffered"
 # Keep the rel_ready net as it is
 # Its pin stands in the channel between lanes 1 and 2, and rebuffering its
 # port buffer stops with the same RSZ-2008. The net drives three gates of
-# the release logic, so it needs no repair.
+# the release port stage beside it, so it needs no repair.
 [[$block findBTerm rel_ready] getNet] setDoNotTouch 1
 
 # Leave scan_en to placement resizing

@@ -195,7 +195,7 @@ puts "Scan stitch: $core_count core_clk and $cfg_count cfg_clk flops on $chain_c
 # Release scan_en for repair_design
 [[$block findBTerm scan_en] getNet] setDoNotTouch 0
 
-# Hand the release port registers back to the legalizer
+# Hand the release port stage back to the legalizer
 # They are the only standard cells that global placement kept fixed.
 set handed 0
 foreach inst [$block getInsts] {
@@ -204,7 +204,7 @@ foreach inst [$block getInsts] {
     incr handed
   }
 }
-puts "Scan stitch: $handed release registers handed back to the legalizer"
+puts "Scan stitch: $handed release port cells handed back to the legalizer"
 
 # Lift the keep-out over the commit-FIFO SRAMs
 # It served global placement. The legalizer treats the rows under a hard
