@@ -19,9 +19,9 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # Global routing
-# With the hold pads and the scan ends at the pins, routing kept 51 overflows
-# on M4 after 30 rounds (lane_route_07). More rounds, and the router goes on
-# with what remains, which detailed routing clears.
+# With the scan ends at the pins, routing kept 46 overflows, 33 of them
+# on M4, after 30 rounds (lane_route_07). More rounds, and the router goes on
+# with what remains, for detailed routing to clear.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = flow/common/route_report.tcl
 
