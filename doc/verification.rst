@@ -109,7 +109,7 @@ Each check is seen to fail on a bad input in ``tests/cases/checks/``. ``make che
    * - ``flat_bad.v`` and ``flat_bad.sdc`` (a block whose second copy gets its clock through eight buffers, a long path into the first copy)
      - ``check_flat.py`` skew, setup and hold
      - skew 180 ps at SS, setup WNS -853 ps at SS, hold WNS -75 ps at FF
-   * - ``fourstate_release_no_reset.patch`` (``rel_valid`` loses its reset)
+   * - ``fourstate_release_no_reset.patch`` (the release group register in the band loses its reset, which the port stage passes on to ``rel_valid``)
      - ``check_fourstate.py``
      - ``rel_valid[0]`` is X
    * - a missing database and a missing netlist
