@@ -4,33 +4,33 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![placed top](runs/wla_top_place.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane routes globally with no overflow; its detailed routing has not ended. The top is placed through detailed placement with ideal clocks. Neither level has a GDS or a full sign-off run.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane routes globally with no overflow, and its detailed routing has not ended. The top is placed through detailed placement with ideal clocks. Neither level has a GDS or a full sign-off run.
 
 ## Targets and results
 
-Figures come from the commit that carries this README and the runs named in the last column (records in `runs/`). The design is not signed off: no level has been routed in detail, so every layout target is still open.
+Figures come from the runs named in the last column (records in `runs/`), on the RTL of commit `a956db0` unless the row says otherwise. The design is not signed off: no level has been routed in detail, so every layout target is still open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Flush rate, power-virus workload | at least 60 B/cycle | 63.43 B/cycle | `signoff --only bench`, top |
 | Grants, 32-byte records from an odd unit | at least 1.9 a cycle | 2.000 a cycle | `signoff --only bench`, top |
-| Acknowledgment to commit release, uncontended | at most 6 cycles | 6 cycles | `signoff --only bench`, top |
+| Acknowledgment to commit release, uncontended | at most 6 cycles | 6 cycles (one more than before the release port stage) | `signoff --only bench`, top, `build/signoff/mut_top` on `4da6f9c` |
 | Rate against `WQ_DEPTH` 1 to 4 | rate independent of the depth | 63.48 B/cycle, 2.000 grants and 5 cycles at each depth, before the registered crossbar inputs; not run since | bench on copies with `WQ_DEPTH` changed (crossbar rework) |
 | Tail-LSN loop | two cycles | two cycles by construction; modelled in the tail-loop model | `make model` |
-| Mutants, all and control (lane) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95%) | `make ci` on a clean clone of `a7902e3`, lane_function |
-| Mutants, all and control (top) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 16 of 20 (80%) | `make ci` on a clean clone of `a7902e3`, top_function |
-| Coverage, lines and branches | 90% each | top 99.0% and 95.6%, lane 100% and 100%, before the registered crossbar inputs | `signoff --only coverage` (crossbar rework) |
+| Mutants, all and control (lane) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95%) | `signoff --only lock,design,bench,mutants` on `a956db0` |
+| Mutants, all and control (top) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | `signoff --only lock,design,bench,mutants` on `4da6f9c` (release port stage) |
+| Coverage, lines and branches | 90% each | top 99.0% and 96.1%, lane 100% and 100%, before the release port stage | `signoff --only coverage` on the RTL of `394cd90` |
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models; not run on a netlist | bench run `mbist` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,110 | `signoff --only lock,size`, lane |
-| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 50,189 | `signoff --only lock,size`, top (`wla_top_place_09`) |
-| Lane setup WNS at SS | no worse than -47 ps at placement | -12.1 ps after the clock tree; functional paths meet at global route | `lane_route_06` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -408.6 ps after detailed placement (ideal clocks), **missed**: release logic to its port registers 140 um up the channel | `wla_top_place_10` |
+| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 50,361 | `signoff --only lock,size`, top, on `a956db0` |
+| Lane setup WNS at SS | no worse than -47 ps at placement | 7.9 ps after the clock tree, -62.8 ps at global route (SRAM clock-gate enables and addresses) | `lane_route_08` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -573.5 ps after detailed placement (ideal clocks), **missed**: the release port stage's `group_taken` into the band's pop decision; FF -34.1 ps | `wla_top_place_11` |
 | Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
 | SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
-| Hold at FF and SS | no violation | lane -119.8 ps at SS at global route on the crossbar input flops, **missed**; top not judged | `lane_route_06` |
-| Core clock skew across the hierarchy | at most 100 ps | register arrivals inside one lane from about 400 to 534 ps at SS, **missed**; across the hierarchy not measured | `lane_route_06` |
+| Hold at FF and SS | no violation | lane -28.1 ps at SS and -45.8 ps at FF at global route on the crossbar input flops, **missed**; top not judged | `lane_route_08` |
+| Core clock skew across the hierarchy | at most 100 ps | inside one lane the clock-gate branches spread by about 90 ps at SS with global-route parasitics; across the hierarchy not measured, the top has no clock tree | `lane_clock_01` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | not run | |
-| Routing, DRC, LVS, antennas | clean | lane global routing with no overflow; detailed routing had 5,101 violations after its second pass and had not ended; top not routed | `lane_route_06` |
+| Routing, DRC, LVS, antennas | clean | lane global routing with no overflow; detailed routing had not ended; top not routed | `lane_route_08` |
 | Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both synthesized netlists | `make check-fourstate-rtl` and the netlist targets |
 
 `WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,088.0 x 214.38 um (aspect ratio 5.08) with a 72.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. These are trial figures; the RTL is not frozen.
@@ -79,11 +79,13 @@ Closed:
 - The crossbar inputs land on flops at the lane pins and `xbo_ready` is registered in the lane, so every band port is registered at the lane boundary (75% of the period outside for `xbi_*`).
 - Lane routability: crossbar pins by position, a chained flush read and the SRAM row moved north take global routing from overflow to none (`lane_route_04` to `lane_route_06`).
 - Top placement: fences hold each lane's crossbar slice and gather slots under its lane, and the top passes detailed placement (`wla_top_place_07` to `wla_top_place_10`).
+- The release is split into the band's unit and a port stage at the `rel_*` pins, so every wire down the channel starts at a register; the release takes 6 cycles (`wla_top_place_11`, bench).
+- Lane scan chains start and end at the flops nearest their pins, and the lane's input port paths get hold pads after the tree (`lane_route_08`).
 - CI runs the function steps beside the flow steps; on a clean clone of `a7902e3` with an empty HOME it passed all 8 steps in about 45 minutes at 6 and 2 threads.
 
 Open, with the next work:
-- Top timing at detailed placement (-408.6 ps, `wla_top_place_10`): the release logic reaches its port registers 140 um up the channel between lanes 1 and 2, and needs an output stage in the channel. The crossbar's crossing paths (about 900 um) rest on placement's average wire resistance; their figure waits for global routing of the top.
-- Lane hold: the crossbar input flops at the lane pins are clocked 133 ps after the mean arrival that their input budget counts from (`lane_route_06`). The lane needs its own clock distribution and a minimum input delay that the top's earliest path can back.
-- The lane's detailed routing had not ended; clock skew inside one lane is about 130 ps; the top has no clock tree.
+- Top timing at detailed placement (-573.5 ps, `wla_top_place_11`): the release port stage at the pins returns `group_taken`, which the band's pop decision and the commit FIFO's read pointers use in the cycle it arrives, 140 um down the channel. The band must register it first and keep two tags a cycle with a second group register or a credit. The crossbar's crossing path, from a holding entry's select register below lane 0 to lane 3's pins, also misses (design review E5) and must start at a register.
+- Lane timing at global route (`lane_route_08`): hold -28.1 ps at SS and -45.8 ps at FF on the crossbar input flops, whose pads are sized at SS only; setup -62.8 ps at SS on the SRAM clock-gate enables and addresses.
+- The lane's detailed routing had not ended; the top has no clock tree; clock skew across the hierarchy is not measured.
 - No GDS, power, IR or full sign-off run at either level; `signoff/pending` lists each miss.
 - Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in `signoff/wla_top.toml` and has been run by hand only.
