@@ -159,7 +159,7 @@ Timing of the placed levels changed the lane boundary. These changes were worked
      - The release is split into the band's unit, which ends in a group register, and a port stage at the pins that holds the port registers and returns a registered ``group_taken``. Only registers drive the channel's wires. The release takes one cycle more (6 of the 6 allowed), and the port takes one group every two cycles, which the commit FIFO's odd-cycle refill caps anyway.
      - ``ack_release``, which prints ``ack_release_cycles``; ``resets`` with ``rel_ready`` low through a core reset; top placement ``wla_top_place_11``
    * - E5
-     - E2's share does not close the crossbar's crossing path. From a holding entry's select register below lane 0 through the source's three-input select, about 900 um of band and the destination's four-input select to lane 3's ``xbi_row`` pins, the path arrives 1,277 ps after the edge at placement against 886 ps required (``wla_top_place_10`` read with the lanes' views, whose clock tree path the timer counts). Half of it is the wire's repeaters on placement's average wire resistance, and about 240 ps are the select register's fanout and the source select ahead of the wire.
+     - E2's share does not close the crossbar's crossing path. From a holding entry's select register below lane 0 through the source's three-input select, about 900 um of band and the destination's four-input select to lane 3's ``xbi_row`` pins, the path arrives 1,273 ps after the edge at placement against 898 ps required, a slack of -374 ps (``wla_top_place_11``, with the lanes' views, whose clock tree path the timer counts). Half of it is the wire's repeaters on placement's average wire resistance, and about 240 ps are the select register's fanout and the source select ahead of the wire.
      - high
      - Open. Each source bus is registered only below its source, because a register below each destination would take about 2,200 flops (560 bits a destination) against the top's cell ceiling. The next change must start the crossing at a register, for example by driving the bus straight from a holding FIFO's head register, and route the crossing nets on M4 and M6.
      - Top placement and global routing on the lane-0 to lane-3 crossbar paths (run record to follow)
