@@ -39,4 +39,4 @@ Lines from the stages::
 
 The scan ports no longer limit setup. The worst setup paths now end at the enable of the SRAM clock gates and the address pins of the SRAM at position 0 of each bank, functional paths that met after the tree (7.9 ps) and lost 70 ps to global-route parasitics. The crossbar inputs' hold miss fell from 120 to 46 ps, and it is now worst at FF. The pads were sized at SS only, so their delay at FF is the likely cause; this was not traced path by path. Global routing's setup repair also removed 326 buffers, and whether pads were among them was not checked.
 
-Next: size the pads at both corners (their delay at FF is the binding one) and keep them out of setup repair's reach, and give the SRAM enable and address paths their margin before the tree. Detailed routing started from this database and had not ended when this record was written.
+Next: size the pads at both corners (their delay at FF is the binding one) and keep them out of setup repair's reach, and give the SRAM enable and address paths their margin before the tree. Detailed routing started from this database (``make lane-route``): 30,636 violations after its first pass, which took 41.6 minutes at 8 threads and 23.5 GB (``lane_route_06``'s database had 23,141). The run was stopped in its second pass at the end of the session.
