@@ -26,7 +26,7 @@ module wla_control (
   input  logic [3:0]    ack_seg_id,
   output logic [3:0]    group_valid,
   output logic [95:0]   group_tag,
-  input  logic          group_taken,
+  input  logic          group_credit,
   input  logic [2:0]    evt_releases,
   // core control and status
   input  logic          enable,
@@ -69,6 +69,13 @@ module wla_control (
   logic [95:0]  bank_tag;
   logic [55:0]  bank_end;
   logic [2:0]   pop_count;
+  logic [2:0]   releases_seen;
+
+  // Register the port stage's release count before the FIFO space uses it.
+  // It needs no reset because the port stage clears it in the same reset.
+  always_ff @(posedge core_clk) begin
+    releases_seen <= evt_releases;
+  end
 
   wla_reserve u_reserve (
     .clk(core_clk),
@@ -94,7 +101,7 @@ module wla_control (
     .round_first(round_first),
     .commit_valid(commit_valid),
     .commit_tag(commit_tag),
-    .released(evt_releases),
+    .released(releases_seen),
     .tail_lsn(tail_lsn),
     .evt_grants(evt_grants)
   );
@@ -191,7 +198,7 @@ module wla_control (
     .pop_count(pop_count),
     .group_valid(group_valid),
     .group_tag(group_tag),
-    .group_taken(group_taken)
+    .group_credit(group_credit)
   );
 
 endmodule

@@ -11,7 +11,7 @@ module wla_release (
   output logic [2:0]  pop_count,
   output logic [3:0]  group_valid,
   output logic [95:0] group_tag,
-  input  logic        group_taken
+  input  logic        group_credit
 );
 
   logic [3:0] durable_seen;
@@ -37,12 +37,15 @@ module wla_release (
     end
   end
 
-  // Pop the durable entries at the head into the group register while it is
-  // empty or the port stage took its group at the last edge. group_taken is
-  // the port stage's own register, so rel_ready never reaches this decision.
-  logic group_free;
+  // Send a group only against a credit. The port stage holds two groups and
+  // returns a credit for each one taken at its pins. Its credit pulse is
+  // registered here before it counts, so the pop depends on band registers
+  // alone. The first send after reset or idle needs no returned credit.
+  logic       credit_return;
+  logic [1:0] credits;
+  logic       send_ok;
 
-  assign group_free = !group_valid[0] || group_taken;
+  assign send_ok = credits != 2'd0 || credit_return;
 
   always_comb begin
     pop_count = '0;
@@ -58,7 +61,7 @@ module wla_release (
     if (seen_slot == 4'b1111) begin
       pop_count = 3'd4;
     end
-    if (!group_free) begin
+    if (!send_ok) begin
       pop_count = '0;
     end
   end
@@ -98,12 +101,35 @@ module wla_release (
     end
   end
 
-  // hold the group until the port stage takes it
+  // send each group for one cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_valid <= '0;
-    end else if (group_free) begin
+    end else begin
       group_valid <= ~(4'b1111 << pop_count);
+    end
+  end
+
+  // count the credits
+  // credit_return has no reset because the port stage holds group_credit low
+  // through the same core reset, which lasts longer than two cycles.
+  always_ff @(posedge clk) begin
+    credit_return <= group_credit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 2'd2;
+    end else begin
+      credits <= credits + 2'(credit_return) - 2'(pop_count != '0);
+    end
+  end
+
+  // Check that the credits never exceed the port stage's two entries
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (3'(credits) + 3'(credit_return) <= 3'd2)
+      else $error("release credits %0d and a returned credit exceed two", credits);
     end
   end
 

@@ -5,7 +5,7 @@ module wla_release_port (
   input  logic        test_en,
   input  logic [3:0]  group_valid,
   input  logic [95:0] group_tag,
-  output logic        group_taken,
+  output logic        group_credit,
   output logic [3:0]  rel_valid,
   output logic [95:0] rel_tag,
   input  logic        rel_ready,
@@ -22,39 +22,66 @@ module wla_release_port (
     .q     (rst_n)
   );
 
-  // Offer the band's group unless it was taken at the last edge. The band
-  // sees group_taken one cycle late and holds the old group meanwhile.
-  logic offered;
-  logic port_free;
-  logic load;
+  // The head is the port register. A group from the band goes to the head
+  // when the head is free and the skid entry empty, else to the skid entry.
+  // Both tag clocks are enabled from local state only, so the band's wires
+  // end at register inputs.
+  logic        head_free;
+  logic [3:0]  skid_valid;
+  logic [95:0] skid_tag;
 
-  assign offered = group_valid[0] && !group_taken;
-  assign port_free = !rel_valid[0] || rel_ready;
-  assign load = offered && port_free;
+  assign head_free = !rel_valid[0] || rel_ready;
 
-  // load the port when it is empty or taken
-  logic tag_clock;
+  // refill the head from the skid entry first
+  logic head_clock;
 
-  wla_clock_gate u_tag_gate (
+  wla_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (head_free),
     .test_en   (test_en),
-    .gated_clk (tag_clock)
+    .gated_clk (head_clock)
   );
 
-  always_ff @(posedge tag_clock) begin
-    rel_tag <= group_tag;
+  always_ff @(posedge head_clock) begin
+    rel_tag <= skid_valid[0] ? skid_tag : group_tag;
   end
 
+  // load the skid entry while the head is held or the skid drains
+  logic skid_clock;
+
+  wla_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (head_free == skid_valid[0]),
+    .test_en   (test_en),
+    .gated_clk (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_tag <= group_tag;
+  end
+
+  // move the valid flags and return a credit for each group taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_valid <= '0;
-      group_taken <= 1'b0;
+      skid_valid <= '0;
+      group_credit <= 1'b0;
     end else begin
-      group_taken <= load;
-      if (port_free) begin
-        rel_valid <= offered ? group_valid : 4'b0000;
+      group_credit <= rel_valid[0] && rel_ready;
+      if (head_free) begin
+        rel_valid <= skid_valid[0] ? skid_valid : group_valid;
+        skid_valid <= skid_valid[0] ? group_valid : 4'b0000;
+      end else if (!skid_valid[0]) begin
+        skid_valid <= group_valid;
       end
+    end
+  end
+
+  // Check that a group never finds both entries full
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(group_valid[0] && !head_free && skid_valid[0]))
+      else $error("release group arrived with the port and skid entries full");
     end
   end
 

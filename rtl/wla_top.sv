@@ -150,7 +150,7 @@ module wla_top (
   // release groups between the band and the port stage
   logic [3:0]    group_valid;
   logic [95:0]   group_tag;
-  logic          group_taken;
+  logic          group_credit;
 
   // MBIST
   logic [3:0]    lane_mbist_en;
@@ -517,7 +517,7 @@ module wla_top (
     .ack_seg_id      (ack_seg_id),
     .group_valid     (group_valid),
     .group_tag       (group_tag),
-    .group_taken     (group_taken),
+    .group_credit    (group_credit),
     .evt_releases    (evt_releases),
     .enable          (enable),
     .load_start      (load_start),
@@ -551,7 +551,7 @@ module wla_top (
     .test_en      (test_en),
     .group_valid  (group_valid),
     .group_tag    (group_tag),
-    .group_taken  (group_taken),
+    .group_credit (group_credit),
     .rel_valid    (rel_valid),
     .rel_tag      (rel_tag),
     .rel_ready    (rel_ready),
