@@ -154,9 +154,9 @@ Timing of the placed levels changed the lane boundary. These changes were worked
      - Both sides take a transfer when ``xbo_valid`` is high and ``xbo_ready`` was high in the cycle before. Each source has three holding entries, and ready is high only while at most one of them waits.
      - ``odd32``, which prints ``grants_per_cycle``, and the assertion that the arbiter copies agree, in every run
    * - E4
-     - The ``rel_*`` port registers stand at their pins on the north edge, about 140 um up the channel from the release logic in the band. The head select and the release decision (about 430 ps at SS) and then the channel's wire lie between them, and the top missed setup by 408.6 ps after placement (``wla_top_place_10``).
+     - The ``rel_*`` port registers stand at their pins on the north edge, about 140 um up the channel from the release logic in the band. The head select and the release decision (about 430 ps at SS) and then the channel's wire lie between them, and the top missed setup by 408.6 ps after placement (``wla_top_place_10``). With a port stage at the pins that returned a registered ``group_taken``, the band still used that wire in its pop decision and the commit FIFO's read logic in the cycle it arrived, and the top missed by 573.5 ps (``wla_top_place_11``).
      - high
-     - The release is split into the band's unit, which ends in a group register, and a port stage at the pins that holds the port registers and returns a registered ``group_taken``. Only registers drive the channel's wires. The release takes one cycle more (6 of the 6 allowed), and the port takes one group every two cycles, which the commit FIFO's odd-cycle refill caps anyway.
+     - The band's release unit sends each popped group for one cycle from its group register against a credit. The port stage at the pins holds the port register and one skid entry and returns a registered credit for each group taken, which the band registers before it counts. Every channel wire starts at a register and ends at a register input. The loop takes four cycles, so two credits carry one group every two cycles, four tags every two cycles, which is also the commit FIFO's odd-cycle refill. The release takes 6 of the 6 allowed cycles.
      - ``ack_release``, which prints ``ack_release_cycles``; ``resets`` with ``rel_ready`` low through a core reset; top placement ``wla_top_place_11``
    * - E5
      - E2's share does not close the crossbar's crossing path. From a holding entry's select register below lane 0 through the source's three-input select, about 900 um of band and the destination's four-input select to lane 3's ``xbi_row`` pins, the path arrives 1,273 ps after the edge at placement against 898 ps required, a slack of -374 ps (``wla_top_place_11``, with the lanes' views, whose clock tree path the timer counts). Half of it is the wire's repeaters on placement's average wire resistance, and about 240 ps are the select register's fanout and the source select ahead of the wire.

@@ -263,7 +263,7 @@ Commit release
      - in
      - All valid slots are taken when high.
 
-Every commit record's tag is released exactly once, in LSN order, once the durable watermark is at or past the record's end LSN (its start LSN plus its length). Records without the commit flag are not released. While ``rel_ready`` is low, ``rel_valid`` and ``rel_tag`` hold their values. Up to four tags are released in one cycle. While ``rel_ready`` stays high, ``rel_valid`` is low for at least one cycle after each transfer, so a long burst of released tags drains at up to four tags every two cycles, the rate at which commit records are granted. A group that was already waiting when ``rel_ready`` was low can follow a transfer in the next cycle.
+Every commit record's tag is released exactly once, in LSN order, once the durable watermark is at or past the record's end LSN (its start LSN plus its length). Records without the commit flag are not released. While ``rel_valid[0]`` is high and ``rel_ready`` is low, ``rel_valid`` and ``rel_tag`` hold their values. ``rel_tag`` is undefined while ``rel_valid`` is low. Up to four tags are released in one cycle. At most two transfers take place in any four consecutive cycles, so a long burst of released tags drains at up to four tags every two cycles, the rate at which commit records are granted. Two transfers can take place in consecutive cycles, including after ``rel_ready`` was low.
 
 Without contention (``rel_ready`` high, no other tags waiting), a tag is on ``rel_valid`` at most 6 cycles after the cycle in which ``ack_valid`` brought the acknowledgment that moved the watermark past it.
 
@@ -467,7 +467,7 @@ Requests that meet
    * - A register write while the core is in reset
      - The register file takes it and responds OKAY. A command or an ``ENABLE`` in it is lost.
    * - A full commit FIFO and a release in the same cycle
-     - The space that the release frees is seen by the reservation one cycle later, so the waiting commit record is granted no earlier than the next round.
+     - The space that the release frees is seen by the reservation two cycles later, so the waiting commit record is granted no earlier than the next round.
    * - Records from several lanes in one round
      - Granted in lane order, lane 0 at the lowest LSN.
    * - A timer seal and a grant in the same round

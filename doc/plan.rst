@@ -155,7 +155,7 @@ The commit-waiter FIFO holds 1,024 entries of a 24-bit tag and an end LSN in fou
 
 A segment ID stays in use until the watermark passes it, so the 16 IDs of at most 8 KB span at most 128 KB from the watermark to the tail. Every waiting commit entry, every segment that waits for the watermark and every undone record therefore lies within 128 KB of the watermark or the tail. These units keep only LSN bits [17:4] (bits [16:4] for undone records), and the full 40-bit value follows from the watermark or the tail, so the serial comparison on the kept bits gives the same order as on 40 bits. The watermark itself is a full 40-bit register, whose upper bits step when the kept bits wrap.
 
-The release is split between the band and a port stage at the pins. The release unit in the band compares the bank heads with the watermark and pops up to four durable entries into its group register, oldest in slot 0. The port stage (``wla_release_port``, instance ``u_release_port`` of ``wla_top``) stands at the ``rel_*`` pins, about 140 um up the channel from the band, and holds the registers that drive ``rel_valid`` and ``rel_tag``. It takes the core reset through a register of its own beside the pins. Only registers drive the wires between the two, in both directions:
+The release is split between the band and a port stage at the pins. The release unit in the band compares the bank heads with the watermark, pops up to four durable entries into its group register, oldest in slot 0, and sends each group for one cycle. The port stage (``wla_release_port``, instance ``u_release_port`` of ``wla_top``) stands at the ``rel_*`` pins, about 140 um up the channel from the band. It holds the port register that drives ``rel_valid`` and ``rel_tag`` and one skid entry behind it, and takes the core reset through a register of its own beside the pins. Every wire between the two starts at a register on one side and ends at a register input on the other:
 
 .. list-table::
    :header-rows: 1
@@ -166,22 +166,26 @@ The release is split between the band and a port stage at the pins. The release 
      - Use
    * - ``group_valid[3:0]``, ``group_tag[95:0]``
      - band group register
-     - port stage
-     - The popped group, held until the port stage takes it.
-   * - ``group_taken``
+     - port register and skid entry
+     - A popped group, valid for one cycle.
+   * - ``group_credit``
      - port stage register
-     - band
-     - The port registers took the group at the last edge.
+     - band credit register
+     - A group left the port in the last cycle.
    * - ``evt_releases[2:0]``
      - port stage register
-     - counters, reservation
+     - counters, and a band register ahead of the reservation
      - Tags taken at the port in the last cycle.
 
-The port stage loads its registers from the group register when they are empty or being taken, and sets ``group_taken`` for one cycle. It ignores the group register in that cycle, because the band still holds the old group. The band pops the next group while its group register is empty or ``group_taken`` is high. ``rel_ready`` therefore reaches only the port stage, where it enables the port registers and counts the tags taken.
+The band sends a group only while it holds a credit. It has two credits after reset, one for each entry of the port stage, and each send spends one. The port stage returns a credit in the cycle after each group leaves the port (``rel_valid[0]`` and ``rel_ready`` high), and the band registers that pulse before it counts. The pop therefore depends on band registers alone, and the commit FIFO's read logic never waits on the channel's wire.
 
-The band learns of a take one cycle late, so it pops at most every other cycle. With ``rel_ready`` held high a group reaches the port every other cycle, up to four tags every two cycles. This matches the commit FIFO, whose SRAMs read on odd cycles only and so refill the head buffer with at most four entries every two cycles, and it matches the grant rate of two commit records a cycle. Entries that become durable while a group waits collect in the head buffer, so the groups of a long burst are full. A credit loop with a FIFO of groups in the port stage could release a group every cycle, but its round trip of three cycles needs three groups of storage in the port stage instead of one, about 200 more flops and their selects, for a rate that the SRAM refill still holds at two tags a cycle. After ``rel_ready`` was low, the group waiting in the band follows the taken one without a gap.
+A group that reaches the port stage goes to the port register when that register is empty or taken in the same cycle and the skid entry is empty. Otherwise it goes to the skid entry, which moves to the port register when the port register is taken. The two credits guarantee that a group never finds both entries full. The clocks of both tag registers are enabled from the port stage's own flags and ``rel_ready``, so a group from the band passes only the select in front of a register, and ``rel_ready`` reaches nothing outside the port stage.
 
-An acknowledgment passes the acknowledgment port register, the scoreboard, the watermark register, the release flags, the group register and the port register, 6 cycles in all.
+The loop from a send to the next send on its credit takes four cycles: the band's group register, the port register, the credit register in the port stage and the credit register in the band, which the next pop already uses. Two credits therefore carry one group every two cycles while ``rel_ready`` is held high, up to four tags every two cycles. This matches the commit FIFO, whose SRAMs read on odd cycles only and so refill the head buffer with at most four entries every two cycles, and it matches the grant rate of two commit records a cycle. Two groups can follow each other in consecutive cycles, and the band then waits two cycles for the first credit. A third credit would need a second skid entry, about 100 more flops and a three-input select at the port, for a rate that the refill cannot sustain. Entries that become durable while the band waits for a credit collect in the head buffer, so the groups of a long burst are full.
+
+Both sides take the core reset through one register from the synchronizer, so they enter and leave reset in the same cycle. A group or credit on the channel when the reset starts is dropped on both sides, and after the reset the band holds two credits and both port entries are empty. ``rel_valid`` is low during the reset even while ``rel_ready`` stays low through it.
+
+An acknowledgment passes the acknowledgment port register, the scoreboard, the watermark register, the release flags, the group register and the port register, 6 cycles in all. The first group after idle finds both credits in the band, so it never waits for the loop.
 
 Registers, TAP and MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +215,7 @@ SRAM power for IR is 2.4 mW for each 256x128 and 1.4 mW for each 256x64. Each SR
 Timing budgets
 --------------
 
-All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin. The release port stage stands at its pins, so ``rel_ready`` passes a few gates into its registers and their clock gate, and the wires down the channel to the band start at registers. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period. The band registers these paths on its side as well, except the crossbar's data bus, which runs from a source's holding entry through a three-input select and the destination's four-input select into the destination lane. The longest, from below lane 0 to lane 3's pins, is about 820 um of wire. The lane takes ``xbi_*`` on plain flops beside its pins, with no enable and no clock gate, so its side of this path is a pin buffer, a setup time, the spread of the lane's clock and the 5% OCV on its insertion delay, taken once for setup and once for the hold buffers on these inputs. The lane keeps 25% of the period and the band's side takes 75% (707 ps). ``xbo_ready`` runs from its register in the band below the pin to a lane flop at the pin, so it can take the same share. The crossbar's requests and write reports also cross the strip, from a lane's pins through a few gates into the registers of the arbiter copies and of the acknowledgments. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
+All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin. The release port stage stands at its pins, so ``rel_ready`` passes a few gates into its registers and their clock gates. The wires down the channel between the port stage and the band start at registers and end at register inputs in both directions. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period. The band registers these paths on its side as well, except the crossbar's data bus, which runs from a source's holding entry through a three-input select and the destination's four-input select into the destination lane. The longest, from below lane 0 to lane 3's pins, is about 820 um of wire. The lane takes ``xbi_*`` on plain flops beside its pins, with no enable and no clock gate, so its side of this path is a pin buffer, a setup time, the spread of the lane's clock and the 5% OCV on its insertion delay, taken once for setup and once for the hold buffers on these inputs. The lane keeps 25% of the period and the band's side takes 75% (707 ps). ``xbo_ready`` runs from its register in the band below the pin to a lane flop at the pin, so it can take the same share. The crossbar's requests and write reports also cross the strip, from a lane's pins through a few gates into the registers of the arbiter copies and of the acknowledgments. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
 
 Test
 ----
