@@ -101,22 +101,15 @@ module wla_release (
     end
   end
 
-  // send each group for one cycle
+  // Send each group for one cycle and take the returned credits.
+  // Neither register needs a reset. The flags and the port stage are cleared
+  // in the same core reset, so both registers are low after its second edge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_valid <= '0;
-    end else begin
-      group_valid <= ~(4'b1111 << pop_count);
-    end
-  end
-
-  // count the credits
-  // credit_return has no reset because the port stage holds group_credit low
-  // through the same core reset, which lasts longer than two cycles.
-  always_ff @(posedge clk) begin
+    group_valid <= ~(4'b1111 << pop_count);
     credit_return <= group_credit;
   end
 
+  // count the credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 2'd2;

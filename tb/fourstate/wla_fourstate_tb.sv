@@ -189,7 +189,9 @@ module wla_fourstate_tb;
     flush_tready = 1'b1;
     ack_valid = 1'b0;
     ack_seg_id = '0;
-    rel_ready = 1'b1;
+    // Hold rel_ready low. With it high the release port reloads every cycle,
+    // which would hide a port register that leaves reset unknown.
+    rel_ready = 1'b0;
     csr_awvalid = 1'b0;
     csr_awaddr = '0;
     csr_wvalid = 1'b0;
