@@ -90,7 +90,7 @@ Skew and flat timing run in OpenSTA on the whole hierarchy. The script reads the
 
 The skew check takes the arrival of the rising ``core_clk`` edge at every register clock pin: the flops of the top and of all four lanes, and the SRAM clock pins. It reports each copy and the top apart and names the earliest and latest pin. Late and early arrivals are spread separately, so the derates do not add to the figure, and the larger of the two spreads is judged. The timing check opens one session for each mode and corner, because the SDC of one mode cannot be replaced in a session. It reports the ten worst endpoints and the worst path of each path group, WNS and TNS. Registers that no clock reaches in a mode are counted and printed, since their paths are not timed. On the synthesized top with four placed lanes (285,000 instances, 53,000 register clock pins) a session took about 1.5 minutes with ideal clocks and 4 minutes with propagated clocks on two threads.
 
-The four-state simulation ``tb/fourstate/wla_fourstate_tb.sv`` holds every input at a known value from time zero, releases each reset after its minimum length, reads ``ID``, writes ``CTRL.ENABLE`` and reads ``STATUS``. From the release of the last reset it checks these outputs at every ``core_clk`` cycle for 400 cycles: ``rec<i>_tready``, ``flush_tvalid``, ``flush_tlast``, ``rel_valid``, ``csr_awready``, ``csr_wready``, ``csr_bvalid``, ``csr_arready``, ``csr_rvalid``, ``csr_irq`` and ``tap_tdo``. The buses that a valid qualifies (``flush_tdata``, ``flush_tkeep``, the segment fields, ``rel_tag``, ``csr_bresp``, ``csr_rdata``, ``csr_rresp``) and ``scan_out``, which carries data only in shift, are not checked. The RTL run uses the project's SRAM and clock-gate models. The netlist runs use the kit's cell models, with copies renamed for the LVT and SLVT cells in the build folder.
+The four-state simulation ``tb/fourstate/wla_fourstate_tb.sv`` holds every input at a known value from time zero, with ``rel_ready`` low so that the release port register must leave reset valid-low on its own, releases each reset after its minimum length, reads ``ID``, writes ``CTRL.ENABLE`` and reads ``STATUS``. From the release of the last reset it checks these outputs at every ``core_clk`` cycle for 400 cycles: ``rec<i>_tready``, ``flush_tvalid``, ``flush_tlast``, ``rel_valid``, ``csr_awready``, ``csr_wready``, ``csr_bvalid``, ``csr_arready``, ``csr_rvalid``, ``csr_irq`` and ``tap_tdo``. The buses that a valid qualifies (``flush_tdata``, ``flush_tkeep``, the segment fields, ``rel_tag``, ``csr_bresp``, ``csr_rdata``, ``csr_rresp``) and ``scan_out``, which carries data only in shift, are not checked. The RTL run uses the project's SRAM and clock-gate models. The netlist runs use the kit's cell models, with copies renamed for the LVT and SLVT cells in the build folder.
 
 Each check is seen to fail on a bad input in ``tests/cases/checks/``. ``make check-selftest`` runs every script on its bad input and passes only when the script fails with its own miss line, not for another reason.
 
@@ -109,7 +109,7 @@ Each check is seen to fail on a bad input in ``tests/cases/checks/``. ``make che
    * - ``flat_bad.v`` and ``flat_bad.sdc`` (a block whose second copy gets its clock through eight buffers, a long path into the first copy)
      - ``check_flat.py`` skew, setup and hold
      - skew 180 ps at SS, setup WNS -853 ps at SS, hold WNS -75 ps at FF
-   * - ``fourstate_release_no_reset.patch`` (the release group register in the band loses its reset, which the port stage passes on to ``rel_valid``)
+   * - ``fourstate_release_no_reset.patch`` (the release port register loses its reset, so ``rel_valid`` stays unknown while ``rel_ready`` is low)
      - ``check_fourstate.py``
      - ``rel_valid[0]`` is X
    * - a missing database and a missing netlist
