@@ -1310,6 +1310,22 @@ module wla_tb;
       end
       core_cycles(200);
     end
+
+    // One lane alone, so that its own undone ring gates the flush
+    // An 80-byte record and two short ones, with the lane idle in between.
+    // The short records are granted while the long one still streams, and
+    // three records a round move the long one through every ring position.
+    reg_write(REG_SEAL_TIMER, 32'd4);
+    for (int lane = 0; lane < 4; lane++) begin
+      phase($sformatf("lane %0d alone: an 80-byte record and two short ones, seal timer 4", lane));
+      for (int round = 0; round < 16; round++) begin
+        send_q[lane].push_back(make_record(lane, 48, 1'b0, 0));
+        send_q[lane].push_back(make_record(lane, 0, 1'b0, 0));
+        send_q[lane].push_back(make_record(lane, 0, 1'b0, 0));
+        wait_lane_idle(lane);
+        core_cycles(40);
+      end
+    end
     drain_and_check();
   endtask
 
