@@ -40,7 +40,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R6
      - After one 48-byte record, 32-byte records on all lanes start on an odd unit, so every unit needs its own transfer and one transfer per destination gives about 48 B a cycle.
      - high
-     - Each destination takes transfers from several sources in one cycle if they write different SRAMs, one unit per SRAM position, with a write queue per position. The credits of each queue cover the four units in flight plus ``WQ_DEPTH``, so the rate does not depend on ``WQ_DEPTH``.
+     - Each destination takes transfers from several sources in one cycle if they write different SRAMs, one unit per SRAM position, with a write queue per position. The credits of each queue cover the five units in flight plus ``WQ_DEPTH``, so the rate does not depend on ``WQ_DEPTH``.
      - ``odd32``, which prints ``grants_per_cycle``, and ``virus_workload``, both at ``WQ_DEPTH`` 1 to 4
    * - R7
      - A record ending at 2^40 has end LSN 0, so a plain comparison releases its tag before its segment is sealed and stalls the flush.
@@ -126,3 +126,30 @@ The first bench runs on the RTL changed two sizes of the plan. Both changes were
      - high
      - The limit is six requests, with the top's request queues six deep, which leaves one request of margin.
      - ``odd32``
+
+Timing of the placed levels changed the lane boundary. These changes were worked through the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``xbi_valid`` enables a write-queue entry's clock gate straight from the pin. After the lane's clock tree the gate is clocked about 190 ps before the flops that it feeds, and the path misses by 131 ps at SS.
+     - high
+     - The lane takes every ``xbi_*`` on plain flops at its pins, with a synchronous reset on the valid only, and the entry gates are enabled from the registered valid. The credit loop grows to five cycles (``XBAR_LOOP``), and the queue keeps one entry for each credit.
+     - ``odd32`` and ``virus_workload`` at ``WQ_DEPTH`` 1 to 4
+   * - E2
+     - The crossbar path from a holding entry below lane 0 to lane 3's ``xbi_data`` pins, about 820 um, misses by 458 ps after placement, because the lane keeps 40% of the period for its side of the port.
+     - high
+     - With ``xbi_*`` on flops at the pins the lane needs about 15% of the period, and the band gets about 85%.
+     - Placed timing of the top at SS on the lane-0 to lane-3 crossbar paths (top placement run record)
+   * - E3
+     - Once the lane registers ``xbo_ready``, it sees ready a cycle late. With two holding entries, a transfer that the lane sends in the cycle after ready fell finds no free entry and is lost, and a ready that waits for two free entries slows a source that sends a transfer every cycle, as 32-byte records from an odd unit need.
+     - high
+     - Both sides take a transfer when ``xbo_valid`` is high and ``xbo_ready`` was high in the cycle before. Each source has three holding entries, and ready is high only while at most one of them waits.
+     - ``odd32``, which prints ``grants_per_cycle``, and the assertion that the arbiter copies agree, in every run

@@ -1,7 +1,7 @@
 Interface
 =========
 
-Nontronite-WLA takes log records on four AXI4-Stream inputs, places each record in the write-ahead log at a log sequence number (LSN), and streams the log in sealed 8 KB segments to the storage engine. When the storage engine has acknowledged every segment up to a commit record, the block returns that record's tag on the commit-release port. This page gives what you see at the ports and in the registers, with enough detail to verify the block from outside.
+Nontronite-WLA takes log records on four AXI4-Stream inputs, places each record in the write-ahead log at a log sequence number (LSN), and streams the log in sealed 8 KB segments to the storage engine. When the storage engine has acknowledged every segment up to a commit record, the block returns that record's tag on the commit-release port. This page gives what you see at the ports and in the registers, with enough detail to verify the block from outside. The ports between a lane and the top, the crossbar handshake and their timing are given in :doc:`partition`.
 
 All times are in cycles of ``core_clk`` unless a clock is named.
 

@@ -54,7 +54,7 @@ Ports
    * - crossbar source
      - ``xbo_valid``, ``xbo_ready``
      - out, in
-     - One transfer a cycle at most, taken when both are high. ``xbo_ready`` is a register in the top.
+     - A transfer is taken in a cycle in which ``xbo_valid`` is high and ``xbo_ready`` was high in the cycle before, one a cycle at most. ``xbo_ready`` is a register in the top, and the lane registers it at its pin. Once valid, a transfer and its fields stay unchanged until taken.
    * -
      - ``xbo_lane[1:0]``, ``xbo_bank``, ``xbo_row[7:0]``
      - out
@@ -74,7 +74,7 @@ Ports
    * - crossbar destination
      - ``xbi_valid[3:0]``
      - in
-     - Position p holds one unit to be written into SRAM position p. The lane puts it into that position's write queue at the end of the cycle.
+     - Position p holds one unit to be written into SRAM position p. The lane registers it at its pin and puts it into that position's write queue in the next cycle.
    * -
      - ``xbi_bank[3:0]``, ``xbi_row[31:0]``, ``xbi_src[7:0]``, ``xbi_data[511:0]``
      - in
@@ -115,9 +115,9 @@ Ports
 Write queue and credits
 -----------------------
 
-Each SRAM position of a lane has a write queue of ``XBAR_LOOP + WQ_DEPTH`` entries, which is 6 with the planned ``WQ_DEPTH`` of 2. An entry holds bank, row, source lane and one unit. The queue entries are the lane's input registers for ``xbi_*``, so an arriving unit is written into the next free entry, and the lane writes the head of a queue into its SRAM in any cycle in which that bank is not being read for flush. With an empty queue a unit is written into its SRAM in the cycle after it arrives.
+Each SRAM position of a lane has a write queue of ``XBAR_LOOP + WQ_DEPTH`` entries, which is 7 with the planned ``WQ_DEPTH`` of 2. An entry holds bank, row, source lane and one unit. The lane takes ``xbi_*`` on plain registers at its pins, with a synchronous reset on ``xbi_valid`` only and no enable or clock gate, and the queue's entry gates are enabled from the registered valid. An arriving unit is written into the next free entry in the cycle after it arrives, and the lane writes the head of a queue into its SRAM in any cycle in which that bank is not being read for flush. With an empty queue a unit is written into its SRAM two cycles after it arrives.
 
-The crossbar in the top grants a unit to destination position p only while it holds a credit for that queue. It starts with one credit for each queue entry, spends one per granted unit and gets one back with each ``xbi_written`` pulse. From a grant to the cycle in which its credit can be spent again takes ``XBAR_LOOP`` cycles, 4:
+The crossbar in the top grants a unit to destination position p only while it holds a credit for that queue. It starts with one credit for each queue entry, spends one per granted unit and gets one back with each ``xbi_written`` pulse. From a grant to the cycle in which its credit can be spent again takes ``XBAR_LOOP`` cycles, 5:
 
 .. list-table::
    :header-rows: 1
@@ -127,17 +127,65 @@ The crossbar in the top grants a unit to destination position p only while it ho
    * - 0
      - The arbiter copies grant the unit and spend its credit.
    * - 1
-     - The unit goes from the source's holding entry through the destination's select into the lane's queue entry.
+     - The unit goes from the source's holding entry through the destination's select into the lane's input register.
    * - 2
-     - The lane writes it into the SRAM and registers ``xbi_written``.
+     - The lane moves it into its queue entry.
    * - 3
-     - ``xbi_written`` crosses to every arbiter copy, which registers it.
+     - The lane writes it into the SRAM and registers ``xbi_written``.
    * - 4
+     - ``xbi_written`` crosses to every arbiter copy, which registers it.
+   * - 5
      - The copies count the returned credit, which a grant in this cycle may already spend.
 
-The credits therefore cover the four units that one position can have in flight, plus ``WQ_DEPTH`` units of queue. A position takes a unit every cycle while its bank is free, and ``WQ_DEPTH`` sets how many flush-read conflicts it absorbs at that rate without slowing the crossbar. Because every credited unit has its own entry, no queue overflows, however long the writes wait.
+The credits therefore cover the five units that one position can have in flight, plus ``WQ_DEPTH`` units of queue. A position takes a unit every cycle while its bank is free, and ``WQ_DEPTH`` sets how many flush-read conflicts it absorbs at that rate without slowing the crossbar. Because every credited unit has its own entry, no queue overflows, however long the writes wait.
 
 ``WQ_DEPTH`` and ``XBAR_LOOP`` are taken from ``wla_pkg`` by the lane's parameter default and by the top's credit count, and the top never overrides the lane's parameter.
+
+Crossbar handshake
+------------------
+
+The packer loads its output register when it holds a transfer and the register is empty or taken. The lane learns whether a transfer was taken from its own register of ``xbo_ready``, one cycle late, and the arbiter copies in the top take transfers by the same late copy of their ready. Both sides therefore agree on every transfer, and no path runs from the pin into the packer's load or its clock gates. In this example the top drops ready in cycle 1 and raises it again in cycle 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``xbo_ready``
+     - Ready seen by both sides
+     - ``xbo_valid``
+     - Outcome
+   * - 0
+     - 1
+     - 1
+     - A
+     - A taken
+   * - 1
+     - 0
+     - 1
+     - B
+     - B taken, into the source's third holding entry
+   * - 2
+     - 0
+     - 0
+     - C
+     - C held
+   * - 3
+     - 1
+     - 0
+     - C
+     - C held
+   * - 4
+     - 1
+     - 1
+     - C
+     - C taken
+
+The top raises ``xbo_ready`` only while at most one of the source's three holding entries waits. A ready that is high in one cycle therefore leaves room for the transfers of that cycle and of the next, which the lane sends before it sees ready fall. With a grant in the cycle after each take, one entry waits at a time and ready stays high.
+
+Port timing
+-----------
+
+Every crossbar port of the lane starts or ends at a lane flop next to its pin. ``xbi_*``, ``xbo_ready`` and ``xbo_ack`` land on flops with nothing in front but the synchronous reset of ``xbi_valid``, ``xbo_ready`` and ``xbo_ack``, and ``xbo_*``, ``xbi_written`` and ``xbi_written_src`` come straight from flops. The lane's side of each of these paths is a pin buffer, a flop and the spread of the lane's clock, about 15% of the period, and the rest is the band's. The flush read port is built the same way.
 
 Reservation and done
 --------------------
@@ -209,7 +257,7 @@ Module files
      - One copy of the round-robin arbiter, with its own request registers, the holding state of every source, and the credits.
    * - ``wla_xbar_source``
      - top
-     - Two holding entries of one source and the drive of its bus.
+     - Three holding entries of one source and the drive of its bus.
    * - ``wla_xbar_dest``
      - top
      - Selects of one destination, from the four buses into the lane's input registers.

@@ -32,7 +32,7 @@ Figures come from the commit that carries this README and the runs named in the 
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | not run | |
 | Routing, DRC, LVS, antennas | clean | lane global routing overflows (10,456 cells at best); top not routed | `lane_route_01` to `lane_route_03` |
 
-`WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its four-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die grows to 262.0 x 139.32 um, because the credit-loop write queue placed at 58.5% utilization on the earlier 250.0 x 133.38 um die, and the top outline to 1,088.0 x 214.38 um (aspect ratio 5.08) with the same 72.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. The lane's placement figures come from the new die; the top has not been placed on it yet. These are trial figures; the RTL is not frozen.
+`WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die grows to 262.0 x 139.32 um, because the credit-loop write queue placed at 58.5% utilization on the earlier 250.0 x 133.38 um die, and the top outline to 1,088.0 x 214.38 um (aspect ratio 5.08) with the same 72.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. The lane's placement figures come from the new die; the top has not been placed on it yet. These are trial figures; the RTL is not frozen.
 
 ## Using the repository
 
@@ -81,5 +81,5 @@ Open, with the next work:
 - The lane does not route: its row of eight SRAMs blocks M2 and M4 over most of its width (`lane_route_03`). The lane floorplan must change.
 - Clock skew inside one lane already takes 107 ps; the top's own clock tree is not written.
 - No GDS, power, IR or full sign-off run at either level; `signoff/pending` lists each miss.
-- `xbo_ready` and `xbi_valid` reach lane logic ahead of a lane register, against the plan's rule for band ports; `xbo_ready` has its own port budget with the reason in `constraints/wla_lane/boundary.tcl`.
+- Every lane input now lands on a flop at its pin, but the lane's constraints still give `xbi_*` 60% and `xbo_ready` 40% of the period outside the lane; the plan's budget for these ports is about 85% outside.
 - Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in `signoff/wla_top.toml` and has been run by hand only.
