@@ -21,16 +21,16 @@ module wla_xbar (
 );
 
   logic [3:0]    take;
-  logic [1:0]    tail [4];
+  logic [2:0]    tail [4];
   logic [3:0]    grant;
-  logic [1:0]    head [4];
+  logic [2:0]    head [4];
   logic [15:0]   capture_valid;
   logic [63:0]   capture_select;
   logic [31:0]   capture_source;
   logic [3:0]    bus_bank;
   logic [31:0]   bus_row;
   logic [1023:0] bus_data;
-  logic [147:0]  copy_state [4];
+  logic [155:0]  copy_state [4];
 
   // Return acknowledgments below each source
   always_ff @(posedge clk) begin

@@ -11,13 +11,13 @@ module wla_xbar_arbiter #(
   input  logic [15:0] offer_written,
   output logic        source_ready,
   output logic        source_take,
-  output logic [1:0]  source_tail,
+  output logic [2:0]  source_tail,
   output logic        source_grant,
-  output logic [1:0]  source_head,
+  output logic [2:0]  source_head,
   output logic [3:0]  capture_valid,
   output logic [15:0] capture_select,
   output logic [7:0]  capture_source,
-  output logic [147:0] state
+  output logic [155:0] state
 );
 
   import wla_pkg::*;
@@ -27,8 +27,8 @@ module wla_xbar_arbiter #(
 
   logic [2:0]          waiting [4];
   logic [2:0]          waiting_next [4];
-  logic [1:0]          head [4];
-  logic [1:0]          tail [4];
+  logic [2:0]          head [4];
+  logic [2:0]          tail [4];
   logic [3:0]          ready;
   logic [3:0]          ready_seen;
   logic [3:0]          take;
@@ -48,12 +48,9 @@ module wla_xbar_arbiter #(
   logic [3:0]          granted;
   logic [3:0]          overlap [4];
 
-  // Step a holding entry pointer
-  function automatic logic [1:0] step(input logic [1:0] entry, input logic advance);
-    if (!advance) begin
-      return entry;
-    end
-    return entry == 2'd2 ? 2'd0 : entry + 2'd1;
+  // Step a one-hot holding entry pointer
+  function automatic logic [2:0] step(input logic [2:0] entry, input logic advance);
+    return advance ? {entry[1:0], entry[2]} : entry;
   endfunction
 
   // Copy the request of every source as its holding entry takes it
@@ -67,7 +64,7 @@ module wla_xbar_arbiter #(
     for (genvar e = 0; e < 3; e++) begin : g_entry
       wla_clock_gate u_gate (
         .clk       (clk),
-        .enable    (take[s] && tail[s] == 2'(e)),
+        .enable    (take[s] && tail[s][e]),
         .test_en   (test_en),
         .gated_clk (entry_clk[3*s + e])
       );
@@ -81,9 +78,16 @@ module wla_xbar_arbiter #(
       assign {entry_lane[s][e], entry_mask[s][e]} = value;
     end
 
-    assign request_valid[s] = waiting[s][head[s]];
-    assign request_lane[s] = entry_lane[s][head[s]];
-    assign request_mask[s] = entry_mask[s][head[s]];
+    // Select the head request
+    always_comb begin
+      request_valid[s] = (waiting[s] & head[s]) != '0;
+      request_lane[s] = '0;
+      request_mask[s] = '0;
+      for (int e = 0; e < 3; e++) begin
+        request_lane[s] = request_lane[s] | (entry_lane[s][e] & {2{head[s][e]}});
+        request_mask[s] = request_mask[s] | (entry_mask[s][e] & {4{head[s][e]}});
+      end
+    end
   end
 
   // Find sources whose requests share a position
@@ -150,10 +154,10 @@ module wla_xbar_arbiter #(
     for (int s = 0; s < 4; s++) begin
       waiting_next[s] = waiting[s];
       if (granted[s]) begin
-        waiting_next[s][head[s]] = 1'b0;
+        waiting_next[s] = waiting_next[s] & ~head[s];
       end
       if (take[s]) begin
-        waiting_next[s][tail[s]] = 1'b1;
+        waiting_next[s] = waiting_next[s] | tail[s];
       end
     end
   end
@@ -162,8 +166,8 @@ module wla_xbar_arbiter #(
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
         waiting[s] <= '0;
-        head[s] <= '0;
-        tail[s] <= '0;
+        head[s] <= 3'b001;
+        tail[s] <= 3'b001;
       end
       ready <= '0;
       ready_seen <= '0;
@@ -236,17 +240,17 @@ module wla_xbar_arbiter #(
     for (int s = 0; s < 4; s++) begin
       state[3*s +: 3] = waiting[s];
       state[12 + 6*s +: 6] = request_valid[s] ? {request_lane[s], request_mask[s]} : 6'd0;
-      state[36 + 2*s +: 2] = head[s];
-      state[44 + 2*s +: 2] = tail[s];
+      state[36 + 3*s +: 3] = head[s];
+      state[48 + 3*s +: 3] = tail[s];
     end
-    state[52 +: 4] = ready;
-    state[56 +: 4] = ready_seen;
-    state[60 +: 16] = written;
+    state[60 +: 4] = ready;
+    state[64 +: 4] = ready_seen;
+    state[68 +: 16] = written;
     for (int d = 0; d < 4; d++) begin
-      state[76 + 2*d +: 2] = pointer[d];
+      state[84 + 2*d +: 2] = pointer[d];
     end
     for (int q = 0; q < 16; q++) begin
-      state[84 + 4*q +: 4] = 4'(credit[q]);
+      state[92 + 4*q +: 4] = 4'(credit[q]);
     end
   end
 

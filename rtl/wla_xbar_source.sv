@@ -6,9 +6,9 @@ module wla_xbar_source (
   input  logic [7:0]   in_row,
   input  logic [255:0] in_data,
   input  logic         take,
-  input  logic [1:0]   tail,
+  input  logic [2:0]   tail,
   input  logic         grant,
-  input  logic [1:0]   head,
+  input  logic [2:0]   head,
   output logic         bus_bank,
   output logic [7:0]   bus_row,
   output logic [255:0] bus_data
@@ -24,7 +24,7 @@ module wla_xbar_source (
   for (genvar i = 0; i < 3; i++) begin : g_entry
     wla_clock_gate u_gate (
       .clk       (clk),
-      .enable    (take && tail == 2'(i)),
+      .enable    (take && tail[i]),
       .test_en   (test_en),
       .gated_clk (entry_clk[i])
     );
@@ -41,9 +41,7 @@ module wla_xbar_source (
   // Drive the granted entry one cycle later, and zeros otherwise
   // The copies grant nothing during reset, so the selects clear without one.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      send[i] <= grant && head == 2'(i);
-    end
+    send <= {3{grant}} & head;
   end
 
   assign {bus_bank, bus_row, bus_data} = ({265{send[0]}} & entry[0])
