@@ -127,7 +127,7 @@ Crossbar
 
 The crossbar in the top carries writes of up to two units of one stripe from the lane that built them to the lane that owns the stripe. Each source lane offers one transfer a cycle into three holding entries below it in the band. Four identical copies of a round-robin arbiter stand in the band, one below each lane. As a holding entry takes a transfer, every copy takes the transfer's request (destination lane and unit mask) from the lane's outputs into a register of its own, so requests go one cycle ahead of data. Every copy then computes the same grants in the same cycle from the same state. The source's copy drives the granted entry onto the source's bus in the next cycle, and the destination's copy sets the select through which that bus goes straight into the destination lane's input registers. No grant crosses the strip, and each source bus is registered only below its source. An assertion in the RTL checks in every simulation that the four copies hold the same state.
 
-The lane registers ``xbo_ready`` at its pin, so that its output load and clock gates see only lane registers. A transfer is therefore taken in a cycle in which ``xbo_valid`` is high and ``xbo_ready`` was high in the cycle before, and every arbiter copy keeps a registered copy of each ready to take transfers by the same rule. The band raises ready only while at most one of the three holding entries waits. The transfer taken in that cycle then fills a second entry, and the one that the lane may still send in the next cycle, before it sees ready fall, finds the third. A source that is granted in the cycle after each take has one entry waiting at a time, so its ready stays high and it sends a transfer every cycle. The third entry costs about 270 flops a source in the band, about half of what a skid register and its select would cost in each of the four lanes.
+The lane registers ``xbo_ready`` at its pin, so that its output load and clock gates see only lane registers. A transfer is therefore taken in a cycle in which ``xbo_valid`` is high and ``xbo_ready`` was high in the cycle before, and every arbiter copy keeps a registered copy of each ready to take transfers by the same rule. The band raises ready only while at most one of the three holding entries waits. The transfer taken in that cycle then fills a second entry, and the one that the lane may still send in the next cycle, before it sees ready fall, finds the third. A source that is granted in the cycle after each take has one entry waiting at a time, so its ready stays high and it sends a transfer every cycle. The third entry and its requests in the arbiter copies add about 380 cells a source to the band, about two thirds of what a skid register and its select would add to each of the four lanes.
 
 A destination takes one unit a cycle at each SRAM position, so it takes transfers from several sources in one cycle if they write different SRAMs. Each copy orders the sources that ask for a destination in round-robin order, starting after the source that was first in the previous grant, and grants every source that has credits unless a source ahead of it that also has credits wants one of its SRAMs. Records that start on an odd unit split most transfers into single units, and several transfers a destination keep four such lanes at full rate.
 

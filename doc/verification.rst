@@ -17,7 +17,7 @@ The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks
    * - ``lsn_wrap``
      - Traffic across the LSN wrap from a start LSN near 2^40.
    * - ``timer_long``
-     - A timer seal followed by an 8 KB record, and the boundary-stripe case C1.
+     - A timer seal followed by an 8 KB record, the boundary-stripe case C1, and each lane alone with a seal timer of 4.
    * - ``ack_errors``
      - Early, duplicate and unknown acknowledgments, and acknowledgments in and after the cycle of a last beat.
    * - ``backpressure``
@@ -36,18 +36,17 @@ The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks
 Mutants
 -------
 
-At the top the sign-off draw catches 26 of 30 mutants and 16 of 20 in control logic. A ``csr_arready`` stuck at 1 survived until the ``registers`` run held a read response while a second read address waited; the response must then keep its own data. The lane's draw catches 27 of 30 and 19 of 20. The survivors below change nothing that the specification makes visible at the ports:
+At the top the sign-off draw catches 27 of 30 mutants and 18 of 20 in control logic. A ``csr_arready`` stuck at 1 survived until the ``registers`` run held a read response while a second read address waited; the response must then keep its own data. A stuck read or write position in the oldest-undone rings survived until ``timer_long`` ran each lane alone with a record that is still being written when the next ones are granted. The lane's draw catches 26 of 30 and 19 of 20. The survivors below change nothing that the specification makes visible at the ports:
 
-- A wrong reset value in a crossbar destination register gives one valid pulse while the lane behind it is still held in reset, so the lane drops it.
 - A commit-FIFO SRAM write enable stuck at 1 turns each refill read into a write. The macro still returns the old word, and the word it clears has already been read.
 - The first stage of the core reset synchronizer stuck at 1 releases the reset one cycle earlier. The specification does not fix the release latency.
+- The framer's grant-queue write pointer with bit 0 inverted toggles in every cycle without a grant. Grants come only in the second cycle of a reservation round, which keeps the same phase against the lane's reset, so every grant is still written where it is read.
 - An extra write in a lane bank writes the stale entry at the head of an empty write queue again, to the address that it already holds, and an extra read of the other bank during a flush only delays writes by a cycle.
 
 These stay open, each for want of a test:
 
-- A stuck read or write position in the oldest-undone rings. It moves the oldest undone LSN only when a lane has many records granted and not done and the flush waits on that record, which no run sets up.
 - An arbiter copy whose round-robin pointer ignores credits. The RTL assertion that the copies agree reports it at once, but sign-off runs its mutants without assertions, and the bench rarely has a candidate without credits at the head of the order while another source conflicts with it.
-- A framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a done pointer reset in lane 1, a write-slot compare in lane 1's request queue, and the lane's MBIST fail-flag logic, which only shows with a failing SRAM. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
+- A framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a done pointer reset in lane 1, and the lane's MBIST fail-flag logic, which only shows with a failing SRAM. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
 
 Own sign-off checks
 -------------------
