@@ -6,9 +6,9 @@ module wla_xbar_source (
   input  logic [7:0]   in_row,
   input  logic [255:0] in_data,
   input  logic         take,
-  input  logic [1:0]   tail,
+  input  logic [2:0]   tail,
   input  logic         grant,
-  input  logic [1:0]   head,
+  input  logic [2:0]   head,
   output logic         bus_bank,
   output logic [7:0]   bus_row,
   output logic [255:0] bus_data
@@ -23,7 +23,7 @@ module wla_xbar_source (
   for (genvar i = 0; i < 3; i++) begin : g_entry
     wla_clock_gate u_gate (
       .clk       (clk),
-      .enable    (take && tail == 2'(i)),
+      .enable    (take && tail[i]),
       .test_en   (test_en),
       .gated_clk (entry_clk[i])
     );
@@ -45,7 +45,7 @@ module wla_xbar_source (
   logic [2:0]      send_next;
 
   for (genvar i = 0; i < 3; i++) begin : g_send_next
-    assign send_next[i] = grant && head == 2'(i);
+    assign send_next[i] = grant && head[i];
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_send
