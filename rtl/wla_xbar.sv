@@ -21,9 +21,7 @@ module wla_xbar (
 );
 
   logic [3:0]    take;
-  logic [2:0]    tail [4];
   logic [3:0]    grant;
-  logic [2:0]    head [4];
   logic [15:0]   capture_valid;
   logic [63:0]   capture_select;
   logic [31:0]   capture_source;
@@ -60,9 +58,7 @@ module wla_xbar (
       .offer_written  (xbi_written),
       .source_ready   (xbo_ready[i]),
       .source_take    (take[i]),
-      .source_tail    (tail[i]),
       .source_grant   (grant[i]),
-      .source_head    (head[i]),
       .capture_valid  (capture_valid[4*i +: 4]),
       .capture_select (capture_select[16*i +: 16]),
       .capture_source (capture_source[8*i +: 8]),
@@ -72,14 +68,13 @@ module wla_xbar (
     // Hold transfers below the source
     wla_xbar_source u_source (
       .clk      (clk),
+      .rst_n    (rst_n),
       .test_en  (test_en),
       .in_bank  (xbo_bank[i]),
       .in_row   (xbo_row[8*i +: 8]),
       .in_data  (xbo_data[256*i +: 256]),
       .take     (take[i]),
-      .tail     (tail[i]),
       .grant    (grant[i]),
-      .head     (head[i]),
       .bus_bank (bus_bank[i]),
       .bus_row  (bus_row[8*i +: 8]),
       .bus_data (bus_data[256*i +: 256])

@@ -11,9 +11,7 @@ module wla_xbar_arbiter #(
   input  logic [15:0] offer_written,
   output logic        source_ready,
   output logic        source_take,
-  output logic [2:0]  source_tail,
   output logic        source_grant,
-  output logic [2:0]  source_head,
   output logic [3:0]  capture_valid,
   output logic [15:0] capture_select,
   output logic [7:0]  capture_source,
@@ -216,9 +214,7 @@ module wla_xbar_arbiter #(
   always_comb begin
     source_ready = ready[LANE];
     source_take = take[LANE];
-    source_tail = tail[LANE];
     source_grant = granted[LANE];
-    source_head = head[LANE];
     capture_valid = used[LANE];
     capture_select = '0;
     capture_source = '0;
