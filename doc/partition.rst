@@ -127,7 +127,7 @@ The crossbar in the top grants a unit to destination position p only while it ho
    * - 0
      - The arbiter copies grant the unit and spend its credit.
    * - 1
-     - The unit goes from the source's holding entry through the destination's select into the lane's input register.
+     - The unit goes from the head register of the source's holding FIFO through the destination's select into the lane's input register.
    * - 2
      - The lane moves it into its queue entry.
    * - 3
@@ -259,7 +259,7 @@ Module files
      - One copy of the round-robin arbiter, with its own request registers, the holding state of every source, and the credits.
    * - ``wla_xbar_source``
      - top
-     - Three holding entries of one source and the drive of its bus.
+     - Holding FIFO of one source, three entries, whose head register drives its bus.
    * - ``wla_xbar_dest``
      - top
      - Selects of one destination, from the four buses into the lane's input registers.

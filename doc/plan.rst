@@ -125,7 +125,9 @@ A record that would cross the open segment's 8 KB limit seals the segment at the
 Crossbar
 ~~~~~~~~
 
-The crossbar in the top carries writes of up to two units of one stripe from the lane that built them to the lane that owns the stripe. Each source lane offers one transfer a cycle into three holding entries below it in the band. Four identical copies of a round-robin arbiter stand in the band, one below each lane. As a holding entry takes a transfer, every copy takes the transfer's request (destination lane and unit mask) from the lane's outputs into a register of its own, so requests go one cycle ahead of data. Every copy then computes the same grants in the same cycle from the same state. The source's copy drives the granted entry onto the source's bus in the next cycle, and the destination's copy sets the select through which that bus goes straight into the destination lane's input registers. No grant crosses the strip, and each source bus is registered only below its source. An assertion in the RTL checks in every simulation that the four copies hold the same state.
+The crossbar in the top carries writes of up to two units of one stripe from the lane that built them to the lane that owns the stripe. Each source lane offers one transfer a cycle into three holding entries below it in the band. Four identical copies of a round-robin arbiter stand in the band, one below each lane. As a holding entry takes a transfer, every copy takes the transfer's request (destination lane and unit mask) from the lane's outputs into a register of its own, so requests go one cycle ahead of data. Every copy then computes the same grants in the same cycle from the same state. The destination's copy sets the select through which the source's bus goes straight into the destination lane's input registers in the next cycle. No grant crosses the strip, and each source bus is registered only below its source. An assertion in the RTL checks in every simulation that the four copies hold the same state.
+
+The three holding entries of a source form a FIFO. Its head entry holds the oldest transfer and drives the source's bus with no logic in between, so every wire that crosses the strip starts at a register. The two entries behind the head form a ring. The head loads from the older of them, or from the lane when both are empty, in the cycle after its transfer has been sent. Its select and clock-gate enable come from the source's own registers (the registered grant and the occupancy of the ring) and from the take. The copies always grant the oldest transfer of a source, so that transfer is in the head in the cycle after its grant, and the rate and latency are those of the earlier buffer that selected the granted entry onto the bus. While nothing is sent, the bus keeps the last transfer. A destination takes a source's bus only where its registered select is set, which happens only in the cycle after a grant to that destination, so it ignores the stale value.
 
 The lane registers ``xbo_ready`` at its pin, so that its output load and clock gates see only lane registers. A transfer is therefore taken in a cycle in which ``xbo_valid`` is high and ``xbo_ready`` was high in the cycle before, and every arbiter copy keeps a registered copy of each ready to take transfers by the same rule. The band raises ready only while at most one of the three holding entries waits. The transfer taken in that cycle then fills a second entry, and the one that the lane may still send in the next cycle, before it sees ready fall, finds the third. A source that is granted in the cycle after each take has one entry waiting at a time, so its ready stays high and it sends a transfer every cycle. The third entry and its requests in the arbiter copies add about 380 cells a source to the band, about two thirds of what a skid register and its select would add to each of the four lanes.
 
@@ -211,7 +213,7 @@ SRAM power for IR is 2.4 mW for each 256x128 and 1.4 mW for each 256x64. Each SR
 Timing budgets
 --------------
 
-All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin. The release port stage stands at its pins, so ``rel_ready`` passes a few gates into its registers and their clock gate, and the wires down the channel to the band start at registers. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period. The band registers these paths on its side as well, except the crossbar's data bus, which runs from a source's holding entry through a three-input select and the destination's four-input select into the destination lane. The longest, from below lane 0 to lane 3's pins, is about 820 um of wire. The lane takes ``xbi_*`` on plain flops beside its pins, with no enable and no clock gate, so its side of this path is a pin buffer, a setup time, the spread of the lane's clock and the 5% OCV on its insertion delay, taken once for setup and once for the hold buffers on these inputs. The lane keeps 25% of the period and the band's side takes 75% (707 ps). ``xbo_ready`` runs from its register in the band below the pin to a lane flop at the pin, so it can take the same share. The crossbar's requests and write reports also cross the strip, from a lane's pins through a few gates into the registers of the arbiter copies and of the acknowledgments. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
+All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin. The release port stage stands at its pins, so ``rel_ready`` passes a few gates into its registers and their clock gate, and the wires down the channel to the band start at registers. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period. The band registers these paths on its side as well, except the crossbar's data bus, which runs from the head register of a source's holding FIFO through the destination's four-input select into the destination lane. The longest, from below lane 0 to lane 3's pins, is about 820 um of wire. The lane takes ``xbi_*`` on plain flops beside its pins, with no enable and no clock gate, so its side of this path is a pin buffer, a setup time, the spread of the lane's clock and the 5% OCV on its insertion delay, taken once for setup and once for the hold buffers on these inputs. The lane keeps 25% of the period and the band's side takes 75% (707 ps). ``xbo_ready`` runs from its register in the band below the pin to a lane flop at the pin, so it can take the same share. The crossbar's requests and write reports also cross the strip, from a lane's pins through a few gates into the registers of the arbiter copies and of the acknowledgments. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
 
 Test
 ----

@@ -16,23 +16,37 @@ module wla_xbar_source (
   logic         send;
   logic         head_valid;
   logic [1:0]   slot_valid;
+  logic [1:0]   slot_valid_next;
   logic         slot_read;
+  logic         slot_read_next;
   logic         slot_write;
+  logic [2:0]   pick;
   logic         from_slot;
   logic         from_input;
   logic         slot_load;
   logic         head_clk;
   logic [1:0]   slot_clk;
   logic [264:0] head;
-  logic [264:0] slot [2];
+  logic [264:0] slot_n [2];
 
   // Keep the oldest transfer in the head entry
   // The copies always grant the oldest transfer, so it sits in the head in
   // the cycle after its grant and leaves at the end of that cycle.
-  assign from_slot = send && slot_valid != '0;
+  assign from_slot = !pick[2];
   assign from_input = take && (send ? slot_valid == '0 : !head_valid);
   assign slot_load = take && !from_input;
 
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      slot_valid_next[i] = (slot_valid[i] && !(from_slot && slot_read == 1'(i)))
+                        || (slot_load && slot_write == 1'(i));
+    end
+    slot_read_next = slot_read ^ from_slot;
+  end
+
+  // Register the head's select one cycle ahead
+  // Its three bits are then independent flops to synthesis, and the select
+  // stays one AND-OR cell a bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send <= 1'b0;
@@ -40,15 +54,16 @@ module wla_xbar_source (
       slot_valid <= '0;
       slot_read <= 1'b0;
       slot_write <= 1'b0;
+      pick <= 3'b100;
     end else begin
       send <= grant;
       head_valid <= from_slot || from_input || (head_valid && !send);
-      for (int i = 0; i < 2; i++) begin
-        slot_valid[i] <= (slot_valid[i] && !(from_slot && slot_read == 1'(i)))
-                      || (slot_load && slot_write == 1'(i));
-      end
-      slot_read <= slot_read ^ from_slot;
+      slot_valid <= slot_valid_next;
+      slot_read <= slot_read_next;
       slot_write <= slot_write ^ slot_load;
+      pick[0] <= grant && slot_valid_next != '0 && !slot_read_next;
+      pick[1] <= grant && slot_valid_next != '0 && slot_read_next;
+      pick[2] <= !(grant && slot_valid_next != '0);
     end
   end
 
@@ -61,14 +76,17 @@ module wla_xbar_source (
   );
 
   always_ff @(posedge head_clk) begin
-    head <= ({265{from_slot && !slot_read}} & slot[0])
-          | ({265{from_slot && slot_read}} & slot[1])
-          | ({265{!from_slot}} & {in_bank, in_row, in_data});
+    head <= ~(({265{pick[0]}} & slot_n[0])
+            | ({265{pick[1]}} & slot_n[1])
+            | ({265{pick[2]}} & ~{in_bank, in_row, in_data}));
   end
 
-  // Hold the transfers behind the head
+  // Hold the transfers behind the head, inverted
   // The lane registers xbo_ready, so a transfer can arrive in the cycle
-  // after ready falls, and the second slot takes it.
+  // after ready falls, and the second slot takes it. The kit's flops have
+  // only QN and store their input inverted. Keeping the slots inverted lets
+  // the head's select map to one AND-OR cell a bit instead of an inverting
+  // three-input select built from several cells.
   for (genvar i = 0; i < 2; i++) begin : g_slot
     wla_clock_gate u_gate (
       .clk       (clk),
@@ -80,10 +98,10 @@ module wla_xbar_source (
     logic [264:0] value;
 
     always_ff @(posedge slot_clk[i]) begin
-      value <= {in_bank, in_row, in_data};
+      value <= ~{in_bank, in_row, in_data};
     end
 
-    assign slot[i] = value;
+    assign slot_n[i] = value;
   end
 
   // Drive the bus from the head alone
