@@ -161,5 +161,5 @@ Timing of the placed levels changed the lane boundary. These changes were worked
    * - E5
      - E2's share does not close the crossbar's crossing path. From a holding entry's select register below lane 0 through the source's three-input select, about 900 um of band and the destination's four-input select to lane 3's ``xbi_row`` pins, the path arrives 1,273 ps after the edge at placement against 898 ps required, a slack of -374 ps (``wla_top_place_11``, with the lanes' views, whose clock tree path the timer counts). Half of it is the wire's repeaters on placement's average wire resistance, and about 240 ps are the select register's fanout and the source select ahead of the wire.
      - high
-     - The three holding entries of each source form a FIFO whose head register drives the bus with no gate in between, and its select and enables come from the source's own registers. This takes the select register's fanout and the source select, about 240 ps, off the path, at the same rate and latency and about the same cell count. What is left after the head register is the wire and the destination's four-input select, two gates from registered selects. On placement's average wire resistance the path is still estimated about 130 ps short, so the crossing nets must also be routed on M4 and M6 (about 440 ps for 900 um). A register below each destination would take about 2,200 flops against the top's cell ceiling and is not used.
+     - The three holding entries of each source form a FIFO whose head register drives the bus with no gate in between, and its select and enables come from the source's own registers. This takes the select register's fanout and the source select, about 240 ps, off the path, at the same rate and latency, for 267 more cells in the synthesized top, where every bus bit comes straight from a flop's output. What is left after the head register is the wire and the destination's four-input select, two gates from registered selects. On placement's average wire resistance the path is still estimated about 130 ps short, so the crossing nets must also be routed on M4 and M6 (about 440 ps for 900 um). A register below each destination would take about 2,200 flops against the top's cell ceiling and is not used.
      - ``odd32`` and ``virus_workload`` for the rate; top placement and global routing on the lane-0 to lane-3 crossbar paths (run record to follow)

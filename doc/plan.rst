@@ -127,7 +127,7 @@ Crossbar
 
 The crossbar in the top carries writes of up to two units of one stripe from the lane that built them to the lane that owns the stripe. Each source lane offers one transfer a cycle into three holding entries below it in the band. Four identical copies of a round-robin arbiter stand in the band, one below each lane. As a holding entry takes a transfer, every copy takes the transfer's request (destination lane and unit mask) from the lane's outputs into a register of its own, so requests go one cycle ahead of data. Every copy then computes the same grants in the same cycle from the same state. The destination's copy sets the select through which the source's bus goes straight into the destination lane's input registers in the next cycle. No grant crosses the strip, and each source bus is registered only below its source. An assertion in the RTL checks in every simulation that the four copies hold the same state.
 
-The three holding entries of a source form a FIFO. Its head entry holds the oldest transfer and drives the source's bus with no logic in between, so every wire that crosses the strip starts at a register. The two entries behind the head form a ring. The head loads from the older of them, or from the lane when both are empty, in the cycle after its transfer has been sent. Its select and clock-gate enable come from the source's own registers (the registered grant and the occupancy of the ring) and from the take. The copies always grant the oldest transfer of a source, so that transfer is in the head in the cycle after its grant, and the rate and latency are those of the earlier buffer that selected the granted entry onto the bus. While nothing is sent, the bus keeps the last transfer. A destination takes a source's bus only where its registered select is set, which happens only in the cycle after a grant to that destination, so it ignores the stale value.
+The three holding entries of a source form a FIFO. Its head entry holds the oldest transfer and drives the source's bus with no logic in between, so every wire that crosses the strip starts at a register. The two entries behind the head form a ring. The head loads from the older of them, or from the lane when both are empty, in the cycle after its transfer has been sent. Its select is a register of the source, set one cycle ahead from the grant and the ring's occupancy, and its clock gate is enabled from the source's registers and the take. The copies always grant the oldest transfer of a source, so that transfer is in the head in the cycle after its grant, and the rate and latency are those of the earlier buffer that selected the granted entry onto the bus. While nothing is sent, the bus keeps the last transfer. A destination takes a source's bus only where its registered select is set, which happens only in the cycle after that source's grant to that destination, so it ignores the stale value.
 
 The lane registers ``xbo_ready`` at its pin, so that its output load and clock gates see only lane registers. A transfer is therefore taken in a cycle in which ``xbo_valid`` is high and ``xbo_ready`` was high in the cycle before, and every arbiter copy keeps a registered copy of each ready to take transfers by the same rule. The band raises ready only while at most one of the three holding entries waits. The transfer taken in that cycle then fills a second entry, and the one that the lane may still send in the next cycle, before it sees ready fall, finds the third. A source that is granted in the cycle after each take has one entry waiting at a time, so its ready stays high and it sends a transfer every cycle. The third entry and its requests in the arbiter copies add about 380 cells a source to the band, about two thirds of what a skid register and its select would add to each of the four lanes.
 
