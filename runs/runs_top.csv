@@ -11,3 +11,4 @@ wla_top_place_08,3_4 placement resizing (fences end 24 rows under lanes; 3_5 sto
 wla_top_place_09,3_5 detailed placement (release registers at pins; keep-out lifted before resizing),-538.3,-441953,39.8,,,
 wla_top_place_10,3_5 detailed placement (only pure release port registers at pins),-408.6,-437266,39.7,,,
 wla_top_place_11,3_5 detailed placement (release port stage at the pins; worst path group_taken to the commit FIFO pointers),-573.5,-420503,36.2,,,
+top_cts_01,4_1 clock tree (stock builder; stopped in repair),-5458.0,,-889.9,,,

@@ -21,14 +21,18 @@ report_clock_skew -hold
 # takes four or five plain buffers each.
 unset_dont_use [get_lib_cells */HB*]
 
+# Buffer long wires
+# A 309 ps stage from the bank's read request to the far SRAMs' clock-gate
+# enables was left to global route, which could not repair it (lane_route_08).
+repair_design -max_wire_length 100
+
 # Repair setup and hold
 repair_timing_helper
 
 # Pad the input port paths that hold repair left short
 # repair_timing leaves hold misses of about 56 ps on the paths from the
 # crossbar input pins (RSZ-0064, about 560 endpoints, lane_clock_01), though
-# their setup has about 150 ps to give. Each such endpoint gets hold cells
-# ahead of its pin, sized to the miss, while its setup keeps a margin.
+# their setup has about 150 ps to give.
 # Find the first gate or register pins that input ports reach through buffers
 proc port_loads {} {
   set loads {}
@@ -60,42 +64,8 @@ proc port_loads {} {
   return $loads
 }
 
-# The pads' delays at SS with a light load, smallest first
-set pad_cells {HB1xp67_ASAP7_75t_R 26 HB2xp67_ASAP7_75t_R 40 HB3xp67_ASAP7_75t_R 56 HB4xp67_ASAP7_75t_R 73}
-set padded 0
-for {set round 0} {$round < 3} {incr round} {
-  set count 0
-  foreach name [lsort -unique [port_loads]] {
-    set pin [get_pins $name]
-    set hold [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
-    if {$hold >= 10} {
-      continue
-    }
-    # Take the smallest pad that covers the miss, or the largest that setup allows
-    set chosen {}
-    foreach {cell delay} $pad_cells {
-      if {$setup > 1.6 * $delay + 20} {
-        set chosen $cell
-        if {$delay >= 10 - $hold} {
-          break
-        }
-      }
-    }
-    if {$chosen eq ""} {
-      continue
-    }
-    insert_buffer -buffer_cell [lindex [get_lib_cells $chosen] 0] -load_pins $pin -buffer_name hold_pad_$padded -net_name hold_pad_net_$padded
-    incr padded
-    incr count
-  }
-  estimate_parasitics -placement
-  puts [format "Hold pads, round %d: %d cells, hold WNS %.1f ps, setup WNS %.1f ps" $round $count \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  if {!$count} {
-    break
-  }
-}
+source [file join [file dirname [info script]] hold_pads.tcl]
+set padded [pad_hold_pins [lsort -unique [port_loads]] 10 -placement]
 puts "Hold pads: $padded cells on input port paths"
 
 # Legalize

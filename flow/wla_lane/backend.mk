@@ -23,9 +23,13 @@ export HOLD_SLACK_MARGIN = 10
 # on M4, after 30 rounds (lane_route_07). More rounds, and the router goes on
 # with what remains, for detailed routing to clear.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
-export POST_GLOBAL_ROUTE_TCL = flow/common/route_report.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = flow/common/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/wla_lane/global_route.tcl
 
 # Detailed routing and filler cells
+# Write the violations after every pass, to see where they stand.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 export POST_DETAIL_ROUTE_TCL = flow/common/connect_supplies.tcl
 export POST_FILLCELL_TCL = flow/common/connect_supplies.tcl
 

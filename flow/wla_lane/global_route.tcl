@@ -1,0 +1,3 @@
+# Lane global-route hook
+
+source flow/common/route_report.tcl
