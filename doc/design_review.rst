@@ -157,9 +157,9 @@ Timing of the placed levels changed the lane boundary. These changes were worked
      - The ``rel_*`` port registers stand at their pins on the north edge, about 140 um up the channel from the release logic in the band. The head select and the release decision (about 430 ps at SS) and then the channel's wire lie between them, and the top missed setup by 408.6 ps after placement (``wla_top_place_10``). With a port stage at the pins that returned a registered ``group_taken``, the band still used that wire in its pop decision and the commit FIFO's read logic in the cycle it arrived, and the top missed by 573.5 ps (``wla_top_place_11``).
      - high
      - The band's release unit sends each popped group for one cycle from its group register against a credit. The port stage at the pins holds the port register and one skid entry and returns a registered credit for each group taken, which the band registers before it counts. Every channel wire starts at a register and ends at a register input. The loop takes four cycles, so two credits carry one group every two cycles, four tags every two cycles, which is also the commit FIFO's odd-cycle refill. The release takes 6 of the 6 allowed cycles.
-     - ``ack_release``, which prints ``ack_release_cycles``; ``resets`` with ``rel_ready`` low through a core reset; top placement ``wla_top_place_11``
+     - ``ack_release``, which prints ``ack_release_cycles``; ``resets`` with ``rel_ready`` low through a core reset; top placement ``wla_top_place_12``, where the paths out of the port stage into the band have 219.9 ps to spare
    * - E5
      - E2's share does not close the crossbar's crossing path. From a holding entry's select register below lane 0 through the source's three-input select, about 900 um of band and the destination's four-input select to lane 3's ``xbi_row`` pins, the path arrives 1,273 ps after the edge at placement against 898 ps required, a slack of -374 ps (``wla_top_place_11``, with the lanes' views, whose clock tree path the timer counts). Half of it is the wire's repeaters on placement's average wire resistance, and about 240 ps are the select register's fanout and the source select ahead of the wire.
      - high
      - The three holding entries of each source form a FIFO whose head register drives the bus with no gate in between, and its select and enables come from the source's own registers. This takes the select register's fanout and the source select, about 240 ps, off the path, at the same rate and latency, for 267 more cells in the synthesized top, where every bus bit comes straight from a flop's output. What is left after the head register is the wire and the destination's four-input select, two gates from registered selects. On placement's average wire resistance the path is still estimated about 130 ps short, so the crossing nets must also be routed on M4 and M6 (about 440 ps for 900 um). A register below each destination would take about 2,200 flops against the top's cell ceiling and is not used.
-     - ``odd32`` and ``virus_workload`` for the rate; top placement and global routing on the lane-0 to lane-3 crossbar paths (run record to follow)
+     - ``odd32`` and ``virus_workload`` for the rate; top placement ``wla_top_place_12``: the lane-0 to lane-3 bus path went from -374.4 to -177.9 ps, and the strip's other crossings (lane 3's requests into lane 0's arbiter copy, -510.6 ps) still miss, so the row stays open

@@ -4,17 +4,17 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![placed top](runs/wla_top_place.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane routes globally with no overflow, and its detailed routing has not ended. The top is placed through detailed placement with ideal clocks. Neither level has a GDS or a full sign-off run.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane routes globally with no overflow, and its detailed routing has not ended. The top is placed through detailed placement with ideal clocks and misses setup on the paths that cross the strip. Neither level has a GDS or a full sign-off run.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`), on the RTL of commit `a956db0` unless the row says otherwise. The design is not signed off: no level has been routed in detail, so every layout target is still open.
+Figures come from the runs named in the last column (records in `runs/`), on the RTL of commit `ae211c9` for the top and `a956db0` for the lane unless the row says otherwise. The design is not signed off: no level has been routed in detail, so every layout target is still open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Flush rate, power-virus workload | at least 60 B/cycle | 63.43 B/cycle | `signoff --only bench`, top |
-| Grants, 32-byte records from an odd unit | at least 1.9 a cycle | 2.000 a cycle | `signoff --only bench`, top |
-| Acknowledgment to commit release, uncontended | at most 6 cycles | 6 cycles (one more than before the release port stage) | `signoff --only bench`, top, `build/signoff/mut_top` on `4da6f9c` |
+| Flush rate, power-virus workload | at least 60 B/cycle | 63.43 B/cycle | `signoff --only bench`, top, on `ae211c9` |
+| Grants, 32-byte records from an odd unit | at least 1.9 a cycle | 2.000 a cycle | `signoff --only bench`, top, on `ae211c9` |
+| Acknowledgment to commit release, uncontended | at most 6 cycles | 6 cycles | `signoff --only bench`, top, on `ae211c9` |
 | Rate against `WQ_DEPTH` 1 to 4 | rate independent of the depth | 63.48 B/cycle, 2.000 grants and 5 cycles at each depth, before the registered crossbar inputs; not run since | bench on copies with `WQ_DEPTH` changed (crossbar rework) |
 | Tail-LSN loop | two cycles | two cycles by construction; modelled in the tail-loop model | `make model` |
 | Mutants, all and control (lane) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95%) | `signoff --only lock,design,bench,mutants` on `a956db0` |
@@ -22,13 +22,13 @@ Figures come from the runs named in the last column (records in `runs/`), on the
 | Coverage, lines and branches | 90% each | top 99.0% and 96.1%, lane 100% and 100%, before the release port stage | `signoff --only coverage` on the RTL of `394cd90` |
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models; not run on a netlist | bench run `mbist` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,110 | `signoff --only lock,size`, lane |
-| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 50,361 | `signoff --only lock,size`, top, on `a956db0` |
-| Lane setup WNS at SS | no worse than -47 ps at placement | 7.9 ps after the clock tree, -62.8 ps at global route (SRAM clock-gate enables and addresses) | `lane_route_08` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -573.5 ps after detailed placement (ideal clocks), **missed**: the release port stage's `group_taken` into the band's pop decision; FF -34.1 ps | `wla_top_place_11` |
+| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 50,077 | `signoff --only lock,size`, top, on `ae211c9` |
+| Lane setup WNS at SS | no worse than -47 ps at placement | 7.9 ps after the clock tree, -68.9 ps at global route (`u_done` targets, SRAM clock-gate enables) | `lane_route_09` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -510.6 ps after detailed placement (ideal clocks), **missed**: lane 3's requests into lane 0's arbiter copy, about 950 um; the release passes; FF 21.7 ps | `wla_top_place_12` |
 | Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
 | SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
-| Hold at FF and SS | no violation | lane -28.1 ps at SS and -45.8 ps at FF at global route on the crossbar input flops, **missed**; top not judged | `lane_route_08` |
-| Core clock skew across the hierarchy | at most 100 ps | inside one lane the clock-gate branches spread by about 90 ps at SS with global-route parasitics; across the hierarchy not measured, the top has no clock tree | `lane_clock_01` |
+| Hold at FF and SS | no violation | lane -66.7 ps at SS and -60.0 ps at FF at global route on the crossbar input flops, **missed**; top not judged | `lane_route_09` |
+| Core clock skew across the hierarchy | at most 100 ps | inside one lane the clock-gate branches spread by about 90 ps at SS with global-route parasitics; the stock tree builder put the top's flops 200 to 500 ps after the lanes' (`top_cts_01`), and the top has no tree of its own yet | `lane_clock_01`, `top_cts_01` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | not run | |
 | Routing, DRC, LVS, antennas | clean | lane global routing with no overflow; detailed routing had not ended; top not routed | `lane_route_08` |
 | Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both synthesized netlists | `make check-fourstate-rtl` and the netlist targets |
