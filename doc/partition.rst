@@ -187,6 +187,8 @@ Port timing
 
 Every crossbar port of the lane starts or ends at a lane flop next to its pin. ``xbi_*``, ``xbo_ready`` and ``xbo_ack`` land on flops with nothing in front but the synchronous reset of ``xbi_valid``, ``xbo_ready`` and ``xbo_ack``, and ``xbo_*``, ``xbi_written`` and ``xbi_written_src`` come straight from flops. The lane's side of each of these paths is a pin buffer, a flop and the spread of the lane's clock, about 15% of the period, and the rest is the band's. The flush read port is built the same way.
 
+The crossbar inputs keep 75% of the period outside the lane for setup and count on at least 4.5% (42 ps) outside for hold. The lane's register tree runs about 100 ps behind its mean clock arrival at FF but only 8 ps behind at SS, because its wire stages do not shrink with the cells, and a hold cell that covers the FF miss takes more of the setup window at SS than these inputs have. The band's side of every ``xbi_*`` path starts at a holding FIFO's head register and passes the destination's two-level select, at least 45 ps at FF, and the top's timing against the lane's views holds it to the 4.5%.
+
 Reservation and done
 --------------------
 

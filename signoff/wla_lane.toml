@@ -54,10 +54,11 @@ input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 
 # Crossbar inputs, on plain flops at the lane's pins: the crossing path
-# keeps 75% of the period outside (constraints/wla_lane/boundary.tcl)
+# keeps 75% of the period outside, and the outside is never shorter than
+# 4.5% (constraints/wla_lane/boundary.tcl)
 [[timing.port]]
 name = ["xbi_*"]
-input_pct = [0.0, 75.0]
+input_pct = [4.5, 75.0]
 
 # Band ports, 60% of the period outside the lane
 [[timing.port]]

@@ -60,3 +60,13 @@ set_output_delay {*}$outside -min 0 $band_outputs
 # (lane_route_06 missed hold by 120 ps at 85%).
 set crossbar_share [expr {0.75 * $period}]
 set_input_delay {*}$outside -max $crossbar_share [get_ports -filter "direction == input" xbi_*]
+
+# The top's side of the crossbar inputs is never shorter than 4.5% (42 ps)
+# The crossbar bus starts at a holding FIFO's head register and passes the
+# destination's two-level select, about 45 ps at FF before any wire. The
+# lane's register tree runs about 100 ps behind the mean at FF but only 8 ps
+# at SS, because its wire stages do not shrink with the cells, so with no
+# outside delay at all the input flops missed hold by 67 ps at FF with their
+# setup window too narrow for pads (lane_route_09). The top's timing against
+# the lane's views holds its side to this share.
+set_input_delay {*}$outside -min [expr {0.045 * $period}] [get_ports -filter "direction == input" xbi_*]
