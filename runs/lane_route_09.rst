@@ -45,4 +45,10 @@ Lines from this run::
 
 The clock layers did not close the gap. On a crossbar input the capturing flop still comes 95 ps after the reference flop at SS (about half of it the 5% OCV on each side) and 66 ps at FF, and the input path has 120 ps of setup slack at SS. A hold cell large enough for FF takes about twice its FF delay at SS, more than the setup slack allows, so neither repair nor pads can close these inputs while the outside may be zero at the minimum. The fix goes into the budget: the crossbar bus starts at a head register and passes a two-level select in the top, at least 45 ps at FF, so the lane's inputs may take 4.5% of the period (42 ps) as the outside minimum, and the top's timing against the lane's views holds the top to it. With that, the remaining misses at these inputs fit hold cells inside their setup window, in an ECO on the routed lane.
 
-Detailed routing started from this database; its figures follow below once it ends.
+Detailed routing started from this database (``DETAILED_ROUTE_ARGS`` writes the violations after every pass). The first pass took 41 minutes at 8 threads and up to 22 GB, the second and third about 45 minutes each::
+
+   [INFO DRT-0199]   Number of violations = 31275.
+   [INFO DRT-0199]   Number of violations = 5794.
+   [INFO DRT-0199]   Number of violations = 4293.
+
+After the second pass, 2,303 of the violations are end-of-line keep-outs, 1,504 metal spacing, 727 shorts and 550 end-of-line spacing, on M2 (2,355), M3 (2,023) and M4 (1,109). Three quarters lie in the southern 40 um of the lane, and 43% in the 100 x 40 um around the middle of the south edge, where the crossbar input flops with their hold cells, the write queues and the flush read port stand next to the band's pins. The next lane floorplan must give that area more room (a lower placement density there, or the crossbar pins spread further along the edge); the router's own passes converge, but slowly. The third pass ended at 4,293 violations (45 minutes), and the fourth was running when this record was written.

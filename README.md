@@ -18,7 +18,7 @@ Figures come from the runs named in the last column (records in `runs/`), on the
 | Rate against `WQ_DEPTH` 1 to 4 | rate independent of the depth | 63.48 B/cycle, 2.000 grants and 5 cycles at each depth, before the registered crossbar inputs; not run since | bench on copies with `WQ_DEPTH` changed (crossbar rework) |
 | Tail-LSN loop | two cycles | two cycles by construction; modelled in the tail-loop model | `make model` |
 | Mutants, all and control (lane) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95%) | `signoff --only lock,design,bench,mutants` on `a956db0` |
-| Mutants, all and control (top) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | `signoff --only lock,design,bench,mutants` on `4da6f9c` (release port stage) |
+| Mutants, all and control (top) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | `signoff --only lock,design,bench,mutants` on `ae211c9` |
 | Coverage, lines and branches | 90% each | top 99.0% and 96.1%, lane 100% and 100%, before the release port stage | `signoff --only coverage` on the RTL of `394cd90` |
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models; not run on a netlist | bench run `mbist` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,110 | `signoff --only lock,size`, lane |
@@ -49,6 +49,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference-mode
 | `make lane-views`, `lane-views-final` | Lane abstract and timing views for the top, from the clock-tree or the final database |
 | `make lane-scan-check`, `lane-scan-check-fault` | Shift through every lane chain, and the same on a broken copy, which must fail |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-detail-place`, `top-report` | Top flow stages |
+| `make top-cts`, `top-global-route`, `top-route` | Top clock tree and routing (written, not yet run through) |
 | `make checks`, `make check-selftest` | The project's own checks (SLVT share, utilization, flat skew and timing, four-state), and each on its bad input |
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its asap7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package) for `make model`. Make `build/` a link to a folder with room for the flow databases, for example under `/var/cache`.
@@ -79,13 +80,15 @@ Closed:
 - The crossbar inputs land on flops at the lane pins and `xbo_ready` is registered in the lane, so every band port is registered at the lane boundary (75% of the period outside for `xbi_*`).
 - Lane routability: crossbar pins by position, a chained flush read and the SRAM row moved north take global routing from overflow to none (`lane_route_04` to `lane_route_06`).
 - Top placement: fences hold each lane's crossbar slice and gather slots under its lane, and the top passes detailed placement (`wla_top_place_07` to `wla_top_place_10`).
-- The release is split into the band's unit and a port stage at the `rel_*` pins, so every wire down the channel starts at a register; the release takes 6 cycles (`wla_top_place_11`, bench).
-- Lane scan chains start and end at the flops nearest their pins, and the lane's input port paths get hold pads after the tree (`lane_route_08`).
+- The release is split into the band's unit and a port stage at the `rel_*` pins, joined by a credit loop, so every wire down the channel starts at a register and ends at a register input; the release takes 6 cycles and the band side passes with 219.9 ps to spare (`wla_top_place_12`, bench).
+- Each crossbar source bus is driven straight from the head register of its holding FIFO (design review E5, 196 ps gained on the crossing path in `wla_top_place_12`).
+- Lane scan chains start and end at the flops nearest their pins, and the lane's input port paths get hold pads after the tree (`lane_route_08`). Global routing keeps the lane's clock on M4 and M5 and repairs hold with the hold cells (`lane_route_09`).
 - CI runs the function steps beside the flow steps; on a clean clone of `a7902e3` with an empty HOME it passed all 8 steps in about 45 minutes at 6 and 2 threads.
 
 Open, with the next work:
-- Top timing at detailed placement (-573.5 ps, `wla_top_place_11`): the release port stage at the pins returns `group_taken`, which the band's pop decision and the commit FIFO's read pointers use in the cycle it arrives, 140 um down the channel. The band must register it first and keep two tags a cycle with a second group register or a credit. The crossbar's crossing path, from a holding entry's select register below lane 0 to lane 3's pins, also misses (design review E5) and must start at a register.
-- Lane timing at global route (`lane_route_08`): hold -28.1 ps at SS and -45.8 ps at FF on the crossbar input flops, whose pads are sized at SS only; setup -62.8 ps at SS on the SRAM clock-gate enables and addresses.
-- The lane's detailed routing had not ended; the top has no clock tree; clock skew across the hierarchy is not measured.
+- Top timing at detailed placement (-510.6 ps, `wla_top_place_12`): the requests and buses that cross the strip, from lane 3's pins into lane 0's arbiter copy and between the far lanes' crossbar ports, about 950 um of wire. The global route must keep these nets on the upper layers, with placement's estimate and repair set to match (design review E5).
+- Lane timing at global route (`lane_route_09`): hold -66.7 ps at SS and -60.0 ps at FF on the crossbar input flops, which the 4.5% outside minimum now given to these inputs brings within reach of hold cells in an ECO on the routed lane; setup -68.9 ps at SS.
+- Lane detailed routing (`lane_route_09`): 31,275 violations after the first pass, 5,794 after the second and 4,293 after the third (about 45 minutes each), three quarters of them in the southern 40 um near the crossbar and flush pins; it had not ended when these figures were written.
+- The top has no clock tree of its own; clock skew across the hierarchy is not measured.
 - No GDS, power, IR or full sign-off run at either level; `signoff/pending` lists each miss.
 - Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in `signoff/wla_top.toml` and has been run by hand only.
