@@ -81,3 +81,30 @@ top-ci-place: top-check top-check-floorplan
 # Picture of the placed top for the run records
 top-image: top-place
 	openroad -python -exit flow/wla_top/image.py $(TOP_RESULTS)/3_3_place_gp.odb runs/wla_top_place.png
+
+# Back-end stages
+TOP_BACKEND = flow/wla_top/backend.mk flow/wla_top/cts.tcl flow/wla_top/global_route.tcl
+
+.PHONY: top-cts top-global-route top-route
+
+top-cts: top-detail-place
+	$(TOP_STAGE) --name top-cts --stamp $(TOP_BUILD)/stamps/cts \
+	  --inputs $(TOP_COMMON_INPUTS) $(TOP_BACKEND) constraints/wla_top \
+	  --after $(TOP_BUILD)/stamps/detail_place \
+	  --results $(TOP_RESULTS)/4_cts.odb \
+	  -- $(TOP_ORFS) do-4_1_cts do-4_cts
+
+# Judge overflow and slack here, ahead of detailed routing
+top-global-route: top-cts
+	$(TOP_STAGE) --name top-global-route --stamp $(TOP_BUILD)/stamps/global_route \
+	  --inputs $(TOP_COMMON_INPUTS) $(TOP_BACKEND) \
+	  --after $(TOP_BUILD)/stamps/cts \
+	  --results $(TOP_RESULTS)/5_1_grt.odb \
+	  -- $(TOP_ORFS) do-5_1_grt
+
+top-route: top-global-route
+	$(TOP_STAGE) --name top-route --stamp $(TOP_BUILD)/stamps/route \
+	  --inputs $(TOP_COMMON_INPUTS) $(TOP_BACKEND) \
+	  --after $(TOP_BUILD)/stamps/global_route \
+	  --results $(TOP_RESULTS)/5_route.odb \
+	  -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -60,3 +60,6 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing and finishing
+include flow/wla_top/backend.mk

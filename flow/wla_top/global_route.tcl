@@ -1,0 +1,3 @@
+# Top global-route hook
+
+source flow/common/route_report.tcl
