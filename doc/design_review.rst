@@ -163,3 +163,8 @@ Timing of the placed levels changed the lane boundary. These changes were worked
      - high
      - The three holding entries of each source form a FIFO whose head register drives the bus with no gate in between, and its select and enables come from the source's own registers. This takes the select register's fanout and the source select, about 240 ps, off the path, at the same rate and latency, for 267 more cells in the synthesized top, where every bus bit comes straight from a flop's output. What is left after the head register is the wire and the destination's four-input select, two gates from registered selects. On placement's average wire resistance the path is still estimated about 130 ps short, so the crossing nets must also be routed on M4 and M6 (about 440 ps for 900 um). A register below each destination would take about 2,200 flops against the top's cell ceiling and is not used.
      - ``odd32`` and ``virus_workload`` for the rate; top placement ``wla_top_place_12``: the lane-0 to lane-3 bus path went from -374.4 to -177.9 ps, and the strip's other crossings (lane 3's requests into lane 0's arbiter copy, -510.6 ps) still miss, so the row stays open
+   * - E6
+     - The band's track count (R2) counted the crossbar's data and the flush links, about 1,330 wires. At placement 4,255 nets cross the strip's centre line, and about 3,540 of them run inside the band, whose M2, M4 and M6 give about 3,400 tracks there after the router's adjustment (1,980 on M4 and M6). A global route of the placed top (``wla_top_grt_01``) overflowed by 772,618 and took the crossing nets mostly to M2 to M4, where the bus into the lanes' pins missed by up to 810 ps.
+     - high
+     - Open. The band must grow towards the 160 um that these nets need on M4 and M6 alone, or fewer nets must cross the centre, or both. The count of nets by unit that cross the centre decides which.
+     - Global route of the top (``wla_top_grt_01``, and the run that follows the fix)
