@@ -4,7 +4,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![placed top](runs/wla_top_place.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane routes globally with no overflow, and its detailed routing has not ended. The top is placed through detailed placement with ideal clocks and misses setup on the paths that cross the strip. Neither level has a GDS or a full sign-off run.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane routes globally with no overflow, and its detailed routing has not ended. The top is placed through detailed placement with ideal clocks and misses setup on the paths that cross the strip, and its band is too small for the nets that cross its centre. Neither level has a GDS or a full sign-off run.
 
 ## Targets and results
 
@@ -86,7 +86,8 @@ Closed:
 - CI runs the function steps beside the flow steps; on a clean clone of `a7902e3` with an empty HOME it passed all 8 steps in about 45 minutes at 6 and 2 threads.
 
 Open, with the next work:
-- Top timing at detailed placement (-510.6 ps, `wla_top_place_12`): the requests and buses that cross the strip, from lane 3's pins into lane 0's arbiter copy and between the far lanes' crossbar ports, about 950 um of wire. The global route must keep these nets on the upper layers, with placement's estimate and repair set to match (design review E5).
+- Top timing at detailed placement (-510.6 ps, `wla_top_place_12`): the requests and buses that cross the strip, from lane 3's pins into lane 0's arbiter copy and between the far lanes' crossbar ports, about 950 um of wire (design review E5).
+- The band is over capacity: about 4,255 nets cross its centre against about 3,400 tracks, and a global route of the placed top overflowed by 772,618 with the crossing paths up to 810 ps short (`wla_top_grt_01`, design review E6). The band must grow or fewer nets must cross its centre. Lanes 1 and 2 stand off the M5 track grid, which stops pin access on their clock pins.
 - Lane timing at global route (`lane_route_09`): hold -66.7 ps at SS and -60.0 ps at FF on the crossbar input flops, which the 4.5% outside minimum now given to these inputs brings within reach of hold cells in an ECO on the routed lane; setup -68.9 ps at SS.
 - Lane detailed routing (`lane_route_09`): 31,275 violations after the first pass, 5,794 after the second and 4,293 after the third (about 45 minutes each), three quarters of them in the southern 40 um near the crossbar and flush pins; it had not ended when these figures were written.
 - The top has no clock tree of its own; clock skew across the hierarchy is not measured.
