@@ -40,6 +40,10 @@ proc port_loads {} {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
       continue
     }
+    # Leave nets that placement kept as they are
+    if {[[$bterm getNet] isDoNotTouch]} {
+      continue
+    }
     set nets [list [$bterm getNet]]
     while {[llength $nets]} {
       set net [lindex $nets 0]
@@ -52,9 +56,11 @@ proc port_loads {} {
         set master [[$inst getMaster] getName]
         if {[string match BUF* $master] || [string match HB* $master]} {
           set output [$inst findITerm Y]
-          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          if {$output ne "NULL" && [$output getNet] ne "NULL" && ![[$output getNet] isDoNotTouch]} {
             lappend nets [$output getNet]
           }
+        } elseif {[[$inst getMaster] isBlock]} {
+          continue
         } elseif {[[$iterm getMTerm] getName] ni {CLK SE}} {
           lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
         }
