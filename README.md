@@ -28,7 +28,7 @@ Figures come from the runs named in the last column (records in `runs/`), on the
 | Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
 | SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
 | Hold at FF and SS | no violation | lane -66.7 ps at SS and -60.0 ps at FF at global route on the crossbar input flops, **missed**; top not judged | `lane_route_09` |
-| Core clock skew across the hierarchy | at most 100 ps | inside one lane the clock-gate branches spread by about 90 ps at SS with global-route parasitics; the stock tree builder put the top's flops 200 to 500 ps after the lanes' (`top_cts_01`), and the top has no tree of its own yet | `lane_clock_01`, `top_cts_01` |
+| Core clock skew across the hierarchy | at most 100 ps | 105.5 ps at SS and 116.0 ps at FF with the top's trunk, before repair and routing, **missed** (the lane's own tree spans 115 ps at FF); the stock tree builder gave 200 to 500 ps | `top_cts_02`, `top_cts_01` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | not run | |
 | Routing, DRC, LVS, antennas | clean | lane global routing with no overflow; detailed routing had not ended; top not routed | `lane_route_08` |
 | Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both synthesized netlists | `make check-fourstate-rtl` and the netlist targets |
@@ -90,6 +90,6 @@ Open, with the next work:
 - The band is over capacity: about 4,255 nets cross its centre against about 3,400 tracks, and a global route of the placed top overflowed by 772,618 with the crossing paths up to 810 ps short (`wla_top_grt_01`, design review E6). The band must grow or fewer nets must cross its centre. Lanes 1 and 2 stand off the M5 track grid, which stops pin access on their clock pins.
 - Lane timing at global route (`lane_route_09`): hold -66.7 ps at SS and -60.0 ps at FF on the crossbar input flops, which the 4.5% outside minimum now given to these inputs brings within reach of hold cells in an ECO on the routed lane; setup -68.9 ps at SS.
 - Lane detailed routing (`lane_route_09`): 31,275 violations after the first pass, 5,794 after the second and 4,293 after the third (about 45 minutes each), three quarters of them in the southern 40 um near the crossbar and flush pins; it had not ended when these figures were written.
-- The top has no clock tree of its own; clock skew across the hierarchy is not measured.
+- The top's clock trunk balances the hierarchy to 105.5 ps at SS before repair (`top_cts_02`); its repair stage has not completed, and the `scan_en` tree must come first.
 - No GDS, power, IR or full sign-off run at either level; `signoff/pending` lists each miss.
 - Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in `signoff/wla_top.toml` and has been run by hand only.
