@@ -44,4 +44,13 @@ Other findings:
 - Repair on global-route parasitics was stopped in ``repair_design`` after 10 minutes (22,000 of 71,632 nets), so slack after repair is not known. ``-critical_nets_percentage`` was not tried.
 - The lane view's setup time at ``xbi_row`` reads 356.6 ps, above the 25% of the period that the lane keeps for these inputs. It was not traced.
 
-Next: the count of nets that cross the centre, by unit, decides between a taller band and fewer crossing nets (design review E6); the lane pitch goes on the M5 track grid; the study is repeated once there is room.
+The nets that span the centre line at placement, counted by the unit of their driver (a short odb script on the same database)::
+
+   nets spanning the centre line: 4234
+     2428 u_datapath/u_flush_gather
+     1105 u_datapath/u_xbar
+      293 u_release_port
+       42 u_control/u_reserve
+       32 u_mbist
+
+The flush gather's slots stand in the lanes' fences (``flow/wla_top/fences.tcl``) and send whole 512-bit stripes to the beat select at the centre, so the west and east halves each carry two lanes' stripes across. Next: the gather's slots move to the egress at the centre, where the plan puts the gather, so that only the lanes' 128-bit links cross (design review E6); the lane pitch goes on the M5 track grid; the study is repeated then.
