@@ -166,5 +166,5 @@ Timing of the placed levels changed the lane boundary. These changes were worked
    * - E6
      - The band's track count (R2) counted the crossbar's data and the flush links, about 1,330 wires. At placement 4,255 nets cross the strip's centre line, and about 3,540 of them run inside the band, whose M2, M4 and M6 give about 3,400 tracks there after the router's adjustment (1,980 on M4 and M6). A global route of the placed top (``wla_top_grt_01``) overflowed by 772,618 and took the crossing nets mostly to M2 to M4, where the bus into the lanes' pins missed by up to 810 ps.
      - high
-     - Open. By driver, 2,428 of the crossing nets come from the flush gather, whose slots stand under their lanes and send whole 512-bit stripes to the beat select at the centre, 1,105 from the crossbar (as R2 counted), 293 from the release port stage in the centre channel and about 400 from the rest. Placing the gather's slots at the egress, where the plan puts the gather, leaves only the lanes' 128-bit links to cross, about 1,900 nets in all against about 3,400 tracks.
-     - Global route of the top (``wla_top_grt_01``, and the run that follows the fix)
+     - Open. By driver, 2,428 of the crossing nets come from the flush gather, whose slots stand under their lanes and send whole 512-bit stripes to the beat select at the centre, 1,105 from the crossbar (as R2 counted), 293 from the release port stage in the centre channel and about 400 from the rest. With the gather's slots placed at the egress, where the plan puts the gather, 2,568 nets cross the centre (``wla_top_place_13``) against about 3,400 tracks; the global route that confirms it has not been run.
+     - Global route of the top (``wla_top_grt_01``); placement ``wla_top_place_13``; the global route after the fix is still to run

@@ -7,8 +7,11 @@
 # gets an exclusive fence along the top of the band, right under its south
 # pins, holding the logic that serves that lane alone:
 #   - the crossbar's source, destination and arbiter copy of the lane,
-#   - the flush gather's slots for the lane, with their clock gates,
 #   - the lane's MBIST broadcast register and its reset copy.
+# The flush gather's slots stay free and go to the egress at the centre. Held
+# under their lanes, they sent whole 512-bit stripes to the beat select there,
+# 2,428 of the 4,234 nets across the band's centre (wla_top_grt_01), while
+# from the centre only the lanes' 128-bit links cross.
 # The lower band stays free for the centre units and the long nets' repeaters,
 # and so do 24 rows (6.48 um) right under the lanes, where the buffers of nets
 # to lane pins are legalized. Cells of no fence that land inside one have to
@@ -35,7 +38,6 @@ set free_rows 24
 proc fence_lane {name} {
   foreach pattern {
     {^u_datapath/u_xbar/g_lane\\\[(\d)\\\]\.u_(source|dest|arbiter)/}
-    {^u_datapath/u_flush_gather/g_lane\\\[(\d)\\\]\.}
     {^u_mbist/g_copy\\\[(\d)\\\]\.}
     {^g_lane_reset\\\[(\d)\\\]\.}
   } {

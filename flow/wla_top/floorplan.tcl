@@ -12,16 +12,18 @@
 # of rows, plus the row halo under the lanes, so the band is 270 rows (72.9 um).
 
 # Outline
-# Four lanes stand in a row with 11.872 um channels (at most 12 um, and a lane pitch of
-# whole M5 tracks, so lane pins and top pins share tracks). With the placed lane of
-# 262.0 x 139.32 um the row is 4 x 262.0 + 3 x 11.872 = 1,083.62 um wide. The core is the
+# Four lanes stand in a row with 11.888 um channels (at most 12 um). The lane pitch of
+# 273.888 um is a multiple of 0.432 um, whole M5 tracks and whole sites, so every lane's
+# pins stand on the top's tracks: at 273.872 um lanes 1 and 2 fell a third of a track off
+# and pin access found no point on their clock pins (wla_top_grt_01). With the placed
+# lane of 262.0 x 139.32 um the row is 4 x 262.0 + 3 x 11.888 = 1,083.66 um wide. The core is the
 # band plus the lane height, 72.90 + 139.32 = 212.22 um (786 rows). Margins of 2.16 um at
 # the west and east and 1.08 um at the south and north give the 1,088.0 x 214.38 um
 # outline in config.mk, an aspect ratio of 5.08.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set band_height 72.90
-set channel 11.872
+set channel 11.888
 
 # Find the lanes, west to east
 set lanes {}

@@ -24,7 +24,7 @@ Figures come from the runs named in the last column (records in `runs/`), on the
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,110 | `signoff --only lock,size`, lane |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 50,077 | `signoff --only lock,size`, top, on `ae211c9` |
 | Lane setup WNS at SS | no worse than -47 ps at placement | 7.9 ps after the clock tree, -68.9 ps at global route (`u_done` targets, SRAM clock-gate enables) | `lane_route_09` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -510.6 ps after detailed placement (ideal clocks), **missed**: lane 3's requests into lane 0's arbiter copy, about 950 um; the release passes; FF 21.7 ps | `wla_top_place_12` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -427.3 ps after detailed placement (ideal clocks), **missed**: lane 3's requests into lane 0's arbiter copy, about 950 um; the release band side passes; FF 21.4 ps | `wla_top_place_13` (floorplan after `ae211c9`) |
 | Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
 | SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
 | Hold at FF and SS | no violation | lane -66.7 ps at SS and -60.0 ps at FF at global route on the crossbar input flops, **missed**; top not judged | `lane_route_09` |
@@ -86,8 +86,8 @@ Closed:
 - CI runs the function steps beside the flow steps; on a clean clone of `a7902e3` with an empty HOME it passed all 8 steps in about 45 minutes at 6 and 2 threads.
 
 Open, with the next work:
-- Top timing at detailed placement (-510.6 ps, `wla_top_place_12`): the requests and buses that cross the strip, from lane 3's pins into lane 0's arbiter copy and between the far lanes' crossbar ports, about 950 um of wire (design review E5).
-- The band is over capacity: about 4,255 nets cross its centre against about 3,400 tracks, and a global route of the placed top overflowed by 772,618 with the crossing paths up to 810 ps short (`wla_top_grt_01`, design review E6). The band must grow or fewer nets must cross its centre. Lanes 1 and 2 stand off the M5 track grid, which stops pin access on their clock pins.
+- Top timing at detailed placement (-427.3 ps, `wla_top_place_13`): the requests and buses that cross the strip, from lane 3's pins into lane 0's arbiter copy and between the far lanes' crossbar ports, about 950 um of wire (design review E5).
+- The band is over capacity: about 4,255 nets cross its centre against about 3,400 tracks, and a global route of the placed top overflowed by 772,618 with the crossing paths up to 810 ps short (`wla_top_grt_01`, design review E6). With the flush gather's slots at the egress 2,568 nets cross the centre (`wla_top_place_13`), which a global route must confirm; the lanes now stand on the M5 track grid.
 - Lane timing at global route (`lane_route_09`): hold -66.7 ps at SS and -60.0 ps at FF on the crossbar input flops, which the 4.5% outside minimum now given to these inputs brings within reach of hold cells in an ECO on the routed lane; setup -68.9 ps at SS.
 - Lane detailed routing (`lane_route_09`): 31,275 violations after the first pass, 5,794 after the second and 4,293 after the third (about 45 minutes each), three quarters of them in the southern 40 um near the crossbar and flush pins; it had not ended when these figures were written.
 - The top's clock trunk balances the hierarchy to 105.5 ps at SS before repair (`top_cts_02`); its repair stage has not completed, and the `scan_en` tree must come first.
