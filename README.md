@@ -4,7 +4,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![placed top](runs/wla_top_place.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane routes globally with no overflow, and its detailed routing has not ended. The top is placed through detailed placement with ideal clocks and misses setup on the paths that cross the strip, and its band is too small for the nets that cross its centre. Neither level has a GDS or a full sign-off run.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane routes globally with no overflow, and its detailed routing has not ended. The top is placed through detailed placement with ideal clocks and misses setup on the paths that cross the strip; a global route must still show room in its band for the nets that cross its centre. Neither level has a GDS or a full sign-off run.
 
 ## Targets and results
 
