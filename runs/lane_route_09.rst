@@ -1,5 +1,5 @@
-Lane clock on M4 and M5, hold cells at global route
-===================================================
+Lane clock on M4 and M5, hold cells at global route, first GDS
+==============================================================
 
 ``make lane-final`` at 8 threads in ``build/wla_lane`` on commit ``767ccfa`` (same RTL and placement as ``lane_route_08``). Three changes: global routing keeps the clock nets on M4 and M5 (``flow/common/grt_layers.tcl``), the global-route repair may use the hold cells (HB*), which the platform's ``*xp*`` pattern barred there, and ``repair_design -max_wire_length 100`` runs ahead of the repair after the tree.
 
@@ -51,4 +51,9 @@ Detailed routing started from this database (``DETAILED_ROUTE_ARGS`` writes the 
    [INFO DRT-0199]   Number of violations = 5794.
    [INFO DRT-0199]   Number of violations = 4293.
 
-After the second pass, 2,303 of the violations are end-of-line keep-outs, 1,504 metal spacing, 727 shorts and 550 end-of-line spacing, on M2 (2,355), M3 (2,023) and M4 (1,109). Three quarters lie in the southern 40 um of the lane, and 43% in the 100 x 40 um around the middle of the south edge, where the crossbar input flops with their hold cells, the write queues and the flush read port stand next to the band's pins. The next lane floorplan must give that area more room (a lower placement density there, or the crossbar pins spread further along the edge); the router's own passes converge, but slowly. The third pass ended at 4,293 violations (45 minutes), and the fourth was running when this record was written.
+After the second pass, 2,303 of the violations are end-of-line keep-outs, 1,504 metal spacing, 727 shorts and 550 end-of-line spacing, on M2 (2,355), M3 (2,023) and M4 (1,109). Three quarters lie in the southern 40 um of the lane, and 43% in the 100 x 40 um around the middle of the south edge, where the crossbar input flops with their hold cells, the write queues and the flush read port stand next to the band's pins. The next lane floorplan must give that area more room (a lower placement density there, or the crossbar pins spread further along the edge); the router's own passes converge, but slowly. The router then converged: 193 violations after the fourth pass, 50, 13, 13 and none after the eighth, 3 h 38 min of detailed routing in all (26 CPU hours, up to 25.6 GB). Filling, the final report and the GDS took 8.5 minutes more, so the lane has its first ``6_final.odb``, ``6_final.gds`` and SPEF. The final report, on the flow's SDC from before the crossbar inputs' outside minimum::
+
+   FINAL slow: setup WNS -80.1 ps TNS -3130.8 ps, hold WNS -60.7 ps TNS -1865.9 ps
+   FINAL fast: setup WNS 107.3 ps TNS 0.0 ps, hold WNS -56.3 ps TNS -6250.5 ps
+
+Setup at SS lost 11 ps from global route and hold stayed where global route left it. These misses go to an ECO on the routed database, with the 4.5% outside minimum on the crossbar inputs in the constraints that sign-off reads.

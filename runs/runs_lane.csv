@@ -19,4 +19,4 @@ lane_route_05,5_1 global route (crossbar pins by position; chained flush read; s
 lane_route_06,5_1 global route (SRAM row 8.64 um north; registered crossbar inputs; worst setup on scan paths at the functional period),-493.5,-740.9,-119.8,0,,
 lane_route_07,5_1 global route (75% crossbar input budget; scan ends at pins; stopped with 46 overflows after 30 rounds),,,-56.3,46,,
 lane_route_08,5_1 global route (hold pads on input port paths; 60 rounds; detailed routing stopped in its second pass),-62.8,-349.9,-28.1,0,30636 after the first pass,20454
-lane_route_09,5_1 global route and 5_2 detailed route (clock on M4-M5; hold cells free at global route; routing not ended),-68.9,-2804.0,-66.7,0,4293 after the third pass,20376
+lane_route_09,6 final (clock on M4-M5; hold cells free at global route; 8 detailed-routing passes),-80.1,-3130.8,-60.7,0,0,20376
