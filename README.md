@@ -4,7 +4,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![placed top](runs/wla_top_place.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane is routed with no violations and written to GDS, with setup and hold misses left for an ECO. The top is placed through detailed placement with ideal clocks and misses setup on the paths that cross the strip; a global route must still show room in its band for the nets that cross its centre. Neither level has a GDS or a full sign-off run.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane is routed and written to GDS; its first sign-off run passed routing, LVS, equivalence, grid and power, and left setup, hold and slew misses for an ECO before it was cut short. The top is placed through detailed placement with ideal clocks and misses setup on the paths that cross the strip; a global route must still show room in its band for the nets that cross its centre. Neither level has a GDS or a full sign-off run.
 
 ## Targets and results
 
@@ -23,14 +23,14 @@ Figures come from the runs named in the last column (records in `runs/`), on the
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models; not run on a netlist | bench run `mbist` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,110 | `signoff --only lock,size`, lane |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 50,077 | `signoff --only lock,size`, top, on `ae211c9` |
-| Lane setup WNS at SS | no worse than -47 ps at placement | 7.9 ps after the clock tree, -68.9 ps at global route and -80.1 ps routed (`u_done` targets, SRAM clock-gate enables) | `lane_route_09` |
+| Lane setup WNS at SS | no worse than -47 ps at placement | 7.9 ps after the clock tree, -68.9 ps at global route and -80.1 ps routed on 159 endpoints (`u_done` targets) | `lane_route_09`, `lane_signoff_01` |
 | Top setup WNS at SS, placed | no worse than -47 ps at placement | -427.3 ps after detailed placement (ideal clocks), **missed**: lane 3's requests into lane 0's arbiter copy, about 950 um; the release band side passes; FF 21.4 ps | `wla_top_place_13` (floorplan after `ae211c9`) |
 | Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
 | SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
-| Hold at FF and SS | no violation | lane -60.7 ps at SS and -56.3 ps at FF after routing (flow's report, before the crossbar inputs' outside minimum), **missed**; top not judged | `lane_route_09` |
+| Hold at FF and SS | no violation | lane -17.4 ps at SS and -11.5 ps at FF on 10 crossbar inputs after routing, **missed**; top not judged | `lane_signoff_01` |
 | Core clock skew across the hierarchy | at most 100 ps | 105.5 ps at SS and 116.0 ps at FF with the top's trunk, before repair and routing, **missed** (the lane's own tree spans 115 ps at FF); the stock tree builder gave 200 to 500 ps | `top_cts_02`, `top_cts_01` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | not run | |
-| Routing, DRC, LVS, antennas | clean | lane routed with no router violations and written to GDS; top not routed | `lane_route_09` |
+| Routing, DRC, LVS, antennas | clean | lane: routing and LVS (traced, the kit has no deck) pass in sign-off, DRC not reached; slew over 200 ps on 390 pins; top not routed | `lane_signoff_01` |
 | Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both synthesized netlists | `make check-fourstate-rtl` and the netlist targets |
 
 `WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,088.0 x 214.38 um (aspect ratio 5.08) with a 72.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. These are trial figures; the RTL is not frozen.
@@ -91,5 +91,5 @@ Open, with the next work:
 - Lane timing at global route (`lane_route_09`): hold -66.7 ps at SS and -60.0 ps at FF on the crossbar input flops, which the 4.5% outside minimum now given to these inputs brings within reach of hold cells in an ECO on the routed lane; setup -68.9 ps at SS.
 - Lane detailed routing took 3 h 38 min at 8 threads (`lane_route_09`), most of it in the first three passes over the crowded southern 40 um near the crossbar and flush pins; the next lane floorplan should give that area room.
 - The top's clock trunk balances the hierarchy to 105.5 ps at SS before repair (`top_cts_02`); its repair stage has not completed, and the `scan_en` tree must come first.
-- No GDS, power, IR or full sign-off run at either level; `signoff/pending` lists each miss.
+- The lane's sign-off run (`lane_signoff_01`) did not reach DRC, IR drop, clocks, gate-level simulation or mutants; the top has no GDS or sign-off run; `signoff/pending` lists each miss.
 - Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in `signoff/wla_top.toml` and has been run by hand only.
