@@ -20,4 +20,4 @@ lane_route_06,5_1 global route (SRAM row 8.64 um north; registered crossbar inpu
 lane_route_07,5_1 global route (75% crossbar input budget; scan ends at pins; stopped with 46 overflows after 30 rounds),,,-56.3,46,,
 lane_route_08,5_1 global route (hold pads on input port paths; 60 rounds; detailed routing stopped in its second pass),-62.8,-349.9,-28.1,0,30636 after the first pass,20454
 lane_route_09,6 final (clock on M4-M5; hold cells free at global route; 8 detailed-routing passes),-80.1,-3130.8,-60.7,0,0,20376
-lane_signoff_01,signoff on 6_final (stopped at session end before drc and ir),-80.1,-3131,-17.4,0,not run,20376
+lane_signoff_01,signoff on 6_final (SIGNOFF FAIL: rtl and gatesim; DRC and IR pass),-80.1,-3131,-17.4,0,pass,20376

@@ -4,7 +4,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![placed top](runs/wla_top_place.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane is routed and written to GDS; its first sign-off run passed routing, LVS, equivalence, grid and power, and left setup, hold and slew misses for an ECO before it was cut short. The top is placed through detailed placement with ideal clocks and misses setup on the paths that cross the strip; a global route must still show room in its band for the nets that cross its centre. Neither level has a GDS or a full sign-off run.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane is routed and written to GDS; its first sign-off run (`SIGNOFF FAIL`) passed routing, LVS, DRC, IR drop, equivalence, grid, power and mutants, and failed the final netlist's comparison with the RTL and its gate-level simulation, which come first, beside setup, hold, slew and port skew misses. The top is placed through detailed placement with ideal clocks and misses setup on the paths that cross the strip; a global route must still show room in its band for the nets that cross its centre. Neither level has a GDS or a full sign-off run.
 
 ## Targets and results
 
@@ -29,8 +29,8 @@ Figures come from the runs named in the last column (records in `runs/`), on the
 | SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
 | Hold at FF and SS | no violation | lane -17.4 ps at SS and -11.5 ps at FF on 10 crossbar inputs after routing, **missed**; top not judged | `lane_signoff_01` |
 | Core clock skew across the hierarchy | at most 100 ps | 105.5 ps at SS and 116.0 ps at FF with the top's trunk, before repair and routing, **missed** (the lane's own tree spans 115 ps at FF); the stock tree builder gave 200 to 500 ps | `top_cts_02`, `top_cts_01` |
-| Static IR drop at virus power, top and lane | 1.7% and 0.7% | not run | |
-| Routing, DRC, LVS, antennas | clean | lane: routing and LVS (traced, the kit has no deck) pass in sign-off, DRC not reached; slew over 200 ps on 390 pins; top not routed | `lane_signoff_01` |
+| Static IR drop at virus power, top and lane | 1.7% and 0.7% | lane passes in sign-off, fed at the top's M7 landing points (36.0 mW); top not run | `lane_signoff_01` |
+| Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass in sign-off; slew over 200 ps on 390 pins; top not routed | `lane_signoff_01` |
 | Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both synthesized netlists | `make check-fourstate-rtl` and the netlist targets |
 
 `WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,088.0 x 214.38 um (aspect ratio 5.08) with a 72.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. These are trial figures; the RTL is not frozen.
@@ -91,5 +91,5 @@ Open, with the next work:
 - Lane timing at global route (`lane_route_09`): hold -66.7 ps at SS and -60.0 ps at FF on the crossbar input flops, which the 4.5% outside minimum now given to these inputs brings within reach of hold cells in an ECO on the routed lane; setup -68.9 ps at SS.
 - Lane detailed routing took 3 h 38 min at 8 threads (`lane_route_09`), most of it in the first three passes over the crowded southern 40 um near the crossbar and flush pins; the next lane floorplan should give that area room.
 - The top's clock trunk balances the hierarchy to 105.5 ps at SS before repair (`top_cts_02`); its repair stage has not completed, and the `scan_en` tree must come first.
-- The lane's sign-off run (`lane_signoff_01`) did not reach DRC, IR drop, clocks, gate-level simulation or mutants; the top has no GDS or sign-off run; `signoff/pending` lists each miss.
+- The routed lane's netlist differs from the RTL in 147 registers' next states and fails gate-level simulation (`lane_signoff_01`); this is not yet traced and comes before further layout work. The top has no GDS or sign-off run; `signoff/pending` lists each miss.
 - Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in `signoff/wla_top.toml` and has been run by hand only.
