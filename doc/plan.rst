@@ -153,7 +153,7 @@ Acknowledgment and release
 
 The scoreboard records each acknowledged segment and moves the durable watermark over contiguous acknowledged segments only. A segment ID is reused only after the watermark has passed it. A segment is outstanding from the acceptance of its last beat to its first acknowledgment, and every other acknowledgment is counted as an error and ignored. This keeps a stale acknowledgment, for example one from before a core reset, from releasing tags whose data is not durable.
 
-The commit-waiter FIFO holds 1,024 entries of a 24-bit tag and an end LSN in four 256x64 SRAMs, one entry in each SRAM in turn. Entries are written in LSN order as records are granted. Each SRAM writes on even cycles and reads on odd cycles, which matches two commits a cycle. A head buffer of eight entries, two behind each SRAM, with a bypass for a nearly empty FIFO, releases up to four tags a cycle once their end LSN is at or below the watermark. At two commits a cycle the FIFO covers about 512 cycles, so full rate holds while the storage engine acknowledges within about 250 cycles.
+The commit-waiter FIFO holds 1,024 entries of a 24-bit tag and an end LSN in four 256x64 SRAMs, one entry in each SRAM in turn. Entries are written in LSN order as records are granted. The granted entries and the round phase pass one register stage on their way from the reservation unit at the centre to the SRAMs at the east end, about 500 um, so the whole FIFO runs one cycle behind the grants. The reservation unit counts an entry as used from its grant, so the stage needs no room of its own. Each SRAM writes on even cycles and reads on odd cycles, which matches two commits a cycle. A head buffer of eight entries, two behind each SRAM, with a bypass for a nearly empty FIFO, releases up to four tags a cycle once their end LSN is at or below the watermark. At two commits a cycle the FIFO covers about 512 cycles, so full rate holds while the storage engine acknowledges within about 250 cycles.
 
 A segment ID stays in use until the watermark passes it, so the 16 IDs of at most 8 KB span at most 128 KB from the watermark to the tail. Every waiting commit entry, every segment that waits for the watermark and every undone record therefore lies within 128 KB of the watermark or the tail. These units keep only LSN bits [17:4] (bits [16:4] for undone records), and the full 40-bit value follows from the watermark or the tail, so the serial comparison on the kept bits gives the same order as on 40 bits. The watermark itself is a full 40-bit register, whose upper bits step when the kept bits wrap.
 

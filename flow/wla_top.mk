@@ -40,7 +40,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_STAGE) --name top-place --stamp $(TOP_BUILD)/stamps/place \
-	  --inputs $(TOP_COMMON_INPUTS) flow/wla_top/global_place.tcl flow/wla_top/fences.tcl \
+	  --inputs $(TOP_COMMON_INPUTS) flow/wla_top/global_place.tcl flow/wla_top/held_cells.tcl \
 	  --after $(TOP_BUILD)/stamps/floorplan \
 	  --results $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_BUILD)/place_report.txt \
 	  -- $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -23,6 +23,32 @@ module wla_commit_fifo (
   output logic [3:0]   mbist_fail
 );
 
+  // Register the granted commits on their way from the centre
+  // The SRAMs stand at the east end of the band, about 500 um from the
+  // reservation unit, so the entries and the round phase take a register
+  // stage first. The reservation unit counts an entry as used from its
+  // grant, so this stage needs no room of its own, and the whole FIFO
+  // simply runs one cycle later.
+  logic         entry_first;
+  logic [3:0]   entry_valid;
+  logic [95:0]  entry_tag;
+  logic [55:0]  entry_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_first <= 1'b0;
+      entry_valid <= '0;
+    end else begin
+      entry_first <= write_cycle;
+      entry_valid <= commit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_tag <= commit_tag;
+    entry_end <= commit_end;
+  end
+
   // An entry is a 24-bit tag and end LSN bits [17:4]. Waiting entries end
   // at most 128 KB past the watermark, so these bits order them against it.
   localparam int SRAMS = 4;
@@ -44,10 +70,10 @@ module wla_commit_fifo (
   logic [2:0]      batch_count;
 
   assign commit_rank[0] = 2'd0;
-  assign commit_rank[1] = 2'(commit_valid[0]);
-  assign commit_rank[2] = 2'(commit_valid[0]) + 2'(commit_valid[1]);
-  assign commit_rank[3] = 2'(commit_valid[0]) + 2'(commit_valid[1]) + 2'(commit_valid[2]);
-  assign batch_count = 3'(commit_valid[0]) + 3'(commit_valid[1]) + 3'(commit_valid[2]) + 3'(commit_valid[3]);
+  assign commit_rank[1] = 2'(entry_valid[0]);
+  assign commit_rank[2] = 2'(entry_valid[0]) + 2'(entry_valid[1]);
+  assign commit_rank[3] = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(entry_valid[2]);
+  assign batch_count = 3'(entry_valid[0]) + 3'(entry_valid[1]) + 3'(entry_valid[2]) + 3'(entry_valid[3]);
 
   // route the commit of rank r to SRAM (entry + r) mod 4
   logic [3:0]                    batch_hit;
@@ -58,9 +84,9 @@ module wla_commit_fifo (
       batch_hit[sram] = 1'b0;
       batch_data[sram] = '0;
       for (int lane = 0; lane < 4; lane++) begin
-        if (commit_valid[lane] && commit_rank[lane] == 2'(2'(sram) - write_entry[1:0])) begin
+        if (entry_valid[lane] && commit_rank[lane] == 2'(2'(sram) - write_entry[1:0])) begin
           batch_hit[sram] = 1'b1;
-          batch_data[sram] = batch_data[sram] | {commit_tag[lane*24 +: 24], commit_end[lane*14 +: 14]};
+          batch_data[sram] = batch_data[sram] | {entry_tag[lane*24 +: 24], entry_end[lane*14 +: 14]};
         end
       end
     end
@@ -95,7 +121,7 @@ module wla_commit_fifo (
     if (buffer_free < 4'(read_issue)) begin
       read_issue = 3'(buffer_free);
     end
-    if (!write_cycle) begin
+    if (!entry_first) begin
       read_issue = '0;
     end
   end
@@ -124,7 +150,7 @@ module wla_commit_fifo (
       read_count <= '0;
     end else begin
       read_entry <= read_entry + 10'(read_issue) + (bypass ? 10'(batch_count) : 10'd0);
-      if (write_cycle) begin
+      if (entry_first) begin
         read_count <= read_issue;
         read_enable <= read_enable_next;
       end
@@ -132,7 +158,7 @@ module wla_commit_fifo (
   end
 
   always_ff @(posedge clk) begin
-    if (write_cycle) begin
+    if (entry_first) begin
       read_row <= read_entry[9:2];
       read_first <= read_entry[1:0];
     end
@@ -151,14 +177,14 @@ module wla_commit_fifo (
 
     // An entry placed before the write pointer's SRAM is on the next row.
     assign write_enable = !bypass && batch_hit[sram];
-    assign sram_row = write_cycle ? (2'(sram) < write_entry[1:0] ? write_row_next : write_row)
+    assign sram_row = entry_first ? (2'(sram) < write_entry[1:0] ? write_row_next : write_row)
                                   : (2'(sram) < read_first ? read_row + 8'd1 : read_row);
 
     wla_sram_256x64 u_sram (
       .clk(clk),
       .test_en(test_en),
-      .ce(write_cycle ? write_enable : read_enable[sram]),
-      .we(write_cycle),
+      .ce(entry_first ? write_enable : read_enable[sram]),
+      .we(entry_first),
       .addr(sram_row),
       .wdata({26'd0, batch_data[sram]}),
       .rdata(read_data[sram]),
@@ -178,7 +204,7 @@ module wla_commit_fifo (
 
   always_comb begin
     for (int sram = 0; sram < SRAMS; sram++) begin
-      arrive[sram] = bypass ? batch_hit[sram] : write_cycle && read_enable[sram];
+      arrive[sram] = bypass ? batch_hit[sram] : entry_first && read_enable[sram];
       popped[sram] = 3'(2'(2'(sram) - head_bank)) < pop_count;
     end
   end

@@ -13,7 +13,8 @@ gds = "build/wla_lane/results/asap7/wla_lane/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/wla_lane/func.sdc"]
-corners = ["SS", "FF"]
+# The typical corner serves power and the clock-slew check
+corners = ["SS", "FF", "TT"]
 
 [[mode]]
 name = "shift"

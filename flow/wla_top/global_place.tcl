@@ -34,13 +34,13 @@ puts "Global placement: $kept port nets to lane pins kept unbuffered"
 [[$block findBTerm rel_ready] getNet] setDoNotTouch 1
 
 # Leave scan_en to placement resizing
-# It reaches 12,657 scan flops, many inside the lanes' fences, and timing-driven
+# It reaches 12,657 scan flops, and timing-driven
 # placement stopped with the same RSZ-2008 while it rebuffered the port
 # buffer. The net matters only at the shift period; flow/wla_top/scan_stitch.tcl
 # releases it, so that repair_design buffers it ahead of detailed placement.
 [[$block findBTerm scan_en] getNet] setDoNotTouch 1
 
-# Hold each lane's band logic under its lane
+# Hold the band's small groups where their wires end
 set lanes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "wla_lane"} {
@@ -48,4 +48,4 @@ foreach inst [$block getInsts] {
   }
 }
 set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $lanes]
-source [file join [file dirname [info script]] fences.tcl]
+source [file join [file dirname [info script]] held_cells.tcl]

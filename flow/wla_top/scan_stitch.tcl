@@ -166,11 +166,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # Hold the data across the change of clock
+  # The latch passes its data half a period before the cfg flop takes it, so
+  # it is placed at that flop. The step from the last core flop, which may
+  # stand across the strip, then has the whole period (at the last core
+  # flop, the half-period step to the register file missed by 392.5 ps).
   set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
   [$lockup findITerm CLK] connect $core_clock
   [$lockup findITerm D] connect $net
-  set last [lindex $core_part end]
-  $lockup setLocation [lindex $last 1] [lindex $last 2]
+  set first [lindex $cfg_part 0]
+  $lockup setLocation [lindex $first 1] [lindex $first 2]
   $lockup setPlacementStatus PLACED
   puts $handle [$lockup getName]
   set net [scan_output_net $block [$lockup findITerm Q]]
@@ -195,8 +199,9 @@ puts "Scan stitch: $core_count core_clk and $cfg_count cfg_clk flops on $chain_c
 # Release scan_en for repair_design
 [[$block findBTerm scan_en] getNet] setDoNotTouch 0
 
-# Hand the release port stage back to the legalizer
-# They are the only standard cells that global placement kept fixed.
+# Hand the held cells back to the legalizer
+# They are the only standard cells that global placement kept fixed
+# (flow/wla_top/held_cells.tcl).
 set handed 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
@@ -204,7 +209,7 @@ foreach inst [$block getInsts] {
     incr handed
   }
 }
-puts "Scan stitch: $handed release port cells handed back to the legalizer"
+puts "Scan stitch: $handed held cells handed back to the legalizer"
 
 # Lift the keep-out over the commit-FIFO SRAMs
 # It served global placement. The legalizer treats the rows under a hard

@@ -1,0 +1,152 @@
+# Band cells held in place during global placement
+#
+# The crossbar, flush gather and centre units are placed freely. The
+# crossbar's arbiter and holding FIFOs take requests from every lane and
+# drive every destination, so placement gathers them at the middle of the
+# strip, and no crossbar wire runs more than about half the strip.
+#
+# A few small groups are held where their wires must end, because the placer
+# balances them against their other nets and lands them far off:
+#   - each lane's MBIST broadcast register and reset copy, under the lane's
+#     MBIST pins, as the plan registers that broadcast below each lane,
+#   - the release port stage, in the channel's top rows at the rel_* pins,
+#   - the band's release group registers, halfway along the release path.
+# They are placed FIRM through global placement, and flow/wla_top/scan_stitch.tcl
+# hands them back to the legalizer. Fences can't serve here, because global
+# placement counts the commit-FIFO SRAMs' area inside every region.
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_dbu [ord::microns_to_dbu 0.27]
+set site [ord::microns_to_dbu 0.054]
+
+# Pack cells in rows from a top row downwards between two x limits (dbu)
+proc pack_cells {insts west east top} {
+  set core [[ord::get_db_block] getCoreArea]
+  set site [ord::microns_to_dbu 0.054]
+  set row [ord::microns_to_dbu 0.27]
+  set west [expr {[$core xMin] + (($west - [$core xMin] + $site - 1) / $site) * $site}]
+  set y [expr {[$core yMin] + (($top - [$core yMin]) / $row - 1) * $row}]
+  set x $west
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $east} {
+      set x $west
+      set y [expr {$y - $row}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width}]
+  }
+  return [expr {$top - $y}]
+}
+
+# Collect the held groups by instance name (the names escape brackets)
+set copies {{} {} {} {}}
+set port_cells {}
+set group_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(?:u_mbist/g_copy|g_lane_reset)\\\[(\d)\\\]\.} $name -> lane] && $lane < 4} {
+    lset copies $lane [concat [lindex $copies $lane] [list $inst]]
+  } elseif {[string match u_release_port/* $name]} {
+    lappend port_cells $inst
+  } elseif {[regexp {^u_control/u_release/group_(tag|valid)} $name]} {
+    lappend group_cells $inst
+  }
+}
+
+# Hold each lane's MBIST copy and reset copy under its MBIST pins
+foreach lane $lanes members $copies {
+  if {[llength $members] < 20} {
+    utl::error FLW 5 "[$lane getName]: only [llength $members] MBIST and reset copy cells found"
+  }
+  set west [[$lane getBBox] xMax]
+  set east [[$lane getBBox] xMin]
+  foreach iterm [$lane getITerms] {
+    if {[string match mbist_* [[$iterm getMTerm] getName]]} {
+      set west [expr {min($west, [[$iterm getBBox] xMin])}]
+      set east [expr {max($east, [[$iterm getBBox] xMax])}]
+    }
+  }
+  set east [expr {max($east, $west + [ord::microns_to_dbu 12.0])}]
+  set depth [pack_cells $members $west $east [[$lane getBBox] yMin]]
+  puts [format "Held cells: %-8s %3d MBIST and reset copy cells in %.2f um under its pins" \
+    [$lane getName] [llength $members] [ord::dbu_to_microns $depth]]
+}
+
+# Hold the release port stage at its pins
+# The release pins stand on the north edge in the channel between lanes 1
+# and 2, and each port is registered next to its pin. Left free, placement
+# pulled the port registers down into the band, and the port nets' repeaters
+# then stood on lane 2, 87 um from any row (wla_top_place_08).
+set channel_west [expr {[[[lindex $lanes 1] getBBox] xMax] + [ord::microns_to_dbu 1.08]}]
+set channel_east [expr {[[[lindex $lanes 2] getBBox] xMin] - [ord::microns_to_dbu 1.08]}]
+if {[llength $port_cells] < 50} {
+  utl::error FLW 6 "release port stage: only [llength $port_cells] cells found"
+}
+set depth [pack_cells $port_cells $channel_west $channel_east [$core yMax]]
+puts [format "Held cells: %d release port cells in the channel's top %.2f um" \
+  [llength $port_cells] [ord::dbu_to_microns $depth]]
+
+# Hold the release group registers halfway between the commit FIFO and the port
+# The commit FIFO stands at the east end and the port at the channel's north
+# end, about 600 um apart, with one register stage between them. Left free,
+# the group registers went 330 um east of the channel, and the path on to the
+# port missed by 119.5 ps (wla_top_place_13). Put them under lane 2, about
+# 300 um from either end.
+if {[llength $group_cells] != 100} {
+  utl::error FLW 7 "release group registers: [llength $group_cells] cells found, 100 expected"
+}
+set middle [expr {[[[lindex $lanes 2] getBBox] xMin] + [ord::microns_to_dbu 150.0]}]
+set depth [pack_cells $group_cells [expr {$middle - [ord::microns_to_dbu 20.0]}] \
+  [expr {$middle + [ord::microns_to_dbu 20.0]}] [[[lindex $lanes 2] getBBox] yMin]]
+puts [format "Held cells: %d release group registers in %.2f um under lane 2" \
+  [llength $group_cells] [ord::dbu_to_microns $depth]]
+
+# Keep the tail loop together
+# The reservation unit's tail register, prefix sum and seal decision form the
+# two-cycle loop that the sealer closes. Left free, the reservation unit spread
+# over 860 um towards the lanes' request pins, and the loop into the sealer
+# missed by 245 ps (wla_top_place_13), 600 ps once the crossbar was placed
+# freely. Both units get an exclusive region at the strip's centre, between
+# the crossbar under the lanes and the flush gather at the south pins.
+# Global placement counts the commit-FIFO SRAMs' area inside every region, so
+# the region holds that area and twice its members' area.
+set loop_cells {}
+set loop_area 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_control/u_(reserve|sealer)/} [$inst getName]]} {
+    lappend loop_cells $inst
+    set master [$inst getMaster]
+    set loop_area [expr {$loop_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+if {[llength $loop_cells] < 2000} {
+  utl::error FLW 8 "tail loop: only [llength $loop_cells] reservation and sealer cells found"
+}
+set sram_area 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set box [$inst getBBox]
+    set sram_area [expr {$sram_area + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+  }
+}
+set loop_rows 108
+set loop_height [expr {$loop_rows * 0.27}]
+set loop_width [expr {($sram_area + 2 * $loop_area) / $loop_height}]
+set centre [expr {([[[lindex $lanes 1] getBBox] xMax] + [[[lindex $lanes 2] getBBox] xMin]) / 2}]
+set x0 [expr {$centre - [ord::microns_to_dbu [expr {$loop_width / 2}]]}]
+set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site) * $site}]
+set x1 [expr {$x0 + ((([ord::microns_to_dbu $loop_width]) + $site - 1) / $site) * $site}]
+set y0 [expr {[$core yMin] + 72 * $row_dbu}]
+set y1 [expr {$y0 + $loop_rows * $row_dbu}]
+set region [odb::dbRegion_create $block tail_loop]
+odb::dbBox_create $region $x0 $y0 $x1 $y1
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region tail_loop]
+foreach inst $loop_cells {
+  $group addInst $inst
+}
+puts [format "Held cells: %d reservation and sealer cells (%.0f um2) in a %.2f x %.2f um region at x %.2f um" \
+  [llength $loop_cells] $loop_area $loop_width $loop_height [ord::dbu_to_microns $x0]]
