@@ -15,8 +15,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R1
      - Arbitration at each crossbar destination makes a loop of valid, arbiter and hold enable that crosses the strip twice, about 1,036 ps against 915 ps.
      - high
-     - Requests go one cycle ahead of data. Four identical arbiter copies below the lanes take every request through registers of their own and compute the same grants, so no grant crosses the strip. The granted data goes from the source's holding entry through the destination's select straight into the lane's input register.
-     - An assertion in ``wla_xbar`` that the four copies agree, in every bench run. Placed timing of the top at SS on the lane-0 to lane-3 crossbar paths (top placement run record)
+     - Requests go one cycle ahead of data. The arbiter takes every request through registers of its own before it grants, so no grant crosses the strip and back. The granted data goes from the source's holding entry through the destination's select straight into the lane's input register. The arbiter was first copied below every lane and is now one unit at the band's centre (E7).
+     - Placed timing of the top at SS on the crossbar paths (top placement run record)
    * - R2
      - Commit-FIFO SRAMs at the centre of a 70 um band leave too few M4 and M6 tracks for about 1,072 crossbar bits plus control.
      - high
@@ -152,7 +152,7 @@ Timing of the placed levels changed the lane boundary. These changes were worked
      - Once the lane registers ``xbo_ready``, it sees ready a cycle late. With two holding entries, a transfer that the lane sends in the cycle after ready fell finds no free entry and is lost, and a ready that waits for two free entries slows a source that sends a transfer every cycle, as 32-byte records from an odd unit need.
      - high
      - Both sides take a transfer when ``xbo_valid`` is high and ``xbo_ready`` was high in the cycle before. Each source has three holding entries, and ready is high only while at most one of them waits.
-     - ``odd32``, which prints ``grants_per_cycle``, and the assertion that the arbiter copies agree, in every run
+     - ``odd32``, which prints ``grants_per_cycle``, and the holding FIFO's assertion that no transfer arrives at a full buffer, in every run
    * - E4
      - The ``rel_*`` port registers stand at their pins on the north edge, about 140 um up the channel from the release logic in the band. The head select and the release decision (about 430 ps at SS) and then the channel's wire lie between them, and the top missed setup by 408.6 ps after placement (``wla_top_place_10``). With a port stage at the pins that returned a registered ``group_taken``, the band still used that wire in its pop decision and the commit FIFO's read logic in the cycle it arrived, and the top missed by 573.5 ps (``wla_top_place_11``).
      - high
@@ -161,10 +161,15 @@ Timing of the placed levels changed the lane boundary. These changes were worked
    * - E5
      - E2's share does not close the crossbar's crossing path. From a holding entry's select register below lane 0 through the source's three-input select, about 900 um of band and the destination's four-input select to lane 3's ``xbi_row`` pins, the path arrives 1,273 ps after the edge at placement against 898 ps required, a slack of -374 ps (``wla_top_place_11``, with the lanes' views, whose clock tree path the timer counts). Half of it is the wire's repeaters on placement's average wire resistance, and about 240 ps are the select register's fanout and the source select ahead of the wire.
      - high
-     - The three holding entries of each source form a FIFO whose head register drives the bus with no gate in between, and its select and enables come from the source's own registers. This takes the select register's fanout and the source select, about 240 ps, off the path, at the same rate and latency, for 267 more cells in the synthesized top, where every bus bit comes straight from a flop's output. What is left after the head register is the wire and the destination's four-input select, two gates from registered selects. On placement's average wire resistance the path is still estimated about 130 ps short, so the crossing nets must also be routed on M4 and M6 (about 440 ps for 900 um). A register below each destination would take about 2,200 flops against the top's cell ceiling and is not used.
+     - The three holding entries of each source form a FIFO whose head register drives the bus with no gate in between, and its select and enables come from the source's own registers. This takes the select register's fanout and the source select, about 240 ps, off the path, at the same rate and latency, for 267 more cells in the synthesized top, where every bus bit comes straight from a flop's output. What is left after the head register is the wire and the destination's four-input select, two gates from registered selects. On placement's average wire resistance the path was still estimated about 130 ps short. E7 moves the head registers to the band's centre, which halves the wire. A register below each destination would take about 2,200 flops against the top's cell ceiling and is not used.
      - ``odd32`` and ``virus_workload`` for the rate; top placement ``wla_top_place_12``: the lane-0 to lane-3 bus path went from -374.4 to -177.9 ps, and the strip's other crossings (lane 3's requests into lane 0's arbiter copy, -510.6 ps) still miss, so the row stays open
    * - E6
      - The band's track count (R2) counted the crossbar's data and the flush links, about 1,330 wires. At placement 4,255 nets cross the strip's centre line, and about 3,540 of them run inside the band, whose M2, M4 and M6 give about 3,400 tracks there after the router's adjustment (1,980 on M4 and M6). A global route of the placed top (``wla_top_grt_01``) overflowed by 772,618 and took the crossing nets mostly to M2 to M4, where the bus into the lanes' pins missed by up to 810 ps.
      - high
      - Open. By driver, 2,428 of the crossing nets come from the flush gather, whose slots stand under their lanes and send whole 512-bit stripes to the beat select at the centre, 1,105 from the crossbar (as R2 counted), 293 from the release port stage in the centre channel and about 400 from the rest. With the gather's slots placed at the egress, where the plan puts the gather, 2,568 nets cross the centre (``wla_top_place_13``) against about 3,400 tracks; the global route that confirms it has not been run.
      - Global route of the top (``wla_top_grt_01``); placement ``wla_top_place_13``; the global route after the fix is still to run
+   * - E7
+     - The top misses setup by 427.3 ps after placement (``wla_top_place_13``). The worst path runs from lane 3's ``xbo_valid`` pin into lane 0's arbiter copy (``ready[3]``): 238 ps inside the lane's view, nine BUFx6f repeaters over about 850 um of band (about 0.9 ps/um at SS on placement's wire estimate), and five gates, arriving at 1,306 ps against 879 ps required. The buses between the far lanes' crossbar ports miss by up to 366 ps the same way, from a head register below lane 3 over about 850 um to the destination select below lane 0 and lane 0's ``xbi_data`` pins. At this wire speed no path that crosses the whole strip in one cycle meets the 943 ps period, so an arbiter copy below every source and destination cannot close.
+     - high
+     - One arbiter serves all four sources and destinations and is placed at the band's centre together with the four holding FIFOs. A request runs from a lane's pins to the centre, the head of a holding FIFO drives its bus from the centre to the destinations, and ``xbo_ready`` returns from the centre to the lane's own ready register, each over at most about 420 um. No grant crosses the strip and back, so R1's loop stays closed. Latency, rate and order at the ports are the same as with the copies, cycle for cycle, and the synthesized top falls from 50,085 to 46,203 cells, the crossbar from 16,815 to 12,912.
+     - Every bench run, whose figures are unchanged (63.43 B a cycle, 2.000 grants a cycle, 6 cycles from acknowledgment to release); the top's next placement run

@@ -125,7 +125,7 @@ The crossbar in the top grants a unit to destination position p only while it ho
    * - Cycle
      - Step
    * - 0
-     - The arbiter copies grant the unit and spend its credit.
+     - The arbiter grants the unit and spends its credit.
    * - 1
      - The unit goes from the head register of the source's holding FIFO through the destination's select into the lane's input register.
    * - 2
@@ -133,9 +133,9 @@ The crossbar in the top grants a unit to destination position p only while it ho
    * - 3
      - The lane writes it into the SRAM and registers ``xbi_written``.
    * - 4
-     - ``xbi_written`` crosses to every arbiter copy, which registers it.
+     - ``xbi_written`` runs to the arbiter at the band's centre, which registers it.
    * - 5
-     - The copies count the returned credit, which a grant in this cycle may already spend.
+     - The arbiter counts the returned credit, which a grant in this cycle may already spend.
 
 The credits therefore cover the five units that one position can have in flight, plus ``WQ_DEPTH`` units of queue. A position takes a unit every cycle while its bank is free, and ``WQ_DEPTH`` sets how many flush-read conflicts it absorbs at that rate without slowing the crossbar. Because every credited unit has its own entry, no queue overflows, however long the writes wait.
 
@@ -144,7 +144,7 @@ The credits therefore cover the five units that one position can have in flight,
 Crossbar handshake
 ------------------
 
-The packer loads its output register when it holds a transfer and the register is empty or taken. The lane learns whether a transfer was taken from its own register of ``xbo_ready``, one cycle late, and the arbiter copies in the top take transfers by the same late copy of their ready. Both sides therefore agree on every transfer, and no path runs from the pin into the packer's load or its clock gates. In this example the top drops ready in cycle 1 and raises it again in cycle 3:
+The packer loads its output register when it holds a transfer and the register is empty or taken. The lane learns whether a transfer was taken from its own register of ``xbo_ready``, one cycle late, and the arbiter in the top takes transfers by its own register of the same ready, one cycle late. Both sides therefore agree on every transfer, and no path runs from the pin into the packer's load or its clock gates. In this example the top drops ready in cycle 1 and raises it again in cycle 3:
 
 .. list-table::
    :header-rows: 1
@@ -255,10 +255,10 @@ Module files
      - Two stripe slots per lane, boundary stripe, 512-bit egress beats, skid register.
    * - ``wla_xbar``
      - top
-     - Four arbiter copies, source buffers and destination selects, acknowledgments, the check that the copies agree.
+     - The arbiter, the source holding FIFOs, the destination selects and the acknowledgments.
    * - ``wla_xbar_arbiter``
      - top
-     - One copy of the round-robin arbiter, with its own request registers, the holding state of every source, and the credits.
+     - Round-robin arbiter of all sources and destinations, with the request registers, the holding state of every source, and the credits.
    * - ``wla_xbar_source``
      - top
      - Holding FIFO of one source, three entries, whose head register drives its bus.

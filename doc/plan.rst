@@ -125,13 +125,43 @@ A record that would cross the open segment's 8 KB limit seals the segment at the
 Crossbar
 ~~~~~~~~
 
-The crossbar in the top carries writes of up to two units of one stripe from the lane that built them to the lane that owns the stripe. Each source lane offers one transfer a cycle into three holding entries below it in the band. Four identical copies of a round-robin arbiter stand in the band, one below each lane. As a holding entry takes a transfer, every copy takes the transfer's request (destination lane and unit mask) from the lane's outputs into a register of its own, so requests go one cycle ahead of data. Every copy then computes the same grants in the same cycle from the same state. The destination's copy sets the select through which the source's bus goes straight into the destination lane's input registers in the next cycle. No grant crosses the strip, and each source bus is registered only below its source. An assertion in the RTL checks in every simulation that the four copies hold the same state.
+The crossbar in the top carries writes of up to two units of one stripe from the lane that built them to the lane that owns the stripe. Each source lane offers one transfer a cycle into a holding FIFO of three entries in the band. One round-robin arbiter serves all four sources and destinations. It is placed at the centre of the band together with the four holding FIFOs and the acknowledgment registers, and each destination's select is placed below its own lane. As a holding entry takes a transfer, the arbiter takes the transfer's request (destination lane and unit mask) from the lane's outputs into a register of its own, so requests go one cycle ahead of data. From these requests, its credits and its pointers the arbiter grants the sources and sets the destinations' select registers, through which a source's bus goes straight into the destination lane's input registers in the next cycle.
 
-The three holding entries of a source form a FIFO. Its head entry holds the oldest transfer and drives the source's bus with no logic in between, so every wire that crosses the strip starts at a register. The two entries behind the head form a ring. The head loads from the older of them, or from the lane when both are empty, in the cycle after its transfer has been sent. Its select is a register of the source, set one cycle ahead from the grant and the ring's occupancy, and its clock gate is enabled from the source's registers and the take. The copies always grant the oldest transfer of a source, so that transfer is in the head in the cycle after its grant, and the rate and latency are those of the earlier buffer that selected the granted entry onto the bus. While nothing is sent, the bus keeps the last transfer. A destination takes a source's bus only where its registered select is set, which happens only in the cycle after that source's grant to that destination, so it ignores the stale value.
+Every crossbar wire runs between a lane and the centre of the band, at most about 420 um, so none crosses more than half the strip. A path across the whole strip spends most of the period on wire and cannot also carry a lane's output and the arbitration in the same cycle. No grant crosses the strip and back, so the loop of request, grant and hold enable stays within one cycle.
 
-The lane registers ``xbo_ready`` at its pin, so that its output load and clock gates see only lane registers. A transfer is therefore taken in a cycle in which ``xbo_valid`` is high and ``xbo_ready`` was high in the cycle before, and every arbiter copy keeps a registered copy of each ready to take transfers by the same rule. The band raises ready only while at most one of the three holding entries waits. The transfer taken in that cycle then fills a second entry, and the one that the lane may still send in the next cycle, before it sees ready fall, finds the third. A source that is granted in the cycle after each take has one entry waiting at a time, so its ready stays high and it sends a transfer every cycle. The third entry and its requests in the arbiter copies add about 380 cells a source to the band, about two thirds of what a skid register and its select would add to each of the four lanes.
+.. list-table::
+   :header-rows: 1
 
-A destination takes one unit a cycle at each SRAM position, so it takes transfers from several sources in one cycle if they write different SRAMs. Each copy orders the sources that ask for a destination in round-robin order, starting after the source that was first in the previous grant, and grants every source that has credits unless a source ahead of it that also has credits wants one of its SRAMs. Records that start on an odd unit split most transfers into single units, and several transfers a destination keep four such lanes at full rate.
+   * - Wire
+     - Starts at
+     - Ends at
+   * - ``xbo_valid``, ``xbo_lane``, ``xbo_mask``
+     - Lane flop at the pin
+     - Arbiter's request, holding-state and ready registers
+   * - ``xbo_bank``, ``xbo_row``, ``xbo_data``
+     - Lane flop at the pin
+     - Entries of the source's holding FIFO
+   * - ``xbo_ready``
+     - Arbiter's ready register
+     - Lane flop at the pin
+   * - Grant to a destination
+     - Arbiter's registers, through its grant logic
+     - Destination's select registers below the lane
+   * - Source bus
+     - Head register of the holding FIFO
+     - Lane's ``xbi_*`` flops, through the destination's select below the lane
+   * - ``xbi_written``, ``xbi_written_src``
+     - Lane flop at the pin
+     - Arbiter's credit return register and the acknowledgment registers
+   * - ``xbo_ack``
+     - Acknowledgment register
+     - Lane flop at the pin
+
+The three holding entries of a source form a FIFO. Its head entry holds the oldest transfer and drives the source's bus with no logic in between, so every bus wire from the centre starts at a register. The two entries behind the head form a ring. The head loads from the older of them, or from the lane when both are empty, in the cycle after its transfer has been sent. Its select is a register of the source, set one cycle ahead from the grant and the ring's occupancy, and its clock gate is enabled from the source's registers and the take. The arbiter always grants the oldest transfer of a source, so that transfer is in the head in the cycle after its grant, and the rate and latency are those of the earlier buffer that selected the granted entry onto the bus. While nothing is sent, the bus keeps the last transfer. A destination takes a source's bus only where its registered select is set, which happens only in the cycle after that source's grant to that destination, so it ignores the stale value.
+
+The lane registers ``xbo_ready`` at its pin, so that its output load and clock gates see only lane registers. A transfer is therefore taken in a cycle in which ``xbo_valid`` is high and ``xbo_ready`` was high in the cycle before, and the arbiter registers each ready once more to take transfers by the same rule. The band raises ready only while at most one of the three holding entries waits. The transfer taken in that cycle then fills a second entry, and the one that the lane may still send in the next cycle, before it sees ready fall, finds the third. A source that is granted in the cycle after each take has one entry waiting at a time, so its ready stays high and it sends a transfer every cycle. The third entry and its request register in the arbiter cost the band less than a skid register and its select would cost each of the four lanes.
+
+A destination takes one unit a cycle at each SRAM position, so it takes transfers from several sources in one cycle if they write different SRAMs. The arbiter orders the sources that ask for a destination in round-robin order, starting after the source that was first in the previous grant, and grants every source that has credits unless a source ahead of it that also has credits wants one of its SRAMs. Records that start on an odd unit split most transfers into single units, and several transfers a destination keep four such lanes at full rate.
 
 Credits per destination position bound what is sent to the lane's write queues. They cover the five units that the loop from grant to returned credit holds in flight plus ``WQ_DEPTH`` units of queue, and the queue has an entry for every credit (:doc:`partition`). A position therefore takes a unit every cycle while its bank is free, whatever ``WQ_DEPTH`` is. The destination reports each unit written into its bank, and the source lane counts these per destination and position. A lane reports a record as done once every unit of it is written.
 
@@ -197,7 +227,7 @@ The register file on ``cfg_clk`` holds control, the seal timer, the start LSN an
 Floorplan
 ---------
 
-The top is an east-west strip of about 5:1 between the host DMA complex on the north and the storage engine on the south. The four lanes stand in a row along the north edge, lane 0 in the west, with plain channels of at most 12 um between them. A band along the south edge holds the top's own logic. From west to east it holds the register file, TAP and MBIST controller, then the crossbar and flush gather spread under their lanes, and at the centre the reservation unit, sealer, scoreboard, commit head buffer and egress. The four commit-FIFO SRAMs stand at the east end beyond lane 3's crossbar registers, so they take no tracks from the crossbar span. The commit-release pins sit on the north edge at the channel between lanes 1 and 2, and the release port stage (``u_release_port``) is placed in that channel beside them.
+The top is an east-west strip of about 5:1 between the host DMA complex on the north and the storage engine on the south. The four lanes stand in a row along the north edge, lane 0 in the west, with plain channels of at most 12 um between them. A band along the south edge holds the top's own logic. From west to east it holds the register file, TAP and MBIST controller, then the crossbar's destination selects and the flush gather spread under their lanes, and at the centre the crossbar's arbiter and holding FIFOs, the reservation unit, sealer, scoreboard, commit head buffer and egress. The four commit-FIFO SRAMs stand at the east end beyond lane 3's crossbar registers, so they take no tracks from the crossbar span. The commit-release pins sit on the north edge at the channel between lanes 1 and 2, and the release port stage (``u_release_port``) is placed in that channel beside them.
 
 Nets that cross the strip run on M4 and M6 only, because M2 is too slow over 700 um. The band carries about 1,072 crossbar wires and 256 flush wires past its centre, plus control, beside the power straps, which asks for a band of at least 70 um. The band height is set from a track count at global route, and the die area is fixed when the RTL is frozen.
 
@@ -217,7 +247,7 @@ SRAM power for IR is 2.4 mW for each 256x128 and 1.4 mW for each 256x64. Each SR
 Timing budgets
 --------------
 
-All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin. The release port stage stands at its pins, so ``rel_ready`` passes a few gates into its registers and their clock gates. The wires down the channel between the port stage and the band start at registers and end at register inputs in both directions. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period. The band registers these paths on its side as well, except the crossbar's data bus, which runs from the head register of a source's holding FIFO through the destination's four-input select into the destination lane. The longest, from below lane 0 to lane 3's pins, is about 820 um of wire. The lane takes ``xbi_*`` on plain flops beside its pins, with no enable and no clock gate, so its side of this path is a pin buffer, a setup time, the spread of the lane's clock and the 5% OCV on its insertion delay, taken once for setup and once for the hold buffers on these inputs. The lane keeps 25% of the period and the band's side takes 75% (707 ps). ``xbo_ready`` runs from its register in the band below the pin to a lane flop at the pin, so it can take the same share. The crossbar's requests and write reports also cross the strip, from a lane's pins through a few gates into the registers of the arbiter copies and of the acknowledgments. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
+All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin. The release port stage stands at its pins, so ``rel_ready`` passes a few gates into its registers and their clock gates. The wires down the channel between the port stage and the band start at registers and end at register inputs in both directions. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period. The band registers these paths on its side as well, except the crossbar's data bus, which runs from the head register of a source's holding FIFO at the band's centre through the destination's four-input select into the destination lane, at most about 420 um of wire. The lane takes ``xbi_*`` on plain flops beside its pins, with no enable and no clock gate, so its side of this path is a pin buffer, a setup time, the spread of the lane's clock and the 5% OCV on its insertion delay, taken once for setup and once for the hold buffers on these inputs. The lane keeps 25% of the period and the band's side takes 75% (707 ps). ``xbo_ready`` runs from the arbiter's register at the centre to a lane flop at the pin, so it can take the same share. The crossbar's requests and write reports run from a lane's pins through a few gates into the registers of the arbiter and of the acknowledgments at the centre, and no crossbar wire crosses more than half the strip. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
 
 Test
 ----

@@ -47,8 +47,7 @@ These stay open, each for want of a test:
 
 - A stuck read or write position in the oldest-undone rings. The ``timer_long`` run now ends with each lane running alone under a seal timer of 4, so that short records are granted while a long one is still written; it was added against these two mutants, and the draw on ``a7902e3`` predates it.
 - Bit 0 of the framer's grant write pointer inverted. Grants always come in the same phase of the two-cycle reservation round, so a wrong pointer still lands every grant where it is read, and no test at the ports is expected to catch it.
-- An arbiter copy whose round-robin pointer ignores credits. The RTL assertion that the copies agree reports it at once, but sign-off runs its mutants without assertions, and the bench rarely has a candidate without credits at the head of the order while another source conflicts with it.
-- The RTL assertion that the crossbar copies agree fires at time zero, before reset acts, when the simulator starts from random register values (Verilator's ``+verilator+rand+reset``). Sign-off's bench runs start from zeros, so it does not show there. The check should wait for the first reset.
+- A crossbar arbiter whose round-robin pointer ignores credits. The bench rarely has a candidate without credits at the head of the order while another source conflicts with it.
 - A framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a done pointer reset in lane 1, a write-slot compare in lane 1's request queue, and the lane's MBIST fail-flag logic, which only shows with a failing SRAM. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
 
 Own sign-off checks

@@ -28,9 +28,8 @@ module wla_xbar (
   logic [3:0]    bus_bank;
   logic [31:0]   bus_row;
   logic [1023:0] bus_data;
-  logic [155:0]  copy_state [4];
 
-  // Return acknowledgments below each source
+  // Return acknowledgments to each source
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xbo_ack <= '0;
@@ -43,29 +42,29 @@ module wla_xbar (
     end
   end
 
+  // Arbitrate all sources and destinations in one place
+  // One arbiter at the band's centre reaches every lane over at most half the
+  // strip, since a request that crosses the whole strip leaves no time in its
+  // cycle for arbitration.
+  wla_xbar_arbiter u_arbiter (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_en        (test_en),
+    .offer_valid    (xbo_valid),
+    .offer_lane     (xbo_lane),
+    .offer_mask     (xbo_mask),
+    .offer_written  (xbi_written),
+    .source_ready   (xbo_ready),
+    .source_take    (take),
+    .source_grant   (grant),
+    .capture_valid  (capture_valid),
+    .capture_select (capture_select),
+    .capture_source (capture_source)
+  );
+
   for (genvar i = 0; i < 4; i++) begin : g_lane
 
-    // Arbitrate identically below every lane
-    wla_xbar_arbiter #(
-      .LANE (i)
-    ) u_arbiter (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .test_en        (test_en),
-      .offer_valid    (xbo_valid),
-      .offer_lane     (xbo_lane),
-      .offer_mask     (xbo_mask),
-      .offer_written  (xbi_written),
-      .source_ready   (xbo_ready[i]),
-      .source_take    (take[i]),
-      .source_grant   (grant[i]),
-      .capture_valid  (capture_valid[4*i +: 4]),
-      .capture_select (capture_select[16*i +: 16]),
-      .capture_source (capture_source[8*i +: 8]),
-      .state          (copy_state[i])
-    );
-
-    // Hold transfers below the source
+    // Hold the transfers of each source
     wla_xbar_source u_source (
       .clk      (clk),
       .rst_n    (rst_n),
@@ -80,7 +79,7 @@ module wla_xbar (
       .bus_data (bus_data[256*i +: 256])
     );
 
-    // Select units below the destination
+    // Select units for each destination
     wla_xbar_dest u_dest (
       .clk            (clk),
       .capture_valid  (capture_valid[4*i +: 4]),
@@ -95,16 +94,6 @@ module wla_xbar (
       .xbi_src        (xbi_src[8*i +: 8]),
       .xbi_data       (xbi_data[512*i +: 512])
     );
-  end
-
-  // Check that the arbiter copies agree
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int i = 1; i < 4; i++) begin
-        assert (copy_state[i] == copy_state[0])
-        else $error("crossbar arbiter copy %0d differs from copy 0", i);
-      end
-    end
   end
 
 endmodule

@@ -1,7 +1,5 @@
-// Crossbar arbiter copy
-module wla_xbar_arbiter #(
-  parameter int LANE = 0
-) (
+// Crossbar arbiter
+module wla_xbar_arbiter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_en,
@@ -9,13 +7,12 @@ module wla_xbar_arbiter #(
   input  logic [7:0]  offer_lane,
   input  logic [15:0] offer_mask,
   input  logic [15:0] offer_written,
-  output logic        source_ready,
-  output logic        source_take,
-  output logic        source_grant,
-  output logic [3:0]  capture_valid,
-  output logic [15:0] capture_select,
-  output logic [7:0]  capture_source,
-  output logic [155:0] state
+  output logic [3:0]  source_ready,
+  output logic [3:0]  source_take,
+  output logic [3:0]  source_grant,
+  output logic [15:0] capture_valid,
+  output logic [63:0] capture_select,
+  output logic [31:0] capture_source
 );
 
   import wla_pkg::*;
@@ -51,11 +48,9 @@ module wla_xbar_arbiter #(
     return advance ? {entry[1:0], entry[2]} : entry;
   endfunction
 
-  // Copy the request of every source as its holding entry takes it
-  // Every copy sees the same lane outputs and keeps the same ready, so the
-  // copies stay equal without a grant crossing the strip. A transfer is
-  // taken when xbo_valid is high and xbo_ready was high in the cycle
-  // before, which is what the lane sees through its own ready register.
+  // Register the request of every source as its holding entry takes it
+  // A transfer is taken when xbo_valid is high and xbo_ready was high in the
+  // cycle before, which is what the lane sees through its own ready register.
   assign take = offer_valid & ready_seen;
 
   for (genvar s = 0; s < 4; s++) begin : g_source
@@ -210,43 +205,23 @@ module wla_xbar_arbiter #(
     end
   end
 
-  // Serve own source and destination
+  // Drive every source and destination
   always_comb begin
-    source_ready = ready[LANE];
-    source_take = take[LANE];
-    source_grant = granted[LANE];
-    capture_valid = used[LANE];
+    source_ready = ready;
+    source_take = take;
+    source_grant = granted;
     capture_select = '0;
     capture_source = '0;
-    for (int p = 0; p < 4; p++) begin
-      for (int s = 0; s < 4; s++) begin
-        if (grant[LANE][s] && request_mask[s][p]) begin
-          capture_select[4*p + s] = 1'b1;
-          capture_source[2*p +: 2] = 2'(s);
+    for (int d = 0; d < 4; d++) begin
+      capture_valid[4*d +: 4] = used[d];
+      for (int p = 0; p < 4; p++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (grant[d][s] && request_mask[s][p]) begin
+            capture_select[16*d + 4*p + s] = 1'b1;
+            capture_source[8*d + 2*p +: 2] = 2'(s);
+          end
         end
       end
-    end
-  end
-
-  // Expose the registers for the check that the copies agree
-  // A held request counts only while its entry waits, since entries that
-  // were never written start unknown.
-  always_comb begin
-    state = '0;
-    for (int s = 0; s < 4; s++) begin
-      state[3*s +: 3] = waiting[s];
-      state[12 + 6*s +: 6] = request_valid[s] ? {request_lane[s], request_mask[s]} : 6'd0;
-      state[36 + 3*s +: 3] = head[s];
-      state[48 + 3*s +: 3] = tail[s];
-    end
-    state[60 +: 4] = ready;
-    state[64 +: 4] = ready_seen;
-    state[68 +: 16] = written;
-    for (int d = 0; d < 4; d++) begin
-      state[84 + 2*d +: 2] = pointer[d];
-    end
-    for (int q = 0; q < 16; q++) begin
-      state[92 + 4*q +: 4] = 4'(credit[q]);
     end
   end
 

@@ -17,7 +17,7 @@ module wla_xbar_dest (
   logic [15:0] select;
 
   // Register the grant ahead of its data
-  // The copies grant nothing during reset, so these clear without one.
+  // The arbiter grants nothing during reset, so these clear without one.
   always_ff @(posedge clk) begin
     xbi_valid <= capture_valid;
     select <= capture_select;

@@ -30,7 +30,7 @@ module wla_xbar_source (
   logic [264:0] slot_n [2];
 
   // Keep the oldest transfer in the head entry
-  // The copies always grant the oldest transfer, so it sits in the head in
+  // The arbiter always grants the oldest transfer, so it sits in the head in
   // the cycle after its grant and leaves at the end of that cycle.
   assign from_slot = !pick[2];
   assign from_input = take && (send ? slot_valid == '0 : !head_valid);
