@@ -16,3 +16,4 @@ wla_top_place_12,3_5 detailed placement (release credit loop; crossbar bus from 
 wla_top_grt_01,5_1 global route study on wla_top_place_12 (two congestion rounds; resistance-aware),-810.0,-723573,,772611,,
 top_cts_02,4_1 clock tree (own trunk; repair stopped on RSZ-3017),-2228.5,,-56.3,,,
 wla_top_place_13,3_5 detailed placement (flush gather at the egress; lane pitch on the M5 grid),-427.3,-262924,39.5,,,
+wla_top_place_14,3_5 detailed placement trial (crossbar free; held cells; RTL d99e8a9),-600.3,-190327,,,,
