@@ -39,7 +39,7 @@ LANE_ORFS = $(call wla_orfs,wla_lane)
 
 lane-synth:
 	$(WLA_STAGE) --name lane-synth --stamp $(call wla_stamp,wla_lane,synth) \
-	  --inputs $(LANE_RTL) $(LANE_CONFIG) $(LANE_FLOW_SDC) \
+	  --inputs $(LANE_RTL) $(LANE_CONFIG) $(LANE_FLOW_SDC) flow/common/map_arrays.tcl \
 	  --results $(LANE_RESULTS)/1_synth.odb \
 	  -- $(LANE_ORFS) $(WLA_SYNTH_STEPS)
 

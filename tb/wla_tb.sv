@@ -731,6 +731,21 @@ module wla_tb;
     endcase
   endfunction
 
+  // Hold the design's assertions until the first core reset has acted
+  // Every register may start at any value, reset registers too, and the
+  // core reset reaches a lane unit through the synchronizer and two more
+  // registers. Eight core edges with the reset input low cover that.
+  initial begin : assertion_start
+    int low_edges;
+    $assertoff;
+    low_edges = 0;
+    while (low_edges < 8) begin
+      @(posedge core_clk);
+      low_edges = core_rst_n === 1'b0 ? low_edges + 1 : 0;
+    end
+    $asserton;
+  end
+
   // Core-side monitors and drivers
   always @(posedge core_clk) begin
     cycle++;

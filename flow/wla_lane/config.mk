@@ -6,6 +6,7 @@ export DESIGN_NICKNAME = wla_lane
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = flow/common/map_arrays.tcl
 export VERILOG_FILES = rtl/wla_pkg.sv \
                        $(sort $(wildcard rtl/wla_lane*.sv)) \
                        rtl/wla_crc32c.sv \

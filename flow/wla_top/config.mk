@@ -8,6 +8,7 @@ export DESIGN_NICKNAME = wla_top
 # The lanes are macros here, known from their Liberty view.
 export VERILOG_FILES = $(WLA_TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = flow/common/map_arrays.tcl
 export SDC_FILE = constraints/wla_top/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_HIERARCHICAL = 1
