@@ -160,13 +160,18 @@ module wla_reserve
 
   // Hold grants for three cycles after the tail loads, so that the
   // oldest-undone pipeline has seen the new tail before the first grant.
+  // The enable comes from the core-side registers, which stand near the
+  // register file at the west end, so it is registered here first.
   logic [2:0] load_delay;
+  logic       enable_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_delay <= '0;
+      enable_seen <= 1'b0;
     end else begin
       load_delay <= {load_delay[1:0], loaded};
+      enable_seen <= enable;
     end
   end
 
@@ -177,7 +182,7 @@ module wla_reserve
   logic [3:0]      first_take;
   logic [3:0]      claim_mask;
 
-  assign grants_on = enable && load_delay[2];
+  assign grants_on = enable_seen && load_delay[2];
   assign claim_mask = claim_valid ? 4'b1111 << claim_lane : 4'b1111;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_take

@@ -104,49 +104,66 @@ set depth [pack_cells $group_cells [expr {$middle - [ord::microns_to_dbu 20.0]}]
 puts [format "Held cells: %d release group registers in %.2f um under lane 2" \
   [llength $group_cells] [ord::dbu_to_microns $depth]]
 
+# Put a group of cells into an exclusive region centred on x (dbu)
+# Global placement counts the commit-FIFO SRAMs' area inside every region,
+# so a region holds that area and twice its members' area, at the height
+# given in rows from the first row given.
+proc hold_in_region {name pattern centre first rows minimum} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [ord::microns_to_dbu 0.054]
+  set row [ord::microns_to_dbu 0.27]
+  set members {}
+  set area 0
+  set sram_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp $pattern [$inst getName]]} {
+      lappend members $inst
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    } elseif {[$master getName] eq "fakeram_256x64"} {
+      set box [$inst getBBox]
+      set sram_area [expr {$sram_area + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+    }
+  }
+  if {[llength $members] < $minimum} {
+    utl::error FLW 8 "$name: only [llength $members] cells found"
+  }
+  set height [expr {$rows * 0.27}]
+  set width [expr {($sram_area + 2 * $area) / $height}]
+  set x0 [expr {$centre - [ord::microns_to_dbu [expr {$width / 2}]]}]
+  set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site) * $site}]
+  set x1 [expr {$x0 + (([ord::microns_to_dbu $width] + $site - 1) / $site) * $site}]
+  set y0 [expr {[$core yMin] + $first * $row}]
+  set y1 [expr {$y0 + $rows * $row}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Held cells: %s, %d cells (%.0f um2) in a %.2f x %.2f um region from x %.2f y %.2f um" \
+    $name [llength $members] $area $width $height [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]]
+}
+
+set centre [expr {([[[lindex $lanes 1] getBBox] xMax] + [[[lindex $lanes 2] getBBox] xMin]) / 2}]
+
 # Keep the tail loop together
 # The reservation unit's tail register, prefix sum and seal decision form the
 # two-cycle loop that the sealer closes. Left free, the reservation unit spread
 # over 860 um towards the lanes' request pins, and the loop into the sealer
 # missed by 245 ps (wla_top_place_13), 600 ps once the crossbar was placed
-# freely. Both units get an exclusive region at the strip's centre, between
+# freely (wla_top_place_14). Both units stand at the strip's centre, between
 # the crossbar under the lanes and the flush gather at the south pins.
-# Global placement counts the commit-FIFO SRAMs' area inside every region, so
-# the region holds that area and twice its members' area.
-set loop_cells {}
-set loop_area 0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_control/u_(reserve|sealer)/} [$inst getName]]} {
-    lappend loop_cells $inst
-    set master [$inst getMaster]
-    set loop_area [expr {$loop_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  }
-}
-if {[llength $loop_cells] < 2000} {
-  utl::error FLW 8 "tail loop: only [llength $loop_cells] reservation and sealer cells found"
-}
-set sram_area 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    set box [$inst getBBox]
-    set sram_area [expr {$sram_area + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
-  }
-}
-set loop_rows 108
-set loop_height [expr {$loop_rows * 0.27}]
-set loop_width [expr {($sram_area + 2 * $loop_area) / $loop_height}]
-set centre [expr {([[[lindex $lanes 1] getBBox] xMax] + [[[lindex $lanes 2] getBBox] xMin]) / 2}]
-set x0 [expr {$centre - [ord::microns_to_dbu [expr {$loop_width / 2}]]}]
-set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site) * $site}]
-set x1 [expr {$x0 + ((([ord::microns_to_dbu $loop_width]) + $site - 1) / $site) * $site}]
-set y0 [expr {[$core yMin] + 72 * $row_dbu}]
-set y1 [expr {$y0 + $loop_rows * $row_dbu}]
-set region [odb::dbRegion_create $block tail_loop]
-odb::dbBox_create $region $x0 $y0 $x1 $y1
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region tail_loop]
-foreach inst $loop_cells {
-  $group addInst $inst
-}
-puts [format "Held cells: %d reservation and sealer cells (%.0f um2) in a %.2f x %.2f um region at x %.2f um" \
-  [llength $loop_cells] $loop_area $loop_width $loop_height [ord::dbu_to_microns $x0]]
+hold_in_region tail_loop {^u_control/u_(reserve|sealer)/} $centre 72 108 2000
+
+# Keep the crossbar's arbiter and holding FIFOs at the centre
+# Left free, each holding FIFO stayed beside its lane, where its 265 input
+# wires come from, and the arbiter spread between them over 420 um, so its
+# own paths from the holding pointers to the credits missed by 482.7 ps
+# (wla_top_place_15). Above the tail loop, the region ends four rows below
+# the lanes, whose held MBIST copies take the top row.
+set band_rows [expr {([[[lindex $lanes 0] getBBox] yMin] - [$core yMin]) / $row_dbu}]
+hold_in_region crossbar_centre {^u_datapath/u_xbar/(u_arbiter/|g_lane\\\[\d\\\]\.u_source/|xbo_ack)} \
+  $centre 180 [expr {$band_rows - 4 - 180}] 5000
