@@ -125,7 +125,7 @@ A record that would cross the open segment's 8 KB limit seals the segment at the
 Crossbar
 ~~~~~~~~
 
-The crossbar in the top carries writes of up to two units of one stripe from the lane that built them to the lane that owns the stripe. Each source lane offers one transfer a cycle into a holding FIFO of three entries in the band. One round-robin arbiter serves all four sources and destinations. It is placed at the centre of the band together with the four holding FIFOs and the acknowledgment registers, and each destination's select is placed below its own lane. As a holding entry takes a transfer, the arbiter takes the transfer's request (destination lane and unit mask) from the lane's outputs into a register of its own, so requests go one cycle ahead of data. From these requests, its credits and its pointers the arbiter grants the sources and sets the destinations' select registers, through which a source's bus goes straight into the destination lane's input registers in the next cycle.
+The crossbar in the top carries writes of up to two units of one stripe from the lane that built them to the lane that owns the stripe. Each source lane offers one transfer a cycle into a holding FIFO of three entries in the band. One round-robin arbiter serves all four sources and destinations. It stands in an exclusive region at the centre of the band together with the four holding FIFOs and the acknowledgment registers, since placement left to itself keeps each holding FIFO beside its own lane, where its input wires come from. Each destination's select is placed freely between the centre and its lane. As a holding entry takes a transfer, the arbiter takes the transfer's request (destination lane and unit mask) from the lane's outputs into a register of its own, so requests go one cycle ahead of data. From these requests, its credits and its pointers the arbiter grants the sources and sets the destinations' select registers, through which a source's bus goes straight into the destination lane's input registers in the next cycle.
 
 Every crossbar wire runs between a lane and the centre of the band, at most about 420 um, so none crosses more than half the strip. A path across the whole strip spends most of the period on wire and cannot also carry a lane's output and the arbitration in the same cycle. No grant crosses the strip and back, so the loop of request, grant and hold enable stays within one cycle.
 
@@ -227,7 +227,7 @@ The register file on ``cfg_clk`` holds control, the seal timer, the start LSN an
 Floorplan
 ---------
 
-The top is an east-west strip of about 5:1 between the host DMA complex on the north and the storage engine on the south. The four lanes stand in a row along the north edge, lane 0 in the west, with plain channels of at most 12 um between them. A band along the south edge holds the top's own logic. From west to east it holds the register file, TAP and MBIST controller, then the crossbar's destination selects and the flush gather spread under their lanes, and at the centre the crossbar's arbiter and holding FIFOs, the reservation unit, sealer, scoreboard, commit head buffer and egress. The four commit-FIFO SRAMs stand at the east end beyond lane 3's crossbar registers, so they take no tracks from the crossbar span. The commit-release pins sit on the north edge at the channel between lanes 1 and 2, and the release port stage (``u_release_port``) is placed in that channel beside them.
+The top is an east-west strip of about 5:1 between the host DMA complex on the north and the storage engine on the south. The four lanes stand in a row along the north edge, lane 0 in the west, with plain channels of at most 12 um between them. A band along the south edge holds the top's own logic. From west to east it holds the register file, TAP and MBIST controller, then the crossbar's destination selects between their lanes and the centre, and at the centre the crossbar's arbiter and holding FIFOs, the reservation unit, sealer, scoreboard, flush gather, commit head buffer and egress. Two exclusive regions at the centre keep together the groups whose own paths must stay short: the reservation unit with the sealer, which close the tail loop, and above them the crossbar's arbiter, holding FIFOs and acknowledgment registers. Each lane's MBIST broadcast register and reset copy stand under the lane's MBIST pins, and the release group registers halfway between the commit FIFO and the release port stage. The four commit-FIFO SRAMs stand at the east end beyond lane 3's crossbar registers, so they take no tracks from the crossbar span. The commit-release pins sit on the north edge at the channel between lanes 1 and 2, and the release port stage (``u_release_port``) is placed in that channel beside them.
 
 Nets that cross the strip run on M4 and M6 only, because M2 is too slow over 700 um. The band carries about 1,072 crossbar wires and 256 flush wires past its centre, plus control, beside the power straps, which asks for a band of at least 70 um. The band height is set from a track count at global route, and the die area is fixed when the RTL is frozen.
 
