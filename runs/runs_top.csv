@@ -18,3 +18,4 @@ top_cts_02,4_1 clock tree (own trunk; repair stopped on RSZ-3017),-2228.5,,-56.3
 wla_top_place_13,3_5 detailed placement (flush gather at the egress; lane pitch on the M5 grid),-427.3,-262924,39.5,,,
 wla_top_place_14,3_5 detailed placement trial (crossbar free; held cells; RTL d99e8a9),-600.3,-190327,,,,
 wla_top_place_15,3_5 detailed placement (one crossbar arbiter; tail-loop region; commit FIFO input stage),-482.7,-99577,-80.9,,,
+wla_top_place_16,3_5 detailed placement (crossbar region at the centre),-509.9,-91834,-70.7,,,
