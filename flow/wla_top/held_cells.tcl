@@ -20,8 +20,9 @@ set core [$block getCoreArea]
 set row_dbu [ord::microns_to_dbu 0.27]
 set site [ord::microns_to_dbu 0.054]
 
-# Pack cells in rows from a top row downwards between two x limits (dbu)
-proc pack_cells {insts west east top} {
+# Pack cells in rows from a top row downwards between two x limits (dbu),
+# each taking its width divided by the fill
+proc pack_cells {insts west east top {fill 1.0}} {
   set core [[ord::get_db_block] getCoreArea]
   set site [ord::microns_to_dbu 0.054]
   set row [ord::microns_to_dbu 0.27]
@@ -36,7 +37,7 @@ proc pack_cells {insts west east top} {
     }
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    set x [expr {$x + $width}]
+    set x [expr {$x + ((int($width / $fill) + $site - 1) / $site) * $site}]
   }
   return [expr {$top - $y}]
 }
@@ -145,6 +146,7 @@ proc hold_in_region {name pattern centre first rows minimum} {
   }
   puts [format "Held cells: %s, %d cells (%.0f um2) in a %.2f x %.2f um region from x %.2f y %.2f um" \
     $name [llength $members] $area $width $height [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]]
+  return [list $x0 $y0 $x1 $y1]
 }
 
 set centre [expr {([[[lindex $lanes 1] getBBox] xMax] + [[[lindex $lanes 2] getBBox] xMin]) / 2}]
@@ -158,12 +160,31 @@ set centre [expr {([[[lindex $lanes 1] getBBox] xMax] + [[[lindex $lanes 2] getB
 # the crossbar under the lanes and the flush gather at the south pins.
 hold_in_region tail_loop {^u_control/u_(reserve|sealer)/} $centre 72 108 2000
 
-# Keep the crossbar's arbiter and holding FIFOs at the centre
+# Keep the crossbar at the centre
 # Left free, each holding FIFO stayed beside its lane, where its 265 input
 # wires come from, and the arbiter spread between them over 420 um, so its
 # own paths from the holding pointers to the credits missed by 482.7 ps
-# (wla_top_place_15). Above the tail loop, the region ends four rows below
-# the lanes, whose held MBIST copies take the top row.
+# (wla_top_place_15). The destinations' select registers join them, since the
+# grant logic that sets them is too deep to drive 420 um of wire as well
+# (-509.9 ps, wla_top_place_16), and the lanes' xbi_* wires then start at the
+# centre. Above the tail loop, the region ends four rows below the lanes,
+# whose held MBIST copies take the top row.
 set band_rows [expr {([[[lindex $lanes 0] getBBox] yMin] - [$core yMin]) / $row_dbu}]
-hold_in_region crossbar_centre {^u_datapath/u_xbar/(u_arbiter/|g_lane\\\[\d\\\]\.u_source/|xbo_ack)} \
-  $centre 180 [expr {$band_rows - 4 - 180}] 5000
+lassign [hold_in_region crossbar_centre {^u_datapath/u_xbar/(u_arbiter/|g_lane\\\[\d\\\]\.u_(source|dest)/|xbo_ack)} \
+  $centre 180 [expr {$band_rows - 4 - 180}] 5000] x0 y0 x1 y1
+
+# Pack the arbiter into a block at the middle of that region
+# Inside the region the arbiter still spread over 265 um between the four
+# holding FIFOs, and its gates, 70 to 145 ps each with the wire, made 13
+# levels 1,251 ps long (wla_top_place_16).
+set arbiter_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_datapath/u_xbar/u_arbiter/* [$inst getName]]} {
+    lappend arbiter_cells $inst
+  }
+}
+# They take half the block's area, leaving room for repair buffers.
+set block_width [ord::microns_to_dbu 30.0]
+set depth [pack_cells $arbiter_cells [expr {$centre - $block_width / 2}] [expr {$centre + $block_width / 2}] \
+  [expr {$y1 - 20 * $row_dbu}] 0.5]
+puts [format "Held cells: %d arbiter cells packed in 30.00 x %.2f um" [llength $arbiter_cells] [ord::dbu_to_microns $depth]]
