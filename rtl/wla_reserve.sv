@@ -69,7 +69,6 @@ module wla_reserve
   end
 
   // queue requests per lane
-  logic [3:0]       head_valid;
   logic [3:0][9:0]  head_units;
   logic [3:0]       head_commit;
   logic [3:0][23:0] head_tag;
@@ -89,7 +88,7 @@ module wla_reserve
       .push(req_valid[lane]),
       .push_data({req_commit[lane], req_units[lane*10 +: 10]}),
       .pop(granted[lane]),
-      .head_valid(head_valid[lane]),
+      .head_valid(),
       .head_data(head_entry)
     );
 
@@ -161,32 +160,50 @@ module wla_reserve
   // Hold grants for three cycles after the tail loads, so that the
   // oldest-undone pipeline has seen the new tail before the first grant.
   // The enable comes from the core-side registers, which stand near the
-  // register file at the west end, so it is registered here first.
-  logic [2:0] load_delay;
-  logic       enable_seen;
+  // register file at the west end, so it is registered here first, in the
+  // lane flags below.
+  logic [1:0] load_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_delay <= '0;
-      enable_seen <= 1'b0;
     end else begin
-      load_delay <= {load_delay[1:0], loaded};
-      enable_seen <= enable;
+      load_delay <= {load_delay[0], loaded};
     end
   end
 
   // select the requests of this round
-  logic            grants_on;
   logic [3:0]      take;
   logic [3:0][9:0] take_units;
   logic [3:0]      first_take;
   logic [3:0]      claim_mask;
 
-  assign grants_on = enable_seen && load_delay[2];
   assign claim_mask = claim_valid ? 4'b1111 << claim_lane : 4'b1111;
 
+  // Follow each queue's occupancy once more here, so that the take starts
+  // from one register per lane that already holds the grant enable,
+  // instead of from the queue's count and its compare.
+  logic [3:0] lane_ready;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_ready
+    logic [2:0] occupancy;
+    logic       occupied_next;
+
+    assign occupied_next = req_valid[lane] || occupancy > 3'd1 || (occupancy == 3'd1 && !granted[lane]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        occupancy <= '0;
+        lane_ready[lane] <= 1'b0;
+      end else begin
+        occupancy <= occupancy + 3'(req_valid[lane]) - 3'(granted[lane]);
+        lane_ready[lane] <= occupied_next && enable && load_delay[1];
+      end
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_take
-    assign take[lane] = head_valid[lane] && grants_on && claim_mask[lane];
+    assign take[lane] = lane_ready[lane] && claim_mask[lane];
     assign take_units[lane] = take[lane] ? head_units[lane] : '0;
   end
 
@@ -195,31 +212,59 @@ module wla_reserve
   assign first_take[2] = take[2] && take[1:0] == '0;
   assign first_take[3] = take[3] && take[2:0] == '0;
 
-  // sum lengths in lane order
-  logic [11:0]      pair_0_1;
-  logic [11:0]      pair_1_2;
-  logic [11:0]      pair_2_3;
-  logic [3:0][11:0] round_end;
-  logic [11:0]      span_1_3;
+  // The sums of three and four lengths stay in carry-save form, and each
+  // compare with the segment size is the carry out of one more carry-save
+  // step with a constant, so no compare waits for a full sum.
+  localparam logic [11:0] OVER_OFFSET = 12'(4096 - SEG_BYTES / UNIT_BYTES - 1);
 
-  assign pair_0_1 = 12'(take_units[0]) + 12'(take_units[1]);
-  assign pair_1_2 = 12'(take_units[1]) + 12'(take_units[2]);
-  assign pair_2_3 = 12'(take_units[2]) + 12'(take_units[3]);
-  assign round_end[0] = 12'(take_units[0]);
-  assign round_end[1] = pair_0_1;
-  assign round_end[2] = pair_0_1 + 12'(take_units[2]);
-  assign round_end[3] = pair_0_1 + pair_2_3;
-  assign span_1_3 = pair_1_2 + 12'(take_units[3]);
+  function automatic logic [1:0][11:0] carry_save(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
+    carry_save[0] = a ^ b ^ c;
+    carry_save[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // A sum is at most four records of 512 units, so the offset sum never
+  // wraps 13 bits and its top bit is the compare.
+  function automatic logic over_segment(input logic [11:0] sum, input logic [11:0] carry);
+    logic [11:0] half;
+    logic [11:0] majority;
+    logic [12:0] total;
+
+    half = sum ^ carry ^ OVER_OFFSET;
+    majority = (sum & carry) | (sum & OVER_OFFSET) | (carry & OVER_OFFSET);
+    total = {1'b0, half} + {majority, 1'b0};
+    over_segment = total[12];
+  endfunction
+
+  // sum lengths in lane order
+  logic [3:0][11:0] units_wide;
+  logic [1:0][11:0] sum_0_2;
+  logic [1:0][11:0] sum_0_3;
+  logic [1:0][11:0] sum_1_3;
+  logic [3:0][11:0] round_end;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_wide
+    assign units_wide[lane] = 12'(take_units[lane]);
+  end
+
+  assign sum_0_2 = carry_save(units_wide[0], units_wide[1], units_wide[2]);
+  assign sum_0_3 = carry_save(sum_0_2[0], sum_0_2[1], units_wide[3]);
+  assign sum_1_3 = carry_save(units_wide[1], units_wide[2], units_wide[3]);
+  assign round_end[0] = units_wide[0];
+  assign round_end[1] = units_wide[0] + units_wide[1];
+  assign round_end[2] = sum_0_2[0] + sum_0_2[1];
+  assign round_end[3] = sum_0_3[0] + sum_0_3[1];
 
   // measure the open segment
   logic [9:0] segment_units;
   logic       segment_empty;
   logic       pre_seal;
+  logic       new_segment;
   logic [9:0] limit;
 
   assign segment_units = tail[13:4] - segment_start[13:4];
   assign segment_empty = segment_units == '0;
   assign pre_seal = !segment_empty && (segment_units == SEGMENT_UNITS || seal_request);
+  assign new_segment = pre_seal || segment_empty;
   assign limit = pre_seal ? SEGMENT_UNITS : SEGMENT_UNITS - segment_units;
 
   // check commit FIFO space per lane
@@ -228,6 +273,8 @@ module wla_reserve
   logic [3:0]      fifo_ok;
   logic [2:0]      fifo_pending;
   logic [10:0]     fifo_used;
+  logic [8:1]      fifo_room;
+  logic [4:0]      room_after;
 
   // The last round's commits enter the count one cycle late, so add them here.
   assign fifo_pending = 3'(commit_valid[0]) + 3'(commit_valid[1]) + 3'(commit_valid[2]) + 3'(commit_valid[3]);
@@ -238,11 +285,46 @@ module wla_reserve
   assign commit_rank[2] = commit_rank[1] + 3'(take_commit[2]);
   assign commit_rank[3] = commit_rank[2] + 3'(take_commit[3]);
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_fifo_ok
-    assign fifo_ok[lane] = !take_commit[lane] || fifo_used + 11'(commit_rank[lane]) <= FIFO_ENTRIES;
+  // Compare the registered count with constants and shift by the pending
+  // commits, so that the take only selects a ready room flag.
+  for (genvar entries = 1; entries <= 8; entries++) begin : g_room
+    assign fifo_room[entries] = fifo_count <= FIFO_ENTRIES - 11'(entries);
   end
 
+  assign room_after[0] = 1'b1;
+
+  for (genvar entries = 1; entries <= 4; entries++) begin : g_room_after
+    assign room_after[entries] = fifo_room[entries + int'(fifo_pending)];
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_fifo_ok
+    assign fifo_ok[lane] = !take_commit[lane] || room_after[commit_rank[lane]];
+  end
+
+  // refusals with and without a seal at the lane
+  logic [3:0] refuse_plain;
+  logic [3:0] refuse_seal;
+  logic [3:0] seal_clear;
+  logic       first_id_ok;
+
+  assign first_id_ok = pre_seal ? id_free_next : id_free_current;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_refuse
+    assign refuse_plain[lane] = take[lane] && !(fifo_ok[lane] && (!(new_segment && first_take[lane]) || first_id_ok));
+    assign refuse_seal[lane] = take[lane] && !(fifo_ok[lane] && id_free_next);
+  end
+
+  // A seal at a lane is taken when that lane passes with its new ID and
+  // no lane ahead of it was refused.
+  assign seal_clear[0] = !refuse_seal[0];
+  assign seal_clear[1] = !refuse_seal[1] && !refuse_plain[0];
+  assign seal_clear[2] = !refuse_seal[2] && refuse_plain[1:0] == '0;
+  assign seal_clear[3] = !refuse_seal[3] && refuse_plain[2:0] == '0;
+
   // register the first cycle
+  // The stage is clocked only in the first cycle of a round, so it needs no
+  // hold multiplexer.
+  logic             stage_clock;
   logic [3:0]       staged_take;
   logic [3:0]       staged_first_take;
   logic [3:0][11:0] staged_end;
@@ -256,31 +338,36 @@ module wla_reserve
   logic [9:0]       staged_segment_units;
   logic             staged_pre_seal;
   logic             staged_new_segment;
-  logic             staged_first_id_ok;
-  logic             staged_id_free_next;
-  logic [3:0]       staged_fifo_ok;
+  logic [3:0]       staged_refuse_plain;
+  logic [3:0]       staged_refuse_seal;
+  logic [3:0]       staged_seal_clear;
   logic [23:0]      staged_tail_upper_next;
 
-  always_ff @(posedge clk) begin
-    if (!second) begin
-      staged_take <= take;
-      staged_first_take <= first_take;
-      staged_end <= round_end;
-      staged_over_0_1 <= round_end[1] > 12'(SEGMENT_UNITS);
-      staged_over_0_2 <= round_end[2] > 12'(SEGMENT_UNITS);
-      staged_over_0_3 <= round_end[3] > 12'(SEGMENT_UNITS);
-      staged_over_1_2 <= pair_1_2 > 12'(SEGMENT_UNITS);
-      staged_over_1_3 <= span_1_3 > 12'(SEGMENT_UNITS);
-      staged_over_2_3 <= pair_2_3 > 12'(SEGMENT_UNITS);
-      staged_limit <= limit;
-      staged_segment_units <= segment_units;
-      staged_pre_seal <= pre_seal;
-      staged_new_segment <= pre_seal || segment_empty;
-      staged_first_id_ok <= pre_seal ? id_free_next : id_free_current;
-      staged_id_free_next <= id_free_next;
-      staged_fifo_ok <= fifo_ok;
-      staged_tail_upper_next <= tail[39:16] + 1'b1;
-    end
+  wla_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (!second),
+    .test_en   (test_en),
+    .gated_clk (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    staged_take <= take;
+    staged_first_take <= first_take;
+    staged_end <= round_end;
+    staged_over_0_1 <= over_segment(units_wide[0], units_wide[1]);
+    staged_over_0_2 <= over_segment(sum_0_2[0], sum_0_2[1]);
+    staged_over_0_3 <= over_segment(sum_0_3[0], sum_0_3[1]);
+    staged_over_1_2 <= over_segment(units_wide[1], units_wide[2]);
+    staged_over_1_3 <= over_segment(sum_1_3[0], sum_1_3[1]);
+    staged_over_2_3 <= over_segment(units_wide[2], units_wide[3]);
+    staged_limit <= limit;
+    staged_segment_units <= segment_units;
+    staged_pre_seal <= pre_seal;
+    staged_new_segment <= new_segment;
+    staged_refuse_plain <= refuse_plain;
+    staged_refuse_seal <= refuse_seal;
+    staged_seal_clear <= seal_clear;
+    staged_tail_upper_next <= tail[39:16] + 1'b1;
   end
 
   // find the seal point
@@ -306,18 +393,12 @@ module wla_reserve
   // Buffer room needs no check of its own. Sixteen segment IDs of at most
   // 8 KB cover exactly the 128 KB buffer, and a segment leaves the buffer
   // before its ID is free, so a record that gets its segment ID always fits.
-  logic [3:0] needs_id;
-  logic [3:0] id_ok;
-  logic [3:0] resource_ok;
   logic [3:0] refused;
   logic [3:0] blocked;
   logic [3:0] blocked_before;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    assign needs_id[lane] = (staged_new_segment && staged_first_take[lane]) || seal_point[lane];
-    assign id_ok[lane] = seal_point[lane] ? staged_id_free_next : staged_first_id_ok;
-    assign resource_ok[lane] = staged_fifo_ok[lane] && (!needs_id[lane] || id_ok[lane]);
-    assign refused[lane] = staged_take[lane] && !resource_ok[lane];
+    assign refused[lane] = seal_point[lane] ? staged_refuse_seal[lane] : staged_refuse_plain[lane];
     assign blocked[lane] = refused[lane] || second_cross[lane];
   end
 
@@ -362,7 +443,9 @@ module wla_reserve
   logic [13:4] seal_lsn;
   logic [9:0] seal_sum;
 
-  assign seal_taken = seal_point & granted;
+  // The seal lane passes exactly when no lane ahead of it was refused and
+  // its own ID is free, which is known from the first cycle.
+  assign seal_taken = {4{second}} & seal_point & staged_seal_clear;
   assign seal_now = second && (staged_pre_seal || seal_taken != '0);
 
   // each lane's share of the seal: its place and the units ahead of it
@@ -392,8 +475,20 @@ module wla_reserve
   assign seal_units = seal_sum;
 
   // mark segments opened by this round
-  assign open_current = !staged_pre_seal && staged_new_segment && granted != '0;
-  assign open_next = (staged_pre_seal && granted != '0) || seal_taken != '0;
+  // A round grants a record exactly when its first taken lane passes, and
+  // that lane can only be stopped by its own refusal or, after a seal
+  // ahead of the grants, by its own length.
+  logic [3:0] first_blocked;
+  logic       granted_any;
+
+  assign first_blocked[0] = refused[0];
+  assign first_blocked[1] = refused[1] || (staged_pre_seal && staged_over_0_1);
+  assign first_blocked[2] = refused[2] || (staged_pre_seal && staged_over_0_2);
+  assign first_blocked[3] = refused[3] || (staged_pre_seal && staged_over_0_3);
+  assign granted_any = second && (staged_first_take & ~first_blocked) != '0;
+
+  assign open_current = !staged_pre_seal && staged_new_segment && granted_any;
+  assign open_next = (staged_pre_seal && granted_any) || seal_taken != '0;
 
   // hand the claim to a refused lane in turn
   // A record held back by a second crossing takes the claim too, because

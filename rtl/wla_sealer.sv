@@ -41,19 +41,29 @@ module wla_sealer (
 
   // age the open segment from its first grant
   logic        active_next;
-  logic [15:0] age_next;
+  logic        opened;
+  logic [15:0] age_step;
+
+  // Keep both compares apart from the late select, because synthesis would
+  // otherwise merge the grants of the round back into the compare.
+  (* keep *) logic step_expires;
+  (* keep *) logic restart_expires;
 
   // A round can fill the empty segment, seal it and open the next one.
+  assign opened = open_current || open_next;
   assign active_next = open_next || ((open_current || timer_active) && !seal_now);
 
+  // Compare both possible next ages with the timer from registers, so that
+  // the grants of the round only select the result.
   always_comb begin
-    age_next = age;
-    if (open_current || open_next) begin
-      age_next = 16'd1;
-    end else if (timer_active && age != '1) begin
-      age_next = age + 1'b1;
+    age_step = age;
+    if (timer_active && age != '1) begin
+      age_step = age + 1'b1;
     end
   end
+
+  assign step_expires = seal_timer != '0 && age_step >= seal_timer;
+  assign restart_expires = seal_timer == 16'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,8 +72,8 @@ module wla_sealer (
       expired <= 1'b0;
     end else begin
       timer_active <= active_next;
-      age <= age_next;
-      expired <= active_next && seal_timer != '0 && age_next >= seal_timer;
+      age <= opened ? 16'd1 : age_step;
+      expired <= active_next && (opened ? restart_expires : step_expires);
     end
   end
 
