@@ -122,6 +122,8 @@ Each round of two cycles takes at most one waiting record from each lane, forms 
 
 A record that would cross the open segment's 8 KB limit seals the segment at the current tail and starts the next one, so the log has no gaps and no record spans two segments. At most one seal happens in a round. A record waits while the buffer lacks room, while its new segment's ID is still in use, or while the commit FIFO is full for a commit record. While a record waits for one of these, no later record of any lane is granted, and the claim rotates among lanes refused in the same round. Without this rule, a lane with a long record can wait forever while short records from other lanes take every freed byte.
 
+The first cycle of a round takes the queue heads and registers their prefix sums, the sums' compares with the segment size and each lane's refusal for commit FIFO room and segment ID, once for a record that opens a segment by a seal at its start and once for one that does not. The sums of three and four lengths are kept in carry-save form, and each compare is the carry out of one more carry-save step with a constant, so no compare waits for a full sum. Which heads the first cycle may take comes from a registered flag per lane, set from a second copy of the queue's occupancy and the enable. The second cycle compares the sums with the open segment's room, finds the seal point, selects the refusals, grants the lanes ahead of the first blocked one and moves the tail. The sealer compares both possible next ages of the open segment with the seal timer from registered values, so the round's grants only select the result.
+
 Crossbar
 ~~~~~~~~
 
@@ -162,6 +164,24 @@ The three holding entries of a source form a FIFO. Its head entry holds the olde
 The lane registers ``xbo_ready`` at its pin, so that its output load and clock gates see only lane registers. A transfer is therefore taken in a cycle in which ``xbo_valid`` is high and ``xbo_ready`` was high in the cycle before, and the arbiter registers each ready once more to take transfers by the same rule. The band raises ready only while at most one of the three holding entries waits. The transfer taken in that cycle then fills a second entry, and the one that the lane may still send in the next cycle, before it sees ready fall, finds the third. A source that is granted in the cycle after each take has one entry waiting at a time, so its ready stays high and it sends a transfer every cycle. The third entry and its request register in the arbiter cost the band less than a skid register and its select would cost each of the four lanes.
 
 A destination takes one unit a cycle at each SRAM position, so it takes transfers from several sources in one cycle if they write different SRAMs. The arbiter orders the sources that ask for a destination in round-robin order, starting after the source that was first in the previous grant, and grants every source that has credits unless a source ahead of it that also has credits wants one of its SRAMs. Records that start on an odd unit split most transfers into single units, and several transfers a destination keep four such lanes at full rate.
+
+Arbitration starts at flops, so that a grant is a short path from the arbiter's own registers. Each source's head request has a register beside the three holding entries, and each destination position has a flag for a missing credit. The grants are those of a select from the head entry in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Holds
+     - Loaded
+   * - Head request, per source
+     - Destination lane (one-hot, zero while no entry waits) and unit mask of the head entry
+     - When the source is granted, from the entry behind the head, or from the lane when the transfer taken in that cycle is the next head. When a transfer is taken into an empty FIFO, from the lane
+   * - Lead, per destination
+     - One-hot source that comes first in the round-robin order
+     - After every cycle with a candidate, to the source after the first candidate
+   * - No-credit flag, per destination position
+     - The position has no credit and none returns in this cycle
+     - Every cycle, from the credit count's next state and the return that the arbiter registers in the same edge
 
 Credits per destination position bound what is sent to the lane's write queues. They cover the five units that the loop from grant to returned credit holds in flight plus ``WQ_DEPTH`` units of queue, and the queue has an entry for every credit (:doc:`partition`). A position therefore takes a unit every cycle while its bank is free, whatever ``WQ_DEPTH`` is. The destination reports each unit written into its bank, and the source lane counts these per destination and position. A lane reports a record as done once every unit of it is written.
 

@@ -36,7 +36,7 @@ The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks
 Mutants
 -------
 
-At the top the sign-off draw catches 29 of 30 mutants and 18 of 20 in control logic (``signoff run --only lock,design,bench,mutants`` on commit ``1decab1``). Its three survivors, a commit-FIFO SRAM write enable, a done pointer reset in lane 1 and the framer's credit, are listed below. A ``csr_arready`` stuck at 1 survived until the ``registers`` run held a read response while a second read address waited; the response must then keep its own data. The reset register of the release port stage stuck at 1 survived while the bench raised ``rel_ready`` in every core reset, because the port then drained on its own. The ``resets`` run now holds ``rel_ready`` low from a waiting release through a core reset. The lane's draw catches 26 of 30 and 19 of 20 (the same command on commit ``a956db0``). The survivors below change nothing that the specification makes visible at the ports:
+At the top the sign-off draw catches 29 of 30 mutants and 18 of 20 in control logic (``signoff run --only lock,design,bench,mutants`` on commit ``1decab1``). Its three survivors, a commit-FIFO SRAM write enable, a done pointer reset in lane 1 and the framer's credit, are listed below. The draw changes with the text of the RTL. On the reservation unit's rewrite it caught 29 of 30 and 17 of 20, its survivors outside that unit (the same three and a headroom compare in the flush sequencer). On the arbiter's rewrite it caught 28 of 30 and 18 of 20, with one new survivor in the arbiter's ready logic, listed below. A ``csr_arready`` stuck at 1 survived until the ``registers`` run held a read response while a second read address waited; the response must then keep its own data. The reset register of the release port stage stuck at 1 survived while the bench raised ``rel_ready`` in every core reset, because the port then drained on its own. The ``resets`` run now holds ``rel_ready`` low from a waiting release through a core reset. The lane's draw catches 26 of 30 and 19 of 20 (the same command on commit ``a956db0``). The survivors below change nothing that the specification makes visible at the ports:
 
 - A wrong reset value in a crossbar destination register gives one valid pulse while the lane behind it is still held in reset, so the lane drops it.
 - A commit-FIFO SRAM write enable stuck at 1 turns each refill read into a write. The macro still returns the old word, and the word it clears has already been read.
@@ -47,7 +47,9 @@ These stay open, each for want of a test:
 
 - A stuck read or write position in the oldest-undone rings. The ``timer_long`` run now ends with each lane running alone under a seal timer of 4, so that short records are granted while a long one is still written; it was added against these two mutants, and the draw on ``a7902e3`` predates it.
 - Bit 0 of the framer's grant write pointer inverted. Grants always come in the same phase of the two-cycle reservation round, so a wrong pointer still lands every grant where it is read, and no test at the ports is expected to catch it.
-- A crossbar arbiter whose round-robin pointer ignores credits. The bench rarely has a candidate without credits at the head of the order while another source conflicts with it.
+- A term of the arbiter's registered ready stuck at 0 (``!(entries[0] && entries[1])`` in ``wla_xbar_arbiter``), which lowers one source's ready for a cycle in one branch and costs only rate. ``xbo_ready`` is not a top port, so the test it needs is a run that holds one destination without credit while one entry of a source waits and checks that the lane's rate does not fall.
+- A flush sequencer headroom compare, which survived the draw on the reservation unit's rewrite.
+- A crossbar arbiter whose round-robin order ignores credits. The bench rarely has a candidate without credits at the head of the order while another source conflicts with it.
 - A framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a done pointer reset in lane 1, a write-slot compare in lane 1's request queue, and the lane's MBIST fail-flag logic, which only shows with a failing SRAM. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
 
 Own sign-off checks

@@ -23,6 +23,7 @@ module wla_xbar_arbiter (
   logic [2:0]          waiting [4];
   logic [2:0]          waiting_next [4];
   logic [2:0]          head [4];
+  logic [2:0]          head_after [4];
   logic [2:0]          tail [4];
   logic [3:0]          ready;
   logic [3:0]          ready_seen;
@@ -31,14 +32,22 @@ module wla_xbar_arbiter (
   logic [3:0]          entry_mask [4][3];
   logic [11:0]         entry_clk;
   logic [15:0]         written;
-  logic [1:0]          pointer [4];
+  logic [3:0]          lead [4];
   logic [CREDIT_W-1:0] credit [16];
+  logic [CREDIT_W-1:0] credit_kept [16];
+  logic [CREDIT_W-1:0] credit_spent [16];
+  logic [15:0]         credit_zero;
+  logic [15:0]         credit_one;
+  logic [15:0]         zero_kept;
+  logic [15:0]         zero_spent;
+  logic [15:0]         no_credit;
 
-  logic [3:0]          request_valid;
-  logic [1:0]          request_lane [4];
+  logic [3:0]          request_clk;
+  logic [3:0]          request_to [4];
   logic [3:0]          request_mask [4];
   logic [3:0]          grant [4];
   logic [3:0]          first [4];
+  logic [3:0]          candidate [4];
   logic [3:0]          used [4];
   logic [3:0]          granted;
   logic [3:0]          overlap [4];
@@ -46,6 +55,11 @@ module wla_xbar_arbiter (
   // Step a one-hot holding entry pointer
   function automatic logic [2:0] step(input logic [2:0] entry, input logic advance);
     return advance ? {entry[1:0], entry[2]} : entry;
+  endfunction
+
+  // Check that at most one holding entry waits
+  function automatic logic single(input logic [2:0] entries);
+    return !(entries[0] && entries[1]) && !(entries[0] && entries[2]) && !(entries[1] && entries[2]);
   endfunction
 
   // Register the request of every source as its holding entry takes it
@@ -71,16 +85,54 @@ module wla_xbar_arbiter (
       assign {entry_lane[s][e], entry_mask[s][e]} = value;
     end
 
-    // Select the head request
+    assign head_after[s] = {head[s][1:0], head[s][2]};
+
+    // Keep the head request in a register of its own
+    // It loads when the head moves or a transfer is taken into the head
+    // entry. While no entry waits behind the head, the next head can only
+    // come from the lane, so the lane's valid and destination go into the
+    // register through the select alone.
+    logic       direct;
+    logic       load;
+    logic [1:0] held_lane;
+    logic [3:0] held_mask;
+    logic [3:0] held_to;
+    logic [3:0] offer_to;
+    logic [3:0] next_to;
+    logic [3:0] next_mask;
+
+    assign direct = rst_n && ready_seen[s] && (tail[s] & (head[s] | head_after[s])) != '0 && (waiting[s] & head_after[s]) == '0;
+    assign load = granted[s] || (take[s] && (tail[s] & head[s]) != '0) || !rst_n;
+
     always_comb begin
-      request_valid[s] = (waiting[s] & head[s]) != '0;
-      request_lane[s] = '0;
-      request_mask[s] = '0;
+      held_lane = '0;
+      held_mask = '0;
       for (int e = 0; e < 3; e++) begin
-        request_lane[s] = request_lane[s] | (entry_lane[s][e] & {2{head[s][e]}});
-        request_mask[s] = request_mask[s] | (entry_mask[s][e] & {4{head[s][e]}});
+        held_lane = held_lane | (entry_lane[s][e] & {2{head_after[s][e]}});
+        held_mask = held_mask | (entry_mask[s][e] & {4{head_after[s][e]}});
       end
+      held_to = '0;
+      held_to[held_lane] = rst_n && (waiting[s] & head_after[s]) != '0;
+      offer_to = '0;
+      offer_to[offer_lane[2*s +: 2]] = offer_valid[s];
+      next_to = direct ? offer_to : held_to;
+      next_mask = direct ? offer_mask[4*s +: 4] : held_mask;
     end
+
+    wla_clock_gate u_request_gate (
+      .clk       (clk),
+      .enable    (load),
+      .test_en   (test_en),
+      .gated_clk (request_clk[s])
+    );
+
+    logic [7:0] request;
+
+    always_ff @(posedge request_clk[s]) begin
+      request <= {next_to, next_mask};
+    end
+
+    assign {request_to[s], request_mask[s]} = request;
   end
 
   // Find sources whose requests share a position
@@ -93,37 +145,42 @@ module wla_xbar_arbiter (
   end
 
   // Arbitrate every destination
-  // Priority starts at the pointer. A source is granted unless a candidate
-  // ahead of it wants one of its positions, so grants never share a
-  // position and the first candidate is always granted.
+  // Priority starts at the lead source. A source is granted unless a
+  // candidate ahead of it wants one of its positions, so grants never share
+  // a position and the first candidate is always granted.
   always_comb begin
-    logic [3:0] candidate;
+    logic [3:0] fits;
     logic       ahead;
+    logic       cede;
+    logic       block;
 
     granted = '0;
     for (int d = 0; d < 4; d++) begin
 
-      // Match destination and credits, counting a credit returned this cycle
+      // Match destination and credits
       for (int s = 0; s < 4; s++) begin
-        candidate[s] = request_valid[s] && (request_lane[s] == 2'(d));
-        for (int p = 0; p < 4; p++) begin
-          if (request_mask[s][p] && (credit[4*d + p] == '0) && !written[4*d + p]) begin
-            candidate[s] = 1'b0;
-          end
-        end
+        fits[s] = (request_mask[s] & no_credit[4*d +: 4]) == '0;
+        candidate[d][s] = request_to[s][d] && fits[s];
       end
 
       // Grant candidates that no candidate ahead of them blocks
       for (int s = 0; s < 4; s++) begin
-        first[d][s] = candidate[s];
-        grant[d][s] = candidate[s];
+        first[d][s] = candidate[d][s];
+        grant[d][s] = candidate[d][s];
         for (int j = 0; j < 4; j++) begin
-          ahead = j != s && 2'(j - pointer[d]) < 2'(s - pointer[d]);
-          if (ahead && candidate[j]) begin
-            first[d][s] = 1'b0;
-            if (overlap[s][j]) begin
-              grant[d][s] = 1'b0;
+          ahead = 1'b0;
+          for (int k = 0; k < 4; k++) begin
+            if (lead[d][k] && (j - k + 4) % 4 < (s - k + 4) % 4) begin
+              ahead = 1'b1;
             end
+          end
+          cede = ahead && request_to[j][d];
+          block = cede && overlap[s][j];
+          if (cede && fits[j]) begin
+            first[d][s] = 1'b0;
+          end
+          if (block && fits[j]) begin
+            grant[d][s] = 1'b0;
           end
         end
       end
@@ -131,9 +188,7 @@ module wla_xbar_arbiter (
       // Collect positions in use
       used[d] = '0;
       for (int s = 0; s < 4; s++) begin
-        if (grant[d][s]) begin
-          used[d] = used[d] | request_mask[s];
-        end
+        used[d] = used[d] | (request_mask[s] & {4{grant[d][s]}});
       end
       granted = granted | grant[d];
     end
@@ -170,37 +225,64 @@ module wla_xbar_arbiter (
         waiting[s] <= waiting_next[s];
         head[s] <= step(head[s], granted[s]);
         tail[s] <= step(tail[s], take[s]);
-        ready[s] <= !(waiting_next[s][0] && waiting_next[s][1])
-                 && !(waiting_next[s][0] && waiting_next[s][2])
-                 && !(waiting_next[s][1] && waiting_next[s][2]);
+
+        // Prepare ready for both outcomes of the grant, which comes last
+        if (granted[s]) begin
+          ready[s] <= single((waiting[s] & ~head[s]) | (tail[s] & {3{take[s]}}));
+        end else begin
+          ready[s] <= single(waiting[s] | (tail[s] & {3{take[s]}}));
+        end
       end
       ready_seen <= ready;
       written <= offer_written;
     end
   end
 
-  // Advance pointers past the first grant
+  // Move the lead past the first grant
   always_ff @(posedge clk) begin
     for (int d = 0; d < 4; d++) begin
       if (!rst_n) begin
-        pointer[d] <= '0;
-      end else begin
-        for (int s = 0; s < 4; s++) begin
-          if (first[d][s]) begin
-            pointer[d] <= 2'(s + 1);
-          end
-        end
+        lead[d] <= 4'b0001;
+      end else if (candidate[d] != '0) begin
+        lead[d] <= {first[d][2:0], first[d][3]};
       end
     end
   end
 
   // Spend and return credits
+  // A position has no credit when its count is zero and no credit returns in
+  // the same cycle. This flag is registered from the count's next state and
+  // the next return, so the candidates never wait on a compare.
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      credit_zero[q] = credit[q] == '0;
+      credit_one[q] = credit[q] == CREDIT_W'(1);
+      credit_kept[q] = credit[q];
+      zero_kept[q] = credit_zero[q];
+      if (written[q]) begin
+        credit_kept[q] = credit[q] + CREDIT_W'(1);
+        zero_kept[q] = 1'b0;
+      end
+      credit_spent[q] = credit[q];
+      zero_spent[q] = credit_zero[q];
+      if (!written[q]) begin
+        credit_spent[q] = credit[q] - CREDIT_W'(1);
+        zero_spent[q] = credit_one[q];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < 16; q++) begin
       if (!rst_n) begin
         credit[q] <= CREDIT_W'(CREDITS);
+        no_credit[q] <= 1'b0;
+      end else if (used[q / 4][q % 4]) begin
+        credit[q] <= credit_spent[q];
+        no_credit[q] <= zero_spent[q] && !offer_written[q];
       end else begin
-        credit[q] <= credit[q] - CREDIT_W'(used[q / 4][q % 4]) + CREDIT_W'(written[q]);
+        credit[q] <= credit_kept[q];
+        no_credit[q] <= zero_kept[q] && !offer_written[q];
       end
     end
   end
