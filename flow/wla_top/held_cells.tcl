@@ -156,9 +156,11 @@ set centre [expr {([[[lindex $lanes 1] getBBox] xMax] + [[[lindex $lanes 2] getB
 # two-cycle loop that the sealer closes. Left free, the reservation unit spread
 # over 860 um towards the lanes' request pins, and the loop into the sealer
 # missed by 245 ps (wla_top_place_13), 600 ps once the crossbar was placed
-# freely (wla_top_place_14). Both units stand at the strip's centre, between
-# the crossbar under the lanes and the flush gather at the south pins.
-hold_in_region tail_loop {^u_control/u_(reserve|sealer)/} $centre 72 108 2000
+# freely (wla_top_place_14). Both units stand east of the crossbar, towards
+# the commit FIFO that takes their commit entries, and above the flush gather
+# at the south pins.
+set loop_centre [expr {[[[lindex $lanes 2] getBBox] xMin] + [ord::microns_to_dbu 160.0]}]
+hold_in_region tail_loop {^u_control/u_(reserve|sealer)/} $loop_centre 72 108 2000
 
 # Keep the crossbar at the centre
 # Left free, each holding FIFO stayed beside its lane, where its 265 input
@@ -167,11 +169,14 @@ hold_in_region tail_loop {^u_control/u_(reserve|sealer)/} $centre 72 108 2000
 # (wla_top_place_15). The destinations' select registers join them, since the
 # grant logic that sets them is too deep to drive 420 um of wire as well
 # (-509.9 ps, wla_top_place_16), and the lanes' xbi_* wires then start at the
-# centre. Above the tail loop, the region ends four rows below the lanes,
-# whose held MBIST copies take the top row.
+# centre. Spread over 334 um of a region above the tail loop, a bus from the
+# east end to lane 0's pins still ran about 600 um (-352.5 ps,
+# wla_top_place_17), so the region takes the band's height above the flush
+# gather's rows and stays about 150 um wide. It ends four rows below the
+# lanes, whose held MBIST copies take the top row.
 set band_rows [expr {([[[lindex $lanes 0] getBBox] yMin] - [$core yMin]) / $row_dbu}]
 lassign [hold_in_region crossbar_centre {^u_datapath/u_xbar/(u_arbiter/|g_lane\\\[\d\\\]\.u_(source|dest)/|xbo_ack)} \
-  $centre 180 [expr {$band_rows - 4 - 180}] 5000] x0 y0 x1 y1
+  $centre 72 [expr {$band_rows - 4 - 72}] 5000] x0 y0 x1 y1
 
 # Pack the arbiter into a block at the middle of that region
 # Inside the region the arbiter still spread over 265 um between the four
@@ -186,5 +191,30 @@ foreach inst [$block getInsts] {
 # They take half the block's area, leaving room for repair buffers.
 set block_width [ord::microns_to_dbu 30.0]
 set depth [pack_cells $arbiter_cells [expr {$centre - $block_width / 2}] [expr {$centre + $block_width / 2}] \
-  [expr {$y1 - 20 * $row_dbu}] 0.5]
+  [expr {($y0 + $y1) / 2 + 24 * $row_dbu}] 0.5]
 puts [format "Held cells: %d arbiter cells packed in 30.00 x %.2f um" [llength $arbiter_cells] [ord::dbu_to_microns $depth]]
+
+# Hold the commit FIFO's input stage beside the FIFO
+# The stage takes the granted entries on their way from the reservation unit,
+# and the FIFO's rank and bank select behind it are about eight gates. Left
+# free, the stage stood halfway, 250 um from that logic (-306.7 ps,
+# wla_top_place_17).
+set stage_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_control/u_commit_fifo/entry_(first|valid|tag|end)} [$inst getName]]} {
+    lappend stage_cells $inst
+  }
+}
+if {[llength $stage_cells] != 157} {
+  utl::error FLW 9 "commit FIFO input stage: [llength $stage_cells] cells found, 157 expected"
+}
+set sram_west [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set sram_west [expr {min($sram_west, [[$inst getBBox] xMin])}]
+  }
+}
+set depth [pack_cells $stage_cells [expr {$sram_west - [ord::microns_to_dbu 60.0]}] \
+  [expr {$sram_west - [ord::microns_to_dbu 30.0]}] [expr {[$core yMin] + 180 * $row_dbu}] 0.5]
+puts [format "Held cells: %d commit FIFO input stage cells in 30.00 x %.2f um beside the FIFO" \
+  [llength $stage_cells] [ord::dbu_to_microns $depth]]

@@ -85,10 +85,16 @@ proc scan_nearest {flops x y} {
 }
 
 # Order a domain gate by gate, so that neighbours share a clock subtree
+# A gate's flops are taken in 100 um slices, and the slices in the order of
+# their distance along the strip from the start. Nearest-neighbour order over
+# whole gates left jumps across the strip, and the scan step from the commit
+# FIFO's MBIST copy to lane 0's missed the functional period by 264.1 ps
+# (wla_top_place_17), since the scan flops' SI check holds in every mode.
 proc scan_order {flops x y} {
+  set slice [ord::microns_to_dbu 100.0]
   set groups [dict create]
   foreach flop $flops {
-    dict lappend groups [lindex $flop 3] $flop
+    dict lappend groups "[lindex $flop 3] [expr {[lindex $flop 1] / $slice}]" $flop
   }
   set centroids {}
   dict for {name members} $groups {
@@ -100,8 +106,13 @@ proc scan_order {flops x y} {
     }
     lappend centroids [list $name [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
   }
+  set keyed {}
+  foreach centroid $centroids {
+    lappend keyed [list [expr {abs([lindex $centroid 1] - $x)}] $centroid]
+  }
   set ordered {}
-  foreach group [scan_nearest $centroids $x $y] {
+  foreach entry [lsort -integer -index 0 $keyed] {
+    set group [lindex $entry 1]
     set members [scan_nearest [dict get $groups [lindex $group 0]] $x $y]
     lappend ordered {*}$members
     lassign [lindex $members end] inst x y
