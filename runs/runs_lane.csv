@@ -21,3 +21,4 @@ lane_route_07,5_1 global route (75% crossbar input budget; scan ends at pins; st
 lane_route_08,5_1 global route (hold pads on input port paths; 60 rounds; detailed routing stopped in its second pass),-62.8,-349.9,-28.1,0,30636 after the first pass,20454
 lane_route_09,6 final (clock on M4-M5; hold cells free at global route; 8 detailed-routing passes),-80.1,-3130.8,-60.7,0,0,20376
 lane_signoff_01,signoff on 6_final (SIGNOFF FAIL: rtl and gatesim; DRC and IR pass),-80.1,-3131,-17.4,0,pass,20376
+lane_route_10,5_1 global route (arrays mapped before synthesis; detailed route stopped by the kernel at 24.6 GB in pass 2),-28.3,-205.0,-23.5,0,29425,
