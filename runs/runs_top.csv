@@ -20,3 +20,4 @@ wla_top_place_14,3_5 detailed placement trial (crossbar free; held cells; RTL d9
 wla_top_place_15,3_5 detailed placement (one crossbar arbiter; tail-loop region; commit FIFO input stage),-482.7,-99577,-80.9,,,
 wla_top_place_16,3_5 detailed placement (crossbar region at the centre),-509.9,-91834,-70.7,,,
 wla_top_place_17,3_5 detailed placement (shorter arbiter and reservation logic; arbiter packed),-352.5,-119657,-81.7,,,
+wla_top_place_18,3_5 detailed placement (crossbar region at full band height; scan order by slices),-991.5,-69283,-65.4,,,

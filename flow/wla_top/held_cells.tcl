@@ -159,7 +159,7 @@ set centre [expr {([[[lindex $lanes 1] getBBox] xMax] + [[[lindex $lanes 2] getB
 # freely (wla_top_place_14). Both units stand east of the crossbar, towards
 # the commit FIFO that takes their commit entries, and above the flush gather
 # at the south pins.
-set loop_centre [expr {[[[lindex $lanes 2] getBBox] xMin] + [ord::microns_to_dbu 160.0]}]
+set loop_centre [expr {[[[lindex $lanes 2] getBBox] xMin] + [ord::microns_to_dbu 175.0]}]
 hold_in_region tail_loop {^u_control/u_(reserve|sealer)/} $loop_centre 72 108 2000
 
 # Keep the crossbar at the centre
@@ -172,11 +172,15 @@ hold_in_region tail_loop {^u_control/u_(reserve|sealer)/} $loop_centre 72 108 20
 # centre. Spread over 334 um of a region above the tail loop, a bus from the
 # east end to lane 0's pins still ran about 600 um (-352.5 ps,
 # wla_top_place_17), so the region takes the band's height above the flush
-# gather's rows and stays about 150 um wide. It ends four rows below the
-# lanes, whose held MBIST copies take the top row.
+# gather and stays under 200 um wide. The flush pins stand in 60 um at the
+# middle of the south edge, and the gather's output registers and beat
+# select need the 30 um of rows below the region: with 19 um there, they were
+# pushed up to 150 um away and the egress ports missed by up to 991.5 ps
+# (wla_top_place_18). The region ends four rows below the lanes, whose held
+# MBIST copies take the top row.
 set band_rows [expr {([[[lindex $lanes 0] getBBox] yMin] - [$core yMin]) / $row_dbu}]
 lassign [hold_in_region crossbar_centre {^u_datapath/u_xbar/(u_arbiter/|g_lane\\\[\d\\\]\.u_(source|dest)/|xbo_ack)} \
-  $centre 72 [expr {$band_rows - 4 - 72}] 5000] x0 y0 x1 y1
+  $centre 108 [expr {$band_rows - 4 - 108}] 5000] x0 y0 x1 y1
 
 # Pack the arbiter into a block at the middle of that region
 # Inside the region the arbiter still spread over 265 um between the four
