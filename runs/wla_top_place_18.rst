@@ -1,7 +1,7 @@
 Top placement with the crossbar region at the band's full height
 ================================================================
 
-``make -o lane-views top-report`` on commit ``d3c1a0e``'s parent flow change (the RTL of ``0a827f9``; synthesis and floorplan reused from ``wla_top_place_17``, placement only, 18 minutes): the crossbar region is 148 x 52.4 um from 20.5 um above the south edge to four rows below the lanes, the tail loop stands east of it, the commit FIFO's input stage is held beside the FIFO, and the top's scan flops are ordered by 100 um slices.
+``make -o lane-views top-report`` on commit ``5c8b1db`` (the RTL of ``0a827f9``; synthesis and floorplan reused from ``wla_top_place_17``, placement only, 18 minutes): the crossbar region is 148 x 52.4 um from 20.5 um above the south edge to four rows below the lanes, the tail loop stands east of it, the commit FIFO's input stage is held beside the FIFO, and the top's scan flops are ordered by 100 um slices.
 
 Timing of ``3_place.odb`` (``flow/common/report_placed.tcl``, ``constraints/wla_top/func.sdc``, ideal clocks)::
 
