@@ -21,3 +21,4 @@ wla_top_place_15,3_5 detailed placement (one crossbar arbiter; tail-loop region;
 wla_top_place_16,3_5 detailed placement (crossbar region at the centre),-509.9,-91834,-70.7,,,
 wla_top_place_17,3_5 detailed placement (shorter arbiter and reservation logic; arbiter packed),-352.5,-119657,-81.7,,,
 wla_top_place_18,3_5 detailed placement (crossbar region at full band height; scan order by slices),-991.5,-69283,-65.4,,,
+wla_top_place_19,3_5 detailed placement (crossbar region above the flush gather; tail loop east),-437.0,-47276,-64.3,,,
