@@ -172,4 +172,4 @@ Timing of the placed levels changed the lane boundary. These changes were worked
      - The top misses setup by 427.3 ps after placement (``wla_top_place_13``). The worst path runs from lane 3's ``xbo_valid`` pin into lane 0's arbiter copy (``ready[3]``): 238 ps inside the lane's view, nine BUFx6f repeaters over about 850 um of band (about 0.9 ps/um at SS on placement's wire estimate), and five gates, arriving at 1,306 ps against 879 ps required. The buses between the far lanes' crossbar ports miss by up to 366 ps the same way, from a head register below lane 3 over about 850 um to the destination select below lane 0 and lane 0's ``xbi_data`` pins. At this wire speed no path that crosses the whole strip in one cycle meets the 943 ps period, so an arbiter copy below every source and destination cannot close.
      - high
      - One arbiter serves all four sources and destinations and is placed at the band's centre together with the four holding FIFOs. A request runs from a lane's pins to the centre, the head of a holding FIFO drives its bus from the centre to the destinations, and ``xbo_ready`` returns from the centre to the lane's own ready register, each over at most about 420 um. No grant crosses the strip and back, so R1's loop stays closed. Latency, rate and order at the ports are the same as with the copies, cycle for cycle, and the synthesized top falls from 50,085 to 46,203 cells, the crossbar from 16,815 to 12,912.
-     - Every bench run, whose figures are unchanged (63.43 B a cycle, 2.000 grants a cycle, 6 cycles from acknowledgment to release); the top's next placement run
+     - Every bench run, whose figures are unchanged (63.43 B a cycle, 2.000 grants a cycle, 6 cycles from acknowledgment to release). Top placements ``wla_top_place_15`` to ``wla_top_place_19``: left free, the holding FIFOs stayed beside their lanes and the arbiter spread (-482.7 ps); held in a region at the centre, with the arbiter's logic starting at flops and its destination selects beside it, the crossbar's worst path is -161.6 ps (``wla_top_place_19``), so the row stays open
