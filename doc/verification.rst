@@ -36,7 +36,7 @@ The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks
 Mutants
 -------
 
-At the top the sign-off draw catches 29 of 30 mutants and 18 of 20 in control logic (``signoff run --only lock,design,bench,mutants`` on commit ``1decab1``). Its three survivors, a commit-FIFO SRAM write enable, a done pointer reset in lane 1 and the framer's credit, are listed below. The draw changes with the text of the RTL. On the reservation unit's rewrite it caught 29 of 30 and 17 of 20, its survivors outside that unit (the same three and a headroom compare in the flush sequencer). On the arbiter's rewrite it caught 28 of 30 and 18 of 20, with one new survivor in the arbiter's ready logic, listed below. A ``csr_arready`` stuck at 1 survived until the ``registers`` run held a read response while a second read address waited; the response must then keep its own data. The reset register of the release port stage stuck at 1 survived while the bench raised ``rel_ready`` in every core reset, because the port then drained on its own. The ``resets`` run now holds ``rel_ready`` low from a waiting release through a core reset. The lane's draw catches 26 of 30 and 19 of 20 (the same command on commit ``a956db0``). The survivors below change nothing that the specification makes visible at the ports:
+At the top the sign-off draw catches 29 of 30 mutants and 18 of 20 in control logic (``signoff run --only lock,design,bench,mutants`` on commit ``1decab1``). Its three survivors, a commit-FIFO SRAM write enable, a done pointer reset in lane 1 and the framer's credit, are listed below. The draw changes with the text of the RTL. On commit ``0a827f9``, with the reservation unit's and the arbiter's rewrites, it catches 28 of 30 and 17 of 20. Its survivors are the same three, a headroom compare in the flush sequencer and a term of the arbiter's ready logic, all listed below. A ``csr_arready`` stuck at 1 survived until the ``registers`` run held a read response while a second read address waited; the response must then keep its own data. The reset register of the release port stage stuck at 1 survived while the bench raised ``rel_ready`` in every core reset, because the port then drained on its own. The ``resets`` run now holds ``rel_ready`` low from a waiting release through a core reset. The lane's draw catches 26 of 30 and 19 of 20 (the same command on commit ``a956db0``). The survivors below change nothing that the specification makes visible at the ports:
 
 - A wrong reset value in a crossbar destination register gives one valid pulse while the lane behind it is still held in reset, so the lane drops it.
 - A commit-FIFO SRAM write enable stuck at 1 turns each refill read into a write. The macro still returns the old word, and the word it clears has already been read.
