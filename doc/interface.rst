@@ -34,7 +34,7 @@ Clocks and resets
      - Active-low TAP reset, asynchronous.
    * - ``scan_en``, ``test_mode``
      - in
-     - Scan shift enable and test mode. Both must be low in functional operation.
+     - Scan shift enable and test mode. Both must be low in functional operation. Each must settle at least one shift period (5 ns) before the next ``core_clk`` or ``cfg_clk`` edge that uses it, because the block times them to that bound and not to the functional period.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - Eight scan chains. Each runs through lanes 0 to 3 and then the top's own flops.

@@ -222,3 +222,31 @@ set depth [pack_cells $stage_cells [expr {$sram_west - [ord::microns_to_dbu 60.0
   [expr {$sram_west - [ord::microns_to_dbu 30.0]}] [expr {[$core yMin] + 180 * $row_dbu}] 0.5]
 puts [format "Held cells: %d commit FIFO input stage cells in 30.00 x %.2f um beside the FIFO" \
   [llength $stage_cells] [ord::dbu_to_microns $depth]]
+
+# Hold the flush sequencer's registers beside the gather's control
+# The gather frees a slot in the cycle its beat goes, and the sequencer issues
+# into that slot in the same cycle, so the gather's lane and slot state, the
+# release decode and the sequencer's issue logic form one cycle. Left free,
+# the gather's control stood west of the crossbar region and the sequencer
+# east of it, 186 um apart (-437.0 ps, wla_top_place_19). Both sets of
+# registers go into one block west of the region, where the gather's control
+# stood. The segment length queue and the read request registers stay free,
+# since a register stage lies on each side of them.
+set flush_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^u_datapath/u_flush_seq/(?!g_queue|flr_)} $name] ||
+      [regexp {^u_datapath/u_flush_gather/(active|arrive_|beats_left|extra|first_beat|fresh|full|whole|issue_slot|read_slot|lane|offset|tail_open|units|next_start)} $name]} {
+    lappend flush_cells $inst
+  }
+}
+if {[llength $flush_cells] < 150 || [llength $flush_cells] > 300} {
+  utl::error FLW 10 "flush control: [llength $flush_cells] registers found, 150 to 300 expected"
+}
+set depth [pack_cells $flush_cells [expr {$x0 - [ord::microns_to_dbu 45.0]}] \
+  [expr {$x0 - [ord::microns_to_dbu 15.0]}] [expr {$y0 + [ord::microns_to_dbu 16.0]}] 0.5]
+puts [format "Held cells: %d flush control registers in 30.00 x %.2f um west of the crossbar region" \
+  [llength $flush_cells] [ord::dbu_to_microns $depth]]
