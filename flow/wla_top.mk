@@ -58,9 +58,10 @@ top-report: top-detail-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
 	  REPORT_ODB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=constraints/wla_top/func.sdc
 
-# Global-route congestion of the placed band (takes longer than the placement)
-top-congestion: top-place
+# Global-route congestion of the placed band (about 25 minutes)
+top-congestion: top-detail-place
 	openroad -no_init -exit -threads 4 flow/wla_top/congestion.tcl
+	python3 flow/wla_top/congestion_map.py $(TOP_BUILD)/reports/asap7/wla_top/base/3_congestion.rpt --band-top 100.98
 
 # Constraints, macros and supplies of the placed top
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift and capture
@@ -83,7 +84,7 @@ top-image: top-place
 	openroad -python -exit flow/wla_top/image.py $(TOP_RESULTS)/3_3_place_gp.odb runs/wla_top_place.png
 
 # Back-end stages
-TOP_BACKEND = flow/wla_top/backend.mk flow/wla_top/cts.tcl flow/wla_top/global_route.tcl
+TOP_BACKEND = flow/wla_top/backend.mk flow/wla_top/cts.tcl flow/wla_top/clock_trunk.tcl flow/wla_top/global_route.tcl
 
 .PHONY: top-cts top-global-route top-route
 

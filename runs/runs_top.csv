@@ -22,3 +22,10 @@ wla_top_place_16,3_5 detailed placement (crossbar region at the centre),-509.9,-
 wla_top_place_17,3_5 detailed placement (shorter arbiter and reservation logic; arbiter packed),-352.5,-119657,-81.7,,,
 wla_top_place_18,3_5 detailed placement (crossbar region at full band height; scan order by slices),-991.5,-69283,-65.4,,,
 wla_top_place_19,3_5 detailed placement (crossbar region above the flush gather; tail loop east),-437.0,-47276,-64.3,,,
+wla_top_place_20,3_5 detailed placement (flush control registers held together; scan_en bounded in the flow),-160.4,-14600,-62.0,,,
+wla_top_grt_02,global route study of wla_top_place_19 (8 rounds),,,,62313,,
+wla_top_place_21,3_5 detailed placement (99.9 um band; 1208 x 241.38 um outline; regions sized by fill),-1392.8,-43678,-53.2,,,
+wla_top_cts_03,4_1 clock tree and repair on wla_top_place_21 (stopped on DPL-0033),-933.9,-82376,-26.9,,,
+wla_top_place_22,3_5 detailed placement trial (commit-FIFO SRAMs under lane 3 in the taller band),-209.1,-21547,-52.5,,,
+wla_top_place_23,3_5 detailed placement (taller band; SRAMs under lane 3; commit FIFO MBIST copy held),-362.5,-77494,-52.6,,,
+wla_top_grt_03,global route study of wla_top_place_23 (8 rounds),,,,260,,

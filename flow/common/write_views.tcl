@@ -30,12 +30,12 @@ read_db $::env(VIEW_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
-# Take extracted parasitics where the block is routed, else estimate them
-# from placement with the clocks propagated through the built tree
+# Propagate the clocks through the built tree, with extracted parasitics
+# where the block is routed, else estimated from placement
+set_propagated_clock [all_clocks]
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
 } else {
-  set_propagated_clock [all_clocks]
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }

@@ -68,6 +68,7 @@ def main():
     top_pdn = read("flow/wla_top/pdn.tcl")
     core = setting(top_config, "CORE_AREA", "flow/wla_top/config.mk")
     channel = tcl_number(top_floorplan, "channel", "flow/wla_top/floorplan.tcl")
+    row_offset = tcl_number(top_floorplan, "row_offset", "flow/wla_top/floorplan.tcl")
     m7 = stripe(top_pdn, "top", "M7", "flow/wla_top/pdn.tcl")
 
     # Read the lane's outline and M6 pins
@@ -80,7 +81,7 @@ def main():
     height = die[3] - die[1]
 
     # Place the lane as the top's floorplan does, along the north edge of the core
-    origin_x = core[0] + args.lane * (width + channel)
+    origin_x = core[0] + row_offset + args.lane * (width + channel)
     origin_y = core[3] - height
     print(f"ir sources: lane {args.lane} at ({origin_x:.3f}, {origin_y:.3f}) um in the top")
 

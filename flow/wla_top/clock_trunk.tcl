@@ -19,15 +19,30 @@ foreach region [$block getRegions] {
   lappend ::clock_obstacles {*}[$region getBoundaries]
 }
 
-# Find the row that holds x y (dbu)
+# Note the tap cells by row, which the clock buffers must not cover
+set ::tap_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend ::tap_rows [$box yMin] $box
+  }
+}
+
+# Find the row that holds x y (dbu), or the nearest one north of it
+# The pin channels between the commit-FIFO SRAMs have no rows, and a tap
+# landed in one (wla_top_cts_04).
 proc row_at {x y} {
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      return $row
+  set rows [[ord::get_db_block] getRows]
+  set top [[[ord::get_db_block] getCoreArea] yMax]
+  for {set probe $y} {$probe < $top} {incr probe [ord::microns_to_dbu 0.27]} {
+    foreach row $rows {
+      set box [$row getBBox]
+      if {$x >= [$box xMin] && $x < [$box xMax] && $probe >= [$box yMin] && $probe < [$box yMax]} {
+        return $row
+      }
     }
   }
-  utl::error FLW 760 "No row at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um for a clock buffer."
+  utl::error FLW 760 "No row at or north of [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um for a clock buffer."
 }
 
 # Place a clock buffer near x y (um), drive it from input and return its output net
@@ -43,7 +58,10 @@ proc clock_buffer {name x y input} {
     }
   }
 
-  # Snap to a site, a row further north while another clock buffer is there
+  # Snap to a site, a row further north while another clock buffer is there,
+  # and east past a tap cell
+  # Legalization leaves fixed cells where they are, and a buffer on a tap
+  # failed the placement check after the tree (wla_top_cts_03).
   set site [ord::microns_to_dbu 0.054]
   set x [expr {(($x - [$master getWidth] / 2) / $site) * $site}]
   set row [row_at $x $y]
@@ -56,6 +74,15 @@ proc clock_buffer {name x y input} {
       if {[$box yMin] == $y && $x < [$box xMax] && $x + [$master getWidth] > [$box xMin]} {
         set taken 1
         set row [row_at $x [expr {$y + [$master getHeight]}]]
+      }
+    }
+    if {!$taken && [dict exists $::tap_rows $y]} {
+      foreach box [dict get $::tap_rows $y] {
+        if {$x < [$box xMax] && $x + [$master getWidth] > [$box xMin]} {
+          set x [expr {(([$box xMax] - [[[ord::get_db_block] getCoreArea] xMin] + $site - 1) / $site) * $site \
+            + [[[ord::get_db_block] getCoreArea] xMin]}]
+          set taken 1
+        }
       }
     }
   }

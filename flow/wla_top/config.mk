@@ -31,8 +31,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WLA_LANE_VIEWS)/wla_lane_FF.lib $
 
 # Floorplan
 # The outline is derived in flow/wla_top/floorplan.tcl from the lane size and the band.
-export DIE_AREA = 0 0 1088.0 214.38
-export CORE_AREA = 2.16 1.08 1085.84 213.30
+export DIE_AREA = 0 0 1208.0 241.38
+export CORE_AREA = 2.16 1.08 1205.84 240.30
 export FOOTPRINT_TCL = flow/wla_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -1,12 +1,14 @@
-# Band congestion after global placement
+# Band congestion after detailed placement
 
-read_db build/wla_top/results/asap7/wla_top/base/3_3_place_gp.odb
+read_db build/wla_top/results/asap7/wla_top/base/3_place.odb
 set block [ord::get_db_block]
 
-# Route as the flow will
+# Route as the flow will, with eight rounds against overflow
+# Each round takes about three minutes at four threads, and the flow's sixty would take hours
+# on a band that does not fit.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -congestion_iterations 8 \
   -congestion_report_file build/wla_top/reports/asap7/wla_top/base/3_congestion.rpt
 
 # Count the nets that cross the band's centre line on each layer

@@ -12,8 +12,8 @@
 #   - the release port stage, in the channel's top rows at the rel_* pins,
 #   - the band's release group registers, halfway along the release path.
 # They are placed FIRM through global placement, and flow/wla_top/scan_stitch.tcl
-# hands them back to the legalizer. Fences can't serve here, because global
-# placement counts the commit-FIFO SRAMs' area inside every region.
+# hands them back to the legalizer. Exclusive regions would take the rows
+# around such small groups from every other cell.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -44,12 +44,15 @@ proc pack_cells {insts west east top {fill 1.0}} {
 
 # Collect the held groups by instance name (the names escape brackets)
 set copies {{} {} {} {}}
+set fifo_copy {}
 set port_cells {}
 set group_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^(?:u_mbist/g_copy|g_lane_reset)\\\[(\d)\\\]\.} $name -> lane] && $lane < 4} {
     lset copies $lane [concat [lindex $copies $lane] [list $inst]]
+  } elseif {[string match {u_mbist/g_copy\\\[4\\\].*} $name]} {
+    lappend fifo_copy $inst
   } elseif {[string match u_release_port/* $name]} {
     lappend port_cells $inst
   } elseif {[regexp {^u_control/u_release/group_(tag|valid)} $name]} {
@@ -106,32 +109,31 @@ puts [format "Held cells: %d release group registers in %.2f um under lane 2" \
   [llength $group_cells] [ord::dbu_to_microns $depth]]
 
 # Put a group of cells into an exclusive region centred on x (dbu)
-# Global placement counts the commit-FIFO SRAMs' area inside every region,
-# so a region holds that area and twice its members' area, at the height
-# given in rows from the first row given.
-proc hold_in_region {name pattern centre first rows minimum} {
+# The region's width gives its members the fill asked for, at the height
+# given in rows from the first row given. The two regions below keep the
+# sizes of wla_top_place_20, in which the members filled 21% and 32% of them.
+# Global placement also counted the keep-out above the commit-FIFO SRAMs
+# inside every region then, and stopped with GPL-0301 once the taller band
+# doubled that keep-out, so the floorplan no longer has one.
+proc hold_in_region {name pattern centre first rows fill minimum} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set site [ord::microns_to_dbu 0.054]
   set row [ord::microns_to_dbu 0.27]
   set members {}
   set area 0
-  set sram_area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp $pattern [$inst getName]]} {
       lappend members $inst
       set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    } elseif {[$master getName] eq "fakeram_256x64"} {
-      set box [$inst getBBox]
-      set sram_area [expr {$sram_area + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
     }
   }
   if {[llength $members] < $minimum} {
     utl::error FLW 8 "$name: only [llength $members] cells found"
   }
   set height [expr {$rows * 0.27}]
-  set width [expr {($sram_area + 2 * $area) / $height}]
+  set width [expr {$area / ($fill * $height)}]
   set x0 [expr {$centre - [ord::microns_to_dbu [expr {$width / 2}]]}]
   set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site) * $site}]
   set x1 [expr {$x0 + (([ord::microns_to_dbu $width] + $site - 1) / $site) * $site}]
@@ -160,7 +162,7 @@ set centre [expr {([[[lindex $lanes 1] getBBox] xMax] + [[[lindex $lanes 2] getB
 # the commit FIFO that takes their commit entries, and above the flush gather
 # at the south pins.
 set loop_centre [expr {[[[lindex $lanes 2] getBBox] xMin] + [ord::microns_to_dbu 175.0]}]
-hold_in_region tail_loop {^u_control/u_(reserve|sealer)/} $loop_centre 72 108 2000
+hold_in_region tail_loop {^u_control/u_(reserve|sealer)/} $loop_centre 72 108 0.21 2000
 
 # Keep the crossbar at the centre
 # Left free, each holding FIFO stayed beside its lane, where its 265 input
@@ -171,16 +173,17 @@ hold_in_region tail_loop {^u_control/u_(reserve|sealer)/} $loop_centre 72 108 20
 # (-509.9 ps, wla_top_place_16), and the lanes' xbi_* wires then start at the
 # centre. Spread over 334 um of a region above the tail loop, a bus from the
 # east end to lane 0's pins still ran about 600 um (-352.5 ps,
-# wla_top_place_17), so the region takes the band's height above the flush
-# gather and stays under 200 um wide. The flush pins stand in 60 um at the
+# wla_top_place_17), so the region stands above the flush gather, 42.66 um
+# (158 rows) high and under 200 um wide. The flush pins stand in 60 um at the
 # middle of the south edge, and the gather's output registers and beat
 # select need the 30 um of rows below the region: with 19 um there, they were
 # pushed up to 150 um away and the egress ports missed by up to 991.5 ps
-# (wla_top_place_18). The region ends four rows below the lanes, whose held
-# MBIST copies take the top row.
-set band_rows [expr {([[[lindex $lanes 0] getBBox] yMin] - [$core yMin]) / $row_dbu}]
+# (wla_top_place_18). The band's rows above the region are left to the wires
+# that pass it on their way to the lanes' pins: with the region up to the
+# lanes, global routing overflowed where it met lanes 1 and 2
+# (wla_top_grt_02).
 lassign [hold_in_region crossbar_centre {^u_datapath/u_xbar/(u_arbiter/|g_lane\\\[\d\\\]\.u_(source|dest)/|xbo_ack)} \
-  $centre 108 [expr {$band_rows - 4 - 108}] 5000] x0 y0 x1 y1
+  $centre 108 158 0.32 5000] x0 y0 x1 y1
 
 # Pack the arbiter into a block at the middle of that region
 # Inside the region the arbiter still spread over 265 um between the four
@@ -230,23 +233,39 @@ puts [format "Held cells: %d commit FIFO input stage cells in 30.00 x %.2f um be
 # the gather's control stood west of the crossbar region and the sequencer
 # east of it, 186 um apart (-437.0 ps, wla_top_place_19). Both sets of
 # registers go into one block west of the region, where the gather's control
-# stood. The segment length queue and the read request registers stay free,
-# since a register stage lies on each side of them.
+# stood. The segment length queue and its clock gates join them, because both
+# of the sequencer's pointers read it in the cycle that uses it: left free, it
+# stood apart and the pointers' paths missed by 362.5 ps (wla_top_place_23).
+# The read request registers stay free, since they only pass a stripe on to
+# the lanes.
 set flush_cells {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} {
     continue
   }
   set name [$inst getName]
-  if {[regexp {^u_datapath/u_flush_seq/(?!g_queue|flr_)} $name] ||
+  if {[regexp {^u_datapath/u_flush_seq/(?!flr_)} $name] ||
       [regexp {^u_datapath/u_flush_gather/(active|arrive_|beats_left|extra|first_beat|fresh|full|whole|issue_slot|read_slot|lane|offset|tail_open|units|next_start)} $name]} {
     lappend flush_cells $inst
   }
 }
-if {[llength $flush_cells] < 150 || [llength $flush_cells] > 300} {
-  utl::error FLW 10 "flush control: [llength $flush_cells] registers found, 150 to 300 expected"
+if {[llength $flush_cells] < 300 || [llength $flush_cells] > 400} {
+  utl::error FLW 10 "flush control: [llength $flush_cells] registers found, 300 to 400 expected"
 }
 set depth [pack_cells $flush_cells [expr {$x0 - [ord::microns_to_dbu 45.0]}] \
   [expr {$x0 - [ord::microns_to_dbu 15.0]}] [expr {$y0 + [ord::microns_to_dbu 16.0]}] 0.5]
 puts [format "Held cells: %d flush control registers in 30.00 x %.2f um west of the crossbar region" \
   [llength $flush_cells] [ord::dbu_to_microns $depth]]
+
+# Hold the commit FIFO's MBIST copy beside its SRAMs
+# Left free, its control logic stood apart from its own registers, and the
+# path from the MBIST reset register crossed the strip twice (-1,392.8 ps,
+# wla_top_place_21). Its broadcast registers take the controller's outputs
+# from the west end in a cycle of their own.
+if {[llength $fifo_copy] < 20} {
+  utl::error FLW 11 "commit FIFO MBIST copy: only [llength $fifo_copy] cells found"
+}
+set depth [pack_cells $fifo_copy [expr {$sram_west - [ord::microns_to_dbu 28.0]}] \
+  [expr {$sram_west - [ord::microns_to_dbu 2.0]}] [expr {[$core yMin] + 150 * $row_dbu}] 0.5]
+puts [format "Held cells: %d commit FIFO MBIST copy cells in 26.00 x %.2f um beside the FIFO" \
+  [llength $fifo_copy] [ord::dbu_to_microns $depth]]

@@ -221,11 +221,3 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Scan stitch: $handed held cells handed back to the legalizer"
-
-# Lift the keep-out over the commit-FIFO SRAMs
-# It served global placement. The legalizer treats the rows under a hard
-# blockage as missing, and then fails its check on the taps that stand
-# there (DPL-0004 on 342 taps and end caps, wla_top_place_09).
-foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
