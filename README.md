@@ -4,11 +4,11 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![placed top](runs/wla_top_place.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane was routed and written to GDS once (`lane_route_09`); its first sign-off run (`SIGNOFF FAIL`) passed routing, LVS, DRC, IR drop, equivalence, grid, power and mutants. Its two function failures are traced and fixed in the flow and the testbench (register arrays mapped before synthesis, assertions held until the first reset), and the lane rebuilt with them reaches global route with no overflow (`lane_route_10`); its detailed route has still to run. The top's crossbar is now one arbiter at the band's centre (design review E7), and the top is placed through detailed placement with ideal clocks, still short of its setup target. Neither level has a routed database from the current RTL, a GDS from it or a full sign-off run.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane is routed from the current RTL and flow with no violations and has a GDS (`lane_route_11`). Its full sign-off run (`lane_signoff_02`) passes every check except slack, clocks and electrical, which stay open in `signoff/pending` for the lane's ECO stage. The top's band was too thin for the nets that cross it; it is now 99.9 um high in a 1,208.0 x 241.38 um outline, where a global route of the placed top leaves 260 of overflow (`wla_top_grt_03`). The top is placed but misses setup, and it has no clock tree, routing, GDS or sign-off run yet.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`), on the RTL of commit `ae211c9` for the top and `a956db0` for the lane unless the row says otherwise. Rows that name a later commit or run take their figures from there. The design is not signed off: no level has been routed from the current RTL, so every layout target is still open.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and the top's placement figures from `wla_top_place_20` to `wla_top_place_23` (commits `bbaa12f` and `48d4625`). The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -20,20 +20,22 @@ Figures come from the runs named in the last column (records in `runs/`), on the
 | Mutants, all and control (lane) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95%) | `signoff --only lock,design,bench,mutants` on `b1243e1` (testbench with assertions held until reset) |
 | Mutants, all and control (top) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85%) | `signoff --only lock,design,bench,mutants` on `0a827f9` |
 | Coverage, lines and branches | 90% each | top 99.0% and 96.1%, lane 100% and 100%, before the release port stage | `signoff --only coverage` on the RTL of `394cd90` |
-| MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models; not run on a netlist | bench run `mbist` |
-| Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,110 | `signoff --only lock,size`, lane |
+| MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models, and in the gate-level runs with the lane's final netlist in all four lane places (`lane_signoff_02`); the top has no final netlist yet | bench run `mbist`, `lane_signoff_02` |
+| Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 (one crossbar arbiter, design review E7) | `signoff --only lock,size`, top, on `0a827f9` |
-| Lane setup WNS at SS | no worse than -47 ps at placement | 5.8 ps after the clock tree and -28.3 ps at global route (`lane_route_10`); routed -80.1 ps on 159 endpoints in `u_done` on the earlier netlist (`lane_route_09`, `lane_signoff_01`) | `lane_route_10`, `lane_signoff_01` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -437.0 ps after detailed placement (ideal clocks, TNS -47,276 ps), **missed**: the flush gather's lane register into the flush sequencer across the crossbar region; the crossbar itself -161.6 ps, the tail loop, commit FIFO and release pass; FF setup passes | `wla_top_place_19` on the RTL of `0a827f9` |
+| Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | routed -40.1 ps on 90 of 24,579 endpoints in `u_done`, open for the ECO stage | `lane_route_11`, `lane_signoff_02` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -160.4 ps in the 72.9 um band (`wla_top_place_20`, TNS -14,600 ps); in the 99.9 um band -209.1 ps (`wla_top_place_22`) and -362.5 ps (`wla_top_place_23`, the flush sequencer's length queue apart from its pointers), **missed** | `wla_top_place_20` to `wla_top_place_23` |
 | Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
+| Lane equivalence, RTL against final netlist, gate-level bench | pass | pass (33 of 36,669 compare points on random cycles) and 24 gate-level runs pass | `lane_signoff_02` |
+| Band capacity of the top (design review E6) | routable | 260 of overflow after eight rounds, all in the release channel, 3,815 nets across the centre at 81% of the band's tracks | `wla_top_grt_03` |
 | SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
-| Hold at FF and SS | no violation | lane -23.5 ps at SS and -17.0 ps at FF at global route (`lane_route_10`); -17.4 and -11.5 ps on 10 crossbar inputs routed on the earlier netlist (`lane_signoff_01`), **missed**; top not judged | `lane_route_10`, `lane_signoff_01` |
+| Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top not judged | `lane_signoff_02` |
 | Core clock skew across the hierarchy | at most 100 ps | 105.5 ps at SS and 116.0 ps at FF with the top's trunk, before repair and routing, **missed** (the lane's own tree spans 115 ps at FF); the stock tree builder gave 200 to 500 ps | `top_cts_02`, `top_cts_01` |
-| Static IR drop at virus power, top and lane | 1.7% and 0.7% | lane passes in sign-off, fed at the top's M7 landing points (36.0 mW); top not run | `lane_signoff_01` |
-| Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass in sign-off; slew over 200 ps on 390 pins; top not routed | `lane_signoff_01` |
-| Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both synthesized netlists | `make check-fourstate-rtl` and the netlist targets |
+| Static IR drop at virus power, top and lane | 1.7% and 0.7% | lane 0.54% (VDD) and 0.30% (VSS), fed at the top's 624 M7 landing points a rail (36.07 mW, SRAM power an estimate); top not run | `lane_signoff_02` |
+| Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; data slew over 200 ps on 323 pins at SS, `scan_out` without port buffers, **missed**; top: global route study leaves 260 of overflow in the 99.9 um band, not routed | `lane_signoff_02`, `wla_top_grt_03` |
+| Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both current synthesized netlists | `make check-fourstate-rtl`, `check-fourstate-top-netlist`, `check-fourstate-both-netlists` |
 
-`WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,088.0 x 214.38 um (aspect ratio 5.08) with a 72.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. These are trial figures; the RTL is not frozen.
+`WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,208.0 x 241.38 um (aspect ratio 5.00) with a 99.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. These are trial figures; the RTL is not frozen.
 
 ## Using the repository
 
@@ -82,13 +84,17 @@ Closed:
 - Top placement: the crossbar and the tail loop stand in exclusive regions at the centre, the arbiter is packed at the middle of its region, and small groups (MBIST copies, release stages, the commit FIFO's input stage) are held where their wires end (`flow/wla_top/held_cells.tcl`, `wla_top_place_14` to `wla_top_place_19`). The reservation unit, sealer and arbiter have shallower logic in the same cycles, and the commit entries take a register stage before the FIFO.
 - The release is split into the band's unit and a port stage at the `rel_*` pins, joined by a credit loop, so every wire down the channel starts at a register and ends at a register input; the release takes 6 cycles and the band side passes with 219.9 ps to spare (`wla_top_place_12`, bench).
 - Each crossbar source bus is driven straight from the head register of its holding FIFO (design review E5, 196 ps gained on the crossing path in `wla_top_place_12`).
-- The final netlist's register names follow the RTL (register arrays mapped before synthesis) and the bench's assertions wait for the first core reset; on the earlier routed netlists all 24 gate-level runs pass in a trial, and the new lane synthesis passes the rtl check in a trial.
+- The lane is routed from the current RTL and flow with no violations (`lane_route_11`), and its sign-off run passes the rtl, gate-level, corner, equivalence, LVS, DRC, IR, routing, crossing and mutant checks (`lane_signoff_02`, figures in `runs/signoff.csv`). Its views for the top are written from the routed database, one corner a session. The scan shift check passes on the final netlist.
+- The top's band is sized from a global route: 99.9 um in a 1,208.0 x 241.38 um 5:1 outline, where the placed top leaves 260 of overflow against 62,313 in the 72.9 um band (`wla_top_grt_02`, `wla_top_grt_03`, design review E6).
+- The flow times `scan_en` and `test_mode` against one shift period, so that timing-driven placement no longer follows the scan-enable net (`wla_top_place_20`).
 - Lane scan chains start and end at the flops nearest their pins, and the lane's input port paths get hold pads after the tree (`lane_route_08`). Global routing keeps the lane's clock on M4 and M5 and repairs hold with the hold cells (`lane_route_09`).
-- CI runs the function steps beside the flow steps; on a clean clone of `a7902e3` with an empty HOME it passed all 8 steps in about 45 minutes at 6 and 2 threads.
+- CI runs the function steps beside the flow steps. Its last run on `d4417b5` passed in 3,136 s (52 minutes), above the 20 minutes aimed at. By the stage logs of local runs, the lane flow through its clock tree, which the top's synthesis waits for, takes about 33 minutes of it.
 
 Open, with the next work:
-- Top timing at detailed placement (-437.0 ps, TNS -47,276 ps, `wla_top_place_19`): the flush sequencer must stand beside the gather's output stage under the crossbar region, the destination selects reach lane 3's pins at -161.6 ps and the gather slots take lane 3's flush links at -119.6 ps.
-- The band's capacity with the crossbar at the centre is not measured: a global route of `wla_top_place_16` was stopped unfinished after 2 h 20 min (design review E6).
-- The lane rebuilt from the current RTL and flow stands at global route with no overflow (`lane_route_10`); its detailed route was ended by the kernel for memory while a second detailed route ran beside it, so the two must run one at a time. `make lane-route` resumes from the global route (about 3 h 40 min at 8 threads in `lane_route_09`). Then the lane needs its ECO stage (slew, setup, hold, port buffers on `scan_out`) and a full sign-off run with `--record`.
-- The top's clock trunk balances the hierarchy to 105.5 ps at SS before repair (`top_cts_02`); its repair stage has not completed, and the `scan_en` tree must come first. The top has no GDS or sign-off run; `signoff/pending` lists each miss.
+- Top timing at detailed placement in the new band (`wla_top_place_23`, -362.5 ps): the flush sequencer's segment length queue now joins its pointers in the held block, and the scoreboard and release paths, which move by more than 100 ps between runs, need a hold of their own. The crossbar paths into the lanes read 130 to 160 ps short before repair.
+- The top's clock tree and repair stage has not completed on a legal placement (`wla_top_cts_03` stopped on two trunk buffers over tap cells, since fixed), so the top has no routed database, GDS or sign-off run. Its global route after the tree must confirm the band and clear the 260 of overflow in the release channel.
+- The lane's ECO stage (slew on the `scan_en` tree and the framer's gated clocks, `scan_out` port buffers, setup in `u_done`, hold on `xbi_row`, five port registers' skew) is written but has not been run on `lane_route_11`; `signoff/pending` lists each miss with its figure.
+- The top still reads the lane's views after its clock tree; a top built on the routed lane's views starts again from synthesis.
+- Core clock skew across the hierarchy was last read before repair and routing (105.5 ps at SS, `top_cts_02`).
+- CI takes 52 minutes against the 20 aimed at.
 - Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in `signoff/wla_top.toml` and has been run by hand only.
