@@ -29,3 +29,6 @@ wla_top_cts_03,4_1 clock tree and repair on wla_top_place_21 (stopped on DPL-003
 wla_top_place_22,3_5 detailed placement trial (commit-FIFO SRAMs under lane 3 in the taller band),-209.1,-21547,-52.5,,,
 wla_top_place_23,3_5 detailed placement (taller band; SRAMs under lane 3; commit FIFO MBIST copy held),-362.5,-77494,-52.6,,,
 wla_top_grt_03,global route study of wla_top_place_23 (8 rounds),,,,260,,
+wla_top_place_24,3_5 detailed placement trial (flush sequencer's length queue in the held block),-349.0,-79548,-54.4,,,
+wla_top_cts_04,4_1 clock tree and repair on wla_top_place_23,-219.3,-136993,-25.1,,,
+wla_top_grt_04,5_1 global route after wla_top_cts_04 (stopped in round 6 of 60; clock nets of the gather's slot gates over M6),,,,324754,,

@@ -34,3 +34,5 @@ Timing of ``3_place.odb`` (``flow/common/report_placed.tcl``, ``constraints/wla_
 The MBIST path passes, but this placement is worse than the trial with the same floorplan. The sequencer's issue and egress pointers read the segment length queue in the cycle that uses it, and the queue, left out of the flush control block, now stood apart from both (-362.5 ps). The queue and its clock gates join the block for the next run (334 registers, ``flow/wla_top/held_cells.tcl``). The scoreboard and release paths move by more than 100 ps between runs of nearly the same floorplan, so they need a hold of their own as well; that is not done yet.
 
 The global route of this placement is recorded in ``wla_top_grt_03`` and its clock tree in ``wla_top_cts_04``.
+
+A trial with the queue in the block (``wla_top_place_24``, in a work folder of its own from this run's floorplan) read -349.0 ps and TNS -79,548 ps with 1,349 endpoints below -47 ps. The queue no longer limits, but the same paths stay about 250 ps short (the gather's lane register into the sequencer's stripe and count, -260.6 ps), and the release flags into the commit FIFO's refill moved apart instead (-349.0 ps), with the commit entries into the bank heads at -248.8 ps. In the taller band the release, scoreboard and commit FIFO drift between runs, and the flush gather's control and beat select stand apart from the held block, so these groups need regions of their own.

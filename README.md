@@ -24,12 +24,12 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 (one crossbar arbiter, design review E7) | `signoff --only lock,size`, top, on `0a827f9` |
 | Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | routed -40.1 ps on 90 of 24,579 endpoints in `u_done`, open for the ECO stage | `lane_route_11`, `lane_signoff_02` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -160.4 ps in the 72.9 um band (`wla_top_place_20`, TNS -14,600 ps); in the 99.9 um band -209.1 ps (`wla_top_place_22`) and -362.5 ps (`wla_top_place_23`, the flush sequencer's length queue apart from its pointers), **missed** | `wla_top_place_20` to `wla_top_place_23` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -160.4 ps in the 72.9 um band (`wla_top_place_20`, TNS -14,600 ps); in the 99.9 um band -209.1 ps (`wla_top_place_22`) and -362.5 ps (`wla_top_place_23`, the flush sequencer's length queue apart from its pointers), **missed**; after the clock tree and repair -219.3 ps on 2,435 endpoints (`wla_top_cts_04`) | `wla_top_place_20` to `wla_top_place_23` |
 | Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
 | Lane equivalence, RTL against final netlist, gate-level bench | pass | pass (33 of 36,669 compare points on random cycles) and 24 gate-level runs pass | `lane_signoff_02` |
 | Band capacity of the top (design review E6) | routable | 260 of overflow after eight rounds, all in the release channel, 3,815 nets across the centre at 81% of the band's tracks | `wla_top_grt_03` |
 | SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
-| Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top not judged | `lane_signoff_02` |
+| Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top -25.1 ps at FF after repair, at a lane's record input (`wla_top_cts_04`) | `lane_signoff_02` |
 | Core clock skew across the hierarchy | at most 100 ps | 105.5 ps at SS and 116.0 ps at FF with the top's trunk, before repair and routing, **missed** (the lane's own tree spans 115 ps at FF); the stock tree builder gave 200 to 500 ps | `top_cts_02`, `top_cts_01` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | lane 0.54% (VDD) and 0.30% (VSS), fed at the top's 624 M7 landing points a rail (36.07 mW, SRAM power an estimate); top not run | `lane_signoff_02` |
 | Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; data slew over 200 ps on 323 pins at SS, `scan_out` without port buffers, **missed**; top: global route study leaves 260 of overflow in the 99.9 um band, not routed | `lane_signoff_02`, `wla_top_grt_03` |
@@ -92,7 +92,7 @@ Closed:
 
 Open, with the next work:
 - Top timing at detailed placement in the new band (`wla_top_place_23`, -362.5 ps): the flush sequencer's segment length queue now joins its pointers in the held block, and the scoreboard and release paths, which move by more than 100 ps between runs, need a hold of their own. The crossbar paths into the lanes read 130 to 160 ps short before repair.
-- The top's clock tree and repair stage has not completed on a legal placement (`wla_top_cts_03` stopped on two trunk buffers over tap cells, since fixed), so the top has no routed database, GDS or sign-off run. Its global route after the tree must confirm the band and clear the 260 of overflow in the release channel.
+- The top's clock tree and repair complete on `wla_top_place_23` with setup at -219.3 ps (SS, 2,435 endpoints) and hold at -25.1 ps (FF) (`wla_top_cts_04`). The flow's global route after the tree was stopped in round 6 of 60 (`wla_top_grt_04`): the trunk script copies the flush gather's 32 slot clock gates up to seven times each, and their trees pile onto M6, the only horizontal layer that clock nets may use. The top has no routed database, GDS or sign-off run.
 - The lane's ECO stage (slew on the `scan_en` tree and the framer's gated clocks, `scan_out` port buffers, setup in `u_done`, hold on `xbi_row`, five port registers' skew) is written but has not been run on `lane_route_11`; `signoff/pending` lists each miss with its figure.
 - The top still reads the lane's views after its clock tree; a top built on the routed lane's views starts again from synthesis.
 - Core clock skew across the hierarchy was last read before repair and routing (105.5 ps at SS, `top_cts_02`).
