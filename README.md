@@ -93,7 +93,7 @@ Closed:
 Open, with the next work:
 - Top timing at detailed placement in the new band (`wla_top_place_23`, -362.5 ps): the flush sequencer's segment length queue now joins its pointers in the held block, and the scoreboard and release paths, which move by more than 100 ps between runs, need a hold of their own. The crossbar paths into the lanes read 130 to 160 ps short before repair.
 - The top's clock tree and repair complete on `wla_top_place_23` with setup at -219.3 ps (SS, 2,435 endpoints) and hold at -25.1 ps (FF) (`wla_top_cts_04`). The flow's global route after the tree was stopped in round 6 of 60 (`wla_top_grt_04`): the trunk script copies the flush gather's 32 slot clock gates up to seven times each, and their trees pile onto M6, the only horizontal layer that clock nets may use. The top has no routed database, GDS or sign-off run.
-- The lane's ECO stage (slew on the `scan_en` tree and the framer's gated clocks, `scan_out` port buffers, setup in `u_done`, hold on `xbi_row`, five port registers' skew) is written but has not been run on `lane_route_11`; `signoff/pending` lists each miss with its figure.
+- The lane's ECO stage (slew on the `scan_en` tree and the framer's gated clocks, `scan_out` port buffers, setup in `u_done`, hold on `xbi_row`, five port registers' skew) is not landed. Trials on the earlier routed lane stopped on pin-access errors (DRT-1231) in the incremental route, and the rerun grew into a near-full detailed route. `signoff/pending` lists each miss with its figure.
 - The top still reads the lane's views after its clock tree; a top built on the routed lane's views starts again from synthesis.
 - Core clock skew across the hierarchy was last read before repair and routing (105.5 ps at SS, `top_cts_02`).
 - CI takes 52 minutes against the 20 aimed at.
