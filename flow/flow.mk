@@ -141,10 +141,10 @@ lane-image: lane-place
 	  IMAGE_PNG=runs/lane_placed.png klayout -zz -r flow/common/save_image.py
 
 # Lane views for the top, one corner a session
-# Until the lane routes, the top reads views of the lane after its clock
-# tree (lane-views), so that the lane's insertion delay and its arcs agree.
-# lane-views-final writes them from the routed lane with its netlist and
-# parasitics, into the same folder.
+# The top is built on the routed lane's views (lane-views-final), with its
+# netlist and parasitics. lane-views writes views of the lane after its
+# clock tree into the same folder, for a top started ahead of the lane's
+# routing.
 LANE_VIEWS = $(WLA_BUILD)/wla_lane/abstract
 LANE_VIEW_RUN = $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
   VIEW_SDC=constraints/wla_lane/view.sdc VIEW_DIR=$(CURDIR)/$(LANE_VIEWS)

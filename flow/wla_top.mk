@@ -9,21 +9,23 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_LANE_ONLY := $(wildcard rtl/wla_lane*.sv) rtl/wla_crc32c.sv
 WLA_TOP_RTL ?= $(filter-out $(TOP_LANE_ONLY),$(sort $(wildcard rtl/*.sv)))
 
-# Lane views (LEF and Liberty per corner) from the lane flow
+# Lane views (LEF and Liberty per corner) of the routed lane, and its layout
 WLA_LANE_VIEWS ?= build/wla_lane/abstract
+WLA_LANE_GDS ?= build/wla_lane/results/asap7/wla_lane/base/6_final.gds
+TOP_LANE_VIEW_STAGE ?= lane-views-final
 TOP_LANE_FILES = $(WLA_LANE_VIEWS)/wla_lane.lef $(WLA_LANE_VIEWS)/wla_lane_SS.lib $(WLA_LANE_VIEWS)/wla_lane_FF.lib \
   $(WLA_LANE_VIEWS)/wla_lane_TT.lib
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/wla_top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=4 \
-  WLA_TOP_RTL='$(WLA_TOP_RTL)' WLA_LANE_VIEWS=$(abspath $(WLA_LANE_VIEWS)) \
+  WLA_TOP_RTL='$(WLA_TOP_RTL)' WLA_LANE_VIEWS=$(abspath $(WLA_LANE_VIEWS)) WLA_LANE_GDS=$(abspath $(WLA_LANE_GDS)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 TOP_COMMON_INPUTS = flow/common flow/wla_top/config.mk flow/wla_top.mk
 
 .PHONY: top-synth top-floorplan top-place top-detail-place top-report top-congestion top-check top-check-floorplan top-ci-place top-image
 
-top-synth: lane-views
+top-synth: $(TOP_LANE_VIEW_STAGE)
 	$(TOP_STAGE) --name top-synth --stamp $(TOP_BUILD)/stamps/synth \
 	  --inputs $(WLA_TOP_RTL) $(TOP_LANE_FILES) constraints/wla_top $(TOP_COMMON_INPUTS) \
 	  --results $(TOP_RESULTS)/1_synth.odb \
@@ -86,7 +88,7 @@ top-image: top-place
 # Back-end stages
 TOP_BACKEND = flow/wla_top/backend.mk flow/wla_top/cts.tcl flow/wla_top/clock_trunk.tcl flow/wla_top/global_route.tcl
 
-.PHONY: top-cts top-global-route top-route
+.PHONY: top-cts top-global-route top-route top-final
 
 top-cts: top-detail-place
 	$(TOP_STAGE) --name top-cts --stamp $(TOP_BUILD)/stamps/cts \
@@ -103,9 +105,19 @@ top-global-route: top-cts
 	  --results $(TOP_RESULTS)/5_1_grt.odb \
 	  -- $(TOP_ORFS) do-5_1_grt
 
+# Detailed routing takes most of the back end, so it runs on eight threads
 top-route: top-global-route
 	$(TOP_STAGE) --name top-route --stamp $(TOP_BUILD)/stamps/route \
 	  --inputs $(TOP_COMMON_INPUTS) $(TOP_BACKEND) \
 	  --after $(TOP_BUILD)/stamps/global_route \
 	  --results $(TOP_RESULTS)/5_route.odb \
-	  -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(TOP_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Fill, final report with parasitics at each corner, and the layout with the lanes in it
+top-final: top-route
+	$(TOP_STAGE) --name top-final --stamp $(TOP_BUILD)/stamps/final \
+	  --inputs $(TOP_COMMON_INPUTS) $(TOP_BACKEND) $(WLA_LANE_GDS) \
+	  --after $(TOP_BUILD)/stamps/route \
+	  --results $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+	    $(TOP_RESULTS)/6_final_SS.spef $(TOP_RESULTS)/6_final_FF.spef \
+	  -- $(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
