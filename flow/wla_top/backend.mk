@@ -5,7 +5,12 @@
 # settings and balances them against the lanes' own trees. The flow's call
 # then builds only the test clock's tree. Timing is repaired in the POST
 # hook, after the port budgets are set again.
-export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12_ASAP7_75t_L
+# The trees get no non-default rule. With the rule and clock nets kept to M5
+# to M7, the flush gather's gated trees piled onto M6, the only horizontal
+# layer left to them, and global routing overflowed by 324,754 there
+# (wla_top_grt_04). Without it and with M4 as well, the same placement
+# left 891 after eight rounds, spread one track over in the band.
+export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
 export PRE_CTS_TCL = flow/wla_top/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/cts_repair.tcl
@@ -15,15 +20,28 @@ export WLA_SDC_FILE = constraints/wla_top/flow.sdc
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
-# Global routing, with the clock on M5 and above
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
-export MIN_CLK_ROUTING_LAYER = M5
+# Global routing, with the clock on M4 and above
+# A round against overflow takes about two minutes here, so the router stops
+# after twenty and leaves what remains to detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = flow/common/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/wla_top/global_route.tcl
 
 # Detailed routing and filler cells
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 export POST_DETAIL_ROUTE_TCL = flow/common/connect_supplies.tcl
 export POST_FILLCELL_TCL = flow/common/connect_supplies.tcl
 
 # Final database and parasitics
 export POST_FINAL_REPORT_TCL = flow/common/final_spef.tcl
+
+# Layout with the lanes' own
+# The lanes' abstracts are replaced by their routed layouts in the merge.
+export ADDITIONAL_GDS = $(WLA_LANE_GDS)
+
+# Supply drop is analysed at sign-off from the bumps alone. The flow's own
+# analysis feeds the grid over all its top straps, and stops on M8 and M9,
+# which the platform gives no resistance.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
