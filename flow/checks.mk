@@ -136,3 +136,17 @@ check-selftest-%:
 $(CHECK_SELFTEST)/%.odb: $(CHECK_CASES)/%.def scripts/check_case_db.tcl
 	@mkdir -p $(CHECK_SELFTEST)
 	CASE_DEF=$< CASE_ODB=$@ FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit scripts/check_case_db.tcl
+
+# Supply-drop maps of each rail from a sign-off run, for the run records
+# Sign-off analyses the drop at the slow corner's supply of 0.63 V.
+IR_SUPPLY ?= 0.63
+LANE_IR_RUN ?= build/signoff/lane_full_02
+TOP_IR_RUN ?= build/signoff/top_full_01
+.PHONY: ir-maps-lane ir-maps-top
+ir-maps-lane:
+	python3 scripts/ir_map.py $(LANE_IR_RUN)/ir/VDD.voltage.csv runs/lane_ir_VDD.png --supply $(IR_SUPPLY)
+	python3 scripts/ir_map.py $(LANE_IR_RUN)/ir/VSS.voltage.csv runs/lane_ir_VSS.png --supply $(IR_SUPPLY) --ground
+
+ir-maps-top:
+	python3 scripts/ir_map.py $(TOP_IR_RUN)/ir/VDD.voltage.csv runs/top_ir_VDD.png --supply $(IR_SUPPLY) --width 960 --block 4
+	python3 scripts/ir_map.py $(TOP_IR_RUN)/ir/VSS.voltage.csv runs/top_ir_VSS.png --supply $(IR_SUPPLY) --width 960 --block 4 --ground
