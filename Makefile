@@ -26,3 +26,10 @@ bench-lane:
 
 # Own checks once every level is built
 signoff: checks
+
+# Bump feed points of the top for its sign-off configuration
+# The floorplan stage writes them; the copy in signoff/ is committed, so
+# that the configuration reads the same before the top is built.
+.PHONY: top-bump-sources
+top-bump-sources: top-floorplan
+	cp build/wla_top/bump_sources.toml signoff/wla_top_bumps.toml

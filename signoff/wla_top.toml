@@ -1,5 +1,5 @@
 # Top sign-off configuration
-include = "signoff/wla_top.limits.toml"
+include = ["signoff/wla_top.limits.toml", "signoff/wla_top_bumps.toml"]
 design = "designs/wla_top.json"
 patience = 4
 
@@ -23,6 +23,9 @@ sdc = ["constraints/wla_top/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/wla_top/mbist.sdc"]
+
+[power]
+workload = "test=virus_workload"
 
 [[macro]]
 name = "fakeram_256x64"
