@@ -161,8 +161,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $port disconnect
   set core_part [lrange $core_order [expr {$chain * $core_count / $chain_count}] \
     [expr {($chain + 1) * $core_count / $chain_count - 1}]]
-  set cfg_part [lrange $cfg_order [expr {$chain * $cfg_count / $chain_count}] \
-    [expr {($chain + 1) * $cfg_count / $chain_count - 1}]]
+  # Give the last chain the first cfg_clk flops
+  # The core flops run west to east from lane 0's chain ends, and the cfg_clk
+  # order starts nearest the last of them, so the chains take the cfg flops in
+  # reverse. In order, the chain that ends at the commit FIFO went on to the
+  # register file's west end, 1,100 um away, and its lockup latch missed by
+  # 241.5 ps (wla_top_place_25).
+  set slot [expr {$chain_count - 1 - $chain}]
+  set cfg_part [lrange $cfg_order [expr {$slot * $cfg_count / $chain_count}] \
+    [expr {($slot + 1) * $cfg_count / $chain_count - 1}]]
   puts $handle "chain $chain [llength $core_part] [llength $cfg_part]"
 
   foreach flop $core_part {
