@@ -2,6 +2,8 @@
 include = ["signoff/wla_top.limits.toml", "signoff/wla_top_bumps.toml"]
 design = "designs/wla_top.json"
 patience = 4
+# cfg_clk is core_clk divided by two outside the block, with coinciding rising edges
+related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/wla_top/results/asap7/wla_top/base/1_2_yosys.v"
@@ -56,6 +58,35 @@ reason = "register addresses are word addresses; the byte offset is ignored as t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each top chain passes from core_clk to cfg_clk flops through a lockup latch, open while core_clk is low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_tap.acknowledge", "u_tap.request"]
+reason = "MBIST done into tap_tck, and the TAP's MBIST request and acknowledge handshake with core_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.rst_out_n"]
+reason = "asserted asynchronously, released through the core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.meta", "u_cfg_reset_sync.rst_out_n"]
+reason = "asserted asynchronously, released through the cfg_clk reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "the TAP resets its own flops asynchronously, as IEEE 1149.1 allows; it leaves Test-Logic-Reset only on tap_tms, so its release needs no synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail", "u_mbist.pass"]
+to = ["u_tap.dr_shift"]
+reason = "MBIST results are held once done is set, and the TAP captures them only through the synchronized done"
 
 # Scan ports in the functional-period modes, 40% of the core period outside
 [[timing.port]]
