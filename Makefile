@@ -7,7 +7,7 @@ JOBS ?= 8
 -include flow/wla_top.mk
 -include flow/checks.mk
 
-.PHONY: ci model signoff bench-top bench-lane
+.PHONY: ci model signoff bench-top bench-lane coverage-top coverage-lane
 
 # run the CI checks
 ci:
@@ -23,6 +23,13 @@ bench-top:
 
 bench-lane:
 	signoff run signoff/wla_lane.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_lane
+
+# line and branch coverage on the RTL, both levels
+coverage-top:
+	signoff run signoff/wla_top.toml --only coverage -j $(JOBS) --out build/signoff/cov_top
+
+coverage-lane: lane-ir-sources
+	signoff run signoff/wla_lane.toml --only coverage -j $(JOBS) --out build/signoff/cov_lane
 
 # Own checks once every level is built
 signoff: checks

@@ -179,6 +179,24 @@ lane-views-final: lane-final
 	    cp $(LANE_RESULTS)/6_final_FF.spef $(LANE_VIEWS)/wla_lane_FF.spef && \
 	    cp $(LANE_RESULTS)/scan_chains.txt $(LANE_VIEWS)/wla_lane_scan_chains.txt"
 
+# Views of the placed lane in a folder of their own, with parasitics
+# estimated from placement. CI synthesizes the top against them, so that
+# it needs neither the lane's clock tree nor its routing.
+LANE_PLACED_VIEWS = $(WLA_BUILD)/wla_lane/abstract_placed
+LANE_PLACED_VIEW_RUN = $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+  VIEW_SDC=constraints/wla_lane/view.sdc VIEW_DIR=$(CURDIR)/$(LANE_PLACED_VIEWS) VIEW_ODB=$(LANE_RESULTS)/3_place.odb
+
+.PHONY: lane-views-placed
+lane-views-placed: lane-place
+	$(WLA_STAGE) --name lane-views-placed --stamp $(call wla_stamp,wla_lane,views_placed) \
+	  --inputs flow/common/write_views.tcl constraints/wla_lane/view.sdc $(LANE_FLOW_SDC) \
+	  --after $(call wla_stamp,wla_lane,place) \
+	  --results $(LANE_PLACED_VIEWS)/wla_lane.lef $(LANE_PLACED_VIEWS)/wla_lane_SS.lib \
+	    $(LANE_PLACED_VIEWS)/wla_lane_FF.lib $(LANE_PLACED_VIEWS)/wla_lane_TT.lib \
+	  -- sh -c "$(LANE_PLACED_VIEW_RUN) RUN_LOG_NAME_STEM=views_placed_ss VIEW_CORNER=SS && \
+	    $(LANE_PLACED_VIEW_RUN) RUN_LOG_NAME_STEM=views_placed_ff VIEW_CORNER=FF && \
+	    $(LANE_PLACED_VIEW_RUN) RUN_LOG_NAME_STEM=views_placed_tt VIEW_CORNER=TT"
+
 # Scan shift through every lane chain on the final netlist
 LANE_SCAN = $(WLA_BUILD)/wla_lane/scan
 

@@ -3,10 +3,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
-JOBS=${JOBS:-8}
-passed=0
-failed=0
-failures=()
+
+# Thread budget of the whole run. The top's mutants take about four times
+# the lane's, so the top's function run gets the larger share.
+JOBS=${JOBS:-$(nproc)}
+TOP_JOBS=${TOP_JOBS:-$(( JOBS > 1 ? JOBS * 3 / 4 : 1 ))}
+LANE_JOBS=${LANE_JOBS:-$(( JOBS > 7 ? JOBS / 4 : 1 ))}
+LANE_RESULTS=build/wla_lane/results/asap7/wla_lane/base
+TOP_RESULTS=build/wla_top/results/asap7/wla_top/base
+PLACED_VIEWS=build/wla_lane/abstract_placed
 
 # run one named step, with its output in build/ci/NAME.out and its result in NAME.status
 step() {
@@ -22,6 +27,10 @@ step() {
   echo "ci: step $name $(cat "build/ci/$name.status")"
 }
 
+passed() {
+  grep -q '^passed' "build/ci/$1.status" 2>/dev/null
+}
+
 # judge a signoff report: the verdict line must be PARTIAL or PASS
 verdict() {
   local log=$1
@@ -29,18 +38,17 @@ verdict() {
 }
 
 signoff_only() {
-  local config=$1 only=$2 out=$3
-  mkdir -p build/ci
-  signoff run "$config" --only "$only" -j "$JOBS" --out "$out" > "$out.log" 2>&1
+  local config=$1 only=$2 out=$3 jobs=$4
+  signoff run "$config" --only "$only" -j "$jobs" --out "$out" > "$out.log" 2>&1
   local status=$?
   tail -n 25 "$out.log"
   [ $status -eq 0 ] && verdict "$out.log"
 }
 
 signoff_early() {
-  local config=$1 database=$2 out=$3
-  mkdir -p build/ci
-  signoff run "$config" --early "$database" -j "$JOBS" --out "$out" > "$out.log" 2>&1
+  local out=$1
+  shift
+  signoff run "$@" -j "$JOBS" --out "$out" > "$out.log" 2>&1
   local status=$?
   tail -n 25 "$out.log"
   [ $status -eq 0 ] && verdict "$out.log"
@@ -49,48 +57,70 @@ signoff_early() {
 rm -rf build/ci
 mkdir -p build/ci
 
-# The bench and mutants of each level run beside the flow steps, which run
-# in order: 8 threads for the flow and 3 for each function run.
-FUNCTION_JOBS=${FUNCTION_JOBS:-3}
-names=(model lane_ir_sources lane_place lane_early top_synth top_early top_function lane_function)
+# The lane's sign-off configuration includes its IR feed points, so they
+# come before the lane's function run.
+names=(model lane_ir_sources lane_place lane_checks lane_early lane_views top_synth top_early top_function lane_function)
+step model python3 -m model.selftest
+step lane_ir_sources make lane-ir-sources
 
-flow_steps() {
-  # reference model self-test
-  step model python3 -m model.selftest
-
-  # lane IR feed points, which the lane's sign-off configuration includes
-  step lane_ir_sources make lane-ir-sources
-
-  # lane flow through placement, with its constraint, macro, supply and floorplan checks
-  step lane_place make lane-ci-place WLA_THREADS=$JOBS
-  step lane_early signoff_early signoff/wla_lane.toml build/wla_lane/results/asap7/wla_lane/base/3_place.odb build/ci/lane_early
-
-  # top synthesis and its early check on the netlist
-  step top_synth make top-synth WLA_THREADS=$JOBS
-  step top_early signoff_early signoff/wla_top.toml build/wla_top/results/asap7/wla_top/base/1_2_yosys.v build/ci/top_early
+# Run the lane's placed checks beside the top's synthesis, which reads
+# views of the placed lane. Every make call gets the same WLA_THREADS,
+# because the stages hash their command lines and another thread count
+# would run the lane flow again.
+lane_checks() {
+  step lane_checks make lane-ci-place WLA_THREADS=$JOBS
+  step lane_early signoff_early build/ci/lane_early signoff/wla_lane.toml --early $LANE_RESULTS/3_place.odb
 }
 
-# bench and mutants at both levels
+top_steps() {
+  step lane_views make lane-views-placed WLA_THREADS=$JOBS
+  passed lane_views || return
+  step top_synth make top-synth TOP_LANE_VIEW_STAGE=lane-views-placed WLA_LANE_VIEWS=$PLACED_VIEWS WLA_THREADS=$JOBS
+  passed top_synth || return
+  step top_early signoff_early build/ci/top_early signoff/wla_top.toml -D lane_views=$PLACED_VIEWS \
+    --early $TOP_RESULTS/1_2_yosys.v
+}
+
+flow_steps() {
+  step lane_place make lane-place WLA_THREADS=$JOBS
+  passed lane_place || return
+  lane_checks &
+  top_steps
+  wait
+}
+
+# Run the function checks beside the flow at a lower priority, so that
+# they take only what the flow's chain of mostly single-threaded stages
+# leaves of the threads.
+function_steps() {
+  local level=$1 jobs=$2
+  renice -n 10 -p $BASHPID > /dev/null
+  step ${level}_function signoff_only signoff/wla_$level.toml lock,design,bench,mutants,coverage \
+    build/ci/${level}_function $jobs
+}
+
+echo "ci: $JOBS threads for the flow, $TOP_JOBS for the top's function run, $LANE_JOBS for the lane's"
 flow_steps &
-JOBS=$FUNCTION_JOBS step top_function signoff_only signoff/wla_top.toml lock,design,bench,mutants build/ci/top_function &
-JOBS=$FUNCTION_JOBS step lane_function signoff_only signoff/wla_lane.toml lock,design,bench,mutants build/ci/lane_function &
+function_steps top $TOP_JOBS &
+function_steps lane $LANE_JOBS &
 wait
 
 # Report every step in order
+passed_count=0
+failures=()
 for name in "${names[@]}"; do
   echo "ci: ---- $name"
   if [ -f "build/ci/$name.out" ]; then
     tail -n 40 "build/ci/$name.out"
   fi
-  if [ -f "build/ci/$name.status" ] && grep -q '^passed' "build/ci/$name.status"; then
-    passed=$((passed + 1))
+  if passed "$name"; then
+    passed_count=$((passed_count + 1))
   else
-    failed=$((failed + 1))
     failures+=("$name")
   fi
   echo "ci: step $name $(cat "build/ci/$name.status" 2>/dev/null || echo 'did not run')"
 done
 
 echo "ci: failed steps: ${failures[*]:-none}"
-echo "ci: $passed passed, $failed failed"
-[ $failed -eq 0 ]
+echo "ci: ${passed_count} passed, ${#failures[@]} failed in $SECONDS s"
+[ ${#failures[@]} -eq 0 ]

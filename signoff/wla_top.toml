@@ -3,6 +3,11 @@ include = "signoff/wla_top.limits.toml"
 design = "designs/wla_top.json"
 patience = 4
 
+# Folder of the lane's views. CI synthesizes the top against views of the
+# placed lane and points this at them (-D lane_views=...).
+[vars]
+lane_views = "build/wla_lane/abstract"
+
 [files]
 synth = "build/wla_top/results/asap7/wla_top/base/1_2_yosys.v"
 odb = "build/wla_top/results/asap7/wla_top/base/6_final.odb"
@@ -34,9 +39,9 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "wla_lane"
-lef = "build/wla_lane/abstract/wla_lane.lef"
+lef = "$lane_views/wla_lane.lef"
 gds = "build/wla_lane/results/asap7/wla_lane/base/6_final.gds"
-lib = { slow = "build/wla_lane/abstract/wla_lane_SS.lib", fast = "build/wla_lane/abstract/wla_lane_FF.lib", typical = "build/wla_lane/abstract/wla_lane_TT.lib" }
+lib = { slow = "$lane_views/wla_lane_SS.lib", fast = "$lane_views/wla_lane_FF.lib", typical = "$lane_views/wla_lane_TT.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -19,7 +19,7 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Tail-LSN loop | two cycles | two cycles by construction; modelled in the tail-loop model | `make model` |
 | Mutants, all and control (lane) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95%) | `signoff --only lock,design,bench,mutants` on `b1243e1` (testbench with assertions held until reset) |
 | Mutants, all and control (top) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85%) | `signoff --only lock,design,bench,mutants` on `0a827f9` |
-| Coverage, lines and branches | 90% each | top 99.0% and 96.1%, lane 100% and 100%, before the release port stage | `signoff --only coverage` on the RTL of `394cd90` |
+| Coverage, lines and branches | 90% each | top 99.2% (1,493 of 1,505 lines) and 96.4% (619 of 642 branches), lane 100% (345 lines) and 100% (129 branches); in CI | `cov_top` and `cov_lane` (`signoff --only coverage -j 2`, 217 s and 197 s) on the RTL of `0a827f9`, and `ci_02` |
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models, and in the gate-level runs with the lane's final netlist in all four lane places (`lane_signoff_02`); the top has no final netlist yet | bench run `mbist`, `lane_signoff_02` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 (one crossbar arbiter, design review E7) | `signoff --only lock,size`, top, on `0a827f9` |
@@ -39,16 +39,20 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference-model self-test, the bench and mutants of both levels under `signoff`, the lane flow through global placement with its constraint, macro and supply checks, the floorplan rules, and `signoff run --early` on both levels.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference-model self-test, the bench, mutants and coverage of both levels under `signoff`, the lane flow through detailed placement with its constraint, macro and supply checks and the floorplan rules, the top's synthesis, and `signoff run --early` on the placed lane and on the top's netlist. CI's top netlist is synthesized against views of the placed lane (`make lane-views-placed`, written to `build/wla_lane/abstract_placed`), and the top's early check reads the same views (`-D lane_views=...`), so CI needs neither the lane's clock tree nor its routing. These views carry the unbuffered clock net of the placed lane, so they serve synthesis and the constraint checks but not timing. The full flow builds the top on the routed lane's views.
+
+The function runs go beside the flow at a lower priority. `JOBS` sets the threads for the whole run (by default all of the machine's), and the top's function run takes three quarters of them. On 4 threads and the tree of `a03ef1d`, CI passed in 2,030 s (`ci_02`), against 2,744 s for the previous arrangement, which built the lane's clock tree for the top's views and ran no coverage (`ci_01`). On 4 threads the function runs (2,030 s and 1,939 s) now take as long as the flow chain from the lane's synthesis to the top's early check (1,750 s). On a larger machine that chain sets the time, and half of it is two lane stages: global placement (367 s) and `repair_design` after scan stitching (524 s, on one thread).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI checks above |
+| `make ci` | The CI checks above; `JOBS=N` sets the threads |
 | `make bench-top`, `make bench-lane` | `signoff run --only lock,design,bench` on one level |
+| `make coverage-top`, `make coverage-lane` | `signoff run --only coverage` on one level |
 | `make model` | The two Murphi protocol models with rumur (outside CI, about 4 minutes) |
 | `make lane-synth`, `lane-floorplan`, `lane-place` | Lane flow stages; each reruns only when the content of its inputs changes |
 | `make lane-cts`, `lane-global-route`, `lane-route`, `lane-final` | Lane clock tree, routing and finishing |
 | `make lane-views`, `lane-views-final` | Lane abstract and timing views for the top, from the clock-tree or the final database |
+| `make lane-views-placed` | The same views from the placed lane, in their own folder, for CI's top synthesis |
 | `make lane-scan-check`, `lane-scan-check-fault` | Shift through every lane chain, and the same on a broken copy, which must fail |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-detail-place`, `top-report` | Top flow stages |
 | `make top-cts`, `top-global-route`, `top-route` | Top clock tree and routing (written, not yet run through) |
