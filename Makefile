@@ -21,7 +21,7 @@ model:
 bench-top:
 	signoff run signoff/wla_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_top
 
-bench-lane:
+bench-lane: lane-ir-sources
 	signoff run signoff/wla_lane.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_lane
 
 # line and branch coverage on the RTL, both levels
