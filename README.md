@@ -4,11 +4,11 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![placed top](runs/wla_top_place.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane is routed from the current RTL and flow with no violations and has a GDS (`lane_route_11`). Its full sign-off run (`lane_signoff_02`) passes every check except slack, clocks and electrical, which stay open in `signoff/pending` for the lane's ECO stage. The top's band was too thin for the nets that cross it; it is now 99.9 um high in a 1,208.0 x 241.38 um outline, where a global route of the placed top leaves 260 of overflow (`wla_top_grt_03`). The top is placed but misses setup, and it has no clock tree, routing, GDS or sign-off run yet.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane is routed from the current RTL and flow with no violations and has a GDS (`lane_route_11`). Its full sign-off run (`lane_signoff_02`) passes every check except slack, clocks and electrical, which stay open in `signoff/pending` for the lane's ECO stage. The top is now built on the routed lane's views in a 99.9 um band of a 1,208.0 x 241.38 um outline. It places at -241.5 ps (`wla_top_place_25`), and after its clock tree and repair it misses setup by 209.4 ps at SS with hold met at both corners (`wla_top_cts_05`). Its global route after the tree leaves 3,584 of overflow, almost all of it in one column at the crossbar's arbiter, and the top has no GDS or full sign-off run yet. The RTL is frozen at `0a827f9`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and the top's placement figures from `wla_top_place_20` to `wla_top_place_23` (commits `bbaa12f` and `48d4625`). The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and the top's figures from `wla_top_place_25` and `wla_top_cts_05` (commit `9dc80fd`, built on the views of `lane_route_11`), with earlier placements named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,18 +24,20 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 (one crossbar arbiter, design review E7) | `signoff --only lock,size`, top, on `0a827f9` |
 | Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | routed -40.1 ps on 90 of 24,579 endpoints in `u_done`, open for the ECO stage | `lane_route_11`, `lane_signoff_02` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -160.4 ps in the 72.9 um band (`wla_top_place_20`, TNS -14,600 ps); in the 99.9 um band -209.1 ps (`wla_top_place_22`) and -362.5 ps (`wla_top_place_23`, the flush sequencer's length queue apart from its pointers), **missed**; after the clock tree and repair -219.3 ps on 2,435 endpoints (`wla_top_cts_04`) | `wla_top_place_20` to `wla_top_place_23` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -241.5 ps (TNS -18,208 ps), a scan step across the strip into a lockup latch, and about -130 ps on the flush sequencer and the release into the commit FIFO, **missed**; after the clock tree and repair -209.4 ps (TNS -151,763 ps) | `wla_top_place_25`, `wla_top_cts_05` |
 | Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
 | Lane equivalence, RTL against final netlist, gate-level bench | pass | pass (33 of 36,669 compare points on random cycles) and 24 gate-level runs pass | `lane_signoff_02` |
-| Band capacity of the top (design review E6) | routable | 260 of overflow after eight rounds, all in the release channel, 3,815 nets across the centre at 81% of the band's tracks | `wla_top_grt_03` |
+| Band capacity of the top (design review E6) | routable | before the tree 260 of overflow after eight rounds, 3,815 nets across the centre at 81% of the band's tracks (`wla_top_grt_03`); after the tree 3,584 after twenty rounds, 3,535 of it at x 595 to 625 um, the crossbar's arbiter block, **open** | `wla_top_grt_03`, `wla_top_grt_05` |
 | SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
-| Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top -25.1 ps at FF after repair, at a lane's record input (`wla_top_cts_04`) | `lane_signoff_02` |
+| Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top met in the flow after repair, 9.3 ps at SS and 4.7 ps at FF (`wla_top_cts_05`), not yet judged by sign-off | `lane_signoff_02`, `wla_top_cts_05` |
 | Core clock skew across the hierarchy | at most 100 ps | 105.5 ps at SS and 116.0 ps at FF with the top's trunk, before repair and routing, **missed** (the lane's own tree spans 115 ps at FF); the stock tree builder gave 200 to 500 ps | `top_cts_02`, `top_cts_01` |
-| Static IR drop at virus power, top and lane | 1.7% and 0.7% | lane 0.54% (VDD) and 0.30% (VSS), fed at the top's 624 M7 landing points a rail (36.07 mW, SRAM power an estimate); top not run | `lane_signoff_02` |
-| Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; data slew over 200 ps on 323 pins at SS, `scan_out` without port buffers, **missed**; top: global route study leaves 260 of overflow in the 99.9 um band, not routed | `lane_signoff_02`, `wla_top_grt_03` |
+| Static IR drop at virus power, top and lane | 1.7% and 0.7% | lane 0.54% (VDD) and 0.30% (VSS), fed at the top's 624 M7 landing points a rail (36.07 mW, SRAM power an estimate), maps in `runs/lane_ir_VDD.png` and `runs/lane_ir_VSS.png` (`make ir-maps-lane`); top not run | `lane_signoff_02` |
+| Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; data slew over 200 ps on 323 pins at SS, `scan_out` without port buffers, **missed**; top: not routed | `lane_signoff_02` |
 | Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both current synthesized netlists | `make check-fourstate-rtl`, `check-fourstate-top-netlist`, `check-fourstate-both-netlists` |
 
-`WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,208.0 x 241.38 um (aspect ratio 5.00) with a 99.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. These are trial figures; the RTL is not frozen.
+`WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,208.0 x 241.38 um (aspect ratio 5.00) with a 99.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. The lane die is 36,502 um2 and the top outline 291,587 um2 (`lane_route_11`, `wla_top_place_25`).
+
+**RTL freeze.** The RTL is frozen at commit `0a827f9`, the RTL of every figure above. From here an RTL change needs a reason from a report, a review or a failing test, stated in its commit. Coverage of lines and branches runs in CI from the freeze on.
 
 ## Using the repository
 
@@ -55,7 +57,9 @@ The function runs go beside the flow at a lower priority. `JOBS` sets the thread
 | `make lane-views-placed` | The same views from the placed lane, in their own folder, for CI's top synthesis |
 | `make lane-scan-check`, `lane-scan-check-fault` | Shift through every lane chain, and the same on a broken copy, which must fail |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-detail-place`, `top-report` | Top flow stages |
-| `make top-cts`, `top-global-route`, `top-route` | Top clock tree and routing (written, not yet run through) |
+| `make top-cts`, `top-global-route`, `top-route`, `top-final` | Top clock tree, routing, and the final database with its parasitics and the merged layout |
+| `make top-bump-sources` | Copy the floorplan's bump feed points into `signoff/wla_top_bumps.toml` |
+| `make ir-maps-lane`, `ir-maps-top` | Supply-drop maps of each rail from a sign-off run, into `runs/` |
 | `make checks`, `make check-selftest` | The project's own checks (SLVT share, utilization, flat skew and timing, four-state), and each on its bad input |
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its asap7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package) for `make model`. Make `build/` a link to a folder with room for the flow databases, for example under `/var/cache`.
@@ -92,13 +96,15 @@ Closed:
 - The top's band is sized from a global route: 99.9 um in a 1,208.0 x 241.38 um 5:1 outline, where the placed top leaves 260 of overflow against 62,313 in the 72.9 um band (`wla_top_grt_02`, `wla_top_grt_03`, design review E6).
 - The flow times `scan_en` and `test_mode` against one shift period, so that timing-driven placement no longer follows the scan-enable net (`wla_top_place_20`).
 - Lane scan chains start and end at the flops nearest their pins, and the lane's input port paths get hold pads after the tree (`lane_route_08`). Global routing keeps the lane's clock on M4 and M5 and repairs hold with the hold cells (`lane_route_09`).
-- CI runs the function steps beside the flow steps. Its last run on `d4417b5` passed in 3,136 s (52 minutes), above the 20 minutes aimed at. By the stage logs of local runs, the lane flow through its clock tree, which the top's synthesis waits for, takes about 33 minutes of it.
+- CI runs the function steps, coverage included, beside the flow steps, and synthesizes the top against views of the placed lane. On 4 threads it passed in 2,030 s (`ci_02`) against 2,744 s before (`ci_01`).
+- RTL freeze at `0a827f9`, with coverage in CI.
+- The top is built on the routed lane's views (`make top-synth` follows `lane-views-final`), and its clock trees go without the non-default rule and may use M4. That took the global route after the tree from 324,754 of overflow on the gather's clock nets (`wla_top_grt_04`) to 3,584 in one column (`wla_top_grt_05`). Hold after the tree's repair is met at both corners in the flow (`wla_top_cts_05`).
+- The top's crossings (the TAP's MBIST handshake and done, both reset synchronizers, the TAP reset, the MBIST results into the TAP) are listed in `signoff/wla_top.toml`, with `cfg_clk` and `core_clk` related; sign-off's crossings check passes 11 of 11 items on the top after its clock tree.
 
 Open, with the next work:
-- Top timing at detailed placement in the new band (`wla_top_place_23`, -362.5 ps): the flush sequencer's segment length queue now joins its pointers in the held block, and the scoreboard and release paths, which move by more than 100 ps between runs, need a hold of their own. The crossbar paths into the lanes read 130 to 160 ps short before repair.
-- The top's clock tree and repair complete on `wla_top_place_23` with setup at -219.3 ps (SS, 2,435 endpoints) and hold at -25.1 ps (FF) (`wla_top_cts_04`). The flow's global route after the tree was stopped in round 6 of 60 (`wla_top_grt_04`): the trunk script copies the flush gather's 32 slot clock gates up to seven times each, and their trees pile onto M6, the only horizontal layer that clock nets may use. The top has no routed database, GDS or sign-off run.
+- Top routing: the global route after the tree leaves 3,584 of overflow, 3,535 of it at x 595 to 625 um, where the crossbar's arbiter is packed at half density and the crossbar's buses pass it (`wla_top_grt_05`). The arbiter block needs more room there. The top has no GDS or full sign-off run yet.
+- Top timing: -209.4 ps at SS after the tree's repair, on the crossbar's source slot clock-gate enables and the crossbar into lane 0's `xbi_data` pins, and about -130 ps at placement on the flush sequencer and on the release into the commit FIFO, whose logic is about 20 gates deep (`wla_top_place_25`, `wla_top_cts_05`). The scan step into chain 7's lockup latch (-241.5 ps) is fixed in `flow/wla_top/scan_stitch.tcl` (`1d4f1b3`) for the next placement.
 - The lane's ECO stage (slew on the `scan_en` tree and the framer's gated clocks, `scan_out` port buffers, setup in `u_done`, hold on `xbi_row`, five port registers' skew) is not landed. Trials on the earlier routed lane stopped on pin-access errors (DRT-1231) in the incremental route, and the rerun grew into a near-full detailed route. `signoff/pending` lists each miss with its figure.
-- The top still reads the lane's views after its clock tree; a top built on the routed lane's views starts again from synthesis.
 - Core clock skew across the hierarchy was last read before repair and routing (105.5 ps at SS, `top_cts_02`).
-- CI takes 52 minutes against the 20 aimed at.
+- CI takes 34 minutes on 4 threads against the 20 aimed at; the lane's global placement and `repair_design` after scan stitching take 15 of the flow chain's 29 minutes.
 - Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in `signoff/wla_top.toml` and has been run by hand only.
