@@ -104,6 +104,43 @@ lane-final: lane-route
 	    $(LANE_RESULTS)/6_final_SS.spef $(LANE_RESULTS)/6_final_FF.spef \
 	  -- $(LANE_ORFS) $(WLA_FINAL_STEPS)
 
+# ECO on the routed lane, written as the flow variant eco
+# lane-eco-repair repairs the routed database on its extracted parasitics,
+# keeps the unchanged cells in place, removes the wires of the nets whose
+# pins changed and routes those nets globally (6_0_eco.odb). lane-eco
+# routes them in detail and makes the views with the flow's own final
+# steps. The detailed router can stop with DRT-1231 at a pin of a net that
+# kept its wire, and cannot go on in that session, so the route starts
+# again in a new one with that net cleared, up to three times.
+LANE_ECO_RESULTS = $(WLA_BUILD)/wla_lane/results/asap7/wla_lane/eco
+LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=eco
+LANE_ECO_ROUTE = $(LANE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wla_lane/eco_route.tcl
+
+.PHONY: lane-eco-repair lane-eco
+lane-eco-repair: lane-final
+	$(WLA_STAGE) --name lane-eco-repair --stamp $(call wla_stamp,wla_lane,eco_repair) \
+	  --inputs $(LANE_CONFIG) $(LANE_BACKEND) flow/wla_lane/eco.tcl flow/common/hold_pads.tcl \
+	    flow/common/grt_layers.tcl $(LANE_FLOW_SDC) \
+	  --after $(call wla_stamp,wla_lane,final) \
+	  --results $(LANE_ECO_RESULTS)/6_0_eco.odb $(LANE_ECO_RESULTS)/6_0_eco.sdc \
+	  -- $(LANE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wla_lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_ODB=$(LANE_RESULTS)/6_final.odb ECO_SPEF=$(LANE_RESULTS)/6_final.spef
+
+lane-eco: lane-eco-repair
+	$(WLA_STAGE) --name lane-eco --stamp $(call wla_stamp,wla_lane,eco) \
+	  --inputs $(LANE_CONFIG) $(LANE_BACKEND) flow/wla_lane/eco_route.tcl flow/common/final_spef.tcl \
+	  --after $(call wla_stamp,wla_lane,eco_repair) \
+	  --results $(LANE_ECO_RESULTS)/6_final.odb $(LANE_ECO_RESULTS)/6_final.gds $(LANE_ECO_RESULTS)/6_final.v \
+	    $(LANE_ECO_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/6_final_SS.spef $(LANE_ECO_RESULTS)/6_final_FF.spef \
+	    $(LANE_ECO_RESULTS)/scan_chains.txt \
+	  -- sh -c "rm -f $(LANE_ECO_RESULTS)/6_0_eco_access.txt $(LANE_ECO_RESULTS)/6_1_fill.odb && \
+	    for attempt in 1 2 3; do \
+	      $(LANE_ECO_ROUTE) RUN_LOG_NAME_STEM=6_0_eco_route_\$$attempt && break; \
+	      test -f $(LANE_ECO_RESULTS)/6_0_eco_retry || exit 1; \
+	    done && test -f $(LANE_ECO_RESULTS)/6_1_fill.odb && \
+	    $(LANE_ECO_ORFS) do-6_report do-gds && \
+	    cp $(LANE_RESULTS)/scan_chains.txt $(LANE_ECO_RESULTS)/scan_chains.txt"
+
 # Constraints, macros and supplies of the placed lane. OpenSTA passes no
 # clock edge through an ICG whose SE is held at 1, so in shift and capture
 # the gated registers are left unclocked here and their endpoints are not
