@@ -104,7 +104,7 @@ Closed:
 Open, with the next work:
 - Top routing: the global route after the tree leaves 3,584 of overflow, 3,535 of it at x 595 to 625 um, where the crossbar's arbiter is packed at half density and the crossbar's buses pass it (`wla_top_grt_05`). The arbiter block needs more room there. The top has no GDS or full sign-off run yet.
 - Top timing: -209.4 ps at SS after the tree's repair, on the crossbar's source slot clock-gate enables and the crossbar into lane 0's `xbi_data` pins, and about -130 ps at placement on the flush sequencer and on the release into the commit FIFO, whose logic is about 20 gates deep (`wla_top_place_25`, `wla_top_cts_05`). The scan step into chain 7's lockup latch (-241.5 ps) is fixed in `flow/wla_top/scan_stitch.tcl` (`1d4f1b3`) for the next placement.
-- The lane's ECO stage (slew on the `scan_en` tree and the framer's gated clocks, `scan_out` port buffers, setup in `u_done`, hold on `xbi_row`, five port registers' skew) is not landed. Trials on the earlier routed lane stopped on pin-access errors (DRT-1231) in the incremental route, and the rerun grew into a near-full detailed route. `signoff/pending` lists each miss with its figure.
+- The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) is written but not landed. Its repair on the routed lane's extracted parasitics clears every lane miss in its own report: setup +10.7 ps and hold +15.0 / +4.5 ps at SS / FF, no pin over the slew limit, no clock pin over 50 ps, the worst port register 38.9 ps off the mean, and `scan_out` port buffers (`lane_eco_01`, placement estimates on new nets). Its detailed route did not converge: 721 violations after seven passes, 674 of them metal spacing of clock nets that keep the tree's double-spacing rule and that the ECO did not touch. The next trial routes with that rule taken off the clock nets, as the top's trees now are built. `signoff/wla_lane_eco.toml` is the sign-off configuration for its result. `signoff/pending` lists each lane miss with its figure.
 - Core clock skew across the hierarchy was last read before repair and routing (105.5 ps at SS, `top_cts_02`).
 - CI takes 34 minutes on 4 threads against the 20 aimed at; the lane's global placement and `repair_design` after scan stitching take 15 of the flow chain's 29 minutes.
 - Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in `signoff/wla_top.toml` and has been run by hand only.
