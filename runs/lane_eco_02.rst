@@ -15,6 +15,11 @@ Sign-off on the result (``signoff run signoff/wla_lane_eco.toml --only slack,clo
    FAIL  slack        setup -726.4 ps at SS on 109 endpoints (u_bank/read_bank to u_bank/flr_data[106]), hold -431.6 ps at SS,
                       -444.4 ps at FF, pulse width -946.8 ps at one clock pin
 
+   FAIL  routing      4 of 13 items: 8 shorts on M2 to M4 and spacing, cut-spacing and end-of-line rules near them
+                      (most at x 114 to 118 um, y 128 to 131 um, and at x 175 um, y 113 um)
+   FAIL  clocks       13 of 14 items: the port registers' skew now passes; clock slew at TT 1,370.3 ps on
+                      u_done/g_snapshot[14].value[68] (54 of 11,696 pins over 60 ps)
+
 .. list-table::
    :header-rows: 1
 
