@@ -167,7 +167,7 @@ Timing of the placed levels changed the lane boundary. These changes were worked
      - The band's track count (R2) counted the crossbar's data and the flush links, about 1,330 wires. At placement 4,255 nets cross the strip's centre line, and about 3,540 of them run inside the band, whose M2, M4 and M6 give about 3,400 tracks there after the router's adjustment (1,980 on M4 and M6). A global route of the placed top (``wla_top_grt_01``) overflowed by 772,618 and took the crossing nets mostly to M2 to M4, where the bus into the lanes' pins missed by up to 810 ps.
      - high
      - By driver, 2,428 of the crossing nets came from the flush gather, whose slots stood under their lanes and sent whole 512-bit stripes to the beat select at the centre, 1,105 from the crossbar (as R2 counted), 293 from the release port stage in the centre channel and about 400 from the rest. The gather's slots now stand at the egress, where the plan puts the gather. With the crossbar's one arbiter and its destinations at the centre as well (E7), a global route of the placed top still found 3,296 nets across the centre line, about 97% of the band's tracks, and 62,313 of overflow, most of it where the crossbar region meets lanes 1 and 2 (``wla_top_grt_02``). The band is therefore sized from that count with 30% left for local wiring: 370 rows (99.9 um), in a 1,208.0 x 241.38 um outline that stays a 5:1 strip. A global route of the new floorplan leaves 260 of overflow after eight rounds, all of it in the channel between lanes 1 and 2, with 3,815 nets across the centre line at 81% of the band's tracks (``wla_top_grt_03``).
-     - Global routes of the top (``wla_top_grt_01``, ``wla_top_grt_02``, ``wla_top_grt_03``); the flow's global route after the clock tree is still to pass
+     - Global routes of the top (``wla_top_grt_01``, ``wla_top_grt_02``, ``wla_top_grt_03``). The flow's global route after the clock tree leaves 3,584 of overflow, nearly all of it at the crossbar's arbiter block (``wla_top_grt_05``), so the row stays open
    * - E7
      - The top misses setup by 427.3 ps after placement (``wla_top_place_13``). The worst path runs from lane 3's ``xbo_valid`` pin into lane 0's arbiter copy (``ready[3]``): 238 ps inside the lane's view, nine BUFx6f repeaters over about 850 um of band (about 0.9 ps/um at SS on placement's wire estimate), and five gates, arriving at 1,306 ps against 879 ps required. The buses between the far lanes' crossbar ports miss by up to 366 ps the same way, from a head register below lane 3 over about 850 um to the destination select below lane 0 and lane 0's ``xbi_data`` pins. At this wire speed no path that crosses the whole strip in one cycle meets the 943 ps period, so an arbiter copy below every source and destination cannot close.
      - high
