@@ -42,4 +42,6 @@ Sign-off on the result (``signoff run signoff/wla_lane_eco.toml --only slack,clo
 
 The ECO's result is worse than its start, on a few nets whose routed load is far above what the repair stage estimated. An ECO clock buffer (``eco_buffer_4114216``) drives a single register clock pin through 70.4 fF, which gives 1,382 ps of slew and 460 ps of wire delay at that pin and makes both the hold miss and the pulse-width miss. In the setup path, the flush link's ``u_bank/g_beat[2].u_link/_370_`` drives 36.9 fF (597 ps), and an ECO buffer behind it 244 ps. Whether these nets were routed with long detours, or their cells stand far from their loads, or the shorts join them to other nets, was not traced. The ECO therefore does not land, and the lane's sign-off stays on ``lane_route_11`` (``lane_signoff_02``).
 
-Next: report the routed length and the cell positions of the nets above, and check that the repair stage places each ECO buffer between its driver and its loads.
+The repair stage's database (``6_0_eco.odb``) places these buffers away from the wires they split. ``eco_buffer_4114216`` stands at (165.0, 30.0) um and its one load, the register's clock pin, at (120.6, 29.7). In the flush link's chain, ``u_bank/g_beat[2].u_link/_370_`` stands at (152.3, 64.0), the ECO buffer that it drives at (130.0, 25.9), and the next link's ECO buffer at (214.8, 65.6), so the chain runs about 100 um down and back up. Routing around the ECO's legalized cells then adds to it.
+
+Next: place each ECO buffer on the segment between its driver and its loads (it is placed now from the net's old wire, which the ECO removed), and report the routed length of every changed net before the route is judged.
