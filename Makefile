@@ -6,6 +6,7 @@ JOBS ?= 8
 -include flow/flow.mk
 -include flow/wla_top.mk
 -include flow/checks.mk
+-include flow/top_scan.mk
 
 .PHONY: ci model signoff bench-top bench-lane coverage-top coverage-lane
 

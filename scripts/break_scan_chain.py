@@ -36,7 +36,8 @@ def main():
     found = {}
     for flop in (first, second):
         escaped = flop.replace("\\", "")
-        pattern = re.compile(r"(\\?" + re.escape(escaped) + r"\s*\((?:[^;]*?))\.SI\(([^()]*)\)", re.S)
+        # Start the name at whitespace, so that a longer name ending in it does not match
+        pattern = re.compile(r"(?<!\S)(\\?" + re.escape(escaped) + r"\s*\((?:[^;]*?))\.SI\(([^()]*)\)", re.S)
         match = pattern.search(text)
         if not match:
             sys.exit(f"break: {flop} or its SI pin is not in {args.netlist}")
