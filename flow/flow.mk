@@ -246,10 +246,12 @@ lane-scan-check: lane-final
 lane-scan-check-fault: lane-final
 	python3 scripts/break_scan_chain.py --netlist $(LANE_RESULTS)/6_final.v \
 	  --chains $(LANE_RESULTS)/scan_chains.txt --out $(LANE_SCAN)/broken.v
-	if python3 scripts/check_scan_shift.py --netlist $(LANE_SCAN)/broken.v \
-	  --chains $(LANE_RESULTS)/scan_chains.txt --work $(LANE_SCAN)/broken; then \
-	  echo "scan check: the broken chain passed"; exit 1; \
-	else echo "scan check: the broken chain is caught"; fi
+	python3 scripts/check_scan_shift.py --netlist $(LANE_SCAN)/broken.v \
+	  --chains $(LANE_RESULTS)/scan_chains.txt --work $(LANE_SCAN)/broken | tee $(LANE_SCAN)/broken.log; \
+	if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "scan check: the broken chain passed"; exit 1; fi; \
+	if ! grep -q "SCAN FAIL" $(LANE_SCAN)/broken.log; then \
+	  echo "scan check: the broken copy failed before its simulation ended"; exit 1; fi; \
+	echo "scan check: the broken chain is caught"
 
 # IR feed points where the top's M7 straps land on the lane's M6 pins
 LANE_IR_SOURCES = $(WLA_BUILD)/wla_lane/ir/power_sources.toml

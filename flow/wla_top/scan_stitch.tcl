@@ -157,8 +157,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     utl::error FLW 755 "scan_out\[$chain\] is not driven by the lanes."
   }
   # Global placement kept this lane-to-port net unbuffered; it is rewired now
+  # The net keeps the port's name unless it is renamed, and a netlist then
+  # joins the lane's scan output to the port, which the new net drives.
   $net setDoNotTouch 0
   $port disconnect
+  $net rename "scan_lane_out_$chain"
   set core_part [lrange $core_order [expr {$chain * $core_count / $chain_count}] \
     [expr {($chain + 1) * $core_count / $chain_count - 1}]]
   # Give the last chain the first cfg_clk flops
