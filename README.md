@@ -56,6 +56,8 @@ The function runs go beside the flow at a lower priority. `JOBS` sets the thread
 | `make lane-views`, `lane-views-final` | Lane abstract and timing views for the top, from the clock-tree or the final database |
 | `make lane-views-placed` | The same views from the placed lane, in their own folder, for CI's top synthesis |
 | `make lane-scan-check`, `lane-scan-check-fault` | Shift through every lane chain, and the same on a broken copy, which must fail |
+| `make top-scan-check`, `top-scan-check-fault` | Shift through the top's eight chains (four lanes, then the top's own flops) in Verilator, and the same with chain 0 broken, which must fail on chain 0 |
+| `make lane-eco-repair`, `lane-eco` | The lane's ECO stage on the routed lane (not landed, see below) |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-detail-place`, `top-report` | Top flow stages |
 | `make top-cts`, `top-global-route`, `top-route`, `top-final` | Top clock tree, routing, and the final database with its parasitics and the merged layout |
 | `make top-bump-sources` | Copy the floorplan's bump feed points into `signoff/wla_top_bumps.toml` |
@@ -85,7 +87,7 @@ Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/partition.rst`, `doc/integration.rst`) and the design review table (`doc/design_review.rst`).
 - The protocol models (`doc/protocol_model.rst`, `make model`, about 4 minutes).
 - Full RTL of both levels with all 36 SRAMs, the reference model and the testbench. The top's crossbar has one arbiter at the band's centre, which registers every request (design review R1 and E7), the crossbar's credits cover its loop so that `WQ_DEPTH` no longer sets the rate, and the top fits its cell ceiling.
-- Scan: eight chains a lane stitched by location with a shift check that fails on a broken chain; the top's segments joined behind the lanes with lockup latches.
+- Scan: eight chains a lane stitched by location with a shift check that fails on a broken chain; the top's segments joined behind the lanes with lockup latches. The top's shift check passes on all eight chains (7,572 to 7,574 cycles) of a netlist written from the top after its clock tree, and fails on chain 0 alone when that chain is broken (452 s each). That netlist needed the lane's scan-out nets renamed by hand, which the stitch now does itself for the next top run.
 - The project's own checks in `make checks`, each seen to fail on its bad input.
 - The crossbar inputs land on flops at the lane pins and `xbo_ready` is registered in the lane, so every band port is registered at the lane boundary (75% of the period outside for `xbi_*`).
 - Lane routability: crossbar pins by position, a chained flush read and the SRAM row moved north take global routing from overflow to none (`lane_route_04` to `lane_route_06`).
