@@ -16,6 +16,6 @@ The rounds took 61 minutes at four threads. Overflow by the router's reports, an
 
 The gather's clock nets no longer pile onto M6. Nearly all the overflow stands in one column 30 um wide through the whole band, at the crossbar's arbiter, which ``flow/wla_top/held_cells.tcl`` packs at half density into a 30 um block at the band's centre. By net, the gcells over capacity there hold the crossbar's repair buffers and buses, the arbiter's own nets, the crossbar data into the lanes (``xbi_data``), and the gather's slot data and clock nets that pass the centre on their way to the egress pins. The overflow fell to about 1,300 by round 10 and stayed there, and the router's final pass took it to 3,584.
 
-After the rounds, the flow's repair (``repair_design`` with global-route parasitics, 75,000 nets in about 80 minutes) added about 770 buffers, and the incremental global route of the repaired nets (``global_route -end_incremental``) then ran for more than two hours without a report and had not ended when the session closed, so the stage has no ``5_1_grt.odb`` and no slack after global routing. With the column over capacity, each incremental pass rips up and reroutes there again. The next run needs room at the arbiter before it comes to this stage, and fewer rounds for the incremental route.
+After the rounds, the flow's repair (``repair_design`` with global-route parasitics, 75,000 nets in about 80 minutes) added about 770 buffers, and the incremental global route of the repaired nets (``global_route -end_incremental``) then ran for two and a half hours without a report and was stopped, so the stage has no ``5_1_grt.odb`` and no slack after global routing. The clock tree stage's ``4_cts.odb`` stands. With the column over capacity, each incremental pass rips up and reroutes there again. The next run needs room at the arbiter before it comes to this stage, and fewer rounds for the incremental route.
 
 The arbiter block needs more room, which the placement gives it only in a later run; detailed routing starts from this database to see how much of the column the router clears.
