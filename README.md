@@ -104,7 +104,7 @@ Closed:
 - The top's crossings (the TAP's MBIST handshake and done, both reset synchronizers, the TAP reset, the MBIST results into the TAP) are listed in `signoff/wla_top.toml`, with `cfg_clk` and `core_clk` related; sign-off's crossings check passes 11 of 11 items on the top after its clock tree.
 
 Open, with the next work:
-- Top routing: the global route after the tree leaves 3,584 of overflow, 3,535 of it at x 595 to 625 um, where the crossbar's arbiter is packed at half density and the crossbar's buses pass it (`wla_top_grt_05`). The arbiter block needs more room there. The top has no GDS or full sign-off run yet.
+- Top routing: the global route after the tree leaves 3,584 of overflow, 3,535 of it at x 595 to 625 um, where the crossbar's arbiter is packed at half density and the crossbar's buses pass it (`wla_top_grt_05`). The arbiter block needs more room there. The flow's incremental global route after its repair then ran for two and a half hours without ending and was stopped, so the stage has no database yet. The top has no detailed route, GDS or full sign-off run.
 - Top timing: -209.4 ps at SS after the tree's repair, on the crossbar's source slot clock-gate enables and the crossbar into lane 0's `xbi_data` pins, and about -130 ps at placement on the flush sequencer and on the release into the commit FIFO, whose logic is about 20 gates deep (`wla_top_place_25`, `wla_top_cts_05`). The scan step into chain 7's lockup latch (-241.5 ps) is fixed in `flow/wla_top/scan_stitch.tcl` (`1d4f1b3`) for the next placement.
 - The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) is written but not landed. Its repair on the routed lane's extracted parasitics clears every lane miss in its own report (setup +10.7 ps, hold +15.0 / +4.5 ps at SS / FF, no slew or clock-slew miss, `scan_out` port buffers, `lane_eco_01`). With the tree's spacing rule taken off the clock nets its route converges to 12 to 23 M2 shorts (`lane_eco_02`), but sign-off reads setup -726.4 ps and hold -431.6 ps on the result, because an ECO clock buffer drives one clock pin through 70.4 fF (1,382 ps of slew) and a flush-link gate drives 36.9 fF. That is not traced yet. The lane's figures stay those of `lane_route_11`, and `signoff/pending` lists each lane miss.
 - Core clock skew across the hierarchy was last read before repair and routing (105.5 ps at SS, `top_cts_02`).
