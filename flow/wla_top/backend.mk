@@ -25,8 +25,15 @@ export HOLD_SLACK_MARGIN = 10
 # after twenty and leaves what remains to detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_CLK_ROUTING_LAYER = M4
-export PRE_GLOBAL_ROUTE_TCL = flow/common/grt_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/wla_top/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/wla_top/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/common/route_report.tcl
+
+# Skip the repair after global routing
+# The flow's repair_design on global-route parasitics took 80 minutes here and
+# added about 770 buffers, and the incremental route of the repaired nets then
+# ran for two and a half hours without ending (wla_top_grt_05). Slew and
+# timing are repaired on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing and filler cells
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
