@@ -135,75 +135,167 @@ proc pins_centre {pins} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# Box around the routed wire of a net, in DBU
-proc wire_box {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set xs {}
-  set ys {}
-  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$code == $odb::dbWireDecoder_POINT || $code == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {![llength $xs]} {
-    return {}
-  }
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+# Manhattan distance between two points
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($bx - $ax) + abs($by - $ay)}]
 }
 
-# Point halfway along the route from a driver to its far loads
-# The SRAMs block M2 to M4 over 84 um of the lane's height, so a wire
-# between two pin channels runs round the end of the SRAM row, up to
-# three times its straight length. Where the routed wire reaches beyond
-# both ends, the way is taken round that edge of its box.
-proc route_midpoint {net from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set box [wire_box $net]
-  set corners [list [list $x1 $y0]]
-  if {[llength $box]} {
-    lassign $box left bottom right top
-    set beyond [dict create \
-      north [expr {$top - max($y0, $y1)}] south [expr {min($y0, $y1) - $bottom}] \
-      east [expr {$right - max($x0, $x1)}] west [expr {min($x0, $x1) - $left}]]
-    set side [lindex [lsort -stride 2 -index 1 -integer -decreasing $beyond] 0]
-    set reach [dict get $beyond $side]
-    if {$reach > 5000} {
-      switch $side {
-        north { set corners [list [list $x0 $top] [list $x1 $top]] }
-        south { set corners [list [list $x0 $bottom] [list $x1 $bottom]] }
-        east { set corners [list [list $right $y0] [list $right $y1]] }
-        west { set corners [list [list $left $y0] [list $left $y1]] }
+# Length of a rectilinear spanning tree over some points
+proc tree_length {points {metric distance}} {
+  set count [llength $points]
+  if {$count < 2} {
+    return 0
+  }
+  set reach [lrepeat $count Inf]
+  lset reach 0 0
+  set joined [lrepeat $count 0]
+  set total 0
+  for {set step 0} {$step < $count} {incr step} {
+    set best -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $joined $i] && ($best < 0 || [lindex $reach $i] < [lindex $reach $best])} {
+        set best $i
+      }
+    }
+    lset joined $best 1
+    set total [expr {$total + [lindex $reach $best]}]
+    set point [lindex $points $best]
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $joined $i]} {
+        set length [$metric $point [lindex $points $i]]
+        if {$length < [lindex $reach $i]} {
+          lset reach $i $length
+        }
       }
     }
   }
-  set path [concat [list $from] $corners [list $to]]
-  set total 0
-  for {set i 1} {$i < [llength $path]} {incr i} {
-    lassign [lindex $path [expr {$i - 1}]] ax ay
-    lassign [lindex $path $i] bx by
-    incr total [expr {abs($bx - $ax) + abs($by - $ay)}]
+  return $total
+}
+
+# Group the far loads of a net by position
+# A buffer placed from the net's old wire went round the far side of the
+# wire's box, which holds every load of the net, and one buffer served
+# loads on both sides of its driver (lane_eco_02). Each group now starts
+# at the load farthest from the driver and takes the loads within
+# group_reach of it, while a spanning tree from the group's centre stays
+# within group_length, so that the buffer's own wire stays short.
+set dbu [$block getDbUnitsPerMicron]
+set group_reach [expr {20 * $dbu}]
+set group_length [expr {25 * $dbu}]
+proc load_groups {from loads} {
+  set entries {}
+  foreach load $loads {
+    set point [pins_centre [list $load]]
+    lappend entries [list $load $point [distance $from $point]]
   }
-  set left_over [expr {$total / 2}]
-  for {set i 1} {$i < [llength $path]} {incr i} {
-    lassign [lindex $path [expr {$i - 1}]] ax ay
-    lassign [lindex $path $i] bx by
-    set step [expr {abs($bx - $ax) + abs($by - $ay)}]
-    if {$step >= $left_over} {
-      set fraction [expr {$step ? double($left_over) / $step : 0.0}]
-      return [list [expr {round($ax + $fraction * ($bx - $ax))}] [expr {round($ay + $fraction * ($by - $ay))}]]
+  set groups {}
+  while {[llength $entries]} {
+    set entries [lsort -integer -decreasing -index 2 $entries]
+    set seed [lindex $entries 0 1]
+    set members [list [lindex $entries 0]]
+    set nearest {}
+    foreach entry [lrange $entries 1 end] {
+      lappend nearest [list {*}$entry [distance $seed [lindex $entry 1]]]
     }
-    incr left_over -$step
+    set rest {}
+    foreach entry [lsort -integer -index 3 $nearest] {
+      set trial [concat $members [list [lrange $entry 0 2]]]
+      set points [lmap member $trial {lindex $member 1}]
+      if {[lindex $entry 3] > $::group_reach || \
+          [tree_length [list [points_centre $points] {*}$points]] > $::group_length} {
+        lappend rest [lrange $entry 0 2]
+        continue
+      }
+      set members $trial
+    }
+    lappend groups [lmap member $members {lindex $member 0}]
+    set entries $rest
   }
-  return $to
+  return $groups
+}
+
+# Centre of a list of points
+proc points_centre {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    lassign $point px py
+    incr x $px
+    incr y $py
+  }
+  set count [llength $points]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Point for a group's buffer, at its centre and drawn back towards the
+# driver by half the group's spread, at most 5 um
+proc group_point {from loads} {
+  set centre [pins_centre $loads]
+  set spread 0
+  foreach load $loads {
+    incr spread [distance $centre [pins_centre [list $load]]]
+  }
+  set back [expr {min($spread / (2.0 * [llength $loads]), 5.0 * $::dbu)}]
+  set length [distance $from $centre]
+  if {$length == 0} {
+    return $centre
+  }
+  set fraction [expr {min($back / $length, 1.0)}]
+  lassign $centre cx cy
+  lassign $from fx fy
+  return [list [expr {round($cx + $fraction * ($fx - $cx))}] [expr {round($cy + $fraction * ($fy - $cy))}]]
+}
+
+# SRAM boxes with the rows' keep-out around them, in DBU
+set keep_out [expr {round(2.0 * $dbu)}]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+      [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+  }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+proc on_sram {point} {
+  lassign $point x y
+  foreach box $::sram_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return $box
+    }
+  }
+  return {}
+}
+
+# Move a point off the SRAMs to the nearest row outside, on the loads' side
+# The legalizer would otherwise take a buffer that falls on a macro to any
+# free site around it, on the far side of the SRAM too. The side is the
+# one on which the loads' centre lies farthest out.
+proc off_sram {point toward} {
+  set box [on_sram $point]
+  if {![llength $box]} {
+    return $point
+  }
+  lassign $point x y
+  lassign $toward tx ty
+  lassign $box left bottom right top
+  set sides [list \
+    [list [expr {$ty - $top}] $x [expr {$top + $::row_height / 2}]] \
+    [list [expr {$bottom - $ty}] $x [expr {$bottom - $::row_height / 2}]] \
+    [list [expr {$tx - $right}] [expr {$right + $::site_width}] $y] \
+    [list [expr {$left - $tx}] [expr {$left - $::site_width}] $y]]
+  foreach side [lsort -integer -decreasing -index 0 $sides] {
+    set moved [lrange $side 1 2]
+    if {![llength [on_sram $moved]]} {
+      return $moved
+    }
+  }
+  return $point
 }
 
 # Put a buffer before some loads of a net, at a point given in DBU
@@ -212,10 +304,10 @@ proc buffer_loads {cell loads point} {
   set name eco_buffer_$::eco_buffer_count
   set net_name eco_net_$::eco_buffer_count
   incr ::eco_buffer_count
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set point [off_sram $point [pins_centre $loads]]
   lassign $point x y
   set inst [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $loads \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
     -buffer_name $name -net_name $net_name]
   return [get_full_name $inst]
 }
@@ -412,7 +504,7 @@ report_eco port_registers
 # Some grant registers of the framer stand in another pin channel than
 # their leaf buffer, and their clock wire ran 45 um east by way of the
 # lane's north edge, 330 ps of slew at SS (lane_signoff_01). A tree
-# buffer halfway along that way takes over the far sinks, and a second
+# buffer beside each group of far sinks takes them over, and a second
 # round splits what is still too long. A driver whose every sink is slow
 # is upsized first.
 proc pins_slew {pins} {
@@ -456,10 +548,12 @@ for {set round 0} {$round < 3} {incr round} {
       incr count
       continue
     }
-    set point [route_midpoint [sta::sta_to_db_net $net] [pins_centre [list $driver]] [pins_centre $loads]]
-    set buffer [buffer_loads $clock_buffer $loads $point]
-    [sta::sta_to_db_net [get_nets -of_objects [get_pins $buffer/Y]]] setSigType CLOCK
-    puts [format "Clock net %s: %d far sinks behind %s" $name [llength $loads] $buffer]
+    set from [pins_centre [list $driver]]
+    foreach group [load_groups $from $loads] {
+      set buffer [buffer_loads $clock_buffer $group [group_point $from $group]]
+      [sta::sta_to_db_net [get_nets -of_objects [get_pins $buffer/Y]]] setSigType CLOCK
+      puts [format "Clock net %s: %d far sinks behind %s" $name [llength $group] $buffer]
+    }
     incr count
   }
   if {!$count} {
@@ -608,7 +702,7 @@ foreach entry [slew_pins $slew_target] {
 puts "Slew repair: $resized drivers upsized, [dict size $buffered] nets left for buffers"
 report_eco resized
 
-# Buffer the nets that upsizing did not mend, halfway to their far loads
+# Buffer the nets that upsizing did not mend, near each group of far loads
 set data_buffer BUFx6f_ASAP7_75t_R
 dict for {name flag} $buffered {
   set net [get_nets $name]
@@ -620,9 +714,10 @@ dict for {name flag} $buffered {
       lappend loads $load
     }
   }
-  set point [route_midpoint [sta::sta_to_db_net $net] $from [pins_centre $loads]]
-  set buffer [buffer_loads $data_buffer $loads $point]
-  puts [format "Net %s: %d loads behind %s, slew now %.1f ps" $name [llength $loads] $buffer [net_slew $net]]
+  foreach group [load_groups $from $loads] {
+    set buffer [buffer_loads $data_buffer $group [group_point $from $group]]
+    puts [format "Net %s: %d loads behind %s, slew now %.1f ps" $name [llength $group] $buffer [net_slew $net]]
+  }
 }
 report_eco data_slew
 
@@ -676,7 +771,7 @@ foreach name [hold_miss_pins $hold_margin] {
 puts "Hold pads: $padded cells"
 report_eco hold_pads
 
-# Legalize the new and resized cells around the locked ones
+# Lock the cells that the repairs kept
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -686,6 +781,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Note where the new and resized cells stand before legalization
+set eco_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set eco_cells [$inst getName] [$inst getLocation]
+  }
+}
+
+# Legalize the new and resized cells around the locked ones
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 log_cmd detailed_placement
@@ -693,6 +798,88 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Pin points of a net in DBU
+proc net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend points [list $x $y]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+# Signal nets on the input and output pins of a cell
+proc cell_nets {inst direction} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {($direction eq "output" && [$iterm isOutputSignal]) || ($direction eq "input" && [$iterm isInputSignal])} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Report each new and resized cell after legalization
+# Lengths are spanning trees over the pins, and the driven capacitance
+# is the pins' capacitance and that length at the estimator's wire
+# capacitance of the slow corner. A new buffer whose output net is longer
+# than buffer_wire_limit or drives more than buffer_load_limit has been
+# placed away from its loads, which the routed lane of lane_eco_02 showed
+# as 40 to 70 fF and 1.4 ns of slew on wires that the repairs estimated
+# as short. Such a buffer fails the stage.
+set buffer_wire_limit 30.0
+set buffer_load_limit 30.0
+set slow_scene [sta::find_scene slow]
+set signal_wire_cap [expr {[est::wire_signal_capacitance $slow_scene] * 1e9}]
+set clock_wire_cap [expr {[est::wire_clk_capacitance $slow_scene] * 1e9}]
+set misplaced {}
+set new_buffers {}
+set worst_moved 0.0
+dict for {name before} $eco_cells {
+  set inst [$block findInst $name]
+  set moved [expr {[distance $before [$inst getLocation]] / double($dbu)}]
+  set worst_moved [expr {max($worst_moved, $moved)}]
+  set input_length 0.0
+  foreach net [cell_nets $inst input] {
+    set input_length [expr {max($input_length, [tree_length [net_points $net]] / double($dbu))}]
+  }
+  set output_length 0.0
+  set load 0.0
+  foreach net [cell_nets $inst output] {
+    set length [expr {[tree_length [net_points $net]] / double($dbu)}]
+    set wire_cap [expr {[$net getSigType] eq "CLOCK" ? $clock_wire_cap : $signal_wire_cap}]
+    set pin_cap [sta::capacitance_sta_ui [[sta::find_net [$net getName]] pin_capacitance $slow_scene max]]
+    set output_length [expr {max($output_length, $length)}]
+    set load [expr {max($load, $pin_cap + $length * $wire_cap)}]
+  }
+  set master [[$inst getMaster] getName]
+  set kind [expr {[dict exists $start_cells $name] ? "resized" : "new"}]
+  puts [format "ECO cell %s (%s, %s): moved %.1f um, drives %.1f fF, input net %.1f um, output net %.1f um" \
+    $name $master $kind $moved $load $input_length $output_length]
+  if {$kind ne "new" || ![regexp {^(BUF|HB)} $master]} {
+    continue
+  }
+  lappend new_buffers $name
+  if {$output_length > $buffer_wire_limit || $load > $buffer_load_limit} {
+    lappend misplaced $name
+    puts [format "ECO buffer %s: output net %.1f um and %.1f fF, over %.0f um or %.0f fF" \
+      $name $output_length $load $buffer_wire_limit $buffer_load_limit]
+  }
+}
+puts [format "ECO cells: %d placed, largest move %.1f um, %d buffers over the wire or load limit" \
+  [dict size $eco_cells] $worst_moved [llength $misplaced]]
 
 # Collect the nets whose pins changed or moved
 # New, removed and resized cells bring all their nets. A kept cell brings
@@ -746,6 +933,85 @@ puts "ECO: $changed_cells cells new, removed or resized, [dict size $changed] ne
 
 # Route the changed nets globally
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Measure the new buffers' output nets along their global routes
+# Each guide box runs along one layer, so its long side less its short
+# side is the length of that run between gcell centres. The limit is half
+# as long again as the placement limit, for the way round the SRAMs.
+proc guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    incr length [expr {max($width, $height) - min($width, $height)}]
+  }
+  return $length
+}
+set routed_limit [expr {1.5 * $buffer_wire_limit}]
+set detoured 0
+foreach name $new_buffers {
+  foreach net [cell_nets [$block findInst $name] output] {
+    set placed [expr {[tree_length [net_points $net]] / double($dbu)}]
+    set routed [expr {[guide_length $net] / double($dbu)}]
+    if {$routed > $routed_limit} {
+      lappend misplaced $name
+      incr detoured
+      puts [format "ECO buffer %s: output net %s %.1f um along its global route, %.1f um placed, over %.0f um" \
+        $name [$net getName] $routed $placed $routed_limit]
+    }
+  }
+}
+puts "ECO: $detoured buffer output nets over $routed_limit um along their global routes"
+
+# Distance between two points by way of the SRAM row's nearer end
+# M2 to M4 stop at the SRAMs and M5 runs north to south, so a wire between
+# two points level with an SRAM on either side of it goes round the
+# row's north or south end.
+proc way_round {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  set length [distance $a $b]
+  foreach box $::sram_boxes {
+    lassign $box left bottom right top
+    if {$right <= min($ax, $bx) || $left >= max($ax, $bx) || \
+        min($ay, $by) <= $bottom || max($ay, $by) >= $top} {
+      continue
+    }
+    set round [expr {abs($bx - $ax) + min($ay + $by - 2 * $bottom, 2 * $top - $ay - $by)}]
+    set length [expr {max($length, $round)}]
+  }
+  return $length
+}
+
+# Find the changed nets that the global route takes the long way round
+# In lane_eco_02 the incremental route sent flush-link nets of 40 to 60 um
+# round 280 to 450 um, which gave up to 1.4 ns of slew at sign-off. A net
+# fails here when its global route is more than half as long again as its
+# shortest way round the SRAMs, and 20 um over it.
+set long_ways {}
+dict for {name flag} $changed {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set shortest [expr {[tree_length [net_points $net] way_round] / double($dbu)}]
+  set routed [expr {[guide_length $net] / double($dbu)}]
+  if {$routed > 1.5 * $shortest + 20.0} {
+    lappend long_ways $name
+    puts [format "ECO net %s: %.1f um along its global route, %.1f um round the SRAMs" $name $routed $shortest]
+  }
+}
+puts "ECO: [llength $long_ways] changed nets over 1.5 times their shortest way and 20 um along their global routes"
+
+# Stop on a misplaced buffer or a long way round
+# The database is kept under another name, for a look at the buffers.
+set misplaced [lsort -unique $misplaced]
+if {[llength $misplaced] || [llength $long_ways]} {
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_failed.odb
+  error "ECO: [llength $misplaced] buffers far from their loads ($misplaced),\
+    [llength $long_ways] changed nets routed the long way round"
+}
 
 # Write the repaired lane for detailed routing
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
