@@ -35,3 +35,5 @@ wla_top_grt_04,5_1 global route after wla_top_cts_04 (stopped in round 6 of 60; 
 wla_top_place_25,3_5 detailed placement on the routed lane's views (commit 9dc80fd),-241.5,-18208,-56.1,,,
 wla_top_cts_05,4_1 clock tree and repair on wla_top_place_25 (no tree NDR),-209.4,-151763,4.7,,,
 wla_top_grt_05,5_1 global route after wla_top_cts_05 (20 rounds; clock on M4 to M7 without NDR),,,,3584,,
+wla_top_place_25,3_5 detailed placement again with the new scan stitch (commit 938ce5a; wla_top_cts_06),-132.1,-17524,-56.4,,,
+wla_top_cts_06,4_1 clock tree and repair after the new scan stitch (commit 938ce5a),-199.7,-155887,4.0,,,
