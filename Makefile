@@ -5,6 +5,7 @@ JOBS ?= 8
 
 -include flow/flow.mk
 -include flow/wla_top.mk
+-include flow/top_eco.mk
 -include flow/checks.mk
 -include flow/top_scan.mk
 
