@@ -59,7 +59,7 @@ lane-global-place: lane-floorplan
 
 lane-place: lane-global-place
 	$(WLA_STAGE) --name lane-place --stamp $(call wla_stamp,wla_lane,place) \
-	  --inputs $(LANE_CONFIG) $(WLA_PLACE_SCRIPTS) flow/common/scan_stitch.tcl \
+	  --inputs $(LANE_CONFIG) $(WLA_PLACE_SCRIPTS) flow/common/scan_stitch.tcl flow/common/enable_tree.tcl \
 	  --after $(call wla_stamp,wla_lane,global_place) \
 	  --results $(LANE_RESULTS)/3_place.odb \
 	  -- $(LANE_ORFS) $(WLA_DETAIL_PLACE_STEPS)

@@ -226,6 +226,15 @@ close $handle
 puts [format "Scan stitch: %d flops in %d chains, %.0f um in all, order in %s" $flop_count $chain_count \
   [ord::dbu_to_microns $hops_total] $chain_file]
 
+# Build the test-enable trees
+source flow/common/enable_tree.tcl
+enable_tree [[$block findBTerm scan_en] getNet] scan_enable
+set index 0
+foreach net [enable_only_nets 17] {
+  enable_tree $net test_enable_$index
+  incr index
+}
+
 # Free the test enables for this session, so that repair_design buffers
 # them. The functional constraints hold scan_en and test_mode by case
 # analysis, which hides a fanout of every scan flop and clock gate.

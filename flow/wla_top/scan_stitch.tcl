@@ -217,8 +217,16 @@ close $handle
 puts "Scan stitch: $kept_off tap_tck flops kept off the chains"
 puts "Scan stitch: $core_count core_clk and $cfg_count cfg_clk flops on $chain_count chains, order in $chain_file"
 
-# Release scan_en for repair_design
-[[$block findBTerm scan_en] getNet] setDoNotTouch 0
+# Release scan_en for repair_design, behind its tree
+set enable_net [[$block findBTerm scan_en] getNet]
+$enable_net setDoNotTouch 0
+source flow/common/enable_tree.tcl
+enable_tree $enable_net scan_enable
+set index 0
+foreach net [enable_only_nets 17] {
+  enable_tree $net test_enable_$index
+  incr index
+}
 
 # Hand the held cells back to the legalizer
 # They are the only standard cells that global placement kept fixed
