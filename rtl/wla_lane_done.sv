@@ -29,8 +29,6 @@ module wla_lane_done (
   logic [UNDONE_RECORDS-1:0]  snapshot_clk;
   logic [SNAP_W-1:0]          snapshot [UNDONE_RECORDS];
   logic [PTR_W-1:0]           write_pointer;
-  logic [PTR_W-1:0]           read_pointer;
-  logic [PTR_W-1:0]           next_pointer;
   logic [PTR_W:0]             count;
   logic                       push;
   logic                       pop;
@@ -94,7 +92,6 @@ module wla_lane_done (
   // separate cycles. A snapshot written in this cycle is not yet readable,
   // so the entry counts exclude this cycle's push. Counts only grow, so a
   // compare against a snapshot taken one cycle earlier is safe.
-  logic [PTR_W-1:0]  after_pointer;
   logic [SNAP_W-1:0] first_target;
   logic [SNAP_W-1:0] second_target;
   logic              first_valid;
@@ -102,18 +99,49 @@ module wla_lane_done (
 
   assign pop = res_done ? second_reached : first_reached;
 
-  always_ff @(posedge clk) begin
-    first_target <= pop ? snapshot[next_pointer] : snapshot[read_pointer];
-    second_target <= pop ? snapshot[after_pointer] : snapshot[next_pointer];
+  // The read pointer is kept one-hot, in one copy for each slice of the
+  // targets, so that a select bit drives the muxes of its own slice only.
+  // A binary pointer over all 176 bits took five levels of buffers and
+  // missed setup at SS. The copies are kept apart in synthesis.
+  localparam int SLICES = 8;
+  localparam int SLICE_W = SNAP_W / SLICES;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    (* keep *) logic [UNDONE_RECORDS-1:0] read_select;
+    logic [SLICE_W-1:0] at_read;
+    logic [SLICE_W-1:0] at_next;
+    logic [SLICE_W-1:0] at_after;
+
+    // Take the slice of the oldest three snapshots
+    always_comb begin
+      at_read = '0;
+      at_next = '0;
+      at_after = '0;
+      for (int e = 0; e < UNDONE_RECORDS; e++) begin
+        at_read = at_read | ({SLICE_W{read_select[e]}} & snapshot[e][SLICE_W*s +: SLICE_W]);
+        at_next = at_next | ({SLICE_W{read_select[(e + UNDONE_RECORDS - 1) % UNDONE_RECORDS]}} & snapshot[e][SLICE_W*s +: SLICE_W]);
+        at_after = at_after | ({SLICE_W{read_select[(e + UNDONE_RECORDS - 2) % UNDONE_RECORDS]}} & snapshot[e][SLICE_W*s +: SLICE_W]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_select <= UNDONE_RECORDS'(1);
+      end else if (pop) begin
+        read_select <= {read_select[UNDONE_RECORDS-2:0], read_select[UNDONE_RECORDS-1]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      first_target[SLICE_W*s +: SLICE_W] <= pop ? at_next : at_read;
+      second_target[SLICE_W*s +: SLICE_W] <= pop ? at_after : at_next;
+    end
   end
 
   // Check the two oldest records
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
-      next_pointer <= PTR_W'(1);
-      after_pointer <= PTR_W'(2);
       count <= '0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
@@ -122,9 +150,6 @@ module wla_lane_done (
       res_done <= 1'b0;
     end else begin
       write_pointer <= write_pointer + PTR_W'(push);
-      read_pointer <= read_pointer + PTR_W'(pop);
-      next_pointer <= next_pointer + PTR_W'(pop);
-      after_pointer <= after_pointer + PTR_W'(pop);
       count <= count + (PTR_W+1)'(push) - (PTR_W+1)'(pop);
       first_valid <= count > (PTR_W+1)'(pop);
       second_valid <= count > (PTR_W+1)'(pop) + (PTR_W+1)'(1);

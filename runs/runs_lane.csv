@@ -27,3 +27,4 @@ lane_signoff_02,signoff on 6_final of lane_route_11 (FAIL only on stale pending 
 lane_eco_01,6_0 ECO repair on lane_route_11 (new nets estimated); detailed route stopped after 7 passes at 721 violations,10.7,0,4.5,0,721,
 lane_eco_02,ECO route with the clock nets' spacing rule off (lane_route_11 base),-726.4,-6855,-444.4,,23,
 lane_eco_03,6_0 ECO repair (buffers at their load groups); stopped by its length checks before the detailed route,10.1,0,4.5,,,
+lane_route_12,5_1 global route (one-hot snapshot selects; split clock leaves; port hold pads at global route; stopped before detailed route),-28.5,-57.5,-13.1,0,,19977

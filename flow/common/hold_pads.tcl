@@ -38,10 +38,12 @@ proc pad_hold_pins {pins margin estimate} {
       if {$chosen eq ""} {
         continue
       }
+      # insert_buffer appends a number to the name given, so the pad is
+      # taken from what it returns
       set index $::hold_pad_count
-      insert_buffer -buffer_cell [lindex [get_lib_cells $chosen] 0] -load_pins $pin \
-        -buffer_name hold_pad_$index -net_name hold_pad_net_$index
-      set_dont_touch [get_cells hold_pad_$index]
+      set pad [insert_buffer -buffer_cell [lindex [get_lib_cells $chosen] 0] -load_pins $pin \
+        -buffer_name hold_pad_$index -net_name hold_pad_net_$index]
+      set_dont_touch $pad
       incr ::hold_pad_count
       incr count
     }

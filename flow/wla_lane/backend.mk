@@ -10,7 +10,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
   -macro_clustering_size 2 -macro_clustering_max_diameter 30
 export PRE_CTS_TCL = flow/wla_lane/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/common/cts_repair.tcl
+export POST_CTS_TCL = flow/wla_lane/cts_repair.tcl
 export WLA_SDC_FILE = constraints/wla_lane/func.sdc
 
 # Repair margins
