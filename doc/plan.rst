@@ -194,20 +194,20 @@ A stripe shared by two segments is read once for the first segment. Its units of
 
 The sequencer keeps only the length of each sealed segment. Segment IDs are issued in sequence and each segment starts where the one before it ended, so the flush side counts IDs and adds lengths, starting from the start LSN of the first segment sealed after a core reset.
 
-The gather stage holds two stripes for each lane. Each unit that a lane returns is written straight into one of that lane's two slots, so the lane's output register is the only register on the link. A beat takes the oldest stripe of one lane and the oldest of the next, and a slot is freed when its stripe is used up, which for a kept stripe is after the second segment's first beat. The sequencer reads into a freed slot in the same cycle, so the eight cycles from a read to its beat fit in two slots a lane at one stripe a cycle.
+The gather stage holds two stripes for each lane. Each unit that a lane returns is written straight into one of that lane's two slots, so the lane's output register is the only register on the link. A beat takes the oldest stripe of one lane and the oldest of the next, and a slot is freed when its stripe is used up, which for a kept stripe is after the second segment's first beat. The sequencer reads into a freed slot in the same cycle, so the eight cycles from a read to its beat fit in two slots a lane at one stripe a cycle. The gather decides the release late in that cycle, after its beat, so the sequencer forms its next state from its own registers both with and without an issue, and the release only selects one.
 
-The egress beat register at the pins holds each beat until it is accepted. A skid register behind it takes the beat that was already on its way when ``flush_tready`` fell. Only these two registers and the valid flags beside them see ``flush_tready`` in the cycle it arrives. The gather and the sequencer move on registered state, so no path runs from the pin into their pointers or credits.
+The egress beat register at the pins holds each beat until it is accepted. A skid register behind it takes the beat that was already on its way when ``flush_tready`` fell. Only these two registers and the valid flags beside them see ``flush_tready`` in the cycle it arrives. The skid flag is kept in four copies, one for each 128-bit quarter of the beat, because one flag took six buffers to reach the 576 selects in front of the beat register. The gather and the sequencer move on registered state, so no path runs from the pin into their pointers or credits.
 
 Acknowledgment and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The scoreboard records each acknowledged segment and moves the durable watermark over contiguous acknowledged segments only. A segment ID is reused only after the watermark has passed it. A segment is outstanding from the acceptance of its last beat to its first acknowledgment, and every other acknowledgment is counted as an error and ignored. This keeps a stale acknowledgment, for example one from before a core reset, from releasing tags whose data is not durable.
 
-The commit-waiter FIFO holds 1,024 entries of a 24-bit tag and an end LSN in four 256x64 SRAMs, one entry in each SRAM in turn. Entries are written in LSN order as records are granted. The granted entries and the round phase pass one register stage on their way from the reservation unit at the centre to the SRAMs at the east end, about 500 um, so the whole FIFO runs one cycle behind the grants. The reservation unit counts an entry as used from its grant, so the stage needs no room of its own. Each SRAM writes on even cycles and reads on odd cycles, which matches two commits a cycle. A head buffer of eight entries, two behind each SRAM, with a bypass for a nearly empty FIFO, releases up to four tags a cycle once their end LSN is at or below the watermark. At two commits a cycle the FIFO covers about 512 cycles, so full rate holds while the storage engine acknowledges within about 250 cycles.
+The commit-waiter FIFO holds 1,024 entries of a 24-bit tag and an end LSN in four 256x64 SRAMs, one entry in each SRAM in turn. Entries are written in LSN order as records are granted. The granted entries and the round phase pass one register stage on their way from the reservation unit at the centre to the SRAMs at the east end, about 500 um, so the whole FIFO runs one cycle behind the grants. The reservation unit counts an entry as used from its grant, so the stage needs no room of its own. Each SRAM writes on even cycles and reads on odd cycles, which matches two commits a cycle. The room that a pop frees in the head buffer counts for the read issued in the same cycle, and the release decides its pops late in the cycle. The FIFO therefore forms the read count and its counters for each pop count from zero to four, and the pop count selects one set. A head buffer of eight entries, two behind each SRAM, with a bypass for a nearly empty FIFO, releases up to four tags a cycle once their end LSN is at or below the watermark. At two commits a cycle the FIFO covers about 512 cycles, so full rate holds while the storage engine acknowledges within about 250 cycles.
 
 A segment ID stays in use until the watermark passes it, so the 16 IDs of at most 8 KB span at most 128 KB from the watermark to the tail. Every waiting commit entry, every segment that waits for the watermark and every undone record therefore lies within 128 KB of the watermark or the tail. These units keep only LSN bits [17:4] (bits [16:4] for undone records), and the full 40-bit value follows from the watermark or the tail, so the serial comparison on the kept bits gives the same order as on 40 bits. The watermark itself is a full 40-bit register, whose upper bits step when the kept bits wrap.
 
-The release is split between the band and a port stage at the pins. The release unit in the band compares the bank heads with the watermark, pops up to four durable entries into its group register, oldest in slot 0, and sends each group for one cycle. The port stage (``wla_release_port``, instance ``u_release_port`` of ``wla_top``) stands at the ``rel_*`` pins, about 140 um up the channel from the band. It holds the port register that drives ``rel_valid`` and ``rel_tag`` and one skid entry behind it, and takes the core reset through a register of its own beside the pins. Every wire between the two starts at a register on one side and ends at a register input on the other:
+The release is split between the band and a port stage at the pins. The release unit in the band compares the bank heads with a copy of the watermark's bits [17:4] (``u_watermark_copy``), which loads in the same edge as the scoreboard's watermark register, so the wire from the scoreboard at the centre towards the commit FIFO, about 450 um, runs ahead of a register. The copy skips the start LSN, which comes from the register file at the west end, so it lags the watermark in the one cycle after a start load, while no entry can wait yet. The release pops up to four durable entries into its group register, oldest in slot 0, and sends each group for one cycle. The port stage (``wla_release_port``, instance ``u_release_port`` of ``wla_top``) stands at the ``rel_*`` pins, about 140 um up the channel from the band. It holds the port register that drives ``rel_valid`` and ``rel_tag`` and one skid entry behind it, and takes the core reset through a register of its own beside the pins. Every wire between the two starts at a register on one side and ends at a register input on the other:
 
 .. list-table::
    :header-rows: 1

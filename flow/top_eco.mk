@@ -11,7 +11,7 @@
 # times.
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/wla_top/eco
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
-TOP_ECO_ROUTE = $(TOP_ECO_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/wla_top/eco_route.tcl
+TOP_ECO_ROUTE = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wla_top/eco_route.tcl
 
 .PHONY: top-eco-repair top-eco
 top-eco-repair: top-final
@@ -23,7 +23,7 @@ top-eco-repair: top-final
 	    ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_PARASITICS=extracted \
 	    ECO_SPEF_SS=$(TOP_RESULTS)/6_final_SS.spef ECO_SPEF_FF=$(TOP_RESULTS)/6_final_FF.spef
 
-# Detailed route on eight threads, as top-route
+# Detailed route, as top-route
 top-eco: top-eco-repair
 	$(TOP_STAGE) --name top-eco --stamp $(TOP_BUILD)/stamps/eco \
 	  --inputs $(TOP_COMMON_INPUTS) $(TOP_BACKEND) flow/wla_top/eco_route.tcl flow/top_eco.mk $(WLA_LANE_GDS) \

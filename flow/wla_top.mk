@@ -17,8 +17,9 @@ TOP_LANE_FILES = $(WLA_LANE_VIEWS)/wla_lane.lef $(WLA_LANE_VIEWS)/wla_lane_SS.li
   $(WLA_LANE_VIEWS)/wla_lane_TT.lib
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
+TOP_THREADS ?= 8
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/wla_top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=4 \
+  DESIGN_CONFIG=flow/wla_top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) \
   WLA_TOP_RTL='$(WLA_TOP_RTL)' WLA_LANE_VIEWS=$(abspath $(WLA_LANE_VIEWS)) WLA_LANE_GDS=$(abspath $(WLA_LANE_GDS)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 TOP_COMMON_INPUTS = flow/common flow/wla_top/config.mk flow/wla_top.mk
@@ -105,13 +106,13 @@ top-global-route: top-cts
 	  --results $(TOP_RESULTS)/5_1_grt.odb \
 	  -- $(TOP_ORFS) do-5_1_grt
 
-# Detailed routing takes most of the back end, so it runs on eight threads
+# Detailed routing takes most of the back end
 top-route: top-global-route
 	$(TOP_STAGE) --name top-route --stamp $(TOP_BUILD)/stamps/route \
 	  --inputs $(TOP_COMMON_INPUTS) $(TOP_BACKEND) \
 	  --after $(TOP_BUILD)/stamps/global_route \
 	  --results $(TOP_RESULTS)/5_route.odb \
-	  -- $(TOP_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill, final report with parasitics at each corner, and the layout with the lanes in it
 top-final: top-route

@@ -106,23 +106,65 @@ module wla_commit_fifo (
   end
 
   // issue reads for the next cycle while the buffer has room
-  logic [3:0] buffer_after;
-  logic [3:0] buffer_free;
-  logic [2:0] read_issue;
+  // The release decides this cycle's pops late in the cycle, and the room
+  // that they free counts at once. So the read count and the counters that
+  // follow it are formed from registers for every pop count, and the pop
+  // count only selects one set.
+  logic [10:0]      stored_kept;
+  logic [9:0]       read_base;
+  logic [3:0]       buffer_free [5];
+  logic [2:0]       read_choice [5];
+  logic [10:0]      stored_choice [5];
+  logic [9:0]       read_entry_choice [5];
+  logic [4:0][3:0]  read_enable_table;
 
-  assign buffer_after = buffer_count - 4'(pop_count) + 4'(read_count);
-  assign buffer_free = 4'(BUFFER_DEPTH) - buffer_after;
+  assign stored_kept = stored + (bypass ? 11'd0 : 11'(batch_count));
+  assign read_base = read_entry + (bypass ? 10'(batch_count) : 10'd0);
 
   always_comb begin
-    read_issue = 3'd4;
-    if (stored < 11'(read_issue)) begin
-      read_issue = 3'(stored);
+    for (int pops = 0; pops < 5; pops++) begin
+      buffer_free[pops] = 4'(BUFFER_DEPTH) - (buffer_count - 4'(pops) + 4'(read_count));
+      read_choice[pops] = 3'd4;
+      if (stored < 11'(read_choice[pops])) begin
+        read_choice[pops] = 3'(stored);
+      end
+      if (buffer_free[pops] < 4'(read_choice[pops])) begin
+        read_choice[pops] = 3'(buffer_free[pops]);
+      end
+      if (!entry_first) begin
+        read_choice[pops] = '0;
+      end
+      stored_choice[pops] = stored_kept - 11'(read_choice[pops]);
+      read_entry_choice[pops] = read_base + 10'(read_choice[pops]);
+      for (int sram = 0; sram < SRAMS; sram++) begin
+        read_enable_table[pops][sram] = 3'(2'(2'(sram) - read_entry[1:0])) < read_choice[pops];
+      end
     end
-    if (buffer_free < 4'(read_issue)) begin
-      read_issue = 3'(buffer_free);
+  end
+
+  // select the set of this cycle's pop count
+  // The select is an AND-OR of one-hot terms, so that synthesis keeps the
+  // five sets apart rather than sharing one adder behind a multiplexer.
+  logic [4:0]  pop_hot;
+  logic [2:0]  read_issue;
+  logic [10:0] stored_next;
+  logic [9:0]  read_entry_next;
+  logic [3:0]  read_enable_next;
+
+  always_comb begin
+    for (int pops = 0; pops < 4; pops++) begin
+      pop_hot[pops] = pop_count == 3'(pops);
     end
-    if (!entry_first) begin
-      read_issue = '0;
+    pop_hot[4] = pop_count > 3'd3;
+    read_issue = '0;
+    stored_next = '0;
+    read_entry_next = '0;
+    read_enable_next = '0;
+    for (int pops = 0; pops < 5; pops++) begin
+      read_issue = read_issue | ({3{pop_hot[pops]}} & read_choice[pops]);
+      stored_next = stored_next | ({11{pop_hot[pops]}} & stored_choice[pops]);
+      read_entry_next = read_entry_next | ({10{pop_hot[pops]}} & read_entry_choice[pops]);
+      read_enable_next = read_enable_next | ({4{pop_hot[pops]}} & read_enable_table[pops]);
     end
   end
 
@@ -131,15 +173,7 @@ module wla_commit_fifo (
     if (!rst_n) begin
       stored <= '0;
     end else begin
-      stored <= stored + (bypass ? 11'd0 : 11'(batch_count)) - 11'(read_issue);
-    end
-  end
-
-  logic [3:0] read_enable_next;
-
-  always_comb begin
-    for (int sram = 0; sram < SRAMS; sram++) begin
-      read_enable_next[sram] = 3'(2'(2'(sram) - read_entry[1:0])) < read_issue;
+      stored <= stored_next;
     end
   end
 
@@ -149,7 +183,7 @@ module wla_commit_fifo (
       read_enable <= '0;
       read_count <= '0;
     end else begin
-      read_entry <= read_entry + 10'(read_issue) + (bypass ? 10'(batch_count) : 10'd0);
+      read_entry <= read_entry_next;
       if (entry_first) begin
         read_count <= read_issue;
         read_enable <= read_enable_next;

@@ -64,6 +64,8 @@ module wla_control (
   logic [3:0]   commit_valid;
   logic [95:0]  commit_tag;
   logic [15:0]  retire;
+  logic [17:4]  durable_retired;
+  logic [17:4]  watermark;
   logic [1:0]   head_bank;
   logic [3:0]   bank_valid;
   logic [95:0]  bank_tag;
@@ -157,8 +159,34 @@ module wla_control (
     .evt_ack_error(evt_ack_error),
     .retire(retire),
     .flushed_lsn(flushed_lsn),
-    .durable_lsn(durable_lsn)
+    .durable_lsn(durable_lsn),
+    .durable_retired(durable_retired)
   );
+
+  // Copy the watermark for the release beside the commit FIFO
+  // The scoreboard stands at the centre, about 450 um from the bank heads.
+  // The copy loads in the same edge as the watermark, so that wire runs ahead
+  // of a register. It skips the start LSN, which comes from the register file
+  // at the west end, and so lags the watermark for the one cycle after a
+  // start load, while no commit entry can wait yet. It needs no reset of its
+  // own, because it follows the watermark and the retire flags, which are
+  // both zero from the second edge of a core reset.
+  wla_copy #(
+    .WIDTH(14)
+  ) u_watermark_copy (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .d(durable_retired),
+    .q(watermark)
+  );
+
+  // Check that the release never compares a waiting entry with a stale copy
+  always_ff @(posedge core_clk) begin
+    if (rst_n) begin
+      assert (bank_valid == '0 || watermark == durable_lsn[17:4])
+      else $error("watermark copy %h differs from the watermark %h while entries wait", watermark, durable_lsn[17:4]);
+    end
+  end
 
   // Each commit ends where the next lane of its round starts, and the last
   // granted lane ends at the tail.
@@ -194,7 +222,7 @@ module wla_control (
     .bank_valid(bank_valid),
     .bank_tag(bank_tag),
     .bank_end(bank_end),
-    .durable_lsn(durable_lsn),
+    .watermark(watermark),
     .pop_count(pop_count),
     .group_valid(group_valid),
     .group_tag(group_tag),

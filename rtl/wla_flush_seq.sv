@@ -43,22 +43,39 @@ module wla_flush_seq #(
   logic [FREE_W-1:0] free [4];
   logic [2:0]        lane_busy [4];
   logic [1:0]        lane;
-  logic              lane_ready;
   logic [9:0]        load_units;
   logic [8:0]        load_stripes;
   logic              load;
-  logic              finish;
-  logic              keep_first;
   logic [18:6]       load_headroom;
   logic              load_whole_first;
   logic              load_whole_second;
   logic              issue;
+  logic              issue_open;
+  logic              pending;
   logic              last;
   logic [18:6]       headroom;
   logic [18:4]       end_distance;
   logic              whole_current;
   logic              whole_next;
   logic              segment_written;
+  logic              finish_keep;
+  logic [1:0]        load_active;
+  logic [1:0]        load_retained;
+  logic [1:0]        load_readable;
+  logic [18:6]       load_stripe [2];
+  logic [8:0]        load_remaining [2];
+  logic              held_load;
+  logic              held_active;
+  logic              held_retained;
+  logic              held_readable;
+  logic [18:6]       held_stripe;
+  logic [8:0]        held_remaining;
+  logic              issued_load;
+  logic              issued_active;
+  logic              issued_retained;
+  logic              issued_readable;
+  logic [18:6]       issued_stripe;
+  logic [8:0]        issued_remaining;
 
   // Queue sealed segment lengths in seal order
   // Segment IDs are issued in sequence and each segment starts where the one
@@ -86,7 +103,7 @@ module wla_flush_seq #(
 
   // Size the next segment to read
   // It starts at the end of the segment loaded before it.
-  assign load = (!active || finish) && (issue_pointer != write_pointer);
+  assign pending = issue_pointer != write_pointer;
   assign load_units = queue_units[issue_pointer[3:0]];
   assign load_stripes = 9'((11'(segment_end[5:4]) + 11'(load_units) + 11'd3) >> 2);
 
@@ -102,19 +119,90 @@ module wla_flush_seq #(
   assign segment_written = !end_distance[18];
 
   // Issue one stripe a cycle into a free gather slot of its lane
+  // A slot that the gather frees in this cycle counts as free. That release
+  // comes from the gather's beat late in the cycle, so it only completes a
+  // decision that registers have prepared.
   assign lane = stripe[7:6];
-  assign lane_ready = ((free[lane] != '0) || lane_release[lane]) && (lane_busy[lane] == '0);
   assign last = remaining == '0;
-  assign issue = active && readable && lane_ready;
-  assign finish = issue && last;
+  assign issue_open = active && readable && (lane_busy[lane] == '0);
+  assign issue = issue_open && ((free[lane] != '0) || lane_release[lane]);
 
-  // Load the next segment behind the last read of this one. A shared stripe is
-  // kept for the next segment only if all of it was written when it was read,
-  // because a record of the next segment may still be in flight.
-  assign keep_first = finish ? whole_current && (segment_end[5:4] != 2'd0) : retained;
+  // Prepare a segment load, with and without a kept first stripe
+  // A shared stripe is kept for the next segment only if all of it was
+  // written when it was read, because a record of the next segment may
+  // still be in flight.
   assign load_headroom = undone[18:6] - segment_end[18:6];
   assign load_whole_first = !load_headroom[18] && (load_headroom != '0);
   assign load_whole_second = !load_headroom[18] && (load_headroom[17:7] != '0);
+
+  always_comb begin
+    load_active[0] = 1'b1;
+    load_retained[0] = 1'b0;
+    load_readable[0] = load_whole_first;
+    load_stripe[0] = segment_end[18:6];
+    load_remaining[0] = load_stripes - 9'd1;
+    load_active[1] = load_stripes != 9'd1;
+    load_retained[1] = 1'b0;
+    load_readable[1] = load_whole_second;
+    load_stripe[1] = segment_end[18:6] + 13'd1;
+    load_remaining[1] = load_stripes - 9'd2;
+    if (load_stripes == 9'd1) begin
+      load_retained[1] = segment_end[5:4] + load_units[1:0] != 2'd0;
+      load_readable[1] = 1'b0;
+      load_stripe[1] = stripe;
+      load_remaining[1] = remaining;
+    end
+  end
+
+  // Prepare the next state without an issue
+  assign held_load = !active && pending;
+
+  always_comb begin
+    held_active = active;
+    held_retained = retained;
+    held_readable = readable;
+    held_stripe = stripe;
+    held_remaining = remaining;
+    if (held_load) begin
+      held_active = load_active[retained];
+      held_retained = load_retained[retained];
+      held_readable = load_readable[retained];
+      held_stripe = load_stripe[retained];
+      held_remaining = load_remaining[retained];
+    end else if (active) begin
+      held_readable = last ? segment_written : whole_current;
+    end
+  end
+
+  // Prepare the next state after an issue
+  // The last read of a segment loads the next one in the same cycle, skipping
+  // its first stripe when that stripe is kept in the gather.
+  assign finish_keep = whole_current && (segment_end[5:4] != 2'd0);
+  assign issued_load = last && pending;
+
+  always_comb begin
+    issued_active = 1'b1;
+    issued_retained = retained;
+    issued_readable = (remaining == 9'd1) ? segment_written : whole_next;
+    issued_stripe = stripe + 13'd1;
+    issued_remaining = remaining - 9'd1;
+    if (issued_load) begin
+      issued_active = load_active[finish_keep];
+      issued_retained = load_retained[finish_keep];
+      issued_readable = load_readable[finish_keep];
+      issued_stripe = load_stripe[finish_keep];
+      issued_remaining = load_remaining[finish_keep];
+    end else if (last) begin
+      issued_active = 1'b0;
+      issued_retained = finish_keep;
+      issued_readable = 1'b0;
+      issued_stripe = stripe;
+      issued_remaining = remaining;
+    end
+  end
+
+  // Select the prepared state with the issue
+  assign load = issue ? issued_load : held_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,45 +216,20 @@ module wla_flush_seq #(
     end else begin
       write_pointer <= write_pointer + 5'(seal_valid);
       egress_pointer <= egress_pointer + 5'(segment_take);
+      issue_pointer <= issue_pointer + 5'(load);
+      active <= issue ? issued_active : held_active;
+      retained <= issue ? issued_retained : held_retained;
+      readable <= issue ? issued_readable : held_readable;
+      stripe <= issue ? issued_stripe : held_stripe;
+      remaining <= issue ? issued_remaining : held_remaining;
 
       // Place the first segment after reset at its sealed start
       if (seal_valid && fresh) begin
         fresh <= 1'b0;
         segment_end <= seal_start;
       end
-
-      // Start a segment, skipping a kept first stripe
       if (load) begin
-        issue_pointer <= issue_pointer + 5'd1;
         segment_end <= segment_end + 15'(load_units);
-        retained <= 1'b0;
-        if (!keep_first) begin
-          active <= 1'b1;
-          stripe <= segment_end[18:6];
-          remaining <= load_stripes - 9'd1;
-          readable <= load_whole_first;
-        end else if (load_stripes != 9'd1) begin
-          active <= 1'b1;
-          stripe <= segment_end[18:6] + 13'd1;
-          remaining <= load_stripes - 9'd2;
-          readable <= load_whole_second;
-        end else begin
-          active <= 1'b0;
-          retained <= segment_end[5:4] + load_units[1:0] != 2'd0;
-          readable <= 1'b0;
-        end
-
-      // Step through the stripes of the segment
-      end else if (finish) begin
-        active <= 1'b0;
-        retained <= whole_current && (segment_end[5:4] != 2'd0);
-        readable <= 1'b0;
-      end else if (issue) begin
-        stripe <= stripe + 13'd1;
-        remaining <= remaining - 9'd1;
-        readable <= (remaining == 9'd1) ? segment_written : whole_next;
-      end else if (active) begin
-        readable <= last ? segment_written : whole_current;
       end
     end
   end

@@ -7,7 +7,7 @@ module wla_release (
   input  logic [3:0]  bank_valid,
   input  logic [95:0] bank_tag,
   input  logic [55:0] bank_end,
-  input  logic [39:0] durable_lsn,
+  input  logic [17:4] watermark,
   output logic [2:0]  pop_count,
   output logic [3:0]  group_valid,
   output logic [95:0] group_tag,
@@ -24,7 +24,7 @@ module wla_release (
   for (genvar bank = 0; bank < 4; bank++) begin : g_reached
     logic [13:0] behind;
 
-    assign behind = durable_lsn[17:4] - bank_end[bank*14 +: 14];
+    assign behind = watermark - bank_end[bank*14 +: 14];
     assign reached[bank] = bank_valid[bank] && !behind[13];
   end
 
@@ -85,6 +85,26 @@ module wla_release (
     end
   end
 
+  // Select each slot's bank with a one-hot register
+  // It follows the FIFO's head bank one cycle ahead, so the 96 tag selects
+  // start at their own register rather than behind the head bank's decode.
+  logic [3:0] tag_select [4];
+  logic [1:0] head_next;
+
+  assign head_next = head_bank + 2'(pop_count);
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (!rst_n) begin
+          tag_select[slot][bank] <= 2'(bank) == 2'(slot);
+        end else begin
+          tag_select[slot][bank] <= 2'(bank) == 2'(head_next + 2'(slot));
+        end
+      end
+    end
+  end
+
   // load the group with the popped tags, oldest in slot 0
   logic tag_clock;
 
@@ -97,7 +117,10 @@ module wla_release (
 
   always_ff @(posedge tag_clock) begin
     for (int slot = 0; slot < 4; slot++) begin
-      group_tag[slot*24 +: 24] <= bank_tag[24*(2'(head_bank + 2'(slot))) +: 24];
+      group_tag[slot*24 +: 24] <= ({24{tag_select[slot][0]}} & bank_tag[0 +: 24])
+                                | ({24{tag_select[slot][1]}} & bank_tag[24 +: 24])
+                                | ({24{tag_select[slot][2]}} & bank_tag[48 +: 24])
+                                | ({24{tag_select[slot][3]}} & bank_tag[72 +: 24]);
     end
   end
 

@@ -13,7 +13,8 @@ module wla_scoreboard (
   output logic        evt_ack_error,
   output logic [15:0] retire,
   output logic [39:0] flushed_lsn,
-  output logic [39:0] durable_lsn
+  output logic [39:0] durable_lsn,
+  output logic [17:4] durable_retired
 );
 
   // Acknowledgment to release takes 5 cycles: the ack port register, the
@@ -152,6 +153,9 @@ module wla_scoreboard (
   // The watermark moves forward by 1 to 8,192 units, so the lower bits
   // wrap exactly when they come out smaller.
   assign wrapped = retired_end < durable_lower;
+
+  // The release keeps a copy of the kept bits that skips the start load
+  assign durable_retired = (retire != '0) ? retired_end : durable_lower;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -226,11 +226,13 @@ module wla_xbar_arbiter (
         head[s] <= step(head[s], granted[s]);
         tail[s] <= step(tail[s], take[s]);
 
-        // Prepare ready for both outcomes of the grant, which comes last
-        if (granted[s]) begin
-          ready[s] <= single((waiting[s] & ~head[s]) | (tail[s] & {3{take[s]}}));
+        // Prepare ready for every outcome of the grant and the take
+        // The take follows xbo_valid from the lane's pin, about 400 um away,
+        // and the grant comes last from the arbitration, so both only select.
+        if (take[s]) begin
+          ready[s] <= granted[s] ? single((waiting[s] & ~head[s]) | tail[s]) : single(waiting[s] | tail[s]);
         end else begin
-          ready[s] <= single(waiting[s] | (tail[s] & {3{take[s]}}));
+          ready[s] <= granted[s] ? single(waiting[s] & ~head[s]) : single(waiting[s]);
         end
       end
       ready_seen <= ready;

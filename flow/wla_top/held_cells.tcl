@@ -195,11 +195,13 @@ foreach inst [$block getInsts] {
     lappend arbiter_cells $inst
   }
 }
-# They take half the block's area, leaving room for repair buffers.
-set block_width [ord::microns_to_dbu 30.0]
+# They take a quarter of the block's area, leaving room for repair buffers
+# and wires. At half of a 30 um block, 4,165 of the 4,225 violations left
+# after six rounds of detailed routing stood in that block (wla_top_route_01).
+set block_width [ord::microns_to_dbu 60.0]
 set depth [pack_cells $arbiter_cells [expr {$centre - $block_width / 2}] [expr {$centre + $block_width / 2}] \
-  [expr {($y0 + $y1) / 2 + 24 * $row_dbu}] 0.5]
-puts [format "Held cells: %d arbiter cells packed in 30.00 x %.2f um" [llength $arbiter_cells] [ord::dbu_to_microns $depth]]
+  [expr {($y0 + $y1) / 2 + 24 * $row_dbu}] 0.25]
+puts [format "Held cells: %d arbiter cells packed in 60.00 x %.2f um" [llength $arbiter_cells] [ord::dbu_to_microns $depth]]
 
 # Hold the commit FIFO's input stage beside the FIFO
 # The stage takes the granted entries on their way from the reservation unit,
