@@ -39,4 +39,7 @@ wla_top_place_25,3_5 detailed placement again with the new scan stitch (commit 9
 wla_top_cts_06,4_1 clock tree and repair after the new scan stitch (commit 938ce5a),-199.7,-155887,4.0,,,
 wla_top_grt_06,5_1 global route after wla_top_cts_06 (M4 and M6 at 0.1; no repair after global route),-813.5,-591822,-58.7,0,,
 wla_top_eco_01,6_0 ECO repair trial on 5_1_grt with global-route parasitics (scan_en masked; stopped on its detour check),-278.1,-240314,-1.0,,,
+wla_top_place_26,3_5 detailed placement with shallower flush sequencer and release control (routed lane views),-216.2,-5466,-58.3,,,
+wla_top_place_27,3_5 detailed placement with the watermark copy off the start load and the gather's release per lane (routed lane views),-316.7,-18108,-57.6,,,
+wla_top_place_28,3_5 detailed placement with the watermark copy off the core reset (routed lane views),-151.5,-12953,-56.3,,,
 wla_top_route_01,5_2 detailed route after wla_top_grt_06 (stopped in pass 7; 3753 left in the arbiter block),,,,,3753,
