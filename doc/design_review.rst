@@ -173,3 +173,25 @@ Timing of the placed levels changed the lane boundary. These changes were worked
      - high
      - One arbiter serves all four sources and destinations and is placed at the band's centre together with the four holding FIFOs. A request runs from a lane's pins to the centre, the head of a holding FIFO drives its bus from the centre to the destinations, and ``xbo_ready`` returns from the centre to the lane's own ready register, each over at most about 420 um. No grant crosses the strip and back, so R1's loop stays closed. Latency, rate and order at the ports are the same as with the copies, cycle for cycle, and the synthesized top falls from 50,085 to 46,203 cells, the crossbar from 16,815 to 12,912.
      - Every bench run, whose figures are unchanged (63.43 B a cycle, 2.000 grants a cycle, 6 cycles from acknowledgment to release). Top placements ``wla_top_place_15`` to ``wla_top_place_19``: left free, the holding FIFOs stayed beside their lanes and the arbiter spread (-482.7 ps); held in a region at the centre, with the arbiter's logic starting at flops and its destination selects beside it, the crossbar's worst path is -161.6 ps (``wla_top_place_19``), so the row stays open
+
+Placed to routed
+----------------
+
+The three high-severity rows that depend on the layout are followed from placement through routing here. Figures are at SS from the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Id
+     - Placed
+     - Global and detailed route
+   * - R1
+     - No grant crosses the strip and back. The worst crossbar paths run between lane 0's pins and the crossbar region at the centre, about 450 um of band with two or three gates: -151.5 ps into lane 0's source FIFO and -146.8 ps from the destination select into lane 0's ``xbi_*`` pins (``wla_top_place_28``). Across four placements with the same crossbar RTL these paths range from -47.8 to -151.5 ps, so the spread is in the wires and their buffers.
+     - After the tree and its repair the crossbar paths stay about 200 ps short (``wla_top_cts_06``). On global-route parasitics without the repair after global routing, the arbiter into lane 0's destination reads -418.1 ps: the arbiter's register is clocked 135 ps after the destination register, and an AO21x1 drives 35.9 fF (``wla_top_grt_06``). Not yet read on a detailed route.
+   * - R2
+     - The band is sized from a track count at global route (E6). Before the tree, 3,815 nets cross the centre line at 81% of the band's tracks (``wla_top_grt_03``).
+     - After the tree, with the platform's margin of 25% on every layer, 3,584 of overflow stood in one column at the centre, about 4% over the horizontal capacity there (``wla_top_grt_05``). With 10% kept on M4 and M6, whose straps already take their own tracks, the global route ends with no overflow (``wla_top_grt_06``). The detailed route then left 3,753 violations after seven passes, nearly all in the arbiter block packed at half density, not in the crossing wires (``wla_top_route_01``). The next placement spreads that block over twice the width.
+   * - R6
+     - The bench's run of 32-byte records from an odd unit gives 2.000 grants a cycle on the RTL, before and after the later RTL changes (``ef5538a``).
+     - The rate is a property of the RTL and does not change with the layout. The gate-level bench on the top's final netlist waits for its detailed route.

@@ -4,17 +4,17 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![placed top](runs/wla_top_place.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane is routed from the current RTL and flow with no violations and has a GDS (`lane_route_11`). Its full sign-off run (`lane_signoff_02`) passes every check except slack, clocks and electrical, which stay open in `signoff/pending` for the lane's ECO stage. The top is now built on the routed lane's views in a 99.9 um band of a 1,208.0 x 241.38 um outline. It places at -241.5 ps (`wla_top_place_25`), and after its clock tree and repair it misses setup by 209.4 ps at SS with hold met at both corners (`wla_top_cts_05`). Its global route after the tree leaves 3,584 of overflow, almost all of it in one column at the crossbar's arbiter, and the top has no GDS or full sign-off run yet. The RTL is frozen at `0a827f9`.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane has been routed with no violations and has a GDS (`lane_route_11`, RTL of `0a827f9`), and its full sign-off run (`lane_signoff_02`) passes every check except slack, clocks and electrical. Changes for those misses (a one-hot snapshot select, test-enable trees, split clock leaves, port hold pads) are in the current RTL and flow and have been run to global route only (`lane_route_12`). The top is built on the routed lane's views in a 99.9 um band of a 1,208.0 x 241.38 um outline. Its global route after the clock tree now ends with no overflow (`wla_top_grt_06`), but its detailed route was stopped with 3,753 violations left, nearly all in the crossbar's arbiter block (`wla_top_route_01`), so the top has no GDS or full sign-off run yet. The current top RTL and flow (shallower flush and release control, the arbiter spread over twice the width, test-enable trees) are being run again from synthesis. The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and the top's figures from `wla_top_place_25` and `wla_top_cts_05` (commit `9dc80fd`, built on the views of `lane_route_11`), with earlier placements named where they are cited. The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` at global route (commit `6495e9a`). The top's figures come from `wla_top_cts_06`, `wla_top_grt_06` and `wla_top_route_01` (commits `938ce5a` and `95b6f4e`, RTL of `0a827f9`, built on the views of `lane_route_11`), and from the trial placements `wla_top_place_26` to `wla_top_place_28` of the RTL of `ef5538a`, with earlier runs named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Flush rate, power-virus workload | at least 60 B/cycle | 63.43 B/cycle | `signoff --only bench`, top, on `0a827f9` |
-| Grants, 32-byte records from an odd unit | at least 1.9 a cycle | 2.000 a cycle | `signoff --only bench`, top, on `0a827f9` |
-| Acknowledgment to commit release, uncontended | at most 6 cycles | 6 cycles | `signoff --only bench`, top, on `0a827f9` |
+| Flush rate, power-virus workload | at least 60 B/cycle | 63.43 B/cycle | `signoff --only bench`, top, on `0a827f9` and again on `ef5538a` |
+| Grants, 32-byte records from an odd unit | at least 1.9 a cycle | 2.000 a cycle | `signoff --only bench`, top, on `0a827f9` and again on `ef5538a` |
+| Acknowledgment to commit release, uncontended | at most 6 cycles | 6 cycles | `signoff --only bench`, top, on `0a827f9` and again on `ef5538a` |
 | Rate against `WQ_DEPTH` 1 to 4 | rate independent of the depth | 63.48 B/cycle, 2.000 grants and 5 cycles at each depth, before the registered crossbar inputs; not run since | bench on copies with `WQ_DEPTH` changed (crossbar rework) |
 | Tail-LSN loop | two cycles | two cycles by construction; modelled in the tail-loop model | `make model` |
 | Mutants, all and control (lane) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95%) | `signoff --only lock,design,bench,mutants` on `b1243e1` (testbench with assertions held until reset) |
@@ -23,21 +23,21 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models, and in the gate-level runs with the lane's final netlist in all four lane places (`lane_signoff_02`); the top has no final netlist yet | bench run `mbist`, `lane_signoff_02` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 (one crossbar arbiter, design review E7) | `signoff --only lock,size`, top, on `0a827f9` |
-| Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | routed -40.1 ps on 90 of 24,579 endpoints in `u_done`, open for the ECO stage | `lane_route_11`, `lane_signoff_02` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -241.5 ps (TNS -18,208 ps), a scan step across the strip into a lockup latch, and about -130 ps on the flush sequencer and the release into the commit FIFO, **missed**; after the clock tree and repair -209.4 ps (TNS -151,763 ps) | `wla_top_place_25`, `wla_top_cts_05` |
+| Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | routed -40.1 ps on 90 of 24,579 endpoints in `u_done` (`lane_signoff_02`); with the one-hot snapshot select -28.5 ps at global route on the flush read link, not routed | `lane_route_11`, `lane_signoff_02`, `lane_route_12` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -132.1 ps (TNS -17,524 ps) on the flush sequencer and the release into the commit FIFO with the RTL of `0a827f9`, **missed**, and -199.7 ps after the clock tree and repair; with the shallower flush and release control these paths pass at placement and the crossbar paths into lane 0 set -151.5 ps (TNS -12,953 ps), **missed** | `wla_top_cts_06`, `wla_top_place_28` |
 | Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
 | Lane equivalence, RTL against final netlist, gate-level bench | pass | pass (33 of 36,669 compare points on random cycles) and 24 gate-level runs pass | `lane_signoff_02` |
-| Band capacity of the top (design review E6) | routable | before the tree 260 of overflow after eight rounds, 3,815 nets across the centre at 81% of the band's tracks (`wla_top_grt_03`); after the tree 3,584 after twenty rounds, 3,535 of it at x 595 to 625 um, the crossbar's arbiter block, **open** | `wla_top_grt_03`, `wla_top_grt_05` |
+| Band capacity of the top (design review E6) | routable | global route after the tree: no overflow with 10% of M4 and M6 kept as margin, against 3,584 with the platform's 25% (`wla_top_grt_05`); the detailed route was stopped with 3,753 violations in the arbiter block, **open** | `wla_top_grt_06`, `wla_top_route_01` |
 | SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
-| Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top met in the flow after repair, 9.3 ps at SS and 4.7 ps at FF (`wla_top_cts_05`), not yet judged by sign-off | `lane_signoff_02`, `wla_top_cts_05` |
+| Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top met in the flow after the tree's repair, 4.0 ps at SS and 5.2 ps at FF, and -57.1 / -58.7 ps on global-route parasitics without the repair after global routing, not yet judged by sign-off | `lane_signoff_02`, `wla_top_cts_06`, `wla_top_grt_06` |
 | Core clock skew across the hierarchy | at most 100 ps | 105.5 ps at SS and 116.0 ps at FF with the top's trunk, before repair and routing, **missed** (the lane's own tree spans 115 ps at FF); the stock tree builder gave 200 to 500 ps | `top_cts_02`, `top_cts_01` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | lane 0.54% (VDD) and 0.30% (VSS), fed at the top's 624 M7 landing points a rail (36.07 mW, SRAM power an estimate), maps in `runs/lane_ir_VDD.png` and `runs/lane_ir_VSS.png` (`make ir-maps-lane`); top not run | `lane_signoff_02` |
-| Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; data slew over 200 ps on 323 pins at SS, `scan_out` without port buffers, **missed**; top: not routed | `lane_signoff_02` |
+| Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; data slew over 200 ps on 323 pins at SS, `scan_out` without port buffers, **missed**; top: detailed route stopped with 3,753 violations (`wla_top_route_01`) | `lane_signoff_02` |
 | Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both current synthesized netlists | `make check-fourstate-rtl`, `check-fourstate-top-netlist`, `check-fourstate-both-netlists` |
 
 `WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,208.0 x 241.38 um (aspect ratio 5.00) with a 99.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. The lane die is 36,502 um2 and the top outline 291,587 um2 (`lane_route_11`, `wla_top_place_25`).
 
-**RTL freeze.** The RTL is frozen at commit `0a827f9`, the RTL of every figure above. From here an RTL change needs a reason from a report, a review or a failing test, stated in its commit. Coverage of lines and branches runs in CI from the freeze on.
+**RTL freeze.** The RTL was frozen at commit `0a827f9`. Since then an RTL change needs a reason from a report, a review or a failing test, stated in its commit. Two changes followed, both from timing reports: the lane's done tracker selects its snapshots with a one-hot pointer (`6495e9a`, from `lane_signoff_02`), and the top's flush sequencer, commit FIFO, release, flush gather and arbiter form their next state ahead of the late select (`ef5538a`, from `wla_top_place_25`). Both keep the cycle behaviour, and the bench passes with the same figures. Coverage of lines and branches runs in CI from the freeze on.
 
 ## Using the repository
 
@@ -58,11 +58,14 @@ The function runs go beside the flow at a lower priority. `JOBS` sets the thread
 | `make lane-scan-check`, `lane-scan-check-fault` | Shift through every lane chain, and the same on a broken copy, which must fail |
 | `make top-scan-check`, `top-scan-check-fault` | Shift through the top's eight chains (four lanes, then the top's own flops) in Verilator, and the same with chain 0 broken, which must fail on chain 0 |
 | `make lane-eco-repair`, `lane-eco` | The lane's ECO stage on the routed lane (not landed, see below) |
+| `make top-eco-repair`, `top-eco` | The top's ECO stage on the routed top (trial on the global route only, see below) |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-detail-place`, `top-report` | Top flow stages |
 | `make top-cts`, `top-global-route`, `top-route`, `top-final` | Top clock tree, routing, and the final database with its parasitics and the merged layout |
 | `make top-bump-sources` | Copy the floorplan's bump feed points into `signoff/wla_top_bumps.toml` |
 | `make ir-maps-lane`, `ir-maps-top` | Supply-drop maps of each rail from a sign-off run, into `runs/` |
 | `make checks`, `make check-selftest` | The project's own checks (SLVT share, utilization, flat skew and timing, four-state), and each on its bad input |
+
+The flow stages of each level run on eight threads (`WLA_THREADS` for the lane, `TOP_THREADS` for the top), and results repeat at a fixed count.
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its asap7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package) for `make model`. Make `build/` a link to a folder with room for the flow databases, for example under `/var/cache`.
 
@@ -101,12 +104,16 @@ Closed:
 - CI runs the function steps, coverage included, beside the flow steps, and synthesizes the top against views of the placed lane. On 4 threads it passed in 2,030 s (`ci_02`) against 2,744 s before (`ci_01`).
 - RTL freeze at `0a827f9`, with coverage in CI.
 - The top is built on the routed lane's views (`make top-synth` follows `lane-views-final`), and its clock trees go without the non-default rule and may use M4. That took the global route after the tree from 324,754 of overflow on the gather's clock nets (`wla_top_grt_04`) to 3,584 in one column (`wla_top_grt_05`). Hold after the tree's repair is met at both corners in the flow (`wla_top_cts_05`).
-- The top's crossings (the TAP's MBIST handshake and done, both reset synchronizers, the TAP reset, the MBIST results into the TAP) are listed in `signoff/wla_top.toml`, with `cfg_clk` and `core_clk` related; sign-off's crossings check passes 11 of 11 items on the top after its clock tree.
+- The top's crossings (the TAP's MBIST handshake and done, both reset synchronizers, the TAP reset, the MBIST results into the TAP) are listed in the top's sign-off settings (`signoff/wla_top_common.toml`), with `cfg_clk` and `core_clk` related; sign-off's crossings check passes 11 of 11 items on the top after its clock tree.
+- The top's global route after the tree ends with no overflow in 37 minutes, with 10% of M4 and M6 kept as the router's margin instead of 25% (`wla_top_grt_06`).
+- Test enables are built as buffer trees by position at the scan stitch of both levels (`flow/common/enable_tree.tcl`). `repair_design` had made the top's `scan_en` a chain of about 120 buffers, 6.4 ns long on global-route parasitics (`wla_top_grt_06`), and the lane's detailed placement after the stitch fell from 13.7 minutes to 51 s (`lane_route_12`).
+- The hold pads of the tree stage are kept by the later repairs (`insert_buffer` returns a name with a number appended, so the pads had never been set dont_touch).
 
 Open, with the next work:
-- Top routing: the global route after the tree leaves 3,584 of overflow, 3,535 of it at x 595 to 625 um, where the crossbar's arbiter is packed at half density and the crossbar's buses pass it (`wla_top_grt_05`). The arbiter block needs more room there. The flow's incremental global route after its repair then ran for two and a half hours without ending and was stopped, so the stage has no database yet. The top has no detailed route, GDS or full sign-off run.
-- Top timing: -209.4 ps at SS after the tree's repair, on the crossbar's source slot clock-gate enables and the crossbar into lane 0's `xbi_data` pins, and about -130 ps at placement on the flush sequencer and on the release into the commit FIFO, whose logic is about 20 gates deep (`wla_top_place_25`, `wla_top_cts_05`). The scan step into chain 7's lockup latch (-241.5 ps) is fixed in `flow/wla_top/scan_stitch.tcl` (`1d4f1b3`) for the next placement.
-- The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) is written but not landed. Its repair on the routed lane's extracted parasitics clears every lane miss in its own report (setup +10.7 ps, hold +15.0 / +4.5 ps at SS / FF, no slew or clock-slew miss, `scan_out` port buffers, `lane_eco_01`). With the tree's spacing rule taken off the clock nets its route converges to 12 to 23 M2 shorts (`lane_eco_02`), but sign-off reads setup -726.4 ps and hold -431.6 ps on the result, because an ECO clock buffer drives one clock pin through 70.4 fF (1,382 ps of slew) and a flush-link gate drives 36.9 fF. That is not traced yet. The lane's figures stay those of `lane_route_11`, and `signoff/pending` lists each lane miss.
+- Top routing: the detailed route of `wla_top_grt_06` was stopped after seven passes with 3,753 violations, nearly all in the crossbar's arbiter block, which was packed at half density into 30 um (`wla_top_route_01`). The block is now 60 um wide at a quarter density, and the top runs again from synthesis with the current RTL. The top has no GDS or full sign-off run yet.
+- Top timing: with the shallower control the flush and release paths pass at placement, and the crossbar paths between lane 0's pins and the crossbar region at the centre set -151.5 ps, varying by about 100 ps from run to run with the same RTL (`wla_top_place_28`). After the tree, repair stopped about 200 ps short on the crossbar paths, whose registers at the far ends are clocked up to 125 ps after the balance target (`wla_top_cts_06`). On global-route parasitics without the repair after global routing, x1 gates drive 25 to 36 fF and the top reads -418 ps on functional endpoints (`wla_top_grt_06`).
+- The top's ECO stage (`make top-eco-repair`, `top-eco`) is written and has run as a trial on the global route only: slew misses from 707 to 13 and hold +22.8 ps at SS, with setup at about -270 ps once every net is judged on its global route (`wla_top_eco_01`).
+- The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) places its buffers at their load groups and fails on long wires, and on `lane_route_11` it stops on one setup-repair buffer and 45 changed nets that the incremental global route takes a long way round (`lane_eco_03`). Its earlier route (`lane_eco_02`) read setup -726.4 ps at sign-off from buffers 45 to 125 um from their loads. The lane's own flow changes (`lane_route_12`) meet hold at SS at global route but leave -13.1 ps at FF, a test-enable slew of 363 ps and a clock-pin slew of 343 ps, so the lane's detailed route waits for them.
 - Core clock skew across the hierarchy was last read before repair and routing (105.5 ps at SS, `top_cts_02`).
-- CI takes 34 minutes on 4 threads against the 20 aimed at; the lane's global placement and `repair_design` after scan stitching take 15 of the flow chain's 29 minutes.
-- Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in `signoff/wla_top.toml` and has been run by hand only.
+- CI took 29 minutes on 4 threads against the 20 aimed at (`ci_02` took 34); the lane's detailed placement after the stitch no longer builds the scan-enable chain, which took 13.7 of them.
+- Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in the top's sign-off settings and has been run by hand only.
