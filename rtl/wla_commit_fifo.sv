@@ -116,7 +116,8 @@ module wla_commit_fifo (
   logic [2:0]       read_choice [5];
   logic [10:0]      stored_choice [5];
   logic [9:0]       read_entry_choice [5];
-  logic [4:0][3:0]  read_enable_table;
+  logic [3:0]       read_enable_table [5];
+  logic [3:0]       read_enable_choice;
 
   assign stored_kept = stored + (bypass ? 11'd0 : 11'(batch_count));
   assign read_base = read_entry + (bypass ? 10'(batch_count) : 10'd0);
@@ -137,8 +138,9 @@ module wla_commit_fifo (
       stored_choice[pops] = stored_kept - 11'(read_choice[pops]);
       read_entry_choice[pops] = read_base + 10'(read_choice[pops]);
       for (int sram = 0; sram < SRAMS; sram++) begin
-        read_enable_table[pops][sram] = 3'(2'(2'(sram) - read_entry[1:0])) < read_choice[pops];
+        read_enable_choice[sram] = 3'(2'(2'(sram) - read_entry[1:0])) < read_choice[pops];
       end
+      read_enable_table[pops] = read_enable_choice;
     end
   end
 

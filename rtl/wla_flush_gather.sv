@@ -55,15 +55,14 @@ module wla_flush_gather #(
   logic [SLOT_W-1:0] read_slot_after [4];
   logic [8:0]        head_beats;
   logic [8:0]        head_stripes;
+  logic [1:0]        next_lane;
+  logic [1:0]        final_lane;
   logic              last_beat;
   logic              need_next;
-  logic [3:0]        head_full;
-  logic [3:0]        head_whole;
-  logic [3:0]        head_landing;
-  logic [3:0]        lane_hot;
-  logic [3:0]        lane_keep;
-  logic [3:0]        lane_ready;
+  logic              next_full;
+  logic              next_landed;
   logic              beat_ready;
+  logic              keep_stripe;
   logic              push;
   logic [127:0]      native_unit [4];
   logic [511:0]      beat_data;
@@ -198,28 +197,13 @@ module wla_flush_gather #(
   // Stripe S of the beat is in the oldest slot of its lane, and stripe S+1 in
   // the oldest slot of the next lane, where it may still be landing. The unit
   // and turn selects are registered one-hot, a cycle ahead of their use.
+  assign next_lane = lane + 2'd1;
   assign last_beat = beats_left == '0;
   // A last beat that frees stripe S+1 as well waits for that stripe in full.
   assign need_next = (offset != 2'd0) && !(last_beat && !extra);
-
-  // Judge the beat once for each lane that it could start at
-  // The sequencer issues into a slot that this beat frees, in the same cycle,
-  // so the slot selects and the landing compare run beside the decode of the
-  // lane register, which only picks one result at the end.
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      head_full[l] = full[l][read_slot[l]];
-      head_whole[l] = whole[l][read_slot[l]];
-      head_landing[l] = (arrive_slot[l] == read_slot[l]) && (arrive_unit[l] >= offset);
-      lane_hot[l] = lane == 2'(l);
-    end
-    for (int l = 0; l < 4; l++) begin
-      lane_keep[l] = tail_open && (extra ? head_whole[2'(l + 1)] : head_whole[l]);
-      lane_ready[l] = head_full[l] && (!need_next || head_full[2'(l + 1)] || ((!last_beat || lane_keep[l]) && head_landing[2'(l + 1)]));
-    end
-  end
-
-  assign beat_ready = active && ((lane_hot & lane_ready) != '0);
+  assign next_full = full[next_lane][read_slot[next_lane]];
+  assign next_landed = next_full || ((!last_beat || keep_stripe) && (arrive_slot[next_lane] == read_slot[next_lane]) && (arrive_unit[next_lane] >= offset));
+  assign beat_ready = active && full[lane][read_slot[lane]] && (!need_next || next_landed);
   assign push = beat_ready && !skid_valid;
 
   always_comb begin
@@ -264,11 +248,14 @@ module wla_flush_gather #(
   end
 
   // Free the stripes the beat used up, keeping a shared last stripe
+  assign final_lane = extra ? next_lane : lane;
+  assign keep_stripe = tail_open && whole[final_lane][read_slot[final_lane]];
+
   always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      lane_release[l] = active && !skid_valid
-                     && ((lane_hot[l] && lane_ready[l] && !(last_beat && !extra && lane_keep[l]))
-                      || (lane_hot[2'(l + 3)] && lane_ready[2'(l + 3)] && last_beat && extra && !lane_keep[2'(l + 3)]));
+    lane_release = '0;
+    if (push) begin
+      lane_release[lane] = !(last_beat && !extra && keep_stripe);
+      lane_release[next_lane] = last_beat && extra && !keep_stripe;
     end
   end
 
