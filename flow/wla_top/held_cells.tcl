@@ -271,3 +271,22 @@ set depth [pack_cells $fifo_copy [expr {$sram_west - [ord::microns_to_dbu 28.0]}
   [expr {$sram_west - [ord::microns_to_dbu 2.0]}] [expr {[$core yMin] + 150 * $row_dbu}] 0.5]
 puts [format "Held cells: %d commit FIFO MBIST copy cells in 26.00 x %.2f um beside the FIFO" \
   [llength $fifo_copy] [ord::dbu_to_microns $depth]]
+
+# Hold the release's copy of the watermark between the scoreboard and the FIFO
+# The copy takes the watermark from the scoreboard at the centre and feeds the
+# compares at the bank heads beside the commit FIFO. Left free, it stood where
+# its output ran west before it turned east to the compares (-60.4 ps,
+# wla_top_place_28). It goes 200 um west of the FIFO's input stage.
+set copy_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_control/u_watermark_copy/* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend copy_cells $inst
+  }
+}
+if {[llength $copy_cells] < 10 || [llength $copy_cells] > 14} {
+  utl::error FLW 12 "watermark copy: [llength $copy_cells] registers found, 10 to 14 expected"
+}
+set depth [pack_cells $copy_cells [expr {$sram_west - [ord::microns_to_dbu 230.0]}] \
+  [expr {$sram_west - [ord::microns_to_dbu 200.0]}] [expr {[$core yMin] + 180 * $row_dbu}] 0.5]
+puts [format "Held cells: %d watermark copy registers in 30.00 x %.2f um" \
+  [llength $copy_cells] [ord::dbu_to_microns $depth]]
