@@ -42,7 +42,7 @@ Ports
    * -
      - ``res_done``
      - out
-     - One-cycle pulse: every unit of the oldest granted record that was not yet done is written into its bank. Done pulses come in grant order, at most one a cycle.
+     - One-cycle pulse: every unit of the oldest granted record that was not yet done is written into its bank. Done pulses come in grant order, at most one a cycle. A pulse comes at most 4 cycles after the cycle in which ``xbo_ack`` acknowledges the record's last unit, or in the cycle after the previous done pulse if that is later.
    * -
      - ``res_enable``
      - in

@@ -33,24 +33,48 @@ The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks
    * - ``random_mix``
      - A random mix of all of the above traffic.
 
+Lane testbench
+--------------
+
+The top's testbench cannot see the lane's ports, and its reservation always grants in the same phase of a round. The lane therefore has a testbench of its own, ``tb/wla_lane_tb.sv``, which drives one ``wla_lane`` at its ports and runs in the lane's sign-off as an extra bench (``signoff/wla_lane.toml``). It plays the top's part: it grants waiting requests in any cycle, at least two cycles apart, takes transfers by the ready rule of :doc:`partition`, and acknowledges every unit 3 to 40 cycles after it was taken, in sending order for each destination and position but in any order across them.
+
+The check ``tb/wla_lane_check.sv`` follows the lane's ports as :doc:`partition` specifies them. It attributes the units of each transfer to records in grant order, using ``res_req_units``, and stops the run on any of these:
+
+- a request of fewer than 2 or more than 512 units, more than six requests without a grant, a grant with no request waiting, or more than sixteen records granted and not done,
+- a transfer that changes before it is taken, a mask that is not one unit or two adjacent units, or a unit sent to another stripe or position than its LSN gives,
+- an acknowledgment on ``xbo_ack`` with no unit outstanding at that destination and position,
+- ``res_done`` while a unit of the oldest record is not acknowledged, or more than 4 cycles after the acknowledgment of its last unit unless it follows the previous done pulse in the next cycle.
+
+The bound of 4 cycles was measured. In all twelve runs of the top's testbench, with ten seeds, and in the ``traffic`` run, every done pulse came exactly 4 cycles after the last acknowledgment of its record, except one that followed the previous pulse in the next cycle (``virus_workload`` with seed 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives and checks
+   * - ``traffic``
+     - Six steps of records of 0 to 16 or 0 to 600 bytes, grants at 20 to 95% a cycle, ready 50 to 100% high, acknowledgments within 40 and then 6 cycles. Every granted record must be done at the end.
+   * - ``mbist``
+     - Writes and compares through the MBIST ports. Matching compares leave ``mbist_fail`` low, one failing compare sets all eight flags, later matching compares and reads keep them, and ``mbist_clear`` clears them.
+
 Mutants
 -------
 
-At the top the sign-off draw catches 29 of 30 mutants and 18 of 20 in control logic (``signoff run --only lock,design,bench,mutants`` on commit ``1decab1``). Its three survivors, a commit-FIFO SRAM write enable, a done pointer reset in lane 1 and the framer's credit, are listed below. The draw changes with the text of the RTL. On commit ``0a827f9``, with the reservation unit's and the arbiter's rewrites, it catches 28 of 30 and 17 of 20. Its survivors are the same three, a headroom compare in the flush sequencer and a term of the arbiter's ready logic, all listed below. A ``csr_arready`` stuck at 1 survived until the ``registers`` run held a read response while a second read address waited; the response must then keep its own data. The reset register of the release port stage stuck at 1 survived while the bench raised ``rel_ready`` in every core reset, because the port then drained on its own. The ``resets`` run now holds ``rel_ready`` low from a waiting release through a core reset. The lane's draw catches 26 of 30 and 19 of 20 (the same command on commit ``a956db0``). The survivors below change nothing that the specification makes visible at the ports:
+At the top the sign-off draw catches 29 of 30 mutants and 18 of 20 in control logic (``signoff run --only lock,design,bench,mutants`` on commit ``1decab1``). Its three survivors, a commit-FIFO SRAM write enable, a done pointer reset in lane 1 and the framer's credit, are listed below. The draw changes with the text of the RTL. On commit ``0a827f9``, with the reservation unit's and the arbiter's rewrites, it catches 28 of 30 and 17 of 20. Its survivors are the same three, a headroom compare in the flush sequencer and a term of the arbiter's ready logic, all listed below. A ``csr_arready`` stuck at 1 survived until the ``registers`` run held a read response while a second read address waited; the response must then keep its own data. The reset register of the release port stage stuck at 1 survived while the bench raised ``rel_ready`` in every core reset, because the port then drained on its own. The ``resets`` run now holds ``rel_ready`` low from a waiting release through a core reset. The lane's draw catches 28 of 30 and 19 of 20 with the lane testbench (the same command on the RTL of ``28d0c69``), and 22 of 30 with the top's testbench alone, which is the figure that binds at a release. The lane testbench catches a grant write pointer of the framer with bit 0 inverted (grants in the other phase of a round), two snapshot targets and a snapshot select of the done tracker (``res_done`` too early or too late), and two faults of the fail-flag logic (a flag that toggles on every compare, and one that a later compare clears). The survivors below change nothing that the specification makes visible at the ports:
 
 - A wrong reset value in a crossbar destination register gives one valid pulse while the lane behind it is still held in reset, so the lane drops it.
 - A commit-FIFO SRAM write enable stuck at 1 turns each refill read into a write. The macro still returns the old word, and the word it clears has already been read.
 - The first stage of the core reset synchronizer stuck at 1 releases the reset one cycle earlier. The specification does not fix the release latency.
-- An extra write in a lane bank writes the stale entry at the head of an empty write queue again, to the address that it already holds, and an extra read of the other bank during a flush only delays writes by a cycle.
+- An extra write in a lane bank writes the stale entry at the head of an empty write queue again, to the address that it already holds, and an extra read of the other bank during a flush only delays writes by a cycle. The same holds for a write enable stuck at 1 in one SRAM's chip enable. The specification gives no rule on the chip enable that a port shows.
 
 These stay open, each for want of a test:
 
 - A stuck read or write position in the oldest-undone rings. The ``timer_long`` run now ends with each lane running alone under a seal timer of 4, so that short records are granted while a long one is still written; it was added against these two mutants, and the draw on ``a7902e3`` predates it.
-- Bit 0 of the framer's grant write pointer inverted. Grants always come in the same phase of the two-cycle reservation round, so a wrong pointer still lands every grant where it is read, and no test at the ports is expected to catch it.
+- A snapshot bit of the done tracker stuck at 0 (``g_slice[2].at_next``, bit 10), which the lane testbench does not reach.
 - A term of the arbiter's registered ready stuck at 0 (``!(entries[0] && entries[1])`` in ``wla_xbar_arbiter``), which lowers one source's ready for a cycle in one branch and costs only rate. ``xbo_ready`` is not a top port, so the test it needs is a run that holds one destination without credit while one entry of a source waits and checks that the lane's rate does not fall.
 - A flush sequencer headroom compare, which survived the draw on the reservation unit's rewrite.
 - A crossbar arbiter whose round-robin order ignores credits. The bench rarely has a candidate without credits at the head of the order while another source conflicts with it.
-- A framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a done pointer reset in lane 1, a write-slot compare in lane 1's request queue, and the lane's MBIST fail-flag logic, which only shows with a failing SRAM. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
+- A framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a done pointer reset in lane 1, a write-slot compare in lane 1's request queue. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
 
 Own sign-off checks
 -------------------

@@ -76,3 +76,11 @@ reason = "scan chains are stitched in the flow after placement; the RTL ties sca
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# The lane alone, driven at its own ports: grants in any cycle, acknowledgments
+# out of order across destinations, MBIST compares that fail on purpose
+[[extra_bench]]
+top = "wla_lane_tb"
+files = ["tb/wla_lane_check.sv", "tb/wla_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=traffic", "+test=mbist"]
