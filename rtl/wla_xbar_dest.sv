@@ -14,14 +14,31 @@ module wla_xbar_dest (
   output logic [511:0]  xbi_data
 );
 
-  logic [15:0] select;
+  localparam int SLICES = 4;
+  localparam int SLICE_W = 128 / SLICES;
+
+  logic [15:0] select [SLICES];
 
   // Register the grant ahead of its data
   // The arbiter grants nothing during reset, so these clear without one.
   always_ff @(posedge clk) begin
     xbi_valid <= capture_valid;
-    select <= capture_select;
     xbi_src <= capture_source;
+  end
+
+  // Keep a copy of the select for each slice of the data
+  // One select register drove 137 gates spread over 100 um of the crossbar
+  // region through four levels of buffers, about 400 ps of the path into
+  // lane 0's xbi_data pins (wla_top_place_29). Each copy drives one slice.
+  for (genvar c = 0; c < SLICES; c++) begin : g_slice
+    wla_copy #(
+      .WIDTH(16)
+    ) u_select (
+      .clk(clk),
+      .rst_n(1'b1),
+      .d(capture_select),
+      .q(select[c])
+    );
   end
 
   // Select one unit per position straight into the lane's input register
@@ -32,9 +49,12 @@ module wla_xbar_dest (
     xbi_data = '0;
     for (int p = 0; p < 4; p++) begin
       for (int s = 0; s < 4; s++) begin
-        xbi_data[128*p +: 128] |= bus_data[256*s + 128*(p % 2) +: 128] & {128{select[4*p + s]}};
-        xbi_bank[p] |= bus_bank[s] & select[4*p + s];
-        xbi_row[8*p +: 8] |= bus_row[8*s +: 8] & {8{select[4*p + s]}};
+        for (int c = 0; c < SLICES; c++) begin
+          xbi_data[128*p + SLICE_W*c +: SLICE_W] |=
+            bus_data[256*s + 128*(p % 2) + SLICE_W*c +: SLICE_W] & {SLICE_W{select[c][4*p + s]}};
+        end
+        xbi_bank[p] |= bus_bank[s] & select[0][4*p + s];
+        xbi_row[8*p +: 8] |= bus_row[8*s +: 8] & {8{select[0][4*p + s]}};
       end
     end
   end
