@@ -43,3 +43,6 @@ wla_top_place_26,3_5 detailed placement with shallower flush sequencer and relea
 wla_top_place_27,3_5 detailed placement with the watermark copy off the start load and the gather's release per lane (routed lane views),-316.7,-18108,-57.6,,,
 wla_top_place_28,3_5 detailed placement with the watermark copy off the core reset (routed lane views),-151.5,-12953,-56.3,,,
 wla_top_route_01,5_2 detailed route after wla_top_grt_06 (stopped in pass 7; 3753 left in the arbiter block),,,,,3753,
+wla_top_place_29,3_5 detailed placement with the shallower control and the arbiter at quarter density (commit 28d0c69),-294.8,-86935,-58.8,,,
+wla_top_cts_07,4_1 clock tree and repair on wla_top_place_29,-330.3,-294040,3.0,,,
+wla_top_grt_07,5_1 global route after wla_top_cts_07 (stopped in round 9; about 1450 overflow at round 5),,,,1450,,
