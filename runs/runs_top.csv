@@ -46,3 +46,4 @@ wla_top_route_01,5_2 detailed route after wla_top_grt_06 (stopped in pass 7; 375
 wla_top_place_29,3_5 detailed placement with the shallower control and the arbiter at quarter density (commit 28d0c69),-294.8,-86935,-58.8,,,
 wla_top_cts_07,4_1 clock tree and repair on wla_top_place_29,-330.3,-294040,3.0,,,
 wla_top_grt_07,5_1 global route after wla_top_cts_07 (stopped in round 9; about 1450 overflow at round 5),,,,1450,,
+wla_top_place_30,3_5 detailed placement with four destination select registers (commit e35a71b),-223.1,-41989,-60.5,,,
