@@ -4,11 +4,11 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![placed top](runs/wla_top_place.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane has been routed with no violations and has a GDS (`lane_route_11`, RTL of `0a827f9`), and its full sign-off run (`lane_signoff_02`) passes every check except slack, clocks and electrical. Changes for those misses (a one-hot snapshot select, test-enable trees, split clock leaves, port hold pads) are in the current RTL and flow and have been run to global route only (`lane_route_12`). The lane now has a testbench of its own beside the top's. The top is built on the routed lane's views in a 99.9 um band of a 1,208.0 x 241.38 um outline. Its global route after the clock tree ends with no overflow (`wla_top_grt_06`), but its detailed route was stopped with 3,753 violations left, nearly all in the crossbar's arbiter block (`wla_top_route_01`), so the top has no GDS or full sign-off run yet. With shallower flush and release control and the arbiter spread over twice the width, the top placed at -294.8 ps, set by the crossbar's destination select into lane 0 (`wla_top_place_29`), which the current RTL now splits into four registers. The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane has been routed with no violations and has a GDS (`lane_route_11`, RTL of `0a827f9`), and its full sign-off run (`lane_signoff_02`) passes every check except slack, clocks and electrical. Changes for those misses (a one-hot snapshot select, test-enable trees, split clock leaves, port hold pads) are in the current RTL and flow and have been run to global route only (`lane_route_12`). The lane now has a testbench of its own beside the top's. The top is built on the routed lane's views in a 99.9 um band of a 1,208.0 x 241.38 um outline. Its global route after the clock tree ends with no overflow (`wla_top_grt_06`), but its detailed route was stopped with 3,753 violations left, nearly all in the crossbar's arbiter block (`wla_top_route_01`), so the top has no GDS or full sign-off run yet. With shallower flush and release control and the arbiter spread over twice the width, the top placed at -294.8 ps, set by the crossbar's destination select into lane 0 (`wla_top_place_29`), and at -223.1 ps once that select was split into four registers, now set by the arbiter's own paths (`wla_top_place_30`). The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` at global route (commit `6495e9a`). The top's figures come from `wla_top_cts_06`, `wla_top_grt_06` and `wla_top_route_01` (commits `938ce5a` and `95b6f4e`, RTL of `0a827f9`, built on the views of `lane_route_11`), from the trial placements `wla_top_place_26` to `wla_top_place_28`, and from `wla_top_place_29` and `wla_top_cts_07` (commit `28d0c69`), with earlier runs named where they are cited. The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` at global route (commit `6495e9a`). The top's figures come from `wla_top_cts_06`, `wla_top_grt_06` and `wla_top_route_01` (commits `938ce5a` and `95b6f4e`, RTL of `0a827f9`, built on the views of `lane_route_11`), from the trial placements `wla_top_place_26` to `wla_top_place_28`, from `wla_top_place_29` and `wla_top_cts_07` (commit `28d0c69`), and from `wla_top_place_30` (commit `e35a71b`), with earlier runs named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,7 +24,7 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 (one crossbar arbiter, design review E7) | `signoff --only lock,size`, top, on `0a827f9` |
 | Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | routed -40.1 ps on 90 of 24,579 endpoints in `u_done` (`lane_signoff_02`); with the one-hot snapshot select -28.5 ps at global route on the flush read link, not routed | `lane_route_11`, `lane_signoff_02`, `lane_route_12` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -132.1 ps (TNS -17,524 ps) on the flush sequencer and the release into the commit FIFO with the RTL of `0a827f9`, **missed**, and -199.7 ps after the clock tree and repair; with the shallower flush and release control these paths pass at placement, and the crossbar's destination select into lane 0 sets -151.5 ps in a trial and -294.8 ps with the arbiter spread (TNS -86,935 ps; -330.3 ps after the tree), **missed** | `wla_top_cts_06`, `wla_top_place_28`, `wla_top_place_29`, `wla_top_cts_07` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -132.1 ps (TNS -17,524 ps) on the flush sequencer and the release into the commit FIFO with the RTL of `0a827f9`, **missed**, and -199.7 ps after the clock tree and repair; with the shallower flush and release control these paths pass at placement, and the crossbar's destination select into lane 0 sets -151.5 ps in a trial and -294.8 ps with the arbiter spread (TNS -86,935 ps; -330.3 ps after the tree); with four select registers -223.1 ps (TNS -41,989 ps) on the arbiter's own paths, **missed** | `wla_top_cts_06`, `wla_top_place_28` to `wla_top_place_30`, `wla_top_cts_07` |
 | Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
 | Lane equivalence, RTL against final netlist, gate-level bench | pass | pass (33 of 36,669 compare points on random cycles) and 24 gate-level runs pass | `lane_signoff_02` |
 | Band capacity of the top (design review E6) | routable | global route after the tree: no overflow with 10% of M4 and M6 kept as margin, against 3,584 with the platform's 25% (`wla_top_grt_05`); the detailed route was stopped with 3,753 violations in the arbiter block, **open** | `wla_top_grt_06`, `wla_top_route_01` |
@@ -112,7 +112,7 @@ Closed:
 
 Open, with the next work:
 - Top routing: the detailed route of `wla_top_grt_06` was stopped after seven passes with 3,753 violations, nearly all in the crossbar's arbiter block, which was packed at half density into 30 um (`wla_top_route_01`). The block is now 60 um wide at a quarter density. The global route of that placement held about 1,450 of overflow in its fifth round, at the west edge of the crossbar region, near x 690 um and in the release channel, and was stopped when the destination select changed (`wla_top_place_29`). The top has no GDS or full sign-off run yet.
-- Top timing: with the shallower control the flush and release paths pass at placement, and the crossbar paths between lane 0's pins and the crossbar region at the centre set -151.5 to -294.8 ps, varying from run to run with the same crossbar RTL (`wla_top_place_28`, `wla_top_place_29`). About half of the worst path was the destination select's own buffer tree, which the four select registers of `35a9b1e` take out; that is not yet placed. After the tree, repair stopped about 200 ps short on the crossbar paths, whose registers at the far ends are clocked up to 125 ps after the balance target (`wla_top_cts_06`). On global-route parasitics without the repair after global routing, x1 gates drive 25 to 36 fF and the top reads -418 ps on functional endpoints (`wla_top_grt_06`).
+- Top timing: with the shallower control the flush and release paths pass at placement, and the crossbar paths between lane 0's pins and the crossbar region at the centre set -151.5 to -294.8 ps, varying from run to run with the same crossbar RTL (`wla_top_place_28`, `wla_top_place_29`). About half of the worst path was the destination select's own buffer tree, and four select registers (`35a9b1e`) took the placed top to -223.1 ps, where the arbiter's paths from lane 3's requests into its source entries, spread over the wider block, and the commit FIFO's bank heads set it (`wla_top_place_30`). After the tree, repair stopped about 200 ps short on the crossbar paths, whose registers at the far ends are clocked up to 125 ps after the balance target (`wla_top_cts_06`). On global-route parasitics without the repair after global routing, x1 gates drive 25 to 36 fF and the top reads -418 ps on functional endpoints (`wla_top_grt_06`).
 - The top's ECO stage (`make top-eco-repair`, `top-eco`) is written and has run as a trial on the global route only: slew misses from 707 to 13 and hold +22.8 ps at SS, with setup at about -270 ps once every net is judged on its global route (`wla_top_eco_01`).
 - The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) places its buffers at their load groups and fails on long wires, and on `lane_route_11` it stops on one setup-repair buffer and 45 changed nets that the incremental global route takes a long way round (`lane_eco_03`). Its earlier route (`lane_eco_02`) read setup -726.4 ps at sign-off from buffers 45 to 125 um from their loads. The lane's own flow changes (`lane_route_12`) meet hold at SS at global route but leave -13.1 ps at FF, a test-enable slew of 363 ps and a clock-pin slew of 343 ps, so the lane's detailed route waits for them.
 - Core clock skew across the hierarchy was last read before repair and routing (105.5 ps at SS, `top_cts_02`).
