@@ -28,3 +28,4 @@ lane_eco_01,6_0 ECO repair on lane_route_11 (new nets estimated); detailed route
 lane_eco_02,ECO route with the clock nets' spacing rule off (lane_route_11 base),-726.4,-6855,-444.4,,23,
 lane_eco_03,6_0 ECO repair (buffers at their load groups); stopped by its length checks before the detailed route,10.1,0,4.5,,,
 lane_route_12,5_1 global route (one-hot snapshot selects; split clock leaves; port hold pads at global route; stopped before detailed route),-28.5,-57.5,-13.1,0,,19977
+lane_route_13,5_1 global route (enable trees split across SRAMs; SRAM clock gates sized with delay buffers; hold pads by the missing corner; stopped before detailed route),-77.8,-1740.8,-27.4,0,,19995
