@@ -114,7 +114,7 @@ Open, with the next work:
 - Top routing: the detailed route of `wla_top_grt_06` was stopped after seven passes with 3,753 violations, nearly all in the crossbar's arbiter block, which was packed at half density into 30 um (`wla_top_route_01`). The block is now 60 um wide at a quarter density. The global route of that placement held about 1,450 of overflow in its fifth round, at the west edge of the crossbar region, near x 690 um and in the release channel, and was stopped when the destination select changed (`wla_top_place_29`). The top has no GDS or full sign-off run yet.
 - Top timing: with the shallower control the flush and release paths pass at placement, and the crossbar paths between lane 0's pins and the crossbar region at the centre set -151.5 to -294.8 ps, varying from run to run with the same crossbar RTL (`wla_top_place_28`, `wla_top_place_29`). About half of the worst path was the destination select's own buffer tree, and four select registers (`35a9b1e`) took the placed top to -223.1 ps, where the arbiter's paths from lane 3's requests into its source entries, spread over the wider block, and the commit FIFO's bank heads set it (`wla_top_place_30`). After the tree, repair stopped about 200 ps short on the crossbar paths, whose registers at the far ends are clocked up to 125 ps after the balance target (`wla_top_cts_06`). On global-route parasitics without the repair after global routing, x1 gates drive 25 to 36 fF and the top reads -418 ps on functional endpoints (`wla_top_grt_06`).
 - The top's ECO stage (`make top-eco-repair`, `top-eco`) is written and has run as a trial on the global route only: slew misses from 707 to 13 and hold +22.8 ps at SS, with setup at about -270 ps once every net is judged on its global route (`wla_top_eco_01`).
-- The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) places its buffers at their load groups and fails on long wires, and on `lane_route_11` it stops on one setup-repair buffer and 45 changed nets that the incremental global route takes a long way round (`lane_eco_03`). Its earlier route (`lane_eco_02`) read setup -726.4 ps at sign-off from buffers 45 to 125 um from their loads. The lane's own flow changes (`lane_route_12`) meet hold at SS at global route but leave -13.1 ps at FF, a test-enable slew of 363 ps and a clock-pin slew of 343 ps, so the lane's detailed route waits for them.
+- The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) places its buffers at their load groups and fails on long wires, and on `lane_route_11` it stops on one setup-repair buffer and 45 changed nets that the incremental global route takes a long way round (`lane_eco_03`). Its earlier route (`lane_eco_02`) read setup -726.4 ps at sign-off from buffers 45 to 125 um from their loads. The lane's own flow changes (`lane_route_12`) meet hold at SS at global route but leave -13.1 ps at FF, a test-enable slew of 363 ps and SRAM clock-pin slews up to 343 ps from their ICGx1 gates. A trial that split the enable groups at the SRAMs and sized the SRAM clock gates brought those slews to 249 and 89 ps, but setup fell to -77.8 ps and FF hold to -27.4 ps for causes not yet traced, and was not taken into the flow (`lane_route_13`). The lane's detailed route waits for these.
 - Core clock skew across the hierarchy was last read before repair and routing (105.5 ps at SS, `top_cts_02`).
 - CI takes 37 minutes on 4 threads against the 20 aimed at (`ci_03`). The lane's placement chain is 500 s shorter with the test-enable trees, and the function runs (bench, mutants and coverage, 1,806 s for the top and 2,196 s for the lane with its own testbench) now set the time.
 - The lane's mutant check passes with the lane's own testbench (28 of 30, `mut_lane_02`), but sign-off counts only the top's bench at a release, where the lane catches 22 of 30: the done tracker's target bits cannot be reached through the top's ports. Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in the top's sign-off settings and has been run by hand only.
