@@ -8,7 +8,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` at global route (commit `6495e9a`). The top's figures come from `wla_top_cts_06`, `wla_top_grt_06` and `wla_top_route_01` (commits `938ce5a` and `95b6f4e`, RTL of `0a827f9`, built on the views of `lane_route_11`), from the trial placements `wla_top_place_26` to `wla_top_place_28`, from `wla_top_place_29` and `wla_top_cts_07` (commit `28d0c69`), and from `wla_top_place_30` (commit `e35a71b`), with earlier runs named where they are cited. The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` at global route (commit `6495e9a`). The top's figures come from `wla_top_cts_06`, `wla_top_grt_06` and `wla_top_route_01` (commits `938ce5a` and `95b6f4e`, RTL of `0a827f9`, built on the views of `lane_route_11`), from the trial placements `wla_top_place_26` to `wla_top_place_28`, from `wla_top_place_29` and `wla_top_cts_07` (commit `28d0c69`), and from `wla_top_place_30` and `wla_top_cts_08` (commit `e35a71b`), with earlier runs named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,12 +24,12 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 (one crossbar arbiter, design review E7) | `signoff --only lock,size`, top, on `0a827f9` |
 | Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | routed -40.1 ps on 90 of 24,579 endpoints in `u_done` (`lane_signoff_02`); with the one-hot snapshot select -28.5 ps at global route on the flush read link, not routed | `lane_route_11`, `lane_signoff_02`, `lane_route_12` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -132.1 ps (TNS -17,524 ps) on the flush sequencer and the release into the commit FIFO with the RTL of `0a827f9`, **missed**, and -199.7 ps after the clock tree and repair; with the shallower flush and release control these paths pass at placement, and the crossbar's destination select into lane 0 sets -151.5 ps in a trial and -294.8 ps with the arbiter spread (TNS -86,935 ps; -330.3 ps after the tree); with four select registers -223.1 ps (TNS -41,989 ps) on the arbiter's own paths, **missed** | `wla_top_cts_06`, `wla_top_place_28` to `wla_top_place_30`, `wla_top_cts_07` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -132.1 ps (TNS -17,524 ps) on the flush sequencer and the release into the commit FIFO with the RTL of `0a827f9`, **missed**, and -199.7 ps after the clock tree and repair; with the shallower flush and release control these paths pass at placement, and the crossbar's destination select into lane 0 sets -151.5 ps in a trial and -294.8 ps with the arbiter spread (TNS -86,935 ps; -330.3 ps after the tree); with four select registers -223.1 ps (TNS -41,989 ps) on the arbiter's own paths, and -262.7 ps (TNS -88,271 ps) after the tree, **missed** | `wla_top_cts_06`, `wla_top_place_28` to `wla_top_place_30`, `wla_top_cts_07`, `wla_top_cts_08` |
 | Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
 | Lane equivalence, RTL against final netlist, gate-level bench | pass | pass (33 of 36,669 compare points on random cycles) and 24 gate-level runs pass | `lane_signoff_02` |
 | Band capacity of the top (design review E6) | routable | global route after the tree: no overflow with 10% of M4 and M6 kept as margin, against 3,584 with the platform's 25% (`wla_top_grt_05`); the detailed route was stopped with 3,753 violations in the arbiter block, **open** | `wla_top_grt_06`, `wla_top_route_01` |
 | SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
-| Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top met in the flow after the tree's repair, 4.0 ps at SS and 5.2 ps at FF, and -57.1 / -58.7 ps on global-route parasitics without the repair after global routing, not yet judged by sign-off | `lane_signoff_02`, `wla_top_cts_06`, `wla_top_grt_06` |
+| Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top met in the flow after the tree's repair, 4.0 ps at SS and 5.2 ps at FF (9.6 and 2.5 ps with the current RTL, `wla_top_cts_08`), and -57.1 / -58.7 ps on global-route parasitics without the repair after global routing, not yet judged by sign-off | `lane_signoff_02`, `wla_top_cts_06`, `wla_top_grt_06` |
 | Core clock skew across the hierarchy | at most 100 ps | 105.5 ps at SS and 116.0 ps at FF with the top's trunk, before repair and routing, **missed** (the lane's own tree spans 115 ps at FF); the stock tree builder gave 200 to 500 ps | `top_cts_02`, `top_cts_01` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | lane 0.54% (VDD) and 0.30% (VSS), fed at the top's 624 M7 landing points a rail (36.07 mW, SRAM power an estimate), maps in `runs/lane_ir_VDD.png` and `runs/lane_ir_VSS.png` (`make ir-maps-lane`); top not run | `lane_signoff_02` |
 | Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; data slew over 200 ps on 323 pins at SS, `scan_out` without port buffers, **missed**; top: detailed route stopped with 3,753 violations (`wla_top_route_01`) | `lane_signoff_02` |
