@@ -36,4 +36,4 @@ From ``4_1_cts.log``::
      - 2,354
      - 1,896
 
-The four select registers cut the total negative slack after the tree to less than a third of ``wla_top_cts_07``'s, but the worst path is still about 60 ps behind ``wla_top_cts_06``, on the arbiter's paths that the wider block lengthened. The hold repair still adds six to eight times the buffers of ``wla_top_cts_06``. Neither was traced in this run. The global route of this database started in the same make.
+The four select registers cut the total negative slack after the tree to less than a third of ``wla_top_cts_07``'s, but the worst path is still about 60 ps behind ``wla_top_cts_06``, on the arbiter's paths that the wider block lengthened. The hold repair still adds six to eight times the buffers of ``wla_top_cts_06``. Neither was traced in this run. The global route of this database started in the same make, and its round-5 report held 301 of overflow (295 horizontal in the band), against about 1,450 in ``wla_top_place_29``'s and 93 in ``wla_top_grt_06``'s.
