@@ -117,4 +117,4 @@ Open, with the next work:
 - The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) places its buffers at their load groups and fails on long wires, and on `lane_route_11` it stops on one setup-repair buffer and 45 changed nets that the incremental global route takes a long way round (`lane_eco_03`). Its earlier route (`lane_eco_02`) read setup -726.4 ps at sign-off from buffers 45 to 125 um from their loads. The lane's own flow changes (`lane_route_12`) meet hold at SS at global route but leave -13.1 ps at FF, a test-enable slew of 363 ps and SRAM clock-pin slews up to 343 ps from their ICGx1 gates. A trial that split the enable groups at the SRAMs and sized the SRAM clock gates brought those slews to 249 and 89 ps, but setup fell to -77.8 ps and FF hold to -27.4 ps for causes not yet traced, and was not taken into the flow (`lane_route_13`). The lane's detailed route waits for these.
 - Core clock skew across the hierarchy was last read before repair and routing (105.5 ps at SS, `top_cts_02`).
 - CI takes 37 minutes on 4 threads against the 20 aimed at (`ci_03`). The lane's placement chain is 500 s shorter with the test-enable trees, and the function runs (bench, mutants and coverage, 1,806 s for the top and 2,196 s for the lane with its own testbench) now set the time.
-- The lane's mutant check passes with the lane's own testbench (28 of 30, `mut_lane_02`), but sign-off counts only the top's bench at a release, where the lane catches 22 of 30: the done tracker's target bits cannot be reached through the top's ports. Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in the top's sign-off settings and has been run by hand only.
+- The lane's mutant check passes with the lane's own testbench (28 of 30 and 19 of 20 in CI on `03adce2`, which failed only because the pending list still held the row for this check; the row is gone), but sign-off counts only the top's bench at a release, where the lane catches 22 of 30: the done tracker's target bits cannot be reached through the top's ports. Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in the top's sign-off settings and has been run by hand only.
