@@ -18,8 +18,8 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Rate against `WQ_DEPTH` 1 to 4 | rate independent of the depth | 63.48 B/cycle, 2.000 grants and 5 cycles at each depth, before the registered crossbar inputs; not run since | bench on copies with `WQ_DEPTH` changed (crossbar rework) |
 | Tail-LSN loop | two cycles | two cycles by construction; modelled in the tail-loop model | `make model` |
 | Mutants, all and control (lane) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 19 of 20 (95%) with the lane's own testbench; 22 of 30 (73.3%) with the top's bench alone, which is what a release counts, **missed** there | `mut_lane_02` (`signoff --only lock,design,bench,mutants` on the tree of `6def07a`), CI on `034eef1` |
-| Mutants, all and control (top) | 26 of 30, 14 of 20 | 27 of 30 (90%), 17 of 20 (85%) | `ci_03` on `35a9b1e` |
-| Coverage, lines and branches | 90% each | top 99.5% and 96.7%, lane 100% and 100%; in CI | `ci_03` on `35a9b1e` |
+| Mutants, all and control (top) | 26 of 30, 14 of 20 | 27 of 30 (90%), 17 of 20 (85%) | `ci_04` on `710b38f` |
+| Coverage, lines and branches | 90% each | top 99.5% and 96.7%, lane 100% and 100%; in CI | `ci_04` on `710b38f` |
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models, and in the gate-level runs with the lane's final netlist in all four lane places (`lane_signoff_02`); the top has no final netlist yet | bench run `mbist`, `lane_signoff_02` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 (one crossbar arbiter, design review E7) | `signoff --only lock,size`, top, on `0a827f9` |
@@ -43,7 +43,7 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference-model self-test, the bench, mutants and coverage of both levels under `signoff`, the lane flow through detailed placement with its constraint, macro and supply checks and the floorplan rules, the top's synthesis, and `signoff run --early` on the placed lane and on the top's netlist. CI's top netlist is synthesized against views of the placed lane (`make lane-views-placed`, written to `build/wla_lane/abstract_placed`), and the top's early check reads the same views (`-D lane_views=...`), so CI needs neither the lane's clock tree nor its routing. These views carry the unbuffered clock net of the placed lane, so they serve synthesis and the constraint checks but not timing. The full flow builds the top on the routed lane's views.
 
-The function runs go beside the flow at a lower priority. `JOBS` sets the threads for the whole run (by default all of the machine's), and the top's function run takes three quarters of them. On 4 threads and the tree of `35a9b1e`, CI passed in 2,197 s (`ci_03`), against 2,030 s for `ci_02` and 2,744 s for `ci_01`. The flow chain from the lane's synthesis to the top's early check takes about 1,600 s, and the function runs set the time: 1,806 s for the top and 2,196 s for the lane, whose mutants also run the lane's own testbench.
+The function runs go beside the flow at a lower priority. `JOBS` sets the threads for the whole run (by default all of the machine's), and the top's function run takes three quarters of them. On 4 threads and the tree of `710b38f`, CI passed in 1,829 s (`ci_04`), against 2,197 s for `ci_03` and 2,744 s for `ci_01`. The flow chain from the lane's synthesis to the top's early check takes about 1,650 s, and the function runs set the time: 1,599 s for the top and 1,827 s for the lane, whose mutants also run the lane's own testbench.
 
 | Command | What it does |
 |---|---|
@@ -116,5 +116,5 @@ Open, with the next work:
 - The top's ECO stage (`make top-eco-repair`, `top-eco`) is written and has run as a trial on the global route only: slew misses from 707 to 13 and hold +22.8 ps at SS, with setup at about -270 ps once every net is judged on its global route (`wla_top_eco_01`).
 - The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) places its buffers at their load groups and fails on long wires, and on `lane_route_11` it stops on one setup-repair buffer and 45 changed nets that the incremental global route takes a long way round (`lane_eco_03`). Its earlier route (`lane_eco_02`) read setup -726.4 ps at sign-off from buffers 45 to 125 um from their loads. The lane's own flow changes (`lane_route_12`) meet hold at SS at global route but leave -13.1 ps at FF, a test-enable slew of 363 ps and SRAM clock-pin slews up to 343 ps from their ICGx1 gates. A trial that split the enable groups at the SRAMs and sized the SRAM clock gates brought those slews to 249 and 89 ps, but setup fell to -77.8 ps and FF hold to -27.4 ps for causes not yet traced, and was not taken into the flow (`lane_route_13`). The lane's detailed route waits for these.
 - Core clock skew across the hierarchy was last read before repair and routing (105.5 ps at SS, `top_cts_02`).
-- CI takes 37 minutes on 4 threads against the 20 aimed at (`ci_03`). The lane's placement chain is 500 s shorter with the test-enable trees, and the function runs (bench, mutants and coverage, 1,806 s for the top and 2,196 s for the lane with its own testbench) now set the time.
+- CI takes 30 minutes on 4 threads against the 20 aimed at (`ci_04`). The lane's placement chain is 500 s shorter with the test-enable trees, and the function runs (bench, mutants and coverage, 1,599 s for the top and 1,827 s for the lane with its own testbench) now set the time.
 - The lane's mutant check passes with the lane's own testbench (28 of 30 and 19 of 20 in CI on `03adce2`, which failed only because the pending list still held the row for this check; the row is gone), but sign-off counts only the top's bench at a release, where the lane catches 22 of 30: the done tracker's target bits cannot be reached through the top's ports. Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in the top's sign-off settings and has been run by hand only.
