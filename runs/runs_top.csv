@@ -48,3 +48,4 @@ wla_top_cts_07,4_1 clock tree and repair on wla_top_place_29,-330.3,-294040,3.0,
 wla_top_grt_07,5_1 global route after wla_top_cts_07 (stopped in round 9; about 1450 overflow at round 5),,,,1450,,
 wla_top_place_30,3_5 detailed placement with four destination select registers (commit e35a71b),-223.1,-41989,-60.5,,,
 wla_top_cts_08,4_1 clock tree and repair on wla_top_place_30,-262.7,-88271,2.5,,,
+wla_top_grt_08,5_1 global route after wla_top_cts_08 (no repair),-386.9,-265714,-72.0,0,,
