@@ -49,3 +49,4 @@ wla_top_grt_07,5_1 global route after wla_top_cts_07 (stopped in round 9; about 
 wla_top_place_30,3_5 detailed placement with four destination select registers (commit e35a71b),-223.1,-41989,-60.5,,,
 wla_top_cts_08,4_1 clock tree and repair on wla_top_place_30,-262.7,-88271,2.5,,,
 wla_top_grt_08,5_1 global route after wla_top_cts_08 (no repair),-386.9,-265714,-72.0,0,,
+wla_top_route_02,5_2 detailed route of wla_top_grt_08 (14 passes),,,,,0,
