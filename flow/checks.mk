@@ -150,3 +150,8 @@ ir-maps-lane:
 ir-maps-top:
 	python3 scripts/ir_map.py $(TOP_IR_RUN)/ir/VDD.voltage.csv runs/top_ir_VDD.png --supply $(IR_SUPPLY) --width 960 --block 4
 	python3 scripts/ir_map.py $(TOP_IR_RUN)/ir/VSS.voltage.csv runs/top_ir_VSS.png --supply $(IR_SUPPLY) --width 960 --block 4 --ground
+
+# Picture of the routed top for runs/
+.PHONY: top-image-final
+top-image-final:
+	openroad -python -exit flow/wla_top/image.py $(CHECK_TOP_ODB) runs/wla_top_final.png

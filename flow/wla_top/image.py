@@ -41,7 +41,7 @@ def fill(box, colour, frame=None):
             row[3 * x:3 * x + 3] = bytes(frame if edge else colour)
 
 
-# Draw the outline, macros, cells and pins
+# Draw the outline, macros, logic cells and pins
 fill(die, BACKGROUND, OUTLINE)
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
@@ -49,7 +49,10 @@ for inst in block.getInsts():
         fill(inst.getBBox(), LANE if name == "wla_lane" else SRAM, OUTLINE)
 cells = 0
 for inst in block.getInsts():
-    if not inst.getMaster().isBlock() and inst.isPlaced():
+    master = inst.getMaster()
+    if master.getType() in ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "CORE_ANTENNACELL") or "DECAP" in master.getName():
+        continue
+    if not master.isBlock() and inst.isPlaced():
         fill(inst.getBBox(), CELL)
         cells += 1
 for bterm in block.getBTerms():
