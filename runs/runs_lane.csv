@@ -29,3 +29,6 @@ lane_eco_02,ECO route with the clock nets' spacing rule off (lane_route_11 base)
 lane_eco_03,6_0 ECO repair (buffers at their load groups); stopped by its length checks before the detailed route,10.1,0,4.5,,,
 lane_route_12,5_1 global route (one-hot snapshot selects; split clock leaves; port hold pads at global route; stopped before detailed route),-28.5,-57.5,-13.1,0,,19977
 lane_route_13,5_1 global route (enable trees split across SRAMs; SRAM clock gates sized with delay buffers; hold pads by the missing corner; stopped before detailed route),-77.8,-1740.8,-27.4,0,,19995
+lane_route_14,5_1 global route (far clock sinks moved to leaves of the same tree and depth; SRAM gates sized for slew with delay buffers; enables freed for the hook's slew repair; stopped before detailed route),-64.8,-358.6,-29.4,0,,19957
+lane_route_15,5_1 global route (early port registers delayed by a clock buffer; setup repaired after the hook's slew repair; stopped before detailed route),10.0,0,-29.4,0,,19972
+lane_route_16,5_1 global route (port pads keep 5 ps for their wire; paths from registers padded for hold; stopped before detailed route),9.6,0,-24.1,0,,19980

@@ -9,6 +9,16 @@
 # Delays at SS with a light load, smallest first. At FF each is about half,
 # so a miss there takes further rounds.
 set ::hold_pad_cells {HB1xp67_ASAP7_75t_R 26 HB2xp67_ASAP7_75t_R 40 HB3xp67_ASAP7_75t_R 56 HB4xp67_ASAP7_75t_R 73}
+
+# Delays of the same cells by corner, from the RVT Liberty tables at 20 ps
+# input slew and 1.44 fF: the shorter edge at SS and FF for hold, and the
+# longer edge at SS for setup. The falling edge of HB4 takes 109 ps at SS.
+set ::hold_pad_delays {
+  HB1xp67_ASAP7_75t_R {slow 35.6 fast 17.9 setup 36.3}
+  HB2xp67_ASAP7_75t_R {slow 50.2 fast 25.2 setup 58.0}
+  HB3xp67_ASAP7_75t_R {slow 66.7 fast 33.3 setup 82.5}
+  HB4xp67_ASAP7_75t_R {slow 84.6 fast 42.1 setup 109.0}
+}
 set ::hold_pad_count 0
 
 # Pad the pins whose hold slack is below the margin, in up to three rounds

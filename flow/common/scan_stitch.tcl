@@ -227,11 +227,14 @@ puts [format "Scan stitch: %d flops in %d chains, %.0f um in all, order in %s" $
   [ord::dbu_to_microns $hops_total] $chain_file]
 
 # Build the test-enable trees
+# Groups of the first level stay within 40 um (width plus height). The 83
+# clock-gate enables had fallen into groups of 11 across 170 um, 363 ps at
+# SS on global-route parasitics (lane_route_12).
 source flow/common/enable_tree.tcl
-enable_tree [[$block findBTerm scan_en] getNet] scan_enable
+enable_tree [[$block findBTerm scan_en] getNet] scan_enable 40
 set index 0
 foreach net [enable_only_nets 17] {
-  enable_tree $net test_enable_$index
+  enable_tree $net test_enable_$index 40
   incr index
 }
 

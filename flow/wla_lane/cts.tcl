@@ -4,9 +4,10 @@
 # platform's 51 ohm/um
 set_wire_rc -clock -layer M5
 
-# Check that each SRAM is clocked through a gate of its own. The gate is a
-# sink of the register tree, so no SRAM lands on the tree builder's macro
-# tree, which would clock it apart from the flops.
+# Check that each SRAM is clocked through a gate of its own
+# The tree builder takes every clock gate for a macro sink, the SRAMs'
+# gates too, and balances the gates on a tree of their own against the
+# register tree, counting each gate's own delay.
 set gated 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
