@@ -51,3 +51,4 @@ wla_top_cts_08,4_1 clock tree and repair on wla_top_place_30,-262.7,-88271,2.5,,
 wla_top_grt_08,5_1 global route after wla_top_cts_08 (no repair),-386.9,-265714,-72.0,0,,
 wla_top_route_02,5_2 detailed route of wla_top_grt_08 (14 passes),,,,,0,
 wla_top_final_01,6 final on wla_top_route_02 (extracted),-555.8,-507925,-98.0,,0,
+wla_top_eco_02,6_0 ECO repair on wla_top_final_01 (stopped in incremental global route after 93 min),-243.9,-253058,11.4,,,
