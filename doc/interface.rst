@@ -49,7 +49,7 @@ The minimum reset lengths are:
      - Why
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - Two synchronizer stages, one distribution register for each lane and each top unit, one lane input register, and the deepest synchronous-reset pipeline behind them (8 stages).
+     - Two synchronizer stages, one distribution register for each lane and each top unit (two for the commit FIFO), one lane input register, and the deepest synchronous-reset pipeline behind them (8 stages).
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
      - Two synchronizer stages and the register file's AXI4-Lite handshake registers, with margin for the command handshake to the core.

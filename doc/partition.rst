@@ -127,7 +127,7 @@ The crossbar in the top grants a unit to destination position p only while it ho
    * - 0
      - The arbiter grants the unit and spends its credit.
    * - 1
-     - The unit goes from the head register of the source's holding FIFO through the destination's select into the lane's input register.
+     - The unit goes from the head register of the source's holding FIFO through the destination's select into the lane's input register, and its valid and source are decoded from the select register.
    * - 2
      - The lane moves it into its queue entry.
    * - 3
@@ -187,7 +187,7 @@ Port timing
 
 Every crossbar port of the lane starts or ends at a lane flop next to its pin. ``xbi_*``, ``xbo_ready`` and ``xbo_ack`` land on flops with nothing in front but the synchronous reset of ``xbi_valid``, ``xbo_ready`` and ``xbo_ack``, and ``xbo_*``, ``xbi_written`` and ``xbi_written_src`` come straight from flops. The lane's side of each of these paths is a pin buffer, a flop and the spread of the lane's clock, about 15% of the period, and the rest is the band's. The flush read port is built the same way.
 
-The crossbar inputs keep 75% of the period outside the lane for setup and count on at least 4.5% (42 ps) outside for hold. The lane's register tree runs about 100 ps behind its mean clock arrival at FF but only 8 ps behind at SS, because its wire stages do not shrink with the cells, and a hold cell that covers the FF miss takes more of the setup window at SS than these inputs have. The band's side of every ``xbi_*`` path starts at a holding FIFO's head register and passes the destination's two-level select, at least 45 ps at FF, and the top's timing against the lane's views holds it to the 4.5%.
+The crossbar inputs keep 75% of the period outside the lane for setup and count on at least 4.5% (42 ps) outside for hold. The lane's register tree runs about 100 ps behind its mean clock arrival at FF but only 8 ps behind at SS, because its wire stages do not shrink with the cells, and a hold cell that covers the FF miss takes more of the setup window at SS than these inputs have. The band's side of the data, row and bank paths starts at a holding FIFO's head register and passes the destination's two-level select, at least 45 ps at FF. ``xbi_valid`` and ``xbi_src`` start at the destination's select register and pass one gate, and the top's hold repair pads them where they fall short. The top's timing against the lane's views holds every ``xbi_*`` path to the 4.5%.
 
 Reservation and done
 --------------------

@@ -54,7 +54,7 @@ Clocks, resets and modes
 
 ``cfg_clk`` is ``core_clk`` divided by two outside the block. Its rising edges coincide with every other rising edge of ``core_clk``, so paths between the two are timed as synchronous and their insertion delays must be balanced. The core side learns the cfg phase from a toggle flop on ``cfg_clk``, and takes each register command exactly once on the first core edge of a cfg cycle. ``tck`` is asynchronous. Its crossings use two-flop synchronizers (``wla_sync``) and a request and acknowledge handshake.
 
-Each domain has its own active-low reset, asserted asynchronously and released on its own clock: ``core_rst_n``, ``cfg_rst_n`` and ``tap_trst_n``. The top synchronizes ``core_rst_n`` and hands it to the lanes as ``rst_sync_n``. Datapath flops use synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. :doc:`interface` gives the minimum length of each reset and what a reset of one domain alone does.
+Each domain has its own active-low reset, asserted asynchronously and released on its own clock: ``core_rst_n``, ``cfg_rst_n`` and ``tap_trst_n``. The top synchronizes ``core_rst_n`` and hands it to the lanes as ``rst_sync_n``. Each lane and each top unit takes the synchronized reset through a distribution register of its own, and each lane's MBIST broadcast register shares the lane's. The commit FIFO and its MBIST broadcast register stand at the east end, beyond one cycle's reach from the synchronizer at the west pins, so they take the control unit's register through one more. They leave reset a cycle after the rest of the core, which no port can see, because the FIFO's first entry follows the first grant after ``CTRL.ENABLE``. Datapath flops use synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. :doc:`interface` gives the minimum length of each reset and what a reset of one domain alone does.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,7 @@ Each round of two cycles takes at most one waiting record from each lane, forms 
 
 A record that would cross the open segment's 8 KB limit seals the segment at the current tail and starts the next one, so the log has no gaps and no record spans two segments. At most one seal happens in a round. A record waits while the buffer lacks room, while its new segment's ID is still in use, or while the commit FIFO is full for a commit record. While a record waits for one of these, no later record of any lane is granted, and the claim rotates among lanes refused in the same round. Without this rule, a lane with a long record can wait forever while short records from other lanes take every freed byte.
 
-The first cycle of a round takes the queue heads and registers their prefix sums, the sums' compares with the segment size and each lane's refusal for commit FIFO room and segment ID, once for a record that opens a segment by a seal at its start and once for one that does not. The sums of three and four lengths are kept in carry-save form, and each compare is the carry out of one more carry-save step with a constant, so no compare waits for a full sum. Which heads the first cycle may take comes from a registered flag per lane, set from a second copy of the queue's occupancy and the enable. The second cycle compares the sums with the open segment's room, finds the seal point, selects the refusals, grants the lanes ahead of the first blocked one and moves the tail. The sealer compares both possible next ages of the open segment with the seal timer from registered values, so the round's grants only select the result.
+The first cycle of a round takes the queue heads and registers their prefix sums, the sums' compares with the segment size and with the open segment's room, and each lane's refusal for commit FIFO room and segment ID, once for a record that opens a segment by a seal at its start and once for one that does not. The sums of three and four lengths are kept in carry-save form, and each compare is the carry out of one more carry-save step with a constant or with the room's complement, so no compare waits for a full sum. Which heads the first cycle may take comes from a registered flag per lane, set from a second copy of the queue's occupancy and the enable. The second cycle finds the seal point from the registered compares, selects the refusals, grants the lanes ahead of the first blocked one and moves the tail. The sealer compares both possible next ages of the open segment with the seal timer from registered values, so the round's grants only select the result.
 
 Crossbar
 ~~~~~~~~
@@ -139,7 +139,7 @@ Every crossbar wire runs between a lane and the centre of the band, at most abou
      - Ends at
    * - ``xbo_valid``, ``xbo_lane``, ``xbo_mask``
      - Lane flop at the pin
-     - Arbiter's request, holding-state and ready registers
+     - Arbiter's request, holding-state and ready registers, and the holding FIFO's write pointer and select
    * - ``xbo_bank``, ``xbo_row``, ``xbo_data``
      - Lane flop at the pin
      - Entries of the source's holding FIFO
@@ -159,13 +159,15 @@ Every crossbar wire runs between a lane and the centre of the band, at most abou
      - Acknowledgment register
      - Lane flop at the pin
 
-The three holding entries of a source form a FIFO. Its head entry holds the oldest transfer and drives the source's bus with no logic in between, so every bus wire from the centre starts at a register. The two entries behind the head form a ring. The head loads from the older of them, or from the lane when both are empty, in the cycle after its transfer has been sent. Its select is a register of the source, set one cycle ahead from the grant and the ring's occupancy, and its clock gate is enabled from the source's registers and the take. The arbiter always grants the oldest transfer of a source, so that transfer is in the head in the cycle after its grant, and the rate and latency are those of the earlier buffer that selected the granted entry onto the bus. While nothing is sent, the bus keeps the last transfer. A destination takes a source's bus only where its registered select is set, which happens only in the cycle after that source's grant to that destination, so it ignores the stale value.
+The three holding entries of a source form a FIFO. Its head entry holds the oldest transfer and drives the source's bus with no logic in between, so every bus wire from the centre starts at a register. The two entries behind the head form a ring. The head loads from the older of them, or from the lane when both are empty, in the cycle after its transfer has been sent. The arbiter always grants the oldest transfer of a source, so that transfer is in the head in the cycle after its grant, and the rate and latency are those of the earlier buffer that selected the granted entry onto the bus. A destination takes a source's bus only where its registered select is set, which happens only in the cycle after that source's grant to that destination, so it ignores whatever the bus carries in other cycles.
+
+The holding FIFO follows the arbiter's waiting flags, which hold exactly its transfers other than the one being sent. A transfer taken while no entry waits goes into the head and any other into the ring entry that the write pointer names, and the head loads from the ring while one is sent and an entry waits. The head's select is a register of the source, set one cycle ahead from the grant, the waiting flags and the take. ``xbo_valid`` reaches the centre after about 430 um of wire, late in its cycle, so it enters only the arbiter's holding state (the waiting flags, the tail pointer, ready and the head request's destination), the ring's write pointer and the head's select, each through a few gates into D, and no clock gate sees it. The clock gates of every entry are enabled from registers alone: the head loads in every cycle in which it is sent or empty, the ring entry that the write pointer names in every cycle unless both ring entries hold transfers that stay, and the arbiter's request entry that the tail names in every cycle. The take then only decides whether an entry holds a transfer, and an entry that holds none is never read. Each holding FIFO keeps its own copy of the registered ready for the take.
 
 The lane registers ``xbo_ready`` at its pin, so that its output load and clock gates see only lane registers. A transfer is therefore taken in a cycle in which ``xbo_valid`` is high and ``xbo_ready`` was high in the cycle before, and the arbiter registers each ready once more to take transfers by the same rule. The band raises ready only while at most one of the three holding entries waits. The transfer taken in that cycle then fills a second entry, and the one that the lane may still send in the next cycle, before it sees ready fall, finds the third. A source that is granted in the cycle after each take has one entry waiting at a time, so its ready stays high and it sends a transfer every cycle. The third entry and its request register in the arbiter cost the band less than a skid register and its select would cost each of the four lanes.
 
 A destination takes one unit a cycle at each SRAM position, so it takes transfers from several sources in one cycle if they write different SRAMs. The arbiter orders the sources that ask for a destination in round-robin order, starting after the source that was first in the previous grant, and grants every source that has credits unless a source ahead of it that also has credits wants one of its SRAMs. Records that start on an odd unit split most transfers into single units, and several transfers a destination keep four such lanes at full rate.
 
-Arbitration starts at flops, so that a grant is a short path from the arbiter's own registers. Each source's head request has a register beside the three holding entries, and each destination position has a flag for a missing credit. The grants are those of a select from the head entry in the same cycle.
+Arbitration starts at flops, so that a grant is a short path from the arbiter's own registers. Each source's head request has a register beside the three holding entries, and each destination position has a flag for a missing credit. The grants are those of a select from the head entry in the same cycle. The order of the sources and the pairs of sources that share a position come from registers alone and settle while the credit flags are matched. The unit mask is kept twice, once for the arbitration and once for the destination selects and the positions in use. The grants end only at the destinations' select registers, the arbiter's holding state, its lead and the credit flags and spend registers. The credit counts take a spent credit one cycle late from the spend register, and a destination's ``xbi_valid`` and ``xbi_src`` are decoded from its select register by one gate each.
 
 .. list-table::
    :header-rows: 1
@@ -174,14 +176,20 @@ Arbitration starts at flops, so that a grant is a short path from the arbiter's 
      - Holds
      - Loaded
    * - Head request, per source
-     - Destination lane (one-hot, zero while no entry waits) and unit mask of the head entry
-     - When the source is granted, from the entry behind the head, or from the lane when the transfer taken in that cycle is the next head. When a transfer is taken into an empty FIFO, from the lane
+     - Destination lane (one-hot, zero while the head entry does not wait) and unit mask of the head entry
+     - When the source is granted, from the entry behind the head, or from the lane when no entry waits behind the head. In every cycle in which no entry waits, from the lane, with the destination set only by a take
    * - Lead, per destination
      - One-hot source that comes first in the round-robin order
      - After every cycle with a candidate, to the source after the first candidate
+   * - Credit count, per destination position
+     - Credits left, plus the one spent in the previous cycle
+     - Every cycle, with the registered return and the spend register
+   * - Spend, per destination position
+     - The position was in use in the previous cycle
+     - Every cycle
    * - No-credit flag, per destination position
      - The position has no credit and none returns in this cycle
-     - Every cycle, from the credit count's next state and the return that the arbiter registers in the same edge
+     - Every cycle, from the count's next state, this cycle's grant and the return that the arbiter registers in the same edge
 
 Credits per destination position bound what is sent to the lane's write queues. They cover the five units that the loop from grant to returned credit holds in flight plus ``WQ_DEPTH`` units of queue, and the queue has an entry for every credit (:doc:`partition`). A position therefore takes a unit every cycle while its bank is free, whatever ``WQ_DEPTH`` is. The destination reports each unit written into its bank, and the source lane counts these per destination and position. A lane reports a record as done once every unit of it is written.
 
@@ -194,7 +202,7 @@ A stripe shared by two segments is read once for the first segment. Its units of
 
 The sequencer keeps only the length of each sealed segment. Segment IDs are issued in sequence and each segment starts where the one before it ended, so the flush side counts IDs and adds lengths, starting from the start LSN of the first segment sealed after a core reset.
 
-The gather stage holds two stripes for each lane. Each unit that a lane returns is written straight into one of that lane's two slots, so the lane's output register is the only register on the link. A beat takes the oldest stripe of one lane and the oldest of the next, and a slot is freed when its stripe is used up, which for a kept stripe is after the second segment's first beat. The sequencer reads into a freed slot in the same cycle, so the eight cycles from a read to its beat fit in two slots a lane at one stripe a cycle. The gather decides the release late in that cycle, after its beat, so the sequencer forms its next state from its own registers both with and without an issue, and the release only selects one.
+The gather stage holds two stripes for each lane. Each unit that a lane returns is written straight into one of that lane's two slots, so the lane's output register is the only register on the link. A beat takes the oldest stripe of one lane and the oldest of the next, and a slot is freed when its stripe is used up, which for a kept stripe is after the second segment's first beat. The sequencer reads into a freed slot in the same cycle, so the eight cycles from a read to its beat fit in two slots a lane at one stripe a cycle. The gather decides the release late in that cycle, after its beat, so the sequencer forms its next state from its own registers both with and without an issue, and the release only selects one. Whether a stripe lies wholly below the oldest undone record is known a cycle ahead: each of the four stripes that can come next (this one, the one after it, and the first two of the next segment) is compared with the undone LSN as it is registered, and the select that picks the next stripe picks its flags and its lane in one-hot form. The gather keeps its beat's lane in one-hot form too, so the release waits on no lane decode.
 
 The egress beat register at the pins holds each beat until it is accepted. A skid register behind it takes the beat that was already on its way when ``flush_tready`` fell. Only these two registers and the valid flags beside them see ``flush_tready`` in the cycle it arrives. The skid flag is kept in four copies, one for each 128-bit quarter of the beat, because one flag took six buffers to reach the 576 selects in front of the beat register. The gather and the sequencer move on registered state, so no path runs from the pin into their pointers or credits.
 
@@ -203,7 +211,7 @@ Acknowledgment and release
 
 The scoreboard records each acknowledged segment and moves the durable watermark over contiguous acknowledged segments only. A segment ID is reused only after the watermark has passed it. A segment is outstanding from the acceptance of its last beat to its first acknowledgment, and every other acknowledgment is counted as an error and ignored. This keeps a stale acknowledgment, for example one from before a core reset, from releasing tags whose data is not durable.
 
-The commit-waiter FIFO holds 1,024 entries of a 24-bit tag and an end LSN in four 256x64 SRAMs, one entry in each SRAM in turn. Entries are written in LSN order as records are granted. The granted entries and the round phase pass one register stage on their way from the reservation unit at the centre to the SRAMs at the east end, about 500 um, so the whole FIFO runs one cycle behind the grants. The reservation unit counts an entry as used from its grant, so the stage needs no room of its own. Each SRAM writes on even cycles and reads on odd cycles, which matches two commits a cycle. The room that a pop frees in the head buffer counts for the read issued in the same cycle, and the release decides its pops late in the cycle. The FIFO therefore forms the read count and its counters for each pop count from zero to four, and the pop count selects one set. A head buffer of eight entries, two behind each SRAM, with a bypass for a nearly empty FIFO, releases up to four tags a cycle once their end LSN is at or below the watermark. At two commits a cycle the FIFO covers about 512 cycles, so full rate holds while the storage engine acknowledges within about 250 cycles.
+The commit-waiter FIFO holds 1,024 entries of a 24-bit tag and an end LSN in four 256x64 SRAMs, one entry in each SRAM in turn. Entries are written in LSN order as records are granted. The granted entries and the round phase pass one register stage on their way from the reservation unit at the centre to the SRAMs at the east end, about 500 um, so the whole FIFO runs one cycle behind the grants. The reservation unit counts an entry as used from its grant, so the stage needs no room of its own. The grants are ranked and routed to their SRAMs in front of that stage, so behind it each SRAM takes its write data through one AND-OR. The route uses the write pointer as it stands, which is the pointer of the write, because commits come at most every other cycle and the stage is empty when they arrive (an assertion checks this). Each SRAM writes on even cycles and reads on odd cycles, which matches two commits a cycle. The room that a pop frees in the head buffer counts for the read issued in the same cycle, and the release decides its pops late in the cycle. The FIFO therefore forms the read count and its counters for each pop count from zero to four, and the pop count selects one set. The bypass flag of the next cycle is formed the same way and kept in one register for each bank, since each copy selects the inputs of that bank's two head-buffer entries. A head buffer of eight entries, two behind each SRAM, with a bypass for a nearly empty FIFO, releases up to four tags a cycle once their end LSN is at or below the watermark. At two commits a cycle the FIFO covers about 512 cycles, so full rate holds while the storage engine acknowledges within about 250 cycles.
 
 A segment ID stays in use until the watermark passes it, so the 16 IDs of at most 8 KB span at most 128 KB from the watermark to the tail. Every waiting commit entry, every segment that waits for the watermark and every undone record therefore lies within 128 KB of the watermark or the tail. These units keep only LSN bits [17:4] (bits [16:4] for undone records), and the full 40-bit value follows from the watermark or the tail, so the serial comparison on the kept bits gives the same order as on 40 bits. The watermark itself is a full 40-bit register, whose upper bits step when the kept bits wrap.
 

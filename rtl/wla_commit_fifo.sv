@@ -29,33 +29,70 @@ module wla_commit_fifo (
   // stage first. The reservation unit counts an entry as used from its
   // grant, so this stage needs no room of its own, and the whole FIFO
   // simply runs one cycle later.
-  logic         entry_first;
-  logic [3:0]   entry_valid;
-  logic [95:0]  entry_tag;
-  logic [55:0]  entry_end;
+  localparam int SRAMS = 4;
+  localparam int ENTRY_W = 38;
+  localparam int BUFFER_DEPTH = 8;
+
+  logic             entry_first;
+  logic [3:0]       entry_valid;
+  logic [2:0]       entry_count;
+  logic [3:0][3:0]  entry_route;
+  logic [95:0]      entry_tag;
+  logic [55:0]      entry_end;
+  logic [9:0]       write_entry;
+
+  // Rank the granted commits in lane order and route the commit of rank r
+  // to SRAM (write pointer + r) mod 4 before the stage, so that behind it
+  // each SRAM selects its entry with one AND-OR. Commits come at most every
+  // other cycle, so the stage is empty whenever new ones arrive, and the
+  // write pointer does not move before they are written.
+  logic [3:0][1:0] commit_rank;
+  logic [2:0]      commit_count;
+  logic [3:0]      route_valid;
+  logic [3:0][3:0] route;
+
+  assign commit_rank[0] = 2'd0;
+  assign commit_rank[1] = 2'(commit_valid[0]);
+  assign commit_rank[2] = 2'(commit_valid[0]) + 2'(commit_valid[1]);
+  assign commit_rank[3] = 2'(commit_valid[0]) + 2'(commit_valid[1]) + 2'(commit_valid[2]);
+  assign commit_count = 3'(commit_valid[0]) + 3'(commit_valid[1]) + 3'(commit_valid[2]) + 3'(commit_valid[3]);
+
+  for (genvar sram = 0; sram < SRAMS; sram++) begin : g_route
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign route[sram][lane] = commit_valid[lane] && commit_rank[lane] == 2'(2'(sram) - write_entry[1:0]);
+    end
+
+    assign route_valid[sram] = route[sram] != '0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_first <= 1'b0;
       entry_valid <= '0;
+      entry_count <= '0;
     end else begin
       entry_first <= write_cycle;
-      entry_valid <= commit_valid;
+      entry_valid <= route_valid;
+      entry_count <= commit_count;
     end
   end
 
   always_ff @(posedge clk) begin
+    entry_route <= route;
     entry_tag <= commit_tag;
     entry_end <= commit_end;
   end
 
+  // Check that commits never come in two cycles in a row
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (entry_valid == '0 || commit_valid == '0)
+      else $error("commits %b arrived behind entries %b", commit_valid, entry_valid);
+    end
+  end
+
   // An entry is a 24-bit tag and end LSN bits [17:4]. Waiting entries end
   // at most 128 KB past the watermark, so these bits order them against it.
-  localparam int SRAMS = 4;
-  localparam int ENTRY_W = 38;
-  localparam int BUFFER_DEPTH = 8;
-
-  logic [9:0]       write_entry;
   logic [9:0]       read_entry;
   logic [10:0]      stored;
   logic [3:0]       buffer_count;
@@ -65,43 +102,33 @@ module wla_commit_fifo (
   logic [2:0]       read_count;
   logic [3:0][63:0] read_data;
 
-  // rank the granted commits in lane order
-  logic [3:0][1:0] commit_rank;
-  logic [2:0]      batch_count;
+  // select each SRAM's entry
+  logic [3:0][ENTRY_W-1:0] batch_data;
 
-  assign commit_rank[0] = 2'd0;
-  assign commit_rank[1] = 2'(entry_valid[0]);
-  assign commit_rank[2] = 2'(entry_valid[0]) + 2'(entry_valid[1]);
-  assign commit_rank[3] = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(entry_valid[2]);
-  assign batch_count = 3'(entry_valid[0]) + 3'(entry_valid[1]) + 3'(entry_valid[2]) + 3'(entry_valid[3]);
+  for (genvar sram = 0; sram < SRAMS; sram++) begin : g_select
+    logic [3:0][ENTRY_W-1:0] term;
 
-  // route the commit of rank r to SRAM (entry + r) mod 4
-  logic [3:0]                    batch_hit;
-  logic [3:0][ENTRY_W-1:0]       batch_data;
-
-  always_comb begin
-    for (int sram = 0; sram < SRAMS; sram++) begin
-      batch_hit[sram] = 1'b0;
-      batch_data[sram] = '0;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (entry_valid[lane] && commit_rank[lane] == 2'(2'(sram) - write_entry[1:0])) begin
-          batch_hit[sram] = 1'b1;
-          batch_data[sram] = batch_data[sram] | {entry_tag[lane*24 +: 24], entry_end[lane*14 +: 14]};
-        end
-      end
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign term[lane] = {ENTRY_W{entry_route[sram][lane]}} & {entry_tag[lane*24 +: 24], entry_end[lane*14 +: 14]};
     end
+
+    assign batch_data[sram] = term[0] | term[1] | term[2] | term[3];
   end
 
-  // bypass the SRAMs while they hold nothing and the buffer has room
-  logic bypass;
+  // Bypass the SRAMs while they hold nothing and the buffer has room
+  // The flag is formed a cycle ahead, below, and kept in one register for
+  // each bank and one for the counters, because each bank's copy selects
+  // the 76 inputs of its head and second entries.
+  logic [4:0] bypass_copy;
+  logic       bypass;
 
-  assign bypass = batch_count != '0 && stored == '0 && read_count == '0 && 4'(batch_count) + buffer_count <= 4'(BUFFER_DEPTH);
+  assign bypass = bypass_copy[4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_entry <= '0;
     end else begin
-      write_entry <= write_entry + 10'(batch_count);
+      write_entry <= write_entry + 10'(entry_count);
     end
   end
 
@@ -119,8 +146,8 @@ module wla_commit_fifo (
   logic [3:0]       read_enable_table [5];
   logic [3:0]       read_enable_choice;
 
-  assign stored_kept = stored + (bypass ? 11'd0 : 11'(batch_count));
-  assign read_base = read_entry + (bypass ? 10'(batch_count) : 10'd0);
+  assign stored_kept = stored + (bypass ? 11'd0 : 11'(entry_count));
+  assign read_base = read_entry + (bypass ? 10'(entry_count) : 10'd0);
 
   always_comb begin
     for (int pops = 0; pops < 5; pops++) begin
@@ -212,7 +239,7 @@ module wla_commit_fifo (
     logic [7:0] sram_row;
 
     // An entry placed before the write pointer's SRAM is on the next row.
-    assign write_enable = !bypass && batch_hit[sram];
+    assign write_enable = !bypass_copy[sram] && entry_valid[sram];
     assign sram_row = entry_first ? (2'(sram) < write_entry[1:0] ? write_row_next : write_row)
                                   : (2'(sram) < read_first ? read_row + 8'd1 : read_row);
 
@@ -240,9 +267,40 @@ module wla_commit_fifo (
 
   always_comb begin
     for (int sram = 0; sram < SRAMS; sram++) begin
-      arrive[sram] = bypass ? batch_hit[sram] : entry_first && read_enable[sram];
+      arrive[sram] = bypass_copy[sram] ? entry_valid[sram] : entry_first && read_enable[sram];
       popped[sram] = 3'(2'(2'(sram) - head_bank)) < pop_count;
     end
+  end
+
+  // form the next bypass flag for every pop count
+  logic [2:0] arrive_count;
+  logic [4:0] bypass_table;
+  logic       bypass_next;
+
+  assign arrive_count = 3'(arrive[0]) + 3'(arrive[1]) + 3'(arrive[2]) + 3'(arrive[3]);
+
+  always_comb begin
+    for (int pops = 0; pops < 5; pops++) begin
+      logic [3:0] buffer_after;
+      logic       reads_after;
+
+      buffer_after = buffer_count - 4'(pops) + 4'(arrive_count);
+      reads_after = entry_first ? read_choice[pops] != '0 : read_count != '0;
+      bypass_table[pops] = commit_count != '0 && stored_choice[pops] == '0 && !reads_after && 4'(commit_count) + buffer_after <= 4'(BUFFER_DEPTH);
+    end
+  end
+
+  assign bypass_next = (pop_hot & bypass_table) != '0;
+
+  for (genvar copy = 0; copy < 5; copy++) begin : g_bypass
+    wla_copy #(
+      .RESET(1'b1)
+    ) u_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (bypass_next),
+      .q     (bypass_copy[copy])
+    );
   end
 
   for (genvar sram = 0; sram < SRAMS; sram++) begin : g_bank
@@ -257,7 +315,7 @@ module wla_commit_fifo (
     // This bank holds the entries at offsets offset and offset + 4 from the head.
     assign offset = 2'(sram) - head_bank;
     assign bank_full = buffer_count > 4'(offset) + 4'd4;
-    assign incoming = bypass ? batch_data[sram] : read_data[sram][ENTRY_W-1:0];
+    assign incoming = bypass_copy[sram] ? batch_data[sram] : read_data[sram][ENTRY_W-1:0];
 
     // The head loads on a pop or into an empty bank, and the second slot
     // takes every arrival, which is don't-care when it lands in the head.
@@ -294,7 +352,7 @@ module wla_commit_fifo (
       buffer_count <= '0;
     end else begin
       head_bank <= head_bank + 2'(pop_count);
-      buffer_count <= buffer_count - 4'(pop_count) + 4'(arrive[0]) + 4'(arrive[1]) + 4'(arrive[2]) + 4'(arrive[3]);
+      buffer_count <= buffer_count - 4'(pop_count) + 4'(arrive_count);
     end
   end
 

@@ -2,6 +2,8 @@
 module wla_control (
   input  logic          core_clk,
   input  logic          rst_n,
+  input  logic          scoreboard_rst_n,
+  input  logic          commit_rst_n,
   input  logic          test_en,
   // lane reservation
   input  logic [3:0]    lane_req_valid,
@@ -147,7 +149,7 @@ module wla_control (
 
   wla_scoreboard u_scoreboard (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(scoreboard_rst_n),
     .test_en(test_en),
     .ack_valid(ack_valid),
     .ack_seg_id(ack_seg_id),
@@ -192,7 +194,7 @@ module wla_control (
   // granted lane ends at the tail.
   wla_commit_fifo u_commit_fifo (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(commit_rst_n),
     .test_en(test_en),
     .write_cycle(round_first),
     .commit_valid(commit_valid),

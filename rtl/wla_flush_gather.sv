@@ -44,6 +44,12 @@ module wla_flush_gather #(
   logic              first_beat;
   logic [1:0]        offset;
   logic [1:0]        lane;
+  logic [3:0]        lane_hot;
+  logic [3:0]        next_hot;
+  logic [3:0]        final_hot;
+  logic [3:0]        slot_full;
+  logic [3:0]        slot_whole;
+  logic [3:0]        slot_landing;
   logic [6:0]        beats_left;
   logic              extra;
   logic              tail_open;
@@ -55,8 +61,6 @@ module wla_flush_gather #(
   logic [SLOT_W-1:0] read_slot_after [4];
   logic [8:0]        head_beats;
   logic [8:0]        head_stripes;
-  logic [1:0]        next_lane;
-  logic [1:0]        final_lane;
   logic              last_beat;
   logic              need_next;
   logic              next_full;
@@ -177,6 +181,7 @@ module wla_flush_gather #(
       first_beat <= 1'b1;
       offset <= next_start[5:4];
       lane <= next_start[7:6];
+      lane_hot <= 4'b0001 << next_start[7:6];
       beats_left <= 7'(head_beats - 9'd1);
       extra <= head_stripes != head_beats;
       tail_open <= next_start[5:4] + head_units[1:0] != 2'd0;
@@ -189,6 +194,7 @@ module wla_flush_gather #(
     end else if (push) begin
       first_beat <= 1'b0;
       lane <= lane + 2'd1;
+      lane_hot <= {lane_hot[2:0], lane_hot[3]};
       beats_left <= beats_left - 7'd1;
     end
   end
@@ -196,14 +202,23 @@ module wla_flush_gather #(
   // Build a beat from two adjacent stripes
   // Stripe S of the beat is in the oldest slot of its lane, and stripe S+1 in
   // the oldest slot of the next lane, where it may still be landing. The unit
-  // and turn selects are registered one-hot, a cycle ahead of their use.
-  assign next_lane = lane + 2'd1;
+  // and turn selects are registered one-hot, a cycle ahead of their use, and
+  // so is the beat's lane, so that the release below waits on no decode.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      slot_full[l] = full[l][read_slot[l]];
+      slot_whole[l] = whole[l][read_slot[l]];
+      slot_landing[l] = (arrive_slot[l] == read_slot[l]) && (arrive_unit[l] >= offset);
+    end
+  end
+
+  assign next_hot = {lane_hot[2:0], lane_hot[3]};
   assign last_beat = beats_left == '0;
   // A last beat that frees stripe S+1 as well waits for that stripe in full.
   assign need_next = (offset != 2'd0) && !(last_beat && !extra);
-  assign next_full = full[next_lane][read_slot[next_lane]];
-  assign next_landed = next_full || ((!last_beat || keep_stripe) && (arrive_slot[next_lane] == read_slot[next_lane]) && (arrive_unit[next_lane] >= offset));
-  assign beat_ready = active && full[lane][read_slot[lane]] && (!need_next || next_landed);
+  assign next_full = (next_hot & slot_full) != '0;
+  assign next_landed = next_full || ((!last_beat || keep_stripe) && (next_hot & slot_landing) != '0);
+  assign beat_ready = active && (lane_hot & slot_full) != '0 && (!need_next || next_landed);
   assign push = beat_ready && !skid_valid;
 
   always_comb begin
@@ -248,14 +263,13 @@ module wla_flush_gather #(
   end
 
   // Free the stripes the beat used up, keeping a shared last stripe
-  assign final_lane = extra ? next_lane : lane;
-  assign keep_stripe = tail_open && whole[final_lane][read_slot[final_lane]];
+  assign final_hot = extra ? next_hot : lane_hot;
+  assign keep_stripe = tail_open && (final_hot & slot_whole) != '0;
 
   always_comb begin
     lane_release = '0;
     if (push) begin
-      lane_release[lane] = !(last_beat && !extra && keep_stripe);
-      lane_release[next_lane] = last_beat && extra && !keep_stripe;
+      lane_release = (lane_hot & {4{!(last_beat && !extra && keep_stripe)}}) | (next_hot & {4{last_beat && extra && !keep_stripe}});
     end
   end
 

@@ -53,7 +53,6 @@ module wla_flush_seq #(
   logic              issue_open;
   logic              pending;
   logic              last;
-  logic [18:6]       headroom;
   logic [18:4]       end_distance;
   logic              whole_current;
   logic              whole_next;
@@ -62,19 +61,19 @@ module wla_flush_seq #(
   logic [1:0]        load_active;
   logic [1:0]        load_retained;
   logic [1:0]        load_readable;
-  logic [18:6]       load_stripe [2];
+  logic [1:0]        load_pick [2];
   logic [8:0]        load_remaining [2];
   logic              held_load;
   logic              held_active;
   logic              held_retained;
   logic              held_readable;
-  logic [18:6]       held_stripe;
+  logic [1:0]        held_pick;
   logic [8:0]        held_remaining;
   logic              issued_load;
   logic              issued_active;
   logic              issued_retained;
   logic              issued_readable;
-  logic [18:6]       issued_stripe;
+  logic [1:0]        issued_pick;
   logic [8:0]        issued_remaining;
 
   // Queue sealed segment lengths in seal order
@@ -112,9 +111,6 @@ module wla_flush_seq #(
     undone <= undone_lsn;
   end
 
-  assign headroom = undone[18:6] - stripe;
-  assign whole_current = !headroom[18] && (headroom != '0);
-  assign whole_next = !headroom[18] && (headroom[17:7] != '0);
   assign end_distance = undone - segment_end;
   assign segment_written = !end_distance[18];
 
@@ -122,10 +118,21 @@ module wla_flush_seq #(
   // A slot that the gather frees in this cycle counts as free. That release
   // comes from the gather's beat late in the cycle, so it only completes a
   // decision that registers have prepared.
+  logic [3:0] lane_hot;
+  logic [3:0] lane_idle;
+  logic [3:0] lane_free;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_idle[l] = lane_busy[l] == '0;
+      lane_free[l] = free[l] != '0;
+    end
+  end
+
   assign lane = stripe[7:6];
   assign last = remaining == '0;
-  assign issue_open = active && readable && (lane_busy[lane] == '0);
-  assign issue = issue_open && ((free[lane] != '0) || lane_release[lane]);
+  assign issue_open = active && readable && (lane_hot & lane_idle) != '0;
+  assign issue = issue_open && (lane_hot & (lane_free | lane_release)) != '0;
 
   // Prepare a segment load, with and without a kept first stripe
   // A shared stripe is kept for the next segment only if all of it was
@@ -139,17 +146,17 @@ module wla_flush_seq #(
     load_active[0] = 1'b1;
     load_retained[0] = 1'b0;
     load_readable[0] = load_whole_first;
-    load_stripe[0] = segment_end[18:6];
+    load_pick[0] = 2'd2;
     load_remaining[0] = load_stripes - 9'd1;
     load_active[1] = load_stripes != 9'd1;
     load_retained[1] = 1'b0;
     load_readable[1] = load_whole_second;
-    load_stripe[1] = segment_end[18:6] + 13'd1;
+    load_pick[1] = 2'd3;
     load_remaining[1] = load_stripes - 9'd2;
     if (load_stripes == 9'd1) begin
       load_retained[1] = segment_end[5:4] + load_units[1:0] != 2'd0;
       load_readable[1] = 1'b0;
-      load_stripe[1] = stripe;
+      load_pick[1] = 2'd0;
       load_remaining[1] = remaining;
     end
   end
@@ -161,13 +168,13 @@ module wla_flush_seq #(
     held_active = active;
     held_retained = retained;
     held_readable = readable;
-    held_stripe = stripe;
+    held_pick = 2'd0;
     held_remaining = remaining;
     if (held_load) begin
       held_active = load_active[retained];
       held_retained = load_retained[retained];
       held_readable = load_readable[retained];
-      held_stripe = load_stripe[retained];
+      held_pick = load_pick[retained];
       held_remaining = load_remaining[retained];
     end else if (active) begin
       held_readable = last ? segment_written : whole_current;
@@ -184,25 +191,64 @@ module wla_flush_seq #(
     issued_active = 1'b1;
     issued_retained = retained;
     issued_readable = (remaining == 9'd1) ? segment_written : whole_next;
-    issued_stripe = stripe + 13'd1;
+    issued_pick = 2'd1;
     issued_remaining = remaining - 9'd1;
     if (issued_load) begin
       issued_active = load_active[finish_keep];
       issued_retained = load_retained[finish_keep];
       issued_readable = load_readable[finish_keep];
-      issued_stripe = load_stripe[finish_keep];
+      issued_pick = load_pick[finish_keep];
       issued_remaining = load_remaining[finish_keep];
     end else if (last) begin
       issued_active = 1'b0;
       issued_retained = finish_keep;
       issued_readable = 1'b0;
-      issued_stripe = stripe;
+      issued_pick = 2'd0;
       issued_remaining = remaining;
     end
   end
 
   // Select the prepared state with the issue
   assign load = issue ? issued_load : held_load;
+
+  // Compare the next stripe with the oldest undone record a cycle ahead
+  // The next stripe is this one, the one after it, or the first or second
+  // stripe of the segment end. Each option is compared with the undone LSN
+  // that the register takes in this edge, and the select that picks the
+  // stripe picks its flags, so no compare stands in front of the issue.
+  logic [18:6] stripe_option [4];
+  logic [3:0]  whole_first_option;
+  logic [3:0]  whole_second_option;
+
+  assign stripe_option[0] = stripe;
+  assign stripe_option[1] = stripe + 13'd1;
+  assign stripe_option[2] = segment_end[18:6];
+  assign stripe_option[3] = segment_end[18:6] + 13'd1;
+
+  always_comb begin
+    for (int option = 0; option < 4; option++) begin
+      logic [18:6] room;
+
+      room = undone_lsn[18:6] - stripe_option[option];
+      whole_first_option[option] = !room[18] && (room != '0);
+      whole_second_option[option] = !room[18] && (room[17:7] != '0);
+    end
+  end
+
+  // Decode the next stripe's lane the same way
+  logic [3:0] lane_option [4];
+
+  always_comb begin
+    for (int option = 0; option < 4; option++) begin
+      lane_option[option] = 4'b0001 << stripe_option[option][7:6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    whole_current <= issue ? whole_first_option[issued_pick] : whole_first_option[held_pick];
+    whole_next <= issue ? whole_second_option[issued_pick] : whole_second_option[held_pick];
+    lane_hot <= issue ? lane_option[issued_pick] : lane_option[held_pick];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -220,7 +266,7 @@ module wla_flush_seq #(
       active <= issue ? issued_active : held_active;
       retained <= issue ? issued_retained : held_retained;
       readable <= issue ? issued_readable : held_readable;
-      stripe <= issue ? issued_stripe : held_stripe;
+      stripe <= issue ? stripe_option[issued_pick] : stripe_option[held_pick];
       remaining <= issue ? issued_remaining : held_remaining;
 
       // Place the first segment after reset at its sealed start
@@ -242,7 +288,7 @@ module wla_flush_seq #(
       if (!rst_n) begin
         free[l] <= FREE_W'(LANE_SLOTS);
       end else begin
-        free[l] <= free[l] - FREE_W'(issue && (lane == 2'(l))) + FREE_W'(lane_release[l]);
+        free[l] <= free[l] - FREE_W'(issue && lane_hot[l]) + FREE_W'(lane_release[l]);
       end
     end
   end
@@ -253,7 +299,7 @@ module wla_flush_seq #(
       if (!rst_n) begin
         lane_busy[l] <= '0;
       end else begin
-        lane_busy[l] <= {lane_busy[l][1:0], issue && (lane == 2'(l))};
+        lane_busy[l] <= {lane_busy[l][1:0], issue && lane_hot[l]};
       end
     end
   end
@@ -265,7 +311,7 @@ module wla_flush_seq #(
       issue_valid <= 1'b0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        flr_req[l] <= issue && (lane == 2'(l));
+        flr_req[l] <= issue && lane_hot[l];
       end
       issue_valid <= issue;
     end

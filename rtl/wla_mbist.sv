@@ -2,6 +2,7 @@
 module wla_mbist (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic [4:0]  copy_rst_n,
 
   // start
   input  logic        enable,
@@ -163,6 +164,7 @@ module wla_mbist (
   end
 
   // Copy the operation below each lane and beside the commit FIFO
+  // Each copy takes the reset register that stands beside it.
   for (genvar copy = 0; copy < 5; copy++) begin : g_copy
     logic [4:0] control;
     logic [9:0] operand;
@@ -172,7 +174,7 @@ module wla_mbist (
       .RESET (1'b1)
     ) u_control (
       .clk   (core_clk),
-      .rst_n (rst_n),
+      .rst_n (copy_rst_n[copy]),
       .d     ({op_en, op_ce, op_we, op_cmp, op_clear}),
       .q     (control)
     );

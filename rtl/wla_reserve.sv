@@ -213,8 +213,8 @@ module wla_reserve
   assign first_take[3] = take[3] && take[2:0] == '0;
 
   // The sums of three and four lengths stay in carry-save form, and each
-  // compare with the segment size is the carry out of one more carry-save
-  // step with a constant, so no compare waits for a full sum.
+  // compare with the segment size or the open segment's room is the carry
+  // out of one more carry-save step, so no compare waits for a full sum.
   localparam logic [11:0] OVER_OFFSET = 12'(4096 - SEG_BYTES / UNIT_BYTES - 1);
 
   function automatic logic [1:0][11:0] carry_save(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
@@ -224,15 +224,19 @@ module wla_reserve
 
   // A sum is at most four records of 512 units, so the offset sum never
   // wraps 13 bits and its top bit is the compare.
-  function automatic logic over_segment(input logic [11:0] sum, input logic [11:0] carry);
+  function automatic logic over_offset(input logic [11:0] sum, input logic [11:0] carry, input logic [11:0] offset);
     logic [11:0] half;
     logic [11:0] majority;
     logic [12:0] total;
 
-    half = sum ^ carry ^ OVER_OFFSET;
-    majority = (sum & carry) | (sum & OVER_OFFSET) | (carry & OVER_OFFSET);
+    half = sum ^ carry ^ offset;
+    majority = (sum & carry) | (sum & offset) | (carry & offset);
     total = {1'b0, half} + {majority, 1'b0};
-    over_segment = total[12];
+    over_offset = total[12];
+  endfunction
+
+  function automatic logic over_segment(input logic [11:0] sum, input logic [11:0] carry);
+    over_segment = over_offset(sum, carry, OVER_OFFSET);
   endfunction
 
   // sum lengths in lane order
@@ -334,7 +338,7 @@ module wla_reserve
   logic             staged_over_1_2;
   logic             staged_over_1_3;
   logic             staged_over_2_3;
-  logic [9:0]       staged_limit;
+  logic [3:0]       staged_cross;
   logic [9:0]       staged_segment_units;
   logic             staged_pre_seal;
   logic             staged_new_segment;
@@ -360,7 +364,10 @@ module wla_reserve
     staged_over_1_2 <= over_segment(units_wide[1], units_wide[2]);
     staged_over_1_3 <= over_segment(sum_1_3[0], sum_1_3[1]);
     staged_over_2_3 <= over_segment(units_wide[2], units_wide[3]);
-    staged_limit <= limit;
+    staged_cross[0] <= over_offset(units_wide[0], 12'd0, ~12'(limit));
+    staged_cross[1] <= over_offset(units_wide[0], units_wide[1], ~12'(limit));
+    staged_cross[2] <= over_offset(sum_0_2[0], sum_0_2[1], ~12'(limit));
+    staged_cross[3] <= over_offset(sum_0_3[0], sum_0_3[1], ~12'(limit));
     staged_segment_units <= segment_units;
     staged_pre_seal <= pre_seal;
     staged_new_segment <= new_segment;
@@ -376,7 +383,7 @@ module wla_reserve
   logic [3:0] second_cross;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_crossing
-    assign crossing[lane] = staged_take[lane] && staged_end[lane] > 12'(staged_limit);
+    assign crossing[lane] = staged_take[lane] && staged_cross[lane];
   end
 
   assign seal_point[0] = !staged_pre_seal && crossing[0];

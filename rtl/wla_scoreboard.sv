@@ -152,7 +152,10 @@ module wla_scoreboard (
 
   // The watermark moves forward by 1 to 8,192 units, so the lower bits
   // wrap exactly when they come out smaller.
+  logic [39:18] durable_step;
+
   assign wrapped = retired_end < durable_lower;
+  assign durable_step = durable_upper + 22'd1;
 
   // The release keeps a copy of the kept bits that skips the start load
   assign durable_retired = (retire != '0) ? retired_end : durable_lower;
@@ -165,7 +168,9 @@ module wla_scoreboard (
       durable_upper <= start_lsn[39:18];
       durable_lower <= start_lsn[17:4];
     end else if (retire != '0) begin
-      durable_upper <= durable_upper + 22'(wrapped);
+      if (wrapped) begin
+        durable_upper <= durable_step;
+      end
       durable_lower <= retired_end;
     end
   end

@@ -98,6 +98,8 @@ module wla_top (
   logic          cfg_reset_n;
   logic [3:0]    lane_reset_n;
   logic          control_reset_n;
+  logic          scoreboard_reset_n;
+  logic          commit_reset_n;
   logic          datapath_reset_n;
   logic          csr_reset_n;
   logic          mbist_reset_n;
@@ -244,6 +246,25 @@ module wla_top (
     .rst_n (1'b1),
     .d     (core_reset_n),
     .q     (control_reset_n)
+  );
+
+  wla_copy u_scoreboard_reset (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_reset_n),
+    .q     (scoreboard_reset_n)
+  );
+
+  // The commit FIFO and its MBIST copy stand at the east end, beyond one
+  // cycle's reach from the synchronizer at the west pins, so they take the
+  // control unit's reset through one more register. No port sees the cycle
+  // that this adds, because the first commit follows the first grant after
+  // CTRL.ENABLE, and the FIFO's entries leave only through the release.
+  wla_copy u_commit_reset (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (control_reset_n),
+    .q     (commit_reset_n)
   );
 
   wla_copy u_datapath_reset (
@@ -496,6 +517,8 @@ module wla_top (
   wla_control u_control (
     .core_clk        (core_clk),
     .rst_n           (control_reset_n),
+    .scoreboard_rst_n (scoreboard_reset_n),
+    .commit_rst_n    (commit_reset_n),
     .test_en         (test_en),
     .lane_req_valid  (lane_req_valid),
     .lane_req_units  (lane_req_units),
@@ -701,6 +724,7 @@ module wla_top (
   wla_mbist u_mbist (
     .core_clk            (core_clk),
     .rst_n               (mbist_reset_n),
+    .copy_rst_n          ({commit_reset_n, lane_reset_n}),
     .enable              (enable),
     .command_start       (mbist_cmd),
     .tap_start           (mbist_tap_start),

@@ -20,11 +20,9 @@ module wla_xbar (
   input  logic [31:0]    xbi_written_src
 );
 
-  logic [3:0]    take;
   logic [3:0]    grant;
-  logic [15:0]   capture_valid;
+  logic [11:0]   waiting;
   logic [63:0]   capture_select;
-  logic [31:0]   capture_source;
   logic [3:0]    bus_bank;
   logic [31:0]   bus_row;
   logic [1023:0] bus_data;
@@ -55,11 +53,9 @@ module wla_xbar (
     .offer_mask     (xbo_mask),
     .offer_written  (xbi_written),
     .source_ready   (xbo_ready),
-    .source_take    (take),
     .source_grant   (grant),
-    .capture_valid  (capture_valid),
-    .capture_select (capture_select),
-    .capture_source (capture_source)
+    .source_waiting (waiting),
+    .capture_select (capture_select)
   );
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
@@ -69,10 +65,12 @@ module wla_xbar (
       .clk      (clk),
       .rst_n    (rst_n),
       .test_en  (test_en),
+      .in_valid (xbo_valid[i]),
+      .in_ready (xbo_ready[i]),
       .in_bank  (xbo_bank[i]),
       .in_row   (xbo_row[8*i +: 8]),
       .in_data  (xbo_data[256*i +: 256]),
-      .take     (take[i]),
+      .waiting  (waiting[3*i +: 3]),
       .grant    (grant[i]),
       .bus_bank (bus_bank[i]),
       .bus_row  (bus_row[8*i +: 8]),
@@ -82,9 +80,7 @@ module wla_xbar (
     // Select units for each destination
     wla_xbar_dest u_dest (
       .clk            (clk),
-      .capture_valid  (capture_valid[4*i +: 4]),
       .capture_select (capture_select[16*i +: 16]),
-      .capture_source (capture_source[8*i +: 8]),
       .bus_bank       (bus_bank),
       .bus_row        (bus_row),
       .bus_data       (bus_data),

@@ -8,11 +8,9 @@ module wla_xbar_arbiter (
   input  logic [15:0] offer_mask,
   input  logic [15:0] offer_written,
   output logic [3:0]  source_ready,
-  output logic [3:0]  source_take,
   output logic [3:0]  source_grant,
-  output logic [15:0] capture_valid,
-  output logic [63:0] capture_select,
-  output logic [31:0] capture_source
+  output logic [11:0] source_waiting,
+  output logic [63:0] capture_select
 );
 
   import wla_pkg::*;
@@ -21,7 +19,6 @@ module wla_xbar_arbiter (
   localparam int CREDIT_W = $clog2(CREDITS + 1);
 
   logic [2:0]          waiting [4];
-  logic [2:0]          waiting_next [4];
   logic [2:0]          head [4];
   logic [2:0]          head_after [4];
   logic [2:0]          tail [4];
@@ -34,17 +31,13 @@ module wla_xbar_arbiter (
   logic [15:0]         written;
   logic [3:0]          lead [4];
   logic [CREDIT_W-1:0] credit [16];
-  logic [CREDIT_W-1:0] credit_kept [16];
-  logic [CREDIT_W-1:0] credit_spent [16];
-  logic [15:0]         credit_zero;
-  logic [15:0]         credit_one;
-  logic [15:0]         zero_kept;
-  logic [15:0]         zero_spent;
+  logic [CREDIT_W-1:0] credit_next [16];
+  logic [15:0]         spent;
   logic [15:0]         no_credit;
 
-  logic [3:0]          request_clk;
   logic [3:0]          request_to [4];
   logic [3:0]          request_mask [4];
+  logic [3:0]          grant_mask [4];
   logic [3:0]          grant [4];
   logic [3:0]          first [4];
   logic [3:0]          candidate [4];
@@ -62,16 +55,23 @@ module wla_xbar_arbiter (
     return !(entries[0] && entries[1]) && !(entries[0] && entries[2]) && !(entries[1] && entries[2]);
   endfunction
 
-  // Register the request of every source as its holding entry takes it
+  // Take transfers by the registered ready
   // A transfer is taken when xbo_valid is high and xbo_ready was high in the
   // cycle before, which is what the lane sees through its own ready register.
+  // xbo_valid comes from the lane's pin, about 430 um away, so the take
+  // feeds only the holding state and the head request's destination, close
+  // to D, and no clock gate.
   assign take = offer_valid & ready_seen;
 
   for (genvar s = 0; s < 4; s++) begin : g_source
+
+    // Capture the lane's request into the entry that the tail names
+    // The tail entry waits only while all three do, and the head entry is
+    // never read from its own register, so the capture needs no take.
     for (genvar e = 0; e < 3; e++) begin : g_entry
       wla_clock_gate u_gate (
         .clk       (clk),
-        .enable    (take[s] && tail[s][e]),
+        .enable    (tail[s][e]),
         .test_en   (test_en),
         .gated_clk (entry_clk[3*s + e])
       );
@@ -88,21 +88,17 @@ module wla_xbar_arbiter (
     assign head_after[s] = {head[s][1:0], head[s][2]};
 
     // Keep the head request in a register of its own
-    // It loads when the head moves or a transfer is taken into the head
-    // entry. While no entry waits behind the head, the next head can only
-    // come from the lane, so the lane's valid and destination go into the
-    // register through the select alone.
-    logic       direct;
-    logic       load;
+    // The next head comes from the lane when no entry waits behind the
+    // granted head, or when nothing waits at all. The destination is zero
+    // while the head entry does not wait, and the take only gates it. The
+    // mask loads whether or not the head waits.
+    logic       empty;
+    logic       held_waits;
+    logic       from_lane;
     logic [1:0] held_lane;
     logic [3:0] held_mask;
-    logic [3:0] held_to;
-    logic [3:0] offer_to;
     logic [3:0] next_to;
     logic [3:0] next_mask;
-
-    assign direct = rst_n && ready_seen[s] && (tail[s] & (head[s] | head_after[s])) != '0 && (waiting[s] & head_after[s]) == '0;
-    assign load = granted[s] || (take[s] && (tail[s] & head[s]) != '0) || !rst_n;
 
     always_comb begin
       held_lane = '0;
@@ -111,28 +107,49 @@ module wla_xbar_arbiter (
         held_lane = held_lane | (entry_lane[s][e] & {2{head_after[s][e]}});
         held_mask = held_mask | (entry_mask[s][e] & {4{head_after[s][e]}});
       end
-      held_to = '0;
-      held_to[held_lane] = rst_n && (waiting[s] & head_after[s]) != '0;
-      offer_to = '0;
-      offer_to[offer_lane[2*s +: 2]] = offer_valid[s];
-      next_to = direct ? offer_to : held_to;
-      next_mask = direct ? offer_mask[4*s +: 4] : held_mask;
+      empty = waiting[s] == '0;
+      held_waits = (waiting[s] & head_after[s]) != '0;
+      from_lane = granted[s] ? !held_waits : empty;
+
+      for (int d = 0; d < 4; d++) begin
+        if (from_lane) begin
+          next_to[d] = take[s] && offer_lane[2*s +: 2] == 2'(d);
+        end else if (granted[s]) begin
+          next_to[d] = held_lane == 2'(d);
+        end else begin
+          next_to[d] = request_to[s][d];
+        end
+      end
+
+      if (from_lane) begin
+        next_mask = offer_mask[4*s +: 4];
+      end else if (granted[s]) begin
+        next_mask = held_mask;
+      end else begin
+        next_mask = request_mask[s];
+      end
     end
 
-    wla_clock_gate u_request_gate (
-      .clk       (clk),
-      .enable    (load),
-      .test_en   (test_en),
-      .gated_clk (request_clk[s])
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        request_to[s] <= '0;
+      end else begin
+        request_to[s] <= next_to;
+      end
+      request_mask[s] <= next_mask;
+    end
+
+    // Copy the mask for the grant outputs
+    // The arbitration reads request_mask, and the positions in use and the
+    // destination selects read this copy, so each drives half the loads.
+    wla_copy #(
+      .WIDTH(4)
+    ) u_grant_mask (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .d     (next_mask),
+      .q     (grant_mask[s])
     );
-
-    logic [7:0] request;
-
-    always_ff @(posedge request_clk[s]) begin
-      request <= {next_to, next_mask};
-    end
-
-    assign {request_to[s], request_mask[s]} = request;
   end
 
   // Find sources whose requests share a position
@@ -147,15 +164,30 @@ module wla_xbar_arbiter (
   // Arbitrate every destination
   // Priority starts at the lead source. A source is granted unless a
   // candidate ahead of it wants one of its positions, so grants never share
-  // a position and the first candidate is always granted.
+  // a position and the first candidate is always granted. Everything but the
+  // credit match comes from registers alone and settles beside it.
   always_comb begin
     logic [3:0] fits;
-    logic       ahead;
-    logic       cede;
-    logic       block;
+    logic [3:0] ahead [4];
+    logic [3:0] cede [4];
+    logic [3:0] block [4];
 
     granted = '0;
     for (int d = 0; d < 4; d++) begin
+
+      // Order the sources from the lead
+      for (int s = 0; s < 4; s++) begin
+        for (int j = 0; j < 4; j++) begin
+          ahead[s][j] = 1'b0;
+          for (int k = 0; k < 4; k++) begin
+            if (lead[d][k] && (j - k + 4) % 4 < (s - k + 4) % 4) begin
+              ahead[s][j] = 1'b1;
+            end
+          end
+          cede[s][j] = ahead[s][j] && request_to[j][d];
+          block[s][j] = cede[s][j] && overlap[s][j];
+        end
+      end
 
       // Match destination and credits
       for (int s = 0; s < 4; s++) begin
@@ -165,30 +197,14 @@ module wla_xbar_arbiter (
 
       // Grant candidates that no candidate ahead of them blocks
       for (int s = 0; s < 4; s++) begin
-        first[d][s] = candidate[d][s];
-        grant[d][s] = candidate[d][s];
-        for (int j = 0; j < 4; j++) begin
-          ahead = 1'b0;
-          for (int k = 0; k < 4; k++) begin
-            if (lead[d][k] && (j - k + 4) % 4 < (s - k + 4) % 4) begin
-              ahead = 1'b1;
-            end
-          end
-          cede = ahead && request_to[j][d];
-          block = cede && overlap[s][j];
-          if (cede && fits[j]) begin
-            first[d][s] = 1'b0;
-          end
-          if (block && fits[j]) begin
-            grant[d][s] = 1'b0;
-          end
-        end
+        first[d][s] = candidate[d][s] && (cede[s] & fits) == '0;
+        grant[d][s] = candidate[d][s] && (block[s] & fits) == '0;
       end
 
       // Collect positions in use
       used[d] = '0;
       for (int s = 0; s < 4; s++) begin
-        used[d] = used[d] | (request_mask[s] & {4{grant[d][s]}});
+        used[d] = used[d] | (grant_mask[s] & {4{grant[d][s]}});
       end
       granted = granted | grant[d];
     end
@@ -197,19 +213,8 @@ module wla_xbar_arbiter (
   // Track the holding entries of every source
   // Ready is high only while at most one entry waits. The transfer that
   // ready allowed in this cycle then still leaves room for the one that the
-  // lane may send in the next cycle, before it sees ready fall.
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      waiting_next[s] = waiting[s];
-      if (granted[s]) begin
-        waiting_next[s] = waiting_next[s] & ~head[s];
-      end
-      if (take[s]) begin
-        waiting_next[s] = waiting_next[s] | tail[s];
-      end
-    end
-  end
-
+  // lane may send in the next cycle, before it sees ready fall. The take
+  // only selects between outcomes formed from registers and the grant.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
@@ -222,21 +227,27 @@ module wla_xbar_arbiter (
       written <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        waiting[s] <= waiting_next[s];
+        waiting[s] <= (waiting[s] & ~(head[s] & {3{granted[s]}})) | (tail[s] & {3{take[s]}});
         head[s] <= step(head[s], granted[s]);
         tail[s] <= step(tail[s], take[s]);
-
-        // Prepare ready for every outcome of the grant and the take
-        // The take follows xbo_valid from the lane's pin, about 400 um away,
-        // and the grant comes last from the arbitration, so both only select.
         if (take[s]) begin
-          ready[s] <= granted[s] ? single((waiting[s] & ~head[s]) | tail[s]) : single(waiting[s] | tail[s]);
+          ready[s] <= granted[s] ? single(waiting[s]) : waiting[s] == '0;
         end else begin
-          ready[s] <= granted[s] ? single(waiting[s] & ~head[s]) : single(waiting[s]);
+          ready[s] <= granted[s] ? waiting[s] != 3'b111 : single(waiting[s]);
         end
       end
       ready_seen <= ready;
       written <= offer_written;
+    end
+  end
+
+  // Check that no transfer arrives while all three entries wait
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        assert (!(take[s] && waiting[s] == 3'b111))
+        else $error("crossbar source %0d takes a transfer with all three entries waiting", s);
+      end
     end
   end
 
@@ -252,25 +263,14 @@ module wla_xbar_arbiter (
   end
 
   // Spend and return credits
-  // A position has no credit when its count is zero and no credit returns in
-  // the same cycle. This flag is registered from the count's next state and
-  // the next return, so the candidates never wait on a compare.
+  // The count takes each spent credit one cycle late, from a register of
+  // the positions in use, so that no grant reaches the counter. A position
+  // has no credit in the next cycle when the count's next state, less a
+  // credit spent in this cycle, is zero and the return registered in the
+  // same edge is low. The grant only selects between two compares.
   always_comb begin
     for (int q = 0; q < 16; q++) begin
-      credit_zero[q] = credit[q] == '0;
-      credit_one[q] = credit[q] == CREDIT_W'(1);
-      credit_kept[q] = credit[q];
-      zero_kept[q] = credit_zero[q];
-      if (written[q]) begin
-        credit_kept[q] = credit[q] + CREDIT_W'(1);
-        zero_kept[q] = 1'b0;
-      end
-      credit_spent[q] = credit[q];
-      zero_spent[q] = credit_zero[q];
-      if (!written[q]) begin
-        credit_spent[q] = credit[q] - CREDIT_W'(1);
-        zero_spent[q] = credit_one[q];
-      end
+      credit_next[q] = credit[q] + CREDIT_W'(written[q]) - CREDIT_W'(spent[q]);
     end
   end
 
@@ -278,13 +278,16 @@ module wla_xbar_arbiter (
     for (int q = 0; q < 16; q++) begin
       if (!rst_n) begin
         credit[q] <= CREDIT_W'(CREDITS);
+        spent[q] <= 1'b0;
         no_credit[q] <= 1'b0;
-      end else if (used[q / 4][q % 4]) begin
-        credit[q] <= credit_spent[q];
-        no_credit[q] <= zero_spent[q] && !offer_written[q];
       end else begin
-        credit[q] <= credit_kept[q];
-        no_credit[q] <= zero_kept[q] && !offer_written[q];
+        credit[q] <= credit_next[q];
+        spent[q] <= used[q / 4][q % 4];
+        if (used[q / 4][q % 4]) begin
+          no_credit[q] <= credit_next[q] == CREDIT_W'(1) && !offer_written[q];
+        end else begin
+          no_credit[q] <= credit_next[q] == '0 && !offer_written[q];
+        end
       end
     end
   end
@@ -292,18 +295,14 @@ module wla_xbar_arbiter (
   // Drive every source and destination
   always_comb begin
     source_ready = ready;
-    source_take = take;
     source_grant = granted;
-    capture_select = '0;
-    capture_source = '0;
+    for (int s = 0; s < 4; s++) begin
+      source_waiting[3*s +: 3] = waiting[s];
+    end
     for (int d = 0; d < 4; d++) begin
-      capture_valid[4*d +: 4] = used[d];
       for (int p = 0; p < 4; p++) begin
         for (int s = 0; s < 4; s++) begin
-          if (grant[d][s] && request_mask[s][p]) begin
-            capture_select[16*d + 4*p + s] = 1'b1;
-            capture_source[8*d + 2*p +: 2] = 2'(s);
-          end
+          capture_select[16*d + 4*p + s] = grant[d][s] && grant_mask[s][p];
         end
       end
     end

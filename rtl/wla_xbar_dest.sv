@@ -1,9 +1,7 @@
 // Crossbar destination select
 module wla_xbar_dest (
   input  logic          clk,
-  input  logic [3:0]    capture_valid,
   input  logic [15:0]   capture_select,
-  input  logic [7:0]    capture_source,
   input  logic [3:0]    bus_bank,
   input  logic [31:0]   bus_row,
   input  logic [1023:0] bus_data,
@@ -19,14 +17,8 @@ module wla_xbar_dest (
 
   logic [15:0] select [SLICES];
 
-  // Register the grant ahead of its data
-  // The arbiter grants nothing during reset, so these clear without one.
-  always_ff @(posedge clk) begin
-    xbi_valid <= capture_valid;
-    xbi_src <= capture_source;
-  end
-
   // Keep a copy of the select for each slice of the data
+  // The arbiter grants nothing during reset, so these clear without one.
   // One select register drove 137 gates spread over 100 um of the crossbar
   // region through four levels of buffers, about 400 ps of the path into
   // lane 0's xbi_data pins (wla_top_place_29). Each copy drives one slice.
@@ -39,6 +31,18 @@ module wla_xbar_dest (
       .d(capture_select),
       .q(select[c])
     );
+  end
+
+  // Decode the valid and source of each position from its select
+  // The select holds one source at most, so one gate a bit gives both, and
+  // the grant's paths from the arbiter end at the select registers alone.
+  // Copy 1 drives these and copy 0 the bank and row.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      xbi_valid[p] = select[1][4*p +: 4] != '0;
+      xbi_src[2*p] = select[1][4*p + 1] || select[1][4*p + 3];
+      xbi_src[2*p + 1] = select[1][4*p + 2] || select[1][4*p + 3];
+    end
   end
 
   // Select one unit per position straight into the lane's input register

@@ -52,3 +52,10 @@ wla_top_grt_08,5_1 global route after wla_top_cts_08 (no repair),-386.9,-265714,
 wla_top_route_02,5_2 detailed route of wla_top_grt_08 (14 passes),,,,,0,
 wla_top_final_01,6 final on wla_top_route_02 (extracted),-555.8,-507925,-98.0,,0,
 wla_top_eco_02,6_0 ECO repair on wla_top_final_01 (stopped in incremental global route after 93 min),-243.9,-253058,11.4,,,
+wla_top_place_31,3_5 detailed placement failed as the crossbar region grown by a bus register overlapped the tail loop's (-189.4 ps on the database it left),,,,,,
+wla_top_place_32,3_5 detailed placement with the control unit's selects moved ahead (working tree on 710b38f),-387.1,-74939,-61.0,,,159755
+wla_top_place_33,3_5 detailed placement with the crossbar's late valid at D pins and credits without grant (RTL of 710b38f and the crossbar change),-327.6,-54738,-60.8,,,159533
+wla_top_place_34,3_5 detailed placement with the commit FIFO's bypass flag registered (working tree on 710b38f),-231.2,-25213,-58.9,,,159590
+wla_top_cts_09,4_1 clock tree on wla_top_place_30 with the balance target at the lane's middle (trial),-280.2,-32024,-25.5,,,
+wla_top_place_35,3_5 detailed placement with the crossbar and control RTL changes together,-215.3,-39633,-58.7,,,
+wla_top_cts_10,4_1 clock tree and repair on wla_top_place_35 with the balance target at the lane's middle,-225.8,-38425,-24.2,,,

@@ -36,10 +36,15 @@ clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets [join $clock_nets " "]
 # Balance the trees across the hierarchy
 # A lane's registers see its pin arrival plus the lane's own tree, which
 # its slow view gives as a minimum and a maximum clock tree path. The
-# target is the latest sink, taking a lane's latest register for its pin.
-# A branch whose sinks are all earlier than the target by more than the
-# window gets delay cells in front of it, as far up the tree as it can, so
-# that one chain serves the whole branch.
+# lane's port registers are balanced to the middle of that range, and the
+# lane's port budgets assume that the band's registers at the other end of
+# each path are clocked with them. The target is therefore the latest lane
+# pin plus the middle of the lane's tree. Aiming at the lane's latest
+# register instead clocked the crossbar's select registers 240 ps after the
+# lane's input registers and forced about 1,900 hold buffers on the lanes'
+# outputs (wla_top_cts_08). A branch whose sinks are all earlier than the
+# target by more than the window gets delay cells in front of it, as far up
+# the tree as it can, so that one chain serves the whole branch.
 set view [open $::env(WLA_LANE_VIEWS)/wla_lane_SS.lib]
 set text [read $view]
 close $view
@@ -50,10 +55,9 @@ foreach kind {min max} {
   }
 }
 
-# Let the top's registers spread as far as the lane's own, less 25 ps kept
-# for legalization and routing
-set ::window [expr {$lane_max - $lane_min - 25}]
-set ::lane_max $lane_max
+# Let the top's registers spread 50 ps below the target
+set ::window 50
+set ::lane_middle [expr {($lane_min + $lane_max) / 2.0}]
 
 # Pad with the long hold cell and BUFx2, whose delays at SS driving one
 # clock input are about 62 and 22 ps. Stop 10 ps short of the target.
@@ -98,7 +102,7 @@ proc branch_net {iterm} {
 
 # Give the latest sink arrival at or below an input pin, or nothing
 proc sink_latest {iterm} {
-  global latest lane_max register_pins
+  global latest lane_middle register_pins
   set next [branch_net $iterm]
   if {$next ne ""} {
     if {![dict exists $latest $next]} {
@@ -113,7 +117,7 @@ proc sink_latest {iterm} {
   }
   set arrival [slow_arrival $pin]
   if {$arrival ne "" && [[$inst getMaster] getName] eq "wla_lane"} {
-    set arrival [expr {$arrival + $lane_max}]
+    set arrival [expr {$arrival + $lane_middle}]
   }
   return $arrival
 }
@@ -180,6 +184,17 @@ foreach pin [sta::all_registers -clock_pins] {
   dict set ::register_pins $pin 1
 }
 
+# Find the lanes
+set lane_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wla_lane"} {
+    lappend lane_insts $inst
+  }
+}
+if {[llength $lane_insts] != 4} {
+  utl::error FLW 762 "Expected four lanes, found [llength $lane_insts]."
+}
+
 # Pad in rounds, since a pad's delay depends on where it lands
 # Each round first legalizes the new buffers and pads. Many land in the
 # lanes' fences, next to the gates there, and leave them by up to 17 um.
@@ -193,7 +208,13 @@ for {set round 0} {$round < 6} {incr round} {
   set core_latest [net_latest $core_clk]
   set cfg_latest [net_latest $cfg_clk]
   if {$round == 0} {
-    set target [expr {max($core_latest, $cfg_latest)}]
+    set target 0
+    foreach lane $lane_insts {
+      set pin [get_pins [$lane getName]/core_clk]
+      set target [expr {max($target, [slow_arrival $pin] + $::lane_middle)}]
+    }
+    puts [format "Clock tree: latest sink %.1f ps at SS, lane middle %.1f ps" \
+      [expr {max($core_latest, $cfg_latest)}] $::lane_middle]
   }
   set before $::pad_count
   pad_branches $core_clk $target
