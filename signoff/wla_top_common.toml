@@ -51,8 +51,18 @@ reason = "the top's own chain segments are stitched in the flow after placement"
 
 [[allow]]
 what = "unread_input"
-names = ["csr_awaddr[1:0]", "csr_araddr[1:0]"]
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
 reason = "register addresses are word addresses; the byte offset is ignored as the interface specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the register file answers OKAY (2'b00) or SLVERR (2'b10) only, as the interface specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["flush_length[0]", "flush_length[1]", "flush_length[2]", "flush_length[3]"]
+reason = "a segment holds whole 16-byte units, so its length in bytes is a multiple of 16"
 
 [[allow]]
 what = "latch"
