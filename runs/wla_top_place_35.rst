@@ -1,7 +1,7 @@
 Top placement with both RTL changes and the clock balance to the lane's middle
 =============================================================================
 
-``make -o lane-views-final top-global-route TOP_THREADS=6`` in a build folder of its own, on the RTL of ``wla_top_place_33`` (crossbar) and ``wla_top_place_34`` (control unit, reset copies) together, with the balance target of ``wla_top_cts_09``. The combined RTL passes the bench with the same figures (63.43 B/cycle, 2.000 grants a cycle, 6 cycles from acknowledgment to release). Synthesis took 3.6 minutes, floorplan 18.4, global placement 20.1 and detailed placement 4.7, beside the top's sign-off run. The figures below are from ``make top-report`` on ``3_place.odb`` and the path probe of ``wla_top_place_30``.
+``make -o lane-views-final top-global-route TOP_THREADS=6`` in a build folder of its own, on the RTL of ``wla_top_place_33`` (crossbar) and ``wla_top_place_34`` (control unit, reset copies) together, with the balance target of ``wla_top_cts_09`` and the rest of the top's flow as in ``710b38f``. The RTL and the clock-tree script landed in ``3cc7c98``, after the lane's flow changes of ``lane_route_16``, whose split of enable groups at macros also reaches the top's scan stitch and was not in this run. The combined RTL passes the bench with the same figures (63.43 B/cycle, 2.000 grants a cycle, 6 cycles from acknowledgment to release). Synthesis took 3.6 minutes, floorplan 18.4, global placement 20.1 and detailed placement 4.7, beside the top's sign-off run. The figures below are from ``make top-report`` on ``3_place.odb`` and the path probe of ``wla_top_place_30``.
 
 ::
 
