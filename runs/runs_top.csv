@@ -59,3 +59,4 @@ wla_top_place_34,3_5 detailed placement with the commit FIFO's bypass flag regis
 wla_top_cts_09,4_1 clock tree on wla_top_place_30 with the balance target at the lane's middle (trial),-280.2,-32024,-25.5,,,
 wla_top_place_35,3_5 detailed placement with the crossbar and control RTL changes together,-215.3,-39633,-58.7,,,
 wla_top_cts_10,4_1 clock tree and repair on wla_top_place_35 with the balance target at the lane's middle,-225.8,-38425,-24.2,,,
+wla_top_grt_10,5_1 global route after wla_top_cts_10 (no repair),-426.1,-198685,-32.4,0,,
