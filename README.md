@@ -2,13 +2,13 @@
 
 Nontronite-WLA is the write-ahead-log assembler of a database offload accelerator. Four lanes take log records from the host DMA complex over 128-bit AXI4-Stream, frame each record with a header and a CRC32C trailer, and write it into a 128 KB log buffer at an LSN that the top grants. The top seals the log into segments of up to 8 KB, streams them to the storage engine over a 512-bit AXI4-Stream egress, and releases each commit tag once the storage engine has acknowledged every segment up to that record. It is implemented in ASAP7 at 1.06 GHz as four hardened lane partitions (`wla_lane`, eight 256x128 SRAMs each) and a top (`wla_top`, four 256x64 SRAMs).
 
-![placed top](runs/wla_top_place.png)
+![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. The lane has been routed with no violations and has a GDS (`lane_route_11`, RTL of `0a827f9`), and its full sign-off run (`lane_signoff_02`) passes every check except slack, clocks and electrical. Changes for those misses (a one-hot snapshot select, test-enable trees, split clock leaves, port hold pads) are in the current RTL and flow and have been run to global route only (`lane_route_12`). The lane now has a testbench of its own beside the top's. The top is built on the routed lane's views in a 99.9 um band of a 1,208.0 x 241.38 um outline. Its global route after the clock tree ends with no overflow (`wla_top_grt_06`), but its detailed route was stopped with 3,753 violations left, nearly all in the crossbar's arbiter block (`wla_top_route_01`), so the top has no GDS or full sign-off run yet. With shallower flush and release control and the arbiter spread over twice the width, the top placed at -294.8 ps, set by the crossbar's destination select into lane 0 (`wla_top_place_29`), and at -223.1 ps once that select was split into four registers, now set by the arbiter's own paths (`wla_top_place_30`). The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. Both levels now have a GDS and a full sign-off run. The lane was routed with no violations (`lane_route_11`, RTL of `0a827f9`), and its run (`lane_signoff_02`) passes every check except slack, clocks and electrical. The top, built on the routed lane's views, was routed with no violations in 14 passes (`wla_top_route_02`, RTL of `35a9b1e`), and its first full run (`top_full_01`) passes the function, gate-level, equivalence, crossing, power, IR, placement, macro and corner checks, and misses setup (-555.8 ps at SS), hold (-98.0 ps) and slews, since nothing was repaired after the tree; its rtl check also fails (see below). An ECO that closes hold and slew on estimates stalled in its incremental global route (`wla_top_eco_02`). The current RTL shortens the crossbar and control paths, and with the clock tree balanced to the middle of the lane's tree the top places at -215.3 ps and reads -225.8 ps after the tree (`wla_top_place_35`, `wla_top_cts_10`), against the placement target of -47 ps. The lane's flow changes of `lane_route_14` to `lane_route_16` meet setup and hold at global route and wait for a detailed route. The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` at global route (commit `6495e9a`). The top's figures come from `wla_top_cts_06`, `wla_top_grt_06` and `wla_top_route_01` (commits `938ce5a` and `95b6f4e`, RTL of `0a827f9`, built on the views of `lane_route_11`), from the trial placements `wla_top_place_26` to `wla_top_place_28`, from `wla_top_place_29` and `wla_top_cts_07` (commit `28d0c69`), and from `wla_top_place_30` and `wla_top_cts_08` (commit `e35a71b`), with earlier runs named where they are cited. The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` to `lane_route_16` at global route. The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), and from `make checks` on those final databases. Placement and clock-tree figures of the current RTL come from `wla_top_place_35` and `wla_top_cts_10` (the RTL and top clock-tree script of `3cc7c98`, the rest of the top's flow as in `710b38f`). Earlier runs are named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,20 +18,22 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Rate against `WQ_DEPTH` 1 to 4 | rate independent of the depth | 63.48 B/cycle, 2.000 grants and 5 cycles at each depth, before the registered crossbar inputs; not run since | bench on copies with `WQ_DEPTH` changed (crossbar rework) |
 | Tail-LSN loop | two cycles | two cycles by construction; modelled in the tail-loop model | `make model` |
 | Mutants, all and control (lane) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 19 of 20 (95%) with the lane's own testbench; 22 of 30 (73.3%) with the top's bench alone, which is what a release counts, **missed** there | `mut_lane_02` (`signoff --only lock,design,bench,mutants` on the tree of `6def07a`), CI on `034eef1` |
-| Mutants, all and control (top) | 26 of 30, 14 of 20 | 27 of 30 (90%), 17 of 20 (85%) | `ci_04` on `710b38f` |
-| Coverage, lines and branches | 90% each | top 99.5% and 96.7%, lane 100% and 100%; in CI | `ci_04` on `710b38f` |
-| MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models, and in the gate-level runs with the lane's final netlist in all four lane places (`lane_signoff_02`); the top has no final netlist yet | bench run `mbist`, `lane_signoff_02` |
+| Mutants, all and control (top) | 26 of 30, 14 of 20 | 27 of 30 (90%), 17 of 20 (85%) | `ci_05` on `d231e4c` |
+| Coverage, lines and branches | 90% each | top 99.5% and 96.7%, lane 100% and 100%; in CI | `ci_05` on `d231e4c` |
+| MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models, and in sign-off's gate-level runs on the lane's final netlist (`lane_signoff_02`) and on the top's final netlist with the lanes' (`top_full_01`, 24 of 24 runs) | bench run `mbist`, `lane_signoff_02`, `top_full_01` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 (one crossbar arbiter, design review E7) | `signoff --only lock,size`, top, on `0a827f9` |
 | Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | routed -40.1 ps on 90 of 24,579 endpoints in `u_done` (`lane_signoff_02`); with the one-hot snapshot select -28.5 ps at global route on the flush read link, not routed | `lane_route_11`, `lane_signoff_02`, `lane_route_12` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -132.1 ps (TNS -17,524 ps) on the flush sequencer and the release into the commit FIFO with the RTL of `0a827f9`, **missed**, and -199.7 ps after the clock tree and repair; with the shallower flush and release control these paths pass at placement, and the crossbar's destination select into lane 0 sets -151.5 ps in a trial and -294.8 ps with the arbiter spread (TNS -86,935 ps; -330.3 ps after the tree); with four select registers -223.1 ps (TNS -41,989 ps) on the arbiter's own paths, and -262.7 ps (TNS -88,271 ps) after the tree, **missed** | `wla_top_cts_06`, `wla_top_place_28` to `wla_top_place_30`, `wla_top_cts_07`, `wla_top_cts_08` |
-| Lane utilization | 53% | 53% after placement | `lane_place_05` (same die) |
+| Top setup WNS at SS, sign-off | 0 | -555.8 ps on 3,735 of 32,063 endpoints (505.3 ns in all), from the arbiter's request registers into its credit counts, with no repair after the tree, **missed** | `top_full_01` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -223.1 ps (TNS -41,989 ps) with the RTL of `35a9b1e` (`wla_top_place_30`); with the current RTL -215.3 ps (TNS -39,633 ps) on the arbiter's request masks and lane 3's `xbo_valid`, and -225.8 ps (TNS -38,425 ps) after the tree, **missed** | `wla_top_place_30`, `wla_top_place_35`, `wla_top_cts_10` |
+| Utilization | lane 53% | lane 53% after placement (`lane_place_05`) and 57.06% in the final database, **missed** (at most 3 points off); top 56.19%, reported only | `make checks` on `lane_route_11` and `wla_top_final_01` |
 | Lane equivalence, RTL against final netlist, gate-level bench | pass | pass (33 of 36,669 compare points on random cycles) and 24 gate-level runs pass | `lane_signoff_02` |
-| Band capacity of the top (design review E6) | routable | global route after the tree: no overflow with 10% of M4 and M6 kept as margin, against 3,584 with the platform's 25% (`wla_top_grt_05`); the detailed route was stopped with 3,753 violations in the arbiter block, **open** | `wla_top_grt_06`, `wla_top_route_01` |
-| SLVT share per level | at most 28% | lane 0%, top 0% (both map to LVT and RVT) | `lane_place_05`, `wla_top_place_09` |
-| Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top met in the flow after the tree's repair, 4.0 ps at SS and 5.2 ps at FF (9.6 and 2.5 ps with the current RTL, `wla_top_cts_08`), and -57.1 / -58.7 ps on global-route parasitics without the repair after global routing, not yet judged by sign-off | `lane_signoff_02`, `wla_top_cts_06`, `wla_top_grt_06` |
-| Core clock skew across the hierarchy | at most 100 ps | 105.5 ps at SS and 116.0 ps at FF with the top's trunk, before repair and routing, **missed** (the lane's own tree spans 115 ps at FF); the stock tree builder gave 200 to 500 ps | `top_cts_02`, `top_cts_01` |
-| Static IR drop at virus power, top and lane | 1.7% and 0.7% | lane 0.54% (VDD) and 0.30% (VSS), fed at the top's 624 M7 landing points a rail (36.07 mW, SRAM power an estimate), maps in `runs/lane_ir_VDD.png` and `runs/lane_ir_VSS.png` (`make ir-maps-lane`); top not run | `lane_signoff_02` |
+| Top equivalence, gate-level bench | pass | final netlist against synthesis: pass (6 of 6); gate-level bench: 24 of 24 runs; RTL against the final netlist: **fails** on 773 of 783 outputs, with the 44 registers that reset asynchronously named first (see below) | `top_full_01` |
+| Band capacity of the top (design review E6) | routable | the global route ends with no overflow and the detailed route with no violation after 14 passes | `wla_top_grt_08`, `wla_top_route_02` |
+| SLVT share per level | at most 28% | lane 0%, top 0% in the final databases (LVT and RVT only) | `make checks` on `lane_route_11` and `wla_top_final_01` |
+| Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top -98.0 ps at SS and -86.3 ps at FF on 300 and 725 endpoints with no repair after the tree, **missed**; the ECO repair reached +11.4 and +10.0 ps on estimates but was not routed | `lane_signoff_02`, `top_full_01`, `wla_top_eco_02` |
+| Core clock skew across the hierarchy | at most 100 ps | 345.6 ps at SS and 242.9 ps at FF on the final netlists and parasitics of both levels, **missed**: each lane's tree spans 128.8 ps at SS, the lanes' trees start up to 68 ps apart, and the top's registers span 325.7 ps | `make checks` on `lane_route_11` and `wla_top_final_01` |
+| Static IR drop at virus power, top and lane | 1.7% and 0.7% | top 1.31% (VDD) and 1.30% (VSS) fed at the bumps, maps in `runs/top_ir_VDD.png` and `runs/top_ir_VSS.png` (`make ir-maps-top`); lane 0.54% and 0.30% fed at the top's 624 M7 landing points a rail, maps in `runs/lane_ir_VDD.png` and `runs/lane_ir_VSS.png`; SRAM power is an estimate at both levels | `top_full_01`, `lane_signoff_02` |
 | Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; data slew over 200 ps on 323 pins at SS, `scan_out` without port buffers, **missed**; top: detailed route stopped with 3,753 violations (`wla_top_route_01`) | `lane_signoff_02` |
 | Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both current synthesized netlists | `make check-fourstate-rtl`, `check-fourstate-top-netlist`, `check-fourstate-both-netlists` |
 
@@ -43,7 +45,7 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference-model self-test, the bench, mutants and coverage of both levels under `signoff`, the lane flow through detailed placement with its constraint, macro and supply checks and the floorplan rules, the top's synthesis, and `signoff run --early` on the placed lane and on the top's netlist. CI's top netlist is synthesized against views of the placed lane (`make lane-views-placed`, written to `build/wla_lane/abstract_placed`), and the top's early check reads the same views (`-D lane_views=...`), so CI needs neither the lane's clock tree nor its routing. These views carry the unbuffered clock net of the placed lane, so they serve synthesis and the constraint checks but not timing. The full flow builds the top on the routed lane's views.
 
-The function runs go beside the flow at a lower priority. `JOBS` sets the threads for the whole run (by default all of the machine's), and the top's function run takes three quarters of them. On 4 threads and the tree of `710b38f`, CI passed in 1,829 s (`ci_04`), against 2,197 s for `ci_03` and 2,744 s for `ci_01`. The flow chain from the lane's synthesis to the top's early check takes about 1,650 s, and the function runs set the time: 1,599 s for the top and 1,827 s for the lane, whose mutants also run the lane's own testbench.
+The function runs go beside the flow at a lower priority. `JOBS` sets the threads for the whole run (by default all of the machine's), and the top's function run takes three quarters of them. On 4 threads and the tree of `d231e4c`, CI passed in 2,347 s (`ci_05`) beside other runs, against 1,829 s for `ci_04` on `710b38f` with less beside it. The function runs set the time: 2,305 s for the top and 2,345 s for the lane, whose mutants also run the lane's own testbench.
 
 | Command | What it does |
 |---|---|
@@ -58,7 +60,8 @@ The function runs go beside the flow at a lower priority. `JOBS` sets the thread
 | `make lane-scan-check`, `lane-scan-check-fault` | Shift through every lane chain, and the same on a broken copy, which must fail |
 | `make top-scan-check`, `top-scan-check-fault` | Shift through the top's eight chains (four lanes, then the top's own flops) in Verilator, and the same with chain 0 broken, which must fail on chain 0 |
 | `make lane-eco-repair`, `lane-eco` | The lane's ECO stage on the routed lane (not landed, see below) |
-| `make top-eco-repair`, `top-eco` | The top's ECO stage on the routed top (trial on the global route only, see below) |
+| `make top-eco-repair`, `top-eco` | The top's ECO stage on the routed top (its incremental route stalled, see below) |
+| `make top-image-final` | Picture of the routed top into `runs/wla_top_final.png` |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-detail-place`, `top-report` | Top flow stages |
 | `make top-cts`, `top-global-route`, `top-route`, `top-final` | Top clock tree, routing, and the final database with its parasitics and the merged layout |
 | `make top-bump-sources` | Copy the floorplan's bump feed points into `signoff/wla_top_bumps.toml` |
@@ -110,11 +113,17 @@ Closed:
 - The lane has a testbench of its own (`tb/wla_lane_tb.sv`), which drives one lane at its ports and checks each `res_done` against the acknowledgments of its record's units, within the bound that the lane boundary's specification now states, and the MBIST fail flags. It runs beside the top's bench in the lane's sign-off settings.
 - The hold pads of the tree stage are kept by the later repairs (`insert_buffer` returns a name with a number appended, so the pads had never been set dont_touch).
 
+- The top is routed with no violations in 14 passes, once the arbiter block was spread over twice the width (`wla_top_route_02`), and has a GDS merged with the lanes' (`wla_top_final_01`). Its first full sign-off run (`top_full_01`) passes the bench, coverage, mutants, gate-level runs (MBIST on all 36 SRAMs included), equivalence with its synthesized netlist, crossings, power, IR drop at the bumps (1.31% and 1.30%), placement, macros and corners. The scan shift check passes on its final netlist, all eight chains of 7,600 to 7,602 cycles (`make top-scan-check`).
+- The top's clock tree aims at the middle of the lane's tree, where the lane's port registers stand, instead of at its latest register, which had clocked the crossbar's select registers 240 ps after the lanes' input registers (`wla_top_cts_09`).
+- The crossbar's clock gates no longer see a lane's late valid, and the commit FIFO, flush sequencer, reservation, scoreboard and reset copies form their late selects a cycle ahead, with the same cycle behaviour at the ports (`wla_top_place_33` to `wla_top_place_35`).
+
 Open, with the next work:
-- Top routing: the detailed route of `wla_top_grt_06` was stopped after seven passes with 3,753 violations, nearly all in the crossbar's arbiter block, which was packed at half density into 30 um (`wla_top_route_01`). The block is now 60 um wide at a quarter density. The global route of that placement held about 1,450 of overflow in its fifth round, at the west edge of the crossbar region, near x 690 um and in the release channel, and was stopped when the destination select changed (`wla_top_place_29`). The top has no GDS or full sign-off run yet.
-- Top timing: with the shallower control the flush and release paths pass at placement, and the crossbar paths between lane 0's pins and the crossbar region at the centre set -151.5 to -294.8 ps, varying from run to run with the same crossbar RTL (`wla_top_place_28`, `wla_top_place_29`). About half of the worst path was the destination select's own buffer tree, and four select registers (`35a9b1e`) took the placed top to -223.1 ps, where the arbiter's paths from lane 3's requests into its source entries, spread over the wider block, and the commit FIFO's bank heads set it (`wla_top_place_30`). After the tree, repair stopped about 200 ps short on the crossbar paths, whose registers at the far ends are clocked up to 125 ps after the balance target (`wla_top_cts_06`). On global-route parasitics without the repair after global routing, x1 gates drive 25 to 36 fF and the top reads -418 ps on functional endpoints (`wla_top_grt_06`).
-- The top's ECO stage (`make top-eco-repair`, `top-eco`) is written and has run as a trial on the global route only: slew misses from 707 to 13 and hold +22.8 ps at SS, with setup at about -270 ps once every net is judged on its global route (`wla_top_eco_01`).
+- Top timing: placed at -215.3 ps and -225.8 ps after the tree with the current RTL (`wla_top_place_35`, `wla_top_cts_10`), against -47 ps at placement. The worst paths are the arbiter's grant logic from its request-mask registers, lanes' `xbo_valid` into the arbiter's holding state, the flush gather's output select, and the core reset synchronizer's copies for the far lanes, whose synchronizer stands at the west end. Placement varies by up to 100 ps from run to run on the same crossbar RTL. After the tree, hold at FF is left about 25 ps short with the new balance, not yet traced. The current RTL has not been routed.
+- Top sign-off (`top_full_01`, RTL of `35a9b1e`): setup -555.8 ps and hold -98.0 ps at SS, 2,098 pins over the slew limit at SS, since the flow repairs nothing after the tree. The ECO stage repairs them on estimates (setup -243.9 ps, hold +11.4 and +10.0 ps, 30 slews), but its incremental global route of 6,736 removed wires did not end in 93 minutes on the detailed-routed database and was stopped (`wla_top_eco_02`).
+- The top's rtl check fails on 773 of 783 outputs and 13,060 registers. The 44 registers with an asynchronous reset (both reset synchronizers, the TAP) are listed first as differing in their reset: in the netlist they are DFFASRHQN cells, which have only an inverted output, and the synchronizers' flops reset through SETN. Everything that these resets reach then differs. The final netlist matches its synthesized netlist (equiv) and passes every gate-level run, so the difference lies between the RTL and synthesis; the exact cause was not traced.
+- Core clock skew across the hierarchy is 345.6 ps at SS on the final databases (`make checks`), against 100 ps: each lane's own tree spans 128.8 ps, the lanes' pins are clocked up to 68 ps apart on routed wires, and the top's registers span 325.7 ps.
+- The lane's final utilization is 57.06% against 53% (`make checks` on `lane_route_11`).
+- The lane: its flow changes meet setup (+9.6 ps) and hold against the mean at global route, with test-enable slews under 200 ps and port registers within 47.15 ps, but three register clock pins stay over 60 ps and crossbar-input setup against the mean is -23.9 ps (`lane_route_16`). Its detailed route (about 26 GB and three hours), sign-off and views for the top wait.
 - The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) places its buffers at their load groups and fails on long wires, and on `lane_route_11` it stops on one setup-repair buffer and 45 changed nets that the incremental global route takes a long way round (`lane_eco_03`). Its earlier route (`lane_eco_02`) read setup -726.4 ps at sign-off from buffers 45 to 125 um from their loads. The lane's own flow changes (`lane_route_12`) meet hold at SS at global route but leave -13.1 ps at FF, a test-enable slew of 363 ps and SRAM clock-pin slews up to 343 ps from their ICGx1 gates. A trial that split the enable groups at the SRAMs and sized the SRAM clock gates brought those slews to 249 and 89 ps, but setup fell to -77.8 ps and FF hold to -27.4 ps for causes not yet traced, and was not taken into the flow (`lane_route_13`). The lane's detailed route waits for these.
-- Core clock skew across the hierarchy was last read before repair and routing (105.5 ps at SS, `top_cts_02`).
-- CI takes 30 minutes on 4 threads against the 20 aimed at (`ci_04`). The lane's placement chain is 500 s shorter with the test-enable trees, and the function runs (bench, mutants and coverage, 1,599 s for the top and 1,827 s for the lane with its own testbench) now set the time.
+- CI takes 30 to 39 minutes on 4 threads against the 20 aimed at (`ci_04`, `ci_05`). The function runs (bench, mutants and coverage of each level, the lane's with its own testbench) set the time.
 - The lane's mutant check passes with the lane's own testbench (28 of 30 and 19 of 20 in CI on `03adce2`, which failed only because the pending list still held the row for this check; the row is gone), but sign-off counts only the top's bench at a release, where the lane catches 22 of 30: the done tracker's target bits cannot be reached through the top's ports. Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in the top's sign-off settings and has been run by hand only.
