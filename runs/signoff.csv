@@ -14,3 +14,19 @@ wla_lane,setup_slack_ns,-0.040079
 wla_lane,synth_cells,51166
 wla_lane,timed_endpoints,100192
 wla_lane,wire_length_um,538573
+wla_top,bench_ack_release_cycles,6
+wla_top,bench_flush_bytes_per_cycle,63.43
+wla_top,bench_grants_per_cycle,2
+wla_top,cell_area_um2,12506.4
+wla_top,core_area_um2,287940
+wla_top,die_area_um2,291587
+wla_top,excepted_endpoints,880
+wla_top,exceptions,16
+wla_top,hold_slack_ns,-0.098005
+wla_top,max_delays_ns,27.829
+wla_top,period_ns,0.943
+wla_top,power_mw,188.992
+wla_top,setup_slack_ns,-0.555846
+wla_top,synth_cells,47625
+wla_top,timed_endpoints,131664
+wla_top,wire_length_um,2.55614e+06
