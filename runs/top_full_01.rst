@@ -1,7 +1,7 @@
 First full sign-off run of the routed top
 =========================================
 
-``signoff run signoff/wla_top.toml --out build/signoff/top_full_01 -j 8 --record`` on ``wla_top_final_01`` (flow of ``710b38f``, RTL of ``35a9b1e``, on the lane views and GDS of ``lane_route_11``), about 2.6 hours at 8 threads beside the ECO trial and a top flow. Every function and layout check ran. The RTL of ``3cc7c98`` landed while the run was in its layout checks; the checks that read the RTL (bench, coverage, mutants, gate-level, equivalence, rtl) had finished on the earlier RTL by then, and only the levels check saw the change.
+``signoff run signoff/wla_top.toml --out build/signoff/top_full_01 -j 8 --record`` on ``wla_top_final_01`` (flow of ``710b38f``, RTL of ``35a9b1e``, on the lane views and GDS of ``lane_route_11``), about 2.8 hours at 8 threads beside the ECO trial and a top flow. Every function and layout check ran. The RTL of ``3cc7c98`` landed while the run was in its layout checks; the checks that read the RTL (bench, coverage, mutants, gate-level, equivalence, rtl) had finished on the earlier RTL by then, and only the levels check saw the change.
 
 .. list-table::
    :header-rows: 1
@@ -42,5 +42,8 @@ First full sign-off run of the routed top
    * - levels
      - fail
      - the lane's own run fails and the RTL changed since
+   * - faults
+     - fail, then pass
+     - the broken SRAM model failed the MBIST run (and every other run), but the setting named the item ``test=mbist`` instead of ``run/test=mbist``; passes with the name fixed (``top_faults_02``)
 
 The setup, hold and slew misses come from the flow, which repairs nothing after the tree; the ECO repair for them did not finish its route (``wla_top_eco_02``). The rtl check's miss was not traced beyond its first points. The figures are in ``runs/signoff.csv`` and the IR maps in ``runs/top_ir_VDD.png`` and ``runs/top_ir_VSS.png``.

@@ -26,8 +26,12 @@ sdc = ["constraints/wla_top/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/wla_top/mbist.sdc"]
 
+# Power-virus activity. The SRAM Liberty gives 0.247 mW per fakeram_256x64
+# at this activity (top_full_01), against the 1.4 mW that the specification's
+# IR budget assumes, so the difference is added to each instance.
 [power]
 workload = "test=virus_workload"
+macro_mw.fakeram_256x64 = 1.15
 
 [[macro]]
 name = "fakeram_256x64"
@@ -140,4 +144,4 @@ output_ns = [0.0, 0.940]
 # A broken SRAM model must make the MBIST run fail
 [[fault]]
 patch = "tests/faults/broken_sram.patch"
-fails = "bench:test=mbist"
+fails = "bench:run/test=mbist"

@@ -22,7 +22,7 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Coverage, lines and branches | 90% each | top 99.5% and 96.7%, lane 100% and 100%; in CI | `ci_05` on `d231e4c` |
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models, and in sign-off's gate-level runs on the lane's final netlist (`lane_signoff_02`) and on the top's final netlist with the lanes' (`top_full_01`, 24 of 24 runs) | bench run `mbist`, `lane_signoff_02`, `top_full_01` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
-| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 (one crossbar arbiter, design review E7) | `signoff --only lock,size`, top, on `0a827f9` |
+| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 with the RTL of `0a827f9` (one crossbar arbiter, design review E7); 47,625 with the RTL of `35a9b1e` | `signoff --only lock,size` on `0a827f9`, `top_full_01` |
 | Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | routed -40.1 ps on 90 of 24,579 endpoints in `u_done` (`lane_signoff_02`); with the one-hot snapshot select -28.5 ps at global route on the flush read link, not routed | `lane_route_11`, `lane_signoff_02`, `lane_route_12` |
 | Top setup WNS at SS, sign-off | 0 | -555.8 ps on 3,735 of 32,063 endpoints (505.3 ns in all), from the arbiter's request registers into its credit counts, with no repair after the tree, **missed** | `top_full_01` |
 | Top setup WNS at SS, placed | no worse than -47 ps at placement | -223.1 ps (TNS -41,989 ps) with the RTL of `35a9b1e` (`wla_top_place_30`); with the current RTL -215.3 ps (TNS -39,633 ps) on the arbiter's request masks and lane 3's `xbo_valid`, and -225.8 ps (TNS -38,425 ps) after the tree, **missed** | `wla_top_place_30`, `wla_top_place_35`, `wla_top_cts_10` |
@@ -32,9 +32,10 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Band capacity of the top (design review E6) | routable | the global route ends with no overflow and the detailed route with no violation after 14 passes | `wla_top_grt_08`, `wla_top_route_02` |
 | SLVT share per level | at most 28% | lane 0%, top 0% in the final databases (LVT and RVT only) | `make checks` on `lane_route_11` and `wla_top_final_01` |
 | Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top -98.0 ps at SS and -86.3 ps at FF on 300 and 725 endpoints with no repair after the tree, **missed**; the ECO repair reached +11.4 and +10.0 ps on estimates but was not routed | `lane_signoff_02`, `top_full_01`, `wla_top_eco_02` |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | both final netlists with their parasitics: setup -589.5 ps at SS in func and mbist, -527.4 ps in capture, met in shift; hold -96.2 ps at FF in func, **missed**; 33.7 ps and 9.9 ps worse than sign-off against the lane's views | `make checks` on `lane_route_11` and `wla_top_final_01` |
 | Core clock skew across the hierarchy | at most 100 ps | 345.6 ps at SS and 242.9 ps at FF on the final netlists and parasitics of both levels, **missed**: each lane's tree spans 128.8 ps at SS, the lanes' trees start up to 68 ps apart, and the top's registers span 325.7 ps | `make checks` on `lane_route_11` and `wla_top_final_01` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | top 1.31% (VDD) and 1.30% (VSS) fed at the bumps, maps in `runs/top_ir_VDD.png` and `runs/top_ir_VSS.png` (`make ir-maps-top`); lane 0.54% and 0.30% fed at the top's 624 M7 landing points a rail, maps in `runs/lane_ir_VDD.png` and `runs/lane_ir_VSS.png`; SRAM power is an estimate at both levels | `top_full_01`, `lane_signoff_02` |
-| Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; data slew over 200 ps on 323 pins at SS, `scan_out` without port buffers, **missed**; top: detailed route stopped with 3,753 violations (`wla_top_route_01`) | `lane_signoff_02` |
+| Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; data slew over 200 ps on 323 pins at SS, `scan_out` without port buffers, **missed**; top: routing, DRC and LVS pass; 2,098 slew misses at SS and 159 port registers over the skew limit, **missed**; the kit has no antenna rules | `lane_signoff_02`, `top_full_01` |
 | Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both current synthesized netlists | `make check-fourstate-rtl`, `check-fourstate-top-netlist`, `check-fourstate-both-netlists` |
 
 `WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,208.0 x 241.38 um (aspect ratio 5.00) with a 99.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. The lane die is 36,502 um2 and the top outline 291,587 um2 (`lane_route_11`, `wla_top_place_25`).
