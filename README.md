@@ -114,7 +114,7 @@ Closed:
 - The lane has a testbench of its own (`tb/wla_lane_tb.sv`), which drives one lane at its ports and checks each `res_done` against the acknowledgments of its record's units, within the bound that the lane boundary's specification now states, and the MBIST fail flags. It runs beside the top's bench in the lane's sign-off settings.
 - The hold pads of the tree stage are kept by the later repairs (`insert_buffer` returns a name with a number appended, so the pads had never been set dont_touch).
 
-- The top is routed with no violations in 14 passes, once the arbiter block was spread over twice the width (`wla_top_route_02`), and has a GDS merged with the lanes' (`wla_top_final_01`). Its first full sign-off run (`top_full_01`) passes the bench, coverage, mutants, gate-level runs (MBIST on all 36 SRAMs included), equivalence with its synthesized netlist, crossings, power, IR drop at the bumps (1.31% and 1.30%), placement, macros and corners. The scan shift check passes on its final netlist, all eight chains of 7,600 to 7,602 cycles (`make top-scan-check`).
+- The top is routed with no violations in 14 passes, once the arbiter block was spread over twice the width (`wla_top_route_02`), and has a GDS merged with the lanes' (`wla_top_final_01`). A broken SRAM model makes the MBIST run fail in sign-off's fault check (`top_faults_02`). Its first full sign-off run (`top_full_01`) passes the bench, coverage, mutants, gate-level runs (MBIST on all 36 SRAMs included), equivalence with its synthesized netlist, crossings, power, IR drop at the bumps (1.31% and 1.30%), placement, macros and corners. The scan shift check passes on its final netlist, all eight chains of 7,600 to 7,602 cycles (`make top-scan-check`).
 - The top's clock tree aims at the middle of the lane's tree, where the lane's port registers stand, instead of at its latest register, which had clocked the crossbar's select registers 240 ps after the lanes' input registers (`wla_top_cts_09`).
 - The crossbar's clock gates no longer see a lane's late valid, and the commit FIFO, flush sequencer, reservation, scoreboard and reset copies form their late selects a cycle ahead, with the same cycle behaviour at the ports (`wla_top_place_33` to `wla_top_place_35`).
 
@@ -127,4 +127,4 @@ Open, with the next work:
 - The lane: its flow changes meet setup (+9.6 ps) and hold against the mean at global route, with test-enable slews under 200 ps and port registers within 47.15 ps, but three register clock pins stay over 60 ps and crossbar-input setup against the mean is -23.9 ps (`lane_route_16`). Its detailed route (about 26 GB and three hours), sign-off and views for the top wait.
 - The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) places its buffers at their load groups and fails on long wires, and on `lane_route_11` it stops on one setup-repair buffer and 45 changed nets that the incremental global route takes a long way round (`lane_eco_03`). Its earlier route (`lane_eco_02`) read setup -726.4 ps at sign-off from buffers 45 to 125 um from their loads. The lane's own flow changes (`lane_route_12`) meet hold at SS at global route but leave -13.1 ps at FF, a test-enable slew of 363 ps and SRAM clock-pin slews up to 343 ps from their ICGx1 gates. A trial that split the enable groups at the SRAMs and sized the SRAM clock gates brought those slews to 249 and 89 ps, but setup fell to -77.8 ps and FF hold to -27.4 ps for causes not yet traced, and was not taken into the flow (`lane_route_13`). The lane's detailed route waits for these.
 - CI takes 30 to 39 minutes on 4 threads against the 20 aimed at (`ci_04`, `ci_05`). The function runs (bench, mutants and coverage of each level, the lane's with its own testbench) set the time.
-- The lane's mutant check passes with the lane's own testbench (28 of 30 and 19 of 20 in CI on `03adce2`, which failed only because the pending list still held the row for this check; the row is gone), but sign-off counts only the top's bench at a release, where the lane catches 22 of 30: the done tracker's target bits cannot be reached through the top's ports. Surviving mutants and the tests they need are listed in `doc/verification.rst`. The broken-SRAM fault is listed in the top's sign-off settings and has been run by hand only.
+- The lane's mutant check passes with the lane's own testbench (28 of 30 and 19 of 20 in CI on `03adce2`, which failed only because the pending list still held the row for this check; the row is gone), but sign-off counts only the top's bench at a release, where the lane catches 22 of 30: the done tracker's target bits cannot be reached through the top's ports. Surviving mutants and the tests they need are listed in `doc/verification.rst`.
