@@ -47,3 +47,5 @@ First full sign-off run of the routed top
      - the broken SRAM model failed the MBIST run (and every other run), but the setting named the item ``test=mbist`` instead of ``run/test=mbist``; passes with the name fixed (``top_faults_02``)
 
 The setup, hold and slew misses come from the flow, which repairs nothing after the tree; the ECO repair for them did not finish its route (``wla_top_eco_02``). The rtl check's miss was not traced beyond its first points. The figures are in ``runs/signoff.csv`` and the IR maps in ``runs/top_ir_VDD.png`` and ``runs/top_ir_VSS.png``.
+
+The power check counted the commit FIFO's four SRAMs at their Liberty power, 0.247 mW each at this activity. With each raised to the 1.4 mW that the specification's IR budget assumes (``macro_mw``), the top's power is 193.59 mW against 188.99 mW (``signoff run ... --only power --out build/signoff/top_power_02``). The IR drop was not run again with it.
