@@ -4,11 +4,11 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. Both levels now have a GDS and a full sign-off run. The lane was routed with no violations (`lane_route_11`, RTL of `0a827f9`), and its run (`lane_signoff_02`) passes every check except slack, clocks and electrical. The top, built on the routed lane's views, was routed with no violations in 14 passes (`wla_top_route_02`, RTL of `35a9b1e`), and its first full run (`top_full_01`) passes the function, gate-level, equivalence, crossing, power, IR, placement, macro and corner checks, and misses setup (-555.8 ps at SS), hold (-98.0 ps) and slews, since nothing was repaired after the tree; its rtl check also fails (see below). An ECO that closes hold and slew on estimates stalled in its incremental global route (`wla_top_eco_02`). The current RTL shortens the crossbar and control paths, and with the clock tree balanced to the middle of the lane's tree the top places at -215.3 ps and reads -225.8 ps after the tree (`wla_top_place_35`, `wla_top_cts_10`), against the placement target of -47 ps. The lane's flow changes of `lane_route_14` to `lane_route_16` meet setup and hold at global route and wait for a detailed route. The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. Both levels now have a GDS and a full sign-off run. The lane was routed with no violations (`lane_route_11`, RTL of `0a827f9`), and its run (`lane_signoff_02`) passes every check except slack, clocks and electrical. The top, built on the routed lane's views, was routed with no violations in 14 passes (`wla_top_route_02`, RTL of `35a9b1e`), and its first full run (`top_full_01`) passes the function, gate-level, equivalence, crossing, power, IR, routing, DRC, LVS, placement, macro and corner checks, and misses setup (-555.8 ps at SS), hold (-98.0 ps) and slews, since nothing was repaired after the tree; its rtl check also fails (see below). An ECO that closes hold and slew on estimates stalled in its incremental global route (`wla_top_eco_02`). The current RTL shortens the crossbar and control paths, and with the clock tree balanced to the middle of the lane's tree the top places at -215.3 ps and reads -225.8 ps after the tree (`wla_top_place_35`, `wla_top_cts_10`), against the placement target of -47 ps. The lane's flow changes of `lane_route_14` to `lane_route_16` meet setup and hold at global route and wait for a detailed route. The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` to `lane_route_16` at global route. The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), and from `make checks` on those final databases. Placement and clock-tree figures of the current RTL come from `wla_top_place_35` and `wla_top_cts_10` (the RTL and top clock-tree script of `3cc7c98`, the rest of the top's flow as in `710b38f`). Earlier runs are named where they are cited. The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` to `lane_route_16` at global route. The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement, clock-tree and global-route figures of the current RTL come from `wla_top_place_35`, `wla_top_cts_10` and `wla_top_grt_10` (the RTL and top clock-tree script of `3cc7c98`, the rest of the top's flow as in `710b38f`). Earlier runs are named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
