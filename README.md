@@ -32,7 +32,7 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Band capacity of the top (design review E6) | routable | the global route ends with no overflow and the detailed route with no violation after 14 passes | `wla_top_grt_08`, `wla_top_route_02` |
 | SLVT share per level | at most 28% | lane 0%, top 0% in the final databases (LVT and RVT only) | `make checks` on `lane_route_11` and `wla_top_final_01` |
 | Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top -98.0 ps at SS and -86.3 ps at FF on 300 and 725 endpoints with no repair after the tree, **missed**; the ECO repair reached +11.4 and +10.0 ps on estimates but was not routed | `lane_signoff_02`, `top_full_01`, `wla_top_eco_02` |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | both final netlists with their parasitics: setup -589.5 ps at SS in func and mbist, -527.4 ps in capture, met in shift; hold -96.2 ps at FF in func, **missed**; 33.7 ps and 9.9 ps worse than sign-off against the lane's views | `make checks` on `lane_route_11` and `wla_top_final_01` |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | both final netlists with their parasitics: setup -589.5 ps at SS in func and mbist, -527.4 ps in capture, met in shift; hold -96.2 ps at FF in func and mbist, -59.8 ps in shift and capture, **missed**; 33.7 ps and 9.9 ps worse than sign-off against the lane's views | `make checks` on `lane_route_11` and `wla_top_final_01` |
 | Core clock skew across the hierarchy | at most 100 ps | 345.6 ps at SS and 242.9 ps at FF on the final netlists and parasitics of both levels, **missed**: each lane's tree spans 128.8 ps at SS, the lanes' trees start up to 68 ps apart, and the top's registers span 325.7 ps | `make checks` on `lane_route_11` and `wla_top_final_01` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | top 1.31% (VDD) and 1.30% (VSS) fed at the bumps, at 189.0 mW with the commit FIFO's SRAMs at their Liberty power (0.247 mW each); with them at 1.4 mW the top's power is 193.6 mW (`top_power_02`), and IR was not run again; maps in `runs/top_ir_VDD.png` and `runs/top_ir_VSS.png` (`make ir-maps-top`); lane 0.54% and 0.30% fed at the top's 624 M7 landing points a rail, maps in `runs/lane_ir_VDD.png` and `runs/lane_ir_VSS.png`; SRAM power is an estimate at both levels | `top_full_01`, `top_power_02`, `lane_signoff_02` |
 | Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; data slew over 200 ps on 323 pins at SS, `scan_out` without port buffers, **missed**; top: routing, DRC and LVS pass; 2,098 slew misses at SS and 159 port registers over the skew limit, **missed**; the kit has no antenna rules | `lane_signoff_02`, `top_full_01` |
