@@ -36,7 +36,7 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Core clock skew across the hierarchy | at most 100 ps | 345.6 ps at SS and 242.9 ps at FF on the final netlists and parasitics of both levels, **missed**: each lane's tree spans 128.8 ps at SS, the lanes' trees start up to 68 ps apart, and the top's registers span 325.7 ps | `make checks` on `lane_route_11` and `wla_top_final_01` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | top 1.31% (VDD) and 1.30% (VSS) fed at the bumps, at 189.0 mW with the commit FIFO's SRAMs at their Liberty power (0.247 mW each); with them at 1.4 mW the top's power is 193.6 mW (`top_power_02`), and IR was not run again; maps in `runs/top_ir_VDD.png` and `runs/top_ir_VSS.png` (`make ir-maps-top`); lane 0.54% and 0.30% fed at the top's 624 M7 landing points a rail, maps in `runs/lane_ir_VDD.png` and `runs/lane_ir_VSS.png`; SRAM power is an estimate at both levels | `top_full_01`, `top_power_02`, `lane_signoff_02` |
 | Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; data slew over 200 ps on 323 pins at SS, `scan_out` without port buffers, **missed**; top: routing, DRC and LVS pass; 2,098 slew misses at SS and 159 port registers over the skew limit, **missed**; the kit has no antenna rules | `lane_signoff_02`, `top_full_01` |
-| Four-state outputs after reset | none unknown | pass on the RTL, the synthesized top and both current synthesized netlists | `make check-fourstate-rtl`, `check-fourstate-top-netlist`, `check-fourstate-both-netlists` |
+| Four-state outputs after reset | none unknown | pass on the current RTL, the top's synthesized netlist with the lane's RTL, and both synthesized netlists (400 core cycles each) | `make checks` (`check-fourstate-rtl`, `check-fourstate-top-netlist`, `check-fourstate-both-netlists`) on `8743c09` |
 
 `WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,208.0 x 241.38 um (aspect ratio 5.00) with a 99.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. The lane die is 36,502 um2 and the top outline 291,587 um2 (`lane_route_11`, `wla_top_place_25`).
 
