@@ -273,20 +273,35 @@ module wla_commit_fifo (
   end
 
   // form the next bypass flag for every pop count
+  // The granted commits come from the reservation unit, about 250 um away,
+  // late in the cycle. The room in the buffer is therefore compared for
+  // every commit count from registers, and the commits only select a result.
   logic [2:0] arrive_count;
+  logic [4:0] commit_hot;
   logic [4:0] bypass_table;
   logic       bypass_next;
 
   assign arrive_count = 3'(arrive[0]) + 3'(arrive[1]) + 3'(arrive[2]) + 3'(arrive[3]);
 
   always_comb begin
+    for (int count = 0; count < 5; count++) begin
+      commit_hot[count] = commit_count == 3'(count);
+    end
+  end
+
+  always_comb begin
     for (int pops = 0; pops < 5; pops++) begin
       logic [3:0] buffer_after;
       logic       reads_after;
+      logic [4:0] room;
 
       buffer_after = buffer_count - 4'(pops) + 4'(arrive_count);
       reads_after = entry_first ? read_choice[pops] != '0 : read_count != '0;
-      bypass_table[pops] = commit_count != '0 && stored_choice[pops] == '0 && !reads_after && 4'(commit_count) + buffer_after <= 4'(BUFFER_DEPTH);
+      room[0] = 1'b0;
+      for (int count = 1; count < 5; count++) begin
+        room[count] = 4'(count) + buffer_after <= 4'(BUFFER_DEPTH);
+      end
+      bypass_table[pops] = stored_choice[pops] == '0 && !reads_after && (commit_hot & room) != '0;
     end
   end
 

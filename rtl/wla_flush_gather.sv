@@ -30,6 +30,9 @@ module wla_flush_gather #(
 );
 
   localparam int SLOT_W = (LANE_SLOTS > 1) ? $clog2(LANE_SLOTS) : 1;
+  localparam int PICKS = 16 * LANE_SLOTS;
+  localparam int PICK_COPIES = 4;
+  localparam int PICK_W = 128 / PICK_COPIES;
 
   logic [127:0]      slot_unit [4][LANE_SLOTS][4];
   logic [1:0]        arrive_unit [4];
@@ -55,7 +58,8 @@ module wla_flush_gather #(
   logic              tail_open;
   logic [9:0]        units;
   logic [3:0]        turn [4];
-  logic              pick [4][4][LANE_SLOTS];
+  logic [PICKS-1:0]  pick_next;
+  logic [PICKS-1:0]  pick [PICK_COPIES];
   logic [1:0]        lane_after;
   logic [1:0]        offset_after;
   logic [SLOT_W-1:0] read_slot_after [4];
@@ -226,7 +230,10 @@ module wla_flush_gather #(
       native_unit[u] = '0;
       for (int l = 0; l < 4; l++) begin
         for (int k = 0; k < LANE_SLOTS; k++) begin
-          native_unit[u] = native_unit[u] | (slot_unit[l][k][u] & {128{pick[u][l][k]}});
+          for (int c = 0; c < PICK_COPIES; c++) begin
+            native_unit[u][PICK_W*c +: PICK_W] = native_unit[u][PICK_W*c +: PICK_W]
+              | (slot_unit[l][k][u][PICK_W*c +: PICK_W] & {PICK_W{pick[c][(4*u + l)*LANE_SLOTS + k]}});
+          end
         end
       end
     end
@@ -252,14 +259,29 @@ module wla_flush_gather #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int u = 0; u < 4; u++) begin
       for (int l = 0; l < 4; l++) begin
         for (int k = 0; k < LANE_SLOTS; k++) begin
-          pick[u][l][k] <= (2'(l) == ((2'(u) < offset_after) ? lane_after + 2'd1 : lane_after)) && (read_slot_after[l] == SLOT_W'(k));
+          pick_next[(4*u + l)*LANE_SLOTS + k] = (2'(l) == ((2'(u) < offset_after) ? lane_after + 2'd1 : lane_after))
+            && (read_slot_after[l] == SLOT_W'(k));
         end
       end
     end
+  end
+
+  // Copy the selects once for each quarter of a unit
+  // Each select drove 128 gates spread under two lanes through three
+  // buffers, about 320 ps of the path into flush_tdata (wla_top_place_35).
+  for (genvar c = 0; c < PICK_COPIES; c++) begin : g_pick
+    wla_copy #(
+      .WIDTH(PICKS)
+    ) u_pick (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .d     (pick_next),
+      .q     (pick[c])
+    );
   end
 
   // Free the stripes the beat used up, keeping a shared last stripe

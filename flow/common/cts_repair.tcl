@@ -74,7 +74,9 @@ source [file join [file dirname [info script]] hold_pads.tcl]
 set padded [pad_hold_pins [lsort -unique [port_loads]] 10 -placement]
 puts "Hold pads: $padded cells on input port paths"
 
-# Legalize
+# Legalize, keeping new cells in their exclusive regions
+source [file join [file dirname [info script]] region_join.tcl]
+join_regions
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

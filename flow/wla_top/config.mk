@@ -53,6 +53,7 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_PLACE_TCL = flow/wla_top/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/wla_top/report_place.tcl
 export PRE_RESIZE_TCL = flow/wla_top/scan_stitch.tcl
+export POST_RESIZE_TCL = flow/wla_top/place_repair.tcl
 # Global placement leaves some buffers of nets between the band and the lane
 # channels over a lane, up to 20 um from the nearest row, beyond the legalizer's
 # default reach of 100 rows (wla_top_place_07).

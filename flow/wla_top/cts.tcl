@@ -200,7 +200,9 @@ if {[llength $lane_insts] != 4} {
 # lanes' fences, next to the gates there, and leave them by up to 17 um.
 set_propagated_clock [all_clocks]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source flow/common/region_join.tcl
 for {set round 0} {$round < 6} {incr round} {
+  join_regions
   detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max

@@ -289,35 +289,9 @@ report_eco hold_pads
 report_late repaired
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_repaired.rpt
 
-# Put new cells that stand in an exclusive region into its group
-# The tail loop and the crossbar's centre are exclusive regions, and the
-# legalizer moves a cell of no group out of them, away from the wires
-# that it was placed for.
-set joined 0
-foreach region [$block getRegions] {
-  if {[$region getRegionType] ne "EXCLUSIVE"} {
-    continue
-  }
-  set groups [$region getGroups]
-  if {[llength $groups] != 1} {
-    error "ECO: region [$region getName] has [llength $groups] groups"
-  }
-  set group [lindex $groups 0]
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] || [$inst getGroup] ne "NULL"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-}
-puts "ECO: $joined new cells joined the groups of their exclusive regions"
+# Keep new cells in their exclusive regions
+source flow/common/region_join.tcl
+join_regions
 
 # Lock the cells that the repairs kept
 set locked {}

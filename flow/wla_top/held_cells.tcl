@@ -61,6 +61,7 @@ foreach inst [$block getInsts] {
 }
 
 # Hold each lane's MBIST copy and reset copy under its MBIST pins
+set copy_wests {}
 foreach lane $lanes members $copies {
   if {[llength $members] < 20} {
     utl::error FLW 5 "[$lane getName]: only [llength $members] MBIST and reset copy cells found"
@@ -77,7 +78,27 @@ foreach lane $lanes members $copies {
   set depth [pack_cells $members $west $east [[$lane getBBox] yMin]]
   puts [format "Held cells: %-8s %3d MBIST and reset copy cells in %.2f um under its pins" \
     [$lane getName] [llength $members] [ord::dbu_to_microns $depth]]
+  lappend copy_wests $west
 }
+
+# Hold the core reset synchronizer midway between the lanes' reset copies
+# Left free, it stood by the reset pin at the west end, and its path to
+# lane 3's copy ran 850 um in one cycle (-167.2 ps, wla_top_place_35). The
+# pin's own path into it is asynchronous and has a whole cycle.
+set sync_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset_sync/* [$inst getName]]} {
+    lappend sync_cells $inst
+  }
+}
+if {[llength $sync_cells] < 2} {
+  utl::error FLW 13 "core reset synchronizer: only [llength $sync_cells] cells found"
+}
+set sync_x [expr {([lindex $copy_wests 0] + [lindex $copy_wests end]) / 2}]
+set depth [pack_cells $sync_cells $sync_x [expr {$sync_x + [ord::microns_to_dbu 6.0]}] \
+  [[[lindex $lanes 0] getBBox] yMin]]
+puts [format "Held cells: %d core reset synchronizer cells at x %.2f um" \
+  [llength $sync_cells] [ord::dbu_to_microns $sync_x]]
 
 # Hold the release port stage at its pins
 # The release pins stand on the north edge in the channel between lanes 1
