@@ -60,3 +60,6 @@ wla_top_cts_09,4_1 clock tree on wla_top_place_30 with the balance target at the
 wla_top_place_35,3_5 detailed placement with the crossbar and control RTL changes together,-215.3,-39633,-58.7,,,
 wla_top_cts_10,4_1 clock tree and repair on wla_top_place_35 with the balance target at the lane's middle,-225.8,-38425,-24.2,,,
 wla_top_grt_10,5_1 global route after wla_top_cts_10 (no repair),-426.1,-198685,-32.4,0,,
+wla_top_place_36,3_5 detailed placement with setup repair before legalization (global placement of wla_top_place_35),-204.9,-19357,-58.5,,,159624
+wla_top_place_37,3_5 detailed placement with new cells kept in their regions (global placement of wla_top_place_35),-187.6,-17965,-58.3,,,159619
+wla_top_place_38,3_5 detailed placement with setup repair and new cells kept in their regions (global placement of wla_top_place_35),-8.0,-9,-58.3,,,159624
