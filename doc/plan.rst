@@ -255,7 +255,7 @@ The register file on ``cfg_clk`` holds control, the seal timer, the start LSN an
 Floorplan
 ---------
 
-The top is an east-west strip of about 5:1 between the host DMA complex on the north and the storage engine on the south. The four lanes stand in a row along the north edge, lane 0 in the west, with plain channels of at most 12 um between them. A band along the south edge holds the top's own logic. From west to east it holds the register file, TAP and MBIST controller, then the crossbar's destination selects between their lanes and the centre, and at the centre the crossbar's arbiter and holding FIFOs, the reservation unit, sealer, scoreboard, flush gather, commit head buffer and egress. Two exclusive regions at the centre keep together the groups whose own paths must stay short: the reservation unit with the sealer, which close the tail loop, and above them the crossbar's arbiter, holding FIFOs and acknowledgment registers. Each lane's MBIST broadcast register and reset copy stand under the lane's MBIST pins, and the release group registers halfway between the commit FIFO and the release port stage. The four commit-FIFO SRAMs stand at the east end beyond lane 3's crossbar registers, so they take no tracks from the crossbar span. The commit-release pins sit on the north edge at the channel between lanes 1 and 2, and the release port stage (``u_release_port``) is placed in that channel beside them.
+The top is an east-west strip of about 5:1 between the host DMA complex on the north and the storage engine on the south. The four lanes stand in a row along the north edge, lane 0 in the west, with plain channels of at most 12 um between them. A band along the south edge holds the top's own logic. From west to east it holds the register file, TAP and MBIST controller, then the crossbar's destination selects between their lanes and the centre, and at the centre the crossbar's arbiter and holding FIFOs, the reservation unit, sealer, scoreboard, flush gather, commit head buffer and egress. Two exclusive regions at the centre keep together the groups whose own paths must stay short: the reservation unit with the sealer, which close the tail loop, and above them the crossbar's arbiter, holding FIFOs and acknowledgment registers. Buffers that the repairs and the clock tree insert inside a region join the region's group before each legalization, since the legalizer otherwise moves them to the region's edge. Each lane's MBIST broadcast register and reset copy stand under the lane's MBIST pins, and the release group registers halfway between the commit FIFO and the release port stage. The four commit-FIFO SRAMs stand at the east end beyond lane 3's crossbar registers, so they take no tracks from the crossbar span. The commit-release pins sit on the north edge at the channel between lanes 1 and 2, and the release port stage (``u_release_port``) is placed in that channel beside them.
 
 Long nets that cross the strip should run on M4 and M6, because M2 is too slow over 700 um. The first count took about 1,072 crossbar wires and 256 flush wires past the centre, plus control, and asked for a band of at least 70 um. A global route of the placed top found 3,296 nets across the centre line, since the crossbar's destinations and the gather stand at the centre as well, and overflowed a 72.9 um band (design review E6). The band offers 47.3 M2, M4 and M6 tracks per um after the router's adjustment, so leaving 30% for local wiring takes 99.5 um. It is 370 rows (99.9 um) high. The outline is 1,208.0 x 241.38 um, a 5:1 strip, with the lane row in the middle of the core. The register file, TAP and MBIST controller take the west end, and the commit-FIFO SRAMs still end under lane 3's east edge, because 60 um further east the release paths into the commit FIFO missed by up to 231 ps. The die area is fixed when the RTL is frozen.
 
