@@ -63,3 +63,4 @@ wla_top_grt_10,5_1 global route after wla_top_cts_10 (no repair),-426.1,-198685,
 wla_top_place_36,3_5 detailed placement with setup repair before legalization (global placement of wla_top_place_35),-204.9,-19357,-58.5,,,159624
 wla_top_place_37,3_5 detailed placement with new cells kept in their regions (global placement of wla_top_place_35),-187.6,-17965,-58.3,,,159619
 wla_top_place_38,3_5 detailed placement with setup repair and new cells kept in their regions (global placement of wla_top_place_35),-8.0,-9,-58.3,,,159624
+wla_top_place_39,3_5 detailed placement from synthesis with setup repair and region membership (RTL of dfd72e0),-1.7,-2,-56.8,,,159668

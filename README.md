@@ -4,11 +4,11 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. Both levels now have a GDS and a full sign-off run. The lane was routed with no violations (`lane_route_11`, RTL of `0a827f9`), and its run (`lane_signoff_02`) passes every check except slack, clocks and electrical. The top, built on the routed lane's views, was routed with no violations in 14 passes (`wla_top_route_02`, RTL of `35a9b1e`), and its first full run (`top_full_01`) passes the function, gate-level, equivalence, crossing, power, IR, routing, DRC, LVS, placement, macro and corner checks, and misses setup (-555.8 ps at SS), hold (-98.0 ps) and slews, since nothing was repaired after the tree; its rtl check also fails (see below). An ECO that closes hold and slew on estimates stalled in its incremental global route (`wla_top_eco_02`). The current RTL shortens the crossbar and control paths, and with the clock tree balanced to the middle of the lane's tree the top places at -215.3 ps and reads -225.8 ps after the tree (`wla_top_place_35`, `wla_top_cts_10`), against the placement target of -47 ps. The lane's flow changes of `lane_route_14` to `lane_route_16` meet setup and hold at global route and wait for a detailed route. The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. Both levels now have a GDS and a full sign-off run. The lane was routed with no violations (`lane_route_11`, RTL of `0a827f9`), and its run (`lane_signoff_02`) passes every check except slack, clocks and electrical. The top, built on the routed lane's views, was routed with no violations in 14 passes (`wla_top_route_02`, RTL of `35a9b1e`), and its first full run (`top_full_01`) passes the function, gate-level, equivalence, crossing, power, IR, routing, DRC, LVS, placement, macro and corner checks, and misses setup (-555.8 ps at SS), hold (-98.0 ps) and slews, since nothing was repaired after the tree; its rtl check also fails (see below). An ECO that closes hold and slew on estimates stalled in its incremental global route (`wla_top_eco_02`). With the current RTL and flow (`dfd72e0`) both levels meet the placement target of -47 ps at SS: the top places at -1.7 ps (`wla_top_place_39`) and the lane at +103.5 ps (the placement of `lane_route_17`). The top's placement now repairs setup before legalization and keeps the new buffers inside their exclusive regions, which took the same global placement from -215.3 to -8.0 ps (`wla_top_place_35` to `wla_top_place_38`). The lane's flow changes of `lane_route_14` to `lane_route_16` meet setup and hold at global route and wait for a detailed route. The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` to `lane_route_16` at global route. The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement, clock-tree and global-route figures of the current RTL come from `wla_top_place_35`, `wla_top_cts_10` and `wla_top_grt_10` (the RTL and top clock-tree script of `3cc7c98`, the rest of the top's flow as in `710b38f`). Earlier runs are named where they are cited. The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` to `lane_route_16` at global route. The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_39` (commit `dfd72e0`, on the views of `lane_route_11`) and from the placement of `lane_route_17` (same commit); the clock-tree and global-route figures of the RTL before it come from `wla_top_cts_10` and `wla_top_grt_10` (RTL and top clock-tree script of `3cc7c98`). Earlier runs are named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -23,9 +23,9 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models, and in sign-off's gate-level runs on the lane's final netlist (`lane_signoff_02`) and on the top's final netlist with the lanes' (`top_full_01`, 24 of 24 runs) | bench run `mbist`, `lane_signoff_02`, `top_full_01` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 with the RTL of `0a827f9` (one crossbar arbiter, design review E7); 47,625 with the RTL of `35a9b1e` | `signoff --only lock,size` on `0a827f9`, `top_full_01` |
-| Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | routed -40.1 ps on 90 of 24,579 endpoints in `u_done` (`lane_signoff_02`); with the one-hot snapshot select -28.5 ps at global route on the flush read link, not routed | `lane_route_11`, `lane_signoff_02`, `lane_route_12` |
+| Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | placed +103.5 ps (TNS 0) with the RTL of `6495e9a` and the flow of `dfd72e0`; routed -40.1 ps on 90 of 24,579 endpoints in `u_done` (`lane_signoff_02`); with the one-hot snapshot select -28.5 ps at global route on the flush read link, not routed | placement of `lane_route_17` (`make lane-report`), `lane_route_11`, `lane_signoff_02`, `lane_route_12` |
 | Top setup WNS at SS, sign-off | 0 | -555.8 ps on 3,735 of 32,063 endpoints (505.3 ns in all), from the arbiter's request registers into its credit counts, with no repair after the tree, **missed** | `top_full_01` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -223.1 ps (TNS -41,989 ps) with the RTL of `35a9b1e` (`wla_top_place_30`); with the current RTL -215.3 ps (TNS -39,633 ps) on the arbiter's request masks and lane 3's `xbo_valid`, and -225.8 ps (TNS -38,425 ps) after the tree, **missed** | `wla_top_place_30`, `wla_top_place_35`, `wla_top_cts_10` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -1.7 ps (TNS -1.7 ps, one endpoint) with setup repair before legalization and new buffers kept in their regions; -215.3 ps before these flow changes (`wla_top_place_35`) | `wla_top_place_39` on `dfd72e0`, `wla_top_place_35` |
 | Utilization | lane 53% | lane 53% after placement (`lane_place_05`) and 57.06% in the final database, **missed** (at most 3 points off); top 56.19%, reported only | `make checks` on `lane_route_11` and `wla_top_final_01` |
 | Lane equivalence, RTL against final netlist, gate-level bench | pass | pass (33 of 36,669 compare points on random cycles) and 24 gate-level runs pass | `lane_signoff_02` |
 | Top equivalence, gate-level bench | pass | final netlist against synthesis: pass (6 of 6); gate-level bench: 24 of 24 runs; RTL against the final netlist: **fails** on 773 of 783 outputs, with the 44 registers that reset asynchronously named first (see below) | `top_full_01` |
@@ -117,9 +117,10 @@ Closed:
 - The top is routed with no violations in 14 passes, once the arbiter block was spread over twice the width (`wla_top_route_02`), and has a GDS merged with the lanes' (`wla_top_final_01`). A broken SRAM model makes the MBIST run fail in sign-off's fault check (`top_faults_02`). Its first full sign-off run (`top_full_01`) passes the bench, coverage, mutants, gate-level runs (MBIST on all 36 SRAMs included), equivalence with its synthesized netlist, crossings, power, IR drop at the bumps (1.31% and 1.30%), placement, macros and corners. The scan shift check passes on its final netlist, all eight chains of 7,600 to 7,602 cycles (`make top-scan-check`).
 - The top's clock tree aims at the middle of the lane's tree, where the lane's port registers stand, instead of at its latest register, which had clocked the crossbar's select registers 240 ps after the lanes' input registers (`wla_top_cts_09`).
 - The crossbar's clock gates no longer see a lane's late valid, and the commit FIFO, flush sequencer, reservation, scoreboard and reset copies form their late selects a cycle ahead, with the same cycle behaviour at the ports (`wla_top_place_33` to `wla_top_place_35`).
+- Placement target at both levels: the top places at -1.7 ps at SS (`wla_top_place_39`) and the lane at +103.5 ps. The legalizer had moved every buffer of no group out of the crossbar and tail-loop regions to their edges, and placement had sized no gate. New cells inside a region now join its group before each legalization, and the top's placement repairs setup on placement estimates (`wla_top_place_36` to `wla_top_place_38`). The flush gather's unit selects have four copies, the commit FIFO compares its room for every commit count, and the core reset synchronizer stands midway between the lanes' reset copies.
 
 Open, with the next work:
-- Top timing: placed at -215.3 ps and -225.8 ps after the tree with the current RTL (`wla_top_place_35`, `wla_top_cts_10`), against -47 ps at placement. The worst paths are the arbiter's grant logic from its request-mask registers, lanes' `xbo_valid` into the arbiter's holding state, the flush gather's output select, and the core reset synchronizer's copies for the far lanes, whose synchronizer stands at the west end. Placement varies by up to 100 ps from run to run on the same crossbar RTL. After the tree, hold at FF is left about 25 ps short with the new balance, not yet traced. The current RTL has not been routed.
+- Top timing after placement: the clock tree and global route of the current RTL are not yet judged. On the RTL before it, setup read -225.8 ps after the tree and -426.1 ps on global routes, and hold at FF was left about 25 ps short with the new balance, not traced (`wla_top_cts_10`, `wla_top_grt_10`). The current RTL has not been routed.
 - Top sign-off (`top_full_01`, RTL of `35a9b1e`): setup -555.8 ps and hold -98.0 ps at SS, 2,098 pins over the slew limit at SS, since the flow repairs nothing after the tree. The ECO stage repairs them on estimates (setup -243.9 ps, hold +11.4 and +10.0 ps, 30 slews), but its incremental global route of 6,736 removed wires did not end in 93 minutes on the detailed-routed database and was stopped (`wla_top_eco_02`).
 - The top's rtl check fails on 773 of 783 outputs and 13,060 registers. The 44 registers with an asynchronous reset (both reset synchronizers, the TAP) are listed first as differing in their reset: in the netlist they are DFFASRHQN cells, which have only an inverted output, and the synchronizers' flops reset through SETN. Everything that these resets reach then differs. The final netlist matches its synthesized netlist (equiv) and passes every gate-level run, so the difference lies between the RTL and synthesis; the exact cause was not traced.
 - Core clock skew across the hierarchy is 345.6 ps at SS on the final databases (`make checks`), against 100 ps: each lane's own tree spans 128.8 ps, the lanes' pins are clocked up to 68 ps apart on routed wires, and the top's registers span 325.7 ps.
