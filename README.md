@@ -122,7 +122,7 @@ Closed:
 Open, with the next work:
 - Top timing after placement: the clock tree and global route of the current RTL are not yet judged. On the RTL before it, setup read -225.8 ps after the tree and -426.1 ps on global routes, and hold at FF was left about 25 ps short with the new balance, not traced (`wla_top_cts_10`, `wla_top_grt_10`). The current RTL has not been routed.
 - Top sign-off (`top_full_01`, RTL of `35a9b1e`): setup -555.8 ps and hold -98.0 ps at SS, 2,098 pins over the slew limit at SS, since the flow repairs nothing after the tree. The ECO stage repairs them on estimates (setup -243.9 ps, hold +11.4 and +10.0 ps, 30 slews), but its incremental global route of 6,736 removed wires did not end in 93 minutes on the detailed-routed database and was stopped (`wla_top_eco_02`).
-- The top's rtl check fails on 773 of 783 outputs and 13,060 registers. The 44 registers with an asynchronous reset (both reset synchronizers, the TAP) are listed first as differing in their reset: in the netlist they are DFFASRHQN cells, which have only an inverted output, and the synchronizers' flops reset through SETN. Everything that these resets reach then differs. The final netlist matches its synthesized netlist (equiv) and passes every gate-level run, so the difference lies between the RTL and synthesis; the exact cause was not traced.
+- The top's rtl check fails on 773 of 783 outputs and 13,060 registers, and is listed as a fault of the command. It reports the resets of the 44 registers with an asynchronous reset (both reset synchronizers, the TAP) as different, and then everything that these resets reach. Each of the 44 stores the inverted value in a DFFASRHQN cell with its reset on SETN (`flow/common/dff_map.v`), which the kit's Liberty and its Verilog model both define as a reset of the output QN to 0, as the RTL has it. The same inverted storage passes the lane's rtl check on the registers without an asynchronous reset. The final netlist matches its synthesized netlist (equiv) and passes every gate-level run, and the four-state checks on the synthesized netlists stand in.
 - Core clock skew across the hierarchy is 345.6 ps at SS on the final databases (`make checks`), against 100 ps: each lane's own tree spans 128.8 ps, the lanes' pins are clocked up to 68 ps apart on routed wires, and the top's registers span 325.7 ps.
 - The lane's final utilization is 57.06% against 53% (`make checks` on `lane_route_11`).
 - The lane: its flow changes meet setup (+9.6 ps) and hold against the mean at global route, with test-enable slews under 200 ps and port registers within 47.15 ps, but three register clock pins stay over 60 ps and crossbar-input setup against the mean is -23.9 ps (`lane_route_16`). Its detailed route (about 26 GB and three hours), sign-off and views for the top wait.
