@@ -74,7 +74,8 @@ These stay open, each for want of a test:
 - A term of the arbiter's registered ready stuck at 0 (``!(entries[0] && entries[1])`` in ``wla_xbar_arbiter``), which lowers one source's ready for a cycle in one branch and costs only rate. ``xbo_ready`` is not a top port, so the test it needs is a run that holds one destination without credit while one entry of a source waits and checks that the lane's rate does not fall.
 - A flush sequencer headroom compare, which survived the draw on the reservation unit's rewrite.
 - A crossbar arbiter whose round-robin order ignores credits. The bench rarely has a candidate without credits at the head of the order while another source conflicts with it.
-- A framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a done pointer reset in lane 1, a write-slot compare in lane 1's request queue. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
+- A framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a done pointer reset in lane 1, a write-slot compare in lane 1's request queue.
+- On commit ``f8803d9`` (CI run ``ci_06``) the top's draw catches 27 of 30 and 17 of 20. Besides the arbiter's ready term, the commit-FIFO write enable and the framer's credit above, three survive: bit 14 of a done-tracker snapshot in lane 1 stuck at 1 (``g_slice[6].at_next``), bit 8 of the flush sequencer's issued unit count stuck at 0, which matters only for a segment with more than 256 units left to issue, and the done tracker's second compare in lane 2 stuck at 0 (``second_reached``). Each needs a run that reaches it, and none was written yet. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
 
 Own sign-off checks
 -------------------
