@@ -135,13 +135,21 @@ module wla_flush_gather #(
         end
       end
 
+      // Load the unit that lands next in every cycle, whether or not it lands
+      // A lane's flr_valid came 551 ps after its clock pin and crossed up to
+      // 430 um of the band, too late for clock-gate enables that are clocked
+      // ahead of their registers (-264.6 ps after the clock tree,
+      // wla_top_cts_11). The enable is therefore formed from registers alone.
+      // A unit that is loaded without its valid lies at the landing pointer,
+      // which no beat reads before the unit lands, and a full slot, which
+      // may hold a kept stripe, is never loaded.
       for (genvar u = 0; u < 4; u++) begin : g_unit
         logic         unit_clock;
         logic [127:0] stored;
 
         wla_clock_gate u_gate (
           .clk       (clk),
-          .enable    (flr_valid[l] && (arrive_unit[l] == 2'(u)) && (arrive_slot[l] == SLOT_W'(k))),
+          .enable    (!full[l][k] && (arrive_unit[l] == 2'(u)) && (arrive_slot[l] == SLOT_W'(k))),
           .test_en   (test_en),
           .gated_clk (unit_clock)
         );
