@@ -312,9 +312,13 @@ module wla_flush_gather #(
   assign egress_first = skid_valid ? skid_first : first_beat;
   assign egress_units = skid_valid ? skid_units : units;
 
+  // Load the skid register with every beat pushed behind a waiting one
+  // flush_tready arrives 425 ps into the cycle, too late for a clock-gate
+  // enable (-93.3 ps after the clock tree, wla_top_cts_11). A beat loaded
+  // while the waiting one is taken is never read, since skid_valid stays low.
   wla_clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (push && flush_tvalid && !flush_tready),
+    .enable    (push && flush_tvalid),
     .test_en   (test_en),
     .gated_clk (skid_clock)
   );
