@@ -188,7 +188,7 @@ The three high-severity rows that depend on the layout are followed from placeme
      - Global and detailed route
    * - R1
      - No grant crosses the strip and back. The worst crossbar paths run between lane 0's pins and the crossbar region at the centre, about 450 um of band with two or three gates: -151.5 ps into lane 0's source FIFO and -146.8 ps from the destination select into lane 0's ``xbi_*`` pins (``wla_top_place_28``). Across four placements with the same crossbar RTL these paths range from -47.8 to -151.5 ps, so the spread is in the wires and their buffers.
-     - After the tree and its repair the crossbar paths stay about 200 ps short (``wla_top_cts_06``). On global-route parasitics without the repair after global routing, the arbiter into lane 0's destination reads -418.1 ps: the arbiter's register is clocked 135 ps after the destination register, and an AO21x1 drives 35.9 fF (``wla_top_grt_06``). On the detailed route, sign-off reads -555.8 ps at SS from the arbiter's request registers into its credit counts, with no repair after the tree (``wla_top_route_02``, ``top_full_01``). The tree had clocked the crossbar's select registers up to 240 ps after the lanes' input registers, and a balance aimed at the middle of the lane's tree, with the crossbar's late valids taken off its clock gates, reads -225.8 ps after the tree (``wla_top_cts_10``). With setup repaired at placement and repair buffers kept inside the crossbar's region, the top places at -1.7 ps and reads -257.4 ps after the tree, where the worst paths no longer lie in the crossbar (``wla_top_place_39``, ``wla_top_cts_11``), not yet routed.
+     - After the tree and its repair the crossbar paths stay about 200 ps short (``wla_top_cts_06``). On global-route parasitics without the repair after global routing, the arbiter into lane 0's destination reads -418.1 ps: the arbiter's register is clocked 135 ps after the destination register, and an AO21x1 drives 35.9 fF (``wla_top_grt_06``). On the detailed route, sign-off reads -555.8 ps at SS from the arbiter's request registers into its credit counts, with no repair after the tree (``wla_top_route_02``, ``top_full_01``). The tree had clocked the crossbar's select registers up to 240 ps after the lanes' input registers, and a balance aimed at the middle of the lane's tree, with the crossbar's late valids taken off its clock gates, reads -225.8 ps after the tree (``wla_top_cts_10``). With setup repaired at placement and repair buffers kept inside the crossbar's region, the top places at -1.7 ps and reads -257.4 ps after the tree, where the worst paths lie in the flush gather and the crossbar's worst, from a holding FIFO's head into lane 0's ``xbi_data``, is -63.7 ps (``wla_top_place_39``, ``wla_top_cts_11``), not yet routed.
    * - R2
      - The band is sized from a track count at global route (E6). Before the tree, 3,815 nets cross the centre line at 81% of the band's tracks (``wla_top_grt_03``).
      - After the tree, with the platform's margin of 25% on every layer, 3,584 of overflow stood in one column at the centre, about 4% over the horizontal capacity there (``wla_top_grt_05``). With 10% kept on M4 and M6, whose straps already take their own tracks, the global route ends with no overflow (``wla_top_grt_06``). The detailed route then left 3,753 violations after seven passes, nearly all in the arbiter block packed at half density, not in the crossing wires (``wla_top_route_01``). With that block spread over twice the width, the global route again ends with no overflow and the detailed route ends with no violation after 14 passes (``wla_top_grt_08``, ``wla_top_route_02``).
