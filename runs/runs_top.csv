@@ -66,3 +66,4 @@ wla_top_place_38,3_5 detailed placement with setup repair and new cells kept in 
 wla_top_place_39,3_5 detailed placement from synthesis with setup repair and region membership (RTL of dfd72e0),-1.7,-2,-56.8,,,159668
 wla_top_cts_11,4_1 clock tree and repair on wla_top_place_39 with new cells kept in their regions,-257.4,-10463,-20.4,,,
 wla_top_grt_11,5_1 global route after wla_top_cts_11 (no repair),-335.1,-87703,-15.0,0,,
+wla_top_place_40,3_5 detailed placement from synthesis with the gather's enables from registers and a 100 ps repair margin (RTL of 244a3dc),0.0,0,-58.1,,,159704

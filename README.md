@@ -4,7 +4,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. Both levels now have a GDS and a full sign-off run. The lane was routed with no violations (`lane_route_11`, RTL of `0a827f9`), and its run (`lane_signoff_02`) passes every check except slack, clocks and electrical. The top, built on the routed lane's views, was routed with no violations in 14 passes (`wla_top_route_02`, RTL of `35a9b1e`), and its first full run (`top_full_01`) passes the function, gate-level, equivalence, crossing, power, IR, routing, DRC, LVS, placement, macro and corner checks, and misses setup (-555.8 ps at SS), hold (-98.0 ps) and slews, since nothing was repaired after the tree; its rtl check also fails (see below). An ECO that closes hold and slew on estimates stalled in its incremental global route (`wla_top_eco_02`). With the current RTL and flow (`dfd72e0`) both levels meet the placement target of -47 ps at SS: the top places at -1.7 ps (`wla_top_place_39`) and the lane at +103.5 ps (the placement of `lane_route_17`). The top's placement now repairs setup before legalization and keeps the new buffers inside their exclusive regions, which took the same global placement from -215.3 to -8.0 ps (`wla_top_place_35` to `wla_top_place_38`). The lane's flow changes of `lane_route_14` to `lane_route_16` meet setup and hold at global route and wait for a detailed route. The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. Both levels now have a GDS and a full sign-off run. The lane was routed with no violations (`lane_route_11`, RTL of `0a827f9`), and its run (`lane_signoff_02`) passes every check except slack, clocks and electrical. The top, built on the routed lane's views, was routed with no violations in 14 passes (`wla_top_route_02`, RTL of `35a9b1e`), and its first full run (`top_full_01`) passes the function, gate-level, equivalence, crossing, power, IR, routing, DRC, LVS, placement, macro and corner checks, and misses setup (-555.8 ps at SS), hold (-98.0 ps) and slews, since nothing was repaired after the tree; its rtl check also fails (see below). An ECO that closes hold and slew on estimates stalled in its incremental global route (`wla_top_eco_02`). With the current RTL and flow (`dfd72e0`) both levels meet the placement target of -47 ps at SS: the top places at 0.0 ps (`wla_top_place_40`, commit `0355405`) and the lane at +103.5 ps (the placement of `lane_route_17`). The top's placement now repairs setup before legalization and keeps the new buffers inside their exclusive regions, which took the same global placement from -215.3 to -8.0 ps (`wla_top_place_35` to `wla_top_place_38`). The lane's flow changes of `lane_route_14` to `lane_route_16` meet setup and hold at global route and wait for a detailed route. The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 with the RTL of `0a827f9` (one crossbar arbiter, design review E7); 47,625 with the RTL of `35a9b1e` | `signoff --only lock,size` on `0a827f9`, `top_full_01` |
 | Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | placed +103.5 ps (TNS 0) with the RTL of `6495e9a` and the flow of `dfd72e0`; routed -40.1 ps on 90 of 24,579 endpoints in `u_done` (`lane_signoff_02`); with the one-hot snapshot select -28.5 ps at global route on the flush read link, not routed | placement of `lane_route_17` (`make lane-report`), `lane_route_11`, `lane_signoff_02`, `lane_route_12` |
 | Top setup WNS at SS, sign-off | 0 | -555.8 ps on 3,735 of 32,063 endpoints (505.3 ns in all), from the arbiter's request registers into its credit counts, with no repair after the tree, **missed** | `top_full_01` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | -1.7 ps (TNS -1.7 ps, one endpoint) with setup repair before legalization and new buffers kept in their regions; -215.3 ps before these flow changes (`wla_top_place_35`) | `wla_top_place_39` on `dfd72e0`, `wla_top_place_35` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | 0.0 ps (TNS 0) with the current RTL and a repair margin of 100 ps (`wla_top_place_40`); -1.7 ps (one endpoint) with setup repair to 0 ps before legalization and new buffers kept in their regions (`wla_top_place_39`); -215.3 ps before these flow changes (`wla_top_place_35`) | `wla_top_place_40` on `0355405`, `wla_top_place_39` on `dfd72e0`, `wla_top_place_35` |
 | Utilization | lane 53% | lane 53% after placement (`lane_place_05`) and 57.06% in the final database, **missed** (at most 3 points off); top 56.19%, reported only | `make checks` on `lane_route_11` and `wla_top_final_01` |
 | Lane equivalence, RTL against final netlist, gate-level bench | pass | pass (33 of 36,669 compare points on random cycles) and 24 gate-level runs pass | `lane_signoff_02` |
 | Top equivalence, gate-level bench | pass | final netlist against synthesis: pass (6 of 6); gate-level bench: 24 of 24 runs; RTL against the final netlist: **fails** on 773 of 783 outputs, with the 44 registers that reset asynchronously named first (see below) | `top_full_01` |
