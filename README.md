@@ -8,7 +8,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` to `lane_route_16` at global route. The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_39` (commit `dfd72e0`, on the views of `lane_route_11`) and from the placement of `lane_route_17` (same commit); its clock-tree and global-route figures come from `wla_top_cts_11` and `wla_top_grt_11` on that placement. Earlier runs are named where they are cited. The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` to `lane_route_16` at global route. The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_40` (commit `0355405`, on the views of `lane_route_11`), and of the RTL before it from `wla_top_place_39` (`dfd72e0`) with its clock tree and global route `wla_top_cts_11` and `wla_top_grt_11`. The lane's placement figure comes from the placement of `lane_route_17` (RTL of `6495e9a`, flow of `dfd72e0`). Earlier runs are named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -117,7 +117,7 @@ Closed:
 - The top is routed with no violations in 14 passes, once the arbiter block was spread over twice the width (`wla_top_route_02`), and has a GDS merged with the lanes' (`wla_top_final_01`). A broken SRAM model makes the MBIST run fail in sign-off's fault check (`top_faults_02`). Its first full sign-off run (`top_full_01`) passes the bench, coverage, mutants, gate-level runs (MBIST on all 36 SRAMs included), equivalence with its synthesized netlist, crossings, power, IR drop at the bumps (1.31% and 1.30%), placement, macros and corners. The scan shift check passes on its final netlist, all eight chains of 7,600 to 7,602 cycles (`make top-scan-check`).
 - The top's clock tree aims at the middle of the lane's tree, where the lane's port registers stand, instead of at its latest register, which had clocked the crossbar's select registers 240 ps after the lanes' input registers (`wla_top_cts_09`).
 - The crossbar's clock gates no longer see a lane's late valid, and the commit FIFO, flush sequencer, reservation, scoreboard and reset copies form their late selects a cycle ahead, with the same cycle behaviour at the ports (`wla_top_place_33` to `wla_top_place_35`).
-- Placement target at both levels: the top places at -1.7 ps at SS (`wla_top_place_39`) and the lane at +103.5 ps. The legalizer had moved every buffer of no group out of the crossbar and tail-loop regions to their edges, and placement had sized no gate. New cells inside a region now join its group before each legalization, and the top's placement repairs setup on placement estimates (`wla_top_place_36` to `wla_top_place_38`). The flush gather's unit selects have four copies, the commit FIFO compares its room for every commit count, and the core reset synchronizer stands midway between the lanes' reset copies.
+- Placement target at both levels: the top places at 0.0 ps at SS (`wla_top_place_40`; -1.7 ps with no repair margin in `wla_top_place_39`) and the lane at +103.5 ps. The legalizer had moved every buffer of no group out of the crossbar and tail-loop regions to their edges, and placement had sized no gate. New cells inside a region now join its group before each legalization, and the top's placement repairs setup on placement estimates (`wla_top_place_36` to `wla_top_place_38`). The flush gather's unit selects have four copies, the commit FIFO compares its room for every commit count, and the core reset synchronizer stands midway between the lanes' reset copies.
 
 Open, with the next work:
 - Top timing after placement: on the placement of `wla_top_place_39`, setup reads -257.4 ps after the tree and its repair and -335.1 ps on global routes with no overflow, and hold at FF is left 20.4 and 15.0 ps short (`wla_top_cts_11`, `wla_top_grt_11`). The worst paths ran from lane 3's `flr_valid` and from `flush_tready` into clock-gate enables of the flush gather; `946b513` and `244a3dc` take both off the gates, and their run is not yet judged. The egress gate still sees `flush_tready`. The current RTL has not been routed.
