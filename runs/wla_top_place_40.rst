@@ -16,4 +16,4 @@ The whole top flow from synthesis through detailed placement on ``244a3dc`` with
    REPORT flavour L      27531  44.6%
    REPORT flavour SL         0   0.0%
 
-No endpoint misses at SS. The 0.0 ps is a scan lockup latch, which borrows time, and every register path has slack left. The repair left 1,089 endpoints short of its 100 ps aim. It turned 849 gates from RVT to LVT, 697 more than at 0 ps, and the design area grew by 0.02%. The picture in ``runs/wla_top_place.png`` is of this run. Its clock tree and global route follow in ``wla_top_cts_12`` and ``wla_top_grt_12``.
+No endpoint misses at SS. The 0.0 ps is a scan lockup latch, which borrows time, and every register path has slack left. The repair left 1,089 endpoints short of its 100 ps aim. It turned 849 gates from RVT to LVT, 697 more than at 0 ps, and the design area grew by 0.02%. The picture in ``runs/wla_top_place.png`` is of this run. Its clock tree and global route follow in ``wla_top_cts_12`` and ``wla_top_grt_13``.
