@@ -11,7 +11,7 @@ The global route of ``wla_top_grt_11`` again, on the same database after ``wla_t
    Total         22747356       4140409           18.20%             0 /  0 /  0
    [INFO GRT-0303] Global routing runtime = 00:58:58
    GRT slow: setup WNS -67.8 ps TNS -8443.2 ps, hold WNS -1.2 ps TNS -2.2 ps
-   GRT fast: setup WNS 1.3 ps TNS 0.0 ps, hold WNS -13.6 ps TNS -641.3 ps
+   GRT fast: setup WNS 1.3 ps TNS 0.0 ps, hold WNS -13.6 ps TNS -609.0 ps
 
 .. list-table::
    :header-rows: 1
