@@ -4,7 +4,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. Both levels now have a GDS and a full sign-off run. The lane was routed with no violations (`lane_route_11`, RTL of `0a827f9`), and its run (`lane_signoff_02`) passes every check except slack, clocks and electrical. The top, built on the routed lane's views, was routed with no violations in 14 passes (`wla_top_route_02`, RTL of `35a9b1e`), and its first full run (`top_full_01`) passes the function, gate-level, equivalence, crossing, power, IR, routing, DRC, LVS, placement, macro and corner checks, and misses setup (-555.8 ps at SS), hold (-98.0 ps) and slews, since nothing was repaired after the tree; its rtl check also fails (see below). An ECO that closes hold and slew on estimates stalled in its incremental global route (`wla_top_eco_02`). With the current RTL and flow (`dfd72e0`) both levels meet the placement target of -47 ps at SS: the top places at 0.0 ps (`wla_top_place_40`, commit `0355405`) and the lane at +103.5 ps (the placement of `lane_route_17`). The top's placement now repairs setup before legalization and keeps the new buffers inside their exclusive regions, which took the same global placement from -215.3 to -8.0 ps (`wla_top_place_35` to `wla_top_place_38`). The lane's flow changes of `lane_route_14` to `lane_route_16` meet setup and hold at global route and wait for a detailed route. The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. Both levels now have a GDS and a full sign-off run. The lane was routed with no violations (`lane_route_11`, RTL of `0a827f9`), and its run (`lane_signoff_02`) passes every check except slack, clocks and electrical. The top, built on the routed lane's views, was routed with no violations in 14 passes (`wla_top_route_02`, RTL of `35a9b1e`), and its first full run (`top_full_01`) passes the function, gate-level, equivalence, crossing, power, IR, routing, DRC, LVS, placement, macro and corner checks, and misses setup (-555.8 ps at SS), hold (-98.0 ps) and slews, since nothing was repaired after the tree; its rtl check also fails, which is listed as a fault of the command (see below). An ECO that closes hold and slew on estimates stalled in its incremental global route (`wla_top_eco_02`). With the current RTL and flow both levels meet the placement target of -47 ps at SS: the top places at 0.0 ps (`wla_top_place_40`, commit `0355405`) and the lane at +103.5 ps (the placement of `lane_route_17`). The top's placement now repairs setup before legalization and keeps the new buffers inside their exclusive regions, which took the same global placement from -215.3 to -8.0 ps (`wla_top_place_35` to `wla_top_place_38`). After the tree the top reads -64.7 ps at SS (`wla_top_cts_12`). The lane's flow changes of `lane_route_14` to `lane_route_16` meet setup at global route, and the lane is being routed again on the current RTL and flow (`lane_route_17`). The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
 
 ## Targets and results
 
