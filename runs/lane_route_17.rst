@@ -29,4 +29,4 @@ Lane from synthesis to views on the current RTL and flow
    * - final database and views (one corner a session)
      - 10, 5.8
 
-The lane routes with no violations. Setup at SS reads -12.8 ps on extracted parasitics, and hold misses by 18.0 ps at SS and 9.0 ps at FF, the last two left from the global route, where the flow no longer repairs. Its views in ``build/wla_lane/abstract`` replace those of ``lane_route_11``. The top has not yet been built on them. Sign-off follows in ``lane_signoff_03``.
+The lane routes with no violations. Setup at SS reads -12.8 ps on extracted parasitics, and hold misses by 18.0 ps at SS and 9.0 ps at FF, where the global route's repair had left -12.9 and -24.1 ps. The hold misses were not traced. Its views in ``build/wla_lane/abstract`` replace those of ``lane_route_11``. The top has not yet been built on them. Sign-off follows in ``lane_signoff_03``.
