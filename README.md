@@ -8,7 +8,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), and from `lane_route_12` to `lane_route_16` at global route. The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_40` (commit `0355405`, on the views of `lane_route_11`), and of the RTL before it from `wla_top_place_39` (`dfd72e0`) with its clock tree and global route `wla_top_cts_11` and `wla_top_grt_11`. The lane's placement figure comes from the placement of `lane_route_17` (RTL of `6495e9a`, flow of `dfd72e0`). Earlier runs are named where they are cited. The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), from `lane_route_12` to `lane_route_16` at global route, and from `lane_route_17`, the lane routed from synthesis on `dfd72e0` (RTL of `6495e9a`). The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_40` (commit `0355405`, on the views of `lane_route_11`), and of the RTL before it from `wla_top_place_39` (`dfd72e0`) with its clock tree and global route `wla_top_cts_11` and `wla_top_grt_11`. The lane's placement figure comes from the placement of `lane_route_17` (RTL of `6495e9a`, flow of `dfd72e0`). Earlier runs are named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -125,7 +125,7 @@ Open, with the next work:
 - The top's rtl check fails on 773 of 783 outputs and 13,060 registers, and is listed as a fault of the command. It reports the resets of the 44 registers with an asynchronous reset (both reset synchronizers, the TAP) as different, and then everything that these resets reach. Each of the 44 stores the inverted value in a DFFASRHQN cell with its reset on SETN (`flow/common/dff_map.v`), which the kit's Liberty and its Verilog model both define as a reset of the output QN to 0, as the RTL has it. The same inverted storage passes the lane's rtl check on the registers without an asynchronous reset. The final netlist matches its synthesized netlist (equiv) and passes every gate-level run, and the four-state checks on the synthesized netlists stand in.
 - Core clock skew across the hierarchy is 345.6 ps at SS on the final databases (`make checks`), against 100 ps: each lane's own tree spans 128.8 ps, the lanes' pins are clocked up to 68 ps apart on routed wires, and the top's registers span 325.7 ps.
 - The lane's final utilization is 57.06% against 53% (`make checks` on `lane_route_11`).
-- The lane: its flow changes meet setup (+9.6 ps) and hold against the mean at global route, with test-enable slews under 200 ps and port registers within 47.15 ps, but three register clock pins stay over 60 ps and crossbar-input setup against the mean is -23.9 ps (`lane_route_16`). Its detailed route (about 26 GB and three hours), sign-off and views for the top wait.
+- The lane: its flow changes meet setup (+9.6 ps) and hold against the mean at global route, with test-enable slews under 200 ps and port registers within 47.15 ps, but three register clock pins stay over 60 ps and crossbar-input setup against the mean is -23.9 ps (`lane_route_16`). Routed from synthesis with these changes, the lane has no violations after 7 rounds (3.5 hours, 25.6 GB) and reads -12.8 ps setup at SS and -18.0 ps and -9.0 ps hold at SS and FF on its extracted parasitics (`lane_route_17`). Its views are written; the top has not yet been built on them.
 - The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) places its buffers at their load groups and fails on long wires, and on `lane_route_11` it stops on one setup-repair buffer and 45 changed nets that the incremental global route takes a long way round (`lane_eco_03`). Its earlier route (`lane_eco_02`) read setup -726.4 ps at sign-off from buffers 45 to 125 um from their loads. The lane's own flow changes (`lane_route_12`) meet hold at SS at global route but leave -13.1 ps at FF, a test-enable slew of 363 ps and SRAM clock-pin slews up to 343 ps from their ICGx1 gates. A trial that split the enable groups at the SRAMs and sized the SRAM clock gates brought those slews to 249 and 89 ps, but setup fell to -77.8 ps and FF hold to -27.4 ps for causes not yet traced, and was not taken into the flow (`lane_route_13`). The lane's detailed route waits for these.
 - CI takes 30 to 39 minutes on 4 threads against the 20 aimed at (`ci_04`, `ci_05`). The function runs (bench, mutants and coverage of each level, the lane's with its own testbench) set the time.
 - The lane's mutant check passes with the lane's own testbench (28 of 30 and 19 of 20 in CI on `03adce2`, which failed only because the pending list still held the row for this check; the row is gone), but sign-off counts only the top's bench at a release, where the lane catches 22 of 30: the done tracker's target bits cannot be reached through the top's ports. Surviving mutants and the tests they need are listed in `doc/verification.rst`.
