@@ -70,3 +70,4 @@ wla_top_place_40,3_5 detailed placement from synthesis with the gather's enables
 wla_top_grt_12,5_1 global route by resistance (critical nets 10%) after wla_top_cts_11,-67.8,-8443,-13.6,0,,
 wla_top_cts_12,4_1 clock tree and repair on wla_top_place_40,-64.7,-546,-22.1,,,
 wla_top_grt_13,5_1 global route by resistance after wla_top_cts_12 (failed: overflow 13 after 20 rounds stopped the incremental route),,,,13,,
+wla_top_grt_14,5_1 global route by resistance after wla_top_cts_12 with 40 rounds (failed: overflow 16),,,,16,,

@@ -22,13 +22,12 @@ export HOLD_SLACK_MARGIN = 10
 
 # Global routing, with the clock on M4 and above
 # A round against overflow takes about two minutes here, so the router stops
-# after twenty and leaves what remains to detailed routing. The tenth of the
-# nets with the least slack get their layers by resistance, which puts the
-# long crossbar and flush wires on M6 and M7: on the same tree that took
-# setup from -335.1 to -67.8 ps, and the router from 16 to 59 minutes
-# (wla_top_grt_11, wla_top_grt_12).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose \
-  -resistance_aware -critical_nets_percentage 10
+# after twenty and leaves what remains to detailed routing. Layers chosen by
+# resistance for the least-slack tenth of the nets took one tree from -335.1
+# to -67.8 ps (wla_top_grt_12), but on the next placement left 13 and, with
+# forty rounds, 16 of overflow, which stops the flow's later incremental
+# route (wla_top_grt_13, wla_top_grt_14), so it is not used.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = flow/wla_top/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/route_report.tcl

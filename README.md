@@ -120,7 +120,7 @@ Closed:
 - Placement target at both levels: the top places at 0.0 ps at SS (`wla_top_place_40`; -1.7 ps with no repair margin in `wla_top_place_39`) and the lane at +103.5 ps. The legalizer had moved every buffer of no group out of the crossbar and tail-loop regions to their edges, and placement had sized no gate. New cells inside a region now join its group before each legalization, and the top's placement repairs setup on placement estimates (`wla_top_place_36` to `wla_top_place_38`). The flush gather's unit selects have four copies, the commit FIFO compares its room for every commit count, and the core reset synchronizer stands midway between the lanes' reset copies.
 
 Open, with the next work:
-- Top timing after placement: on the placement of `wla_top_place_39`, setup reads -257.4 ps after the tree and its repair and -335.1 ps on global routes with no overflow, and hold at FF is left 20.4 and 15.0 ps short (`wla_top_cts_11`, `wla_top_grt_11`). The worst paths ran from lane 3's `flr_valid` and from `flush_tready` into clock-gate enables of the flush gather; `946b513` and `244a3dc` take both off the gates. On the same tree, a global route that gives the least-slack tenth of the nets their layers by resistance reads -67.8 ps instead of -335.1 ps (`wla_top_grt_12`), and the flow now routes so. The egress gate still sees `flush_tready`. On the current RTL the tree reads -64.7 ps at SS (`wla_top_cts_12`), and hold at FF misses by 22 to 24 ps on the record ports (`rec*_tdata`, `rec*_tag`), whose nets run straight from the top's pins into the lanes and cannot be padded at the top: the tree is balanced to the lane's middle at SS, and at FF the lanes' port registers are clocked about 25 ps after the top's mean arrival. The current RTL has not been routed.
+- Top timing after placement: on the placement of `wla_top_place_39`, setup reads -257.4 ps after the tree and its repair and -335.1 ps on global routes with no overflow, and hold at FF is left 20.4 and 15.0 ps short (`wla_top_cts_11`, `wla_top_grt_11`). The worst paths ran from lane 3's `flr_valid` and from `flush_tready` into clock-gate enables of the flush gather; `946b513` and `244a3dc` take both off the gates. On the same tree, a global route that gives the least-slack tenth of the nets their layers by resistance reads -67.8 ps instead of -335.1 ps (`wla_top_grt_12`), but on the next placement it left 13 and 16 of overflow, which stops the flow's incremental route (`wla_top_grt_13`, `wla_top_grt_14`), so the flow does not use it yet. The egress gate still sees `flush_tready`. On the current RTL the tree reads -64.7 ps at SS (`wla_top_cts_12`), and hold at FF misses by 22 to 24 ps on the record ports (`rec*_tdata`, `rec*_tag`), whose nets run straight from the top's pins into the lanes and cannot be padded at the top: the tree is balanced to the lane's middle at SS, and at FF the lanes' port registers are clocked about 25 ps after the top's mean arrival. The current RTL has not been routed.
 - Top sign-off (`top_full_01`, RTL of `35a9b1e`): setup -555.8 ps and hold -98.0 ps at SS, 2,098 pins over the slew limit at SS, since the flow repairs nothing after the tree. The ECO stage repairs them on estimates (setup -243.9 ps, hold +11.4 and +10.0 ps, 30 slews), but its incremental global route of 6,736 removed wires did not end in 93 minutes on the detailed-routed database and was stopped (`wla_top_eco_02`).
 - The top's rtl check fails on 773 of 783 outputs and 13,060 registers, and is listed as a fault of the command. It reports the resets of the 44 registers with an asynchronous reset (both reset synchronizers, the TAP) as different, and then everything that these resets reach. Each of the 44 stores the inverted value in a DFFASRHQN cell with its reset on SETN (`flow/common/dff_map.v`), which the kit's Liberty and its Verilog model both define as a reset of the output QN to 0, as the RTL has it. The same inverted storage passes the lane's rtl check on the registers without an asynchronous reset. The final netlist matches its synthesized netlist (equiv) and passes every gate-level run, and the four-state checks on the synthesized netlists stand in.
 - Core clock skew across the hierarchy is 345.6 ps at SS on the final databases (`make checks`), against 100 ps: each lane's own tree spans 128.8 ps, the lanes' pins are clocked up to 68 ps apart on routed wires, and the top's registers span 325.7 ps.
