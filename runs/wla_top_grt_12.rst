@@ -35,4 +35,4 @@ The global route of ``wla_top_grt_11`` again, on the same database after ``wla_t
      - 16
      - 59
 
-The router now gives the tenth of the nets with the least slack their layers by resistance, and those move to M6 and M7. Setup improves by 267 ps on the same tree, with the late clock-gate enables of ``wla_top_cts_11`` still in the RTL, and the wirelength falls by 2.4%. The router's layer step runs on one thread and took 43 minutes of the 59. The setting is in ``flow/wla_top/backend.mk`` from ``wla_top_grt_13`` on. Not routed in detail, so whether detailed routing keeps the layers of the guides is not yet seen.
+The router now gives the tenth of the nets with the least slack their layers by resistance, and those move to M6 and M7. Setup improves by 267 ps on the same tree, with the late clock-gate enables of ``wla_top_cts_11`` still in the RTL, and the wirelength falls by 2.4%. The router's layer step runs on one thread and took 43 minutes of the 59. The setting went into ``flow/wla_top/backend.mk`` for ``wla_top_grt_13`` and was withdrawn after ``wla_top_grt_14``, whose placement it left with overflow. Not routed in detail, so whether detailed routing keeps the layers of the guides is not yet seen.
