@@ -65,6 +65,7 @@ module wla_lane #(
 
   logic         rst_n;
   logic         test_en;
+  logic         ingress_ready;
 
   logic         beat_offered;
   logic [127:0] beat_data;
@@ -103,6 +104,11 @@ module wla_lane #(
   // Chains are stitched in the flow
   assign scan_out = '0;
   assign test_en = scan_en || test_mode;
+
+  // Close the record port while the core is in reset
+  // The top clears rst_sync_n asynchronously with core_rst_n, while the
+  // ingress ready register is cleared only two edges later.
+  assign rec_tready = ingress_ready && rst_sync_n;
 
   // Register the reset once more
   always_ff @(posedge core_clk) begin
@@ -158,7 +164,7 @@ module wla_lane #(
     .beat_last        (beat_last),
     .beat_tag         (beat_tag),
     .beat_commit      (beat_commit),
-    .rec_tready       (rec_tready),
+    .rec_tready       (ingress_ready),
     .res_req_valid    (res_req_valid),
     .res_req_units    (res_req_units),
     .res_req_commit   (res_req_commit),

@@ -27,7 +27,7 @@ set_max_fanout 32 [current_design]
 # Find the port groups
 set record_inputs [get_ports -filter "direction == input" rec_*]
 set record_outputs [get_ports -filter "direction == output" rec_*]
-set band_inputs [get_ports -filter "direction == input" {res_* xbo_* xbi_* flr_* mbist_* scan_* test_mode rst_sync_n}]
+set band_inputs [get_ports -filter "direction == input" {res_* xbo_* xbi_* flr_* mbist_* scan_* test_mode}]
 set band_outputs [get_ports -filter "direction == output" {res_* xbo_* xbi_* flr_* mbist_* scan_*}]
 
 # Budget the ports against the mean clock arrival
@@ -50,6 +50,14 @@ set_input_delay {*}$outside -max $band_share $band_inputs
 set_input_delay {*}$outside -min 0 $band_inputs
 set_output_delay {*}$outside -max $band_share $band_outputs
 set_output_delay {*}$outside -min 0 $band_outputs
+
+# Reset input, from the top's reset copy under the lane's south pins
+# It also closes rec_tready through one gate, so its share and the record
+# port's 380 ps leave the lane about 250 ps to cross from its south pins to
+# its north pins.
+set reset_share [expr {0.3 * $period}]
+set_input_delay {*}$outside -max $reset_share [get_ports rst_sync_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_sync_n]
 
 # Crossbar inputs, on plain flops right at the lane's pins
 # Their path starts at a holding entry below the source lane and crosses up
