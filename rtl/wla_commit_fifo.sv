@@ -7,11 +7,12 @@ module wla_commit_fifo (
   input  logic [3:0]   commit_valid,
   input  logic [95:0]  commit_tag,
   input  logic [55:0]  commit_end,
+  input  logic [39:4]  watermark,
   input  logic [2:0]   pop_count,
   output logic [1:0]   head_bank,
   output logic [3:0]   bank_valid,
   output logic [95:0]  bank_tag,
-  output logic [55:0]  bank_end,
+  output logic [3:0]   bank_durable,
   input  logic         mbist_en,
   input  logic         mbist_ce,
   input  logic         mbist_we,
@@ -91,8 +92,10 @@ module wla_commit_fifo (
     end
   end
 
-  // An entry is a 24-bit tag and end LSN bits [17:4]. Waiting entries end
-  // at most 128 KB past the watermark, so these bits order them against it.
+  // An SRAM word holds the tag and end LSN bits [39:4], a head-buffer entry
+  // the tag and bits [17:4]. A durable tag can wait for rel_ready while the
+  // watermark moves on by any distance, so each entry is compared on its
+  // whole LSN as it leaves its SRAM and on the kept bits after that.
   logic [9:0]       read_entry;
   logic [10:0]      stored;
   logic [3:0]       buffer_count;
@@ -113,6 +116,35 @@ module wla_commit_fifo (
     end
 
     assign batch_data[sram] = term[0] | term[1] | term[2] | term[3];
+  end
+
+  // Restore the upper end bits from the watermark
+  // A new entry ends after the watermark and at most 128 KB past it, so its
+  // bits [39:18] are the watermark's, or one more where its kept bits have
+  // wrapped. They have wrapped exactly when bit 17 is set in the watermark
+  // and clear in the end.
+  logic [3:0]        lane_wrapped;
+  logic [39:18]      upper_next;
+  logic [3:0][39:18] batch_upper;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_wrapped
+    assign lane_wrapped[lane] = watermark[17] && !entry_end[lane*14 + 13];
+  end
+
+  assign upper_next = watermark[39:18] + 22'd1;
+
+  for (genvar sram = 0; sram < SRAMS; sram++) begin : g_upper
+    assign batch_upper[sram] = (entry_route[sram] & lane_wrapped) != '0 ? upper_next : watermark[39:18];
+  end
+
+  // Check that every new entry ends after the watermark and at most 128 KB past it
+  for (genvar sram = 0; sram < SRAMS; sram++) begin : g_window
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!entry_valid[sram] || 14'(batch_data[sram][13:0] - watermark[17:4] - 14'd1) < 14'd8192)
+        else $error("commit entry with end bits [17:4] %h lies outside 128 KB after the watermark's %h", batch_data[sram][13:0], watermark[17:4]);
+      end
+    end
   end
 
   // Bypass the SRAMs while they hold nothing and the buffer has room
@@ -249,7 +281,7 @@ module wla_commit_fifo (
       .ce(entry_first ? write_enable : read_enable[sram]),
       .we(entry_first),
       .addr(sram_row),
-      .wdata({26'd0, batch_data[sram]}),
+      .wdata({4'd0, batch_upper[sram], batch_data[sram]}),
       .rdata(read_data[sram]),
       .mbist_en(mbist_en),
       .mbist_ce(mbist_ce),
@@ -321,6 +353,7 @@ module wla_commit_fifo (
   for (genvar sram = 0; sram < SRAMS; sram++) begin : g_bank
     logic [1:0]         offset;
     logic               bank_full;
+    logic               head_load;
     logic [ENTRY_W-1:0] incoming;
     logic [ENTRY_W-1:0] head;
     logic [ENTRY_W-1:0] second;
@@ -330,13 +363,14 @@ module wla_commit_fifo (
     // This bank holds the entries at offsets offset and offset + 4 from the head.
     assign offset = 2'(sram) - head_bank;
     assign bank_full = buffer_count > 4'(offset) + 4'd4;
+    assign head_load = popped[sram] || (arrive[sram] && !bank_valid[sram]);
     assign incoming = bypass_copy[sram] ? batch_data[sram] : read_data[sram][ENTRY_W-1:0];
 
     // The head loads on a pop or into an empty bank, and the second slot
     // takes every arrival, which is don't-care when it lands in the head.
     wla_clock_gate u_head_gate (
       .clk       (clk),
-      .enable    (popped[sram] || (arrive[sram] && !bank_valid[sram])),
+      .enable    (head_load),
       .test_en   (test_en),
       .gated_clk (head_clock)
     );
@@ -356,9 +390,68 @@ module wla_commit_fifo (
       second <= incoming;
     end
 
+    // compare an entry from the SRAM on the whole LSN, a cycle after it lands
+    // The SRAM's access time leaves too little of the cycle for a 36-bit
+    // compare, so the entry's upper end bits are registered beside its slot
+    // and the compare's result is added to the slot's flag in the next cycle.
+    // A bypassed entry is never durable yet, since its record was granted
+    // two cycles before.
+    logic [39:18] late_upper;
+    logic         late_valid;
+    logic         late_second;
+    logic [17:4]  late_lower;
+    logic         late_durable;
+
+    always_ff @(posedge clk) begin
+      late_upper <= read_data[sram][59:38];
+      late_second <= !(head_load && !bank_full);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        late_valid <= 1'b0;
+      end else begin
+        late_valid <= arrive[sram] && !bypass_copy[sram];
+      end
+    end
+
+    assign late_lower = late_second ? second[13:0] : head[13:0];
+    assign late_durable = late_valid && wla_pkg::lsn_at_or_after({late_upper, late_lower, 4'd0}, {watermark, 4'd0});
+
+    // compare the waiting entries on the kept bits
+    // An entry that is not yet durable ends at most 128 KB past the
+    // watermark, and the watermark moves at most 128 KB in a cycle, so the
+    // first durable compare is exact and the flag then holds it. An entry
+    // that landed in the head and leaves in the next cycle takes no result.
+    logic [17:4] head_behind;
+    logic [17:4] second_behind;
+    logic        head_durable;
+    logic        second_durable;
+
+    assign head_behind = watermark[17:4] - head[13:0];
+    assign second_behind = watermark[17:4] - second[13:0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_durable <= 1'b0;
+        second_durable <= 1'b0;
+      end else begin
+        if (head_load) begin
+          head_durable <= bank_full && (second_durable || !second_behind[17] || (late_durable && late_second));
+        end else begin
+          head_durable <= head_durable || (bank_valid[sram] && !head_behind[17]) || (late_durable && !late_second);
+        end
+        if (arrive[sram]) begin
+          second_durable <= 1'b0;
+        end else begin
+          second_durable <= second_durable || !second_behind[17] || (late_durable && late_second);
+        end
+      end
+    end
+
     assign bank_valid[sram] = buffer_count > 4'(offset);
     assign bank_tag[sram*24 +: 24] = head[37:14];
-    assign bank_end[sram*14 +: 14] = head[13:0];
+    assign bank_durable[sram] = head_durable;
   end
 
   always_ff @(posedge clk) begin

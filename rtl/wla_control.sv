@@ -43,6 +43,7 @@ module wla_control (
   output logic [39:0]   flushed_lsn,
   output logic [39:0]   durable_lsn,
   output logic [3:0]    open_seg_id,
+  output logic          reserve_idle,
   // commit-FIFO MBIST
   input  logic          mbist_en,
   input  logic          mbist_ce,
@@ -71,7 +72,7 @@ module wla_control (
   logic [1:0]   head_bank;
   logic [3:0]   bank_valid;
   logic [95:0]  bank_tag;
-  logic [55:0]  bank_end;
+  logic [3:0]   bank_durable;
   logic [2:0]   pop_count;
   logic [2:0]   releases_seen;
 
@@ -107,7 +108,8 @@ module wla_control (
     .commit_tag(commit_tag),
     .released(releases_seen),
     .tail_lsn(tail_lsn),
-    .evt_grants(evt_grants)
+    .evt_grants(evt_grants),
+    .idle(reserve_idle)
   );
 
   wla_sealer u_sealer (
@@ -165,7 +167,7 @@ module wla_control (
     .durable_retired(durable_retired)
   );
 
-  // Copy the watermark for the release beside the commit FIFO
+  // Copy the watermark for the compares beside the commit FIFO
   // The scoreboard stands at the centre, about 450 um from the bank heads.
   // The copy loads in the same edge as the watermark, so that wire runs ahead
   // of a register. It skips the start LSN, which comes from the register file
@@ -191,7 +193,9 @@ module wla_control (
   end
 
   // Each commit ends where the next lane of its round starts, and the last
-  // granted lane ends at the tail.
+  // granted lane ends at the tail. The FIFO takes the watermark's upper bits
+  // straight from the scoreboard and its kept bits from the copy, which
+  // agree whenever an entry waits.
   wla_commit_fifo u_commit_fifo (
     .clk(core_clk),
     .rst_n(commit_rst_n),
@@ -200,11 +204,12 @@ module wla_control (
     .commit_valid(commit_valid),
     .commit_tag(commit_tag),
     .commit_end({tail_lsn[17:4], lane_gnt_lsn[137:124], lane_gnt_lsn[97:84], lane_gnt_lsn[57:44]}),
+    .watermark({durable_lsn[39:18], watermark}),
     .pop_count(pop_count),
     .head_bank(head_bank),
     .bank_valid(bank_valid),
     .bank_tag(bank_tag),
-    .bank_end(bank_end),
+    .bank_durable(bank_durable),
     .mbist_en(mbist_en),
     .mbist_ce(mbist_ce),
     .mbist_we(mbist_we),
@@ -221,10 +226,8 @@ module wla_control (
     .rst_n(rst_n),
     .test_en(test_en),
     .head_bank(head_bank),
-    .bank_valid(bank_valid),
     .bank_tag(bank_tag),
-    .bank_end(bank_end),
-    .watermark(watermark),
+    .bank_durable(bank_durable),
     .pop_count(pop_count),
     .group_valid(group_valid),
     .group_tag(group_tag),

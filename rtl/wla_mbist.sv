@@ -8,6 +8,8 @@ module wla_mbist (
   input  logic        enable,
   input  logic        command_start,
   input  logic        tap_start,
+  input  logic        reserve_idle,
+  input  logic        log_durable,
   output logic        start,
 
   // lane broadcast, one registered copy for each lane
@@ -42,6 +44,11 @@ module wla_mbist (
 
   // The last read reaches the fail flags of a lane within 8 cycles, so 16 leaves margin for the lane pipelines.
   localparam int DRAIN_CYCLES = 16;
+
+  // The last request that a lane can send after the enable falls is in the
+  // reservation's input register 5 cycles after the fall, and both idle
+  // flags show it 2 cycles later. The start waits 12 cycles, 5 more.
+  localparam int QUIET_CYCLES = 12;
 
   // March C- elements
   localparam logic [2:0] ELEMENT_UP_W0 = 3'd0;
@@ -78,9 +85,34 @@ module wla_mbist (
   logic [31:0]  lane_fail;
   logic [3:0]   control_fail;
   logic [35:0]  collected_fail;
+  logic [3:0]   quiet_count;
+  logic         quiet;
+  logic         reserve_idle_seen;
 
-  // Start only while the core is disabled
-  assign start = (command_start | tap_start) & !enable & !busy;
+  // Count the cycles since the core was disabled
+  // A core reset clears the lanes as well, so the count starts full.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      quiet_count <= 4'(QUIET_CYCLES);
+    end else if (enable) begin
+      quiet_count <= '0;
+    end else if (!quiet) begin
+      quiet_count <= quiet_count + 4'd1;
+    end
+  end
+
+  assign quiet = quiet_count == 4'(QUIET_CYCLES);
+
+  // Register the reservation's flag at this end of the strip
+  // It then lags the centre by two cycles, as STATUS.DURABLE does, so that
+  // both flags describe one cycle. A grant pops its queue in the edge that
+  // moves the tail, and flags of two different cycles could both miss it.
+  always_ff @(posedge core_clk) begin
+    reserve_idle_seen <= reserve_idle;
+  end
+
+  // Start only while the core is disabled and holds no record, segment or tag
+  assign start = (command_start | tap_start) & !enable & !busy & quiet & reserve_idle_seen & log_durable;
 
   // Decode the element
   assign two_operations = element != ELEMENT_UP_W0 && element != ELEMENT_UP_R0;

@@ -116,10 +116,16 @@ module wla_regfile (
   logic [3:0]  irq_enable;
   logic [39:4] start_lsn_upper;
   logic [31:0] read_value;
+  logic        aw_ready;
+  logic        w_ready;
+  logic        b_valid;
+  logic        ar_ready;
+  logic        r_valid;
+  logic        irq;
 
   // Accept one write and one read at a time
   // Each ready is a register loaded from the next state, so the port
-  // pins see flops only.
+  // pins see flops and their reset gates only.
   logic aw_take;
   logic w_take;
   logic ar_take;
@@ -128,29 +134,29 @@ module wla_regfile (
   logic b_valid_next;
   logic r_valid_next;
 
-  assign aw_take = csr_awvalid && csr_awready;
-  assign w_take = csr_wvalid && csr_wready;
-  assign ar_take = csr_arvalid && csr_arready;
+  assign aw_take = csr_awvalid && aw_ready;
+  assign w_take = csr_wvalid && w_ready;
+  assign ar_take = csr_arvalid && ar_ready;
   assign write_fire = aw_full & w_full;
   assign aw_full_next = aw_take || (aw_full && !write_fire);
   assign w_full_next = w_take || (w_full && !write_fire);
-  assign b_valid_next = write_fire || (csr_bvalid && !csr_bready);
-  assign r_valid_next = ar_full || (csr_rvalid && !csr_rready);
+  assign b_valid_next = write_fire || (b_valid && !csr_bready);
+  assign r_valid_next = ar_full || (r_valid && !csr_rready);
 
   // Hold write address and data
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
-      csr_awready <= 1'b0;
-      csr_wready <= 1'b0;
-      csr_arready <= 1'b0;
+      aw_ready <= 1'b0;
+      w_ready <= 1'b0;
+      ar_ready <= 1'b0;
     end else begin
       aw_full <= aw_full_next;
       w_full <= w_full_next;
-      csr_awready <= !aw_full_next && !b_valid_next;
-      csr_wready <= !w_full_next && !b_valid_next;
-      csr_arready <= !ar_take && !r_valid_next;
+      aw_ready <= !aw_full_next && !b_valid_next;
+      w_ready <= !w_full_next && !b_valid_next;
+      ar_ready <= !ar_take && !r_valid_next;
     end
   end
 
@@ -168,10 +174,10 @@ module wla_regfile (
   // Respond to the write
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
-      csr_bvalid <= 1'b0;
+      b_valid <= 1'b0;
       csr_bresp <= RESP_OKAY;
     end else begin
-      csr_bvalid <= b_valid_next;
+      b_valid <= b_valid_next;
       if (write_fire) begin
         csr_bresp <= mapped(aw_word) ? RESP_OKAY : RESP_SLVERR;
       end
@@ -287,10 +293,10 @@ module wla_regfile (
   // A write that completes on the same edge is seen by the next read only.
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
-      csr_rvalid <= 1'b0;
+      r_valid <= 1'b0;
       csr_rresp <= RESP_OKAY;
     end else begin
-      csr_rvalid <= r_valid_next;
+      r_valid <= r_valid_next;
       if (ar_full) begin
         csr_rresp <= mapped(ar_word) ? RESP_OKAY : RESP_SLVERR;
       end
@@ -308,10 +314,20 @@ module wla_regfile (
   // Raise the interrupt
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
-      csr_irq <= 1'b0;
+      irq <= 1'b0;
     end else begin
-      csr_irq <= |(error & irq_enable);
+      irq <= |(error & irq_enable);
     end
   end
+
+  // Close the port while the cfg domain is in reset
+  // rst_n is the synchronizer's output and falls with cfg_rst_n, while the
+  // registers behind these pins are cleared only on the next cfg_clk edge.
+  assign csr_awready = aw_ready && rst_n;
+  assign csr_wready = w_ready && rst_n;
+  assign csr_bvalid = b_valid && rst_n;
+  assign csr_arready = ar_ready && rst_n;
+  assign csr_rvalid = r_valid && rst_n;
+  assign csr_irq = irq && rst_n;
 
 endmodule

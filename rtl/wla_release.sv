@@ -4,36 +4,20 @@ module wla_release (
   input  logic        rst_n,
   input  logic        test_en,
   input  logic [1:0]  head_bank,
-  input  logic [3:0]  bank_valid,
   input  logic [95:0] bank_tag,
-  input  logic [55:0] bank_end,
-  input  logic [17:4] watermark,
+  input  logic [3:0]  bank_durable,
   output logic [2:0]  pop_count,
   output logic [3:0]  group_valid,
   output logic [95:0] group_tag,
   input  logic        group_credit
 );
 
-  logic [3:0] durable_seen;
-
-  // compare each bank head with the watermark
-  // Bits [17:4] give the serial order because a waiting entry ends at most
-  // 128 KB past the watermark.
-  logic [3:0] reached;
-
-  for (genvar bank = 0; bank < 4; bank++) begin : g_reached
-    logic [13:0] behind;
-
-    assign behind = watermark - bank_end[bank*14 +: 14];
-    assign reached[bank] = bank_valid[bank] && !behind[13];
-  end
-
-  // put the flags in age order
+  // put the bank heads' durable flags in age order
   logic [3:0] seen_slot;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      seen_slot[slot] = durable_seen[2'(head_bank + 2'(slot))];
+      seen_slot[slot] = bank_durable[2'(head_bank + 2'(slot))];
     end
   end
 
@@ -63,25 +47,6 @@ module wla_release (
     end
     if (!send_ok) begin
       pop_count = '0;
-    end
-  end
-
-  // Flags follow their bank heads. A flag set from this cycle's compare
-  // stays unless its head is popped, so the release decision never waits
-  // on a compare.
-  logic [3:0] popped;
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      popped[bank] = 3'(2'(2'(bank) - head_bank)) < pop_count;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      durable_seen <= '0;
-    end else begin
-      durable_seen <= (durable_seen | reached) & ~popped;
     end
   end
 
@@ -125,8 +90,9 @@ module wla_release (
   end
 
   // Send each group for one cycle and take the returned credits.
-  // Neither register needs a reset. The flags and the port stage are cleared
-  // in the same core reset, so both registers are low after its second edge.
+  // Neither register needs a reset. The port stage is cleared in the same
+  // core reset and the FIFO's durable flags one cycle later, so both
+  // registers are low after its third edge.
   always_ff @(posedge clk) begin
     group_valid <= ~(4'b1111 << pop_count);
     credit_return <= group_credit;

@@ -32,7 +32,9 @@ module wla_reserve
   input  logic [2:0]   released,
   // status
   output logic [39:0]  tail_lsn,
-  output logic [2:0]   evt_grants
+  output logic [2:0]   evt_grants,
+  // MBIST start
+  output logic         idle
 );
 
   localparam int LANES = 4;
@@ -73,6 +75,7 @@ module wla_reserve
   logic [3:0]       head_commit;
   logic [3:0][23:0] head_tag;
   logic [3:0]       granted;
+  logic [3:0]       queued;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_queue
     logic [10:0] head_entry;
@@ -88,7 +91,7 @@ module wla_reserve
       .push(req_valid[lane]),
       .push_data({req_commit[lane], req_units[lane*10 +: 10]}),
       .pop(granted[lane]),
-      .head_valid(),
+      .head_valid(queued[lane]),
       .head_data(head_entry)
     );
 
@@ -159,9 +162,6 @@ module wla_reserve
 
   // Hold grants for three cycles after the tail loads, so that the
   // oldest-undone pipeline has seen the new tail before the first grant.
-  // The enable comes from the core-side registers, which stand near the
-  // register file at the west end, so it is registered here first, in the
-  // lane flags below.
   logic [1:0] load_delay;
 
   always_ff @(posedge clk) begin
@@ -181,8 +181,10 @@ module wla_reserve
   assign claim_mask = claim_valid ? 4'b1111 << claim_lane : 4'b1111;
 
   // Follow each queue's occupancy once more here, so that the take starts
-  // from one register per lane that already holds the grant enable,
-  // instead of from the queue's count and its compare.
+  // from one register per lane instead of from the queue's count and its
+  // compare. CTRL.ENABLE is left out, so that every record whose descriptor
+  // a lane has taken is granted. The lanes stop taking descriptors on their
+  // own, and a taken record can finish its input only after its grant.
   logic [3:0] lane_ready;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_ready
@@ -197,7 +199,7 @@ module wla_reserve
         lane_ready[lane] <= 1'b0;
       end else begin
         occupancy <= occupancy + 3'(req_valid[lane]) - 3'(granted[lane]);
-        lane_ready[lane] <= occupied_next && enable && load_delay[1];
+        lane_ready[lane] <= occupied_next && load_delay[1];
       end
     end
   end
@@ -536,6 +538,17 @@ module wla_reserve
       fifo_count <= '0;
     end else begin
       fifo_count <= fifo_used - 11'(released);
+    end
+  end
+
+  // flag an empty reservation for MBIST
+  // The count holds a commit entry from its grant until the port stage has
+  // handed its tag out, so zero leaves no tag in the FIFO, band or port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= fifo_count == '0 && commit_valid == '0 && req_valid == '0 && queued == '0;
     end
   end
 

@@ -5,6 +5,7 @@ module wla_tap (
   input  logic        tap_tms,
   input  logic        tap_tdi,
   output logic        tap_tdo,
+  input  logic        test_en,
 
   // MBIST on core_clk
   input  logic        core_clk,
@@ -47,7 +48,15 @@ module wla_tap (
   logic        request_sync;
   logic        acknowledge;
   logic        acknowledge_sync;
-  logic        done_sync;
+  logic        status_request;
+  logic        status_request_sync;
+  logic        status_acknowledge;
+  logic        status_acknowledge_sync;
+  logic        status_load;
+  logic        status_take;
+  logic        status_held_clock;
+  logic [37:0] status_held;
+  logic [37:0] status_copy;
 
   // Follow the TAP state diagram
   always_comb begin
@@ -103,7 +112,7 @@ module wla_tap (
     end else if (state == CAPTURE_DR) begin
       case (instruction)
         IR_IDCODE: dr_shift <= {6'b0, IDCODE_VALUE};
-        IR_MBIST_STATUS: dr_shift <= {mbist_fail & {36{done_sync}}, mbist_pass & done_sync, done_sync};
+        IR_MBIST_STATUS: dr_shift <= status_copy;
         default: dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -164,13 +173,65 @@ module wla_tap (
     .q   (acknowledge_sync)
   );
 
-  // Qualify the status with the synchronized done
+  // Hold the MBIST result on core_clk
+  // The held copy loads only while the toggle handshake is idle, and the
+  // request toggles in the same edge, so it stands still whenever tck takes
+  // it. Neither core-side flop has a reset, so that a core reset alone never
+  // cuts a transfer short. Both follow the acknowledge, which the TAP reset
+  // makes known.
+  assign status_load = status_request == status_acknowledge_sync;
+
+  always_ff @(posedge core_clk) begin
+    status_request <= !status_acknowledge_sync;
+  end
+
+  wla_clock_gate u_status_held_gate (
+    .clk       (core_clk),
+    .enable    (status_load),
+    .test_en   (test_en),
+    .gated_clk (status_held_clock)
+  );
+
+  always_ff @(posedge status_held_clock) begin
+    status_held <= {mbist_fail, mbist_pass, mbist_done};
+  end
+
   wla_sync #(
     .WIDTH (1)
-  ) u_done_sync (
+  ) u_status_request_sync (
     .clk (tap_tck),
-    .d   (mbist_done),
-    .q   (done_sync)
+    .d   (status_request),
+    .q   (status_request_sync)
+  );
+
+  // Take the held result on tck
+  // Nothing is taken in Test-Logic-Reset. A TAP reset clears the acknowledge
+  // while the synchronized request may still be old, and the core may then
+  // load the held copy again.
+  assign status_take = status_request_sync != status_acknowledge && state != TEST_LOGIC_RESET;
+
+  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      status_acknowledge <= 1'b0;
+    end else if (status_take) begin
+      status_acknowledge <= status_request_sync;
+    end
+  end
+
+  // The copy takes an enable, not a clock gate, because the test clock's
+  // tree is built for the tck net alone.
+  always_ff @(posedge tap_tck) begin
+    if (status_take) begin
+      status_copy <= status_held;
+    end
+  end
+
+  wla_sync #(
+    .WIDTH (1)
+  ) u_status_acknowledge_sync (
+    .clk (core_clk),
+    .d   (status_acknowledge),
+    .q   (status_acknowledge_sync)
   );
 
 endmodule

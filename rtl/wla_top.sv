@@ -154,6 +154,10 @@ module wla_top (
   logic [95:0]   group_tag;
   logic          group_credit;
 
+  // port valids ahead of their reset gates
+  logic          flush_valid;
+  logic [3:0]    release_valid;
+
   // MBIST
   logic [3:0]    lane_mbist_en;
   logic [3:0]    lane_mbist_ce;
@@ -181,6 +185,7 @@ module wla_top (
   logic          mbist_pass;
   logic [35:0]   mbist_fail;
   logic          mbist_failed;
+  logic          reserve_idle;
 
   // registers
   logic          cfg_phase;
@@ -231,13 +236,14 @@ module wla_top (
   // Distribute the core reset
   // Each lane and each top unit takes the synchronized reset through a
   // register of its own, placed beside it, so that no single register
-  // drives the whole strip.
+  // drives the whole strip. The lane copies are also cleared by the reset
+  // pin itself, because each lane closes its record port with its copy.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
-    wla_copy u_copy (
-      .clk   (core_clk),
-      .rst_n (1'b1),
-      .d     (core_reset_n),
-      .q     (lane_reset_n[lane])
+    wla_reset_copy u_copy (
+      .clk      (core_clk),
+      .rst_in_n (core_rst_n),
+      .d        (core_reset_n),
+      .q        (lane_reset_n[lane])
     );
   end
 
@@ -554,6 +560,7 @@ module wla_top (
     .flushed_lsn     (flushed_lsn),
     .durable_lsn     (durable_lsn),
     .open_seg_id     (open_seg_id),
+    .reserve_idle    (reserve_idle),
     .mbist_en        (control_mbist_en),
     .mbist_ce        (control_mbist_ce),
     .mbist_we        (control_mbist_we),
@@ -575,7 +582,7 @@ module wla_top (
     .group_valid  (group_valid),
     .group_tag    (group_tag),
     .group_credit (group_credit),
-    .rel_valid    (rel_valid),
+    .rel_valid    (release_valid),
     .rel_tag      (rel_tag),
     .rel_ready    (rel_ready),
     .evt_releases (evt_releases)
@@ -614,7 +621,7 @@ module wla_top (
     .flushed_valid   (flushed_valid),
     .flushed_id      (flushed_id),
     .flushed_end     (flushed_end),
-    .flush_tvalid    (flush_tvalid),
+    .flush_tvalid    (flush_valid),
     .flush_tready    (flush_tready),
     .flush_tdata     (flush_tdata),
     .flush_tkeep     (flush_tkeep),
@@ -623,6 +630,12 @@ module wla_top (
     .flush_start_lsn (flush_start_lsn),
     .flush_length    (flush_length)
   );
+
+  // Close the core's output ports while the core is in reset
+  // core_reset_n falls with core_rst_n, while the valid registers behind
+  // these pins are cleared only on the second core_clk edge after it.
+  assign flush_tvalid = flush_valid && core_reset_n;
+  assign rel_valid = release_valid & {4{core_reset_n}};
 
   // AXI4-Lite registers on cfg_clk
   wla_regfile u_regfile (
@@ -713,6 +726,7 @@ module wla_top (
     .tap_tms     (tap_tms),
     .tap_tdi     (tap_tdi),
     .tap_tdo     (tap_tdo),
+    .test_en     (test_en),
     .core_clk    (core_clk),
     .mbist_start (mbist_tap_start),
     .mbist_done  (mbist_done),
@@ -728,6 +742,8 @@ module wla_top (
     .enable              (enable),
     .command_start       (mbist_cmd),
     .tap_start           (mbist_tap_start),
+    .reserve_idle        (reserve_idle),
+    .log_durable         (status[6]),
     .start               (mbist_start),
     .lane_mbist_en       (lane_mbist_en),
     .lane_mbist_ce       (lane_mbist_ce),

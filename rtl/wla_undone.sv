@@ -37,8 +37,8 @@ module wla_undone (
   end
 
   // Only the start LSN bits [16:4] are kept. An undone record is not yet
-  // durable and starts below the tail, so it lies less than 128 KB below
-  // the tail and its distance from the tail fits.
+  // durable and starts below the tail, so it starts 32 bytes to 128 KB
+  // below the tail.
   // Each lane keeps its starts in a ring of sixteen entries. The write and
   // read positions are one-hot, so an entry's clock enable and the head
   // select take one gate each.
@@ -100,20 +100,23 @@ module wla_undone (
   end
 
   // measure each head from the tail
-  logic [3:0][12:0] distance;
+  // A head exactly 128 KB below the tail has the tail's kept bits, which
+  // the top distance bit marks. This happens when every segment ID is in
+  // use and the oldest segment starts with an undone record.
+  logic [3:0][13:0] distance;
   logic [39:4]      tail_first;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      distance[lane] <= head_valid[lane] ? tail_seen[16:4] - head_units[lane] : '0;
+      distance[lane] <= head_valid[lane] ? {head_units[lane] == tail_seen[16:4], tail_seen[16:4] - head_units[lane]} : '0;
     end
     tail_first <= tail_seen;
   end
 
   // keep the largest distance
-  logic [12:0] farthest_low;
-  logic [12:0] farthest_high;
-  logic [12:0] farthest;
+  logic [13:0] farthest_low;
+  logic [13:0] farthest_high;
+  logic [13:0] farthest;
   logic [39:4] tail_second;
 
   assign farthest_low = distance[0] > distance[1] ? distance[0] : distance[1];

@@ -76,14 +76,15 @@ reason = "each top chain passes from core_clk to cfg_clk flops through a lockup 
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.done", "u_tap.acknowledge", "u_tap.request"]
-reason = "MBIST done into tap_tck, and the TAP's MBIST request and acknowledge handshake with core_clk, each through a two-flop synchronizer"
+from = ["u_tap.acknowledge", "u_tap.request", "u_tap.status_acknowledge", "u_tap.status_request"]
+reason = "the TAP's MBIST start request and acknowledge, and the two toggles of the MBIST result handshake, each cross between tap_tck and core_clk through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.meta", "u_core_reset_sync.rst_out_n"]
-reason = "asserted asynchronously, released through the core_clk reset synchronizer"
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.rst_out_n",
+      "g_lane_reset[0].u_copy.q", "g_lane_reset[1].u_copy.q", "g_lane_reset[2].u_copy.q", "g_lane_reset[3].u_copy.q"]
+reason = "asserted asynchronously into the core_clk reset synchronizer and the four lane reset copies, and released through the synchronizer, whose output each copy takes one edge later"
 
 [[crossing]]
 scheme = "reset"
@@ -98,9 +99,9 @@ reason = "the TAP resets its own flops asynchronously, as IEEE 1149.1 allows; it
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.fail", "u_mbist.pass"]
-to = ["u_tap.dr_shift"]
-reason = "MBIST results are held once done is set, and the TAP captures them only through the synchronized done"
+from = ["u_tap.status_held"]
+to = ["u_tap.status_copy"]
+reason = "the held MBIST result loads on core_clk only while the result handshake is idle and then toggles the request, and the tap_tck copy loads it only on the synchronized toggle, so the held bits stand still whenever they are taken"
 
 # Scan ports in the functional-period modes, 40% of the core period outside
 [[timing.port]]
