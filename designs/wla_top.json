@@ -24,6 +24,7 @@
     "rtl/wla_release.sv",
     "rtl/wla_release_port.sv",
     "rtl/wla_reserve.sv",
+    "rtl/wla_reset_copy.sv",
     "rtl/wla_reset_sync.sv",
     "rtl/wla_scoreboard.sv",
     "rtl/wla_sealer.sv",
@@ -85,14 +86,14 @@
     "plusargs": [
       "+test=virus_workload",
       "+test=odd32",
-      "+test=ack_release",
+      "+test=ack_release,ack_errors",
       "+test=lsn_wrap",
       "+test=timer_long",
-      "+test=ack_errors",
-      "+test=backpressure",
-      "+test=registers",
+      "+test=backpressure,release_far",
+      "+test=registers,enable_stop",
       "+test=mbist",
-      "+test=resets",
+      "+test=mbist_live,tap_status",
+      "+test=resets,reset_ports",
       "+test=starve",
       "+test=random_mix"
     ]

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks what :doc:`interface` specifies. Each of its twelve runs is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. The lane is tested where it stands, as ``dut.u_lane0`` to ``dut.u_lane3``. The SRAMs are simulated with the project's own models in ``tb/models/``.
+The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks what :doc:`interface` specifies. Each of its seventeen runs is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. The lane is tested where it stands, as ``dut.u_lane0`` to ``dut.u_lane3``. The SRAMs are simulated with the project's own models in ``tb/models/``.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,16 @@ The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks
      - Lanes 0 to 2 stream 32-byte records, lane 3 an 8 KB one, with the buffer kept full.
    * - ``random_mix``
      - A random mix of all of the above traffic.
+   * - ``reset_ports``
+     - A core reset alone and a cfg reset alone, each falling between two clock edges in mid-traffic and with the AXI4-Lite bus idle. Every ready and valid of the reset's domain and ``csr_irq`` are low from the fall and in every cycle of the reset, and an access in the first cycle after each reset ends.
+   * - ``enable_stop``
+     - 1,000-byte records back to back with ``CTRL`` = 0 written mid-record, the descriptor taken at each cycle offset around the write. The record in progress finishes its input, is granted and logged, and the lane stops at its boundary.
+   * - ``mbist_live``
+     - ``COMMAND.MBIST`` with ``CTRL.ENABLE`` at 0 while segments wait for acknowledgment and tags wait in the FIFO, also from a start LSN of 2^17 or above and with sealed segments waiting on ``flush_tready``. Every record is flushed with its data and every tag released once in order, and MBIST runs and passes once the block has drained.
+   * - ``release_far``
+     - 40 commit records, each followed by an 8 KB record, acknowledged while ``rel_ready`` is low, then released; and a commit FIFO filled to 1,024 tags, after which the block goes on.
+   * - ``tap_status``
+     - ``MBIST_STATUS`` captured over the TAP while a run starts at each offset around the Capture-DR edge and while a core reset clears the result. Each capture reads the old result or done 0.
 
 Lane testbench
 --------------

@@ -47,6 +47,7 @@ module wla_tb;
     logic [15:0] keep[];
     int first_delay;
     int beat_gap;
+    int unsigned offer_cycle;
     int unsigned accept_cycle;
     int unsigned done_cycle;
 
@@ -238,6 +239,7 @@ module wla_tb;
   string test_name;
   int errors;
   int unsigned cycle;
+  int unsigned test_start_cycle;
   int unsigned watchdog_cycles;
   bit checking;
 
@@ -256,6 +258,8 @@ module wla_tb;
   int lane_gap_pct;
   int unsigned lane_sequence [4];
   int unsigned lane_last_accept [4];
+  int unsigned accepted_records;
+  longint unsigned accepted_bytes;
 
   // Expected log contents
   wla_record expect_q [4][$];
@@ -327,6 +331,8 @@ module wla_tb;
   bit tready_check_off;
   int core_reset_cycles;
   int cfg_reset_cycles;
+  int core_reset_grace;
+  int cfg_reset_grace;
   bit csr_abort;
   bit tap_abort;
   bit csr_aw_taken;
@@ -337,6 +343,8 @@ module wla_tb;
   logic [1:0] csr_b_resp;
   logic [1:0] csr_r_resp;
   logic [31:0] csr_r_data;
+  int unsigned csr_w_cycle;
+  realtime csr_w_time;
 
   // CRC32C
   logic [31:0] crc_table [256];
@@ -415,6 +423,7 @@ module wla_tb;
     end
     r.first_delay = 0;
     r.beat_gap = 0;
+    r.offer_cycle = 0;
     return r;
   endfunction
 
@@ -449,6 +458,8 @@ module wla_tb;
     parse_state = 0;
     seg_open = 0;
     wrapped = 0;
+    accepted_records = 0;
+    accepted_bytes = 0;
   endfunction
 
   // Forget every core-side expectation
@@ -648,6 +659,8 @@ module wla_tb;
       if (beat_index[i] < 0) begin
         r.accept_cycle = cycle;
         lane_last_accept[i] = cycle;
+        accepted_records++;
+        accepted_bytes += longint'(r.total_bytes());
         expect_q[i].push_back(r);
         if (window_open) window_grants++;
         if (r.cut()) begin
@@ -683,6 +696,8 @@ module wla_tb;
       r = current[i];
       if (wait_count[i] > 0) begin
         wait_count[i]--;
+      end else if (beat_index[i] < 0 && cycle + 1 < r.offer_cycle) begin
+        wait_count[i] = 0;
       end else if (lane_gap_pct > 0 && !rec_tvalid[i] && $urandom_range(99, 0) < lane_gap_pct) begin
         wait_count[i] = 0;
       end else if (beat_index[i] < 0) begin
@@ -749,22 +764,30 @@ module wla_tb;
   // Core-side monitors and drivers
   always @(posedge core_clk) begin
     cycle++;
-    if (cycle > watchdog_cycles) begin
+    if (cycle - test_start_cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: %0d cycles", watchdog_cycles));
       $display("BENCH FAIL: watchdog");
       $finish;
+    end
+
+    // Note the core cycle of each write data handshake
+    // cfg_clk is already high here on a cfg_clk edge, because both clocks
+    // change in one step of the clock process.
+    if (cfg_clk && csr_wvalid && csr_wready) begin
+      csr_w_cycle = cycle;
+      csr_w_time = $realtime;
     end
 
     if (!core_rst_n) begin
       core_reset_cycles++;
       scoreboard_clear();
       core_enable_expected = 0;
-      if (checking && core_reset_cycles > 4) begin
+      if (checking && core_reset_cycles > core_reset_grace) begin
         for (int i = 0; i < 4; i++) begin
-          if (rec_tready[i]) fail($sformatf("rec%0d_tready high during core reset", i));
+          if (rec_tready[i]) fail($sformatf("rec%0d_tready 1 on core_clk edge %0d of a core reset, expected 0", i, core_reset_cycles));
         end
-        if (flush_tvalid) fail("flush_tvalid high during core reset");
-        if (rel_valid != '0) fail("rel_valid high during core reset");
+        if (flush_tvalid) fail($sformatf("flush_tvalid 1 on core_clk edge %0d of a core reset, expected 0", core_reset_cycles));
+        if (rel_valid != '0) fail($sformatf("rel_valid %h on core_clk edge %0d of a core reset, expected 0", rel_valid, core_reset_cycles));
       end
       for (int i = 0; i < 4; i++) begin
         rec_tvalid[i] <= 1'b0;
@@ -846,9 +869,10 @@ module wla_tb;
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       cfg_reset_cycles++;
-      if (checking && cfg_reset_cycles > 3) begin
-        if (csr_awready || csr_wready || csr_arready) fail("register port ready during cfg reset");
-        if (csr_irq) fail("csr_irq high during cfg reset");
+      if (checking && cfg_reset_cycles > cfg_reset_grace) begin
+        if (csr_awready || csr_wready || csr_arready) fail($sformatf("awready %b, wready %b, arready %b on cfg_clk edge %0d of a cfg reset, expected 0", csr_awready, csr_wready, csr_arready, cfg_reset_cycles));
+        if (csr_bvalid || csr_rvalid) fail($sformatf("bvalid %b, rvalid %b on cfg_clk edge %0d of a cfg reset, expected 0", csr_bvalid, csr_rvalid, cfg_reset_cycles));
+        if (csr_irq) fail($sformatf("csr_irq 1 on cfg_clk edge %0d of a cfg reset, expected 0", cfg_reset_cycles));
       end
     end else begin
       cfg_reset_cycles = 0;
@@ -2201,6 +2225,529 @@ module wla_tb;
     drain_and_check();
   endtask
 
+  // Write CTRL.ENABLE = 1 with its handshake in the first cfg_clk cycle
+  // Record input is held to be closed up to the handshake. The write may be
+  // taken or lost while the core leaves its reset, so a lost one is repeated.
+  task automatic enable_after_reset();
+    logic [1:0] resp;
+    logic [31:0] value;
+    scoreboard_start(start_lsn_reg);
+    fork
+      csr_write(REG_CTRL, 32'h1, resp);
+      begin
+        do @(posedge cfg_clk); while (!csr_w_taken);
+        core_enable_expected = 1;
+      end
+    join
+    if (resp != RESP_OKAY) fail($sformatf("CTRL write in the first cycle after a reset returned %b, expected OKAY", resp));
+    reg_read(REG_CTRL, value);
+    if (value[0]) begin
+      phase("CTRL.ENABLE written in the first cfg_clk cycle after the reset was taken");
+    end else begin
+      phase("CTRL.ENABLE written in the first cfg_clk cycle after the reset was lost, written again");
+      reg_write(REG_CTRL, 32'h1);
+    end
+  endtask
+
+  // Read ID and write IRQ_ENABLE with both valid on the first cfg_clk edge
+  task automatic access_after_cfg_reset(input logic [31:0] irq_enable);
+    logic [31:0] id_value;
+    logic [31:0] value;
+    logic [1:0] read_resp;
+    logic [1:0] write_resp;
+    fork
+      csr_read(REG_ID, id_value, read_resp);
+      csr_write(REG_IRQ_ENABLE, irq_enable, write_resp);
+    join
+    if (read_resp != RESP_OKAY || id_value != 32'h5741_0001) fail($sformatf("ID read in the first cycle after a cfg reset gave %b %h, expected OKAY 57410001", read_resp, id_value));
+    if (write_resp != RESP_OKAY) fail($sformatf("IRQ_ENABLE write in the first cycle after a cfg reset returned %b, expected OKAY", write_resp));
+    reg_expect(REG_IRQ_ENABLE, irq_enable);
+    core_cycles(6);
+    reg_read(REG_ERROR, value);
+    if (csr_irq != ((value[3:0] & irq_enable[3:0]) != '0)) fail($sformatf("csr_irq %b with ERROR %h and IRQ_ENABLE %h", csr_irq, value, irq_enable));
+  endtask
+
+  // Port readies and valids from the first edge of each reset alone
+  task automatic test_reset_ports();
+    real core_points [3];
+    real cfg_points [3];
+    logic [3:0] ready_seen;
+    logic [1:0] resp;
+    int waited;
+    core_points = '{0.1, 0.47, 0.85};
+    cfg_points = '{0.1, 1.0, 1.8};
+    bring_up(40'h00_0000_0000, 16'h0100, 4'h1);
+    core_reset_grace = 0;
+    cfg_reset_grace = 0;
+    ack_auto = 1;
+    ack_delay_min = 0;
+    ack_delay_max = 40;
+    lane_max_len = 512;
+
+    // Core reset alone in mid-traffic with releases held
+    for (int point = 0; point < 3; point++) begin
+      phase($sformatf("core reset falling %0.2f ns after a core_clk edge in mid-traffic", core_points[point]));
+      set_traffic(1, 0, 100);
+      flush_ready_mode = 1;
+      flush_ready_pct = 80;
+      rel_ready_mode = 3;
+      waited = 0;
+      do begin
+        core_cycles(1);
+        waited++;
+        ready_seen = {rec_tready[3], rec_tready[2], rec_tready[1], rec_tready[0]};
+      end while (!(flush_tvalid && rel_valid != '0 && $countones(ready_seen) >= 2) && waited < 4000);
+      if (!(flush_tvalid && rel_valid != '0 && ready_seen != '0)) fail("no record, flush and release transfer offered before the core reset");
+      phase($sformatf("offered at the fall: rec_tready %b, flush_tvalid %b, rel_valid %b", ready_seen, flush_tvalid, rel_valid));
+      rel_ready_low_in_reset = 1;
+      #(core_points[point]);
+      core_rst_n = 1'b0;
+      repeat (16) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      rel_ready_low_in_reset = 0;
+      rel_ready_mode = 0;
+      flush_ready_mode = 0;
+      enable_after_reset();
+      core_cycles(400);
+    end
+
+    // cfg reset alone with the bus idle and csr_irq high
+    set_traffic(0, 0, 0);
+    drain_and_check();
+    for (int point = 0; point < 3; point++) begin
+      phase($sformatf("cfg reset falling %0.2f ns after a cfg_clk edge with the bus idle", cfg_points[point]));
+      forced_ack_q.push_back(9);
+      core_cycles(10);
+      if (!csr_irq) fail("csr_irq low before the cfg reset with ERROR.ACK set and enabled");
+      @(posedge cfg_clk);
+      if (!(csr_awready && csr_wready && csr_arready)) fail($sformatf("bus not idle before the cfg reset: awready %b, wready %b, arready %b", csr_awready, csr_wready, csr_arready));
+      #(cfg_points[point]);
+      cfg_rst_n = 1'b0;
+      start_lsn_reg = '0;
+      repeat (8) @(posedge cfg_clk);
+      @(negedge core_clk);
+      cfg_rst_n = 1'b1;
+      access_after_cfg_reset(32'h1);
+    end
+
+    // cfg reset alone with a write in progress and core traffic
+    phase("cfg reset with a write address taken and its data held back, in mid-traffic");
+    set_traffic(1, 0, 50);
+    forced_ack_q.push_back(12);
+    core_cycles(300);
+    fork
+      csr_write(REG_SEAL_TIMER, 32'h0000_0123, resp, 4'hF, 1);
+      begin
+        do @(posedge cfg_clk); while (!csr_aw_taken);
+        #(0.3);
+        cfg_rst_n = 1'b0;
+        start_lsn_reg = '0;
+        repeat (8) @(posedge cfg_clk);
+        @(negedge core_clk);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    csr_abort = 0;
+    access_after_cfg_reset(32'h1);
+    reg_expect(REG_SEAL_TIMER, 32'h0000_0400);
+    core_cycles(300);
+
+    // cfg reset alone with a read response held by rready low
+    phase("cfg reset with a SEAL_TIMER read response held, in mid-traffic");
+    @(posedge cfg_clk);
+    csr_rready <= 1'b0;
+    csr_arvalid <= 1'b1;
+    csr_araddr <= REG_SEAL_TIMER;
+    do @(posedge cfg_clk); while (!csr_ar_taken);
+    csr_arvalid <= 1'b0;
+    do @(posedge cfg_clk); while (!csr_rvalid);
+    #(0.3);
+    cfg_rst_n = 1'b0;
+    start_lsn_reg = '0;
+    repeat (8) @(posedge cfg_clk);
+    @(negedge core_clk);
+    cfg_rst_n = 1'b1;
+    csr_rready <= 1'b1;
+    access_after_cfg_reset(32'h1);
+    core_cycles(300);
+
+    // Clear the error flags before the final comparison
+    set_traffic(0, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      wait_lane_idle(i);
+    end
+    core_cycles(200);
+    reg_write(REG_ERROR, 32'hF);
+    error_ack = 0;
+    drain_and_check();
+  endtask
+
+  // CTRL.ENABLE = 0 written while 1,000-byte records stream
+  // A timed pair on one lane offers the second descriptor from 2 cycles
+  // before the write's handshake to 4 after it, and on the first edge after
+  // the last one that may still take it.
+  task automatic test_enable_stop();
+    localparam int RECORD_LENGTH = 1000;
+    localparam int STOP_CYCLES = 6;
+    wla_record stream [3];
+    wla_record other;
+    logic [39:0] tail;
+    logic [39:0] expected_tail;
+    int unsigned planned;
+    int unsigned handshake;
+    int lane;
+    int guard;
+    string outcome;
+    bring_up(40'h00_0000_0100, 16'h0000, 4'h0);
+    ack_auto = 1;
+    ack_delay_min = 0;
+    ack_delay_max = 20;
+    lane_commit_pct = 50;
+    for (int offset = -2; offset <= STOP_CYCLES + 1; offset++) begin
+      if (offset > 4 && offset <= STOP_CYCLES) continue;
+      lane = (offset + 4) % 4;
+      for (int i = 0; i < 4; i++) begin
+        wait_lane_idle(i);
+      end
+      core_cycles(40);
+
+      // Plan the handshake 41 cfg_clk cycles ahead
+      // The record before the timed one starts 6 cycles early to absorb its
+      // own grant stalls. The other lanes send at half rate.
+      @(posedge cfg_clk);
+      @(negedge core_clk);
+      planned = cycle + 82;
+      for (int k = 0; k < 3; k++) begin
+        stream[k] = make_record(lane, RECORD_LENGTH, k == 1, 0);
+        send_q[lane].push_back(stream[k]);
+      end
+      stream[0].offer_cycle = planned + offset - 70;
+      stream[1].offer_cycle = planned + offset;
+      for (int i = 0; i < 4; i++) begin
+        for (int k = 0; k < 2 && i != lane; k++) begin
+          other = make_record(i, RECORD_LENGTH, k == 0, 0);
+          other.beat_gap = 1;
+          other.offer_cycle = planned - 120 + 16 * i;
+          send_q[i].push_back(other);
+        end
+      end
+      phase($sformatf("lane %0d: CTRL = 0 with a descriptor offered %0d cycles after the write's handshake", lane, offset));
+      repeat (40) @(posedge cfg_clk);
+      @(negedge core_clk);
+      core_enable_expected = 0;
+      tready_check_off = 1;
+      reg_write(REG_CTRL, 32'h0);
+      handshake = csr_w_cycle;
+      if (handshake != planned) fail($sformatf("CTRL write handshake in cycle %0d, planned for %0d", handshake, planned));
+
+      // Let the records in progress finish their input
+      while (int'(cycle - handshake) < offset + 160) core_cycles(1);
+      if (stream[1].accept_cycle != 0) outcome = $sformatf("taken %0d cycles after the handshake and %0d after the last beat before it", int'(stream[1].accept_cycle - handshake), int'(stream[1].accept_cycle - stream[0].done_cycle));
+      else outcome = "not taken";
+      phase($sformatf("timed descriptor %s", outcome));
+      for (int i = 0; i < 4; i++) begin
+        if (current[i] != null && beat_index[i] >= 0) fail($sformatf("lane %0d holds record %h after %0d of its %0d beats, %0d cycles after CTRL = 0, expected the whole record", i, current[i].tag, beat_index[i] + 1, current[i].sent_beats + 1, cycle - handshake));
+        if (int'(lane_last_accept[i] - handshake) > STOP_CYCLES) fail($sformatf("lane %0d took a descriptor %0d cycles after CTRL = 0, expected none after %0d", i, lane_last_accept[i] - handshake, STOP_CYCLES));
+      end
+      tready_check_off = 0;
+      core_cycles(20);
+
+      // Every accepted record granted with ENABLE 0
+      reg_read_lsn(REG_TAIL_LSN_LO, tail);
+      expected_tail = start_lsn_reg + 40'(accepted_bytes);
+      if (tail != expected_tail) fail($sformatf("TAIL_LSN %h with ENABLE 0, expected %h after %0d accepted records", tail, expected_tail, accepted_records));
+      reg_expect(REG_RECORD_COUNT, accepted_records);
+
+      // Seal and flush with ENABLE 0
+      reg_write(REG_COMMAND, CMD_SEAL);
+      guard = 0;
+      while ((expect_q[0].size() + expect_q[1].size() + expect_q[2].size() + expect_q[3].size() > 0 || seg_open) && guard < 2000) begin
+        core_cycles(1);
+        guard++;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (expect_q[i].size() > 0) fail($sformatf("lane %0d: %0d accepted records missing from the log flushed with ENABLE 0", i, expect_q[i].size()));
+      end
+      reg_expect(REG_STATUS, 32'h20, 32'h21);
+
+      // Enable again
+      core_enable_expected = 1;
+      reg_write(REG_CTRL, 32'h1);
+    end
+    set_traffic(0, 0, 0);
+    drain_and_check();
+  endtask
+
+  // Write CTRL.ENABLE = 0 with no record in progress
+  // The lanes see the write a few cycles after its handshake, so the closed
+  // record input is checked from 16 cycles on.
+  task automatic disable_core();
+    core_enable_expected = 0;
+    tready_check_off = 1;
+    reg_write(REG_CTRL, 32'h0);
+    core_cycles(16);
+    tready_check_off = 0;
+  endtask
+
+  // Short commit records spread over the four lanes
+  task automatic send_short_commits(input int count);
+    for (int k = 0; k < count; k++) begin
+      send_q[k % 4].push_back(make_record(k % 4, 16 * $urandom_range(2, 0), 1'b1, 0));
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_lane_idle(i);
+    end
+  endtask
+
+  // Request MBIST and report whether it ran
+  task automatic mbist_request(input bit by_tap, output bit started);
+    logic [3:0] captured;
+    int busy;
+    if (by_tap) tap_shift_ir(4'h8, captured);
+    else reg_write(REG_COMMAND, CMD_MBIST);
+    mbist_wait(busy, started);
+    if (started) phase($sformatf("MBIST ran for about %0d cycles", busy));
+    else phase("MBIST did not start");
+  endtask
+
+  // MBIST requested while the block holds records, segments or tags
+  task automatic mbist_live_case(input string title, input logic [39:0] start_lsn, input bit by_tap, input bit hold_flush, input bit in_traffic);
+    bit started;
+    int guard;
+    int commits;
+    bring_up(start_lsn, 16'h0000, 4'h0);
+    phase(title);
+    if (by_tap) tap_to_reset();
+    if (in_traffic) begin
+      ack_auto = 1;
+      ack_delay_min = 0;
+      ack_delay_max = 100;
+      lane_max_len = 512;
+      set_traffic(1, 0, 60);
+      core_cycles(800);
+      tready_check_off = 1;
+      core_enable_expected = 0;
+      reg_write(REG_CTRL, 32'h0);
+      set_traffic(0, 0, 60);
+      mbist_request(by_tap, started);
+      core_enable_expected = 1;
+      reg_write(REG_CTRL, 32'h1);
+      for (int i = 0; i < 4; i++) begin
+        wait_lane_idle(i);
+      end
+      tready_check_off = 0;
+    end else begin
+      ack_auto = 0;
+      if (hold_flush) flush_ready_mode = 3;
+      send_short_commits(700);
+      core_cycles(40);
+      reg_write(REG_COMMAND, CMD_SEAL);
+      guard = 0;
+      while ((expect_q[0].size() + expect_q[1].size() + expect_q[2].size() + expect_q[3].size() > 0 || seg_open) && !hold_flush && guard < 3000) begin
+        core_cycles(1);
+        guard++;
+      end
+      core_cycles(100);
+      if (!hold_flush && commit_q.size() != 700) fail($sformatf("%0d commit records in the flushed log, expected 700", commit_q.size()));
+      phase($sformatf("%0d segments flushed, none acknowledged, %0d tags waiting", seg_q.size(), commit_q.size()));
+      disable_core();
+      mbist_request(by_tap, started);
+    end
+
+    // Flush and acknowledge everything
+    flush_ready_mode = 0;
+    ack_auto = 1;
+    ack_delay_min = 0;
+    ack_delay_max = 8;
+    foreach (seg_q[k]) begin
+      if (!seg_q[k].ack_sent) seg_q[k].due = cycle;
+    end
+    guard = 0;
+    while ((expect_q[0].size() + expect_q[1].size() + expect_q[2].size() + expect_q[3].size() > 0 || seg_open || seg_q.size() > 0 || commit_q.size() > 0) && guard < 30) begin
+      core_cycles(100);
+      reg_write(REG_COMMAND, CMD_SEAL);
+      guard++;
+    end
+    commits = 0;
+    for (int i = 0; i < 4; i++) begin
+      if (expect_q[i].size() > 0) fail($sformatf("lane %0d: %0d accepted records never reached the log", i, expect_q[i].size()));
+    end
+    if (commit_q.size() > 0) fail($sformatf("%0d commit tags not released after every segment was acknowledged, %0d released", commit_q.size(), count_releases));
+    phase($sformatf("%0d records logged, %0d tags released", count_records, count_releases));
+
+    // MBIST once the block has drained
+    disable_core();
+    mbist_request(by_tap, started);
+    if (!started) fail("MBIST did not start once the block had drained");
+    else mbist_expect_pass(by_tap ? "TAP after draining" : "register after draining");
+
+    // Go on after the run
+    core_enable_expected = 1;
+    reg_write(REG_CTRL, 32'h1);
+    lane_max_len = 256;
+    set_traffic(1, 0, 50);
+    core_cycles(300);
+    drain_and_check();
+  endtask
+
+  task automatic test_mbist_live();
+    mbist_live_case("700 commit records flushed and not acknowledged, then CTRL = 0 and COMMAND.MBIST", 40'h00_0000_0010, 1'b0, 1'b0, 1'b0);
+    mbist_live_case("the same from START_LSN 0x20010, MBIST by the TAP", 40'h00_0002_0010, 1'b1, 1'b0, 1'b0);
+    mbist_live_case("the same with the segments sealed and flush_tready low", 40'h00_0000_0010, 1'b0, 1'b1, 1'b0);
+    mbist_live_case("CTRL = 0 and COMMAND.MBIST in mid-traffic", 40'h00_0000_0010, 1'b0, 1'b0, 1'b1);
+  endtask
+
+  // Commit records each followed by an 8 KB record without commit
+  task automatic send_far_pairs(input int pairs);
+    for (int k = 0; k < pairs; k++) begin
+      send_q[k % 4].push_back(make_record(k % 4, $urandom_range(200, 0), 1'b1, 0));
+      send_q[k % 4].push_back(make_record(k % 4, MAX_PAYLOAD, 1'b0, 0));
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_lane_idle(i);
+    end
+  endtask
+
+  // Seal until every segment is flushed and acknowledged
+  task automatic wait_acknowledged();
+    int guard;
+    guard = 0;
+    do begin
+      core_cycles(60);
+      reg_write(REG_COMMAND, CMD_SEAL);
+      guard++;
+    end while ((seg_open || seg_q.size() > 0) && guard < 100);
+    core_cycles(60);
+    if (seg_q.size() > 0) fail($sformatf("%0d segments not acknowledged", seg_q.size()));
+  endtask
+
+  // Raise rel_ready with no further acknowledgment and wait for every tag
+  task automatic release_waiting(input int limit);
+    int unsigned start;
+    int unsigned released;
+    start = cycle;
+    released = count_releases;
+    rel_ready_mode = 0;
+    while (commit_q.size() > 0 && int'(cycle - start) < limit) core_cycles(1);
+    released = count_releases - released;
+    if (commit_q.size() > 0) begin
+      fail($sformatf("%0d tags released in the %0d cycles after rel_ready rose and %0d still waiting, the next (tag %h) ending at %h, %0d bytes behind DURABLE_LSN %h", released, limit, commit_q.size(), commit_q[0].tag, commit_q[0].end_lsn, durable_lsn - commit_q[0].end_lsn, durable_lsn));
+    end else begin
+      phase($sformatf("%0d tags released in %0d cycles", released, cycle - start));
+    end
+  endtask
+
+  // Durable tags far behind the watermark
+  task automatic test_release_far();
+    int unsigned last;
+    logic [31:0] value;
+    bring_up(40'h00_0000_0000, 16'h0000, 4'h0);
+    phase("40 commit records each followed by an 8 KB record, rel_ready low");
+    ack_auto = 1;
+    ack_delay_min = 0;
+    ack_delay_max = 30;
+    rel_ready_mode = 3;
+    send_far_pairs(40);
+    wait_acknowledged();
+    if (commit_q.size() != 40) fail($sformatf("%0d durable tags waiting, expected 40", commit_q.size()));
+    if (commit_q.size() > 0) phase($sformatf("%0d durable tags waiting, the oldest %0d bytes behind DURABLE_LSN %h", commit_q.size(), durable_lsn - commit_q[0].end_lsn, durable_lsn));
+    release_waiting(400);
+    drain_and_check();
+
+    // Fill the commit FIFO behind the same records, across the LSN wrap
+    // The release port may hold one group of four beside the full FIFO.
+    bring_up(40'hFF_FFFC_0000, 16'h0000, 4'h0);
+    phase("the same 40 pairs, then 32-byte commit records until grants stop");
+    ack_auto = 1;
+    ack_delay_min = 0;
+    ack_delay_max = 30;
+    rel_ready_mode = 3;
+    send_far_pairs(40);
+    set_traffic(2, 0, 100);
+    last = cycle;
+    while (int'(cycle - last) < 400) begin
+      core_cycles(50);
+      for (int i = 0; i < 4; i++) begin
+        if (lane_last_accept[i] > last) last = lane_last_accept[i];
+      end
+    end
+    set_traffic(0, 0, 100);
+    reg_read(REG_RECORD_COUNT, value);
+    if (value < 32'd1064 || value > 32'd1068) fail($sformatf("grants stopped after %0d commit records, expected 1024 to 1028 for a full commit FIFO", value - 32'd40));
+    if (seg_q.size() > 0) fail($sformatf("%0d flushed segments not acknowledged", seg_q.size()));
+    phase($sformatf("grants stopped after %0d commit records, %0d tags durable", value - 32'd40, commit_q.size()));
+    release_waiting(4000);
+
+    // The block goes on
+    phase("traffic after the release");
+    lane_max_len = 512;
+    set_traffic(1, 0, 50);
+    core_cycles(600);
+    drain_and_check();
+  endtask
+
+  // MBIST_STATUS captured as a run starts or a core reset clears the result
+  // Capture-DR is left on the third rising tap_tck edge of tap_shift_dr,
+  // 70 ns after the falling edge that the sequence starts from.
+  task automatic test_tap_status();
+    logic [63:0] data_out;
+    logic [3:0] captured;
+    realtime capture_time;
+    realtime event_time;
+    real offset;
+    bit by_reset;
+    int busy;
+    bit started;
+    bring_up(40'h00_0000_0000, 16'h0400, 4'h0);
+    core_reset(16);
+    core_cycles(10);
+    tap_to_reset();
+    tap_shift_ir(4'h9, captured);
+    reg_write(REG_COMMAND, CMD_MBIST);
+    mbist_wait(busy, started);
+    if (!started) fail("first MBIST run did not start");
+    mbist_expect_pass("register");
+    tap_shift_dr(38, 64'h0, data_out);
+    if (data_out[37:0] != 38'h3) fail($sformatf("MBIST_STATUS %h after a passing run, expected 3", data_out[37:0]));
+
+    // Sweep the start, then a core reset, across the capture edge
+    for (int step = 0; step < 19; step++) begin
+      by_reset = step >= 12;
+      offset = by_reset ? -52.0 + 9.0 * (step - 12) : -60.0 + 6.0 * step;
+      @(negedge tap_tck);
+      capture_time = $realtime + 70.0;
+      fork
+        tap_shift_dr(38, 64'h0, data_out);
+        begin
+          #(70.0 + offset);
+          if (by_reset) begin
+            event_time = $realtime;
+            core_rst_n = 1'b0;
+            repeat (16) @(posedge core_clk);
+            @(negedge core_clk);
+            core_rst_n = 1'b1;
+            core_cycles(4);
+          end
+          reg_write(REG_COMMAND, CMD_MBIST);
+          if (!by_reset) event_time = csr_w_time;
+        end
+      join
+      if (by_reset) phase($sformatf("core reset %0.1f ns from the capture edge: MBIST_STATUS %h", event_time - capture_time, data_out[37:0]));
+      else phase($sformatf("COMMAND.MBIST handshake %0.1f ns from the capture edge: MBIST_STATUS %h", event_time - capture_time, data_out[37:0]));
+      if (data_out[37:0] != 38'h3 && data_out[37:0] != 38'h0) fail($sformatf("MBIST_STATUS captured %h, expected 3 (the old result) or 0 (cleared)", data_out[37:0]));
+
+      // Capture again while the new run goes on
+      tap_shift_dr(38, 64'h0, data_out);
+      if (data_out[37:0] != 38'h0) fail($sformatf("MBIST_STATUS %h during a run, expected 0", data_out[37:0]));
+      mbist_wait(busy, started);
+      if (!started) fail("MBIST run did not start");
+      mbist_expect_pass("register");
+    end
+    tap_shift_dr(38, 64'h0, data_out);
+    if (data_out[37:0] != 38'h3) fail($sformatf("MBIST_STATUS %h after the last run, expected 3", data_out[37:0]));
+  endtask
+
   // Known CRC32C values
   task automatic crc_self_check();
     logic [31:0] value;
@@ -2230,11 +2777,83 @@ module wla_tb;
     if (~value != 32'hc26698d5) fail("CRC32C record vector");
   endtask
 
+  // Traffic, ready and check settings that every test starts from
+  task automatic bench_defaults();
+    checking = 0;
+    for (int i = 0; i < 4; i++) begin
+      send_q[i].delete();
+      lane_mode[i] = 0;
+      lane_fixed_len[i] = 0;
+      lane_last_accept[i] = 0;
+    end
+    lane_max_len = 1024;
+    lane_commit_pct = 50;
+    lane_frame_pct = 0;
+    lane_cut_pct = 0;
+    lane_hole_pct = 0;
+    lane_gap_pct = 0;
+    ack_auto = 0;
+    ack_delay_min = 0;
+    ack_delay_max = 0;
+    ack_with_last = 0;
+    ack_after_last = 0;
+    flush_ready_mode = 0;
+    flush_ready_pct = 100;
+    rel_ready_mode = 0;
+    rel_ready_pct = 100;
+    rel_ready_low_in_reset = 0;
+    window_open = 0;
+    window_cycles = 0;
+    window_flush_bytes = 0;
+    window_grants = 0;
+    core_enable_expected = 0;
+    tready_check_off = 0;
+    core_reset_cycles = 0;
+    cfg_reset_cycles = 0;
+    core_reset_grace = 4;
+    cfg_reset_grace = 3;
+    csr_abort = 0;
+    tap_abort = 0;
+    max_ack_release = 0;
+    release_cycle.delete();
+    start_lsn_reg = '0;
+    scoreboard_clear();
+    scoreboard_start('0);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "virus_workload": test_virus_workload();
+      "odd32": test_odd32();
+      "ack_release": test_ack_release();
+      "lsn_wrap": test_lsn_wrap();
+      "timer_long": test_timer_long();
+      "ack_errors": test_ack_errors();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "mbist": test_mbist();
+      "resets": test_resets();
+      "starve": test_starve();
+      "random_mix": test_random_mix();
+      "reset_ports": test_reset_ports();
+      "enable_stop": test_enable_stop();
+      "mbist_live": test_mbist_live();
+      "release_far": test_release_far();
+      "tap_status": test_tap_status();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin : main
     int limit;
+    int errors_before;
     logic [31:0] crc;
+    string test_list;
+    string names[$];
+    int first;
     errors = 0;
     cycle = 0;
+    test_start_cycle = 0;
     checking = 0;
     watchdog_cycles = 100000;
     core_rst_n = 1'b0;
@@ -2265,40 +2884,10 @@ module wla_tb;
       rec_tlast[i] = 1'b0;
       rec_tag[i] = '0;
       rec_commit[i] = 1'b0;
-      lane_mode[i] = 0;
-      lane_fixed_len[i] = 0;
       lane_sequence[i] = 1;
-      lane_last_accept[i] = 0;
     end
-    lane_max_len = 1024;
-    lane_commit_pct = 50;
-    lane_frame_pct = 0;
-    lane_cut_pct = 0;
-    lane_hole_pct = 0;
-    lane_gap_pct = 0;
-    ack_auto = 0;
-    ack_delay_min = 0;
-    ack_delay_max = 0;
-    ack_with_last = 0;
-    ack_after_last = 0;
-    flush_ready_mode = 0;
-    flush_ready_pct = 100;
-    rel_ready_mode = 0;
-    rel_ready_pct = 100;
-    window_open = 0;
-    window_cycles = 0;
-    window_flush_bytes = 0;
-    window_grants = 0;
-    core_enable_expected = 0;
-    tready_check_off = 0;
-    core_reset_cycles = 0;
-    cfg_reset_cycles = 0;
-    csr_abort = 0;
-    tap_abort = 0;
-    max_ack_release = 0;
-    start_lsn_reg = '0;
-    scoreboard_clear();
-    scoreboard_start('0);
+    test_name = "bench";
+    bench_defaults();
 
     // Build the CRC table
     for (int n = 0; n < 256; n++) begin
@@ -2310,25 +2899,27 @@ module wla_tb;
     end
     crc_self_check();
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "virus_workload";
+    // Split the test list at commas
+    if (!$value$plusargs("test=%s", test_list)) test_list = "virus_workload";
     if ($value$plusargs("watchdog=%d", limit)) watchdog_cycles = limit;
-    phase("start");
-    case (test_name)
-      "virus_workload": test_virus_workload();
-      "odd32": test_odd32();
-      "ack_release": test_ack_release();
-      "lsn_wrap": test_lsn_wrap();
-      "timer_long": test_timer_long();
-      "ack_errors": test_ack_errors();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      "mbist": test_mbist();
-      "resets": test_resets();
-      "starve": test_starve();
-      "random_mix": test_random_mix();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    phase($sformatf("finished with %0d errors", errors));
+    first = 0;
+    for (int k = 0; k <= test_list.len(); k++) begin
+      if (k == test_list.len() || test_list[k] == ",") begin
+        if (k > first) names.push_back(test_list.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+
+    // Run each test from its own defaults, with its own watchdog
+    foreach (names[n]) begin
+      test_name = names[n];
+      bench_defaults();
+      test_start_cycle = cycle;
+      errors_before = errors;
+      phase("start");
+      run_test(test_name);
+      phase($sformatf("finished with %0d errors in %0d cycles", errors - errors_before, cycle - test_start_cycle));
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
