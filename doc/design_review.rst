@@ -45,7 +45,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R7
      - A record ending at 2^40 has end LSN 0, so a plain comparison releases its tag before its segment is sealed and stalls the flush.
      - high
-     - Every LSN order is a serial comparison modulo 2^40. Values that lie within 128 KB of the watermark or the tail (commit entries, segment ends, undone records) are compared on bits [17:4], which gives the same order. ``START_LSN`` sets the first LSN after reset.
+     - Every LSN order is a serial comparison modulo 2^40. Values whose distance is bounded by the buffer or the segment IDs (segment ends, undone records, the head buffer's entries that are not yet durable) are compared on fewer bits, which gives the same order. ``START_LSN`` sets the first LSN after reset.
      - ``lsn_wrap``, starting near 2^40
    * - R8
      - Reading a stripe shared by two segments twice costs its lane's link four cycles, and partial beats cap the flush below 64 B a cycle.
@@ -173,6 +173,48 @@ Timing of the placed levels changed the lane boundary. These changes were worked
      - high
      - One arbiter serves all four sources and destinations and is placed at the band's centre together with the four holding FIFOs. A request runs from a lane's pins to the centre, the head of a holding FIFO drives its bus from the centre to the destinations, and ``xbo_ready`` returns from the centre to the lane's own ready register, each over at most about 420 um. No grant crosses the strip and back, so R1's loop stays closed. Latency, rate and order at the ports are the same as with the copies, cycle for cycle, and the synthesized top falls from 50,085 to 46,203 cells, the crossbar from 16,815 to 12,912.
      - Every bench run, whose figures are unchanged (63.43 B a cycle, 2.000 grants a cycle, 6 cycles from acknowledgment to release). Top placements ``wla_top_place_15`` to ``wla_top_place_19``: left free, the holding FIFOs stayed beside their lanes and the arbiter spread (-482.7 ps); held in a region at the centre, with the arbiter's logic starting at flops and its destination selects beside it, the crossbar's worst path is -161.6 ps (``wla_top_place_19``), so the row stays open
+
+Directed runs after the first layout found these faults in the RTL. Each was worked through the same way, and each fix keeps the bench's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``core_rst_n`` falls between two edges in mid-traffic. The port registers behind the synchronizer are reset one to three edges later, so ``flush_tvalid`` and ``rel_valid`` stay high for two edges and ``rec<i>_tready`` for three, and a beat or release group offered then changes hands in reset. A cfg reset leaves the AXI4-Lite readies and ``csr_irq`` high for one cfg edge.
+     - high
+     - The lanes' reset copies are cleared asynchronously with ``core_rst_n``, and each lane gates ``rec_tready`` with its reset input. ``flush_tvalid`` and ``rel_valid`` are gated with the core synchronizer's output, the AXI4-Lite readies, valids and ``csr_irq`` with the cfg synchronizer's.
+     - ``reset_ports``
+   * - V2
+     - ``CTRL.ENABLE`` is written 0 while a lane holds a 1,000-byte record whose descriptor it has taken but which is not yet granted. Grants stop at once, the record's payload waits for its grant, and the lane holds ``rec_tready`` low inside the record until software enables again. A host that finishes its record and software that waits for the host wait on each other.
+     - high
+     - The reservation grants every record whose descriptor a lane has taken, and only the lanes' ingress stops at a record boundary.
+     - ``enable_stop``
+   * - V3
+     - MBIST is started with ``CTRL.ENABLE`` at 0 while segments wait for acknowledgment and commit tags wait in the FIFO. The run overwrites the log buffer and the commit FIFO, so later tags are released wrong or never, and a segment sealed before the run is sent with zero payload.
+     - high
+     - MBIST starts only while the block holds no record, segment or tag, and not before the lanes' last request after the disable has reached the reservation. A start at any other time is ignored.
+     - ``mbist_live``
+   * - V4
+     - ``rel_ready`` is held low while 40 commit records, each followed by an 8 KB record, are acknowledged. Tags that end 128 KB to 256 KB behind the watermark are never released, because the FIFO kept end LSN bits [17:4] only, and a full FIFO then holds every later grant.
+     - high
+     - Each FIFO entry keeps end LSN bits [39:4] and is compared on the whole LSN as it leaves its SRAM. The head buffer keeps a durable flag for each entry, so tags any distance behind the watermark are released in order.
+     - ``release_far``
+   * - V5
+     - With every segment ID in use and the oldest segment starting with an undone record exactly 128 KB below the tail, the undone tracker's 13-bit distance wraps to 0 and the flush reads unwritten units.
+     - medium
+     - The distance has a fourteenth bit that marks a head exactly 128 KB below the tail.
+     - A directed run of that case; no bench test yet
+   * - V6
+     - The TAP captures ``MBIST_STATUS`` on the edge where a new run or a core reset clears the result, and reads done without pass or any fail bit.
+     - medium
+     - The TAP captures a copy of the result that crosses to ``tap_tck`` by a request and acknowledge handshake and changes only while the handshake is idle.
+     - ``tap_status``
 
 Placed to routed
 ----------------

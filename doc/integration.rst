@@ -6,7 +6,7 @@ These notes are for you if you place Nontronite-WLA on a chip. They cover what t
 Clocks
 ------
 
-Drive ``cfg_clk`` from a divide-by-two of the same ``core_clk`` source, so that its rising edges coincide with every other rising edge of ``core_clk``. The block times paths between the two clocks as synchronous. Balance the chip-level insertion delay of ``cfg_clk`` to that of ``core_clk`` at the block's pins within the skew that the block's own trees leave, which the README states with its run. ``tap_tck`` may be asynchronous to both.
+Drive ``cfg_clk`` from a divide-by-two of the same ``core_clk`` source, so that its rising edges coincide with every other rising edge of ``core_clk``. The block times paths between the two clocks as synchronous. Balance the chip-level insertion delay of ``cfg_clk`` to that of ``core_clk`` at the block's pins within 40 ps either way. The block's constraints carry that skew as uncertainty on every path between the two clocks, on top of the common 28 ps of setup and 8 ps of hold, so its sign-off holds for either clock arriving up to 40 ps before the other. Every register command crosses on the cfg phase toggle, whose hold check at the coinciding edge binds when ``cfg_clk`` comes early. ``tap_tck`` may be asynchronous to both.
 
 Resets
 ------
@@ -20,7 +20,7 @@ Each domain may be reset alone. A core reset alone has these consequences that t
 Scan and test
 -------------
 
-The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Each runs through lanes 0 to 3 and then the top's own flops. Hold ``scan_en`` and ``test_mode`` low in functional operation. MBIST is started by ``COMMAND.MBIST`` or by the TAP instruction ``MBIST_START`` while ``CTRL.ENABLE`` is 0, and its result is read from ``STATUS`` and ``MBIST_FAIL`` or through ``MBIST_STATUS``.
+The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Each runs through lanes 0 to 3 and then the top's own flops. Hold ``scan_en`` and ``test_mode`` low in functional operation. MBIST is started by ``COMMAND.MBIST`` or by the TAP instruction ``MBIST_START`` once ``CTRL.ENABLE`` is 0 and the block has drained, that is, once every segment has been acknowledged (``STATUS.DURABLE`` reads 1) and every commit tag taken. A start that comes earlier is ignored. The result is read from ``STATUS`` and ``MBIST_FAIL`` or through ``MBIST_STATUS``.
 
 Power
 -----

@@ -28,7 +28,7 @@ Clocks and resets
      - Active-low reset of the ``core_clk`` domain. Asserted asynchronously, released inside the block on ``core_clk``.
    * - ``cfg_rst_n``
      - in
-     - Active-low reset of the ``cfg_clk`` domain, released inside the block on ``cfg_clk``.
+     - Active-low reset of the ``cfg_clk`` domain. Asserted asynchronously, released inside the block on ``cfg_clk``.
    * - ``tap_trst_n``
      - in
      - Active-low TAP reset, asynchronous.
@@ -59,11 +59,11 @@ The minimum reset lengths are:
 
 Each reset may be asserted alone, and the other domains keep running:
 
-- ``core_rst_n`` alone clears the whole datapath: lanes, reservation, segments, flush, scoreboard, commit FIFO, counters and status. The register file keeps its values. After the reset, grants, flush and record input stay stopped until software writes ``CTRL.ENABLE`` = 1 again, and the tail LSN is then loaded from ``START_LSN``. The host must reset its four record streams, and the storage engine must be reset or drained, together with the core (see the integration notes). Register commands written while the core is in reset are lost.
-- ``cfg_rst_n`` alone returns the register file to its reset values, drops a transaction in progress on the AXI4-Lite port and clears ``csr_irq``. The core keeps running with the reset values of ``SEAL_TIMER`` and ``IRQ_ENABLE``. A command that was in flight to the core is either taken once or not at all.
+- ``core_rst_n`` alone clears the whole datapath: lanes, reservation, segments, flush, scoreboard, commit FIFO, counters and status. The register file keeps its values. After the reset, grants, flush and record input stay stopped until software writes ``CTRL.ENABLE`` = 1 again, and the tail LSN is then loaded from ``START_LSN``. The host must reset its four record streams, and the storage engine must be reset or drained, together with the core (see the integration notes). Register commands written while the core is in reset are lost. The core takes commands from the fourth ``core_clk`` edge after ``core_rst_n`` rises, one edge before ``STATUS.CORE_RESET`` reads 0. A command is therefore taken when the last of its write's address and data is taken after ``core_rst_n`` rises, and always when it is written after a read that shows ``CORE_RESET`` = 0.
+- ``cfg_rst_n`` alone returns the register file to its reset values, drops a transaction in progress on the AXI4-Lite port and clears ``csr_irq``. The core keeps running with the reset values of ``SEAL_TIMER`` and ``IRQ_ENABLE``. A command that was in flight to the core is either taken once or not at all. A command is in flight from the ``cfg_clk`` edge that takes the last of its write's address and data to the ``core_clk`` edge that takes it, three ``core_clk`` cycles later. It is lost if ``cfg_rst_n`` is low at the ``cfg_clk`` edge in between and taken if the reset falls after that edge, so every write whose response has been received has acted.
 - ``tap_trst_n`` alone puts the TAP in Test-Logic-Reset with IDCODE selected. An MBIST request in flight from the TAP is either taken once or not at all.
 
-While a domain is in reset, no port into it accepts a transfer: ``rec<i>_tready`` and ``flush_tvalid`` and ``rel_valid`` are low during a core reset, and ``csr_awready``, ``csr_wready`` and ``csr_arready`` are low during a cfg reset.
+While a domain is in reset, no port into it accepts a transfer. From the fall of ``core_rst_n`` until the core has left reset, ``rec<i>_tready``, ``flush_tvalid`` and ``rel_valid`` are low. From the fall of ``cfg_rst_n`` until the register file has left reset, ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``, ``csr_rvalid`` and ``csr_irq`` are low. These signals fall asynchronously with the reset, so a neighbour sees them low at every clock edge that comes at least one period of the reset's clock after the fall.
 
 Record input
 ------------
@@ -102,9 +102,9 @@ A record is a descriptor beat followed by payload beats. The descriptor gives th
 
 The longest payload is 8,160 bytes, so that a record with its header and trailer fills one 8 KB segment. A larger length is cut to 8,160 and sets ``ERROR.LENGTH``.
 
-If ``tlast`` comes before the last payload beat, the missing units are written as zeros. If the last payload beat has ``tlast`` low, the lane drops the following beats up to and including the one with ``tlast``. Either case sets the framing bit in the record's trailer, counts in ``FRAME_ERROR_COUNT`` and sets ``ERROR.FRAME``. The record keeps the LSN range that its descriptor reserved.
+Framing is judged against the payload length after the cut. If ``tlast`` comes before the last payload beat, the missing units are written as zeros. If the last payload beat has ``tlast`` low, the lane drops the following beats up to and including the one with ``tlast``. Either case sets the framing bit in the record's trailer, counts in ``FRAME_ERROR_COUNT`` and sets ``ERROR.FRAME``. The record keeps the LSN range that its descriptor reserved. A cut record is therefore well framed when ``tlast`` comes with its 510th payload beat, and one whose ``tlast`` comes where the descriptor's own length puts it sets ``ERROR.FRAME`` as well as ``ERROR.LENGTH``.
 
-``rec<i>_tready`` is low while ``CTRL.ENABLE`` reads 0. It can also be low when the lane's ingress FIFO (8 beats) is full or when the lane already holds six records that wait for their LSN. Every record of a lane is written to the log in the order in which its descriptors were accepted.
+``rec<i>_tready`` is low while ``CTRL.ENABLE`` reads 0, except that a lane takes the rest of a record whose descriptor it took before the core saw ``ENABLE`` = 0 (see ``CTRL``). It can also be low when the lane's ingress FIFO (8 beats) is full or when the lane already holds six records that wait for their LSN. Every record of a lane is written to the log in the order in which its descriptors were accepted.
 
 Log format
 ----------
@@ -145,7 +145,7 @@ Each record occupies 2 + ceil(L/16) units, from 32 bytes to 8,192 bytes:
      - CRC32C of the header and payload units
    * -
      - [32]
-     - Framing error: ``tlast`` disagreed with the descriptor
+     - Framing error: ``tlast`` disagreed with the payload length after the cut
    * -
      - [127:33]
      - Zero
@@ -180,7 +180,7 @@ Note that 16 segment IDs of at most 8 KB cover exactly the 128 KB buffer, and a 
 
 A record that waits for one of these resources, or that stands behind a second crossing in its round, takes a claim. While a claim is held, no record of any other lane is granted before the claiming record, so a long record cannot be starved by short ones. A round with a claim starts at the claiming lane, and lanes before it in lane order wait for the next round. When several lanes are refused in one round, the claim rotates among them.
 
-A segment that reaches exactly 8,192 bytes is sealed at the start of the next round, which uses that round's one seal. The seal timer restarts with every seal.
+A segment that reaches exactly 8,192 bytes is sealed at the start of the next round, which uses that round's one seal. The seal timer counts from the grant of the first record into each segment and stands still while the open segment is empty. A segment is sealed by the timer in the first round whose grants come ``SEAL_TIMER`` + 1 or more cycles after that first grant.
 
 Flush egress
 ------------
@@ -216,11 +216,11 @@ The flush egress is an AXI4-Stream master on ``core_clk``.
      - Start LSN of the segment, the same in every beat.
    * - ``flush_length[13:0]``
      - out
-     - Length of the segment in bytes (16 to 8,192), the same in every beat.
+     - Length of the segment in bytes (32 to 8,192), the same in every beat.
 
 Segments are sent in the order in which they were sealed. Beat j of a segment carries segment bytes 64j to 64j+63, counted from the segment's start LSN, so a segment of L bytes takes ceil(L/64) beats. Once a beat is valid it and its fields stay unchanged until accepted.
 
-A segment's beats are sent only once every record in it has been written to the log buffer. A segment sealed by the timer is sent without waiting for a long record that follows it in the next segment. The sustained rate is L / ceil(L/64) bytes a cycle for segments of L bytes while ``flush_tready`` is high.
+A beat is sent once every unit in it has been written to the log buffer, so the first beats of a segment can leave while a later record in it is still arriving. A segment sealed by the timer is sent without waiting for a long record that follows it in the next segment. The sustained rate is L / ceil(L/64) bytes a cycle for segments of L bytes while ``flush_tready`` is high. After ``flush_tready`` has been low, the egress can lose up to 11 cycles in all while it drains the sealed segments that have waited, if any of them is shorter than 640 bytes, and up to 2 cycles if all of them are 640 bytes or longer.
 
 The buffer space of a segment is free, and ``FLUSHED_LSN`` moves to its end, when its last beat is accepted.
 
@@ -240,7 +240,7 @@ Flush acknowledgment
      - in
      - The segment that the storage engine has made durable.
 
-A segment is outstanding from the cycle its last beat is accepted until its first acknowledgment. Acknowledgments may come in any order. An acknowledgment of a segment that is not outstanding (early, while it is still streaming or not yet sealed, duplicate, or of an unused ID) is ignored, counted in ``ACK_ERROR_COUNT`` and sets ``ERROR.ACK``.
+A segment is outstanding from the cycle its last beat is accepted until its first acknowledgment. Acknowledgments may come in any order. An acknowledgment of a segment that is not outstanding (early, while it is still streaming or not yet sealed, duplicate, or of an unused ID) is ignored, counted in ``ACK_ERROR_COUNT`` and sets ``ERROR.ACK``. After a core reset no segment is outstanding. An acknowledgment sampled on the first three ``core_clk`` edges after ``core_rst_n`` rises is dropped as in reset, and one sampled from the fourth edge on is counted as an error.
 
 The durable watermark ``DURABLE_LSN`` moves to the end of a segment once that segment and every segment sealed before it are acknowledged. An acknowledgment of a segment whose predecessors are not yet acknowledged is held until they are.
 
@@ -299,7 +299,7 @@ The registers are on an AXI4-Lite slave on ``cfg_clk`` with 32-bit data and a 12
      - out
      - High while any bit of ``ERROR`` that ``IRQ_ENABLE`` selects is set. On ``cfg_clk``.
 
-Write address and write data may come in either order or together. The slave handles one write and one read at a time. A read and a write that complete in the same ``cfg_clk`` cycle are ordered read first. Addresses are word addresses with the low two bits ignored. An access to an unmapped address returns SLVERR (2'b10), reads 0 and writes nothing. Writes to read-only registers are ignored with OKAY.
+Write address and write data may come in either order or together. The slave handles one write and one read at a time. A read whose address is taken on the same ``cfg_clk`` edge as the last of a write's address and data, or on an earlier edge, returns the value from before the write, and a read whose address is taken on a later edge returns the value after it. Addresses are word addresses with the low two bits ignored. An access to an unmapped address returns SLVERR (2'b10), reads 0 and writes nothing. Writes to read-only registers are ignored with OKAY. Bits outside the fields that a register lists read 0, and writing them has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +318,7 @@ Write address and write data may come in either order or together. The slave han
      - ``CTRL``
      - RW
      - 0
-     - [0] ``ENABLE``. Writing 1 starts grants, flush and record input; writing 0 stops new grants and record input at the next record boundary, while flush and release go on. Reads give the core's state, 0 during a core reset.
+     - [0] ``ENABLE``. Writing 1 starts grants, flush and record input. Writing 0 stops record input at the next record boundary, while flush and release go on. A lane can still take a descriptor on the first 6 ``core_clk`` edges after the ``cfg_clk`` edge that completes the write's address and data. Every record whose descriptor a lane has taken is granted, takes the rest of its input and is logged. Unless a record waits for a segment ID or commit FIFO space, the last of these grants moves the tail within 12 ``core_clk`` cycles of that edge. Reads give the core's state, 0 during a core reset.
    * - 0x008
      - ``SEAL_TIMER``
      - RW
@@ -343,7 +343,7 @@ Write address and write data may come in either order or together. The slave han
      - ``COMMAND``
      - WO
      - 
-     - Each bit written 1 is one command, taken once by the core: [0] ``CLEAR`` clears the counters, [1] ``MBIST`` starts MBIST, [2] ``SEAL`` seals the open segment if it holds data. Reads 0.
+     - Each bit written 1 is one command, taken once by the core: [0] ``CLEAR`` clears the counters, [1] ``MBIST`` starts MBIST if the block is drained (see MBIST), [2] ``SEAL`` seals the open segment if it holds data. Reads 0.
    * - 0x020
      - ``STATUS``
      - RO
@@ -357,17 +357,17 @@ Write address and write data may come in either order or together. The slave han
    * - 0x030, 0x034
      - ``TAIL_LSN_LO``, ``_HI``
      - RO
-     - 
-     - Next LSN to be granted, bits [31:0] and [39:32].
+     - 0
+     - Next LSN to be granted, bits [31:0] and [39:32]. This register, ``FLUSHED_LSN`` and ``DURABLE_LSN`` read 0 from a core reset until the first write of ``ENABLE`` = 1 loads ``START_LSN`` into all three.
    * - 0x038, 0x03C
      - ``FLUSHED_LSN_LO``, ``_HI``
      - RO
-     - 
+     - 0
      - End of the last segment whose last beat was accepted.
    * - 0x040, 0x044
      - ``DURABLE_LSN_LO``, ``_HI``
      - RO
-     - 
+     - 0
      - Durable watermark.
    * - 0x050
      - ``RECORD_COUNT``
@@ -388,7 +388,7 @@ Write address and write data may come in either order or together. The slave han
      - ``FRAME_ERROR_COUNT``
      - RO
      - 0
-     - Records whose ``tlast`` disagreed with the descriptor.
+     - Records whose ``tlast`` disagreed with the payload length after the cut.
    * - 0x060
      - ``RELEASE_COUNT``
      - RO
@@ -402,7 +402,7 @@ Write address and write data may come in either order or together. The slave han
 
 Counters, flags and status are kept on ``core_clk`` and read through the register file on the synchronous path, so no event is lost or counted twice between the clocks. Counters and ``ERROR`` are cleared by a core reset. ``ERROR`` and the counters read 0 during a core reset.
 
-Each command written in ``COMMAND`` and each write of ``CTRL`` or ``ERROR`` reaches the core exactly once, on the first ``core_clk`` edge of the following ``cfg_clk`` cycle. ``START_LSN`` is taken when ``ENABLE`` is written 1 for the first time after a core reset. ``MBIST`` is ignored while ``ENABLED`` reads 1.
+Each command written in ``COMMAND`` and each write of ``CTRL`` or ``ERROR`` reaches the core exactly once, on the third ``core_clk`` edge after the ``cfg_clk`` edge that takes the last of the write's address and data, one ``core_clk`` cycle after ``csr_bvalid`` rises. ``START_LSN`` is taken when ``ENABLE`` is written 1 for the first time after a core reset. ``MBIST`` is ignored while ``ENABLED`` reads 1 and while the block still holds records or tags (see MBIST).
 
 Test access
 -----------
@@ -433,7 +433,7 @@ The instruction register has 4 bits and captures 0b0001.
      - 32 bits, 0x1057_A001
    * - 0x8
      - ``MBIST_START``
-     - 1-bit bypass. Update-IR with this code starts MBIST once, as the ``MBIST`` command does.
+     - 1-bit bypass. Update-IR with this code starts MBIST once, as the ``MBIST`` command does, and is ignored in the same cases.
    * - 0x9
      - ``MBIST_STATUS``
      - 38 bits captured in Capture-DR: [0] done, [1] pass, [37:2] the fail bits of ``MBIST_FAIL``.
@@ -441,10 +441,20 @@ The instruction register has 4 bits and captures 0b0001.
      - ``BYPASS``
      - 1 bit, captures 0.
 
+The TAP keeps its own copy of the MBIST result on ``tap_tck`` and captures ``MBIST_STATUS`` from it. While ``tap_tck`` runs and the TAP is out of Test-Logic-Reset, the copy takes the core's result every three ``tap_tck`` cycles, so a capture shows the result as it stood up to six ``tap_tck`` cycles before the Capture-DR edge. A capture always reads one whole result. As a run starts or a core reset clears the result, it reads either the previous result or the cleared one (done 0). After Test-Logic-Reset or a stop of ``tap_tck``, the same holds from the sixth ``tap_tck`` cycle on, and earlier captures can give an older result.
+
 MBIST
 -----
 
-MBIST runs a March C- test on all 36 SRAMs at once with the solid data background: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). A run takes 10 x 256 operations plus a pipeline tail, about 2,600 cycles. It runs only while ``ENABLED`` is 0, and it leaves the log buffer and the commit FIFO holding zeros. The result shows in ``STATUS``, ``MBIST_FAIL`` and the TAP's ``MBIST_STATUS``. A run clears the previous result when it starts.
+MBIST runs a March C- test on all 36 SRAMs at once with the solid data background: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). A run takes 10 x 256 operations plus a pipeline tail, about 2,600 cycles. It runs only while ``ENABLED`` is 0, and it leaves the log buffer and the commit FIFO holding zeros. The result shows in ``STATUS``, ``MBIST_FAIL`` and the TAP's ``MBIST_STATUS``. A run clears the previous result when it starts. A write of ``CTRL.ENABLE`` = 1 that the core takes while ``STATUS.MBIST_BUSY`` reads 1 is ignored, so ``CTRL`` still reads 0 when the run ends.
+
+Because a run overwrites the log buffer and the commit FIFO, it starts only while the block holds no record, segment or tag. ``COMMAND.MBIST`` and ``MBIST_START`` are ignored, as while ``ENABLED`` reads 1, unless all of these hold when the command reaches the core:
+
+- ``ENABLED`` has read 0 for at least 12 cycles, or since a core reset,
+- every granted record has been flushed and acknowledged (``STATUS.DURABLE`` reads 1),
+- every commit tag has been taken at the ``rel_*`` port.
+
+To run MBIST, write ``CTRL.ENABLE`` = 0, let the host finish the records it has started and the storage engine acknowledge every segment, take every released tag, and wait until ``STATUS.DURABLE`` reads 1. Then write ``COMMAND.MBIST``. ``STATUS.MBIST_BUSY`` reads 1 from the command until the run ends, so a read of ``STATUS`` right after the write shows whether the run has started. An ignored command leaves the previous result in place. If ``MBIST_BUSY`` reads 0, the block still held a record or tag, for example a record that a lane took as the enable fell, so wait for ``DURABLE`` again and repeat the command.
 
 MBIST results in simulation rest on the project's own SRAM models, which write plainly and give X only where the macro gives no data.
 
@@ -474,3 +484,5 @@ Requests that meet
      - The seal takes effect before the grants of that round, which start the next segment.
    * - ``COMMAND.MBIST`` from the register file and ``MBIST_START`` from the TAP together
      - One run is started.
+   * - ``COMMAND.CLEAR`` and an event that a counter counts, a few cycles apart
+     - The counters clear on the third ``core_clk`` edge after the ``cfg_clk`` edge that takes the last of the write's address and data. An event on that ``cfg_clk`` edge or on one of the three ``core_clk`` edges after it may be counted before or after the clear, so an acknowledgment error in the cycle of the write can count after it. Earlier events are cleared and later ones are counted. An acknowledgment error is timed by the edge that samples ``ack_valid``, a release by the edge that takes it at the ``rel_*`` port, and a grant, seal or framing error by the cycle in which the block makes it.

@@ -50,7 +50,7 @@ Ports
    * -
      - ``res_frame_error``, ``res_length_error``
      - out
-     - One-cycle pulses, one for each record whose ``tlast`` disagreed with its descriptor, or whose length was cut.
+     - One-cycle pulses, one for each record whose ``tlast`` disagreed with its payload length after the cut, or whose length was cut.
    * - crossbar source
      - ``xbo_valid``, ``xbo_ready``
      - out, in
@@ -194,7 +194,7 @@ Reservation and done
 
 The lane sends a request when it accepts a descriptor and holds at most six requests without a grant. The top queues them, six deep per lane. The top also keeps, for each lane, the start LSN of every granted record that is not yet done (at most sixteen), and the lane holds back a request that would make more than sixteen records granted and not done. The oldest start LSN over those queues, or the tail when all are empty, bounds what the flush sequencer may read.
 
-A lane emits one unit a cycle: the header, the payload units and the trailer of each granted record in order. The CRC takes two pipeline stages, and the units wait beside it so that the trailer follows the last payload unit without a gap. Two units that fall into one stripe go as one transfer.
+A lane emits the header, the payload units and the trailer of each granted record in order, one unit a cycle. The CRC takes two pipeline stages, and the units wait beside it so that the trailer follows the last payload unit without a gap. A header waits for its grant, and ``res_gnt_valid`` pulses come at most every other cycle. After a record of 7 or more payload beats, which fills the ingress FIFO, the next grant comes only after the trailer has been issued, and the lane idles one cycle before the next header when the trailer was issued in a cycle that could have taken a grant. With records of one length that is after every record of an odd number of payload beats from 7 on, so such a record of L payload bytes takes 3 + ceil(L/16) cycles and any other record 2 + ceil(L/16). Two units that fall into one stripe go as one transfer.
 
 Flush read
 ----------

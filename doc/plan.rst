@@ -52,9 +52,9 @@ Clocks, resets and modes
      - 20 ns
      - TAP
 
-``cfg_clk`` is ``core_clk`` divided by two outside the block. Its rising edges coincide with every other rising edge of ``core_clk``, so paths between the two are timed as synchronous and their insertion delays must be balanced. The core side learns the cfg phase from a toggle flop on ``cfg_clk``, and takes each register command exactly once on the first core edge of a cfg cycle. ``tck`` is asynchronous. Its crossings use two-flop synchronizers (``wla_sync``) and a request and acknowledge handshake.
+``cfg_clk`` is ``core_clk`` divided by two outside the block. Its rising edges coincide with every other rising edge of ``core_clk``, so paths between the two are timed as synchronous and their insertion delays must be balanced. The constraints allow 40 ps of skew between the two pins either way as uncertainty on these paths. The core side learns the cfg phase from a toggle flop on ``cfg_clk``, and takes each register command exactly once on the first core edge of a cfg cycle. ``tck`` is asynchronous. Its crossings use two-flop synchronizers (``wla_sync``) and a request and acknowledge handshake.
 
-Each domain has its own active-low reset, asserted asynchronously and released on its own clock: ``core_rst_n``, ``cfg_rst_n`` and ``tap_trst_n``. The top synchronizes ``core_rst_n`` and hands it to the lanes as ``rst_sync_n``. Each lane and each top unit takes the synchronized reset through a distribution register of its own, and each lane's MBIST broadcast register shares the lane's. The commit FIFO and its MBIST broadcast register stand at the east end, beyond one cycle's reach from the synchronizer at the west pins, so they take the control unit's register through one more. They leave reset a cycle after the rest of the core, which no port can see, because the FIFO's first entry follows the first grant after ``CTRL.ENABLE``. Datapath flops use synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. :doc:`interface` gives the minimum length of each reset and what a reset of one domain alone does.
+Each domain has its own active-low reset, asserted asynchronously and released on its own clock: ``core_rst_n``, ``cfg_rst_n`` and ``tap_trst_n``. The top synchronizes ``core_rst_n`` and hands it to the lanes as ``rst_sync_n``. Each lane and each top unit takes the synchronized reset through a distribution register of its own, and each lane's MBIST broadcast register shares the lane's. The lanes' registers are cleared asynchronously by ``core_rst_n`` as well, so each lane closes ``rec_tready`` at the reset's fall, and they stay off the scan chains like the synchronizers. The commit FIFO and its MBIST broadcast register stand at the east end, beyond one cycle's reach from the synchronizer at the west pins, so they take the control unit's register through one more. They leave reset a cycle after the rest of the core, which no port can see, because the FIFO's first entry follows the first grant after ``CTRL.ENABLE``. Datapath flops use synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The ports that accept transfers (``rec<i>_tready``, ``flush_tvalid``, ``rel_valid``, and on the cfg side the AXI4-Lite readies, valids and ``csr_irq``) pass one gate with the asynchronously asserted reset after their registers. :doc:`interface` gives the minimum length of each reset and what a reset of one domain alone does.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,7 @@ An LSN is a 40-bit byte address. Every record starts on a 16-byte unit, and LSN 
 
 Consecutive stripes rotate over the four lanes, and each lane alternates banks every fourth stripe. A bank is four 128-bit SRAMs side by side, so one stripe is one row of one bank, and a write of any subset of units uses only those SRAMs.
 
-The LSN wraps after 2^40 bytes, about 16 s at full rate. Every LSN order in the block is therefore a serial comparison modulo 2^40, which is sound because at most 128 KB of the log is live. The first LSN after a core reset comes from ``START_LSN``.
+The LSN wraps after 2^40 bytes, about 16 s at full rate. Every LSN order in the block is therefore a serial comparison modulo 2^40. It gives the true order for two LSNs less than 2^39 bytes apart, and every pair that the block compares is that close unless a commit tag waits at the release while about 8 s of log at full rate pass. The first LSN after a core reset comes from ``START_LSN``.
 
 Data flow
 ---------
@@ -113,7 +113,7 @@ Record input and lane
 
 The first beat of a record is a descriptor with the payload length, so a lane requests its LSN range before the payload arrives and streams the payload without storing the whole record. The lane pipeline is an 8-beat ingress FIFO, a request queue of up to six records without a grant, the header build on grant, CRC32C over 16 bytes a cycle in two stages, the stripe packer, and the crossbar source. The receiving side of each lane has the crossbar input, one write queue per SRAM position, the two banks and the flush read port.
 
-A lane emits one unit a cycle. The units of a record pass beside the two CRC stages, so the trailer follows the last payload unit without a gap and 32-byte records stream at one every two cycles.
+A lane emits one unit a cycle while it holds a granted record. The units of a record pass beside the two CRC stages, so the trailer follows the last payload unit without a gap and 32-byte records stream at one every two cycles. A record of 7 or more payload beats fills the 8-beat ingress FIFO, so the next descriptor enters the lane too late for its grant to come before the trailer, and grants reach a lane only every other cycle. The lane therefore idles one cycle after such a record when its trailer leaves in a cycle that could have taken a grant. In a run of records of one length this happens after every record with an odd number of payload beats from 7 on, which then takes 3 + ceil(L/16) cycles instead of 2 + ceil(L/16) for L payload bytes, for example 16 cycles for a 200-byte payload.
 
 Reservation
 ~~~~~~~~~~~
@@ -122,7 +122,7 @@ Each round of two cycles takes at most one waiting record from each lane, forms 
 
 A record that would cross the open segment's 8 KB limit seals the segment at the current tail and starts the next one, so the log has no gaps and no record spans two segments. At most one seal happens in a round. A record waits while the buffer lacks room, while its new segment's ID is still in use, or while the commit FIFO is full for a commit record. While a record waits for one of these, no later record of any lane is granted, and the claim rotates among lanes refused in the same round. Without this rule, a lane with a long record can wait forever while short records from other lanes take every freed byte.
 
-The first cycle of a round takes the queue heads and registers their prefix sums, the sums' compares with the segment size and with the open segment's room, and each lane's refusal for commit FIFO room and segment ID, once for a record that opens a segment by a seal at its start and once for one that does not. The sums of three and four lengths are kept in carry-save form, and each compare is the carry out of one more carry-save step with a constant or with the room's complement, so no compare waits for a full sum. Which heads the first cycle may take comes from a registered flag per lane, set from a second copy of the queue's occupancy and the enable. The second cycle finds the seal point from the registered compares, selects the refusals, grants the lanes ahead of the first blocked one and moves the tail. The sealer compares both possible next ages of the open segment with the seal timer from registered values, so the round's grants only select the result.
+The first cycle of a round takes the queue heads and registers their prefix sums, the sums' compares with the segment size and with the open segment's room, and each lane's refusal for commit FIFO room and segment ID, once for a record that opens a segment by a seal at its start and once for one that does not. The sums of three and four lengths are kept in carry-save form, and each compare is the carry out of one more carry-save step with a constant or with the room's complement, so no compare waits for a full sum. Which heads the first cycle may take comes from a registered flag per lane, set from a second copy of the queue's occupancy. The enable is not in it, so every record whose descriptor a lane has taken is granted after ``CTRL.ENABLE`` falls, while the lanes stop taking descriptors. The second cycle finds the seal point from the registered compares, selects the refusals, grants the lanes ahead of the first blocked one and moves the tail. The sealer compares both possible next ages of the open segment with the seal timer from registered values, so the round's grants only select the result.
 
 Crossbar
 ~~~~~~~~
@@ -198,7 +198,7 @@ Flush
 
 The flush sequencer takes sealed segments in order and reads their stripes in LSN order, one a cycle across the lanes, so each lane serves one stripe every four cycles over its 128-bit link. It reads a stripe once every unit of the segment being flushed in that stripe lies below the oldest granted record that is not yet done. A segment sealed by the timer therefore does not wait for a long record that follows it.
 
-A stripe shared by two segments is read once for the first segment. Its units of the second segment are kept in the gather stage only if they were already below the oldest undone record when the stripe was read. Otherwise the stripe is read again once those units are done, so a kept copy never holds data from before the second segment's write. The gather stage builds 512-bit beats packed from the segment's start, and the sustained rate is L / ceil(L/64) bytes a cycle for segments of L bytes. A flush read has priority over a write to the same bank, and the write queue absorbs the delay. The buffer space of a segment is free once its last beat is accepted.
+A stripe shared by two segments is read once for the first segment. Its units of the second segment are kept in the gather stage only if they were already below the oldest undone record when the stripe was read. Otherwise the stripe is read again once those units are done, so a kept copy never holds data from before the second segment's write. The gather stage builds 512-bit beats packed from the segment's start, and the sustained rate is L / ceil(L/64) bytes a cycle for segments of L bytes. After a stall of ``flush_tready`` that fills every gather slot, the refill reads land later than the kept stripes of short segments last, so the egress loses a few cycles once before it returns to that rate (:doc:`interface` gives the bound). A flush read has priority over a write to the same bank, and the write queue absorbs the delay. The buffer space of a segment is free once its last beat is accepted.
 
 The sequencer keeps only the length of each sealed segment. Segment IDs are issued in sequence and each segment starts where the one before it ended, so the flush side counts IDs and adds lengths, starting from the start LSN of the first segment sealed after a core reset.
 
@@ -213,9 +213,35 @@ The scoreboard records each acknowledged segment and moves the durable watermark
 
 The commit-waiter FIFO holds 1,024 entries of a 24-bit tag and an end LSN in four 256x64 SRAMs, one entry in each SRAM in turn. Entries are written in LSN order as records are granted. The granted entries and the round phase pass one register stage on their way from the reservation unit at the centre to the SRAMs at the east end, about 500 um, so the whole FIFO runs one cycle behind the grants. The reservation unit counts an entry as used from its grant, so the stage needs no room of its own. The grants are ranked and routed to their SRAMs in front of that stage, so behind it each SRAM takes its write data through one AND-OR. The route uses the write pointer as it stands, which is the pointer of the write, because commits come at most every other cycle and the stage is empty when they arrive (an assertion checks this). Each SRAM writes on even cycles and reads on odd cycles, which matches two commits a cycle. The room that a pop frees in the head buffer counts for the read issued in the same cycle, and the release decides its pops late in the cycle. The FIFO therefore forms the read count and its counters for each pop count from zero to four, and the pop count selects one set. The bypass flag of the next cycle is formed the same way and kept in one register for each bank, since each copy selects the inputs of that bank's two head-buffer entries. A head buffer of eight entries, two behind each SRAM, with a bypass for a nearly empty FIFO, releases up to four tags a cycle once their end LSN is at or below the watermark. At two commits a cycle the FIFO covers about 512 cycles, so full rate holds while the storage engine acknowledges within about 250 cycles.
 
-A segment ID stays in use until the watermark passes it, so the 16 IDs of at most 8 KB span at most 128 KB from the watermark to the tail. Every waiting commit entry, every segment that waits for the watermark and every undone record therefore lies within 128 KB of the watermark or the tail. These units keep only LSN bits [17:4] (bits [16:4] for undone records), and the full 40-bit value follows from the watermark or the tail, so the serial comparison on the kept bits gives the same order as on 40 bits. The watermark itself is a full 40-bit register, whose upper bits step when the kept bits wrap.
+A segment ID stays in use until the watermark passes it, so the 16 IDs of at most 8 KB span at most 128 KB from the watermark to the tail, and the watermark moves by at most 128 KB in a cycle. Every segment that waits for flush or for the watermark, every undone record and every commit entry that is not yet durable therefore lies within 128 KB of the watermark or the tail, however long ``rel_ready``, ``flush_tready`` or the acknowledgments are held off. A durable commit entry is the exception, because it can wait for ``rel_ready`` while the watermark moves on by any distance. The units keep these LSN bits, and the rest of each value follows from the watermark or the tail:
 
-The release is split between the band and a port stage at the pins. The release unit in the band compares the bank heads with a copy of the watermark's bits [17:4] (``u_watermark_copy``), which loads in the same edge as the scoreboard's watermark register, so the wire from the scoreboard at the centre towards the commit FIFO, about 450 um, runs ahead of a register. The copy skips the start LSN, which comes from the register file at the west end, so it lags the watermark in the one cycle after a start load, while no entry can wait yet. The release pops up to four durable entries into its group register, oldest in slot 0, and sends each group for one cycle. The port stage (``wla_release_port``, instance ``u_release_port`` of ``wla_top``) stands at the ``rel_*`` pins, about 140 um up the channel from the band. It holds the port register that drives ``rel_valid`` and ``rel_tag`` and one skid entry behind it, and takes the core reset through a register of its own beside the pins. Every wire between the two starts at a register on one side and ends at a register input on the other:
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bits kept
+     - Distance covered
+   * - Scoreboard (segment ends, watermark step)
+     - [17:4]
+     - A segment end at most 128 KB past the watermark
+   * - Flush sequencer (segment end, stripe, oldest undone record)
+     - [18:4]
+     - Within the 128 KB buffer
+   * - Oldest undone record
+     - [16:4], distance [17:4]
+     - 32 bytes to 128 KB below the tail
+   * - Commit FIFO SRAM word
+     - [39:4]
+     - Less than 2^39 bytes from the watermark
+   * - Commit FIFO head buffer
+     - [17:4] and a durable flag
+     - An entry not yet durable, at most 128 KB past the watermark
+
+The watermark itself is a full 40-bit register, whose upper bits step when the kept bits wrap. A record can start exactly 128 KB below the tail, where its kept bits equal the tail's, so the undone unit marks that distance with a fourteenth bit.
+
+Each commit entry is compared on its whole end LSN once, as it leaves its SRAM. From then on it is compared on the kept bits in every cycle, and a durable flag beside it in the head buffer keeps the first durable result. That compare is exact because the entry was not yet durable in the cycle before. A new entry ends at most 128 KB past the watermark, so it takes its upper end bits from the watermark's, one higher where bit 17 is set in the watermark and clear in the end.
+
+The release is split between the band and a port stage at the pins. The head buffer compares its entries with a copy of the watermark's bits [17:4] (``u_watermark_copy``), which loads in the same edge as the scoreboard's watermark register, so the wire from the scoreboard at the centre towards the commit FIFO, about 450 um, runs ahead of a register. The whole compare at the SRAM outputs takes the upper bits straight from the scoreboard. The copy skips the start LSN, which comes from the register file at the west end, so it lags the watermark in the one cycle after a start load, while no entry can wait yet. The release unit in the band pops up to four entries whose durable flags are set into its group register, oldest in slot 0, and sends each group for one cycle. The port stage (``wla_release_port``, instance ``u_release_port`` of ``wla_top``) stands at the ``rel_*`` pins, about 140 um up the channel from the band. It holds the port register that drives ``rel_valid`` and ``rel_tag`` and one skid entry behind it, and takes the core reset through a register of its own beside the pins. Every wire between the two starts at a register on one side and ends at a register input on the other:
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +271,7 @@ The loop from a send to the next send on its credit takes four cycles: the band'
 
 Both sides take the core reset through one register from the synchronizer, so they enter and leave reset in the same cycle. A group or credit on the channel when the reset starts is dropped on both sides, and after the reset the band holds two credits and both port entries are empty. ``rel_valid`` is low during the reset even while ``rel_ready`` stays low through it.
 
-An acknowledgment passes the acknowledgment port register, the scoreboard, the watermark register, the release flags, the group register and the port register, 6 cycles in all. The first group after idle finds both credits in the band, so it never waits for the loop.
+An acknowledgment passes the acknowledgment port register, the scoreboard, the watermark register, the head buffer's durable flags, the group register and the port register, 6 cycles in all. The first group after idle finds both credits in the band, so it never waits for the loop.
 
 Registers, TAP and MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,7 +301,7 @@ SRAM power for IR is 2.4 mW for each 256x128 and 1.4 mW for each 256x64. Each SR
 Timing budgets
 --------------
 
-All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin. The release port stage stands at its pins, so ``rel_ready`` passes a few gates into its registers and their clock gates. The wires down the channel between the port stage and the band start at registers and end at register inputs in both directions. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period. The band registers these paths on its side as well, except the crossbar's data bus, which runs from the head register of a source's holding FIFO at the band's centre through the destination's four-input select into the destination lane, at most about 420 um of wire. The lane takes ``xbi_*`` on plain flops beside its pins, with no enable and no clock gate, so its side of this path is a pin buffer, a setup time, the spread of the lane's clock and the 5% OCV on its insertion delay, taken once for setup and once for the hold buffers on these inputs. The lane keeps 25% of the period and the band's side takes 75% (707 ps). ``xbo_ready`` runs from the arbiter's register at the centre to a lane flop at the pin, so it can take the same share. The crossbar's requests and write reports run from a lane's pins through a few gates into the registers of the arbiter and of the acknowledgments at the centre, and no crossbar wire crosses more than half the strip. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
+All targets are at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. Port delays outside the block are 380 ps for ``rec*`` and ``rel_*``, 425 ps for ``flush_*`` and ``ack_*``, and 940 ps for ``csr_*`` against ``cfg_clk``. Every top-level port is registered next to its pin, and the ports that accept transfers pass one reset gate after their register. The release port stage stands at its pins, so ``rel_ready`` passes a few gates into its registers and their clock gates. The wires down the channel between the port stage and the band start at registers and end at register inputs in both directions. Every path between a lane and the band starts or ends at a register inside the lane next to its pin, so a lane's port budget is a fixed share of the period. The band registers these paths on its side as well, except the crossbar's data bus, which runs from the head register of a source's holding FIFO at the band's centre through the destination's four-input select into the destination lane, at most about 420 um of wire. The lane takes ``xbi_*`` on plain flops beside its pins, with no enable and no clock gate, so its side of this path is a pin buffer, a setup time, the spread of the lane's clock and the 5% OCV on its insertion delay, taken once for setup and once for the hold buffers on these inputs. The lane keeps 25% of the period and the band's side takes 75% (707 ps). ``xbo_ready`` runs from the arbiter's register at the centre to a lane flop at the pin, so it can take the same share. The crossbar's requests and write reports run from a lane's pins through a few gates into the registers of the arbiter and of the acknowledgments at the centre, and no crossbar wire crosses more than half the strip. Core clock skew must stay within 100 ps across the hierarchy, and at most 28% of the cells of each level may be SLVT.
 
 Test
 ----

@@ -139,7 +139,7 @@ The specification leaves these rules open. The models use them, and the RTL must
    * - resource view
      - Room, free segment IDs and free FIFO entries are taken in the sample cycle. Space that is freed during the decide cycle is used in the next round.
    * - timer
-     - The timer flag is sampled in the sample cycle and restarts with every seal.
+     - The timer flag is sampled in the sample cycle. The design's timer counts from the first grant into each segment and stands still while the open segment is empty, so the model lets the timer expire in any cycle while the open segment holds data and clears it with every seal.
    * - boundary stripe
      - A unit of the next segment is kept from a boundary stripe only if it lay below the oldest record that was not done when the stripe was read. Otherwise the stripe is read again when the next segment is flushed.
 
