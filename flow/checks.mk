@@ -29,7 +29,7 @@ CHECK_MODES = func shift capture mbist
 CHECK_TOP_SDC = $(foreach mode,$(CHECK_MODES),constraints/wla_top/$(mode).sdc)
 
 CHECK_TARGETS = check-slvt-lane check-slvt-top check-utilization-lane check-utilization-top \
-  check-skew-SS check-skew-FF check-setup-SS check-hold-FF \
+  check-skew-SS check-skew-FF check-setup-SS check-hold-FF check-settle-SS \
   check-fourstate-rtl check-fourstate-top-netlist check-fourstate-both-netlists
 
 .PHONY: checks check-slvt check-utilization check-skew check-flat-timing check-fourstate check-selftest \
@@ -42,7 +42,7 @@ checks:
 check-slvt: check-slvt-lane check-slvt-top
 check-utilization: check-utilization-lane check-utilization-top
 check-skew: check-skew-SS check-skew-FF
-check-flat-timing: check-setup-SS check-hold-FF
+check-flat-timing: check-setup-SS check-hold-FF check-settle-SS
 check-fourstate: check-fourstate-rtl check-fourstate-top-netlist check-fourstate-both-netlists
 
 # SLVT share of each level
@@ -75,6 +75,10 @@ check-setup-SS:
 
 check-hold-FF:
 	$(call check_flat,hold,FF) --sdc $(CHECK_TOP_SDC)
+
+# scan_en and test_mode from the top's pins to every load in both levels, against 5 ns
+check-settle-SS:
+	$(call check_flat,settle,SS) --sdc constraints/wla_top/settle.sdc
 
 # No control output unknown after reset, on the RTL and the synthesized netlists
 check-fourstate-rtl:
@@ -109,13 +113,17 @@ SELFTEST_setup = python3 scripts/check_flat.py setup --corner SS $(CHECK_FLAT_CA
 EXPECT_setup = check_flat_timing: FAIL, flat_bad SS setup
 SELFTEST_hold = python3 scripts/check_flat.py hold --corner FF $(CHECK_FLAT_CASE)
 EXPECT_hold = check_flat_timing: FAIL, flat_bad FF hold
+SELFTEST_settle = python3 scripts/check_flat.py settle --corner SS --top flat_bad_top \
+  --netlist $(CHECK_CASES)/flat_bad.v --block flat_bad_block $(CHECK_CASES)/flat_bad.v \
+  --sdc $(CHECK_CASES)/flat_settle_bad.sdc --enables in_data --logs $(CHECK_SELFTEST)
+EXPECT_settle = check_flat_timing: FAIL, flat_settle_bad SS settle
 SELFTEST_flat_missing = python3 scripts/check_flat.py setup --corner SS --top wla_top \
   --netlist $(CHECK_SELFTEST)/missing.v --sdc $(CHECK_CASES)/flat_bad.sdc --logs $(CHECK_SELFTEST)
 EXPECT_flat_missing = FAIL, .*missing.v is missing
 SELFTEST_fourstate = python3 scripts/check_fourstate.py --name release_no_reset --out $(CHECK_SELFTEST) \
   --patch $(CHECK_CASES)/fourstate_release_no_reset.patch
 EXPECT_fourstate = fourstate: rel_valid\[0\] is x
-CHECK_SELFTESTS = slvt slvt_missing utilization skew setup hold flat_missing fourstate
+CHECK_SELFTESTS = slvt slvt_missing utilization skew setup hold settle flat_missing fourstate
 
 check-selftest:
 	$(MAKE) --no-print-directory -k $(addprefix check-selftest-,$(CHECK_SELFTESTS))

@@ -16,6 +16,47 @@ if {$unclocked} {
   puts "check_flat_timing: note, $unclocked register clock pins have no clock in $::env(FLAT_MODE), their paths are not timed"
 }
 
+# Judge the settling of the test enables alone
+# The mode's SDC bounds each enable from its port; only those paths count here.
+if {$check eq "settle"} {
+  set enables [get_ports -quiet $::env(FLAT_ENABLES)]
+  if {[llength $enables] != [llength $::env(FLAT_ENABLES)]} {
+    puts "check_flat_timing: FAIL, $label finds [llength $enables] of the ports $::env(FLAT_ENABLES)"
+    exit 1
+  }
+  report_checks -from $enables -path_delay max -group_path_count $::env(FLAT_PATHS) -format end
+  report_checks -from $enables -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+  set paths [find_timing_paths -from $enables -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    puts "check_flat_timing: FAIL, $label has no constrained path from $::env(FLAT_ENABLES)"
+    exit 1
+  }
+  set worst ""
+  set violations 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set worst_path $path
+    }
+    if {$slack < 0.0} {
+      incr violations
+    }
+  }
+  set arrival [get_property [lindex [get_property $worst_path points] end] arrival]
+  set endpoint [get_full_name [get_property $worst_path endpoint]]
+  puts [format "FIGURE settle_slack_ps %s %s %.1f" $::env(FLAT_MODE) $::env(FLAT_CORNER) $worst]
+  puts [format "FIGURE settle_arrival_ps %s %s %.1f" $::env(FLAT_MODE) $::env(FLAT_CORNER) $arrival]
+  set summary [format "%d endpoints, worst slack %.1f ps at %s (arrival %.1f ps), %d failing" \
+    [llength $paths] $worst $endpoint $arrival $violations]
+  if {$worst >= 0.0} {
+    puts "check_flat_timing: pass, $label $summary"
+    exit 0
+  }
+  puts "check_flat_timing: FAIL, $label $summary"
+  exit 1
+}
+
 # Report the worst endpoints and the worst path
 set delay [expr {$check eq "setup" ? "max" : "min"}]
 report_checks -path_delay $delay -group_path_count $::env(FLAT_PATHS) -format end

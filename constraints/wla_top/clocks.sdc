@@ -15,6 +15,17 @@ create_clock -name tck -period 20000 [get_ports tap_tck]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Skew between cfg_clk and core_clk at the block's pins
+# The chip balances the two pins within 40 ps either way, as the integration
+# notes ask, so the paths between them carry that skew as uncertainty beside
+# the common margins. Every register command crosses on the cfg phase
+# toggle, whose hold check at the coinciding edge this keeps.
+set pin_skew 40
+set_clock_uncertainty -setup [expr {28 + $pin_skew}] -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {28 + $pin_skew}] -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

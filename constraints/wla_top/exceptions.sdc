@@ -1,8 +1,11 @@
 # Top timing exceptions
 
 # Bound the asynchronous resets
-# Each reset is asserted asynchronously into its own reset synchronizer, so it has no
-# input delay. The bound keeps the assertion within one period of the clock it resets.
+# Each reset is asserted asynchronously into its own reset synchronizer, and core_rst_n
+# also into the lanes' reset copies, so it has no input delay. The bound keeps the
+# assertion within one period of the clock it resets, and the ports that the reset
+# closes through a gate low at the neighbour's first edge one period after the fall,
+# since the bound counts their output delay.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency 20000 -from [get_ports tap_trst_n]

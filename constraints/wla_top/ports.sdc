@@ -1,7 +1,12 @@
 # Top port budgets
 
 # Set drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the inputs undriven, because write_timing_model
+# counts a driving cell into every arc and the chip's own driver stands at
+# each pin.
+if {![info exists ::top_view] || !$::top_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Count budgets from the mean clock arrival
