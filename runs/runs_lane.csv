@@ -33,3 +33,4 @@ lane_route_14,5_1 global route (far clock sinks moved to leaves of the same tree
 lane_route_15,5_1 global route (early port registers delayed by a clock buffer; setup repaired after the hook's slew repair; stopped before detailed route),10.0,0,-29.4,0,,19972
 lane_route_16,5_1 global route (port pads keep 5 ps for their wire; paths from registers padded for hold; stopped before detailed route),9.6,0,-24.1,0,,19980
 lane_route_17,6 final from synthesis on dfd72e0 (RTL of 6495e9a),-12.8,-56,-18.0,0,0,
+lane_route_18,5_1 global route from synthesis on 2cb7483 (crashed in the hook's second setup repair; no database),-278.4,,,0,,

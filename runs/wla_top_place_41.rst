@@ -1,0 +1,37 @@
+Top placement of the reset gates, the MBIST refusal and the whole-LSN release
+==============================================================================
+
+Synthesis to detailed placement of the top in a build of its own (``make top-global-route TOP_LANE_VIEW_STAGE= WLA_LANE_VIEWS=...``, 4 threads), on the working tree after the RTL changes for the port resets, the MBIST refusal, the whole-LSN release and the TAP's status copy, and on views of the lane written from its clock-tree database of ``lane_route_18`` (one corner a session), since that lane was not routed. Placed timing was read with ``flow/common/report_placed.tcl`` on ideal clocks.
+
+::
+
+   49080 cells after synthesis (the lanes and SRAMs included)
+   REPORT slow setup WNS -163.8 ps TNS -11934.9 ps, hold WNS 37.1 ps
+   REPORT fast setup WNS -41.1 ps TNS -41.1 ps, hold WNS -6.1 ps
+   REPORT cells 63225 (no taps, no macros)
+   flush_tdata[92] (output)                          490.00  653.76 -163.76 (VIOLATED)
+   u_control/u_commit_fifo/g_bank[3].head_durable .../D  877.26 1039.23 -161.97 (VIOLATED)
+   scan_out[5] (output)                              497.80  608.29 -110.49 (VIOLATED)
+   csr_arready (output)                              918.00  940.62  -22.62 (VIOLATED)
+   g_lane_reset[3].u_copy/q$_DFF_PN0_/SETN           920.71  928.77   -8.06 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cause
+     - what follows
+   * - SRAM read to the head buffer's durable flag
+     - the whole-LSN compare (36 bits) follows the SRAM's access time in one cycle
+     - the entry's upper bits are registered beside its slot and the compare's result is added to the slot's flag a cycle later; the bench keeps its figures, and the directed runs of far-behind tags release 1.67 tags a cycle against 1.74 before
+   * - ``flush_tdata[92]`` and the scan outputs
+     - 318.8 ps of wire from the output buffer to the pin; the egress register stood away from its pin
+     - not traced; ``wla_top_place_40`` met timing on the same egress
+   * - ``csr_arready``
+     - the cfg synchronizer's output runs through seven buffers to the new port gate
+     - the gate's input comes from the synchronizer at the west pins; not traced
+   * - ``core_rst_n`` into lane 3's reset copy
+     - about 1 mm of wire from the west pin in one period, against the recovery time
+     - the copy now also clears asynchronously; not traced
+
+The tree stage then stopped in the tree builder (signal 11 in ``forkRegisterClockNetwork``) on the test clock, whose net had gained a clock gate for the TAP's status copy, while the flow builds the test clock's tree for the ``tap_tck`` net alone. The copy now takes an enable instead, and the run starts again from synthesis. The lane views of a clock-tree database carry about 40 ps more insertion than routed ones, so the figures above are estimates for the next placement on routed lane views.

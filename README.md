@@ -4,7 +4,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass, and both levels fit their cell ceilings in sign-off's size check. Both levels now have a GDS and a full sign-off run. The lane was routed with no violations (`lane_route_11`, RTL of `0a827f9`), and its run (`lane_signoff_02`) passes every check except slack, clocks and electrical. The top, built on the routed lane's views, was routed with no violations in 14 passes (`wla_top_route_02`, RTL of `35a9b1e`), and its first full run (`top_full_01`) passes the function, gate-level, equivalence, crossing, power, IR, routing, DRC, LVS, placement, macro and corner checks, and misses setup (-555.8 ps at SS), hold (-98.0 ps) and slews, since nothing was repaired after the tree; its rtl check also fails, which is listed as a fault of the command (see below). An ECO that closes hold and slew on estimates stalled in its incremental global route (`wla_top_eco_02`). With the current RTL and flow both levels meet the placement target of -47 ps at SS: the top places at 0.0 ps (`wla_top_place_40`, commit `0355405`) and the lane at +103.5 ps (the placement of `lane_route_17`). The top's placement now repairs setup before legalization and keeps the new buffers inside their exclusive regions, which took the same global placement from -215.3 to -8.0 ps (`wla_top_place_35` to `wla_top_place_38`). After the tree the top reads -64.7 ps at SS (`wla_top_cts_12`). The lane's flow changes of `lane_route_14` to `lane_route_16` meet setup at global route, and the lane is being routed again on the current RTL and flow (`lane_route_17`). The RTL was frozen at `0a827f9` and has changed since only for reasons from the runs, stated in each commit.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last layout the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles) and has a run for each fault. Neither level is laid out on this RTL yet: the lane's run from synthesis met timing after its tree and then stopped in the tool during the repair after global route (`lane_route_18`), and the top placed on the lane's clock-tree views at -163.8 ps at SS (`wla_top_place_41`), whose worst path, the commit FIFO's new whole-LSN compare, is now registered a cycle later. The last routed databases are older: the lane of `lane_route_17` (RTL of `6495e9a`, sign-off `lane_signoff_03`) and the top of `wla_top_route_02` (RTL of `35a9b1e`, sign-off `top_full_01`), whose figures the table below keeps with their runs. `make signoff` now builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks, which include a new flat check of the test enables against the 5 ns shift period; it has not yet been run end to end.
 
 ## Targets and results
 
@@ -68,6 +68,12 @@ The function runs go beside the flow at a lower priority. `JOBS` sets the thread
 | `make top-bump-sources` | Copy the floorplan's bump feed points into `signoff/wla_top_bumps.toml` |
 | `make ir-maps-lane`, `ir-maps-top` | Supply-drop maps of each rail from a sign-off run, into `runs/` |
 | `make checks`, `make check-selftest` | The project's own checks (SLVT share, utilization, flat skew and timing, four-state), and each on its bad input |
+| `make lane-signoff`, `lane-eco-signoff`, `top-signoff`, `top-eco-signoff` | A full `signoff run` of one configuration, into `build/signoff/lane_full`, `lane_eco_full`, `top_full` or `top_eco_full` |
+| `make top-views` | The top's abstract and timing views at SS, FF and TT, one corner a session, into `build/wla_top/abstract` |
+| `make handoff` | The hand-off set of each level (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) into `build/handoff/wla_lane` and `build/handoff/wla_top` |
+| `make signoff` | The full rebuild and sign-off of every level, described below |
+
+`make signoff` builds the lane to GDS with its views, then the top on those views, applies the ECO of each level, writes the hand-off sets, and runs `signoff run` on the four configurations, `make checks` and the scan shift checks of both levels. A failed step stops only the steps that need it. The command ends with a list of the steps and the verdict of each run, and it fails unless every step passes and every run gives SIGNOFF PASS. It takes hours and runs outside CI. The top is handed off and checked as its ECO leaves it (`TOP_HANDOFF=base` takes the routed top), and the lane as the top was built on it.
 
 The flow stages of each level run on eight threads (`WLA_THREADS` for the lane, `TOP_THREADS` for the top), and results repeat at a fixed count.
 
@@ -108,7 +114,7 @@ Closed:
 - CI runs the function steps, coverage included, beside the flow steps, and synthesizes the top against views of the placed lane. On 4 threads it passed in 2,030 s (`ci_02`) against 2,744 s before (`ci_01`).
 - RTL freeze at `0a827f9`, with coverage in CI.
 - The top is built on the routed lane's views (`make top-synth` follows `lane-views-final`), and its clock trees go without the non-default rule and may use M4. That took the global route after the tree from 324,754 of overflow on the gather's clock nets (`wla_top_grt_04`) to 3,584 in one column (`wla_top_grt_05`). Hold after the tree's repair is met at both corners in the flow (`wla_top_cts_05`).
-- The top's crossings (the TAP's MBIST handshake and done, both reset synchronizers, the TAP reset, the MBIST results into the TAP) are listed in the top's sign-off settings (`signoff/wla_top_common.toml`), with `cfg_clk` and `core_clk` related; sign-off's crossings check passes 11 of 11 items on the top after its clock tree.
+- The top's crossings (the TAP's MBIST start handshake, the TAP's copy of the MBIST result with its own handshake, both reset synchronizers and the lanes' reset copies, the TAP reset) are listed in the top's sign-off settings (`signoff/wla_top_common.toml`), with `cfg_clk` and `core_clk` related. Sign-off's crossings check passed 11 of 11 items on the top after its clock tree before the result copy and the reset copies were added; it has not run since.
 - The top's global route after the tree ends with no overflow in 37 minutes, with 10% of M4 and M6 kept as the router's margin instead of 25% (`wla_top_grt_06`).
 - Test enables are built as buffer trees by position at the scan stitch of both levels (`flow/common/enable_tree.tcl`). `repair_design` had made the top's `scan_en` a chain of about 120 buffers, 6.4 ns long on global-route parasitics (`wla_top_grt_06`), and the lane's detailed placement after the stitch fell from 13.7 minutes to 51 s (`lane_route_12`).
 - The lane has a testbench of its own (`tb/wla_lane_tb.sv`), which drives one lane at its ports and checks each `res_done` against the acknowledgments of its record's units, within the bound that the lane boundary's specification now states, and the MBIST fail flags. It runs beside the top's bench in the lane's sign-off settings.
@@ -119,7 +125,14 @@ Closed:
 - The crossbar's clock gates no longer see a lane's late valid, and the commit FIFO, flush sequencer, reservation, scoreboard and reset copies form their late selects a cycle ahead, with the same cycle behaviour at the ports (`wla_top_place_33` to `wla_top_place_35`).
 - Placement target at both levels: the top places at 0.0 ps at SS (`wla_top_place_40`; -1.7 ps with no repair margin in `wla_top_place_39`) and the lane at +103.5 ps. The legalizer had moved every buffer of no group out of the crossbar and tail-loop regions to their edges, and placement had sized no gate. New cells inside a region now join its group before each legalization, and the top's placement repairs setup on placement estimates (`wla_top_place_36` to `wla_top_place_38`). The flush gather's unit selects have four copies, the commit FIFO compares its room for every commit count, and the core reset synchronizer stands midway between the lanes' reset copies.
 
+- Faults found by directed runs after the first layout, each with a bench run (design review V1 to V6, `doc/verification.rst`): the record, flush, release and register ports close at the fall of their domain's reset (`reset_ports`); `CTRL.ENABLE` = 0 lets every record whose descriptor was taken finish and stops at a record boundary (`enable_stop`); MBIST is ignored unless the block holds no record, segment or tag (`mbist_live`); commit tags any distance behind the watermark are released in order, with the end LSN kept whole in the FIFO and its compare registered a cycle after the SRAM read (`release_far`); the TAP captures a whole MBIST result through a copy with its own handshake (`tap_status`).
+- The specification states the flush start and its rate after back-pressure, the lane's idle cycle between records, `flush_length` of 32 to 8,192, framing after a cut, unlisted register bits, the seal timer's start, the CLEAR window, command and acknowledgment windows after a core reset, the LSN registers before the first enable, a read and a write in one cycle, `ENABLE` during MBIST and commands in flight at a cfg reset, each measured with directed runs of the bench.
+- `make signoff` builds and signs off every level (see Using the repository), and `make handoff` writes the hand-off set of each level, the top's LEF and Liberty at three corners included (`make top-views`, `constraints/wla_top/view.sdc`).
+- The constraints carry 40 ps of skew between the `cfg_clk` and `core_clk` pins each way as uncertainty, and the integration notes ask for that balance. `make check-settle-SS` times `scan_en` and `test_mode` from the top's pins to every load of both levels against one shift period, flat, and fails on its bad input (`make check-selftest-settle`).
+
 Open, with the next work:
+- The current RTL is not laid out. The lane's global route stopped in the tool (signal 11) in the hook's second setup repair, which started from -278.4 ps at a framer clock-gate enable after the first repair had left -111.7 ps there and the hold repair had added 886 buffers (`lane_route_18`); a diagnostic run of that stage saves the database before and after the port registers' clock buffers. The top, placed on the lane's clock-tree views, reads -163.8 ps at SS (`wla_top_place_41`): the commit FIFO's compare after the SRAM read (now registered), 319 ps of output wire on `flush_tdata` and the scan outputs, the cfg reset gate into `csr_arready` (-22.6 ps) and `core_rst_n` into lane 3's reset copy (-8.1 ps). Its tree stage then stopped in the tree builder on the test clock's new clock gate, which is now an enable; the top runs again from synthesis.
+- The flat settle check and the skew that the layout tolerates between `cfg_clk` and `core_clk` beyond the modelled 40 ps wait for final databases of the current RTL (`signoff/pending`, `flat_settle` and `cfg_core_skew`).
 - Top timing after placement: on the placement of `wla_top_place_39`, setup reads -257.4 ps after the tree and its repair and -335.1 ps on global routes with no overflow, and hold at FF is left 20.4 and 15.0 ps short (`wla_top_cts_11`, `wla_top_grt_11`). The worst paths ran from lane 3's `flr_valid` and from `flush_tready` into clock-gate enables of the flush gather; `946b513` and `244a3dc` take both off the gates. On the same tree, a global route that gives the least-slack tenth of the nets their layers by resistance reads -67.8 ps instead of -335.1 ps (`wla_top_grt_12`), but on the next placement it left 13 and 16 of overflow, which stops the flow's incremental route (`wla_top_grt_13`, `wla_top_grt_14`), so the flow does not use it yet. The egress gate still sees `flush_tready`. On the current RTL the tree reads -64.7 ps at SS (`wla_top_cts_12`), and hold at FF misses by 22 to 24 ps on the record ports (`rec*_tdata`, `rec*_tag`), whose nets run straight from the top's pins into the lanes and cannot be padded at the top: the tree is balanced to the lane's middle at SS, and at FF the lanes' port registers are clocked about 25 ps after the top's mean arrival. The current RTL has not been routed.
 - Top sign-off (`top_full_01`, RTL of `35a9b1e`): setup -555.8 ps and hold -98.0 ps at SS, 2,098 pins over the slew limit at SS, since the flow repairs nothing after the tree. The ECO stage repairs them on estimates (setup -243.9 ps, hold +11.4 and +10.0 ps, 30 slews), but its incremental global route of 6,736 removed wires did not end in 93 minutes on the detailed-routed database and was stopped (`wla_top_eco_02`).
 - The top's rtl check fails on 773 of 783 outputs and 13,060 registers, and is listed as a fault of the command. It reports the resets of the 44 registers with an asynchronous reset (both reset synchronizers, the TAP) as different, and then everything that these resets reach. Each of the 44 stores the inverted value in a DFFASRHQN cell with its reset on SETN (`flow/common/dff_map.v`), which the kit's Liberty and its Verilog model both define as a reset of the output QN to 0, as the RTL has it. The same inverted storage passes the lane's rtl check on the registers without an asynchronous reset. The final netlist matches its synthesized netlist (equiv) and passes every gate-level run, and the four-state checks on the synthesized netlists stand in.
