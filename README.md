@@ -131,7 +131,7 @@ Closed:
 - The constraints carry 40 ps of skew between the `cfg_clk` and `core_clk` pins each way as uncertainty, and the integration notes ask for that balance. `make check-settle-SS` times `scan_en` and `test_mode` from the top's pins to every load of both levels against one shift period, flat, and fails on its bad input (`make check-selftest-settle`).
 
 Open, with the next work:
-- The current RTL is not laid out. The lane's global route stopped in the tool (signal 11) in the hook's second setup repair, which started from -278.4 ps at a framer clock-gate enable after the first repair had left -111.7 ps there and the hold repair had added 886 buffers (`lane_route_18`); a diagnostic run of that stage saves the database before and after the port registers' clock buffers. The top, placed on the lane's clock-tree views, reads -163.8 ps at SS (`wla_top_place_41`): the commit FIFO's compare after the SRAM read (now registered), 319 ps of output wire on `flush_tdata` and the scan outputs, the cfg reset gate into `csr_arready` (-22.6 ps) and `core_rst_n` into lane 3's reset copy (-8.1 ps). Its tree stage then stopped in the tree builder on the test clock's new clock gate, which is now an enable; the top runs again from synthesis.
+- The current RTL is not laid out. The lane's global route stopped in the tool (signal 11) in the hook's second setup repair, which started from -278.4 ps at a framer clock-gate enable after the first repair had left -111.7 ps there and the hold repair had added 886 buffers (`lane_route_18`). A diagnostic run of that stage repeats it exactly: the first two stages of the register tree after its root take 212 and 125 ps on global-route wires, so the register tree reaches its flops about 370 ps after the branch of the framer's clock gates, and the next run is to route the tree's upper nets on the lane's clock layers. The top, placed on the lane's clock-tree views, reads -163.8 ps at SS (`wla_top_place_41`): the commit FIFO's compare after the SRAM read (now registered), 319 ps of output wire on `flush_tdata` and the scan outputs, the cfg reset gate into `csr_arready` (-22.6 ps) and `core_rst_n` into lane 3's reset copy (-8.1 ps). Its tree stage then stopped in the tree builder on the test clock's new clock gate, which is now an enable; the top runs again from synthesis.
 - The flat settle check and the skew that the layout tolerates between `cfg_clk` and `core_clk` beyond the modelled 40 ps wait for final databases of the current RTL (`signoff/pending`, `flat_settle` and `cfg_core_skew`).
 - Top timing after placement: on the placement of `wla_top_place_39`, setup reads -257.4 ps after the tree and its repair and -335.1 ps on global routes with no overflow, and hold at FF is left 20.4 and 15.0 ps short (`wla_top_cts_11`, `wla_top_grt_11`). The worst paths ran from lane 3's `flr_valid` and from `flush_tready` into clock-gate enables of the flush gather; `946b513` and `244a3dc` take both off the gates. On the same tree, a global route that gives the least-slack tenth of the nets their layers by resistance reads -67.8 ps instead of -335.1 ps (`wla_top_grt_12`), but on the next placement it left 13 and 16 of overflow, which stops the flow's incremental route (`wla_top_grt_13`, `wla_top_grt_14`), so the flow does not use it yet. The egress gate still sees `flush_tready`. On the current RTL the tree reads -64.7 ps at SS (`wla_top_cts_12`), and hold at FF misses by 22 to 24 ps on the record ports (`rec*_tdata`, `rec*_tag`), whose nets run straight from the top's pins into the lanes and cannot be padded at the top: the tree is balanced to the lane's middle at SS, and at FF the lanes' port registers are clocked about 25 ps after the top's mean arrival. The current RTL has not been routed.
 - Top sign-off (`top_full_01`, RTL of `35a9b1e`): setup -555.8 ps and hold -98.0 ps at SS, 2,098 pins over the slew limit at SS, since the flow repairs nothing after the tree. The ECO stage repairs them on estimates (setup -243.9 ps, hold +11.4 and +10.0 ps, 30 slews), but its incremental global route of 6,736 removed wires did not end in 93 minutes on the detailed-routed database and was stopped (`wla_top_eco_02`).
