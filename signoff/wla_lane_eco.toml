@@ -73,9 +73,16 @@ output_ns = [0.0, 0.380]
 name = ["xbi_*"]
 input_pct = [4.5, 75.0]
 
+# Reset input, 30% of the period outside the lane: it also closes
+# rec_tready through one gate, within the record port's budget
+# (constraints/wla_lane/boundary.tcl)
+[[timing.port]]
+name = ["rst_sync_n"]
+input_pct = [0.0, 30.0]
+
 # Band ports, 60% of the period outside the lane
 [[timing.port]]
-name = ["res_*", "xbo_*", "xbi_*", "flr_*", "mbist_*", "scan_*", "test_mode", "rst_sync_n"]
+name = ["res_*", "xbo_*", "xbi_*", "flr_*", "mbist_*", "scan_*", "test_mode"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 
