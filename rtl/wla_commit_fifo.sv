@@ -8,6 +8,7 @@ module wla_commit_fifo (
   input  logic [95:0]  commit_tag,
   input  logic [55:0]  commit_end,
   input  logic [39:4]  watermark,
+  input  logic [39:4]  watermark_seen,
   input  logic [2:0]   pop_count,
   output logic [1:0]   head_bank,
   output logic [3:0]   bank_valid,
@@ -394,6 +395,9 @@ module wla_commit_fifo (
     // The SRAM's access time leaves too little of the cycle for a 36-bit
     // compare, so the entry's upper end bits are registered beside its slot
     // and the compare's result is added to the slot's flag in the next cycle.
+    // The compare takes the watermark of the cycle before, registered beside
+    // the FIFO. An entry that became durable in that cycle lies within 128 KB
+    // below the watermark, where the compare on the kept bits below finds it.
     // A bypassed entry is never durable yet, since its record was granted
     // two cycles before.
     logic [39:18] late_upper;
@@ -416,7 +420,7 @@ module wla_commit_fifo (
     end
 
     assign late_lower = late_second ? second[13:0] : head[13:0];
-    assign late_durable = late_valid && wla_pkg::lsn_at_or_after({late_upper, late_lower, 4'd0}, {watermark, 4'd0});
+    assign late_durable = late_valid && wla_pkg::lsn_at_or_after({late_upper, late_lower, 4'd0}, {watermark_seen, 4'd0});
 
     // compare the waiting entries on the kept bits
     // An entry that is not yet durable ends at most 128 KB past the

@@ -192,6 +192,16 @@ module wla_control (
     end
   end
 
+  // Register the whole watermark beside the commit FIFO
+  // The upper bits come from the scoreboard at the centre and the kept bits
+  // from the copy, which agree whenever an entry waits, so the register holds
+  // the watermark of the cycle before for the FIFO's whole-LSN compares.
+  logic [39:4] watermark_seen;
+
+  always_ff @(posedge core_clk) begin
+    watermark_seen <= {durable_lsn[39:18], watermark};
+  end
+
   // Each commit ends where the next lane of its round starts, and the last
   // granted lane ends at the tail. The FIFO takes the watermark's upper bits
   // straight from the scoreboard and its kept bits from the copy, which
@@ -205,6 +215,7 @@ module wla_control (
     .commit_tag(commit_tag),
     .commit_end({tail_lsn[17:4], lane_gnt_lsn[137:124], lane_gnt_lsn[97:84], lane_gnt_lsn[57:44]}),
     .watermark({durable_lsn[39:18], watermark}),
+    .watermark_seen(watermark_seen),
     .pop_count(pop_count),
     .head_bank(head_bank),
     .bank_valid(bank_valid),
