@@ -85,7 +85,7 @@ These stay open, each for want of a test:
 - A flush sequencer headroom compare, which survived the draw on the reservation unit's rewrite.
 - A crossbar arbiter whose round-robin order ignores credits. The bench rarely has a candidate without credits at the head of the order while another source conflicts with it.
 - A framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a done pointer reset in lane 1, a write-slot compare in lane 1's request queue.
-- On commit ``f8803d9`` (CI run ``ci_06``) the top's draw catches 27 of 30 and 17 of 20. Besides the arbiter's ready term, the commit-FIFO write enable and the framer's credit above, three survive: bit 14 of a done-tracker snapshot in lane 1 stuck at 1 (``g_slice[6].at_next``), bit 8 of the flush sequencer's issued unit count stuck at 0, which matters only for a segment with more than 256 units left to issue, and the done tracker's second compare in lane 2 stuck at 0 (``second_reached``). Each needs a run that reaches it, and none was written yet. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
+- On commit ``f8803d9`` (CI run ``ci_06``) the top's draw catches 27 of 30 and 17 of 20. Besides the arbiter's ready term, the commit-FIFO write enable and the framer's credit above, three survive: bit 14 of a done-tracker snapshot in lane 1 stuck at 1 (``g_slice[6].at_next``), bit 8 of the flush sequencer's issued unit count stuck at 0, which matters only for a segment with more than 256 units left to issue, and the done tracker's second compare in lane 2 stuck at 0 (``second_reached``). Each needs a run that reaches it, and none was written yet. On commit ``0ef8076`` (CI run ``ci_09``), with the seventeen runs, the draw catches 28 of 30 and 17 of 20. Its survivors are the commit-FIFO write enable, the framer's credit in lane 1, the same done-tracker snapshot bit and second compare, and the flush sequencer's issued count bit, all five listed above and still without a run that reaches them. The lane's draw with the lane testbench catches 28 of 30 and 19 of 20 in the same run. Its survivors are a bank's write stuck at 1 in the SRAM chip enable (``u_bank.sram_ce``), bit 10 of a done-tracker snapshot stuck at 0 (``g_slice[2].at_next``) and the flush read's bank compare stuck at 1 (``u_bank.read_now``), for which no run is written yet. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
 
 Own sign-off checks
 -------------------

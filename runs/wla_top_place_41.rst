@@ -35,3 +35,12 @@ Synthesis to detailed placement of the top in a build of its own (``make top-glo
      - the copy now also clears asynchronously; not traced
 
 The tree stage then stopped in the tree builder (signal 11 in ``forkRegisterClockNetwork``) on the test clock, whose net had gained a clock gate for the TAP's status copy, while the flow builds the test clock's tree for the ``tap_tck`` net alone. The copy now takes an enable instead, and the run starts again from synthesis. The lane views of a clock-tree database carry about 40 ps more insertion than routed ones, so the figures above are estimates for the next placement on routed lane views.
+
+The second run, from synthesis with the registered compare and the TAP copy's enable, placed and built its tree (36.5 minutes), and was stopped in its global route to free the machine for CI::
+
+   CTS slow before repair: setup WNS -934.3 ps, hold WNS -62.3 ps
+   CTS slow after repair: setup WNS -348.9 ps TNS -126671.7 ps, hold WNS -8.5 ps
+   CTS fast after repair: setup WNS -87.1 ps TNS -129.1 ps, hold WNS -77.3 ps
+       final | 296 | 1838 | 56 | 1 | 54 | +0.0% | -348.985 | -33204.0 | -126463.2 | 2173 | u_control/u_commit_fifo/g_bank\[3\].head_durable$_SDFF_PN0_/D
+
+The flag's compare still missed, now from the watermark's upper bits, which came straight from the scoreboard at the centre, about 450 um away, into the 36-bit compare. The compare now takes a register of the whole watermark beside the FIFO, one cycle old; an entry that became durable in that cycle lies within 128 KB below the watermark, where the compare on the kept bits finds it. The bench's runs and the directed runs of far-behind tags pass with the same figures. The egress's output wires (``flush_tdata``) were the worst path before the repair (-499.3 ps) and are not traced. No run has placed the RTL with this register yet.

@@ -12,17 +12,17 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Flush rate, power-virus workload | at least 60 B/cycle | 63.43 B/cycle | `signoff --only bench`, top, on `0a827f9` and again on `ef5538a` |
-| Grants, 32-byte records from an odd unit | at least 1.9 a cycle | 2.000 a cycle | `signoff --only bench`, top, on `0a827f9` and again on `ef5538a` |
-| Acknowledgment to commit release, uncontended | at most 6 cycles | 6 cycles | `signoff --only bench`, top, on `0a827f9` and again on `ef5538a` |
+| Flush rate, power-virus workload | at least 60 B/cycle | 63.43 B/cycle | `signoff --only bench`, top, on `0a827f9`, on `ef5538a` and in CI on `0ef8076` (`ci_09`) |
+| Grants, 32-byte records from an odd unit | at least 1.9 a cycle | 2.000 a cycle | `signoff --only bench`, top, on `0a827f9`, on `ef5538a` and in CI on `0ef8076` (`ci_09`) |
+| Acknowledgment to commit release, uncontended | at most 6 cycles | 6 cycles | `signoff --only bench`, top, on `0a827f9`, on `ef5538a` and in CI on `0ef8076` (`ci_09`) |
 | Rate against `WQ_DEPTH` 1 to 4 | rate independent of the depth | 63.48 B/cycle, 2.000 grants and 5 cycles at each depth, before the registered crossbar inputs; not run since | bench on copies with `WQ_DEPTH` changed (crossbar rework) |
 | Tail-LSN loop | two cycles | two cycles by construction; modelled in the tail-loop model | `make model` |
 | Mutants, all and control (lane) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 19 of 20 (95%) with the lane's own testbench; 22 of 30 (73.3%) with the top's bench alone, which is what a release counts, **missed** there | `mut_lane_02` (`signoff --only lock,design,bench,mutants` on the tree of `6def07a`), CI on `034eef1` |
-| Mutants, all and control (top) | 26 of 30, 14 of 20 | 27 of 30 (90%), 17 of 20 (85%) | `ci_05` on `d231e4c` |
-| Coverage, lines and branches | 90% each | top 99.5% and 96.7%, lane 100% and 100%; in CI | `ci_05` on `d231e4c` |
+| Mutants, all and control (top) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85%) | `ci_09` on `0ef8076` |
+| Coverage, lines and branches | 90% each | top 99.5% and 96.8% (`ci_09` on `0ef8076`), lane 100% and 100% (`ci_05` on `d231e4c`); in CI | `ci_09`, `ci_05` |
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models, and in sign-off's gate-level runs on the lane's final netlist (`lane_signoff_02`) and on the top's final netlist with the lanes' (`top_full_01`, 24 of 24 runs) | bench run `mbist`, `lane_signoff_02`, `top_full_01` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
-| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 with the RTL of `0a827f9` (one crossbar arbiter, design review E7); 47,625 with the RTL of `35a9b1e` | `signoff --only lock,size` on `0a827f9`, `top_full_01` |
+| Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 with the RTL of `0a827f9` (one crossbar arbiter, design review E7); 47,625 with the RTL of `35a9b1e`; 49,381 with the RTL of `0ef8076` | `signoff --only lock,size` on `0a827f9`, `top_full_01`, `signoff --only size` on CI's synthesis of `0ef8076` (`ci_09`) |
 | Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | placed +103.5 ps (TNS 0) with the RTL of `6495e9a` and the flow of `dfd72e0`; routed -40.1 ps on 90 of 24,579 endpoints in `u_done` (`lane_signoff_02`); with the one-hot snapshot select -28.5 ps at global route on the flush read link, not routed | placement of `lane_route_17` (`make lane-report`), `lane_route_11`, `lane_signoff_02`, `lane_route_12` |
 | Top setup WNS at SS, sign-off | 0 | -555.8 ps on 3,735 of 32,063 endpoints (505.3 ns in all), from the arbiter's request registers into its credit counts, with no repair after the tree, **missed** | `top_full_01` |
 | Top setup WNS at SS, placed | no worse than -47 ps at placement | 0.0 ps (TNS 0) with the current RTL and a repair margin of 100 ps (`wla_top_place_40`); -1.7 ps (one endpoint) with setup repair to 0 ps before legalization and new buffers kept in their regions (`wla_top_place_39`); -215.3 ps before these flow changes (`wla_top_place_35`) | `wla_top_place_40` on `0355405`, `wla_top_place_39` on `dfd72e0`, `wla_top_place_35` |
@@ -140,5 +140,5 @@ Open, with the next work:
 - The lane's final utilization is 57.06% against 53% (`make checks` on `lane_route_11`).
 - The lane: its flow changes meet setup (+9.6 ps) and hold against the mean at global route, with test-enable slews under 200 ps and port registers within 47.15 ps, but three register clock pins stay over 60 ps and crossbar-input setup against the mean is -23.9 ps (`lane_route_16`). Routed from synthesis with these changes, the lane has no violations after 7 rounds (3.5 hours, 25.6 GB) and reads -12.8 ps setup at SS and -18.0 ps and -9.0 ps hold at SS and FF on its extracted parasitics (`lane_route_17`). Its views are written; the top has not yet been built on them. Its sign-off (`lane_signoff_03`) meets hold everywhere, misses setup by 24.3 ps on the crossbar inputs, and fails grid and IR because 437 pads marked do-not-touch kept their supply pins on no net; the supply script now connects them, and the lane's route has not been run again with it.
 - The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) places its buffers at their load groups and fails on long wires, and on `lane_route_11` it stops on one setup-repair buffer and 45 changed nets that the incremental global route takes a long way round (`lane_eco_03`). Its earlier route (`lane_eco_02`) read setup -726.4 ps at sign-off from buffers 45 to 125 um from their loads. The lane's own flow changes (`lane_route_12`) meet hold at SS at global route but leave -13.1 ps at FF, a test-enable slew of 363 ps and SRAM clock-pin slews up to 343 ps from their ICGx1 gates. A trial that split the enable groups at the SRAMs and sized the SRAM clock gates brought those slews to 249 and 89 ps, but setup fell to -77.8 ps and FF hold to -27.4 ps for causes not yet traced, and was not taken into the flow (`lane_route_13`). The lane's detailed route waits for these.
-- CI takes 28 to 39 minutes on 4 threads against the 20 aimed at (`ci_05` to `ci_07`), and 20.2 minutes on 8 threads alone (`ci_08`). The function runs (bench, mutants and coverage of each level, the lane's with its own testbench) set the time.
+- CI takes 28 to 39 minutes on 4 threads against the 20 aimed at (`ci_05` to `ci_07`), 20.2 minutes on 8 threads alone (`ci_08`), and 46 minutes on 8 threads beside three flow and bench runs with the new bench runs (`ci_09`). The function runs (bench, mutants and coverage of each level, the lane's with its own testbench) set the time.
 - The lane's mutant check passes with the lane's own testbench (28 of 30 and 19 of 20 in CI on `03adce2`, which failed only because the pending list still held the row for this check; the row is gone), but sign-off counts only the top's bench at a release, where the lane catches 22 of 30: the done tracker's target bits cannot be reached through the top's ports. Surviving mutants and the tests they need are listed in `doc/verification.rst`.
