@@ -2626,13 +2626,16 @@ module wla_tb;
   task automatic release_waiting(input int limit);
     int unsigned start;
     int unsigned released;
+    string distance;
     start = cycle;
     released = count_releases;
     rel_ready_mode = 0;
     while (commit_q.size() > 0 && int'(cycle - start) < limit) core_cycles(1);
     released = count_releases - released;
     if (commit_q.size() > 0) begin
-      fail($sformatf("%0d tags released in the %0d cycles after rel_ready rose and %0d still waiting, the next (tag %h) ending at %h, %0d bytes behind DURABLE_LSN %h", released, limit, commit_q.size(), commit_q[0].tag, commit_q[0].end_lsn, durable_lsn - commit_q[0].end_lsn, durable_lsn));
+      if (commit_q[0].covered) distance = $sformatf("%0d bytes behind DURABLE_LSN %h", durable_lsn - commit_q[0].end_lsn, durable_lsn);
+      else distance = $sformatf("not durable with DURABLE_LSN at %h", durable_lsn);
+      fail($sformatf("%0d tags released in the %0d cycles after rel_ready rose and %0d still waiting, the next (tag %h) ending at %h, %s", released, limit, commit_q.size(), commit_q[0].tag, commit_q[0].end_lsn, distance));
     end else begin
       phase($sformatf("%0d tags released in %0d cycles", released, cycle - start));
     end
