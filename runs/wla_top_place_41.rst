@@ -36,7 +36,7 @@ Synthesis to detailed placement of the top in a build of its own (``make top-glo
 
 The tree stage then stopped in the tree builder (signal 11 in ``forkRegisterClockNetwork``) on the test clock, whose net had gained a clock gate for the TAP's status copy, while the flow builds the test clock's tree for the ``tap_tck`` net alone. The copy now takes an enable instead, and the run starts again from synthesis. The lane views of a clock-tree database carry about 40 ps more insertion than routed ones, so the figures above are estimates for the next placement on routed lane views.
 
-The second run, from synthesis with the registered compare and the TAP copy's enable, placed and built its tree (36.5 minutes), and was stopped in its global route to free the machine for CI::
+The second run, from synthesis with the registered compare and the TAP copy's enable (the RTL of ``2f53be4``), placed and built its tree (36.5 minutes), and was stopped in its global route to free the machine for CI::
 
    CTS slow before repair: setup WNS -934.3 ps, hold WNS -62.3 ps
    CTS slow after repair: setup WNS -348.9 ps TNS -126671.7 ps, hold WNS -8.5 ps

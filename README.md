@@ -8,7 +8,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), from `lane_route_12` to `lane_route_16` at global route, and from `lane_route_17`, the lane routed from synthesis on `dfd72e0` (RTL of `6495e9a`). The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_40` (commit `0355405`, on the views of `lane_route_11`), and of the RTL before it from `wla_top_place_39` (`dfd72e0`) with its clock tree and global route `wla_top_cts_11` and `wla_top_grt_11`. The lane's placement figure comes from the placement of `lane_route_17` (RTL of `6495e9a`, flow of `dfd72e0`). Earlier runs are named where they are cited. The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), from `lane_route_12` to `lane_route_16` at global route, and from `lane_route_17`, the lane routed from synthesis on `dfd72e0` (RTL of `6495e9a`). The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_40` (commit `0355405`, on the views of `lane_route_11`), and of the RTL before it from `wla_top_place_39` (`dfd72e0`) with its clock tree and global route `wla_top_cts_11` and `wla_top_grt_11`. The lane's placement figure comes from the placement of `lane_route_17` (RTL of `6495e9a`, flow of `dfd72e0`). The current RTL's bench, mutant, coverage and size figures come from CI on `0ef8076` (`ci_09`), and its placement and tree from `wla_top_place_41` (the RTL of `2f53be4`, before the registered watermark of `42a447f`). Earlier runs are named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
