@@ -7,7 +7,7 @@ module wla_commit_fifo (
   input  logic [3:0]   commit_valid,
   input  logic [95:0]  commit_tag,
   input  logic [55:0]  commit_end,
-  input  logic [39:4]  watermark,
+  input  logic [17:4]  watermark,
   input  logic [39:4]  watermark_seen,
   input  logic [2:0]   pop_count,
   output logic [1:0]   head_bank,
@@ -119,31 +119,34 @@ module wla_commit_fifo (
     assign batch_data[sram] = term[0] | term[1] | term[2] | term[3];
   end
 
-  // Restore the upper end bits from the watermark
-  // A new entry ends after the watermark and at most 128 KB past it, so its
-  // bits [39:18] are the watermark's, or one more where its kept bits have
-  // wrapped. They have wrapped exactly when bit 17 is set in the watermark
-  // and clear in the end.
+  // Restore the upper end bits from the watermark of the cycle before
+  // A new entry ends after that watermark and at most 128 KB past it,
+  // because its segment took a free ID before the grant, against a
+  // watermark no newer than this one. Its bits [39:18] are therefore the
+  // watermark's, or one more where its kept bits have wrapped, which is
+  // exactly when bit 17 is set in the watermark and clear in the end. The
+  // register beside the FIFO takes the scoreboard's 450 um wire out of the
+  // write path, which missed by 89.7 ps at placement (wla_top_place_42).
   logic [3:0]        lane_wrapped;
   logic [39:18]      upper_next;
   logic [3:0][39:18] batch_upper;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_wrapped
-    assign lane_wrapped[lane] = watermark[17] && !entry_end[lane*14 + 13];
+    assign lane_wrapped[lane] = watermark_seen[17] && !entry_end[lane*14 + 13];
   end
 
-  assign upper_next = watermark[39:18] + 22'd1;
+  assign upper_next = watermark_seen[39:18] + 22'd1;
 
   for (genvar sram = 0; sram < SRAMS; sram++) begin : g_upper
-    assign batch_upper[sram] = (entry_route[sram] & lane_wrapped) != '0 ? upper_next : watermark[39:18];
+    assign batch_upper[sram] = (entry_route[sram] & lane_wrapped) != '0 ? upper_next : watermark_seen[39:18];
   end
 
-  // Check that every new entry ends after the watermark and at most 128 KB past it
+  // Check that every new entry ends after that watermark and at most 128 KB past it
   for (genvar sram = 0; sram < SRAMS; sram++) begin : g_window
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!entry_valid[sram] || 14'(batch_data[sram][13:0] - watermark[17:4] - 14'd1) < 14'd8192)
-        else $error("commit entry with end bits [17:4] %h lies outside 128 KB after the watermark's %h", batch_data[sram][13:0], watermark[17:4]);
+        assert (!entry_valid[sram] || 14'(batch_data[sram][13:0] - watermark_seen[17:4] - 14'd1) < 14'd8192)
+        else $error("commit entry with end bits [17:4] %h lies outside 128 KB after the watermark's %h", batch_data[sram][13:0], watermark_seen[17:4]);
       end
     end
   end

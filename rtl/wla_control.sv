@@ -195,7 +195,8 @@ module wla_control (
   // Register the whole watermark beside the commit FIFO
   // The upper bits come from the scoreboard at the centre and the kept bits
   // from the copy, which agree whenever an entry waits, so the register holds
-  // the watermark of the cycle before for the FIFO's whole-LSN compares.
+  // the watermark of the cycle before for the FIFO's end-bit restore and
+  // whole-LSN compares.
   logic [39:4] watermark_seen;
 
   always_ff @(posedge core_clk) begin
@@ -203,9 +204,9 @@ module wla_control (
   end
 
   // Each commit ends where the next lane of its round starts, and the last
-  // granted lane ends at the tail. The FIFO takes the watermark's upper bits
-  // straight from the scoreboard and its kept bits from the copy, which
-  // agree whenever an entry waits.
+  // granted lane ends at the tail. The FIFO compares its waiting entries
+  // with the copy of the watermark's kept bits, and restores and compares
+  // whole end LSNs against the registered watermark.
   wla_commit_fifo u_commit_fifo (
     .clk(core_clk),
     .rst_n(commit_rst_n),
@@ -214,7 +215,7 @@ module wla_control (
     .commit_valid(commit_valid),
     .commit_tag(commit_tag),
     .commit_end({tail_lsn[17:4], lane_gnt_lsn[137:124], lane_gnt_lsn[97:84], lane_gnt_lsn[57:44]}),
-    .watermark({durable_lsn[39:18], watermark}),
+    .watermark(watermark),
     .watermark_seen(watermark_seen),
     .pop_count(pop_count),
     .head_bank(head_bank),
