@@ -87,7 +87,7 @@
       "+test=virus_workload",
       "+test=odd32",
       "+test=ack_release,ack_errors",
-      "+test=lsn_wrap",
+      "+test=lsn_wrap,short_among_long",
       "+test=timer_long",
       "+test=backpressure,release_far",
       "+test=registers,enable_stop",

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks what :doc:`interface` specifies. Each of its seventeen runs is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. The lane is tested where it stands, as ``dut.u_lane0`` to ``dut.u_lane3``. The SRAMs are simulated with the project's own models in ``tb/models/``.
+The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks what :doc:`interface` specifies. Each of its eighteen runs is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. The lane is tested where it stands, as ``dut.u_lane0`` to ``dut.u_lane3``. The SRAMs are simulated with the project's own models in ``tb/models/``.
 
 .. list-table::
    :header-rows: 1
@@ -11,7 +11,7 @@ The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks
    * - ``virus_workload``
      - All lanes at full rate with random payloads, every record a commit, flush always ready, acknowledgments out of order. Prints ``flush_bytes_per_cycle`` and gives the activity for power.
    * - ``odd32``
-     - One 48-byte record, then 32-byte records on all lanes from an odd unit. Prints ``grants_per_cycle``.
+     - One 48-byte record, then 32-byte records on all lanes from an odd unit. Prints ``grants_per_cycle``. A second window moves the tail by two units first, so that the other two lanes split their records into single units, and must also reach 1.9 grants a cycle.
    * - ``ack_release``
      - Single commits with the storage engine otherwise idle. Prints ``ack_release_cycles``.
    * - ``lsn_wrap``
@@ -42,6 +42,8 @@ The testbench ``tb/wla_tb.sv`` drives ``wla_top`` from its ports only and checks
      - 40 commit records, each followed by an 8 KB record, acknowledged while ``rel_ready`` is low, then released; and a commit FIFO filled to 1,024 tags, after which the block goes on.
    * - ``tap_status``
      - ``MBIST_STATUS`` captured over the TAP while a run starts at each offset around the Capture-DR edge and while a core reset clears the result. Each capture reads the old result or done 0.
+   * - ``short_among_long``
+     - Each lane in turn sends 32-byte records for 3,000 cycles while the other three send records of up to 2 KB. Every record is logged where its grant puts it.
 
 Lane testbench
 --------------
@@ -63,29 +65,49 @@ The bound of 4 cycles was measured. In all twelve runs of the top's testbench, w
    * - Run
      - What it drives and checks
    * - ``traffic``
-     - Six steps of records of 0 to 16 or 0 to 600 bytes, grants at 20 to 95% a cycle, ready 50 to 100% high, acknowledgments within 40 and then 6 cycles. Every granted record must be done at the end.
+     - Six steps of records of 0 to 16 or 0 to 600 bytes, grants at 20 to 95% a cycle, ready 50 to 100% high, acknowledgments within 40 and then 6 cycles. Every granted record must be done at the end. Then each destination and position in turn acknowledges slowly, and units arrive on ``xbi_*`` against credits with flush reads of the same rows, checked against a model of the write queues and SRAMs.
    * - ``mbist``
      - Writes and compares through the MBIST ports. Matching compares leave ``mbist_fail`` low, one failing compare sets all eight flags, later matching compares and reads keep them, and ``mbist_clear`` clears them.
 
 Mutants
 -------
 
-At the top the sign-off draw catches 29 of 30 mutants and 18 of 20 in control logic (``signoff run --only lock,design,bench,mutants`` on commit ``1decab1``). Its three survivors, a commit-FIFO SRAM write enable, a done pointer reset in lane 1 and the framer's credit, are listed below. The draw changes with the text of the RTL. On commit ``0a827f9``, with the reservation unit's and the arbiter's rewrites, it catches 28 of 30 and 17 of 20. Its survivors are the same three, a headroom compare in the flush sequencer and a term of the arbiter's ready logic, all listed below. A ``csr_arready`` stuck at 1 survived until the ``registers`` run held a read response while a second read address waited; the response must then keep its own data. The reset register of the release port stage stuck at 1 survived while the bench raised ``rel_ready`` in every core reset, because the port then drained on its own. The ``resets`` run now holds ``rel_ready`` low from a waiting release through a core reset. The lane's draw catches 28 of 30 and 19 of 20 with the lane testbench (the same command on the RTL of ``28d0c69``), and 22 of 30 with the top's testbench alone, which is the figure that binds at a release. The lane testbench catches a grant write pointer of the framer with bit 0 inverted (grants in the other phase of a round), two snapshot targets and a snapshot select of the done tracker (``res_done`` too early or too late), and two faults of the fail-flag logic (a flag that toggles on every compare, and one that a later compare clears). The survivors below change nothing that the specification makes visible at the ports:
+The sign-off draw changes one operator, condition, constant or register of the RTL at a time, and a mutant is caught when a run fails or hangs. You run it with ``signoff run signoff/wla_top.toml --only lock,design,bench,mutants`` and the same command on ``signoff/wla_lane.toml``, whose draw counts the lane testbench as well. The lane's figures with the top's testbench alone bind at a release. These are the figures of the draws on the RTL of ``9b8bad2`` with the runs below:
 
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - Top
+     - 28 of 30
+     - 18 of 20
+   * - Lane, with the lane testbench
+     - 30 of 30
+     - 20 of 20
+   * - Lane, with the top's testbench alone
+     - 22 of 30
+     - 19 of 20
+
+Before these runs the top's draw caught 27 of 30 and 17 of 20, and the lane's 28 of 30 and 19 of 20. Only the lane testbench catches faults that change the lane's timing alone, such as a framer grant pointer with bit 0 inverted (grants in the other phase of a round) or a done-tracker target that gives ``res_done`` late. These runs answer the survivors:
+
+- ``short_among_long`` gives each lane in turn 32-byte records for 3,000 cycles while the other three send records of up to 2 KB. The long records often bring three sources into the destination lane that the short lane writes, and the crossbar then holds the short lane's source for five or six cycles. A framer that issues a header without the packer's credit (lane 1's ``header_issue``) overflows the packer's six slots there, and units land in the wrong places of the log.
+- ``odd32`` measures the grant rate a second time after one record has moved the tail by two units, so that lanes 1 and 3 rather than 0 and 2 send their 32-byte records as two single-unit transfers. An arbiter that lowers source 1's ready after a cycle in which it takes and grants (``!(entries[0] && entries[1])`` in ``single`` stuck at 0) brings the rate down to 1.877 grants a cycle, below the run's 1.9.
+- The lane testbench's ``traffic`` run goes on after its six steps. Each destination and position in turn acknowledges in 20 to 40 cycles while the others acknowledge within 6, for 500 cycles each, so records wait on their units at one position. A done-tracker snapshot bit stuck at 0 (``g_slice[2].at_next``, bit 10) then gives ``res_done`` for a record whose last unit there is not yet acknowledged.
+- The same run then drives the lane's destination side for 3,000 cycles: units on ``xbi_*`` against seven credits per position, on rows 0 to 3 of both banks, and flush reads of the same rows at most every fourth cycle. A model of the write queues and the SRAMs predicts every ``xbi_written`` pulse with its source and every ``flr_data`` beat. It catches a bank write stuck at 1 in the SRAM chip enable (``u_bank.sram_ce``), which writes the entry at the read pointer of an empty queue, seven units old, over a newer unit of the same row, and the flush read's bank compare stuck at 1 (``u_bank.read_now``), which holds back a write to the other bank for a cycle.
+
+Note that ``tap_status`` caught the arbiter's ready term in earlier draws only by chance. It captured less than six ``tap_tck`` cycles after a run had ended, where the interface allows the previous result. The run now captures on the seventh rising edge after it has seen the run end, and the second ``odd32`` window catches that mutant instead.
+
+These survivors change nothing that the ports show:
+
+- A commit-FIFO SRAM write enable stuck at 1 (``g_sram[2].select_we``) turns each refill read into a write, but the macro still returns the old word, and the row that it overwrites has just been read and is written again before its next read.
+- Bit 8 of the flush sequencer's count of stripes left (``issued_remaining``) stuck at 0 never takes effect, because a segment spans at most 129 stripes.
+- A done-tracker snapshot bit stuck at 1 in lane 1 (``g_slice[6].at_next``, bit 14) and the second compare stuck at 0 in lane 2 (``second_reached``) delay done pulses that follow one another by a cycle or two, so a flush read comes that much later. The interface sets no time from a write to its flush. The lane testbench catches both faults at the lane's ports, against the done bound of 4 cycles in :doc:`partition`.
 - A wrong reset value in a crossbar destination register gives one valid pulse while the lane behind it is still held in reset, so the lane drops it.
-- A commit-FIFO SRAM write enable stuck at 1 turns each refill read into a write. The macro still returns the old word, and the word it clears has already been read.
 - The first stage of the core reset synchronizer stuck at 1 releases the reset one cycle earlier. The specification does not fix the release latency.
-- An extra write in a lane bank writes the stale entry at the head of an empty write queue again, to the address that it already holds, and an extra read of the other bank during a flush only delays writes by a cycle. The same holds for a write enable stuck at 1 in one SRAM's chip enable. The specification gives no rule on the chip enable that a port shows.
 
-These stay open, each for want of a test:
-
-- A stuck read or write position in the oldest-undone rings. The ``timer_long`` run now ends with each lane running alone under a seal timer of 4, so that short records are granted while a long one is still written; it was added against these two mutants, and the draw on ``a7902e3`` predates it.
-- A snapshot bit of the done tracker stuck at 0 (``g_slice[2].at_next``, bit 10), which the lane testbench does not reach.
-- A term of the arbiter's registered ready stuck at 0 (``!(entries[0] && entries[1])`` in ``wla_xbar_arbiter``), which lowers one source's ready for a cycle in one branch and costs only rate. ``xbo_ready`` is not a top port, so the test it needs is a run that holds one destination without credit while one entry of a source waits and checks that the lane's rate does not fall.
-- A flush sequencer headroom compare, which survived the draw on the reservation unit's rewrite.
-- A crossbar arbiter whose round-robin order ignores credits. The bench rarely has a candidate without credits at the head of the order while another source conflicts with it.
-- A framer that ignores the packer's credit (the crossbar takes two transfers per destination, so the bench never holds the credit at zero long enough), a done pointer reset in lane 1, a write-slot compare in lane 1's request queue.
-- On commit ``f8803d9`` (CI run ``ci_06``) the top's draw catches 27 of 30 and 17 of 20. Besides the arbiter's ready term, the commit-FIFO write enable and the framer's credit above, three survive: bit 14 of a done-tracker snapshot in lane 1 stuck at 1 (``g_slice[6].at_next``), bit 8 of the flush sequencer's issued unit count stuck at 0, which matters only for a segment with more than 256 units left to issue, and the done tracker's second compare in lane 2 stuck at 0 (``second_reached``). Each needs a run that reaches it, and none was written yet. On commit ``0ef8076`` (CI run ``ci_09``), with the seventeen runs, the draw catches 28 of 30 and 17 of 20. Its survivors are the commit-FIFO write enable, the framer's credit in lane 1, the same done-tracker snapshot bit and second compare, and the flush sequencer's issued count bit, all five listed above and still without a run that reaches them. The lane's draw with the lane testbench catches 28 of 30 and 19 of 20 in the same run. Its survivors are a bank's write stuck at 1 in the SRAM chip enable (``u_bank.sram_ce``), bit 10 of a done-tracker snapshot stuck at 0 (``g_slice[2].at_next``) and the flush read's bank compare stuck at 1 (``u_bank.read_now``), for which no run is written yet. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
+The current draw holds a stuck read position and a stuck write position of the oldest-undone rings, and the last part of ``timer_long`` catches both. These survivors of earlier draws stay open, each for want of a run that reaches it: a flush sequencer headroom compare, a crossbar arbiter whose round-robin order ignores credits, a done pointer reset in lane 1 and a write-slot compare in lane 1's request queue. The fault ``tests/faults/broken_sram.patch`` breaks the SRAM model so that the ``mbist`` run must fail.
 
 Own sign-off checks
 -------------------

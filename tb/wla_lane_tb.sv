@@ -77,6 +77,10 @@ module wla_lane_tb;
     .xbo_ack(xbo_ack)
   );
 
+  localparam int SLOW_CYCLES = 500;
+  localparam int BANK_CYCLES = 1000;
+  localparam int WRITE_QUEUE = wla_pkg::XBAR_LOOP + wla_pkg::WQ_DEPTH;
+
   // Run control
   string test_name;
   int errors;
@@ -106,6 +110,48 @@ module wla_lane_tb;
   bit ready_seen;
   int unsigned ack_due [16][$];
   int unsigned ack_last [16];
+  int slow_position;
+  int slow_delay_min;
+  int slow_delay_max;
+
+  // Crossbar destination and flush read
+  typedef struct {
+    logic bank;
+    logic [7:0] row;
+    logic [1:0] source;
+    logic [127:0] data;
+    int unsigned ready;
+  } queued_unit;
+
+  typedef struct {
+    int unsigned due;
+    logic bank;
+    logic [7:0] row;
+  } planned_read;
+
+  typedef struct {
+    int unsigned due;
+    bit known;
+    logic [127:0] data;
+  } expected_beat;
+
+  bit bank_on;
+  int bank_unit_pct;
+  int bank_read_pct;
+  int bank_rows;
+  int bank_credit [4];
+  int read_gap;
+  queued_unit write_model [4][$];
+  logic [127:0] sram_model [8][256];
+  bit sram_known [8][256];
+  planned_read read_q [4][$];
+  expected_beat beat_q[$];
+  logic [3:0] written_expected;
+  logic [7:0] written_source_expected;
+  int unsigned units_sent;
+  int unsigned units_written;
+  int unsigned reads_sent;
+  int unsigned beats_checked;
 
   function automatic void fail(input string message);
     errors++;
@@ -201,6 +247,7 @@ module wla_lane_tb;
           if (xbo_mask[p]) begin
             destination = 4 * int'(xbo_lane) + p;
             due = cycle + $urandom_range(ack_delay_max, 3);
+            if (destination == slow_position) due = cycle + $urandom_range(slow_delay_max, slow_delay_min);
             if (int'(due - ack_last[destination]) <= 0) due = ack_last[destination] + 1;
             ack_last[destination] = due;
             ack_due[destination].push_back(due);
@@ -217,6 +264,106 @@ module wla_lane_tb;
       xbo_ack <= ack_vector;
       ready_seen = xbo_ready;
       xbo_ready <= 1'($urandom_range(99, 0) < ready_pct);
+    end
+  end
+
+  // Model the write queues and the SRAMs at each edge
+  // The lane writes a unit two edges after its pin register takes it, unless
+  // its SRAM is read for flush at that edge, and reports it on the next edge.
+  // Position p of a stripe is read p + 2 edges after flr_req is driven and
+  // comes out on flr_data two edges after its read.
+  always @(posedge core_clk) begin : destination
+    logic [3:0] read_now;
+    logic read_now_bank [4];
+    expected_beat beat;
+    queued_unit unit;
+    planned_read read;
+    logic [7:0] row;
+    logic bank;
+
+    // Check what the lane shows at this edge
+    if (running && bank_on) begin
+      for (int p = 0; p < 4; p++) begin
+        if (xbi_written[p] !== written_expected[p]) fail($sformatf("xbi_written[%0d] %b, expected %b", p, xbi_written[p], written_expected[p]));
+        else if (written_expected[p] && xbi_written_src[2*p +: 2] !== written_source_expected[2*p +: 2]) fail($sformatf("xbi_written_src for position %0d %0d, expected %0d", p, xbi_written_src[2*p +: 2], written_source_expected[2*p +: 2]));
+        if (xbi_written[p] === 1'b1) begin
+          bank_credit[p]++;
+          units_written++;
+        end
+      end
+      if (beat_q.size() > 0 && beat_q[0].due == cycle) begin
+        beat = beat_q.pop_front();
+        if (flr_valid !== 1'b1) fail("flr_valid low in a beat of a flush read");
+        else if (beat.known && flr_data !== beat.data) fail($sformatf("flr_data %h, expected %h", flr_data, beat.data));
+        beats_checked++;
+      end else if (flr_valid !== 1'b0) begin
+        fail("flr_valid high with no flush read beat due");
+      end
+
+      // Follow the reads and writes of this edge
+      read_now = '0;
+      for (int p = 0; p < 4; p++) begin
+        if (read_q[p].size() > 0 && read_q[p][0].due == cycle) begin
+          read = read_q[p].pop_front();
+          read_now[p] = 1'b1;
+          read_now_bank[p] = read.bank;
+          beat.due = cycle + 2;
+          beat.known = sram_known[4 * read.bank + p][read.row];
+          beat.data = sram_model[4 * read.bank + p][read.row];
+          beat_q.push_back(beat);
+        end
+      end
+      written_expected = '0;
+      for (int p = 0; p < 4; p++) begin
+        if (write_model[p].size() > 0 && int'(cycle - write_model[p][0].ready) >= 0 && !(read_now[p] && read_now_bank[p] == write_model[p][0].bank)) begin
+          unit = write_model[p].pop_front();
+          sram_model[4 * unit.bank + p][unit.row] = unit.data;
+          sram_known[4 * unit.bank + p][unit.row] = 1;
+          written_expected[p] = 1'b1;
+          written_source_expected[2*p +: 2] = unit.source;
+        end
+      end
+
+      // Drive units against credits and reads at most every fourth cycle
+      xbi_valid <= '0;
+      xbi_bank <= 4'($urandom());
+      xbi_row <= {$urandom()};
+      xbi_src <= 8'($urandom());
+      xbi_data <= {16{$urandom()}};
+      for (int p = 0; p < 4; p++) begin
+        if (bank_credit[p] > 0 && $urandom_range(99, 0) < bank_unit_pct) begin
+          unit.bank = 1'($urandom());
+          unit.row = 8'($urandom_range(bank_rows - 1, 0));
+          unit.source = 2'($urandom());
+          unit.data = {$urandom(), $urandom(), $urandom(), $urandom()};
+          unit.ready = cycle + 3;
+          write_model[p].push_back(unit);
+          bank_credit[p]--;
+          units_sent++;
+          xbi_valid[p] <= 1'b1;
+          xbi_bank[p] <= unit.bank;
+          xbi_row[8*p +: 8] <= unit.row;
+          xbi_src[2*p +: 2] <= unit.source;
+          xbi_data[128*p +: 128] <= unit.data;
+        end
+      end
+      flr_req <= 1'b0;
+      if (read_gap > 0) read_gap--;
+      if (read_gap == 0 && $urandom_range(99, 0) < bank_read_pct) begin
+        bank = 1'($urandom());
+        row = 8'($urandom_range(bank_rows - 1, 0));
+        flr_req <= 1'b1;
+        flr_bank <= bank;
+        flr_row <= row;
+        for (int p = 0; p < 4; p++) begin
+          read.due = cycle + 2 + p;
+          read.bank = bank;
+          read.row = row;
+          read_q[p].push_back(read);
+        end
+        reads_sent++;
+        read_gap = 4;
+      end
     end
   end
 
@@ -248,6 +395,65 @@ module wla_lane_tb;
     phase($sformatf("%0d records granted and done", grants));
   endtask
 
+  // Acknowledge one destination and position late, each in turn
+  // The records then wait on their units there, so the done tracker's second
+  // compare, right behind a done pulse, meets records that lack only those
+  // units.
+  task automatic slow_position_steps();
+    max_length = 200;
+    send_pct = 90;
+    grant_pct = 80;
+    ready_pct = 90;
+    ack_delay_max = 6;
+    slow_delay_min = 20;
+    slow_delay_max = 40;
+    for (int position = 0; position < 16; position++) begin
+      slow_position = position;
+      phase($sformatf("lane %0d position %0d acknowledges in 20 to 40 cycles, the others within 6", position / 4, position % 4));
+      core_cycles(SLOW_CYCLES);
+    end
+    drain();
+    slow_position = -1;
+  endtask
+
+  // Crossbar units and flush reads on a few rows of each bank
+  // Rows repeat within the depth of a write queue, and the reads take
+  // the rows that the queues are writing.
+  task automatic bank_steps();
+    int guard;
+    for (int p = 0; p < 4; p++) begin
+      bank_credit[p] = WRITE_QUEUE;
+      write_model[p].delete();
+      read_q[p].delete();
+    end
+    beat_q.delete();
+    written_expected = '0;
+    read_gap = 0;
+    units_sent = 0;
+    units_written = 0;
+    reads_sent = 0;
+    beats_checked = 0;
+    bank_rows = 4;
+    for (int step = 0; step < 3; step++) begin
+      bank_unit_pct = 30 + 30 * step;
+      bank_read_pct = 90 - 30 * step;
+      phase($sformatf("units on %0d%% of cycles per position, flush reads on %0d%% of the free cycles, rows 0 to %0d", bank_unit_pct, bank_read_pct, bank_rows - 1));
+      bank_on = 1;
+      core_cycles(BANK_CYCLES);
+    end
+    bank_unit_pct = 0;
+    bank_read_pct = 0;
+    guard = 0;
+    while ((units_written != units_sent || beat_q.size() > 0) && guard < 100) begin
+      core_cycles(1);
+      guard++;
+    end
+    core_cycles(4);
+    bank_on = 0;
+    if (units_written != units_sent) fail($sformatf("%0d units sent to the write queues, %0d reported written", units_sent, units_written));
+    phase($sformatf("%0d units written, %0d flush reads with %0d beats checked", units_written, reads_sent, beats_checked));
+  endtask
+
   // Random records, grants at any phase, random ready and acknowledgment delays
   task automatic test_traffic();
     tail_lsn = {8'($urandom()), 28'($urandom()), 4'h0};
@@ -262,6 +468,8 @@ module wla_lane_tb;
       core_cycles(2500);
     end
     drain();
+    slow_position_steps();
+    bank_steps();
   endtask
 
   // Fail flags: set by a failing compare, kept, cleared by mbist_clear
@@ -373,6 +581,15 @@ module wla_lane_tb;
     dones = 0;
     ready_pct = 0;
     ack_delay_max = 3;
+    slow_position = -1;
+    slow_delay_min = 0;
+    slow_delay_max = 0;
+    bank_on = 0;
+    bank_unit_pct = 0;
+    bank_read_pct = 0;
+    bank_rows = 1;
+    written_expected = '0;
+    written_source_expected = '0;
     sending = 0;
     beats_left = 0;
     ready_seen = 0;

@@ -1221,6 +1221,8 @@ module wla_tb;
   // Grant rate for 32-byte records from an odd unit
   task automatic test_odd32();
     real figure;
+    logic [39:0] tail;
+    int units;
     bring_up(40'h00_0000_0000, 16'h0400, 4'h0);
     ack_auto = 1;
     ack_delay_min = 4;
@@ -1248,6 +1250,34 @@ module wla_tb;
     reg_write(REG_SEAL_TIMER, 32'd4);
     set_traffic(2, 224, 50);
     core_cycles(2000);
+
+    // Hand the split records to lanes 1 and 3
+    // From unit 3 the records of lanes 0 and 2 cross a stripe edge and go out
+    // as two single-unit transfers. One record on lane 0 moves the tail to
+    // unit 1 of a stripe, so lanes 1 and 3 get the split records.
+    set_traffic(0, 0, 50);
+    for (int i = 0; i < 4; i++) begin
+      wait_lane_idle(i);
+    end
+    core_cycles(40);
+    reg_write(REG_SEAL_TIMER, 32'h400);
+    reg_read_lsn(REG_TAIL_LSN_LO, tail);
+    units = 2 + int'(2'(2'd3 - tail[5:4]));
+    send_q[0].push_back(make_record(0, 16 * (units - 2), 1'b0, 0));
+    wait_lane_idle(0);
+    core_cycles(40);
+    reg_read_lsn(REG_TAIL_LSN_LO, tail);
+    phase($sformatf("32-byte records on all lanes from unit %0d of a stripe", tail[5:4]));
+    set_traffic(2, 0, 50);
+    core_cycles(600);
+    window_grants = 0;
+    window_cycles = 0;
+    window_open = 1;
+    core_cycles(2000);
+    window_open = 0;
+    figure = real'(window_grants) / real'(window_cycles);
+    phase($sformatf("%0d records in %0d cycles with lanes 1 and 3 on split records", window_grants, window_cycles));
+    if (figure < 1.9) fail($sformatf("%0.3f grants a cycle with lanes 1 and 3 on split records, below 1.9", figure));
     drain_and_check();
   endtask
 
@@ -2226,8 +2256,8 @@ module wla_tb;
   endtask
 
   // Write CTRL.ENABLE = 1 with its handshake in the first cfg_clk cycle
-  // Record input is held to be closed up to the handshake. The write may be
-  // taken or lost while the core leaves its reset, so a lost one is repeated.
+  // Record input is held to be closed up to the handshake. The write comes
+  // after core_rst_n rises, so the core must take it.
   task automatic enable_after_reset();
     logic [1:0] resp;
     logic [31:0] value;
@@ -2241,10 +2271,8 @@ module wla_tb;
     join
     if (resp != RESP_OKAY) fail($sformatf("CTRL write in the first cycle after a reset returned %b, expected OKAY", resp));
     reg_read(REG_CTRL, value);
-    if (value[0]) begin
-      phase("CTRL.ENABLE written in the first cfg_clk cycle after the reset was taken");
-    end else begin
-      phase("CTRL.ENABLE written in the first cfg_clk cycle after the reset was lost, written again");
+    if (!value[0]) begin
+      fail("CTRL.ENABLE written in the first cfg_clk cycle after a core reset was lost, expected it taken");
       reg_write(REG_CTRL, 32'h1);
     end
   endtask
@@ -2515,7 +2543,6 @@ module wla_tb;
   task automatic mbist_live_case(input string title, input logic [39:0] start_lsn, input bit by_tap, input bit hold_flush, input bit in_traffic);
     bit started;
     int guard;
-    int commits;
     bring_up(start_lsn, 16'h0000, 4'h0);
     phase(title);
     if (by_tap) tap_to_reset();
@@ -2550,7 +2577,7 @@ module wla_tb;
       end
       core_cycles(100);
       if (!hold_flush && commit_q.size() != 700) fail($sformatf("%0d commit records in the flushed log, expected 700", commit_q.size()));
-      phase($sformatf("%0d segments flushed, none acknowledged, %0d tags waiting", seg_q.size(), commit_q.size()));
+      phase($sformatf("%0d segments flushed with %0d tags, none acknowledged", seg_q.size(), commit_q.size()));
       disable_core();
       mbist_request(by_tap, started);
     end
@@ -2569,7 +2596,6 @@ module wla_tb;
       reg_write(REG_COMMAND, CMD_SEAL);
       guard++;
     end
-    commits = 0;
     for (int i = 0; i < 4; i++) begin
       if (expect_q[i].size() > 0) fail($sformatf("lane %0d: %0d accepted records never reached the log", i, expect_q[i].size()));
     end
@@ -2591,11 +2617,61 @@ module wla_tb;
     drain_and_check();
   endtask
 
+  // COMMAND.MBIST right behind CTRL = 0, with one record arriving late
+  // The block is otherwise drained, and the record's descriptor comes up to
+  // the last edge on which a lane may still take it.
+  task automatic mbist_late_record();
+    wla_record late;
+    int unsigned planned;
+    bit started;
+    int guard;
+    bring_up(40'h00_0000_0010, 16'h0000, 4'h0);
+    ack_auto = 1;
+    ack_delay_min = 0;
+    ack_delay_max = 4;
+    for (int offset = 0; offset <= 6; offset += 2) begin
+      phase($sformatf("COMMAND.MBIST behind CTRL = 0, a descriptor offered %0d cycles after the CTRL handshake", offset));
+      @(posedge cfg_clk);
+      @(negedge core_clk);
+      planned = cycle + 22;
+      late = make_record(offset / 2, 256, 1'b1, 0);
+      late.offer_cycle = planned + offset;
+      send_q[offset / 2].push_back(late);
+      repeat (10) @(posedge cfg_clk);
+      @(negedge core_clk);
+      core_enable_expected = 0;
+      tready_check_off = 1;
+      reg_write(REG_CTRL, 32'h0);
+      if (csr_w_cycle != planned) fail($sformatf("CTRL write handshake in cycle %0d, planned for %0d", csr_w_cycle, planned));
+      mbist_request(1'b0, started);
+      if (late.accept_cycle != 0) phase($sformatf("descriptor taken %0d cycles after the CTRL handshake", int'(late.accept_cycle - planned)));
+      else phase("descriptor not taken");
+
+      // Log and release the record with ENABLE 0
+      guard = 0;
+      while ((expect_q[0].size() + expect_q[1].size() + expect_q[2].size() + expect_q[3].size() > 0 || seg_open || seg_q.size() > 0 || commit_q.size() > 0) && guard < 20) begin
+        core_cycles(50);
+        reg_write(REG_COMMAND, CMD_SEAL);
+        guard++;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (expect_q[i].size() > 0) fail($sformatf("lane %0d: %0d accepted records never reached the log", i, expect_q[i].size()));
+      end
+      if (commit_q.size() > 0) fail($sformatf("%0d commit tags not released after every segment was acknowledged", commit_q.size()));
+      core_enable_expected = 1;
+      tready_check_off = 0;
+      reg_write(REG_CTRL, 32'h1);
+      wait_lane_idle(offset / 2);
+    end
+    drain_and_check();
+  endtask
+
   task automatic test_mbist_live();
     mbist_live_case("700 commit records flushed and not acknowledged, then CTRL = 0 and COMMAND.MBIST", 40'h00_0000_0010, 1'b0, 1'b0, 1'b0);
     mbist_live_case("the same from START_LSN 0x20010, MBIST by the TAP", 40'h00_0002_0010, 1'b1, 1'b0, 1'b0);
     mbist_live_case("the same with the segments sealed and flush_tready low", 40'h00_0000_0010, 1'b0, 1'b1, 1'b0);
     mbist_live_case("CTRL = 0 and COMMAND.MBIST in mid-traffic", 40'h00_0000_0010, 1'b0, 1'b0, 1'b1);
+    mbist_late_record();
   endtask
 
   // Commit records each followed by an 8 KB record without commit
@@ -2692,7 +2768,9 @@ module wla_tb;
 
   // MBIST_STATUS captured as a run starts or a core reset clears the result
   // Capture-DR is left on the third rising tap_tck edge of tap_shift_dr,
-  // 70 ns after the falling edge that the sequence starts from.
+  // 70 ns after the falling edge that the sequence starts from. A capture
+  // may show the result as it stood six tap_tck cycles before, so a check
+  // of a finished run waits four rising edges and captures on the seventh.
   task automatic test_tap_status();
     logic [63:0] data_out;
     logic [3:0] captured;
@@ -2711,6 +2789,7 @@ module wla_tb;
     mbist_wait(busy, started);
     if (!started) fail("first MBIST run did not start");
     mbist_expect_pass("register");
+    repeat (4) @(posedge tap_tck);
     tap_shift_dr(38, 64'h0, data_out);
     if (data_out[37:0] != 38'h3) fail($sformatf("MBIST_STATUS %h after a passing run, expected 3", data_out[37:0]));
 
@@ -2746,9 +2825,32 @@ module wla_tb;
       mbist_wait(busy, started);
       if (!started) fail("MBIST run did not start");
       mbist_expect_pass("register");
+      repeat (4) @(posedge tap_tck);
     end
     tap_shift_dr(38, 64'h0, data_out);
     if (data_out[37:0] != 38'h3) fail($sformatf("MBIST_STATUS %h after the last run, expected 3", data_out[37:0]));
+  endtask
+
+  // One lane of 32-byte records among three lanes of records up to 2 KB
+  // The long records often bring three sources into the destination lane
+  // that the short lane writes, so the crossbar holds the short lane's
+  // source for several cycles while its framer waits between records.
+  task automatic test_short_among_long();
+    localparam int STEP_CYCLES = 3000;
+    bring_up(40'h00_0000_0000, 16'h0400, 4'h0);
+    ack_auto = 1;
+    ack_delay_min = 0;
+    ack_delay_max = 30;
+    lane_max_len = 2048;
+    for (int short_lane = 0; short_lane < 4; short_lane++) begin
+      phase($sformatf("lane %0d on 32-byte records, the others on records up to 2 KB", short_lane));
+      for (int i = 0; i < 4; i++) begin
+        lane_mode[i] = (i == short_lane) ? 2 : 1;
+        lane_fixed_len[i] = 0;
+      end
+      core_cycles(STEP_CYCLES);
+    end
+    drain_and_check();
   endtask
 
   // Known CRC32C values
@@ -2843,6 +2945,7 @@ module wla_tb;
       "mbist_live": test_mbist_live();
       "release_far": test_release_far();
       "tap_status": test_tap_status();
+      "short_among_long": test_short_among_long();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
