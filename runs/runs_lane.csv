@@ -34,3 +34,5 @@ lane_route_15,5_1 global route (early port registers delayed by a clock buffer; 
 lane_route_16,5_1 global route (port pads keep 5 ps for their wire; paths from registers padded for hold; stopped before detailed route),9.6,0,-24.1,0,,19980
 lane_route_17,6 final from synthesis on dfd72e0 (RTL of 6495e9a),-12.8,-56,-18.0,0,0,
 lane_route_18,5_1 global route from synthesis on 2cb7483 (crashed in the hook's second setup repair; no database),-278.4,,,0,,
+lane_route_19,4_1 clock tree in one slice per pin channel on the placement of lane_route_18,-7.7,-13.1,-9.4,,,
+lane_route_19,5_1 global route (0 overflow in 81 min; stopped in the flow's hold repair; no database),-322.2,-8070.9,-323.3,0,,

@@ -26,3 +26,135 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr gated
 }
 puts "Clock tree: $gated SRAMs behind their own clock gates"
+
+# Give each pin channel's slice of the lane a clock net of its own
+# The SRAM row blocks M2 and M4 outside the pin channels, so a clock wire
+# between two channels at the row's height goes round the row. The tree
+# builder counts such wires at their Manhattan length and put the top of the
+# tree on the lane's midline, where on global routes its first stages took
+# 212 and 125 ps instead of about 40 (lane_route_18). A buffer in the south
+# strip below each channel drives every sink from the middle of the SRAM
+# pair west of the channel to the middle of the pair east of it, so the
+# tree builder builds each slice on its own and joins the four buffers in
+# the strip. A fixed binary tree of buffers above them added about 90 ps of
+# insertion delay, because the builder buffers each of its nets again.
+set block [ord::get_db_block]
+
+# Find the pin channels between the SRAMs
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box xMax] [$box yMin]]
+  }
+}
+set boxes [lsort -integer -index 0 $boxes]
+set row_bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+set channels {}
+for {set index 1} {$index < [llength $boxes]} {incr index} {
+  set west [lindex $boxes [expr {$index - 1}] 1]
+  set east [lindex $boxes $index 0]
+  if {$east - $west > [ord::microns_to_dbu 5.0]} {
+    lappend channels [expr {($west + $east) / 2}]
+  }
+}
+puts "Clock slices: [llength $channels] pin channels at x [lmap x $channels {ord::dbu_to_microns $x}] um"
+
+# Slice of an x position: 0 for the westmost channel
+proc clock_slice {x channels} {
+  set slice 0
+  while {$slice + 1 < [llength $channels] && \
+      $x > ([lindex $channels $slice] + [lindex $channels [expr {$slice + 1}]]) / 2} {
+    incr slice
+  }
+  return $slice
+}
+
+# Move each register clock gate into the slice of most of its sinks
+# Placement leaves the framer's grant gates in channel 2 while 35 of each
+# gate's 40 registers stand in channel 1, so the gated tree crossed the SRAM
+# pair between them twice, and its upper nets took 100 to 160 um more wire
+# on global routes than their Manhattan length (lane_route_19). A gate whose
+# sinks lie mostly in another slice goes beside the sink nearest their
+# median, where the tree builder starts its tree.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set points {}
+  set sram_gate 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set sram_gate 1
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y [clock_slice $x $channels]]
+  }
+  if {$sram_gate || [llength $points] < 2} {
+    continue
+  }
+  set counts {}
+  foreach point $points {
+    dict incr counts [lindex $point 2]
+  }
+  set major [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+  lassign [$inst getLocation] gate_x gate_y
+  if {[clock_slice $gate_x $channels] == $major} {
+    continue
+  }
+  set members [lsearch -all -inline -index 2 $points $major]
+  set xs [lsort -integer [lmap point $members {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $members {lindex $point 1}]]
+  set median [list [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
+  set nearest [lindex $members 0]
+  foreach point $members {
+    if {abs([lindex $point 0] - [lindex $median 0]) + abs([lindex $point 1] - [lindex $median 1]) <
+        abs([lindex $nearest 0] - [lindex $median 0]) + abs([lindex $nearest 1] - [lindex $median 1])} {
+      set nearest $point
+    }
+  }
+  $inst setLocation [lindex $nearest 0] [lindex $nearest 1]
+  incr gates_moved
+}
+puts "Clock slices: $gates_moved register clock gates moved into the slice of most of their sinks"
+
+# Place one buffer for each channel in the south strip, fed by the port
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set strip_y [expr {$row_bottom - [ord::microns_to_dbu 8.0]}]
+set clock_net [[$block findBTerm core_clk] getNet]
+set channel_nets {}
+set index 0
+foreach x $channels {
+  set buffer [odb::dbInst_create $block $master clock_channel_$index]
+  $buffer setLocation $x $strip_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_channel_${index}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  lappend channel_nets $net
+  incr index
+}
+
+# Hand every sink of the clock port to the channel of its slice
+set moved {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal] || [string match clock_channel_* [[$iterm getInst] getName]]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set x [[[$iterm getInst] getBBox] xMin]
+  }
+  set slice [clock_slice $x $channels]
+  $iterm disconnect
+  $iterm connect [lindex $channel_nets $slice]
+  dict incr moved $slice
+}
+dict for {slice count} $moved {
+  puts "Clock slices: channel $slice drives $count sinks"
+}
