@@ -239,9 +239,9 @@ A segment ID stays in use until the watermark passes it, so the 16 IDs of at mos
 
 The watermark itself is a full 40-bit register, whose upper bits step when the kept bits wrap. A record can start exactly 128 KB below the tail, where its kept bits equal the tail's, so the undone unit marks that distance with a fourteenth bit.
 
-Each commit entry is compared on its whole end LSN once, as it leaves its SRAM. From then on it is compared on the kept bits in every cycle, and a durable flag beside it in the head buffer keeps the first durable result. That compare is exact because the entry was not yet durable in the cycle before. A new entry ends at most 128 KB past the watermark, so it takes its upper end bits from the watermark's, one higher where bit 17 is set in the watermark and clear in the end.
+Each commit entry is compared on its whole end LSN once, as it leaves its SRAM. From then on it is compared on the kept bits in every cycle, and a durable flag beside it in the head buffer keeps the first durable result. That compare is exact because the entry was not yet durable in the cycle before. A register beside the FIFO holds the whole watermark of the cycle before. A new entry's segment took a free ID before its grant, against a watermark no newer than that register, so the entry ends at most 128 KB past it and takes its upper end bits from the register's, one higher where bit 17 is set in the register and clear in the end.
 
-The release is split between the band and a port stage at the pins. The head buffer compares its entries with a copy of the watermark's bits [17:4] (``u_watermark_copy``), which loads in the same edge as the scoreboard's watermark register, so the wire from the scoreboard at the centre towards the commit FIFO, about 450 um, runs ahead of a register. The whole compare at the SRAM outputs takes the upper bits straight from the scoreboard. The copy skips the start LSN, which comes from the register file at the west end, so it lags the watermark in the one cycle after a start load, while no entry can wait yet. The release unit in the band pops up to four entries whose durable flags are set into its group register, oldest in slot 0, and sends each group for one cycle. The port stage (``wla_release_port``, instance ``u_release_port`` of ``wla_top``) stands at the ``rel_*`` pins, about 140 um up the channel from the band. It holds the port register that drives ``rel_valid`` and ``rel_tag`` and one skid entry behind it, and takes the core reset through a register of its own beside the pins. Every wire between the two starts at a register on one side and ends at a register input on the other:
+The release is split between the band and a port stage at the pins. The head buffer compares its entries with a copy of the watermark's bits [17:4] (``u_watermark_copy``), which loads in the same edge as the scoreboard's watermark register, so the wire from the scoreboard at the centre towards the commit FIFO, about 450 um, runs ahead of a register. The whole compare after the SRAM read takes the same register of the cycle before. The copy skips the start LSN, which comes from the register file at the west end, so it lags the watermark in the one cycle after a start load, while no entry can wait yet. The release unit in the band pops up to four entries whose durable flags are set into its group register, oldest in slot 0, and sends each group for one cycle. The port stage (``wla_release_port``, instance ``u_release_port`` of ``wla_top``) stands at the ``rel_*`` pins, about 140 um up the channel from the band. It holds the port register that drives ``rel_valid`` and ``rel_tag`` and one skid entry behind it, and takes the core reset through a register of its own beside the pins. Every wire between the two starts at a register on one side and ends at a register input on the other:
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +286,8 @@ The top is an east-west strip of about 5:1 between the host DMA complex on the n
 Long nets that cross the strip should run on M4 and M6, because M2 is too slow over 700 um. The first count took about 1,072 crossbar wires and 256 flush wires past the centre, plus control, and asked for a band of at least 70 um. A global route of the placed top found 3,296 nets across the centre line, since the crossbar's destinations and the gather stand at the centre as well, and overflowed a 72.9 um band (design review E6). The band offers 47.3 M2, M4 and M6 tracks per um after the router's adjustment, so leaving 30% for local wiring takes 99.5 um. It is 370 rows (99.9 um) high. The outline is 1,208.0 x 241.38 um, a 5:1 strip, with the lane row in the middle of the core. The register file, TAP and MBIST controller take the west end, and the commit-FIFO SRAMs still end under lane 3's east edge, because 60 um further east the release paths into the commit FIFO missed by up to 231 ps. The die area is fixed when the RTL is frozen.
 
 Inside a lane the eight SRAMs stand in one row. Their pins are on the west edge on M4, so they are placed in mirrored pairs that face a shared pin channel. Ingress, CRC and packing lie north of the SRAM row, towards the record pins. The crossbar ports, write queues and flush port lie south of it, towards the band.
+
+Over the SRAM row a lane has no horizontal routing layer outside the pin channels, because the macros block M2 and M4 and M5 runs north to south. A wire between two channels at the height of the row must therefore go round it, north or south. The lane's clock enters at the centre of the south edge and drives four buffers in the south strip, one under each pin channel. Each buffer takes every clock sink of its slice of the lane, from the middle of the SRAM pair west of its channel to the middle of the pair east of it, and the tree builder builds each slice's tree on its own. Each register clock gate is first moved into the slice that holds most of its registers. No clock net of the main tree then joins two channels at the height of the row, so the tree is balanced on the wire lengths that the router will use. Only the framer's grant gates, whose registers placement spreads over two channels, keep one such net each for their smaller share.
 
 The sizes derived from synthesis are recorded in the README with the run that gave them.
 
