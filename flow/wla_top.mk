@@ -51,7 +51,7 @@ top-place: top-floorplan
 # Scan stitching, placement resizing and detailed placement
 top-detail-place: top-place
 	$(TOP_STAGE) --name top-detail-place --stamp $(TOP_BUILD)/stamps/detail_place \
-	  --inputs $(TOP_COMMON_INPUTS) flow/wla_top/scan_stitch.tcl flow/wla_top/place_repair.tcl \
+	  --inputs $(TOP_COMMON_INPUTS) flow/wla_top/scan_stitch.tcl flow/wla_top/port_buffers.tcl flow/wla_top/place_repair.tcl \
 	  --after $(TOP_BUILD)/stamps/place \
 	  --results $(TOP_RESULTS)/3_place.odb \
 	  -- $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

@@ -72,3 +72,5 @@ wla_top_cts_12,4_1 clock tree and repair on wla_top_place_40,-64.7,-546,-22.1,,,
 wla_top_grt_13,5_1 global route by resistance after wla_top_cts_12 (failed: overflow 13 after 20 rounds stopped the incremental route),,,,13,,
 wla_top_grt_14,5_1 global route by resistance after wla_top_cts_12 with 40 rounds (failed: overflow 16),,,,16,,
 wla_top_place_41,3_5 detailed placement on the lane's clock-tree views (RTL of the port resets, MBIST refusal and whole-LSN release; tree stage crashed on tap_tck),-163.8,-11935,37.1,,,
+wla_top_place_42,3_5 detailed placement with port buffers at their pins (RTL of 42a447f; lane views of lane_route_18),-89.7,-659,39.8,,,
+wla_top_place_42,4_1 clock tree and repair,-142.7,-10803,-77.0,,,

@@ -228,6 +228,8 @@ foreach net [enable_only_nets 17] {
   incr index
 }
 
+source flow/wla_top/port_buffers.tcl
+
 # Hand the held cells back to the legalizer
 # They are the only standard cells that global placement kept fixed
 # (flow/wla_top/held_cells.tcl).
