@@ -84,8 +84,8 @@ lane-cts: lane-place
 # Judge overflow and slack here, ahead of detailed routing
 lane-global-route: lane-cts
 	$(WLA_STAGE) --name lane-global-route --stamp $(call wla_stamp,wla_lane,global_route) \
-	  --inputs $(LANE_CONFIG) $(LANE_BACKEND) flow/wla_lane/global_route.tcl flow/wla_lane/port_clocks.tcl \
-	    flow/common/grt_layers.tcl flow/common/hold_pads.tcl flow/common/route_report.tcl \
+	  --inputs $(LANE_CONFIG) $(LANE_BACKEND) flow/wla_lane/global_route_pre.tcl flow/wla_lane/global_route.tcl \
+	    flow/wla_lane/port_clocks.tcl flow/common/grt_layers.tcl flow/common/hold_pads.tcl flow/common/route_report.tcl \
 	  --after $(call wla_stamp,wla_lane,cts) \
 	  --results $(LANE_RESULTS)/5_1_grt.odb \
 	  -- $(LANE_ORFS) $(WLA_GLOBAL_ROUTE_STEPS)

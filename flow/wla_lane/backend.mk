@@ -24,7 +24,7 @@ export HOLD_SLACK_MARGIN = 10
 # with what remains, for detailed routing to clear.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_CLK_ROUTING_LAYER = M4
-export PRE_GLOBAL_ROUTE_TCL = flow/common/grt_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/wla_lane/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/wla_lane/global_route.tcl
 
 # Detailed routing and filler cells

@@ -68,9 +68,25 @@ puts "GRT: $delayed clock nets with early port registers delayed"
 # are freed for this repair, because under the functional case analysis it
 # passes over their nets, which left three snapshot gate enables at 249 ps
 # (lane_route_13).
+# The hold pads and the nets into them are freed for this repair alone,
+# since it stops with RSZ-3006 in front of a do-not-touch pad.
+set block [ord::get_db_block]
+foreach name $::pad_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
+set pads {}
+foreach inst [$block getInsts] {
+  if {[string match hold_pad_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend pads $inst
+  }
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 log_cmd repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach inst $pads {
+  $inst setDoNotTouch 1
+}
 log_cmd detailed_placement
 log_cmd global_route -end_incremental
 log_cmd estimate_parasitics -global_routing
