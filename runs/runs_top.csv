@@ -74,3 +74,7 @@ wla_top_grt_14,5_1 global route by resistance after wla_top_cts_12 with 40 round
 wla_top_place_41,3_5 detailed placement on the lane's clock-tree views (RTL of the port resets, MBIST refusal and whole-LSN release; tree stage crashed on tap_tck),-163.8,-11935,37.1,,,
 wla_top_place_42,3_5 detailed placement with port buffers at their pins (RTL of 42a447f; lane views of lane_route_18),-89.7,-659,39.8,,,
 wla_top_place_42,4_1 clock tree and repair,-142.7,-10803,-77.0,,,
+wla_top_place_43,3_5 detailed placement (RTL of 9b8bad2; port buffers at pins; 40 register file outputs held; lane views of lane_route_19),-10.8,-10.8,39.7,,,
+wla_top_place_43,4_1 clock tree and repair,-113.1,-3180,-26.1,,,
+wla_top_place_43,5_1 global route (no repair after it),-265.8,-81969,-32.6,0,,
+wla_top_place_44,3_5 detailed placement (8 handshake registers held),-177.8,-416,39.6,,,

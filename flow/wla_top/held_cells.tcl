@@ -129,25 +129,27 @@ set depth [pack_cells $group_cells [expr {$middle - [ord::microns_to_dbu 20.0]}]
 puts [format "Held cells: %d release group registers in %.2f um under lane 2" \
   [llength $group_cells] [ord::dbu_to_microns $depth]]
 
-# Hold the register file's output registers at the west pins
-# The read data register and the handshake registers behind the reset gates
-# follow the read select, which gathers status from the centre. Left free,
-# they stood 500 to 600 um from their pins, and csr_rvalid missed its
-# 940 ps output budget by 21.0 ps (wla_top_place_42). The read select keeps
-# a whole cfg_clk period to reach them.
+# Hold the register file's handshake registers at the west pins
+# Placement pulls the register file towards its read select, which gathers
+# status from the centre. Left free, its output registers stood 500 to
+# 600 um from their pins, and the reset gate behind r_valid missed the
+# 940 ps output budget of csr_rvalid by 21.0 ps (wla_top_place_42). The read
+# data register stays free: held at the pins as well, its select from the
+# core's status missed by 113.1 ps after the tree, since that path has one
+# core_clk period (wla_top_place_43).
 set csr_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_regfile/(aw_ready|w_ready|b_valid|ar_ready|r_valid|irq|csr_bresp|csr_rresp|csr_rdata)(\$|\\\[)} \
+  if {[regexp {^u_regfile/(aw_ready|w_ready|b_valid|ar_ready|r_valid|irq|csr_bresp|csr_rresp)(\$|\\\[)} \
       [$inst getName]]} {
     lappend csr_cells $inst
   }
 }
-if {[llength $csr_cells] != 40} {
-  utl::error FLW 14 "register file output registers: [llength $csr_cells] cells found, 40 expected"
+if {[llength $csr_cells] != 8} {
+  utl::error FLW 14 "register file handshake registers: [llength $csr_cells] cells found, 8 expected"
 }
 set csr_top [expr {([$core yMin] + [[[lindex $lanes 0] getBBox] yMin]) / 2 + [ord::microns_to_dbu 8.0]}]
 set depth [pack_cells $csr_cells [$core xMin] [expr {[$core xMin] + [ord::microns_to_dbu 12.0]}] $csr_top 0.5]
-puts [format "Held cells: %d register file output registers in 12.00 x %.2f um at the west pins" \
+puts [format "Held cells: %d register file handshake registers in 12.00 x %.2f um at the west pins" \
   [llength $csr_cells] [ord::dbu_to_microns $depth]]
 
 # Put a group of cells into an exclusive region centred on x (dbu)
