@@ -4,11 +4,11 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last layout the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles) and has a run for each fault. Neither level is laid out on this RTL yet: the lane's run from synthesis met timing after its tree and then stopped in the tool during the repair after global route (`lane_route_18`), and the top placed on the lane's clock-tree views at -163.8 ps at SS (`wla_top_place_41`), whose worst path, the commit FIFO's new whole-LSN compare, is now registered a cycle later. The last routed databases are older: the lane of `lane_route_17` (RTL of `6495e9a`, sign-off `lane_signoff_03`) and the top of `wla_top_route_02` (RTL of `35a9b1e`, sign-off `top_full_01`), whose figures the table below keeps with their runs. `make signoff` now builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks, which include a new flat check of the test enables against the 5 ns shift period; it has not yet been run end to end.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last layout the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The commit FIFO then took its restore of the entries' upper end bits off the scoreboard's 450 um wire (`9b8bad2`). The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles), has a run for each fault, and catches every lane mutant with the lane testbench (`ci_11`). Neither level is routed in detail on this RTL. The lane's clock tree now runs in one slice per SRAM pin channel, with each clock gate in the slice of its registers, which took the global route from 81 to 32 minutes with no overflow (`lane_route_19`, `lane_route_20`). That route repeats in `lane_route_21`, whose repairs after it had not ended when this README was written, so the lane has no setup or hold figure on global routes of this RTL. The top places at -10.8 ps at SS on the lane's clock-tree views, builds its tree at -113.1 ps and routes globally with no overflow at -265.8 ps, the crossbar's bus into lane 0 (`wla_top_place_43`); its last placement, with fewer held cells, reads -177.8 ps (`wla_top_place_44`). The last routed databases are older: the lane of `lane_route_17` (RTL of `6495e9a`, sign-off `lane_signoff_03`) and the top of `wla_top_route_02` (RTL of `35a9b1e`, sign-off `top_full_01`), whose figures the table below keeps with their runs. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks, which include a flat check of the test enables against the 5 ns shift period; it has not yet been run end to end.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), from `lane_route_12` to `lane_route_16` at global route, and from `lane_route_17`, the lane routed from synthesis on `dfd72e0` (RTL of `6495e9a`). The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_40` (commit `0355405`, on the views of `lane_route_11`), and of the RTL before it from `wla_top_place_39` (`dfd72e0`) with its clock tree and global route `wla_top_cts_11` and `wla_top_grt_11`. The lane's placement figure comes from the placement of `lane_route_17` (RTL of `6495e9a`, flow of `dfd72e0`). The current RTL's bench, mutant, coverage and size figures come from CI on `0ef8076` (`ci_09`), and its placement and tree from `wla_top_place_41` (the RTL of `2f53be4`, before the registered watermark of `42a447f`). Earlier runs are named where they are cited. The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), from `lane_route_12` to `lane_route_16` at global route, and from `lane_route_17`, the lane routed from synthesis on `dfd72e0` (RTL of `6495e9a`). The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_40` (commit `0355405`, on the views of `lane_route_11`), and of the RTL before it from `wla_top_place_39` (`dfd72e0`) with its clock tree and global route `wla_top_cts_11` and `wla_top_grt_11`. The lane's placement figure comes from the placement of `lane_route_17` (RTL of `6495e9a`, flow of `dfd72e0`). The current RTL's bench, mutant and coverage figures come from CI on `705826e` (`ci_11`), its size from CI on `0ef8076` (`ci_09`), the top's placement, tree and global route from `wla_top_place_43` and `wla_top_place_44` (trees of `705826e` and `8254032`, on the lane views of `lane_route_19`), and the lane's tree and global route from `lane_route_19` to `lane_route_21` (flows of `8f63b0d` and `c6cafe1`). Earlier runs are named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -17,15 +17,15 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Acknowledgment to commit release, uncontended | at most 6 cycles | 6 cycles | `signoff --only bench`, top, on `0a827f9`, on `ef5538a` and in CI on `0ef8076` (`ci_09`) |
 | Rate against `WQ_DEPTH` 1 to 4 | rate independent of the depth | 63.48 B/cycle, 2.000 grants and 5 cycles at each depth, before the registered crossbar inputs; not run since | bench on copies with `WQ_DEPTH` changed (crossbar rework) |
 | Tail-LSN loop | two cycles | two cycles by construction; modelled in the tail-loop model | `make model` |
-| Mutants, all and control (lane) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 19 of 20 (95%) with the lane's own testbench; 22 of 30 (73.3%) with the top's bench alone, which is what a release counts, **missed** there | `mut_lane_02` (`signoff --only lock,design,bench,mutants` on the tree of `6def07a`), CI on `034eef1` |
-| Mutants, all and control (top) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85%) | `ci_09` on `0ef8076` |
-| Coverage, lines and branches | 90% each | top 99.5% and 96.8% (`ci_09` on `0ef8076`), lane 100% and 100% (`ci_05` on `d231e4c`); in CI | `ci_09`, `ci_05` |
+| Mutants, all and control (lane) | 26 of 30, 14 of 20 | 30 of 30 (100%), 20 of 20 (100%) with the lane's own testbench; 22 of 30 (73.3%) and 19 of 20 with the top's bench alone, which is what a release counts, **missed** there | `ci_11` on `705826e`; the draw with the top's bench alone on the RTL of `9b8bad2` (`doc/verification.rst`) |
+| Mutants, all and control (top) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | `ci_11` on `705826e` |
+| Coverage, lines and branches | 90% each | top 99.5% and 96.8%, lane 100% and 100%; in CI | `ci_11` on `705826e` |
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models, and in sign-off's gate-level runs on the lane's final netlist (`lane_signoff_02`) and on the top's final netlist with the lanes' (`top_full_01`, 24 of 24 runs) | bench run `mbist`, `lane_signoff_02`, `top_full_01` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 with the RTL of `0a827f9` (one crossbar arbiter, design review E7); 47,625 with the RTL of `35a9b1e`; 49,381 with the RTL of `0ef8076` | `signoff --only lock,size` on `0a827f9`, `top_full_01`, `signoff --only size` on CI's synthesis of `0ef8076` (`ci_09`) |
 | Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | placed +103.5 ps (TNS 0) with the RTL of `6495e9a` and the flow of `dfd72e0`; routed -40.1 ps on 90 of 24,579 endpoints in `u_done` (`lane_signoff_02`); with the one-hot snapshot select -28.5 ps at global route on the flush read link, not routed | placement of `lane_route_17` (`make lane-report`), `lane_route_11`, `lane_signoff_02`, `lane_route_12` |
 | Top setup WNS at SS, sign-off | 0 | -555.8 ps on 3,735 of 32,063 endpoints (505.3 ns in all), from the arbiter's request registers into its credit counts, with no repair after the tree, **missed** | `top_full_01` |
-| Top setup WNS at SS, placed | no worse than -47 ps at placement | 0.0 ps (TNS 0) with the current RTL and a repair margin of 100 ps (`wla_top_place_40`); -1.7 ps (one endpoint) with setup repair to 0 ps before legalization and new buffers kept in their regions (`wla_top_place_39`); -215.3 ps before these flow changes (`wla_top_place_35`) | `wla_top_place_40` on `0355405`, `wla_top_place_39` on `dfd72e0`, `wla_top_place_35` |
+| Top setup WNS at SS, placed | no worse than -47 ps at placement | -10.8 ps on one endpoint (TNS -10.8 ps) with the current RTL, port buffers at their pins and the register file's outputs held at the west pins, on the lane's clock-tree views (`wla_top_place_43`); 0.0 ps with the RTL before the reset and release repairs (`wla_top_place_40`) | `wla_top_place_43` on the tree of `705826e`, `wla_top_place_40` on `0355405` |
 | Utilization | lane 53% | lane 53% after placement (`lane_place_05`) and 57.06% in the final database, **missed** (at most 3 points off); top 56.19%, reported only | `make checks` on `lane_route_11` and `wla_top_final_01` |
 | Lane equivalence, RTL against final netlist, gate-level bench | pass | pass (33 of 36,669 compare points on random cycles) and 24 gate-level runs pass | `lane_signoff_02` |
 | Top equivalence, gate-level bench | pass | final netlist against synthesis: pass (6 of 6); gate-level bench: 24 of 24 runs; RTL against the final netlist: **fails** on 773 of 783 outputs, with the 44 registers that reset asynchronously named first (see below) | `top_full_01` |
@@ -130,8 +130,12 @@ Closed:
 - `make signoff` builds and signs off every level (see Using the repository), and `make handoff` writes the hand-off set of each level, the top's LEF and Liberty at three corners included (`make top-views`, `constraints/wla_top/view.sdc`).
 - The constraints carry 40 ps of skew between the `cfg_clk` and `core_clk` pins each way as uncertainty, and the integration notes ask for that balance. `make check-settle-SS` times `scan_en` and `test_mode` from the top's pins to every load of both levels against one shift period, flat, and fails on its bad input (`make check-selftest-settle`).
 
+- The lane's clock tree runs in one slice per SRAM pin channel, fed by a buffer in the south strip under each channel, and each register clock gate stands in the slice of most of its registers (`flow/wla_lane/cts.tcl`): the nets of the tree across the SRAM row fell from 29 to 16 and the lane's global route from 81 to 32 minutes, with no overflow (`lane_route_19`, `lane_route_20`). The nets into the tree stage's hold pads are kept from the flow's slew repair after the route, which stopped on them (`lane_route_20`).
+- Top placement: each port buffer goes to its pin before placement resizing, and the register file's handshake registers are held at the west pins, which took the egress and AXI4-Lite outputs from -748.7 ps at the start of the placement repair to meeting timing (`wla_top_place_42`, `wla_top_place_43`). The commit FIFO restores its entries' upper end bits from the registered watermark beside it (`9b8bad2`, -89.7 ps at placement before).
+- Bench runs for the mutant survivors: `short_among_long`, a second `odd32` window and the lane testbench's slow acknowledgments and destination side. The top's draw catches 28 of 30 and 18 of 20, the lane's 30 of 30 and 20 of 20 (`ci_11`). The five runs of the last repairs each fail on the RTL before them.
+
 Open, with the next work:
-- The current RTL is not laid out. The lane's global route stopped in the tool (signal 11) in the hook's second setup repair, which started from -278.4 ps at a framer clock-gate enable after the first repair had left -111.7 ps there and the hold repair had added 886 buffers (`lane_route_18`). A diagnostic run of that stage repeats it exactly: the first two stages of the register tree after its root take 212 and 125 ps on global-route wires, so the register tree reaches its flops about 370 ps after the branch of the framer's clock gates, and the next run is to route the tree's upper nets on the lane's clock layers. The top, placed on the lane's clock-tree views, reads -163.8 ps at SS (`wla_top_place_41`): the commit FIFO's compare after the SRAM read (now registered), 319 ps of output wire on `flush_tdata` and the scan outputs, the cfg reset gate into `csr_arready` (-22.6 ps) and `core_rst_n` into lane 3's reset copy (-8.1 ps). Its tree stage then stopped in the tree builder on the test clock's new clock gate, which is now an enable; the top runs again from synthesis.
+- The current RTL is not routed in detail at either level. The lane's global route of `lane_route_21` is the database to route next (about 3.5 hours on 8 threads), once its repairs after the route have ended and been read. Sixteen nets of the lane's tree still cross the SRAM row, one for each framer grant gate, whose 40 registers placement spreads over two pin channels; a gate of its own for each channel, as the top's tree stage makes for the flush gather (`flow/wla_top/clock_trunk.tcl`), would end them. The packer's transfer-gate tree read about 350 ps late on the converged routes of `lane_route_19`, which the stage did not save, and its cause is not traced. The top was built on the lane's clock-tree views of `lane_route_19`: after its tree the read select into `csr_rdata` missed by 113.1 ps while its register was held at the pins (now free again), and on global routes the crossbar's bus into lane 0 misses by 265.8 ps, the core reset into lane 3's reset copy by 18.7 ps, and hold at FF by 32.6 ps on two scan outputs (`wla_top_place_43`). With only the handshake registers held, placement misses on the release's group tags (-177.8 ps) and the scan outputs (-89.5 ps), which the next placement is to hold beside their sources and pins (`wla_top_place_44`). Hold at FF on the record ports, whose nets run from the top's pins straight into the lanes, stays 26.1 ps short after the tree.
 - The flat settle check and the skew that the layout tolerates between `cfg_clk` and `core_clk` beyond the modelled 40 ps wait for final databases of the current RTL (`signoff/pending`, `flat_settle` and `cfg_core_skew`).
 - Top timing after placement: on the placement of `wla_top_place_39`, setup reads -257.4 ps after the tree and its repair and -335.1 ps on global routes with no overflow, and hold at FF is left 20.4 and 15.0 ps short (`wla_top_cts_11`, `wla_top_grt_11`). The worst paths ran from lane 3's `flr_valid` and from `flush_tready` into clock-gate enables of the flush gather; `946b513` and `244a3dc` take both off the gates. On the same tree, a global route that gives the least-slack tenth of the nets their layers by resistance reads -67.8 ps instead of -335.1 ps (`wla_top_grt_12`), but on the next placement it left 13 and 16 of overflow, which stops the flow's incremental route (`wla_top_grt_13`, `wla_top_grt_14`), so the flow does not use it yet. The egress gate still sees `flush_tready`. On the current RTL the tree reads -64.7 ps at SS (`wla_top_cts_12`), and hold at FF misses by 22 to 24 ps on the record ports (`rec*_tdata`, `rec*_tag`), whose nets run straight from the top's pins into the lanes and cannot be padded at the top: the tree is balanced to the lane's middle at SS, and at FF the lanes' port registers are clocked about 25 ps after the top's mean arrival. The current RTL has not been routed.
 - Top sign-off (`top_full_01`, RTL of `35a9b1e`): setup -555.8 ps and hold -98.0 ps at SS, 2,098 pins over the slew limit at SS, since the flow repairs nothing after the tree. The ECO stage repairs them on estimates (setup -243.9 ps, hold +11.4 and +10.0 ps, 30 slews), but its incremental global route of 6,736 removed wires did not end in 93 minutes on the detailed-routed database and was stopped (`wla_top_eco_02`).
@@ -140,5 +144,5 @@ Open, with the next work:
 - The lane's final utilization is 57.06% against 53% (`make checks` on `lane_route_11`).
 - The lane: its flow changes meet setup (+9.6 ps) and hold against the mean at global route, with test-enable slews under 200 ps and port registers within 47.15 ps, but three register clock pins stay over 60 ps and crossbar-input setup against the mean is -23.9 ps (`lane_route_16`). Routed from synthesis with these changes, the lane has no violations after 7 rounds (3.5 hours, 25.6 GB) and reads -12.8 ps setup at SS and -18.0 ps and -9.0 ps hold at SS and FF on its extracted parasitics (`lane_route_17`). Its views are written; the top has not yet been built on them. Its sign-off (`lane_signoff_03`) meets hold everywhere, misses setup by 24.3 ps on the crossbar inputs, and fails grid and IR because 437 pads marked do-not-touch kept their supply pins on no net; the supply script now connects them, and the lane's route has not been run again with it.
 - The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) places its buffers at their load groups and fails on long wires, and on `lane_route_11` it stops on one setup-repair buffer and 45 changed nets that the incremental global route takes a long way round (`lane_eco_03`). Its earlier route (`lane_eco_02`) read setup -726.4 ps at sign-off from buffers 45 to 125 um from their loads. The lane's own flow changes (`lane_route_12`) meet hold at SS at global route but leave -13.1 ps at FF, a test-enable slew of 363 ps and SRAM clock-pin slews up to 343 ps from their ICGx1 gates. A trial that split the enable groups at the SRAMs and sized the SRAM clock gates brought those slews to 249 and 89 ps, but setup fell to -77.8 ps and FF hold to -27.4 ps for causes not yet traced, and was not taken into the flow (`lane_route_13`). The lane's detailed route waits for these.
-- CI takes 28 to 39 minutes on 4 threads against the 20 aimed at (`ci_05` to `ci_07`), 20.2 minutes on 8 threads alone (`ci_08`), 46 minutes on 8 threads beside three flow and bench runs with the new bench runs (`ci_09`), and 43 minutes on 12 threads alone on `5958cc2` (`ci_10`), where the lane's function step on three threads sets the time. The function runs (bench, mutants and coverage of each level, the lane's with its own testbench) set the time.
-- The lane's mutant check passes with the lane's own testbench (28 of 30 and 19 of 20 in CI on `03adce2`, which failed only because the pending list still held the row for this check; the row is gone), but sign-off counts only the top's bench at a release, where the lane catches 22 of 30: the done tracker's target bits cannot be reached through the top's ports. Surviving mutants and the tests they need are listed in `doc/verification.rst`.
+- CI takes 28 to 39 minutes on 4 threads against the 20 aimed at (`ci_05` to `ci_07`), 20.2 minutes on 8 threads alone (`ci_08`), 46 minutes on 8 threads beside three flow and bench runs with the new bench runs (`ci_09`), and 43 minutes on 12 threads alone on `5958cc2` (`ci_10`), where the lane's function step on three threads sets the time. The function runs (bench, mutants and coverage of each level, the lane's with its own testbench) set the time. On `705826e` it took 63 minutes on 8 threads beside three flow runs (`ci_11`), with the lane's function step on two threads.
+- The lane's mutant check passes with the lane's own testbench (30 of 30 and 20 of 20 in `ci_11`), but sign-off counts only the top's bench at a release, where the lane catches 22 of 30 and 19 of 20: the done tracker's target bits cannot be reached through the top's ports. Surviving mutants of both levels and the reasons why four top survivors change nothing at the ports are listed in `doc/verification.rst`.
