@@ -14,4 +14,10 @@ Lane global route with the hold pads' nets kept from the flow's slew repair
    Total          2706354        920299           34.01%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 647370 um
 
-The route is that of ``lane_route_20``: no overflow after 77 extra iterations, 647,370 um of wire. The flow's slew repair then runs past the net that stopped ``lane_route_20``, but at about a third of that run's pace (20,000 of 53,013 nets in 20 minutes). At the time of this record the stage was still in that repair, so no setup or hold figure after the route exists yet, and no database has been written.
+The route is that of ``lane_route_20``: no overflow after 77 extra iterations, 647,370 um of wire. The flow's slew repair then ran past the net that stopped ``lane_route_20``, at about a third of that run's pace (38 minutes for 53,013 nets), and the setup repair followed::
+
+   [INFO RSZ-0038] Inserted 796 buffers in 470 nets.
+          0* |  0 |   0 |  0 | 0 | 0 | +0.0% | -373.458 | -10927.5 | -51305.8 | 1039 | u_framer/frame_data\[38\]$_DFF_P_/D
+        240* | 43 | 169 | 38 | 3 | 8 | +0.0% |  -63.019 |  -4274.4 | -17335.1 | 1039 | u_framer/g_grant\[15\].u_gate/u_icg/ENA
+
+The setup repair starts from -373.5 ps on 1,039 endpoints in the framer, against -431.7 ps on the packer's outputs in ``lane_route_19``. The 595 nets into the hold pads take no buffers in the flow's repairs and are repaired by the hook's own slew repair after them. At the time of this record the stage was still in the flow's setup repair, at -63.0 ps, with the hook still to run, so the stage has written no database and the lane has no final figure on global routes of this RTL.

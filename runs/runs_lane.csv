@@ -38,4 +38,4 @@ lane_route_19,4_1 clock tree in one slice per pin channel on the placement of la
 lane_route_19,5_1 global route (0 overflow in 81 min; stopped in the flow's hold repair; no database),-322.2,-8070.9,-323.3,0,,
 lane_route_20,4_1 clock tree with 47 clock gates moved into the slice of their sinks,6.5,0,-10.8,,,
 lane_route_20,5_1 global route (0 overflow in 32 min; stopped by RSZ-3006 in the flow's slew repair; no database),,,,0,,
-lane_route_21,5_1 global route (0 overflow in 32 min; repairs after it still running at this record),,,,0,,
+lane_route_21,5_1 global route (0 overflow in 32 min; flow's setup repair from -373.5 ps at -63.0 ps when recorded; hook not run),-63.0,,,0,,
