@@ -14,7 +14,7 @@ Lane global route with the hold pads' nets kept from the flow's slew repair
    Total          2706354        920299           34.01%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 647370 um
 
-The route is that of ``lane_route_20``: no overflow after 77 extra iterations, 647,370 um of wire. The flow's slew repair then ran past the net that stopped ``lane_route_20``, at about a third of that run's pace (38 minutes for 53,013 nets), and the setup repair followed::
+The route is that of ``lane_route_20``: no overflow after 77 extra iterations, 647,370 um of wire. The flow's slew repair then ran past the net that stopped ``lane_route_20``, in about half an hour for 53,013 nets against 7 minutes there, and the setup repair followed::
 
    [INFO RSZ-0038] Inserted 796 buffers in 470 nets.
           0* |  0 |   0 |  0 | 0 | 0 | +0.0% | -373.458 | -10927.5 | -51305.8 | 1039 | u_framer/frame_data\[38\]$_DFF_P_/D
