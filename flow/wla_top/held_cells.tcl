@@ -47,6 +47,7 @@ set copies {{} {} {} {}}
 set fifo_copy {}
 set port_cells {}
 set group_cells {}
+set select_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^(?:u_mbist/g_copy|g_lane_reset)\\\[(\d)\\\]\.} $name -> lane] && $lane < 4} {
@@ -57,6 +58,8 @@ foreach inst [$block getInsts] {
     lappend port_cells $inst
   } elseif {[regexp {^u_control/u_release/group_(tag|valid)} $name]} {
     lappend group_cells $inst
+  } elseif {[string match {u_control/u_release/tag_select*} $name]} {
+    lappend select_cells $inst
   }
 }
 
@@ -119,15 +122,23 @@ puts [format "Held cells: %d release port cells in the channel's top %.2f um" \
 # end, about 600 um apart, with one register stage between them. Left free,
 # the group registers went 330 um east of the channel, and the path on to the
 # port missed by 119.5 ps (wla_top_place_13). Put them under lane 2, about
-# 300 um from either end.
+# 300 um from either end. The tag select registers, which drive the
+# group's 96 tag bits, stand with them: left free, they stood about 300 um
+# away and the path through the select into group_tag missed by 177.8 ps
+# (wla_top_place_44).
 if {[llength $group_cells] != 100} {
   utl::error FLW 7 "release group registers: [llength $group_cells] cells found, 100 expected"
 }
+# Synthesis may merge selects of equal function: four of them differ
+if {[llength $select_cells] < 4} {
+  utl::error FLW 15 "release tag select registers: only [llength $select_cells] cells found"
+}
+set group_cells [concat $group_cells $select_cells]
 set middle [expr {[[[lindex $lanes 2] getBBox] xMin] + [ord::microns_to_dbu 150.0]}]
 set depth [pack_cells $group_cells [expr {$middle - [ord::microns_to_dbu 20.0]}] \
   [expr {$middle + [ord::microns_to_dbu 20.0]}] [[[lindex $lanes 2] getBBox] yMin]]
-puts [format "Held cells: %d release group registers in %.2f um under lane 2" \
-  [llength $group_cells] [ord::dbu_to_microns $depth]]
+puts [format "Held cells: %d release group and %d tag select registers in %.2f um under lane 2" \
+  [expr {[llength $group_cells] - [llength $select_cells]}] [llength $select_cells] [ord::dbu_to_microns $depth]]
 
 # Hold the register file's handshake registers at the west pins
 # Placement pulls the register file towards its read select, which gathers

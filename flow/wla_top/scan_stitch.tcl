@@ -120,6 +120,41 @@ proc scan_order {flops x y} {
   return $ordered
 }
 
+# End each chain on a register held at the west pins
+# The chains end at scan_out on the west edge, whose budget leaves about
+# 500 ps after the core_clk edge. The cfg_clk order ends wherever placement
+# puts the register file, and scan_out[7] missed by 89.5 ps from a flop
+# about 500 um from its pin (wla_top_place_44). The register file's eight
+# handshake registers are held at those pins (flow/wla_top/held_cells.tcl),
+# one for each chain, matched to the pins in their order along the edge.
+set end_flops {}
+set cfg_flops {}
+foreach flop [dict get $domains cfg_clk] {
+  if {[regexp {^u_regfile/(aw_ready|w_ready|b_valid|ar_ready|r_valid|irq|csr_bresp|csr_rresp)(\$|\\\[)} \
+      [[lindex $flop 0] getName]]} {
+    lappend end_flops $flop
+  } else {
+    lappend cfg_flops $flop
+  }
+}
+if {[llength $end_flops] != $chain_count} {
+  utl::error FLW 756 "[llength $end_flops] handshake registers found to end $chain_count chains."
+}
+dict set domains cfg_clk $cfg_flops
+set end_flops [lsort -integer -index 2 $end_flops]
+set end_ports {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL"} {
+    utl::error FLW 753 "Port scan_out\[$chain\] is missing."
+  }
+  lappend end_ports [list $chain [[$port getBBox] yMin]]
+}
+set chain_end [dict create]
+foreach entry [lsort -integer -index 1 $end_ports] flop $end_flops {
+  dict set chain_end [lindex $entry 0] $flop
+}
+
 # Start from the lane-3 end of the chains
 set lane_end [$block findBTerm "scan_out\[0\]"]
 if {$lane_end eq "NULL"} {
@@ -173,7 +208,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set slot [expr {$chain_count - 1 - $chain}]
   set cfg_part [lrange $cfg_order [expr {$slot * $cfg_count / $chain_count}] \
     [expr {($slot + 1) * $cfg_count / $chain_count - 1}]]
-  puts $handle "chain $chain [llength $core_part] [llength $cfg_part]"
+  puts $handle "chain $chain [llength $core_part] [expr {[llength $cfg_part] + 1}]"
 
   foreach flop $core_part {
     set inst [lindex $flop 0]
@@ -210,8 +245,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts $handle [$inst getName]
     set net [scan_output_net $block [$inst findITerm QN]]
   }
+  set end [lindex [dict get $chain_end $chain] 0]
+  set si [$end findITerm SI]
+  if {[$si getNet] ne "NULL"} {
+    $si disconnect
+  }
+  $si connect $net
+  puts $handle [$end getName]
+  set net [scan_output_net $block [$end findITerm QN]]
   $port connect $net
-  puts "Scan chain $chain: [llength $core_part] core_clk flops, lockup latch, [llength $cfg_part] cfg_clk flops"
+  set end_box [$end getBBox]
+  set port_box [$port getBBox]
+  puts [format "Scan chain %d: %d core_clk flops, lockup latch, %d cfg_clk flops, ending on %s %.1f um from its pin" \
+    $chain [llength $core_part] [expr {[llength $cfg_part] + 1}] [$end getName] \
+    [ord::dbu_to_microns [expr {abs([$end_box xMin] - [$port_box xMin]) + abs([$end_box yMin] - [$port_box yMin])}]]]
 }
 close $handle
 puts "Scan stitch: $kept_off tap_tck flops kept off the chains"
