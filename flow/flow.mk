@@ -90,12 +90,16 @@ lane-global-route: lane-cts
 	  --results $(LANE_RESULTS)/5_1_grt.odb \
 	  -- $(LANE_ORFS) $(WLA_GLOBAL_ROUTE_STEPS)
 
+# The detailed route may take more threads than the other stages
+# (LANE_ROUTE_THREADS), so that the stages before it keep their results.
+LANE_ROUTE_THREADS ?= $(WLA_THREADS)
+
 lane-route: lane-global-route
 	$(WLA_STAGE) --name lane-route --stamp $(call wla_stamp,wla_lane,route) \
 	  --inputs $(LANE_CONFIG) $(LANE_BACKEND) $(WLA_PLACE_SCRIPTS) \
 	  --after $(call wla_stamp,wla_lane,global_route) \
 	  --results $(LANE_RESULTS)/5_route.odb \
-	  -- $(LANE_ORFS) $(WLA_DETAIL_ROUTE_STEPS)
+	  -- $(LANE_ORFS) NUM_CORES=$(LANE_ROUTE_THREADS) $(WLA_DETAIL_ROUTE_STEPS)
 
 lane-final: lane-route
 	$(WLA_STAGE) --name lane-final --stamp $(call wla_stamp,wla_lane,final) \

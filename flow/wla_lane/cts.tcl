@@ -122,6 +122,87 @@ foreach inst [$block getInsts] {
 }
 puts "Clock slices: $gates_moved register clock gates moved into the slice of most of their sinks"
 
+# Give every other slice of a gate's registers a copy of the gate
+# After the move, the framer's 16 grant gates still clocked a few of their
+# 40 registers across the SRAM pair in the next channel. On converged
+# global routes the router took those nets round the row, and setup from the
+# grant registers into the framer's frame data read -373.5 ps before the
+# flow's repair (lane_route_21), against +6.5 ps after the tree on
+# estimates. Where the gate and such a group both stand at the row's
+# height, a copy in the group's slice, beside the sink nearest the median of
+# its registers there, shares the gate's enable and test enable, so that
+# the gated net stays in its slice. Groups in the south strip are reached
+# along the strip and keep the gate.
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set groups [dict create]
+  set sram_gate 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set sram_gate 1
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend groups [clock_slice $x $channels] [list $iterm $x $y]
+  }
+  if {$sram_gate || [dict size $groups] < 2} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  if {$gate_y < $row_bottom} {
+    continue
+  }
+  set home [clock_slice $gate_x $channels]
+  set copy 0
+  dict for {slice members} $groups {
+    if {$slice == $home} {
+      continue
+    }
+    set xs [lsort -integer [lmap member $members {lindex $member 1}]]
+    set ys [lsort -integer [lmap member $members {lindex $member 2}]]
+    set mx [lindex $xs [expr {[llength $xs] / 2}]]
+    set my [lindex $ys [expr {[llength $ys] / 2}]]
+    if {$my < $row_bottom} {
+      continue
+    }
+    set nearest [lindex $members 0]
+    foreach member $members {
+      if {abs([lindex $member 1] - $mx) + abs([lindex $member 2] - $my) <
+          abs([lindex $nearest 1] - $mx) + abs([lindex $nearest 2] - $my)} {
+        set nearest $member
+      }
+    }
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_slice$slice"]
+    set clone_net [odb::dbNet_create $block "[$gated getName]_slice$slice"]
+    $clone_net setSigType CLOCK
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && [[$pin getMTerm] getName] ne "GCLK"} {
+        [$clone findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+      }
+    }
+    [$clone findITerm GCLK] connect $clone_net
+    $clone setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $clone setPlacementStatus PLACED
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    incr copy
+    incr gate_copies
+  }
+}
+puts "Clock slices: $gate_copies register clock gate copies for registers at the row's height in another slice than their gate's"
+
 # Place one buffer for each channel in the south strip, fed by the port
 set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set strip_y [expr {$row_bottom - [ord::microns_to_dbu 8.0]}]
