@@ -15,3 +15,19 @@ Synthesis to detailed placement in a build of its own, from a snapshot of the wo
    csr_rdata[21] (output)                                          918.00  866.32   51.68 (MET)
 
 Synthesis keeps 14 of the 16 tag select registers; the rest are merged with equal ones. The eight chains end 4.8 to 12.7 um from their pins. The release's group tags and the scan outputs, which missed by 177.8 and 89.5 ps in ``wla_top_place_44``, meet. The worst paths are now five commit FIFO registers (the bypass copies and ``buffer_count``) at -14.8 to -20.5 ps, TNS -130.5 ps. Hold at FF on ideal clocks (-81.5 ps) is repaired after the tree and is not a figure of this stage. The clock tree and global route continue on this placement.
+
+Tree
+----
+
+``make top-global-route`` with the same arguments continued the build through the tree stage (60.9 minutes on 4 threads)::
+
+   Clock trunk: u_control/u_commit_fifo/g_bank\[0\].u_head_gate/u_icg split into 5 gates, one a tap
+   Clock trunk: u_control/u_commit_fifo/g_bank\[1\].u_head_gate/u_icg split into 5 gates, one a tap
+   Clock trunk: u_control/u_commit_fifo/g_bank\[2\].u_head_gate/u_icg split into 4 gates, one a tap
+   Clock trunk: u_control/u_commit_fifo/g_bank\[3\].u_head_gate/u_icg split into 4 gates, one a tap
+   CTS slow before repair: setup WNS -576.0 ps, hold WNS -97.5 ps
+          0* | ... | -386.464 | -30824.8 | -136617.5 | 2137 | u_control/u_commit_fifo/g_bank\[0\].u_head_gate/u_icg_copy1/ENA
+   CTS slow after repair: setup WNS -259.4 ps TNS -36339.5 ps, hold WNS 20.6 ps
+   CTS fast after repair: setup WNS 27.0 ps TNS 0.0 ps, hold WNS -28.5 ps
+
+The tree is worse than that of ``wla_top_place_43`` (-113.1 ps). With the tag selects held under lane 2, placement drew the commit FIFO's head registers, which feed the group's tags, out along the strip towards them, so that each bank's head clock gate spread over more than two tap pitches and the tree stage split it into four or five copies at the taps. The copies' enables come from the FIFO's control at the east end, and the worst of them misses by 259.4 ps after the repair, which held at that value for over 100 moves. The global route was started and stopped, so this placement has no figure on global routes. The scan outputs and the group tags meet here; the head registers are to be held beside the FIFO in the next placement, so that the tag bus, not the gate enables, crosses the 300 um to the group.
