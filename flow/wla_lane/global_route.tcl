@@ -340,13 +340,11 @@ dict for {pin offset} $offsets {
 puts [format "GRT: %d port registers, worst %.1f ps off the mean, %d over %.2f ps" \
   [llength $port_clocks] [worst_offset $offsets] $skew_over $skew_limit]
 
-# Hand the rec_tready path back and report it
-foreach name $::ready_nets {
-  [$block findNet $name] setDoNotTouch 0
-}
+# Restore setup to rec_tready and report it
+unset_path_exceptions -setup -to [get_ports rec_tready]
 foreach scene {slow fast} {
   set path [lindex [find_timing_paths -to [get_ports rec_tready] -path_delay max -scene $scene -group_path_count 1] 0]
-  puts [format "GRT %s: rec_tready setup %.1f ps, kept from the repairs" $scene [get_property $path slack]]
+  puts [format "GRT %s: rec_tready setup %.1f ps, set aside in the repairs" $scene [get_property $path slack]]
 }
 
 source flow/common/route_report.tcl

@@ -22,40 +22,14 @@ puts "Global route: [llength $::pad_nets] nets into hold pads kept from the flow
 
 # Keep the repairs after global routing off the record port's ready path
 # rec_tready is the ingress register gated by rst_sync_n next to the pins,
-# a path from the lane's south pins to its north pins. Both the flow's setup
-# repair and its parasitic update stopped on it (signal 11 in lane_route_22,
-# DRT-9419 on a tree load cell in lane_route_23), each time after some
-# hundred moves at the same slack on rec_tready. The nets of its fan-in
-# cone, back to registers and ports, keep the buffers of placement and the
-# tree stage until the hook after global routing has repaired the rest, and
-# the hook then reports the path.
-set ::ready_nets {}
-set block [ord::get_db_block]
-set pending [list [[$block findBTerm rec_tready] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  $net setDoNotTouch 1
-  lappend ::ready_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend pending [$input getNet]
-      }
-    }
-  }
-}
-if {![llength $::ready_nets]} {
-  utl::error FLW 773 "rec_tready has no net to keep."
-}
-puts "Global route: [llength $::ready_nets] nets of the rec_tready path kept from the repairs"
+# a path from the lane's south pins to its north pins. The flow's setup
+# repair stopped on it three times, after hundreds of moves: with
+# signal 11 (lane_route_22), with DRT-9419 on a tree load cell in its
+# parasitic update (lane_route_23), and, with the path's nets marked
+# do-not-touch, with ODB-0372 when it moved a load of one of them
+# (lane_route_24). Setup to the port is set aside for the repairs, and the
+# hook after global routing restores it before the constraints are written
+# and reports the path. This is no timing exception of the design: the
+# stage's written constraints and sign-off time the path.
+set_false_path -setup -to [get_ports rec_tready]
+puts "Global route: setup to rec_tready set aside for the repairs"
