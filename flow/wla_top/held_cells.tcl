@@ -283,6 +283,27 @@ set depth [pack_cells $stage_cells [expr {$sram_west - [ord::microns_to_dbu 60.0
 puts [format "Held cells: %d commit FIFO input stage cells in 30.00 x %.2f um beside the FIFO" \
   [llength $stage_cells] [ord::dbu_to_microns $depth]]
 
+# Hold the commit FIFO's head registers beside the FIFO
+# Each bank's head register feeds the FIFO's compare and the release's tag
+# select. With the tag selects held beside the group registers, placement
+# drew the head registers 330 um along the strip towards them, each bank's
+# head clock gate was split into four or five copies at the taps, and their
+# enables from the FIFO's control missed by 259.4 ps after the tree
+# (wla_top_place_45). Held at the FIFO, only the tag bus crosses to the group.
+set head_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_control/u_commit_fifo/g_bank\\\[\d\\\]\.head\\\[} [$inst getName]]} {
+    lappend head_cells $inst
+  }
+}
+if {[llength $head_cells] != 152} {
+  utl::error FLW 16 "commit FIFO head registers: [llength $head_cells] cells found, 152 expected"
+}
+set depth [pack_cells $head_cells [expr {$sram_west - [ord::microns_to_dbu 30.0]}] \
+  [expr {$sram_west + [ord::microns_to_dbu 30.0]}] [expr {[$core yMin] + 300 * $row_dbu}] 0.5]
+puts [format "Held cells: %d commit FIFO head registers in 60.00 x %.2f um above the FIFO" \
+  [llength $head_cells] [ord::dbu_to_microns $depth]]
+
 # Hold the flush sequencer's registers beside the gather's control
 # The gather frees a slot in the cycle its beat goes, and the sequencer issues
 # into that slot in the same cycle, so the gather's lane and slot state, the
