@@ -182,6 +182,14 @@ lane-image: lane-place
 	IMAGE_LEFS="$(WLA_IMAGE_LEFS)" IMAGE_DEF=$(WLA_BUILD)/wla_lane/images/lane_placed.def \
 	  IMAGE_PNG=runs/lane_placed.png klayout -zz -r flow/common/save_image.py
 
+# Picture of the routed lane into runs/lane_final.png
+.PHONY: lane-image-final
+lane-image-final: lane-final
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=write_def_final \
+	  DEF_ODB=$(LANE_RESULTS)/6_final.odb DEF_FILE=$(WLA_BUILD)/wla_lane/images/lane_final.def
+	IMAGE_LEFS="$(WLA_IMAGE_LEFS)" IMAGE_DEF=$(WLA_BUILD)/wla_lane/images/lane_final.def \
+	  IMAGE_PNG=runs/lane_final.png klayout -zz -r flow/common/save_image.py
+
 # Lane views for the top, one corner a session
 # The top is built on the routed lane's views (lane-views-final), with its
 # netlist and parasitics. lane-views writes views of the lane after its
