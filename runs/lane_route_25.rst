@@ -34,3 +34,18 @@ The stage took 28.4 minutes on 8 threads::
 The flow's repairs ran to their end for the first time on this RTL. Setup at SS is -57.1 ps on ``rec_tready`` (the path set aside, from ``rst_sync_n`` at the south pins through the port gate to the north pins) and -25.2 ps on two framer grant gate enables, which now drive the gates' copies too; TNS -106.8 ps. Hold at SS is met; at FF 2,460 endpoints missed after the route, and the hold repair left -15.9 ps on the crossbar input registers (``incoming_data``), -11.3 ps against the mean as sign-off reads them. The hook's input pads placed only 9 cells in two rounds for 480 input paths under 20 ps of hold, since its rule keeps each pad off a path without the setup margin. The clock pins of 8 snapshot registers stand over 60 ps of slew.
 
 The tree's delay chains balance the register tree against the gated trees: the register tree of ``u_done`` passes 14 delay buffers after its channel buffer, and the snapshot gates (``ICGx1``) drive 15.9 fF at 102 ps of slew at FF on placement estimates.
+
+Detailed route
+--------------
+
+The stage ``lane-route`` ran on 12 threads (``LANE_ROUTE_THREADS=12``) in 142.0 minutes, with a peak of 26.0 GB::
+
+   [INFO DRT-0199]   Number of violations = 26779.
+   [INFO DRT-0199]   Number of violations = 4186.
+   [INFO DRT-0199]   Number of violations = 3084.
+   [INFO DRT-0199]   Number of violations = 153.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Elapsed time: 2:21:38[h:]min:sec. CPU time: user 93276.35 sys 931.23 (1108%). Peak memory: 25954360KB.
+
+The router ended with no violation after five passes, against seven passes and 3.5 hours on 8 threads for ``lane_route_17``. The final stage and sign-off follow on this database.
