@@ -4,7 +4,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last layout the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The commit FIFO then took its restore of the entries' upper end bits off the scoreboard's 450 um wire (`9b8bad2`). The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles), has a run for each fault, and catches every lane mutant with the lane testbench (`ci_11`). Neither level is routed in detail on this RTL. The lane's clock tree runs in one slice per SRAM pin channel, with each clock gate in the slice of its registers and a copy of a gate wherever a group of its registers stands in another channel at the SRAM row's height, so that no gated net crosses the row. Its global route then ends with no overflow in 3.9 minutes (81 before the slices), and the flow's repairs after it leave setup at -57.1 ps at SS on `rec_tready` and -25.2 ps elsewhere, and hold at -15.9 ps at FF on the crossbar inputs (`lane_route_19` to `lane_route_25`). The flow's setup repair had stopped three times on the `rec_tready` path (`lane_route_22` to `lane_route_24`), which the stage's repairs now leave aside. The lane's detailed route of `lane_route_25` had not ended when this README was written. The top places at -10.8 ps at SS on the lane's clock-tree views, builds its tree at -113.1 ps and routes globally with no overflow at -265.8 ps, the crossbar's bus into lane 0 (`wla_top_place_43`). With the release's tag selects held beside its group registers and each scan chain ending at its pin, it places at -20.5 ps, but its tree reads -259.4 ps on copies of the commit FIFO's head gates, whose registers placement drew along the strip (`wla_top_place_45`). With those registers held at the FIFO, the tree reads -177.9 ps and the global route -298.7 ps at SS with no repair after the tree (`wla_top_place_46`). The last routed databases are older: the lane of `lane_route_17` (RTL of `6495e9a`, sign-off `lane_signoff_03`) and the top of `wla_top_route_02` (RTL of `35a9b1e`, sign-off `top_full_01`), whose figures the table below keeps with their runs. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks, which include a flat check of the test enables against the 5 ns shift period; it has not yet been run end to end.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last layout the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The commit FIFO then took its restore of the entries' upper end bits off the scoreboard's 450 um wire (`9b8bad2`). The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles), has a run for each fault, and catches every lane mutant with the lane testbench (`ci_11`). Neither level is routed in detail on this RTL. The lane's clock tree runs in one slice per SRAM pin channel, with each clock gate in the slice of its registers and a copy of a gate wherever a group of its registers stands in another channel at the SRAM row's height, so that no gated net crosses the row. Its global route then ends with no overflow in 3.9 minutes (81 before the slices), and the flow's repairs after it leave setup at -57.1 ps at SS on `rec_tready` and -25.2 ps elsewhere, and hold at -15.9 ps at FF on the crossbar inputs (`lane_route_19` to `lane_route_25`). The flow's setup repair had stopped three times on the `rec_tready` path (`lane_route_22` to `lane_route_24`), which the stage's repairs now leave aside. The lane's detailed route of `lane_route_25` ends with no violation after five passes (142 minutes on 12 threads); its final stage and sign-off had not run when this README was written. The top places at -10.8 ps at SS on the lane's clock-tree views, builds its tree at -113.1 ps and routes globally with no overflow at -265.8 ps, the crossbar's bus into lane 0 (`wla_top_place_43`). With the release's tag selects held beside its group registers and each scan chain ending at its pin, it places at -20.5 ps, but its tree reads -259.4 ps on copies of the commit FIFO's head gates, whose registers placement drew along the strip (`wla_top_place_45`). With those registers held at the FIFO, the tree reads -177.9 ps and the global route -298.7 ps at SS with no repair after the tree (`wla_top_place_46`). The last routed databases are older: the lane of `lane_route_17` (RTL of `6495e9a`, sign-off `lane_signoff_03`) and the top of `wla_top_route_02` (RTL of `35a9b1e`, sign-off `top_full_01`), whose figures the table below keeps with their runs. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks, which include a flat check of the test enables against the 5 ns shift period; it has not yet been run end to end.
 
 ## Targets and results
 
@@ -137,7 +137,7 @@ Closed:
 - The lane's tree gives a register clock gate a copy in each slice where a group of its registers stands at the SRAM row's height away from the gate (24 copies), which leaves no gated net across the row: the global route's overflow goes in 14 rounds instead of 77 and the route takes 3.9 minutes instead of 28.7 (`lane_route_23`, `lane_route_25`). The stage's repairs after the route set setup to `rec_tready` aside, on which the flow's setup repair had stopped three times (`lane_route_22` to `lane_route_24`); the stage's written constraints and sign-off time it.
 - Top placement: the release's tag selects stand with its group registers, and each scan chain ends on one of the register file's handshake registers held at the west pins, 4.8 to 12.7 um from its `scan_out` pin; the group tags (-177.8 ps) and the scan outputs (-89.5 ps) then meet at placement (`wla_top_place_45`).
 Open, with the next work:
-- The current RTL is not routed in detail at either level. The lane's detailed route of `lane_route_25` runs on 12 threads from a global route that misses setup by 57.1 ps at SS on `rec_tready` and by 25.2 ps on two framer grant gate enables, and hold by 15.9 ps at FF on the crossbar inputs, where the hook's rule, which keeps each pad off a path without the setup margin, placed 9 pads for 480 input paths under 20 ps of hold. The `rec_tready` path crosses the lane from `rst_sync_n` at the south pins to the north pins in the 40% of the period that the reset's and the record port's budgets leave. The lane's utilization after the route's repairs is 56%. The packer's transfer-gate tree read about 350 ps late on the converged routes of `lane_route_19`, before the gate copies; on `lane_route_25` the repairs started from -384.5 ps on the flush read link's data registers, and neither cause is traced. The top was built on the lane's clock-tree views of `lane_route_19`: after its tree the read select into `csr_rdata` missed by 113.1 ps while its register was held at the pins (now free again), and on global routes the crossbar's bus into lane 0 misses by 265.8 ps, the core reset into lane 3's reset copy by 18.7 ps, and hold at FF by 32.6 ps on two scan outputs (`wla_top_place_43`). With the tag selects held beside the release's group registers, placement drew the commit FIFO's head registers along the strip, and the tree's copies of their gates miss by 259.4 ps on their enables (`wla_top_place_45`); held at the FIFO, they take the tree to -177.9 ps, while placement misses by 105.4 ps on their compare with the registered watermark and the global route reads -298.7 ps at SS on the crossbar bus into lane 3, the scoreboard and the register file's read data (`wla_top_place_46`). Hold at FF on the record ports, whose nets run from the top's pins straight into the lanes, stays 26.1 ps short after the tree.
+- The current RTL is not routed in detail at either level. The lane's detailed route of `lane_route_25` ends with no violation, from a global route that misses setup by 57.1 ps at SS on `rec_tready` and by 25.2 ps on two framer grant gate enables, and hold by 15.9 ps at FF on the crossbar inputs, where the hook's rule, which keeps each pad off a path without the setup margin, placed 9 pads for 480 input paths under 20 ps of hold. The `rec_tready` path crosses the lane from `rst_sync_n` at the south pins to the north pins in the 40% of the period that the reset's and the record port's budgets leave. The lane's utilization after the route's repairs is 56%. The packer's transfer-gate tree read about 350 ps late on the converged routes of `lane_route_19`, before the gate copies; on `lane_route_25` the repairs started from -384.5 ps on the flush read link's data registers, and neither cause is traced. The top was built on the lane's clock-tree views of `lane_route_19`: after its tree the read select into `csr_rdata` missed by 113.1 ps while its register was held at the pins (now free again), and on global routes the crossbar's bus into lane 0 misses by 265.8 ps, the core reset into lane 3's reset copy by 18.7 ps, and hold at FF by 32.6 ps on two scan outputs (`wla_top_place_43`). With the tag selects held beside the release's group registers, placement drew the commit FIFO's head registers along the strip, and the tree's copies of their gates miss by 259.4 ps on their enables (`wla_top_place_45`); held at the FIFO, they take the tree to -177.9 ps, while placement misses by 105.4 ps on their compare with the registered watermark and the global route reads -298.7 ps at SS on the crossbar bus into lane 3, the scoreboard and the register file's read data (`wla_top_place_46`). Hold at FF on the record ports, whose nets run from the top's pins straight into the lanes, stays 26.1 ps short after the tree.
 - The flat settle check and the skew that the layout tolerates between `cfg_clk` and `core_clk` beyond the modelled 40 ps wait for final databases of the current RTL (`signoff/pending`, `flat_settle` and `cfg_core_skew`).
 - Top timing after placement: on the placement of `wla_top_place_39`, setup reads -257.4 ps after the tree and its repair and -335.1 ps on global routes with no overflow, and hold at FF is left 20.4 and 15.0 ps short (`wla_top_cts_11`, `wla_top_grt_11`). The worst paths ran from lane 3's `flr_valid` and from `flush_tready` into clock-gate enables of the flush gather; `946b513` and `244a3dc` take both off the gates. On the same tree, a global route that gives the least-slack tenth of the nets their layers by resistance reads -67.8 ps instead of -335.1 ps (`wla_top_grt_12`), but on the next placement it left 13 and 16 of overflow, which stops the flow's incremental route (`wla_top_grt_13`, `wla_top_grt_14`), so the flow does not use it yet. The egress gate still sees `flush_tready`. On the current RTL the tree reads -64.7 ps at SS (`wla_top_cts_12`), and hold at FF misses by 22 to 24 ps on the record ports (`rec*_tdata`, `rec*_tag`), whose nets run straight from the top's pins into the lanes and cannot be padded at the top: the tree is balanced to the lane's middle at SS, and at FF the lanes' port registers are clocked about 25 ps after the top's mean arrival. The current RTL has not been routed.
 - Top sign-off (`top_full_01`, RTL of `35a9b1e`): setup -555.8 ps and hold -98.0 ps at SS, 2,098 pins over the slew limit at SS, since the flow repairs nothing after the tree. The ECO stage repairs them on estimates (setup -243.9 ps, hold +11.4 and +10.0 ps, 30 slews), but its incremental global route of 6,736 removed wires did not end in 93 minutes on the detailed-routed database and was stopped (`wla_top_eco_02`).
