@@ -90,9 +90,10 @@ lane-global-route: lane-cts
 	  --results $(LANE_RESULTS)/5_1_grt.odb \
 	  -- $(LANE_ORFS) $(WLA_GLOBAL_ROUTE_STEPS)
 
-# The detailed route may take more threads than the other stages
+# The detailed route takes more threads than the other stages
 # (LANE_ROUTE_THREADS), so that the stages before it keep their results.
-LANE_ROUTE_THREADS ?= $(WLA_THREADS)
+# The count is part of the stage's digest: lane_route_25 ran at 12.
+LANE_ROUTE_THREADS ?= 12
 
 lane-route: lane-global-route
 	$(WLA_STAGE) --name lane-route --stamp $(call wla_stamp,wla_lane,route) \
