@@ -49,3 +49,13 @@ The stage ``lane-route`` ran on 12 threads (``LANE_ROUTE_THREADS=12``) in 142.0 
    Elapsed time: 2:21:38[h:]min:sec. CPU time: user 93276.35 sys 931.23 (1108%). Peak memory: 25954360KB.
 
 The router ended with no violation after five passes, against seven passes and 3.5 hours on 8 threads for ``lane_route_17``. The final stage and sign-off follow on this database.
+
+Final stage
+-----------
+
+``make lane-final WLA_THREADS=8`` (5.3 minutes): fill, the final report with parasitics extracted at each corner, and the GDS. A first make of this stage started the detailed route again, since the route's thread count is part of its stage digest and defaulted to ``WLA_THREADS``; it was stopped after two minutes without touching the routed database, the route's stamp was written again for the inputs that made it, and the default is now 12. The flow's report on the extracted parasitics::
+
+   FINAL slow: setup WNS -58.5 ps TNS -1916.9 ps, hold WNS -12.9 ps TNS -979.9 ps
+   FINAL fast: setup WNS 24.7 ps TNS 0.0 ps, hold WNS -26.3 ps TNS -3092.6 ps
+
+Picture of the routed lane: ``runs/lane_final.png`` (``make lane-image-final``). Sign-off on this database is ``lane_signoff_04``.
