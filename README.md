@@ -4,7 +4,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last layout the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The commit FIFO then took its restore of the entries' upper end bits off the scoreboard's 450 um wire (`9b8bad2`). The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles), has a run for each fault, and catches every lane mutant with the lane testbench (`ci_11`). Neither level is routed in detail on this RTL. The lane's clock tree runs in one slice per SRAM pin channel, with each clock gate in the slice of its registers and a copy of a gate wherever a group of its registers stands in another channel at the SRAM row's height, so that no gated net crosses the row. Its global route then ends with no overflow in 3.9 minutes (81 before the slices), and the flow's repairs after it leave setup at -57.1 ps at SS on `rec_tready` and -25.2 ps elsewhere, and hold at -15.9 ps at FF on the crossbar inputs (`lane_route_19` to `lane_route_25`). The flow's setup repair had stopped three times on the `rec_tready` path (`lane_route_22` to `lane_route_24`), which the stage's repairs now leave aside. The lane's detailed route of `lane_route_25` ends with no violation after five passes (142 minutes on 12 threads); its final stage and sign-off had not run when this README was written. The top places at -10.8 ps at SS on the lane's clock-tree views, builds its tree at -113.1 ps and routes globally with no overflow at -265.8 ps, the crossbar's bus into lane 0 (`wla_top_place_43`). With the release's tag selects held beside its group registers and each scan chain ending at its pin, it places at -20.5 ps, but its tree reads -259.4 ps on copies of the commit FIFO's head gates, whose registers placement drew along the strip (`wla_top_place_45`). With those registers held at the FIFO, the tree reads -177.9 ps and the global route -298.7 ps at SS with no repair after the tree (`wla_top_place_46`). The last routed databases are older: the lane of `lane_route_17` (RTL of `6495e9a`, sign-off `lane_signoff_03`) and the top of `wla_top_route_02` (RTL of `35a9b1e`, sign-off `top_full_01`), whose figures the table below keeps with their runs. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks, which include a flat check of the test enables against the 5 ns shift period; it has not yet been run end to end.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last layout the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The commit FIFO then took its restore of the entries' upper end bits off the scoreboard's 450 um wire (`9b8bad2`). The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles), has a run for each fault, and catches every lane mutant with the lane testbench (`ci_11`). Neither level is routed in detail on this RTL. The lane's clock tree runs in one slice per SRAM pin channel, with each clock gate in the slice of its registers and a copy of a gate wherever a group of its registers stands in another channel at the SRAM row's height, so that no gated net crosses the row. Its global route then ends with no overflow in 3.9 minutes (81 before the slices), and the flow's repairs after it leave setup at -57.1 ps at SS on `rec_tready` and -25.2 ps elsewhere, and hold at -15.9 ps at FF on the crossbar inputs (`lane_route_19` to `lane_route_25`). The flow's setup repair had stopped three times on the `rec_tready` path (`lane_route_22` to `lane_route_24`), which the stage's repairs now leave aside. The lane's detailed route of `lane_route_25` ends with no violation after five passes (142 minutes on 12 threads); its sign-off (`lane_signoff_04`) passes 22 checks and leaves setup -58.5 ps at SS, hold -24.1 ps worst and 161 slew misses open. The top places at -10.8 ps at SS on the lane's clock-tree views, builds its tree at -113.1 ps and routes globally with no overflow at -265.8 ps, the crossbar's bus into lane 0 (`wla_top_place_43`). With the release's tag selects held beside its group registers and each scan chain ending at its pin, it places at -20.5 ps, but its tree reads -259.4 ps on copies of the commit FIFO's head gates, whose registers placement drew along the strip (`wla_top_place_45`). With those registers held at the FIFO, the tree reads -177.9 ps and the global route -298.7 ps at SS with no repair after the tree (`wla_top_place_46`). The last routed databases are older: the lane of `lane_route_17` (RTL of `6495e9a`, sign-off `lane_signoff_03`) and the top of `wla_top_route_02` (RTL of `35a9b1e`, sign-off `top_full_01`), whose figures the table below keeps with their runs. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks, which include a flat check of the test enables against the 5 ns shift period; it has not yet been run end to end.
 
 ## Targets and results
 
