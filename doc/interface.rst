@@ -59,7 +59,7 @@ The minimum reset lengths are:
 
 Each reset may be asserted alone, and the other domains keep running:
 
-- ``core_rst_n`` alone clears the whole datapath: lanes, reservation, segments, flush, scoreboard, commit FIFO, counters and status. The register file keeps its values. After the reset, grants, flush and record input stay stopped until software writes ``CTRL.ENABLE`` = 1 again, and the tail LSN is then loaded from ``START_LSN``. The host must reset its four record streams, and the storage engine must be reset or drained, together with the core (see the integration notes). Register commands written while the core is in reset are lost. The core takes commands from the fourth ``core_clk`` edge after ``core_rst_n`` rises, one edge before ``STATUS.CORE_RESET`` reads 0. A command is therefore taken when the last of its write's address and data is taken after ``core_rst_n`` rises, and always when it is written after a read that shows ``CORE_RESET`` = 0.
+- ``core_rst_n`` alone clears the whole datapath: lanes, reservation, segments, flush, scoreboard, commit FIFO, counters and status. The register file keeps its values. After the reset, grants, flush and record input stay stopped until software writes ``CTRL.ENABLE`` = 1 again, and the tail LSN is then loaded from ``START_LSN``. The host must reset its four record streams, and the storage engine must be reset or drained, together with the core (see the integration notes). Register commands written while the core is in reset are lost. The core takes commands from the fourth ``core_clk`` edge after ``core_rst_n`` rises, one edge before ``STATUS.CORE_RESET`` reads 0. A command is therefore taken when the last of its write's address and data is taken after ``core_rst_n`` rises, and always when it is written after a read that shows ``CORE_RESET`` = 0. An MBIST start is taken two edges later than other commands (see MBIST).
 - ``cfg_rst_n`` alone returns the register file to its reset values, drops a transaction in progress on the AXI4-Lite port and clears ``csr_irq``. The core keeps running with the reset values of ``SEAL_TIMER`` and ``IRQ_ENABLE``. A command that was in flight to the core is either taken once or not at all. A command is in flight from the ``cfg_clk`` edge that takes the last of its write's address and data to the ``core_clk`` edge that takes it, three ``core_clk`` cycles later. It is lost if ``cfg_rst_n`` is low at the ``cfg_clk`` edge in between and taken if the reset falls after that edge, so every write whose response has been received has acted.
 - ``tap_trst_n`` alone puts the TAP in Test-Logic-Reset with IDCODE selected. An MBIST request in flight from the TAP is either taken once or not at all.
 
@@ -450,7 +450,7 @@ MBIST runs a March C- test on all 36 SRAMs at once with the solid data backgroun
 
 Because a run overwrites the log buffer and the commit FIFO, it starts only while the block holds no record, segment or tag. ``COMMAND.MBIST`` and ``MBIST_START`` are ignored, as while ``ENABLED`` reads 1, unless all of these hold when the command reaches the core:
 
-- ``ENABLED`` has read 0 for at least 12 cycles, or since a core reset,
+- ``ENABLED`` has read 0 for at least 12 cycles, or since a core reset. After a core reset a start is taken from the sixth ``core_clk`` edge after ``core_rst_n`` rises, so a ``COMMAND.MBIST`` write needs the last of its address and data taken on the third edge or later, and an ``MBIST_START`` request must reach the core on the sixth edge or later,
 - every granted record has been flushed and acknowledged (``STATUS.DURABLE`` reads 1),
 - every commit tag has been taken at the ``rel_*`` port.
 

@@ -16,7 +16,7 @@ TOP_ECO_ROUTE = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wla_top/eco_route.
 .PHONY: top-eco-repair top-eco
 top-eco-repair: top-final
 	$(TOP_STAGE) --name top-eco-repair --stamp $(TOP_BUILD)/stamps/eco_repair \
-	  --inputs $(TOP_COMMON_INPUTS) $(TOP_BACKEND) flow/wla_top/eco.tcl flow/top_eco.mk constraints/wla_top \
+	  --inputs $(TOP_COMMON_INPUTS) $(TOP_ROUTING) flow/wla_top/eco.tcl flow/top_eco.mk constraints/wla_top \
 	  --after $(TOP_BUILD)/stamps/final \
 	  --results $(TOP_ECO_RESULTS)/6_0_eco.odb $(TOP_ECO_RESULTS)/6_0_eco.sdc \
 	  -- $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wla_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
@@ -26,7 +26,7 @@ top-eco-repair: top-final
 # Detailed route, as top-route
 top-eco: top-eco-repair
 	$(TOP_STAGE) --name top-eco --stamp $(TOP_BUILD)/stamps/eco \
-	  --inputs $(TOP_COMMON_INPUTS) $(TOP_BACKEND) flow/wla_top/eco_route.tcl flow/top_eco.mk $(WLA_LANE_GDS) \
+	  --inputs $(TOP_COMMON_INPUTS) $(TOP_ROUTING) flow/wla_top/eco_route.tcl flow/top_eco.mk $(WLA_LANE_GDS) \
 	  --after $(TOP_BUILD)/stamps/eco_repair \
 	  --results $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v \
 	    $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final_SS.spef $(TOP_ECO_RESULTS)/6_final_FF.spef \

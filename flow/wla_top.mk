@@ -87,7 +87,10 @@ top-image: top-place
 	openroad -python -exit flow/wla_top/image.py $(TOP_RESULTS)/3_3_place_gp.odb runs/wla_top_place.png
 
 # Back-end stages
-TOP_BACKEND = flow/wla_top/backend.mk flow/wla_top/cts.tcl flow/wla_top/clock_trunk.tcl flow/wla_top/global_route.tcl
+# The tree stage reads only the tree's settings, so that a change to the
+# routing settings starts again at global routing.
+TOP_BACKEND = flow/wla_top/backend.mk flow/wla_top/cts.tcl flow/wla_top/clock_trunk.tcl
+TOP_ROUTING = $(TOP_BACKEND) flow/wla_top/route.mk flow/wla_top/global_route.tcl
 
 .PHONY: top-cts top-global-route top-route top-final
 
@@ -101,7 +104,7 @@ top-cts: top-detail-place
 # Judge overflow and slack here, ahead of detailed routing
 top-global-route: top-cts
 	$(TOP_STAGE) --name top-global-route --stamp $(TOP_BUILD)/stamps/global_route \
-	  --inputs $(TOP_COMMON_INPUTS) $(TOP_BACKEND) \
+	  --inputs $(TOP_COMMON_INPUTS) $(TOP_ROUTING) \
 	  --after $(TOP_BUILD)/stamps/cts \
 	  --results $(TOP_RESULTS)/5_1_grt.odb \
 	  -- $(TOP_ORFS) do-5_1_grt
@@ -109,7 +112,7 @@ top-global-route: top-cts
 # Detailed routing takes most of the back end
 top-route: top-global-route
 	$(TOP_STAGE) --name top-route --stamp $(TOP_BUILD)/stamps/route \
-	  --inputs $(TOP_COMMON_INPUTS) $(TOP_BACKEND) \
+	  --inputs $(TOP_COMMON_INPUTS) $(TOP_ROUTING) \
 	  --after $(TOP_BUILD)/stamps/global_route \
 	  --results $(TOP_RESULTS)/5_route.odb \
 	  -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -117,7 +120,7 @@ top-route: top-global-route
 # Fill, final report with parasitics at each corner, and the layout with the lanes in it
 top-final: top-route
 	$(TOP_STAGE) --name top-final --stamp $(TOP_BUILD)/stamps/final \
-	  --inputs $(TOP_COMMON_INPUTS) $(TOP_BACKEND) $(WLA_LANE_GDS) \
+	  --inputs $(TOP_COMMON_INPUTS) $(TOP_ROUTING) $(WLA_LANE_GDS) \
 	  --after $(TOP_BUILD)/stamps/route \
 	  --results $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	    $(TOP_RESULTS)/6_final_SS.spef $(TOP_RESULTS)/6_final_FF.spef \

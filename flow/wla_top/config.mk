@@ -65,3 +65,4 @@ export MAX_ROUTING_LAYER = M7
 
 # Clock tree, routing and finishing
 include flow/wla_top/backend.mk
+include flow/wla_top/route.mk

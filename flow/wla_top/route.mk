@@ -1,0 +1,37 @@
+# Top routing and finishing settings
+
+# Global routing
+# A round against overflow takes about two minutes here, so the router stops
+# after twenty and leaves what remains to detailed routing. Layers chosen by
+# resistance for the least-slack tenth of the nets took one tree from -335.1
+# to -67.8 ps (wla_top_grt_12), but on the next placement left 13 and, with
+# forty rounds, 16 of overflow, which stops the flow's later incremental
+# route (wla_top_grt_13, wla_top_grt_14), so it is not used.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = flow/wla_top/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/common/route_report.tcl
+
+# Skip the repair after global routing
+# The flow's repair_design on global-route parasitics took 80 minutes here and
+# added about 770 buffers, and the incremental route of the repaired nets then
+# ran for two and a half hours without ending (wla_top_grt_05). Slew and
+# timing are repaired on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed routing and filler cells
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
+export POST_DETAIL_ROUTE_TCL = flow/common/connect_supplies.tcl
+export POST_FILLCELL_TCL = flow/common/connect_supplies.tcl
+
+# Final database and parasitics
+export POST_FINAL_REPORT_TCL = flow/common/final_spef.tcl
+
+# Layout with the lanes' own
+# The lanes' abstracts are replaced by their routed layouts in the merge.
+export ADDITIONAL_GDS = $(WLA_LANE_GDS)
+
+# Supply drop is analysed at sign-off from the bumps alone. The flow's own
+# analysis feeds the grid over all its top straps, and stops on M8 and M9,
+# which the platform gives no resistance.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
