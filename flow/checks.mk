@@ -29,7 +29,7 @@ CHECK_MODES = func shift capture mbist
 CHECK_TOP_SDC = $(foreach mode,$(CHECK_MODES),constraints/wla_top/$(mode).sdc)
 
 CHECK_TARGETS = check-slvt-lane check-slvt-top check-utilization-lane check-utilization-top \
-  check-skew-SS check-skew-FF check-setup-SS check-hold-FF check-settle-SS \
+  check-skew-SS check-skew-FF check-setup-SS check-hold-FF check-settle-SS check-pair-SS check-pair-FF \
   check-fourstate-rtl check-fourstate-top-netlist check-fourstate-both-netlists
 
 .PHONY: checks check-slvt check-utilization check-skew check-flat-timing check-fourstate check-selftest \
@@ -42,7 +42,7 @@ checks:
 check-slvt: check-slvt-lane check-slvt-top
 check-utilization: check-utilization-lane check-utilization-top
 check-skew: check-skew-SS check-skew-FF
-check-flat-timing: check-setup-SS check-hold-FF check-settle-SS
+check-flat-timing: check-setup-SS check-hold-FF check-settle-SS check-pair-SS check-pair-FF
 check-fourstate: check-fourstate-rtl check-fourstate-top-netlist check-fourstate-both-netlists
 
 # SLVT share of each level
@@ -75,6 +75,13 @@ check-setup-SS:
 
 check-hold-FF:
 	$(call check_flat,hold,FF) --sdc $(CHECK_TOP_SDC)
+
+# Skew between cfg_clk and core_clk that the layout tolerates each way, in the functional mode
+check-pair-SS:
+	$(call check_flat,pair,SS) --sdc constraints/wla_top/func.sdc
+
+check-pair-FF:
+	$(call check_flat,pair,FF) --sdc constraints/wla_top/func.sdc
 
 # scan_en and test_mode from the top's pins to every load in both levels, against 5 ns
 check-settle-SS:
@@ -117,13 +124,17 @@ SELFTEST_settle = python3 scripts/check_flat.py settle --corner SS --top flat_ba
   --netlist $(CHECK_CASES)/flat_bad.v --block flat_bad_block $(CHECK_CASES)/flat_bad.v \
   --sdc $(CHECK_CASES)/flat_settle_bad.sdc --enables in_data --logs $(CHECK_SELFTEST)
 EXPECT_settle = check_flat_timing: FAIL, flat_settle_bad SS settle
+SELFTEST_pair = python3 scripts/check_flat.py pair --corner FF --top flat_bad_top \
+  --netlist $(CHECK_CASES)/flat_bad.v --block flat_bad_block $(CHECK_CASES)/flat_bad.v \
+  --sdc $(CHECK_CASES)/flat_pair_bad.sdc --logs $(CHECK_SELFTEST)
+EXPECT_pair = check_flat_timing: FAIL, flat_pair_bad FF pair
 SELFTEST_flat_missing = python3 scripts/check_flat.py setup --corner SS --top wla_top \
   --netlist $(CHECK_SELFTEST)/missing.v --sdc $(CHECK_CASES)/flat_bad.sdc --logs $(CHECK_SELFTEST)
 EXPECT_flat_missing = FAIL, .*missing.v is missing
 SELFTEST_fourstate = python3 scripts/check_fourstate.py --name release_no_reset --out $(CHECK_SELFTEST) \
   --patch $(CHECK_CASES)/fourstate_release_no_reset.patch
 EXPECT_fourstate = fourstate: rel_valid\[0\] is x
-CHECK_SELFTESTS = slvt slvt_missing utilization skew setup hold settle flat_missing fourstate
+CHECK_SELFTESTS = slvt slvt_missing utilization skew setup hold settle pair flat_missing fourstate
 
 check-selftest:
 	$(MAKE) --no-print-directory -k $(addprefix check-selftest-,$(CHECK_SELFTESTS))

@@ -55,7 +55,7 @@ def run_session(name, script, environment, log_path, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("check", choices=["skew", "setup", "hold", "settle"])
+    parser.add_argument("check", choices=["skew", "setup", "hold", "settle", "pair"])
     parser.add_argument("--corner", required=True, choices=["SS", "FF"])
     parser.add_argument("--top", required=True, help="top module")
     parser.add_argument("--netlist", required=True, help="the top's netlist")
@@ -73,6 +73,8 @@ def main():
     parser.add_argument("--paths", type=int, default=10, help="worst endpoints reported")
     parser.add_argument("--enables", nargs="+", default=["scan_en", "test_mode"],
                         help="ports whose settling is judged by the settle check")
+    parser.add_argument("--pin-skew-ps", type=float, default=40.0,
+                        help="cfg_clk to core_clk pin skew that the SDC carries as uncertainty, for the pair check")
     parser.add_argument("--ideal-clocks", action="store_true", help="leave clocks ideal, for a level without a tree")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
@@ -117,6 +119,7 @@ def main():
                        FLAT_PATHS=str(args.paths),
                        FLAT_CHECK=args.check,
                        FLAT_ENABLES=" ".join(args.enables),
+                       FLAT_PIN_SKEW_PS=f"{args.pin_skew_ps:g}",
                        FLAT_TYPICAL_ONLY=" ".join(args.typical_only),
                        FLAT_THREADS=str(args.threads))
 

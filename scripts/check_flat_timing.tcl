@@ -57,6 +57,48 @@ if {$check eq "settle"} {
   exit 1
 }
 
+# Judge the skew between cfg_clk and core_clk that the layout tolerates
+# The SDC carries a pin skew between the two clocks as uncertainty, so each
+# direction of the skew tolerates that skew plus the worst slack of the
+# checks that it erodes: cfg_clk early erodes hold from cfg_clk and setup
+# into it, cfg_clk late the other two.
+if {$check eq "pair"} {
+  set clocks [get_clocks -quiet {cfg_clk core_clk}]
+  if {[llength $clocks] != 2} {
+    puts "check_flat_timing: FAIL, $label finds [llength $clocks] of the clocks cfg_clk and core_clk"
+    exit 1
+  }
+  set worst {}
+  foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+    foreach delay {max min} {
+      report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        puts "check_flat_timing: FAIL, $label has no $delay path from $from to $to"
+        exit 1
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      dict set worst $from,$delay $slack
+      puts [format "FIGURE pair_slack_ps %s %s %s_to_%s %s %.1f" $::env(FLAT_MODE) $::env(FLAT_CORNER) $from $to \
+        [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
+    }
+  }
+  set skew $::env(FLAT_PIN_SKEW_PS)
+  set early [expr {$skew + min([dict get $worst cfg_clk,min], [dict get $worst core_clk,max])}]
+  set late [expr {$skew + min([dict get $worst cfg_clk,max], [dict get $worst core_clk,min])}]
+  puts [format "FIGURE cfg_early_tolerance_ps %s %s %.1f" $::env(FLAT_MODE) $::env(FLAT_CORNER) $early]
+  puts [format "FIGURE cfg_late_tolerance_ps %s %s %.1f" $::env(FLAT_MODE) $::env(FLAT_CORNER) $late]
+  set summary [format "cfg_clk may come %.1f ps early and %.1f ps late against core_clk, %s ps stated" $early $late $skew]
+  if {$early >= $skew && $late >= $skew} {
+    puts "check_flat_timing: pass, $label $summary"
+    exit 0
+  }
+  puts "check_flat_timing: FAIL, $label $summary"
+  exit 1
+}
+
 # Report the worst endpoints and the worst path
 set delay [expr {$check eq "setup" ? "max" : "min"}]
 report_checks -path_delay $delay -group_path_count $::env(FLAT_PATHS) -format end
