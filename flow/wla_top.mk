@@ -18,6 +18,7 @@ TOP_LANE_FILES = $(WLA_LANE_VIEWS)/wla_lane.lef $(WLA_LANE_VIEWS)/wla_lane_SS.li
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
 TOP_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 12
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/wla_top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) \
   WLA_TOP_RTL='$(WLA_TOP_RTL)' WLA_LANE_VIEWS=$(abspath $(WLA_LANE_VIEWS)) WLA_LANE_GDS=$(abspath $(WLA_LANE_GDS)) \
@@ -115,7 +116,7 @@ top-route: top-global-route
 	  --inputs $(TOP_COMMON_INPUTS) $(TOP_ROUTING) \
 	  --after $(TOP_BUILD)/stamps/global_route \
 	  --results $(TOP_RESULTS)/5_route.odb \
-	  -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill, final report with parasitics at each corner, and the layout with the lanes in it
 top-final: top-route

@@ -737,7 +737,35 @@ repair_timing_helper -setup -skip_buffer_removal
 report_eco setup
 
 # Repair hold with the hold cells free
+# The routed lane keeps its hold pads do-not-touch, and the hold repair
+# stopped with RSZ-3009 on an input buffer whose only loads were such pads
+# (lane_eco_04), since it found no load to buffer. Nets whose every load is
+# held are held too while it runs, and the pads below serve them.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  set held 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[$iterm getInst] isDoNotTouch]} {
+        incr held
+      }
+    }
+  }
+  if {$loads && $held == $loads} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "Hold repair: [llength $held_nets] nets whose every load is held are kept"
 repair_timing_helper -hold
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 report_eco hold
 
 # Pad the endpoints that hold repair left short

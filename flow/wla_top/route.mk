@@ -2,12 +2,14 @@
 
 # Global routing
 # A round against overflow takes about two minutes here, so the router stops
-# after twenty and leaves what remains to detailed routing. Layers chosen by
-# resistance for the least-slack tenth of the nets took one tree from -335.1
-# to -67.8 ps (wla_top_grt_12), but on the next placement left 13 and, with
-# forty rounds, 16 of overflow, which stops the flow's later incremental
-# route (wla_top_grt_13, wla_top_grt_14), so it is not used.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+# after twenty and leaves what remains to detailed routing. The twentieth of
+# the nets with the least slack get their layers by resistance, which took
+# the same tree from -298.7 to -175.3 ps at SS with no overflow, while a
+# tenth gave -174.9 ps in 4 more minutes (wla_top_grt_15, wla_top_grt_16).
+# The router's layer step runs on one thread and takes most of the hour.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose \
+  -critical_nets_percentage 5
+export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/wla_top/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/route_report.tcl
 
