@@ -78,3 +78,10 @@ wla_top_place_43,3_5 detailed placement (RTL of 9b8bad2; port buffers at pins; 4
 wla_top_place_43,4_1 clock tree and repair,-113.1,-3180,-26.1,,,
 wla_top_place_43,5_1 global route (no repair after it),-265.8,-81969,-32.6,0,,
 wla_top_place_44,3_5 detailed placement (8 handshake registers held),-177.8,-416,39.6,,,
+wla_top_place_45,3_5 detailed placement (tag selects held with the group registers; scan chains end at their pins),-20.5,-130.5,39.4,,,
+wla_top_place_45,4_1 clock tree and repair,-259.4,-36339.5,-28.5,,,
+wla_top_place_46,3_5 detailed placement (commit FIFO head registers held at the FIFO),-105.4,-1660.9,39.6,,,
+wla_top_place_46,4_1 clock tree and repair,-177.9,-20694.6,-27.9,,,
+wla_top_place_46,5_1 global route (no repair after it),-298.7,-114722.8,-71.0,0,,162260
+wla_top_grt_15,5_1 global route by resistance (least-slack 10% of the nets) on the tree of wla_top_place_46,-174.9,-16926.1,-20.6,0,,
+wla_top_grt_16,5_1 global route by resistance (least-slack 5% of the nets) on the tree of wla_top_place_46,-175.3,-16127.8,-19.6,0,,
