@@ -87,3 +87,4 @@ wla_top_grt_15,5_1 global route by resistance (least-slack 10% of the nets) on t
 wla_top_grt_16,5_1 global route by resistance (least-slack 5% of the nets) on the tree of wla_top_place_46,-175.3,-16127.8,-19.6,0,,
 wla_top_cts_13,4_1 clock tree and repair from synthesis on the lane views of lane_route_25 (5b3540f),-182.9,-127229.9,-23.1,,,
 wla_top_grt_17,5_1 global route by resistance on the lane views of lane_route_25 (failed: GRT-0116 on 2 of overflow in the flow's incremental route),,,,2,,
+wla_top_grt_18,5_1 global route with the flow's repair after it on the tree of wla_top_place_46 (no route by resistance),-274.4,-60479.4,-27.1,0,,
