@@ -15,16 +15,20 @@ set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0.1
 set_global_routing_layer_adjustment M7 0.2
 
-# Let the flow's later incremental routes end with the overflow left
-# The flow ends its incremental route after power recovery without
-# -allow_congestion, so 2 of overflow on M5 that the route by resistance
-# left for detailed routing stopped the stage with GRT-0116
-# (wla_top_grt_17). The router's own call already allows it.
+# Leave out the flow's empty incremental route after power recovery
+# With no repair after global routing and no power recovery, the flow's
+# incremental route around its recovery step has nothing to route. Ended
+# without -allow_congestion, it stopped on the 2 of overflow that the
+# route by resistance left for detailed routing (GRT-0116, wla_top_grt_17),
+# and ended with it, it left no routes for the parasitic estimate that
+# follows (EST-0005, wla_top_grt_19). Both calls are skipped in that case.
 if {[info commands ::flow_global_route] eq ""} {
   rename ::global_route ::flow_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    set empty [expr {$::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)}]
+    if {$empty && ("-start_incremental" in $args || "-end_incremental" in $args)} {
+      puts "Global route: empty incremental route skipped ([join $args])"
+      return
     }
     ::flow_global_route {*}$args
   }

@@ -5,8 +5,10 @@
 # after twenty and leaves what remains to detailed routing. The twentieth of
 # the nets with the least slack get their layers by resistance, which took
 # the same tree from -298.7 to -175.3 ps at SS with no overflow, while a
-# tenth gave -174.9 ps in 4 more minutes (wla_top_grt_15, wla_top_grt_16). The incremental routes after it allow the overflow that it leaves, as the router does (flow/wla_top/global_route.tcl).
+# tenth gave -174.9 ps in 4 more minutes (wla_top_grt_15, wla_top_grt_16).
 # The router's layer step runs on one thread and takes most of the hour.
+# The route may leave a little overflow for detailed routing, which the
+# stage's hook lets through (flow/wla_top/global_route.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose \
   -critical_nets_percentage 5
 export ENABLE_RESISTANCE_AWARE = 1
