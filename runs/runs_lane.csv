@@ -39,3 +39,4 @@ lane_route_19,5_1 global route (0 overflow in 81 min; stopped in the flow's hold
 lane_route_20,4_1 clock tree with 47 clock gates moved into the slice of their sinks,6.5,0,-10.8,,,
 lane_route_20,5_1 global route (0 overflow in 32 min; stopped by RSZ-3006 in the flow's slew repair; no database),,,,0,,
 lane_route_21,5_1 global route (0 overflow in 32 min; flow's setup repair from -373.5 ps at -63.0 ps when recorded; hook not run),-63.0,,,0,,
+lane_eco_04,6_0 ECO repairs and ECO detailed route on lane_route_25 (stopped: 26 M2 shorts after 11 stubborn-tile rounds),7.0,0.0,-22.9,,26,
