@@ -40,3 +40,9 @@ lane_route_20,4_1 clock tree with 47 clock gates moved into the slice of their s
 lane_route_20,5_1 global route (0 overflow in 32 min; stopped by RSZ-3006 in the flow's slew repair; no database),,,,0,,
 lane_route_21,5_1 global route (0 overflow in 32 min; flow's setup repair from -373.5 ps at -63.0 ps when recorded; hook not run),-63.0,,,0,,
 lane_eco_04,6_0 ECO repairs and ECO detailed route on lane_route_25 (stopped: 26 M2 shorts after 11 stubborn-tile rounds),7.0,0.0,-22.9,,26,
+lane_route_22,5_1 global route (failed: the flow's setup repair stopped with signal 11 on the rec_tready path),,,,0,,
+lane_route_23,4_1 clock tree with gate copies in every slice of their registers,7.0,0.0,-7.6,,,
+lane_route_23,5_1 global route (failed: DRT-9419 in the setup repair's parasitic update on the rec_tready path),,,,0,,
+lane_route_24,5_1 global route (failed: ODB-0372 with the rec_tready path's nets held),,,,0,,
+lane_route_25,5_1 global route with setup to rec_tready set aside for the repairs,-57.1,,-15.9,0,,
+lane_route_25,5_2 detailed route (5 passes at 12 threads) and final report,-58.5,,-26.3,,0,
