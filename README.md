@@ -4,7 +4,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last layout the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The commit FIFO then took its restore of the entries' upper end bits off the scoreboard's 450 um wire (`9b8bad2`). The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles), has a run for each fault, and catches every lane mutant with the lane testbench (`ci_11`). Neither level is routed in detail on this RTL. The lane's clock tree runs in one slice per SRAM pin channel, with each clock gate in the slice of its registers and a copy of a gate wherever a group of its registers stands in another channel at the SRAM row's height, so that no gated net crosses the row. Its global route then ends with no overflow in 3.9 minutes (81 before the slices), and the flow's repairs after it leave setup at -57.1 ps at SS on `rec_tready` and -25.2 ps elsewhere, and hold at -15.9 ps at FF on the crossbar inputs (`lane_route_19` to `lane_route_25`). The flow's setup repair had stopped three times on the `rec_tready` path (`lane_route_22` to `lane_route_24`), which the stage's repairs now leave aside. The lane's detailed route of `lane_route_25` ends with no violation after five passes (142 minutes on 12 threads); its sign-off (`lane_signoff_04`) passes 22 checks and leaves setup -58.5 ps at SS, hold -24.1 ps worst and 161 slew misses open. The top places at -10.8 ps at SS on the lane's clock-tree views, builds its tree at -113.1 ps and routes globally with no overflow at -265.8 ps, the crossbar's bus into lane 0 (`wla_top_place_43`). With the release's tag selects held beside its group registers and each scan chain ending at its pin, it places at -20.5 ps, but its tree reads -259.4 ps on copies of the commit FIFO's head gates, whose registers placement drew along the strip (`wla_top_place_45`). With those registers held at the FIFO, the tree reads -177.9 ps and the global route -298.7 ps at SS with no repair after the tree (`wla_top_place_46`). The last routed databases are older: the lane of `lane_route_17` (RTL of `6495e9a`, sign-off `lane_signoff_03`) and the top of `wla_top_route_02` (RTL of `35a9b1e`, sign-off `top_full_01`), whose figures the table below keeps with their runs. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks, which include a flat check of the test enables against the 5 ns shift period; it has not yet been run end to end.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last routed top the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles), has a run for each fault, and catches every lane mutant with the lane testbench (`ci_11`). The lane is routed from this RTL with no violation (`lane_route_25`), and its sign-off (`lane_signoff_04`) passes 22 checks and leaves setup -58.5 ps at SS, hold -24.1 ps worst and 161 slew misses open. The lane's ECO stage repairs these on estimates to +7.0 ps of setup and +2.5 ps of hold at SS, -22.9 ps at FF and 32 slews, but its detailed route stalls at 26 short M2 overlaps beside the new cells (`lane_eco_04`). The top is built from synthesis on the routed lane's views: its tree reads -182.9 ps at SS after repair (`wla_top_cts_13`), and its global route now gives the least-slack twentieth of the nets their layers by resistance, which took one tree from -298.7 to -175.3 ps at SS with no overflow (`wla_top_grt_15`, `wla_top_grt_16`). TOP_GRT_SENTENCE The top is not routed in detail on this RTL. The last routed top is `wla_top_route_02` (RTL of `35a9b1e`, sign-off `top_full_01`), whose figures the table below keeps with their runs. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks, which include flat checks of the test enables against the 5 ns shift period and of the `cfg_clk` to `core_clk` skew that the layout tolerates; it has not yet been run end to end.
 
 ## Targets and results
 
@@ -23,19 +23,19 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | MBIST on all 36 SRAMs | pass on the final netlist | passes on the RTL with the project's SRAM models, and in sign-off's gate-level runs on the lane's final netlist (`lane_signoff_02`) and on the top's final netlist with the lanes' (`top_full_01`, 24 of 24 runs) | bench run `mbist`, `lane_signoff_02`, `top_full_01` |
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 with the RTL of `0a827f9` (one crossbar arbiter, design review E7); 47,625 with the RTL of `35a9b1e`; 49,381 with the RTL of `0ef8076` | `signoff --only lock,size` on `0a827f9`, `top_full_01`, `signoff --only size` on CI's synthesis of `0ef8076` (`ci_09`) |
-| Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | placed +103.5 ps (TNS 0) with the RTL of `6495e9a` and the flow of `dfd72e0`; routed -40.1 ps on 90 of 24,579 endpoints in `u_done` (`lane_signoff_02`); with the one-hot snapshot select -28.5 ps at global route on the flush read link, not routed | placement of `lane_route_17` (`make lane-report`), `lane_route_11`, `lane_signoff_02`, `lane_route_12` |
+| Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | placed +103.5 ps (TNS 0) with the RTL of `6495e9a` and the flow of `dfd72e0`; routed on the current RTL -58.5 ps on 97 of 24,835 endpoints, the packer into the done tracker's snapshots, and -48.8 ps on the output `rec_tready`, **missed**; the ECO's repairs reach +7.0 ps on estimates and are not routed (`lane_eco_04`) | placement of `lane_route_17` (`make lane-report`), `lane_signoff_04` on `lane_route_25` |
 | Top setup WNS at SS, sign-off | 0 | -555.8 ps on 3,735 of 32,063 endpoints (505.3 ns in all), from the arbiter's request registers into its credit counts, with no repair after the tree, **missed** | `top_full_01` |
 | Top setup WNS at SS, placed | no worse than -47 ps at placement | -10.8 ps on one endpoint (TNS -10.8 ps) with the current RTL, port buffers at their pins and the register file's outputs held at the west pins, on the lane's clock-tree views (`wla_top_place_43`); 0.0 ps with the RTL before the reset and release repairs (`wla_top_place_40`) | `wla_top_place_43` on the tree of `705826e`, `wla_top_place_40` on `0355405` |
-| Utilization | lane 53% | lane 53% after placement (`lane_place_05`) and 57.06% in the final database, **missed** (at most 3 points off); top 56.19%, reported only | `make checks` on `lane_route_11` and `wla_top_final_01` |
+| Utilization | lane 53% | lane 53% after placement (`lane_place_05`), 57.06% in the final database of `lane_route_11` and 56.17% in that of `lane_route_25`, **missed** (at most 3 points off); top 56.19%, reported only | `make checks` on `lane_route_11` and `wla_top_final_01`, `lane_signoff_04` (placement check) |
 | Lane equivalence, RTL against final netlist, gate-level bench | pass | pass (33 of 36,669 compare points on random cycles) and 24 gate-level runs pass | `lane_signoff_02` |
 | Top equivalence, gate-level bench | pass | final netlist against synthesis: pass (6 of 6); gate-level bench: 24 of 24 runs; RTL against the final netlist: **fails** on 773 of 783 outputs, with the 44 registers that reset asynchronously named first (see below) | `top_full_01` |
 | Band capacity of the top (design review E6) | routable | the global route ends with no overflow and the detailed route with no violation after 14 passes | `wla_top_grt_08`, `wla_top_route_02` |
 | SLVT share per level | at most 28% | lane 0%, top 0% in the final databases (LVT and RVT only) | `make checks` on `lane_route_11` and `wla_top_final_01` |
-| Hold at FF and SS | no violation | lane -16.3 ps at SS, -13.6 ps at FF and -16.1 ps at TT on 15 to 20 crossbar inputs, **missed**; top -98.0 ps at SS and -86.3 ps at FF on 300 and 725 endpoints with no repair after the tree, **missed**; the ECO repair reached +11.4 and +10.0 ps on estimates but was not routed | `lane_signoff_02`, `top_full_01`, `wla_top_eco_02` |
+| Hold at FF and SS | no violation | lane -1.7 ps at SS on 7 crossbar inputs and -24.1 ps worst over all modes and corners, **missed**; top -98.0 ps at SS and -86.3 ps at FF on 300 and 725 endpoints with no repair after the tree, **missed**; the ECO repair reached +11.4 and +10.0 ps on estimates but was not routed | `lane_signoff_04`, `top_full_01`, `wla_top_eco_02` |
 | Flat timing across the hierarchy | setup and hold met at SS and FF | both final netlists with their parasitics: setup -589.5 ps at SS in func and mbist, -527.4 ps in capture, met in shift; hold -96.2 ps at FF in func and mbist, -59.8 ps in shift and capture, **missed**; 33.7 ps and 9.9 ps worse than sign-off against the lane's views | `make checks` on `lane_route_11` and `wla_top_final_01` |
 | Core clock skew across the hierarchy | at most 100 ps | 345.6 ps at SS and 242.9 ps at FF on the final netlists and parasitics of both levels, **missed**: each lane's tree spans 128.8 ps at SS, the lanes' trees start up to 68 ps apart, and the top's registers span 325.7 ps | `make checks` on `lane_route_11` and `wla_top_final_01` |
-| Static IR drop at virus power, top and lane | 1.7% and 0.7% | top 1.31% (VDD) and 1.30% (VSS) fed at the bumps, at 189.0 mW with the commit FIFO's SRAMs at their Liberty power (0.247 mW each); with them at 1.4 mW the top's power is 193.6 mW (`top_power_02`), and IR was not run again; maps in `runs/top_ir_VDD.png` and `runs/top_ir_VSS.png` (`make ir-maps-top`); lane 0.54% and 0.30% fed at the top's 624 M7 landing points a rail, maps in `runs/lane_ir_VDD.png` and `runs/lane_ir_VSS.png`; SRAM power is an estimate at both levels | `top_full_01`, `top_power_02`, `lane_signoff_02` |
-| Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; data slew over 200 ps on 323 pins at SS, `scan_out` without port buffers, **missed**; top: routing, DRC and LVS pass; 2,098 slew misses at SS and 159 port registers over the skew limit, **missed**; the kit has no antenna rules | `lane_signoff_02`, `top_full_01` |
+| Static IR drop at virus power, top and lane | 1.7% and 0.7% | top 1.31% (VDD) and 1.30% (VSS) fed at the bumps, at 189.0 mW with the commit FIFO's SRAMs at their Liberty power (0.247 mW each); with them at 1.4 mW the top's power is 193.6 mW (`top_power_02`), and IR was not run again; maps in `runs/top_ir_VDD.png` and `runs/top_ir_VSS.png` (`make ir-maps-top`); lane 0.40% on the worse rail on the current RTL (`lane_signoff_04`), and 0.54% and 0.30% on `lane_route_11`, fed at the top's 624 M7 landing points a rail, maps of the latter in `runs/lane_ir_VDD.png` and `runs/lane_ir_VSS.png`; SRAM power is an estimate at both levels | `top_full_01`, `top_power_02`, `lane_signoff_02`, `lane_signoff_04` |
+| Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; slew over 200 ps on 161 pins at SS (worst 355.3 ps on the output `xbo_data[247]`), **missed**; top: routing, DRC and LVS pass; 2,098 slew misses at SS and 159 port registers over the skew limit, **missed**; the kit has no antenna rules | `lane_signoff_04`, `top_full_01` |
 | Four-state outputs after reset | none unknown | pass on the current RTL, the top's synthesized netlist with the lane's RTL, and both synthesized netlists (400 core cycles each) | `make checks` (`check-fourstate-rtl`, `check-fourstate-top-netlist`, `check-fourstate-both-netlists`) on `8743c09` |
 
 `WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,208.0 x 241.38 um (aspect ratio 5.00) with a 99.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. The lane die is 36,502 um2 and the top outline 291,587 um2 (`lane_route_11`, `wla_top_place_25`).
@@ -137,14 +137,14 @@ Closed:
 - The lane's tree gives a register clock gate a copy in each slice where a group of its registers stands at the SRAM row's height away from the gate (24 copies), which leaves no gated net across the row: the global route's overflow goes in 14 rounds instead of 77 and the route takes 3.9 minutes instead of 28.7 (`lane_route_23`, `lane_route_25`). The stage's repairs after the route set setup to `rec_tready` aside, on which the flow's setup repair had stopped three times (`lane_route_22` to `lane_route_24`); the stage's written constraints and sign-off time it.
 - Top placement: the release's tag selects stand with its group registers, and each scan chain ends on one of the register file's handshake registers held at the west pins, 4.8 to 12.7 um from its `scan_out` pin; the group tags (-177.8 ps) and the scan outputs (-89.5 ps) then meet at placement (`wla_top_place_45`).
 Open, with the next work:
-- The current RTL is not routed in detail at either level. The lane's detailed route of `lane_route_25` ends with no violation, from a global route that misses setup by 57.1 ps at SS on `rec_tready` and by 25.2 ps on two framer grant gate enables, and hold by 15.9 ps at FF on the crossbar inputs, where the hook's rule, which keeps each pad off a path without the setup margin, placed 9 pads for 480 input paths under 20 ps of hold. The `rec_tready` path crosses the lane from `rst_sync_n` at the south pins to the north pins in the 40% of the period that the reset's and the record port's budgets leave. The lane's utilization after the route's repairs is 56%. The packer's transfer-gate tree read about 350 ps late on the converged routes of `lane_route_19`, before the gate copies; on `lane_route_25` the repairs started from -384.5 ps on the flush read link's data registers, and neither cause is traced. The top was built on the lane's clock-tree views of `lane_route_19`: after its tree the read select into `csr_rdata` missed by 113.1 ps while its register was held at the pins (now free again), and on global routes the crossbar's bus into lane 0 misses by 265.8 ps, the core reset into lane 3's reset copy by 18.7 ps, and hold at FF by 32.6 ps on two scan outputs (`wla_top_place_43`). With the tag selects held beside the release's group registers, placement drew the commit FIFO's head registers along the strip, and the tree's copies of their gates miss by 259.4 ps on their enables (`wla_top_place_45`); held at the FIFO, they take the tree to -177.9 ps, while placement misses by 105.4 ps on their compare with the registered watermark and the global route reads -298.7 ps at SS on the crossbar bus into lane 3, the scoreboard and the register file's read data (`wla_top_place_46`). Hold at FF on the record ports, whose nets run from the top's pins straight into the lanes, stays 26.1 ps short after the tree.
-- The flat settle check and the skew that the layout tolerates between `cfg_clk` and `core_clk` beyond the modelled 40 ps wait for final databases of the current RTL (`signoff/pending`, `flat_settle` and `cfg_core_skew`).
-- Top timing after placement: on the placement of `wla_top_place_39`, setup reads -257.4 ps after the tree and its repair and -335.1 ps on global routes with no overflow, and hold at FF is left 20.4 and 15.0 ps short (`wla_top_cts_11`, `wla_top_grt_11`). The worst paths ran from lane 3's `flr_valid` and from `flush_tready` into clock-gate enables of the flush gather; `946b513` and `244a3dc` take both off the gates. On the same tree, a global route that gives the least-slack tenth of the nets their layers by resistance reads -67.8 ps instead of -335.1 ps (`wla_top_grt_12`), but on the next placement it left 13 and 16 of overflow, which stops the flow's incremental route (`wla_top_grt_13`, `wla_top_grt_14`), so the flow does not use it yet. The egress gate still sees `flush_tready`. On the current RTL the tree reads -64.7 ps at SS (`wla_top_cts_12`), and hold at FF misses by 22 to 24 ps on the record ports (`rec*_tdata`, `rec*_tag`), whose nets run straight from the top's pins into the lanes and cannot be padded at the top: the tree is balanced to the lane's middle at SS, and at FF the lanes' port registers are clocked about 25 ps after the top's mean arrival. The current RTL has not been routed.
+- The top is not routed in detail on the current RTL. The lane of `lane_route_25` is, with no violation, from a global route that missed setup by 57.1 ps at SS on `rec_tready` and hold by 15.9 ps at FF on the crossbar inputs; its sign-off leaves setup -58.5 ps at SS from the packer into the done tracker's snapshot registers, whose paths carry 270 ps of hold cells behind a snapshot clock gate of size x1, and -48.8 ps on `rec_tready`, which crosses the lane from `rst_sync_n` at the south pins to the north pins in the 40% of the period that the reset's and the record port's budgets leave (`lane_signoff_04`). On the routed lane's views the top's tree misses by 182.9 ps at SS after repair, on the crossbar's buses into lanes 0 and 3, the commit FIFO's head gates and head compare, the grants into lane 0 and the register file (`wla_top_cts_13`). The top's clock reaches its registers about 1 ns after the pin, since they are balanced to the middle of the lanes' own trees (478 to 638 ps at SS), and at 5% derating each way a path between registers far apart on the strip loses 100 to 140 ps to the early and late spread of that latency. Earlier top placements on the lane's clock-tree views: -113.1 ps after the tree (`wla_top_place_43`), -259.4 ps with the tag selects held beside the release's group registers, on copies of the commit FIFO's head gates (`wla_top_place_45`), and -177.9 ps with the head registers held at the FIFO (`wla_top_place_46`). The flow's own repair after global routing took 153 minutes for -298.7 to -274.4 ps on the last (`wla_top_grt_18`), so the flow leaves it off.
+- The flat settle check (`make check-settle-SS`) and the skew that the layout tolerates between `cfg_clk` and `core_clk` beyond the modelled 40 ps (`make check-pair-SS`, `check-pair-FF`, each seen to fail on its bad input) wait for a final top of the current RTL (`signoff/pending`, `flat_settle` and `cfg_core_skew`).
+- Top timing after placement: on the placement of `wla_top_place_39`, setup reads -257.4 ps after the tree and its repair and -335.1 ps on global routes with no overflow, and hold at FF is left 20.4 and 15.0 ps short (`wla_top_cts_11`, `wla_top_grt_11`). The worst paths ran from lane 3's `flr_valid` and from `flush_tready` into clock-gate enables of the flush gather; `946b513` and `244a3dc` take both off the gates. On the same tree, a global route that gives the least-slack tenth of the nets their layers by resistance reads -67.8 ps instead of -335.1 ps (`wla_top_grt_12`), but on the next placement it left 13 and 16 of overflow, which stopped the flow's incremental route (`wla_top_grt_13`, `wla_top_grt_14`). The flow uses it since `wla_top_grt_16`, and skips that incremental route, which has nothing to route, since it stopped on 2 of overflow again (`wla_top_grt_17`, `wla_top_grt_19`). The egress gate still sees `flush_tready`. On the current RTL the tree reads -64.7 ps at SS (`wla_top_cts_12`), and hold at FF misses by 22 to 24 ps on the record ports (`rec*_tdata`, `rec*_tag`), whose nets run straight from the top's pins into the lanes and cannot be padded at the top: the tree is balanced to the lane's middle at SS, and at FF the lanes' port registers are clocked about 25 ps after the top's mean arrival.
 - Top sign-off (`top_full_01`, RTL of `35a9b1e`): setup -555.8 ps and hold -98.0 ps at SS, 2,098 pins over the slew limit at SS, since the flow repairs nothing after the tree. The ECO stage repairs them on estimates (setup -243.9 ps, hold +11.4 and +10.0 ps, 30 slews), but its incremental global route of 6,736 removed wires did not end in 93 minutes on the detailed-routed database and was stopped (`wla_top_eco_02`).
 - The top's rtl check fails on 773 of 783 outputs and 13,060 registers, and is listed as a fault of the command. It reports the resets of the 44 registers with an asynchronous reset (both reset synchronizers, the TAP) as different, and then everything that these resets reach. Each of the 44 stores the inverted value in a DFFASRHQN cell with its reset on SETN (`flow/common/dff_map.v`), which the kit's Liberty and its Verilog model both define as a reset of the output QN to 0, as the RTL has it. The same inverted storage passes the lane's rtl check on the registers without an asynchronous reset. The final netlist matches its synthesized netlist (equiv) and passes every gate-level run, and the four-state checks on the synthesized netlists stand in.
 - Core clock skew across the hierarchy is 345.6 ps at SS on the final databases (`make checks`), against 100 ps: each lane's own tree spans 128.8 ps, the lanes' pins are clocked up to 68 ps apart on routed wires, and the top's registers span 325.7 ps.
 - The lane's final utilization is 57.06% against 53% (`make checks` on `lane_route_11`).
 - The lane: its flow changes meet setup (+9.6 ps) and hold against the mean at global route, with test-enable slews under 200 ps and port registers within 47.15 ps, but three register clock pins stay over 60 ps and crossbar-input setup against the mean is -23.9 ps (`lane_route_16`). Routed from synthesis with these changes, the lane has no violations after 7 rounds (3.5 hours, 25.6 GB) and reads -12.8 ps setup at SS and -18.0 ps and -9.0 ps hold at SS and FF on its extracted parasitics (`lane_route_17`). Its views are written; the top has not yet been built on them. Its sign-off (`lane_signoff_03`) meets hold everywhere, misses setup by 24.3 ps on the crossbar inputs, and fails grid and IR because 437 pads marked do-not-touch kept their supply pins on no net; the supply script now connects them, and the lane's route has not been run again with it.
-- The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) places its buffers at their load groups and fails on long wires, and on `lane_route_11` it stops on one setup-repair buffer and 45 changed nets that the incremental global route takes a long way round (`lane_eco_03`). Its earlier route (`lane_eco_02`) read setup -726.4 ps at sign-off from buffers 45 to 125 um from their loads. The lane's own flow changes (`lane_route_12`) meet hold at SS at global route but leave -13.1 ps at FF, a test-enable slew of 363 ps and SRAM clock-pin slews up to 343 ps from their ICGx1 gates. A trial that split the enable groups at the SRAMs and sized the SRAM clock gates brought those slews to 249 and 89 ps, but setup fell to -77.8 ps and FF hold to -27.4 ps for causes not yet traced, and was not taken into the flow (`lane_route_13`). The lane's detailed route waits for these.
+- The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) on `lane_route_25` repairs setup to +7.0 ps and SS hold to +2.5 ps on estimates, with 32 slew misses left and FF hold at -22.9 ps, where each pad is limited by the setup slack of its path; its detailed route of the 2,613 changed nets stalls at 26 short M2 overlaps beside the new cells after eleven rounds on stubborn tiles, at 34 GB (`lane_eco_04`). Earlier runs of the stage placed buffers far from their loads (`lane_eco_02`, setup -726.4 ps at sign-off) and stopped on the incremental global route's long ways round (`lane_eco_03`). The stage now judges new buffers by their load and stops only on ways round over 150 um.
 - CI takes 28 to 39 minutes on 4 threads against the 20 aimed at (`ci_05` to `ci_07`), 20.2 minutes on 8 threads alone (`ci_08`), 46 minutes on 8 threads beside three flow and bench runs with the new bench runs (`ci_09`), and 43 minutes on 12 threads alone on `5958cc2` (`ci_10`), where the lane's function step on three threads sets the time. The function runs (bench, mutants and coverage of each level, the lane's with its own testbench) set the time. On `705826e` it took 63 minutes on 8 threads beside three flow runs (`ci_11`), with the lane's function step on two threads.
 - The lane's mutant check passes with the lane's own testbench (30 of 30 and 20 of 20 in `ci_11`), but sign-off counts only the top's bench at a release, where the lane catches 22 of 30 and 19 of 20: the done tracker's target bits cannot be reached through the top's ports. Surviving mutants of both levels and the reasons why four top survivors change nothing at the ports are listed in `doc/verification.rst`.
