@@ -12,6 +12,12 @@
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose \
   -critical_nets_percentage 5
 export ENABLE_RESISTANCE_AWARE = 1
+# Leave out the antenna check and repair after global routing
+# The platform has no antenna diode (GRT-0246) and found no violation in any
+# run, and with the overflow left for detailed routing the step left the
+# router without routes for the parasitic estimate after it (EST-0005,
+# wla_top_grt_20).
+export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/wla_top/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/route_report.tcl
 
