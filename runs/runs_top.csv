@@ -89,3 +89,4 @@ wla_top_cts_13,4_1 clock tree and repair from synthesis on the lane views of lan
 wla_top_grt_17,5_1 global route by resistance on the lane views of lane_route_25 (failed: GRT-0116 on 2 of overflow in the flow's incremental route),,,,2,,
 wla_top_grt_18,5_1 global route with the flow's repair after it on the tree of wla_top_place_46 (no route by resistance),-274.4,-60479.4,-27.1,0,,
 wla_top_grt_19,5_1 global route by resistance (failed: EST-0005 after the incremental route ended with its overflow),,,,2,,
+wla_top_grt_20,5_1 global route by resistance (failed: EST-0005 after the antenna step with 2 of overflow),,,,2,,
