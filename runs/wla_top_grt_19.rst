@@ -9,4 +9,4 @@ Top global route by resistance, incremental route allowed its overflow (failed)
    estimate_parasitics -global_routing
    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-The incremental route now ended, but with congestion it left the router holding no routes, and the flow's parasitic estimate after it stopped the stage. No database was written. The flow runs no repair after global routing and no power recovery, so the incremental route between them has nothing to route: the hook now skips both of its calls in that case (``flow/wla_top/global_route.tcl``), and the stage runs again as ``wla_top_grt_20``.
+The incremental route now ended, and the flow's parasitic estimate after its antenna step found no routes and stopped the stage. No database was written. The flow runs no repair after global routing and no power recovery, so the incremental route between them has nothing to route: the hook now skips both of its calls in that case (``flow/wla_top/global_route.tcl``), and the stage ran again as ``wla_top_grt_20``, which showed that the antenna step, not the incremental route, leaves the router without routes.
