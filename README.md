@@ -136,6 +136,10 @@ Closed:
 
 - The lane's tree gives a register clock gate a copy in each slice where a group of its registers stands at the SRAM row's height away from the gate (24 copies), which leaves no gated net across the row: the global route's overflow goes in 14 rounds instead of 77 and the route takes 3.9 minutes instead of 28.7 (`lane_route_23`, `lane_route_25`). The stage's repairs after the route set setup to `rec_tready` aside, on which the flow's setup repair had stopped three times (`lane_route_22` to `lane_route_24`); the stage's written constraints and sign-off time it.
 - Top placement: the release's tag selects stand with its group registers, and each scan chain ends on one of the register file's handshake registers held at the west pins, 4.8 to 12.7 um from its `scan_out` pin; the group tags (-177.8 ps) and the scan outputs (-89.5 ps) then meet at placement (`wla_top_place_45`).
+
+- The top's global route gives the least-slack twentieth of the nets their layers by resistance, which took one tree from -298.7 to -175.3 ps at SS with no overflow (`wla_top_grt_15`, `wla_top_grt_16`). The flow's empty incremental route after power recovery and its antenna step, which stopped the stage on the 2 of overflow that the route leaves for detailed routing, are left out (`wla_top_grt_17` to `wla_top_grt_20`).
+- The specification states from which `core_clk` edge an MBIST start is taken after a core reset (the sixth after `core_rst_n` rises).
+- `make check-pair-SS` and `check-pair-FF` give the skew between the `cfg_clk` and `core_clk` pins that the layout tolerates each way, as the 40 ps that the constraints carry plus the worst slack that each direction erodes, and fail below 40 ps; the check fails on its bad input (`make check-selftest-pair`).
 Open, with the next work:
 - The top is not routed in detail on the current RTL. The lane of `lane_route_25` is, with no violation, from a global route that missed setup by 57.1 ps at SS on `rec_tready` and hold by 15.9 ps at FF on the crossbar inputs; its sign-off leaves setup -58.5 ps at SS from the packer into the done tracker's snapshot registers, whose paths carry 270 ps of hold cells behind a snapshot clock gate of size x1, and -48.8 ps on `rec_tready`, which crosses the lane from `rst_sync_n` at the south pins to the north pins in the 40% of the period that the reset's and the record port's budgets leave (`lane_signoff_04`). On the routed lane's views the top's tree misses by 182.9 ps at SS after repair, on the crossbar's buses into lanes 0 and 3, the commit FIFO's head gates and head compare, the grants into lane 0 and the register file (`wla_top_cts_13`). The top's clock reaches its registers about 1 ns after the pin, since they are balanced to the middle of the lanes' own trees (478 to 638 ps at SS), and at 5% derating each way a path between registers far apart on the strip loses 100 to 140 ps to the early and late spread of that latency. Earlier top placements on the lane's clock-tree views: -113.1 ps after the tree (`wla_top_place_43`), -259.4 ps with the tag selects held beside the release's group registers, on copies of the commit FIFO's head gates (`wla_top_place_45`), and -177.9 ps with the head registers held at the FIFO (`wla_top_place_46`). The flow's own repair after global routing took 153 minutes for -298.7 to -274.4 ps on the last (`wla_top_grt_18`), so the flow leaves it off.
 - The flat settle check (`make check-settle-SS`) and the skew that the layout tolerates between `cfg_clk` and `core_clk` beyond the modelled 40 ps (`make check-pair-SS`, `check-pair-FF`, each seen to fail on its bad input) wait for a final top of the current RTL (`signoff/pending`, `flat_settle` and `cfg_core_skew`).
