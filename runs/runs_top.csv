@@ -90,3 +90,4 @@ wla_top_grt_17,5_1 global route by resistance on the lane views of lane_route_25
 wla_top_grt_18,5_1 global route with the flow's repair after it on the tree of wla_top_place_46 (no route by resistance),-274.4,-60479.4,-27.1,0,,
 wla_top_grt_19,5_1 global route by resistance (failed: EST-0005 after the incremental route ended with its overflow),,,,2,,
 wla_top_grt_20,5_1 global route by resistance (failed: EST-0005 after the antenna step with 2 of overflow),,,,2,,
+wla_top_grt_21,5_1 global route by resistance on the tree of wla_top_cts_13 (lane views of lane_route_25),-306.1,-196347.0,-17.0,2,,

@@ -19,9 +19,8 @@ set_global_routing_layer_adjustment M7 0.2
 # With no repair after global routing and no power recovery, the flow's
 # incremental route around its recovery step has nothing to route. Ended
 # without -allow_congestion, it stopped on the 2 of overflow that the
-# route by resistance left for detailed routing (GRT-0116, wla_top_grt_17),
-# and ended with it, it left no routes for the parasitic estimate that
-# follows (EST-0005, wla_top_grt_19). Both calls are skipped in that case.
+# route by resistance left for detailed routing (GRT-0116, wla_top_grt_17).
+# Both calls are skipped in that case.
 if {[info commands ::flow_global_route] eq ""} {
   rename ::global_route ::flow_global_route
   proc ::global_route {args} {

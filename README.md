@@ -4,11 +4,11 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last routed top the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles), has a run for each fault, and catches every lane mutant with the lane testbench (`ci_11`). The lane is routed from this RTL with no violation (`lane_route_25`), and its sign-off (`lane_signoff_04`) passes 22 checks and leaves setup -58.5 ps at SS, hold -24.1 ps worst and 161 slew misses open. The lane's ECO stage repairs these on estimates to +7.0 ps of setup and +2.5 ps of hold at SS, -22.9 ps at FF and 32 slews, but its detailed route stalls at 26 short M2 overlaps beside the new cells (`lane_eco_04`). The top is built from synthesis on the routed lane's views: its tree reads -182.9 ps at SS after repair (`wla_top_cts_13`), and its global route now gives the least-slack twentieth of the nets their layers by resistance, which took one tree from -298.7 to -175.3 ps at SS with no overflow (`wla_top_grt_15`, `wla_top_grt_16`). TOP_GRT_SENTENCE The top is not routed in detail on this RTL. The last routed top is `wla_top_route_02` (RTL of `35a9b1e`, sign-off `top_full_01`), whose figures the table below keeps with their runs. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks, which include flat checks of the test enables against the 5 ns shift period and of the `cfg_clk` to `core_clk` skew that the layout tolerates; it has not yet been run end to end.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last routed top the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles), has a run for each fault, and catches every lane mutant with the lane testbench (`ci_11`). The lane is routed from this RTL with no violation (`lane_route_25`), and its sign-off (`lane_signoff_04`) passes 22 checks and leaves setup -58.5 ps at SS, hold -24.1 ps worst and 161 slew misses open. The lane's ECO stage repairs these on estimates to +7.0 ps of setup and +2.5 ps of hold at SS, -22.9 ps at FF and 32 slews, but its detailed route stalls at 26 short M2 overlaps beside the new cells (`lane_eco_04`). The top is built from synthesis on the routed lane's views: its tree reads -182.9 ps at SS after repair (`wla_top_cts_13`), and its global route now gives the least-slack twentieth of the nets their layers by resistance, which took one tree from -298.7 to -175.3 ps at SS with no overflow (`wla_top_grt_15`, `wla_top_grt_16`). On the tree built on the routed lane's views the same route reads -306.1 ps at SS on the crossbar's bus into lane 3, with 2 of overflow left for detailed routing and hold within 17.0 ps at FF (`wla_top_grt_21`). The top is not routed in detail on this RTL. The last routed top is `wla_top_route_02` (RTL of `35a9b1e`, sign-off `top_full_01`), whose figures the table below keeps with their runs. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks, which include flat checks of the test enables against the 5 ns shift period and of the `cfg_clk` to `core_clk` skew that the layout tolerates; it has not yet been run end to end.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), from `lane_route_12` to `lane_route_16` at global route, and from `lane_route_17`, the lane routed from synthesis on `dfd72e0` (RTL of `6495e9a`). The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_40` (commit `0355405`, on the views of `lane_route_11`), and of the RTL before it from `wla_top_place_39` (`dfd72e0`) with its clock tree and global route `wla_top_cts_11` and `wla_top_grt_11`. The lane's placement figure comes from the placement of `lane_route_17` (RTL of `6495e9a`, flow of `dfd72e0`). The current RTL's bench, mutant and coverage figures come from CI on `705826e` (`ci_11`), its size from CI on `0ef8076` (`ci_09`), the top's placement, tree and global route from `wla_top_place_43` and `wla_top_place_44` (trees of `705826e` and `8254032`, on the lane views of `lane_route_19`), the top's placement with the tag selects held from `wla_top_place_45` (`0d025f9`) and with the head registers held from `wla_top_place_46`, and the lane's tree and global route from `lane_route_19` to `lane_route_25` (flows of `8f63b0d`, `c6cafe1`, `37ab253` and `9815e42`). Earlier runs are named where they are cited. The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), from `lane_route_12` to `lane_route_16` at global route, and from `lane_route_17`, the lane routed from synthesis on `dfd72e0` (RTL of `6495e9a`). The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_40` (commit `0355405`, on the views of `lane_route_11`), and of the RTL before it from `wla_top_place_39` (`dfd72e0`) with its clock tree and global route `wla_top_cts_11` and `wla_top_grt_11`. The lane's placement figure comes from the placement of `lane_route_17` (RTL of `6495e9a`, flow of `dfd72e0`). The current RTL's bench, mutant and coverage figures come from CI on `705826e` (`ci_11`), its size from CI on `0ef8076` (`ci_09`), the top's placement, tree and global route from `wla_top_place_43` and `wla_top_place_44` (trees of `705826e` and `8254032`, on the lane views of `lane_route_19`), the top's placement with the tag selects held from `wla_top_place_45` (`0d025f9`) and with the head registers held from `wla_top_place_46`, and the lane's tree and global route from `lane_route_19` to `lane_route_25` (flows of `8f63b0d`, `c6cafe1`, `37ab253` and `9815e42`). The figures of the last stop come from `lane_signoff_04` on `lane_route_25`, from `lane_eco_04` (flow of `5b3540f` and its repairs of `2cb53ba`), from `wla_top_cts_13` and `wla_top_grt_21` (flow of `dbc8849`, tree of `5b3540f`) and from `wla_top_grt_15`, `wla_top_grt_16` and `wla_top_grt_18` on the tree of `wla_top_place_46`. Earlier runs are named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -141,7 +141,7 @@ Closed:
 - The specification states from which `core_clk` edge an MBIST start is taken after a core reset (the sixth after `core_rst_n` rises).
 - `make check-pair-SS` and `check-pair-FF` give the skew between the `cfg_clk` and `core_clk` pins that the layout tolerates each way, as the 40 ps that the constraints carry plus the worst slack that each direction erodes, and fail below 40 ps; the check fails on its bad input (`make check-selftest-pair`).
 Open, with the next work:
-- The top is not routed in detail on the current RTL. The lane of `lane_route_25` is, with no violation, from a global route that missed setup by 57.1 ps at SS on `rec_tready` and hold by 15.9 ps at FF on the crossbar inputs; its sign-off leaves setup -58.5 ps at SS from the packer into the done tracker's snapshot registers, whose paths carry 270 ps of hold cells behind a snapshot clock gate of size x1, and -48.8 ps on `rec_tready`, which crosses the lane from `rst_sync_n` at the south pins to the north pins in the 40% of the period that the reset's and the record port's budgets leave (`lane_signoff_04`). On the routed lane's views the top's tree misses by 182.9 ps at SS after repair, on the crossbar's buses into lanes 0 and 3, the commit FIFO's head gates and head compare, the grants into lane 0 and the register file (`wla_top_cts_13`). The top's clock reaches its registers about 1 ns after the pin, since they are balanced to the middle of the lanes' own trees (478 to 638 ps at SS), and at 5% derating each way a path between registers far apart on the strip loses 100 to 140 ps to the early and late spread of that latency. Earlier top placements on the lane's clock-tree views: -113.1 ps after the tree (`wla_top_place_43`), -259.4 ps with the tag selects held beside the release's group registers, on copies of the commit FIFO's head gates (`wla_top_place_45`), and -177.9 ps with the head registers held at the FIFO (`wla_top_place_46`). The flow's own repair after global routing took 153 minutes for -298.7 to -274.4 ps on the last (`wla_top_grt_18`), so the flow leaves it off.
+- The top is not routed in detail on the current RTL. The lane of `lane_route_25` is, with no violation, from a global route that missed setup by 57.1 ps at SS on `rec_tready` and hold by 15.9 ps at FF on the crossbar inputs; its sign-off leaves setup -58.5 ps at SS from the packer into the done tracker's snapshot registers, whose paths carry 270 ps of hold cells behind a snapshot clock gate of size x1, and -48.8 ps on `rec_tready`, which crosses the lane from `rst_sync_n` at the south pins to the north pins in the 40% of the period that the reset's and the record port's budgets leave (`lane_signoff_04`). On the routed lane's views the top's tree misses by 182.9 ps at SS after repair, on the crossbar's buses into lanes 0 and 3, the commit FIFO's head gates and head compare, the grants into lane 0 and the register file (`wla_top_cts_13`), and its global route by resistance reads -306.1 ps at SS with 2 of overflow (`wla_top_grt_21`). The top's clock reaches its registers about 1 ns after the pin, since they are balanced to the middle of the lanes' own trees (478 to 638 ps at SS), and at 5% derating each way a path between registers far apart on the strip loses 100 to 140 ps to the early and late spread of that latency. Earlier top placements on the lane's clock-tree views: -113.1 ps after the tree (`wla_top_place_43`), -259.4 ps with the tag selects held beside the release's group registers, on copies of the commit FIFO's head gates (`wla_top_place_45`), and -177.9 ps with the head registers held at the FIFO (`wla_top_place_46`). The flow's own repair after global routing took 153 minutes for -298.7 to -274.4 ps on the last (`wla_top_grt_18`), so the flow leaves it off.
 - The flat settle check (`make check-settle-SS`) and the skew that the layout tolerates between `cfg_clk` and `core_clk` beyond the modelled 40 ps (`make check-pair-SS`, `check-pair-FF`, each seen to fail on its bad input) wait for a final top of the current RTL (`signoff/pending`, `flat_settle` and `cfg_core_skew`).
 - Top timing after placement: on the placement of `wla_top_place_39`, setup reads -257.4 ps after the tree and its repair and -335.1 ps on global routes with no overflow, and hold at FF is left 20.4 and 15.0 ps short (`wla_top_cts_11`, `wla_top_grt_11`). The worst paths ran from lane 3's `flr_valid` and from `flush_tready` into clock-gate enables of the flush gather; `946b513` and `244a3dc` take both off the gates. On the same tree, a global route that gives the least-slack tenth of the nets their layers by resistance reads -67.8 ps instead of -335.1 ps (`wla_top_grt_12`), but on the next placement it left 13 and 16 of overflow, which stopped the flow's incremental route (`wla_top_grt_13`, `wla_top_grt_14`). The flow uses it since `wla_top_grt_16`, and skips that incremental route, which has nothing to route, since it stopped on 2 of overflow again (`wla_top_grt_17`, `wla_top_grt_19`). The egress gate still sees `flush_tready`. On the current RTL the tree reads -64.7 ps at SS (`wla_top_cts_12`), and hold at FF misses by 22 to 24 ps on the record ports (`rec*_tdata`, `rec*_tag`), whose nets run straight from the top's pins into the lanes and cannot be padded at the top: the tree is balanced to the lane's middle at SS, and at FF the lanes' port registers are clocked about 25 ps after the top's mean arrival.
 - Top sign-off (`top_full_01`, RTL of `35a9b1e`): setup -555.8 ps and hold -98.0 ps at SS, 2,098 pins over the slew limit at SS, since the flow repairs nothing after the tree. The ECO stage repairs them on estimates (setup -243.9 ps, hold +11.4 and +10.0 ps, 30 slews), but its incremental global route of 6,736 removed wires did not end in 93 minutes on the detailed-routed database and was stopped (`wla_top_eco_02`).
