@@ -115,12 +115,13 @@ lane-final: lane-route
 # keeps the unchanged cells in place, removes the wires of the nets whose
 # pins changed and routes those nets globally (6_0_eco.odb). lane-eco
 # routes them in detail and makes the views with the flow's own final
-# steps. The detailed router can stop with DRT-1231 at a pin of a net that
-# kept its wire, and cannot go on in that session, so the route starts
-# again in a new one with that net cleared, up to three times.
+# steps. An attempt of the detailed route that stops at a pin without
+# access, or leaves violations after its passes, names the nets to clear,
+# and the route starts again in a new session, up to four times
+# (flow/eco_route.tcl).
 LANE_ECO_RESULTS = $(WLA_BUILD)/wla_lane/results/asap7/wla_lane/eco
 LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=eco
-LANE_ECO_ROUTE = $(LANE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wla_lane/eco_route.tcl
+LANE_ECO_ROUTE = $(LANE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_ROUTE_END_ITER=16
 
 .PHONY: lane-eco-repair lane-eco
 lane-eco-repair: lane-final
@@ -134,13 +135,13 @@ lane-eco-repair: lane-final
 
 lane-eco: lane-eco-repair
 	$(WLA_STAGE) --name lane-eco --stamp $(call wla_stamp,wla_lane,eco) \
-	  --inputs $(LANE_CONFIG) $(LANE_BACKEND) flow/wla_lane/eco_route.tcl flow/common/final_spef.tcl \
+	  --inputs $(LANE_CONFIG) $(LANE_BACKEND) flow/eco_route.tcl flow/common/final_spef.tcl flow/common/connect_supplies.tcl \
 	  --after $(call wla_stamp,wla_lane,eco_repair) \
 	  --results $(LANE_ECO_RESULTS)/6_final.odb $(LANE_ECO_RESULTS)/6_final.gds $(LANE_ECO_RESULTS)/6_final.v \
 	    $(LANE_ECO_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/6_final_SS.spef $(LANE_ECO_RESULTS)/6_final_FF.spef \
 	    $(LANE_ECO_RESULTS)/scan_chains.txt \
-	  -- sh -c "rm -f $(LANE_ECO_RESULTS)/6_0_eco_access.txt $(LANE_ECO_RESULTS)/6_1_fill.odb && \
-	    for attempt in 1 2 3; do \
+	  -- sh -c "rm -f $(LANE_ECO_RESULTS)/6_0_eco_clear.txt $(LANE_ECO_RESULTS)/6_1_fill.odb && \
+	    for attempt in 1 2 3 4; do \
 	      $(LANE_ECO_ROUTE) RUN_LOG_NAME_STEM=6_0_eco_route_\$$attempt && break; \
 	      test -f $(LANE_ECO_RESULTS)/6_0_eco_retry || exit 1; \
 	    done && test -f $(LANE_ECO_RESULTS)/6_1_fill.odb && \

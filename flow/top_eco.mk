@@ -5,13 +5,13 @@
 # keeps the unchanged cells in place, removes the wires of the nets whose
 # pins changed and routes those nets globally (6_0_eco.odb). top-eco
 # routes them in detail and makes the views with the flow's own final
-# steps, as top-final does. The detailed router can stop with DRT-1231 at
-# a pin of a net that kept its wire, and cannot go on in that session, so
-# the route starts again in a new one with that net cleared, up to three
-# times.
+# steps, as top-final does. An attempt of the detailed route that stops at
+# a pin without access, or leaves violations after its passes, names the
+# nets to clear, and the route starts again in a new session, up to four
+# times (flow/eco_route.tcl).
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/wla_top/eco
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
-TOP_ECO_ROUTE = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wla_top/eco_route.tcl
+TOP_ECO_ROUTE = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_ROUTE_END_ITER=16
 
 .PHONY: top-eco-repair top-eco
 top-eco-repair: top-final
@@ -26,12 +26,12 @@ top-eco-repair: top-final
 # Detailed route, as top-route
 top-eco: top-eco-repair
 	$(TOP_STAGE) --name top-eco --stamp $(TOP_BUILD)/stamps/eco \
-	  --inputs $(TOP_COMMON_INPUTS) $(TOP_ROUTING) flow/wla_top/eco_route.tcl flow/top_eco.mk $(WLA_LANE_GDS) \
+	  --inputs $(TOP_COMMON_INPUTS) $(TOP_ROUTING) flow/eco_route.tcl flow/top_eco.mk $(WLA_LANE_GDS) \
 	  --after $(TOP_BUILD)/stamps/eco_repair \
 	  --results $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v \
 	    $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final_SS.spef $(TOP_ECO_RESULTS)/6_final_FF.spef \
-	  -- sh -c "rm -f $(TOP_ECO_RESULTS)/6_0_eco_access.txt $(TOP_ECO_RESULTS)/6_1_fill.odb && \
-	    for attempt in 1 2 3; do \
+	  -- sh -c "rm -f $(TOP_ECO_RESULTS)/6_0_eco_clear.txt $(TOP_ECO_RESULTS)/6_1_fill.odb && \
+	    for attempt in 1 2 3 4; do \
 	      $(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=6_0_eco_route_\$$attempt && break; \
 	      test -f $(TOP_ECO_RESULTS)/6_0_eco_retry || exit 1; \
 	    done && test -f $(TOP_ECO_RESULTS)/6_1_fill.odb && \
