@@ -4,11 +4,13 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
-# Thread budget of the whole run. The top's mutants take about four times
-# the lane's, so the top's function run gets the larger share.
+# Thread budget of the whole run. The top's function run takes about twice
+# the thread time of the lane's (15,210 against 7,522 thread-seconds in
+# ci_11, where the lane's, on a quarter of the threads, set the time), so
+# the lane's gets a third of the threads and the top's the rest.
 JOBS=${JOBS:-$(nproc)}
-TOP_JOBS=${TOP_JOBS:-$(( JOBS > 1 ? JOBS * 3 / 4 : 1 ))}
-LANE_JOBS=${LANE_JOBS:-$(( JOBS > 7 ? JOBS / 4 : 1 ))}
+LANE_JOBS=${LANE_JOBS:-$(( JOBS > 3 ? (JOBS + 1) / 3 : 1 ))}
+TOP_JOBS=${TOP_JOBS:-$(( JOBS > LANE_JOBS ? JOBS - LANE_JOBS : 1 ))}
 LANE_RESULTS=build/wla_lane/results/asap7/wla_lane/base
 TOP_RESULTS=build/wla_top/results/asap7/wla_top/base
 PLACED_VIEWS=build/wla_lane/abstract_placed

@@ -46,7 +46,7 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference-model self-test, the bench, mutants and coverage of both levels under `signoff`, the lane flow through detailed placement with its constraint, macro and supply checks and the floorplan rules, the top's synthesis, and `signoff run --early` on the placed lane and on the top's netlist. CI's top netlist is synthesized against views of the placed lane (`make lane-views-placed`, written to `build/wla_lane/abstract_placed`), and the top's early check reads the same views (`-D lane_views=...`), so CI needs neither the lane's clock tree nor its routing. These views carry the unbuffered clock net of the placed lane, so they serve synthesis and the constraint checks but not timing. The full flow builds the top on the routed lane's views.
 
-The function runs go beside the flow at a lower priority. `JOBS` sets the threads for the whole run (by default all of the machine's), and the top's function run takes three quarters of them. On 4 threads and the tree of `d231e4c`, CI passed in 2,347 s (`ci_05`) beside other runs, against 1,829 s for `ci_04` on `710b38f` with less beside it. The function runs set the time: 2,305 s for the top and 2,345 s for the lane, whose mutants also run the lane's own testbench.
+The function runs go beside the flow at a lower priority. `JOBS` sets the threads for the whole run (by default all of the machine's), and the lane's function run takes a third of them, rounded, and the top's the rest, since the top's takes about twice the thread time (`ci_11`). On 4 threads and the tree of `d231e4c`, CI passed in 2,347 s (`ci_05`) beside other runs, against 1,829 s for `ci_04` on `710b38f` with less beside it. The function runs set the time: 2,305 s for the top and 2,345 s for the lane, whose mutants also run the lane's own testbench.
 
 | Command | What it does |
 |---|---|
