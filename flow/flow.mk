@@ -121,7 +121,7 @@ lane-final: lane-route
 # (flow/eco_route.tcl).
 LANE_ECO_RESULTS = $(WLA_BUILD)/wla_lane/results/asap7/wla_lane/eco
 LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=eco
-LANE_ECO_ROUTE = $(LANE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_ROUTE_END_ITER=16
+LANE_ECO_ROUTE = $(LANE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_ROUTE_END_ITER=8
 
 .PHONY: lane-eco-repair lane-eco
 lane-eco-repair: lane-final

@@ -11,7 +11,7 @@
 # times (flow/eco_route.tcl).
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/wla_top/eco
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
-TOP_ECO_ROUTE = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_ROUTE_END_ITER=16
+TOP_ECO_ROUTE = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_ROUTE_END_ITER=8
 
 .PHONY: top-eco-repair top-eco
 top-eco-repair: top-final
