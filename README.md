@@ -4,11 +4,11 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last routed top the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles), has a run for each fault, and catches every lane mutant with the lane testbench (`ci_11`). The lane is routed from this RTL with no violation (`lane_route_25`), and its sign-off (`lane_signoff_04`) passes 22 checks and leaves setup -58.5 ps at SS, hold -24.1 ps worst and 161 slew misses open. The lane's ECO stage repairs these on estimates to +7.0 ps of setup and +2.5 ps of hold at SS, -22.9 ps at FF and 32 slews, but its detailed route stalls at 26 short M2 overlaps beside the new cells (`lane_eco_04`). The top is built from synthesis on the routed lane's views: its tree reads -182.9 ps at SS after repair (`wla_top_cts_13`), and its global route now gives the least-slack twentieth of the nets their layers by resistance, which took one tree from -298.7 to -175.3 ps at SS with no overflow (`wla_top_grt_15`, `wla_top_grt_16`). On the tree built on the routed lane's views the same route reads -306.1 ps at SS on the crossbar's bus into lane 3, with 2 of overflow left for detailed routing and hold within 17.0 ps at FF (`wla_top_grt_21`). The top is not routed in detail on this RTL. The last routed top is `wla_top_route_02` (RTL of `35a9b1e`, sign-off `top_full_01`), whose figures the table below keeps with their runs. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks, which include flat checks of the test enables against the 5 ns shift period and of the `cfg_clk` to `core_clk` skew that the layout tolerates; it has not yet been run end to end.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last routed top the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles), has a run for each fault, and catches every lane mutant with the lane testbench (`ci_11`). The lane is routed from this RTL with no violation (`lane_route_25`), and its sign-off (`lane_signoff_04`) passes 22 checks and leaves setup -58.5 ps at SS, hold -24.1 ps worst and 161 slew misses open. The lane's ECO stage repairs these on estimates to +7.0 ps of setup and +2.5 ps of hold at SS, -22.9 ps at FF and 32 slews, but its detailed route stalls at 26 short M2 overlaps beside the new cells (`lane_eco_04`). The top is built from synthesis on the routed lane's views, routed in detail with one spacing violation left at lane 2's edge (`wla_top_route_03`), and has a final database and GDS (`wla_top_final_02`, commit `813d5c5`, flow of `6d71bd5`): setup -477.2 ps at SS and hold -38.8 ps at FF on extracted parasitics, with no timing repair after the tree's own. On these final databases the test enables settle 2,844.7 ps inside the 5 ns shift period (`make check-settle-SS`), `cfg_clk` may come 10.4 ps early and 23.3 ps late against `core_clk` at FF and not at all at SS, where setup between the clocks fails (`make check-pair-FF`, `check-pair-SS`), and the core clock spreads 207.0 ps at SS over both levels (`make checks`). The top's sign-off run on them (`top_full_02`) passes lock, size, design, structure, equivalence, bench, coverage, placement, crossings, parasitics, corners, grid and mutants, fails all 24 gate-level runs on a register read answered one read late, and had not ended its layout checks at the stop. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks; it has not been run end to end. The ECO route of both levels now hands the nets of the violations it cannot clear to a new attempt (`flow/eco_route.tcl`); the lane's ECO route reached 33 violations in its second attempt before the kernel ended it for memory beside the top's sign-off, and its third attempt ends with the stop (`lane_eco_05`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), from `lane_route_12` to `lane_route_16` at global route, and from `lane_route_17`, the lane routed from synthesis on `dfd72e0` (RTL of `6495e9a`). The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_40` (commit `0355405`, on the views of `lane_route_11`), and of the RTL before it from `wla_top_place_39` (`dfd72e0`) with its clock tree and global route `wla_top_cts_11` and `wla_top_grt_11`. The lane's placement figure comes from the placement of `lane_route_17` (RTL of `6495e9a`, flow of `dfd72e0`). The current RTL's bench, mutant and coverage figures come from CI on `705826e` (`ci_11`), its size from CI on `0ef8076` (`ci_09`), the top's placement, tree and global route from `wla_top_place_43` and `wla_top_place_44` (trees of `705826e` and `8254032`, on the lane views of `lane_route_19`), the top's placement with the tag selects held from `wla_top_place_45` (`0d025f9`) and with the head registers held from `wla_top_place_46`, and the lane's tree and global route from `lane_route_19` to `lane_route_25` (flows of `8f63b0d`, `c6cafe1`, `37ab253` and `9815e42`). The figures of the last stop come from `lane_signoff_04` on `lane_route_25`, from `lane_eco_04` (flow of `5b3540f` and its repairs of `2cb53ba`), from `wla_top_cts_13` and `wla_top_grt_21` (flow of `dbc8849`, tree of `5b3540f`) and from `wla_top_grt_15`, `wla_top_grt_16` and `wla_top_grt_18` on the tree of `wla_top_place_46`. Earlier runs are named where they are cited. The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), from `lane_route_12` to `lane_route_16` at global route, and from `lane_route_17`, the lane routed from synthesis on `dfd72e0` (RTL of `6495e9a`). The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_40` (commit `0355405`, on the views of `lane_route_11`), and of the RTL before it from `wla_top_place_39` (`dfd72e0`) with its clock tree and global route `wla_top_cts_11` and `wla_top_grt_11`. The lane's placement figure comes from the placement of `lane_route_17` (RTL of `6495e9a`, flow of `dfd72e0`). The current RTL's bench, mutant and coverage figures come from CI on `705826e` (`ci_11`), its size from CI on `0ef8076` (`ci_09`), the top's placement, tree and global route from `wla_top_place_43` and `wla_top_place_44` (trees of `705826e` and `8254032`, on the lane views of `lane_route_19`), the top's placement with the tag selects held from `wla_top_place_45` (`0d025f9`) and with the head registers held from `wla_top_place_46`, and the lane's tree and global route from `lane_route_19` to `lane_route_25` (flows of `8f63b0d`, `c6cafe1`, `37ab253` and `9815e42`). The figures of this stop come from `wla_top_route_03`, `wla_top_final_02` with `make checks` on it and on `lane_route_25`, the partial sign-off run `top_full_02` and `lane_eco_05`; those of the stop before from `lane_signoff_04` on `lane_route_25`, from `lane_eco_04` (flow of `5b3540f` and its repairs of `2cb53ba`), from `wla_top_cts_13` and `wla_top_grt_21` (flow of `dbc8849`, tree of `5b3540f`) and from `wla_top_grt_15`, `wla_top_grt_16` and `wla_top_grt_18` on the tree of `wla_top_place_46`. Earlier runs are named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,16 +24,16 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 with the RTL of `0a827f9` (one crossbar arbiter, design review E7); 47,625 with the RTL of `35a9b1e`; 49,381 with the RTL of `0ef8076` | `signoff --only lock,size` on `0a827f9`, `top_full_01`, `signoff --only size` on CI's synthesis of `0ef8076` (`ci_09`) |
 | Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | placed +103.5 ps (TNS 0) with the RTL of `6495e9a` and the flow of `dfd72e0`; routed on the current RTL -58.5 ps on 97 of 24,835 endpoints, the packer into the done tracker's snapshots, and -48.8 ps on the output `rec_tready`, **missed**; the ECO's repairs reach +7.0 ps on estimates and are not routed (`lane_eco_04`) | placement of `lane_route_17` (`make lane-report`), `lane_signoff_04` on `lane_route_25` |
-| Top setup WNS at SS, sign-off | 0 | -555.8 ps on 3,735 of 32,063 endpoints (505.3 ns in all), from the arbiter's request registers into its credit counts, with no repair after the tree, **missed** | `top_full_01` |
+| Top setup WNS at SS, sign-off | 0 | -477.2 ps on 3,654 of 32,779 endpoints (381.1 ns in all) on the current RTL, from the arbiter's request mask into lane 2's destination selects, with no repair after the tree, **missed**; -555.8 ps on the RTL of `35a9b1e` | `top_full_02` (partial), `top_full_01` |
 | Top setup WNS at SS, placed | no worse than -47 ps at placement | -10.8 ps on one endpoint (TNS -10.8 ps) with the current RTL, port buffers at their pins and the register file's outputs held at the west pins, on the lane's clock-tree views (`wla_top_place_43`); 0.0 ps with the RTL before the reset and release repairs (`wla_top_place_40`) | `wla_top_place_43` on the tree of `705826e`, `wla_top_place_40` on `0355405` |
 | Utilization | lane 53% | lane 53% after placement (`lane_place_05`), 57.06% in the final database of `lane_route_11` and 56.17% in that of `lane_route_25`, **missed** (at most 3 points off); top 56.19%, reported only | `make checks` on `lane_route_11` and `wla_top_final_01`, `lane_signoff_04` (placement check) |
 | Lane equivalence, RTL against final netlist, gate-level bench | pass | pass (33 of 36,669 compare points on random cycles) and 24 gate-level runs pass | `lane_signoff_02` |
-| Top equivalence, gate-level bench | pass | final netlist against synthesis: pass (6 of 6); gate-level bench: 24 of 24 runs; RTL against the final netlist: **fails** on 773 of 783 outputs, with the 44 registers that reset asynchronously named first (see below) | `top_full_01` |
+| Top equivalence, gate-level bench | pass | final netlist against synthesis: pass (6 of 6); gate-level bench on the current RTL: 0 of 24 runs, every run first missing on a register read answered one read late, **failed** (24 of 24 on the RTL of `35a9b1e`); RTL against the final netlist: **fails** on 773 of 783 outputs, with the 44 registers that reset asynchronously named first (see below) | `top_full_02` (partial), `top_full_01` |
 | Band capacity of the top (design review E6) | routable | the global route ends with no overflow and the detailed route with no violation after 14 passes | `wla_top_grt_08`, `wla_top_route_02` |
 | SLVT share per level | at most 28% | lane 0%, top 0% in the final databases (LVT and RVT only) | `make checks` on `lane_route_11` and `wla_top_final_01` |
-| Hold at FF and SS | no violation | lane -1.7 ps at SS on 7 crossbar inputs and -24.1 ps worst over all modes and corners, **missed**; top -98.0 ps at SS and -86.3 ps at FF on 300 and 725 endpoints with no repair after the tree, **missed**; the ECO repair reached +11.4 and +10.0 ps on estimates but was not routed | `lane_signoff_04`, `top_full_01`, `wla_top_eco_02` |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | both final netlists with their parasitics: setup -589.5 ps at SS in func and mbist, -527.4 ps in capture, met in shift; hold -96.2 ps at FF in func and mbist, -59.8 ps in shift and capture, **missed**; 33.7 ps and 9.9 ps worse than sign-off against the lane's views | `make checks` on `lane_route_11` and `wla_top_final_01` |
-| Core clock skew across the hierarchy | at most 100 ps | 345.6 ps at SS and 242.9 ps at FF on the final netlists and parasitics of both levels, **missed**: each lane's tree spans 128.8 ps at SS, the lanes' trees start up to 68 ps apart, and the top's registers span 325.7 ps | `make checks` on `lane_route_11` and `wla_top_final_01` |
+| Hold at FF and SS | no violation | lane -1.7 ps at SS on 7 crossbar inputs and -24.1 ps worst over all modes and corners, **missed**; top -21.4 ps at SS and -38.8 ps at FF on the current RTL with no repair after the tree, **missed** | `lane_signoff_04`, `wla_top_final_02`, `top_full_02` (partial) |
+| Flat timing across the hierarchy | setup and hold met at SS and FF; test enables settled within one shift period; `cfg_clk` to `core_clk` skew of 40 ps tolerated | both final netlists with their parasitics: setup -477.2 ps at SS in func, capture and mbist, met in shift; hold -42.6 ps at FF in func and mbist and -38.8 ps in shift and capture, **missed**; `scan_en` and `test_mode` reach all 62,462 enable pins of both levels by 2,470.1 ps at SS, 2,844.7 ps inside 5 ns; `cfg_clk` tolerated 10.4 ps early and 23.3 ps late at FF (hold between the clocks -29.6 and -16.7 ps against the 40 ps) and not at all at SS (setup between the clocks -153.1 and -146.6 ps), **missed** | `make checks`, `check-settle-SS`, `check-pair-SS`, `check-pair-FF` on `lane_route_25` and `wla_top_final_02` |
+| Core clock skew across the hierarchy | at most 100 ps | 207.0 ps at SS and 145.4 ps at FF on the final netlists and parasitics of both levels, **missed**: each lane's tree spans 147.5 ps at SS, and the top's registers 146.6 ps (345.6 ps on `wla_top_final_01`) | `make checks` on `lane_route_25` and `wla_top_final_02` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | top 1.31% (VDD) and 1.30% (VSS) fed at the bumps, at 189.0 mW with the commit FIFO's SRAMs at their Liberty power (0.247 mW each); with them at 1.4 mW the top's power is 193.6 mW (`top_power_02`), and IR was not run again; maps in `runs/top_ir_VDD.png` and `runs/top_ir_VSS.png` (`make ir-maps-top`); lane 0.40% on the worse rail on the current RTL (`lane_signoff_04`), and 0.54% and 0.30% on `lane_route_11`, fed at the top's 624 M7 landing points a rail, maps of the latter in `runs/lane_ir_VDD.png` and `runs/lane_ir_VSS.png`; SRAM power is an estimate at both levels | `top_full_01`, `top_power_02`, `lane_signoff_02`, `lane_signoff_04` |
 | Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass; slew over 200 ps on 161 pins at SS (worst 355.3 ps on the output `xbo_data[247]`), **missed**; top: routing, DRC and LVS pass; 2,098 slew misses at SS and 159 port registers over the skew limit, **missed**; the kit has no antenna rules | `lane_signoff_04`, `top_full_01` |
 | Four-state outputs after reset | none unknown | pass on the current RTL, the top's synthesized netlist with the lane's RTL, and both synthesized netlists (400 core cycles each) | `make checks` (`check-fourstate-rtl`, `check-fourstate-top-netlist`, `check-fourstate-both-netlists`) on `8743c09` |
@@ -140,13 +140,17 @@ Closed:
 - The top's global route gives the least-slack twentieth of the nets their layers by resistance, which took one tree from -298.7 to -175.3 ps at SS with no overflow (`wla_top_grt_15`, `wla_top_grt_16`). The flow's empty incremental route after power recovery and its antenna step, which stopped the stage on the 2 of overflow that the route leaves for detailed routing, are left out (`wla_top_grt_17` to `wla_top_grt_20`).
 - The specification states from which `core_clk` edge an MBIST start is taken after a core reset (the sixth after `core_rst_n` rises).
 - `make check-pair-SS` and `check-pair-FF` give the skew between the `cfg_clk` and `core_clk` pins that the layout tolerates each way, as the 40 ps that the constraints carry plus the worst slack that each direction erodes, and fail below 40 ps; the check fails on its bad input (`make check-selftest-pair`).
+- The top of the current RTL is routed in detail on the routed lane's views in 2 h 45 min at 12 threads (`wla_top_route_03`) and has its final database, parasitics, netlist and merged GDS (`wla_top_final_02`).
+- `scan_en` and `test_mode` settle within one shift period from the top's pins to every scan-enable and clock-gate test-enable pin of both levels: 2,470.1 ps at SS over 62,462 pins on the final databases (`make check-settle-SS`).
 Open, with the next work:
-- The top is not routed in detail on the current RTL. The lane of `lane_route_25` is, with no violation, from a global route that missed setup by 57.1 ps at SS on `rec_tready` and hold by 15.9 ps at FF on the crossbar inputs; its sign-off leaves setup -58.5 ps at SS from the packer into the done tracker's snapshot registers, whose paths carry 270 ps of hold cells behind a snapshot clock gate of size x1, and -48.8 ps on `rec_tready`, which crosses the lane from `rst_sync_n` at the south pins to the north pins in the 40% of the period that the reset's and the record port's budgets leave (`lane_signoff_04`). On the routed lane's views the top's tree misses by 182.9 ps at SS after repair, on the crossbar's buses into lanes 0 and 3, the commit FIFO's head gates and head compare, the grants into lane 0 and the register file (`wla_top_cts_13`), and its global route by resistance reads -306.1 ps at SS with 2 of overflow (`wla_top_grt_21`). The top's clock reaches its registers about 1 ns after the pin, since they are balanced to the middle of the lanes' own trees (478 to 638 ps at SS), and at 5% derating each way a path between registers far apart on the strip loses 100 to 140 ps to the early and late spread of that latency. Earlier top placements on the lane's clock-tree views: -113.1 ps after the tree (`wla_top_place_43`), -259.4 ps with the tag selects held beside the release's group registers, on copies of the commit FIFO's head gates (`wla_top_place_45`), and -177.9 ps with the head registers held at the FIFO (`wla_top_place_46`). The flow's own repair after global routing took 153 minutes for -298.7 to -274.4 ps on the last (`wla_top_grt_18`), so the flow leaves it off.
-- The flat settle check (`make check-settle-SS`) and the skew that the layout tolerates between `cfg_clk` and `core_clk` beyond the modelled 40 ps (`make check-pair-SS`, `check-pair-FF`, each seen to fail on its bad input) wait for a final top of the current RTL (`signoff/pending`, `flat_settle` and `cfg_core_skew`).
+- Top timing on the current RTL: the routed top (`wla_top_final_02`) misses setup by 477.2 ps at SS, 171 ps more than its global route read (-306.1 ps, `wla_top_grt_21`), on the crossbar's buses from the destination selects at the band's centre to the end lanes (eight repeaters of about 45 ps into lane 3) and from the arbiter into the destination selects, and hold by 38.8 ps at FF, with no repair after the tree. A band crossing of up to 820 um with the destination's two-level select in one cycle, after 100 to 140 ps of on-chip variation on the tree's 1 ns insertion, does not fit the 75% of the period that the lane's budget leaves it; the next step is a register stage on the band between the destination select and the end lanes, or the select moved into the lanes, with the crossbar's credits extended to match. The lane of `lane_route_25` is, with no violation, from a global route that missed setup by 57.1 ps at SS on `rec_tready` and hold by 15.9 ps at FF on the crossbar inputs; its sign-off leaves setup -58.5 ps at SS from the packer into the done tracker's snapshot registers, whose paths carry 270 ps of hold cells behind a snapshot clock gate of size x1, and -48.8 ps on `rec_tready`, which crosses the lane from `rst_sync_n` at the south pins to the north pins in the 40% of the period that the reset's and the record port's budgets leave (`lane_signoff_04`). On the routed lane's views the top's tree misses by 182.9 ps at SS after repair, on the crossbar's buses into lanes 0 and 3, the commit FIFO's head gates and head compare, the grants into lane 0 and the register file (`wla_top_cts_13`), and its global route by resistance reads -306.1 ps at SS with 2 of overflow (`wla_top_grt_21`). The top's clock reaches its registers about 1 ns after the pin, since they are balanced to the middle of the lanes' own trees (478 to 638 ps at SS), and at 5% derating each way a path between registers far apart on the strip loses 100 to 140 ps to the early and late spread of that latency. Earlier top placements on the lane's clock-tree views: -113.1 ps after the tree (`wla_top_place_43`), -259.4 ps with the tag selects held beside the release's group registers, on copies of the commit FIFO's head gates (`wla_top_place_45`), and -177.9 ps with the head registers held at the FIFO (`wla_top_place_46`). The flow's own repair after global routing took 153 minutes for -298.7 to -274.4 ps on the last (`wla_top_grt_18`), so the flow leaves it off.
+- The top's gate-level runs fail (all 24, `top_full_02`): register reads are answered with the previous read's data. The same runs passed before the register port's readies and valids became the AND of a register and the cfg reset synchronizer's output; a race between the bench's sampling at the `cfg_clk` edge and those gates is inferred from the pattern and not yet shown. The top's sign-off run on the final database had not ended at the stop, so its layout checks (timing, power, IR, DRC, LVS, routing) have no result on the current RTL.
+- The `cfg_clk` to `core_clk` skew that the layout tolerates is below the 40 ps that the constraints and the integration notes state: 10.4 ps early and 23.3 ps late at FF, none at SS until setup between the clocks is met (`make check-pair-SS`, `check-pair-FF` on `wla_top_final_02`; `signoff/pending`, `cfg_core_skew`).
+- `make signoff` has not been run end to end. The ECO routes of both levels retry with the violations' nets cleared (`flow/eco_route.tcl`), which has not yet finished a route: the lane's third attempt was running at the stop (`lane_eco_05`), and the top's ECO has not run on `wla_top_final_02`. The top's detailed route leaves one M4 spacing violation between the abstract of lane 2 and a net of the release port, which sign-off's DRC on the merged GDS has not yet judged.
 - Top timing after placement: on the placement of `wla_top_place_39`, setup reads -257.4 ps after the tree and its repair and -335.1 ps on global routes with no overflow, and hold at FF is left 20.4 and 15.0 ps short (`wla_top_cts_11`, `wla_top_grt_11`). The worst paths ran from lane 3's `flr_valid` and from `flush_tready` into clock-gate enables of the flush gather; `946b513` and `244a3dc` take both off the gates. On the same tree, a global route that gives the least-slack tenth of the nets their layers by resistance reads -67.8 ps instead of -335.1 ps (`wla_top_grt_12`), but on the next placement it left 13 and 16 of overflow, which stopped the flow's incremental route (`wla_top_grt_13`, `wla_top_grt_14`). The flow uses it since `wla_top_grt_16`, and skips that incremental route, which has nothing to route, since it stopped on 2 of overflow again (`wla_top_grt_17`, `wla_top_grt_19`). The egress gate still sees `flush_tready`. On the current RTL the tree reads -64.7 ps at SS (`wla_top_cts_12`), and hold at FF misses by 22 to 24 ps on the record ports (`rec*_tdata`, `rec*_tag`), whose nets run straight from the top's pins into the lanes and cannot be padded at the top: the tree is balanced to the lane's middle at SS, and at FF the lanes' port registers are clocked about 25 ps after the top's mean arrival.
 - Top sign-off (`top_full_01`, RTL of `35a9b1e`): setup -555.8 ps and hold -98.0 ps at SS, 2,098 pins over the slew limit at SS, since the flow repairs nothing after the tree. The ECO stage repairs them on estimates (setup -243.9 ps, hold +11.4 and +10.0 ps, 30 slews), but its incremental global route of 6,736 removed wires did not end in 93 minutes on the detailed-routed database and was stopped (`wla_top_eco_02`).
-- The top's rtl check fails on 773 of 783 outputs and 13,060 registers, and is listed as a fault of the command. It reports the resets of the 44 registers with an asynchronous reset (both reset synchronizers, the TAP) as different, and then everything that these resets reach. Each of the 44 stores the inverted value in a DFFASRHQN cell with its reset on SETN (`flow/common/dff_map.v`), which the kit's Liberty and its Verilog model both define as a reset of the output QN to 0, as the RTL has it. The same inverted storage passes the lane's rtl check on the registers without an asynchronous reset. The final netlist matches its synthesized netlist (equiv) and passes every gate-level run, and the four-state checks on the synthesized netlists stand in.
-- Core clock skew across the hierarchy is 345.6 ps at SS on the final databases (`make checks`), against 100 ps: each lane's own tree spans 128.8 ps, the lanes' pins are clocked up to 68 ps apart on routed wires, and the top's registers span 325.7 ps.
+- The top's rtl check fails on 773 of 783 outputs and 13,234 registers (`top_full_02`), reporting the resets of the 44 registers with an asynchronous reset (both reset synchronizers, the TAP) as different and then everything that these resets reach, the register port's `csr_arready`, `csr_awready`, `csr_bvalid`, `csr_irq` and `csr_rvalid` first. Each of the 44 stores the inverted value in a DFFASRHQN cell with its reset on SETN (`flow/common/dff_map.v`), which the kit's Liberty and Verilog model define as a reset of the output QN to 0, as the RTL has it, and the row was listed as a fault of the command; with the gate-level runs now failing on the same port, the difference is no longer claimed for the command alone, and it is not traced.
+- Core clock skew across the hierarchy is 207.0 ps at SS on the final databases of the current RTL (`make checks` on `lane_route_25` and `wla_top_final_02`), against 100 ps: each lane's own tree spans 147.5 ps and the top's registers 146.6 ps.
 - The lane's final utilization is 57.06% against 53% (`make checks` on `lane_route_11`).
 - The lane: its flow changes meet setup (+9.6 ps) and hold against the mean at global route, with test-enable slews under 200 ps and port registers within 47.15 ps, but three register clock pins stay over 60 ps and crossbar-input setup against the mean is -23.9 ps (`lane_route_16`). Routed from synthesis with these changes, the lane has no violations after 7 rounds (3.5 hours, 25.6 GB) and reads -12.8 ps setup at SS and -18.0 ps and -9.0 ps hold at SS and FF on its extracted parasitics (`lane_route_17`). Its views are written; the top has not yet been built on them. Its sign-off (`lane_signoff_03`) meets hold everywhere, misses setup by 24.3 ps on the crossbar inputs, and fails grid and IR because 437 pads marked do-not-touch kept their supply pins on no net; the supply script now connects them, and the lane's route has not been run again with it.
 - The lane's ECO stage (`make lane-eco-repair`, `lane-eco`) on `lane_route_25` repairs setup to +7.0 ps and SS hold to +2.5 ps on estimates, with 32 slew misses left and FF hold at -22.9 ps, where each pad is limited by the setup slack of its path; its detailed route of the 2,613 changed nets stalls at 26 short M2 overlaps beside the new cells after eleven rounds on stubborn tiles, at 34 GB (`lane_eco_04`). Earlier runs of the stage placed buffers far from their loads (`lane_eco_02`, setup -726.4 ps at sign-off) and stopped on the incremental global route's long ways round (`lane_eco_03`). The stage now judges new buffers by their load and stops only on ways round over 150 um.
