@@ -4,7 +4,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass. Since the last routed top the RTL has changed for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles), has a run for each fault, and catches every lane mutant with the lane testbench (`ci_11`). The lane is routed from this RTL with no violation (`lane_route_25`), and its sign-off (`lane_signoff_04`) passes 22 checks and leaves setup -58.5 ps at SS, hold -24.1 ps worst and 161 slew misses open. The lane's ECO stage repairs these on estimates to +7.0 ps of setup and +2.5 ps of hold at SS, -22.9 ps at FF and 32 slews, but its detailed route stalls at 26 short M2 overlaps beside the new cells (`lane_eco_04`). The top is built from synthesis on the routed lane's views, routed in detail with one spacing violation left at lane 2's edge (`wla_top_route_03`), and has a final database and GDS (`wla_top_final_02`, commit `813d5c5`, flow of `6d71bd5`): setup -477.2 ps at SS and hold -38.8 ps at FF on extracted parasitics, with no timing repair after the tree's own. On these final databases the test enables settle 2,844.7 ps inside the 5 ns shift period (`make check-settle-SS`), `cfg_clk` may come 10.4 ps early and 23.3 ps late against `core_clk` at FF and not at all at SS, where setup between the clocks fails (`make check-pair-FF`, `check-pair-SS`), and the core clock spreads 207.0 ps at SS over both levels (`make checks`). The top's sign-off run on them (`top_full_02`) passes lock, size, design, structure, equivalence, bench, coverage, placement, crossings, parasitics, corners, grid and mutants, fails all 24 gate-level runs on a register read answered one read late, and had not ended its layout checks at the stop. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks; it has not been run end to end. The ECO route of both levels now hands the nets of the violations it cannot clear to a new attempt (`flow/eco_route.tcl`); the lane's ECO route reached 33 violations in its second attempt before the kernel ended it for memory beside the top's sign-off, and its third attempt ends with the stop (`lane_eco_05`).
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass. The RTL was changed after the first layout for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles), has a run for each fault, and catches every lane mutant with the lane testbench (`ci_11`). The lane is routed from this RTL with no violation (`lane_route_25`), and its sign-off (`lane_signoff_04`) passes 22 checks and leaves setup -58.5 ps at SS, hold -24.1 ps worst and 161 slew misses open. The lane's ECO stage repairs these on estimates to +7.0 ps of setup and +2.5 ps of hold at SS, -22.9 ps at FF and 32 slews, but its detailed route stalls at 26 short M2 overlaps beside the new cells (`lane_eco_04`). The top is built from synthesis on the routed lane's views, routed in detail with one spacing violation left at lane 2's edge (`wla_top_route_03`), and has a final database and GDS (`wla_top_final_02`, commit `813d5c5`, flow of `6d71bd5`): setup -477.2 ps at SS and hold -38.8 ps at FF on extracted parasitics, with no timing repair after the tree's own. On these final databases the test enables settle 2,844.7 ps inside the 5 ns shift period (`make check-settle-SS`), `cfg_clk` may come 10.4 ps early and 23.3 ps late against `core_clk` at FF and not at all at SS, where setup between the clocks fails (`make check-pair-FF`, `check-pair-SS`), and the core clock spreads 207.0 ps at SS over both levels (`make checks`). The top's sign-off run on them (`top_full_02`) passes lock, size, design, structure, equivalence, bench, coverage, placement, crossings, parasitics, corners, grid and mutants, fails all 24 gate-level runs on a register read answered one read late, and had not ended its layout checks at the stop. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks; it has not been run end to end. The ECO route of both levels now hands the nets of the violations it cannot clear to a new attempt (`flow/eco_route.tcl`); the lane's ECO route reached 33 violations in its second attempt before the kernel ended it for memory beside the top's sign-off, and its third attempt ends with the stop (`lane_eco_05`).
 
 ## Targets and results
 
