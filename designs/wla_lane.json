@@ -5,6 +5,7 @@
     "rtl/wla_clock_gate.sv",
     "rtl/wla_sram_256x128.sv",
     "rtl/wla_crc32c.sv",
+    "rtl/wla_reset_copy.sv",
     "rtl/wla_lane_ingress.sv",
     "rtl/wla_lane_framer.sv",
     "rtl/wla_lane_packer.sv",

@@ -188,7 +188,7 @@ Directed runs after the first layout found these faults in the RTL. Each was wor
    * - V1
      - ``core_rst_n`` falls between two edges in mid-traffic. The port registers behind the synchronizer are reset one to three edges later, so ``flush_tvalid`` and ``rel_valid`` stay high for two edges and ``rec<i>_tready`` for three, and a beat or release group offered then changes hands in reset. A cfg reset leaves the AXI4-Lite readies and ``csr_irq`` high for one cfg edge.
      - high
-     - The lanes' reset copies are cleared asynchronously with ``core_rst_n``, and each lane gates ``rec_tready`` with its reset input. ``flush_tvalid`` and ``rel_valid`` are gated with the core synchronizer's output, the AXI4-Lite readies, valids and ``csr_irq`` with the cfg synchronizer's.
+     - The lanes' reset copies are cleared asynchronously with ``core_rst_n``. Each port that accepts a transfer passes a gate with a reset copy beside its pins that its reset clears asynchronously: ``rec_tready`` with the lane's copy cleared by ``rst_sync_n``, ``flush_tvalid`` and ``rel_valid`` with copies cleared by ``core_rst_n``. The AXI4-Lite readies, valids and ``csr_irq`` are gated with the cfg synchronizer's output.
      - ``reset_ports``
    * - V2
      - ``CTRL.ENABLE`` is written 0 while a lane holds a 1,000-byte record whose descriptor it has taken but which is not yet granted. Grants stop at once, the record's payload waits for its grant, and the lane holds ``rec_tready`` low inside the record until software enables again. A host that finishes its record and software that waits for the host wait on each other.

@@ -3,7 +3,7 @@ Lane partition boundary
 
 The lane ``wla_lane`` is hardened once and placed four times. Its ports are registered inside the lane next to their pins, so every path between a lane and the top's band starts or ends at a flop next to the pin. A lane has no parameter that the top overrides, and it does not know its own index.
 
-All lane ports are on ``core_clk``. The lane's reset ``rst_sync_n`` is the top's synchronized ``core_rst_n``, already released on ``core_clk``. The lane registers it once more before use.
+All lane ports are on ``core_clk``. The lane's reset ``rst_sync_n`` is the top's synchronized ``core_rst_n``, already released on ``core_clk``. The lane registers it once more before use, and a copy beside the record pins that ``rst_sync_n`` clears asynchronously closes ``rec_tready`` from the reset's fall.
 
 Ports
 -----

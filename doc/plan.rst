@@ -54,7 +54,7 @@ Clocks, resets and modes
 
 ``cfg_clk`` is ``core_clk`` divided by two outside the block. Its rising edges coincide with every other rising edge of ``core_clk``, so paths between the two are timed as synchronous and their insertion delays must be balanced. The constraints allow 40 ps of skew between the two pins either way as uncertainty on these paths. The core side learns the cfg phase from a toggle flop on ``cfg_clk``, and takes each register command exactly once on the first core edge of a cfg cycle. ``tck`` is asynchronous. Its crossings use two-flop synchronizers (``wla_sync``) and a request and acknowledge handshake.
 
-Each domain has its own active-low reset, asserted asynchronously and released on its own clock: ``core_rst_n``, ``cfg_rst_n`` and ``tap_trst_n``. The top synchronizes ``core_rst_n`` and hands it to the lanes as ``rst_sync_n``. Each lane and each top unit takes the synchronized reset through a distribution register of its own, and each lane's MBIST broadcast register shares the lane's. The lanes' registers are cleared asynchronously by ``core_rst_n`` as well, so each lane closes ``rec_tready`` at the reset's fall, and they stay off the scan chains like the synchronizers. The commit FIFO and its MBIST broadcast register stand at the east end, beyond one cycle's reach from the synchronizer at the west pins, so they take the control unit's register through one more. They leave reset a cycle after the rest of the core, which no port can see, because the FIFO's first entry follows the first grant after ``CTRL.ENABLE``. Datapath flops use synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The ports that accept transfers (``rec<i>_tready``, ``flush_tvalid``, ``rel_valid``, and on the cfg side the AXI4-Lite readies, valids and ``csr_irq``) pass one gate with the asynchronously asserted reset after their registers. :doc:`interface` gives the minimum length of each reset and what a reset of one domain alone does.
+Each domain has its own active-low reset, asserted asynchronously and released on its own clock: ``core_rst_n``, ``cfg_rst_n`` and ``tap_trst_n``. The top synchronizes ``core_rst_n`` and hands it to the lanes as ``rst_sync_n``. Each lane and each top unit takes the synchronized reset through a distribution register of its own, and each lane's MBIST broadcast register shares the lane's. The lanes' registers are cleared asynchronously by ``core_rst_n`` as well, so each lane closes ``rec_tready`` at the reset's fall, and they stay off the scan chains like the synchronizers. The commit FIFO and its MBIST broadcast register stand at the east end, beyond one cycle's reach from the synchronizer at the west pins, so they take the control unit's register through one more. They leave reset a cycle after the rest of the core, which no port can see, because the FIFO's first entry follows the first grant after ``CTRL.ENABLE``. Datapath flops use synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The ports that accept transfers (``rec<i>_tready``, ``flush_tvalid``, ``rel_valid``, and on the cfg side the AXI4-Lite readies, valids and ``csr_irq``) pass one gate with the asynchronously asserted reset after their registers. On the core side that reset comes from a copy beside the port's pins, which its reset clears: each lane's ``u_port_reset``, cleared by ``rst_sync_n``, and the top's ``u_flush_port_reset`` and ``u_release_port/u_port_reset``, cleared by ``core_rst_n``, so no port path starts at the synchronizer or crosses the lane. The cfg side takes the cfg synchronizer's output, which stands beside the register pins at the west end. :doc:`interface` gives the minimum length of each reset and what a reset of one domain alone does.
 
 .. list-table::
    :header-rows: 1

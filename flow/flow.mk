@@ -28,7 +28,7 @@ WLA_FLOORPLAN_SCRIPTS = flow/common/scan_swap.tcl flow/common/macro_legal.tcl fl
 WLA_PLACE_SCRIPTS = flow/common/connect_supplies.tcl
 
 # Lane inputs
-LANE_RTL = rtl/wla_pkg.sv rtl/wla_lane*.sv rtl/wla_crc32c.sv rtl/wla_sram_256x128.sv rtl/wla_clock_gate.sv
+LANE_RTL = rtl/wla_pkg.sv rtl/wla_lane*.sv rtl/wla_crc32c.sv rtl/wla_reset_copy.sv rtl/wla_sram_256x128.sv rtl/wla_clock_gate.sv
 LANE_CONFIG = flow/wla_lane/config.mk
 LANE_RESULTS = $(call wla_results,wla_lane)
 LANE_FLOW_SDC = constraints/wla_lane/func.sdc constraints/wla_lane/boundary.tcl

@@ -64,6 +64,7 @@ module wla_lane #(
 );
 
   logic         rst_n;
+  logic         port_reset_n;
   logic         test_en;
   logic         ingress_ready;
 
@@ -107,8 +108,19 @@ module wla_lane #(
 
   // Close the record port while the core is in reset
   // The top clears rst_sync_n asynchronously with core_rst_n, while the
-  // ingress ready register is cleared only two edges later.
-  assign rec_tready = ingress_ready && rst_sync_n;
+  // ingress ready register is cleared only two edges later. A copy of the
+  // reset that clears with rst_sync_n stands next to the record pins, so the
+  // gate in front of rec_tready is reached from a register there and not
+  // from the south pins. rst_sync_n is released on a core_clk edge, so the
+  // copy's release is timed as recovery.
+  wla_reset_copy u_port_reset (
+    .clk      (core_clk),
+    .rst_in_n (rst_sync_n),
+    .d        (rst_sync_n),
+    .q        (port_reset_n)
+  );
+
+  assign rec_tready = ingress_ready && port_reset_n;
 
   // Register the reset once more
   always_ff @(posedge core_clk) begin

@@ -1,6 +1,7 @@
 // Commit release port stage
 module wla_release_port (
   input  logic        clk,
+  input  logic        rst_in_n,
   input  logic        rst_sync_n,
   input  logic        test_en,
   input  logic [3:0]  group_valid,
@@ -22,6 +23,21 @@ module wla_release_port (
     .q     (rst_n)
   );
 
+  // Close the release port while the core is in reset
+  // The copy clears with the reset pin, while the valid registers are
+  // cleared only on the second core_clk edge after it.
+  logic port_reset_n;
+  logic [3:0] head_valid;
+
+  wla_reset_copy u_port_reset (
+    .clk      (clk),
+    .rst_in_n (rst_in_n),
+    .d        (rst_sync_n),
+    .q        (port_reset_n)
+  );
+
+  assign rel_valid = head_valid & {4{port_reset_n}};
+
   // The head is the port register. A group from the band goes to the head
   // when the head is free and the skid entry empty, else to the skid entry.
   // Both tag clocks are enabled from local state only, so the band's wires
@@ -30,7 +46,7 @@ module wla_release_port (
   logic [3:0]  skid_valid;
   logic [95:0] skid_tag;
 
-  assign head_free = !rel_valid[0] || rel_ready;
+  assign head_free = !head_valid[0] || rel_ready;
 
   // refill the head from the skid entry first
   logic head_clock;
@@ -63,13 +79,13 @@ module wla_release_port (
   // move the valid flags and return a credit for each group taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rel_valid <= '0;
+      head_valid <= '0;
       skid_valid <= '0;
       group_credit <= 1'b0;
     end else begin
-      group_credit <= rel_valid[0] && rel_ready;
+      group_credit <= head_valid[0] && rel_ready;
       if (head_free) begin
-        rel_valid <= skid_valid[0] ? skid_valid : group_valid;
+        head_valid <= skid_valid[0] ? skid_valid : group_valid;
         skid_valid <= skid_valid[0] ? group_valid : 4'b0000;
       end else if (!skid_valid[0]) begin
         skid_valid <= group_valid;
@@ -90,7 +106,7 @@ module wla_release_port (
     if (!rst_n) begin
       evt_releases <= '0;
     end else begin
-      evt_releases <= rel_ready && rel_valid[0] ? 3'(rel_valid[0]) + 3'(rel_valid[1]) + 3'(rel_valid[2]) + 3'(rel_valid[3]) : 3'd0;
+      evt_releases <= rel_ready && head_valid[0] ? 3'(head_valid[0]) + 3'(head_valid[1]) + 3'(head_valid[2]) + 3'(head_valid[3]) : 3'd0;
     end
   end
 

@@ -156,7 +156,7 @@ module wla_top (
 
   // port valids ahead of their reset gates
   logic          flush_valid;
-  logic [3:0]    release_valid;
+  logic          flush_port_reset_n;
 
   // MBIST
   logic [3:0]    lane_mbist_en;
@@ -577,12 +577,13 @@ module wla_top (
   // from the band, so every signal between the two starts at a register.
   wla_release_port u_release_port (
     .clk          (core_clk),
+    .rst_in_n     (core_rst_n),
     .rst_sync_n   (core_reset_n),
     .test_en      (test_en),
     .group_valid  (group_valid),
     .group_tag    (group_tag),
     .group_credit (group_credit),
-    .rel_valid    (release_valid),
+    .rel_valid    (rel_valid),
     .rel_tag      (rel_tag),
     .rel_ready    (rel_ready),
     .evt_releases (evt_releases)
@@ -631,11 +632,19 @@ module wla_top (
     .flush_length    (flush_length)
   );
 
-  // Close the core's output ports while the core is in reset
-  // core_reset_n falls with core_rst_n, while the valid registers behind
-  // these pins are cleared only on the second core_clk edge after it.
-  assign flush_tvalid = flush_valid && core_reset_n;
-  assign rel_valid = release_valid & {4{core_reset_n}};
+  // Close the flush port while the core is in reset
+  // The valid register behind the pin is cleared only on the second core_clk
+  // edge after the reset falls, so the port takes the reset through a copy
+  // beside its pins that the reset pin clears. The release port closes in
+  // its own stage.
+  wla_reset_copy u_flush_port_reset (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .d        (core_reset_n),
+    .q        (flush_port_reset_n)
+  );
+
+  assign flush_tvalid = flush_valid && flush_port_reset_n;
 
   // AXI4-Lite registers on cfg_clk
   wla_regfile u_regfile (

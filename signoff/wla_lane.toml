@@ -61,8 +61,8 @@ output_ns = [0.0, 0.380]
 name = ["xbi_*"]
 input_pct = [4.5, 75.0]
 
-# Reset input, 30% of the period outside the lane: it also closes
-# rec_tready through one gate, within the record port's budget
+# Reset input, 30% of the period outside the lane: it feeds the lane's
+# reset register and clears the record port's reset copy
 # (constraints/wla_lane/boundary.tcl)
 [[timing.port]]
 name = ["rst_sync_n"]

@@ -83,8 +83,9 @@ reason = "the TAP's MBIST start request and acknowledge, and the two toggles of 
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.meta", "u_core_reset_sync.rst_out_n",
-      "g_lane_reset[0].u_copy.q", "g_lane_reset[1].u_copy.q", "g_lane_reset[2].u_copy.q", "g_lane_reset[3].u_copy.q"]
-reason = "asserted asynchronously into the core_clk reset synchronizer and the four lane reset copies, and released through the synchronizer, whose output each copy takes one edge later"
+      "g_lane_reset[0].u_copy.q", "g_lane_reset[1].u_copy.q", "g_lane_reset[2].u_copy.q", "g_lane_reset[3].u_copy.q",
+      "u_flush_port_reset.q", "u_release_port.u_port_reset.q"]
+reason = "asserted asynchronously into the core_clk reset synchronizer, the four lane reset copies and the flush and release ports' reset copies, and released through the synchronizer, whose output each copy takes one edge later"
 
 [[crossing]]
 scheme = "reset"

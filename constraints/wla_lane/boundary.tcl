@@ -52,9 +52,8 @@ set_output_delay {*}$outside -max $band_share $band_outputs
 set_output_delay {*}$outside -min 0 $band_outputs
 
 # Reset input, from the top's reset copy under the lane's south pins
-# It also closes rec_tready through one gate, so its share and the record
-# port's 380 ps leave the lane about 250 ps to cross from its south pins to
-# its north pins.
+# It feeds the lane's reset register and clears the record port's reset
+# copy beside the north pins, whose release is timed as recovery.
 set reset_share [expr {0.3 * $period}]
 set_input_delay {*}$outside -max $reset_share [get_ports rst_sync_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_sync_n]

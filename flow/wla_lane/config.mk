@@ -10,6 +10,7 @@ export SYNTH_CANONICALIZE_TCL = flow/common/map_arrays.tcl
 export VERILOG_FILES = rtl/wla_pkg.sv \
                        $(sort $(wildcard rtl/wla_lane*.sv)) \
                        rtl/wla_crc32c.sv \
+                       rtl/wla_reset_copy.sv \
                        rtl/wla_sram_256x128.sv \
                        rtl/wla_clock_gate.sv
 # The flow times the functional mode. scan_en switches only at the shift
@@ -38,6 +39,9 @@ export DIE_AREA = 0 0 262.0 139.32
 export CORE_AREA = 1.08 1.08 260.92 138.24
 export FOOTPRINT_TCL = flow/wla_lane/pins.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+# The record port's reset copy clears with rst_sync_n, and no ASAP7 scan
+# flop has an asynchronous clear, so it stays off the chains.
+export SCAN_EXCLUDE = u_port_reset*
 export MACRO_PLACEMENT_TCL = flow/wla_lane/macros.tcl
 export TAPCELL_TCL = flow/wla_lane/tapcell.tcl
 export PDN_TCL = flow/wla_lane/pdn.tcl
@@ -53,6 +57,13 @@ export POST_GLOBAL_PLACE_TCL = flow/common/connect_supplies.tcl
 export PRE_RESIZE_TCL = flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Repair margins
+# The floorplan's timing repair reads them too, so they belong to the
+# front end's settings. Hold inside a block reads 4 to 6 ps worse in flat
+# timing than alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
 
 # Clock tree, routing and finishing
 include flow/wla_lane/backend.mk

@@ -41,9 +41,9 @@ export PDN_TCL = flow/wla_top/pdn.tcl
 export POST_PDN_TCL = flow/common/check_supply.tcl
 
 # Scan
-# The reset synchronizers, the lanes' reset copies and the TAP reset asynchronously, and
+# The reset synchronizers, the reset copies and the TAP reset asynchronously, and
 # no ASAP7 scan flop has an asynchronous reset, so they stay off the chains.
-export SCAN_EXCLUDE = u_core_reset_sync/* u_cfg_reset_sync/* g_lane_reset* u_tap/*
+export SCAN_EXCLUDE = u_core_reset_sync/* u_cfg_reset_sync/* g_lane_reset* u_flush_port_reset* u_release_port/u_port_reset* u_tap/*
 
 # Placement
 export PLACE_DENSITY = 0.45
