@@ -160,6 +160,98 @@ module wla_tb;
   logic tap_tdi;
   logic tap_tdo;
 
+  // Inputs reach the DUT 100 ps after the bench drives them
+  // The tasks drive inputs with nonblocking assignments in the time step of
+  // the clock edge that resumed them. With no delay, a zero-delay netlist
+  // can let some of its flip-flops take the new value at that edge and
+  // others the old one, so the delay stands for the driver's clock-to-output.
+  // Clocks and resets, which the bench moves between edges, connect directly.
+  localparam real INPUT_DELAY = 0.1;
+  wire [$bits(scan_en)-1:0] pin_scan_en;
+  assign #(INPUT_DELAY) pin_scan_en = scan_en;
+  wire [$bits(test_mode)-1:0] pin_test_mode;
+  assign #(INPUT_DELAY) pin_test_mode = test_mode;
+  wire [$bits(scan_in)-1:0] pin_scan_in;
+  assign #(INPUT_DELAY) pin_scan_in = scan_in;
+  wire [$bits(rec_tvalid[0])-1:0] pin_rec0_tvalid;
+  assign #(INPUT_DELAY) pin_rec0_tvalid = rec_tvalid[0];
+  wire [$bits(rec_tdata[0])-1:0] pin_rec0_tdata;
+  assign #(INPUT_DELAY) pin_rec0_tdata = rec_tdata[0];
+  wire [$bits(rec_tkeep[0])-1:0] pin_rec0_tkeep;
+  assign #(INPUT_DELAY) pin_rec0_tkeep = rec_tkeep[0];
+  wire [$bits(rec_tlast[0])-1:0] pin_rec0_tlast;
+  assign #(INPUT_DELAY) pin_rec0_tlast = rec_tlast[0];
+  wire [$bits(rec_tag[0])-1:0] pin_rec0_tag;
+  assign #(INPUT_DELAY) pin_rec0_tag = rec_tag[0];
+  wire [$bits(rec_commit[0])-1:0] pin_rec0_commit;
+  assign #(INPUT_DELAY) pin_rec0_commit = rec_commit[0];
+  wire [$bits(rec_tvalid[1])-1:0] pin_rec1_tvalid;
+  assign #(INPUT_DELAY) pin_rec1_tvalid = rec_tvalid[1];
+  wire [$bits(rec_tdata[1])-1:0] pin_rec1_tdata;
+  assign #(INPUT_DELAY) pin_rec1_tdata = rec_tdata[1];
+  wire [$bits(rec_tkeep[1])-1:0] pin_rec1_tkeep;
+  assign #(INPUT_DELAY) pin_rec1_tkeep = rec_tkeep[1];
+  wire [$bits(rec_tlast[1])-1:0] pin_rec1_tlast;
+  assign #(INPUT_DELAY) pin_rec1_tlast = rec_tlast[1];
+  wire [$bits(rec_tag[1])-1:0] pin_rec1_tag;
+  assign #(INPUT_DELAY) pin_rec1_tag = rec_tag[1];
+  wire [$bits(rec_commit[1])-1:0] pin_rec1_commit;
+  assign #(INPUT_DELAY) pin_rec1_commit = rec_commit[1];
+  wire [$bits(rec_tvalid[2])-1:0] pin_rec2_tvalid;
+  assign #(INPUT_DELAY) pin_rec2_tvalid = rec_tvalid[2];
+  wire [$bits(rec_tdata[2])-1:0] pin_rec2_tdata;
+  assign #(INPUT_DELAY) pin_rec2_tdata = rec_tdata[2];
+  wire [$bits(rec_tkeep[2])-1:0] pin_rec2_tkeep;
+  assign #(INPUT_DELAY) pin_rec2_tkeep = rec_tkeep[2];
+  wire [$bits(rec_tlast[2])-1:0] pin_rec2_tlast;
+  assign #(INPUT_DELAY) pin_rec2_tlast = rec_tlast[2];
+  wire [$bits(rec_tag[2])-1:0] pin_rec2_tag;
+  assign #(INPUT_DELAY) pin_rec2_tag = rec_tag[2];
+  wire [$bits(rec_commit[2])-1:0] pin_rec2_commit;
+  assign #(INPUT_DELAY) pin_rec2_commit = rec_commit[2];
+  wire [$bits(rec_tvalid[3])-1:0] pin_rec3_tvalid;
+  assign #(INPUT_DELAY) pin_rec3_tvalid = rec_tvalid[3];
+  wire [$bits(rec_tdata[3])-1:0] pin_rec3_tdata;
+  assign #(INPUT_DELAY) pin_rec3_tdata = rec_tdata[3];
+  wire [$bits(rec_tkeep[3])-1:0] pin_rec3_tkeep;
+  assign #(INPUT_DELAY) pin_rec3_tkeep = rec_tkeep[3];
+  wire [$bits(rec_tlast[3])-1:0] pin_rec3_tlast;
+  assign #(INPUT_DELAY) pin_rec3_tlast = rec_tlast[3];
+  wire [$bits(rec_tag[3])-1:0] pin_rec3_tag;
+  assign #(INPUT_DELAY) pin_rec3_tag = rec_tag[3];
+  wire [$bits(rec_commit[3])-1:0] pin_rec3_commit;
+  assign #(INPUT_DELAY) pin_rec3_commit = rec_commit[3];
+  wire [$bits(flush_tready)-1:0] pin_flush_tready;
+  assign #(INPUT_DELAY) pin_flush_tready = flush_tready;
+  wire [$bits(ack_valid)-1:0] pin_ack_valid;
+  assign #(INPUT_DELAY) pin_ack_valid = ack_valid;
+  wire [$bits(ack_seg_id)-1:0] pin_ack_seg_id;
+  assign #(INPUT_DELAY) pin_ack_seg_id = ack_seg_id;
+  wire [$bits(rel_ready)-1:0] pin_rel_ready;
+  assign #(INPUT_DELAY) pin_rel_ready = rel_ready;
+  wire [$bits(csr_awvalid)-1:0] pin_csr_awvalid;
+  assign #(INPUT_DELAY) pin_csr_awvalid = csr_awvalid;
+  wire [$bits(csr_awaddr)-1:0] pin_csr_awaddr;
+  assign #(INPUT_DELAY) pin_csr_awaddr = csr_awaddr;
+  wire [$bits(csr_wvalid)-1:0] pin_csr_wvalid;
+  assign #(INPUT_DELAY) pin_csr_wvalid = csr_wvalid;
+  wire [$bits(csr_wdata)-1:0] pin_csr_wdata;
+  assign #(INPUT_DELAY) pin_csr_wdata = csr_wdata;
+  wire [$bits(csr_wstrb)-1:0] pin_csr_wstrb;
+  assign #(INPUT_DELAY) pin_csr_wstrb = csr_wstrb;
+  wire [$bits(csr_bready)-1:0] pin_csr_bready;
+  assign #(INPUT_DELAY) pin_csr_bready = csr_bready;
+  wire [$bits(csr_arvalid)-1:0] pin_csr_arvalid;
+  assign #(INPUT_DELAY) pin_csr_arvalid = csr_arvalid;
+  wire [$bits(csr_araddr)-1:0] pin_csr_araddr;
+  assign #(INPUT_DELAY) pin_csr_araddr = csr_araddr;
+  wire [$bits(csr_rready)-1:0] pin_csr_rready;
+  assign #(INPUT_DELAY) pin_csr_rready = csr_rready;
+  wire [$bits(tap_tms)-1:0] pin_tap_tms;
+  assign #(INPUT_DELAY) pin_tap_tms = tap_tms;
+  wire [$bits(tap_tdi)-1:0] pin_tap_tdi;
+  assign #(INPUT_DELAY) pin_tap_tdi = tap_tdi;
+
   wla_top dut (
     .core_clk(core_clk),
     .cfg_clk(cfg_clk),
@@ -167,71 +259,71 @@ module wla_tb;
     .core_rst_n(core_rst_n),
     .cfg_rst_n(cfg_rst_n),
     .tap_trst_n(tap_trst_n),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
+    .scan_en(pin_scan_en),
+    .test_mode(pin_test_mode),
+    .scan_in(pin_scan_in),
     .scan_out(scan_out),
-    .rec0_tvalid(rec_tvalid[0]),
+    .rec0_tvalid(pin_rec0_tvalid),
     .rec0_tready(rec_tready[0]),
-    .rec0_tdata(rec_tdata[0]),
-    .rec0_tkeep(rec_tkeep[0]),
-    .rec0_tlast(rec_tlast[0]),
-    .rec0_tag(rec_tag[0]),
-    .rec0_commit(rec_commit[0]),
-    .rec1_tvalid(rec_tvalid[1]),
+    .rec0_tdata(pin_rec0_tdata),
+    .rec0_tkeep(pin_rec0_tkeep),
+    .rec0_tlast(pin_rec0_tlast),
+    .rec0_tag(pin_rec0_tag),
+    .rec0_commit(pin_rec0_commit),
+    .rec1_tvalid(pin_rec1_tvalid),
     .rec1_tready(rec_tready[1]),
-    .rec1_tdata(rec_tdata[1]),
-    .rec1_tkeep(rec_tkeep[1]),
-    .rec1_tlast(rec_tlast[1]),
-    .rec1_tag(rec_tag[1]),
-    .rec1_commit(rec_commit[1]),
-    .rec2_tvalid(rec_tvalid[2]),
+    .rec1_tdata(pin_rec1_tdata),
+    .rec1_tkeep(pin_rec1_tkeep),
+    .rec1_tlast(pin_rec1_tlast),
+    .rec1_tag(pin_rec1_tag),
+    .rec1_commit(pin_rec1_commit),
+    .rec2_tvalid(pin_rec2_tvalid),
     .rec2_tready(rec_tready[2]),
-    .rec2_tdata(rec_tdata[2]),
-    .rec2_tkeep(rec_tkeep[2]),
-    .rec2_tlast(rec_tlast[2]),
-    .rec2_tag(rec_tag[2]),
-    .rec2_commit(rec_commit[2]),
-    .rec3_tvalid(rec_tvalid[3]),
+    .rec2_tdata(pin_rec2_tdata),
+    .rec2_tkeep(pin_rec2_tkeep),
+    .rec2_tlast(pin_rec2_tlast),
+    .rec2_tag(pin_rec2_tag),
+    .rec2_commit(pin_rec2_commit),
+    .rec3_tvalid(pin_rec3_tvalid),
     .rec3_tready(rec_tready[3]),
-    .rec3_tdata(rec_tdata[3]),
-    .rec3_tkeep(rec_tkeep[3]),
-    .rec3_tlast(rec_tlast[3]),
-    .rec3_tag(rec_tag[3]),
-    .rec3_commit(rec_commit[3]),
+    .rec3_tdata(pin_rec3_tdata),
+    .rec3_tkeep(pin_rec3_tkeep),
+    .rec3_tlast(pin_rec3_tlast),
+    .rec3_tag(pin_rec3_tag),
+    .rec3_commit(pin_rec3_commit),
     .flush_tvalid(flush_tvalid),
-    .flush_tready(flush_tready),
+    .flush_tready(pin_flush_tready),
     .flush_tdata(flush_tdata),
     .flush_tkeep(flush_tkeep),
     .flush_tlast(flush_tlast),
     .flush_seg_id(flush_seg_id),
     .flush_start_lsn(flush_start_lsn),
     .flush_length(flush_length),
-    .ack_valid(ack_valid),
-    .ack_seg_id(ack_seg_id),
+    .ack_valid(pin_ack_valid),
+    .ack_seg_id(pin_ack_seg_id),
     .rel_valid(rel_valid),
     .rel_tag(rel_tag),
-    .rel_ready(rel_ready),
-    .csr_awvalid(csr_awvalid),
+    .rel_ready(pin_rel_ready),
+    .csr_awvalid(pin_csr_awvalid),
     .csr_awready(csr_awready),
-    .csr_awaddr(csr_awaddr),
-    .csr_wvalid(csr_wvalid),
+    .csr_awaddr(pin_csr_awaddr),
+    .csr_wvalid(pin_csr_wvalid),
     .csr_wready(csr_wready),
-    .csr_wdata(csr_wdata),
-    .csr_wstrb(csr_wstrb),
+    .csr_wdata(pin_csr_wdata),
+    .csr_wstrb(pin_csr_wstrb),
     .csr_bvalid(csr_bvalid),
-    .csr_bready(csr_bready),
+    .csr_bready(pin_csr_bready),
     .csr_bresp(csr_bresp),
-    .csr_arvalid(csr_arvalid),
+    .csr_arvalid(pin_csr_arvalid),
     .csr_arready(csr_arready),
-    .csr_araddr(csr_araddr),
+    .csr_araddr(pin_csr_araddr),
     .csr_rvalid(csr_rvalid),
-    .csr_rready(csr_rready),
+    .csr_rready(pin_csr_rready),
     .csr_rdata(csr_rdata),
     .csr_rresp(csr_rresp),
     .csr_irq(csr_irq),
-    .tap_tms(tap_tms),
-    .tap_tdi(tap_tdi),
+    .tap_tms(pin_tap_tms),
+    .tap_tdi(pin_tap_tdi),
     .tap_tdo(tap_tdo)
   );
 
