@@ -13,10 +13,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/wla_lane/cts_repair.tcl
 export WLA_SDC_FILE = constraints/wla_lane/func.sdc
 
-# Repair margins
-# Hold inside a block reads 4 to 6 ps worse in flat timing than alone.
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+# Repair margin after global routing
+# The margins of the floorplan and the tree are in config.mk.
+# Setup on the packer's sent_valid into the done tracker's snapshots lost
+# 33 ps from the global route's estimate to the extracted parasitics
+# (lane_route_25), so the repairs after global routing aim 30 ps above the
+# limit.
+export GRT_SETUP_SLACK_MARGIN = 30
 
 # Global routing
 # With the scan ends at the pins, routing kept 46 overflows, 33 of them

@@ -2,6 +2,10 @@
 
 source flow/common/grt_layers.tcl
 
+# The repairs of this stage aim at the global-route margin
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
+puts "Global route: setup margin $::env(SETUP_SLACK_MARGIN) ps"
+
 # Keep the flow's slew repair off the nets into the tree stage's hold pads
 # The pads are marked do-not-touch, so that the later repairs keep them, and
 # the flow's slew repair after global routing stopped with RSZ-3006 on a
@@ -19,17 +23,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Global route: [llength $::pad_nets] nets into hold pads kept from the flow's repair"
-
-# Keep the repairs after global routing off the record port's ready path
-# rec_tready is the ingress register gated by rst_sync_n next to the pins,
-# a path from the lane's south pins to its north pins. The flow's setup
-# repair stopped on it three times, after hundreds of moves: with
-# signal 11 (lane_route_22), with DRT-9419 on a tree load cell in its
-# parasitic update (lane_route_23), and, with the path's nets marked
-# do-not-touch, with ODB-0372 when it moved a load of one of them
-# (lane_route_24). Setup to the port is set aside for the repairs, and the
-# hook after global routing restores it before the constraints are written
-# and reports the path. This is no timing exception of the design: the
-# stage's written constraints and sign-off time the path.
-set_false_path -setup -to [get_ports rec_tready]
-puts "Global route: setup to rec_tready set aside for the repairs"
