@@ -36,7 +36,8 @@ LEVELS = {
         "signal_pin_layers": {"M4", "M5"},
         "supply_pin_layers": {"M6"},
         "routing_layers": ("M2", "M5"),
-        "non_scan_flops": [],
+        # the record port's reset copy, cleared asynchronously (SCAN_EXCLUDE)
+        "non_scan_flops": ["u_port_reset/q$_DFF_PN0_"],
         "scan_chains": 8,
     },
 }
