@@ -47,3 +47,5 @@ lane_route_24,5_1 global route (failed: ODB-0372 with the rec_tready path's nets
 lane_route_25,5_1 global route with setup to rec_tready set aside for the repairs,-57.1,,-15.9,0,,
 lane_route_25,5_2 detailed route (5 passes at 12 threads) and final report,-58.5,,-26.3,,0,
 lane_eco_05,6_0 ECO repairs and retrying ECO route on lane_route_25 (attempt 2 ended by the kernel for memory at 33 violations; attempt 3 running at the stop),7.0,0.0,-22.9,,33,
+lane_route_26,5_1 global route with the record port's reset copy (repairs at 30 ps margin),-109.6,-1078.0,-27.2,0,,
+lane_route_26,5_2 detailed route (7 passes at 12 threads) and final report,-71.6,-2306.1,-22.6,,0,
