@@ -2,18 +2,18 @@ name,figure,value
 wla_lane,bench_ack_release_cycles,6
 wla_lane,bench_flush_bytes_per_cycle,63.43
 wla_lane,bench_grants_per_cycle,2
-wla_lane,cell_area_um2,8646.65
+wla_lane,cell_area_um2,8744.49
 wla_lane,core_area_um2,35633.3
 wla_lane,die_area_um2,36501.8
 wla_lane,excepted_endpoints,0
 wla_lane,exceptions,7
-wla_lane,hold_slack_ns,-0.024131
+wla_lane,hold_slack_ns,-0.019134
 wla_lane,period_ns,0.943
-wla_lane,power_mw,36.624
-wla_lane,setup_slack_ns,-0.058481
-wla_lane,synth_cells,44394
-wla_lane,timed_endpoints,101216
-wla_lane,wire_length_um,509811
+wla_lane,power_mw,36.7156
+wla_lane,setup_slack_ns,-0.071607
+wla_lane,synth_cells,44397
+wla_lane,timed_endpoints,101160
+wla_lane,wire_length_um,498994
 wla_top,bench_ack_release_cycles,6
 wla_top,bench_flush_bytes_per_cycle,63.43
 wla_top,bench_grants_per_cycle,2

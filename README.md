@@ -4,7 +4,7 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass. The RTL was changed after the first layout for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The core-side ports now take their reset through a copy beside their pins (`54083a9`), so that no port path starts at the reset synchronizer or crosses a lane. The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles) and has a run for each fault. Its inputs reach the DUT 100 ps after it drives them (`14a6669`): driven in the time step of the clock edge, they had let the top's zero-delay netlist take a read's handshake and its address on different edges, which failed every gate-level run; the gate-level runs now pass all 12 test groups on the top's synthesized netlist of the current RTL, MBIST among them (`top_gatesim_01`). The top's RTL-to-netlist check is traced to one cause, a fault of the command with the top's register mapping (`top_rtl_01`, `signoff/pending`). The lane is routed from the current RTL with no violation (`lane_route_26`, commit `a03e775`); its sign-off (`lane_signoff_05`) has `rec_tready` met and leaves setup -71.6 ps at SS (the packer into the done tracker's snapshots, worse than the -58.5 ps of `lane_signoff_04` and the -24.3 ps of `lane_signoff_03`), hold -19.1 ps at FF and 55 slew misses open. The top of the current RTL is laid out to global route only (`wla_top_grt_22`, on the lane's clock-tree views): setup -212.7 ps at SS with no overflow, and the reset's ways to its ports meet (`flush_tvalid` +91.1 ps, lane 3's reset copy +151.4 ps). The last finished top layout is of the RTL before the port reset copies: `wla_top_final_02` (commit `813d5c5`, flow of `6d71bd5`, on the lane of `lane_route_25`), setup -477.2 ps at SS and hold -38.8 ps at FF, whose partial sign-off is `top_full_02`; its final-database figures (clock skew 207.0 ps, `cfg_clk` pair skew, test-enable settling) are of that layout. The top's sign-off has not run on the current RTL. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks; it has not been run end to end.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass. The RTL was changed after the first layout for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The core-side ports now take their reset through a copy beside their pins (`54083a9`), so that no port path starts at the reset synchronizer or crosses a lane. The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles) and has a run for each fault. Its inputs reach the DUT 100 ps after it drives them (`14a6669`): driven in the time step of the clock edge, they had let the top's zero-delay netlist take a read's handshake and its address on different edges, which failed every gate-level run; the gate-level runs now pass all 12 test groups on the top's synthesized netlist of the current RTL, MBIST among them (`top_gatesim_01`). The top's RTL-to-netlist check is traced to one cause, a fault of the command with the top's register mapping (`top_rtl_01`, `signoff/pending`). The lane is routed from the current RTL with no violation (`lane_route_26`, commit `a03e775`); its sign-off (`lane_signoff_05`) passes 24 checks, the gate-level runs, rtl, DRC, LVS and IR (0.40%) among them, has `rec_tready` met and leaves setup -71.6 ps at SS (the packer into the done tracker's snapshots, worse than the -58.5 ps of `lane_signoff_04` and the -24.3 ps of `lane_signoff_03`), hold -19.1 ps at FF and 55 slew misses open. The top of the current RTL is laid out to global route only (`wla_top_grt_22`, on the lane's clock-tree views): setup -212.7 ps at SS with no overflow, and the reset's ways to its ports meet (`flush_tvalid` +91.1 ps, lane 3's reset copy +151.4 ps). The last finished top layout is of the RTL before the port reset copies: `wla_top_final_02` (commit `813d5c5`, flow of `6d71bd5`, on the lane of `lane_route_25`), setup -477.2 ps at SS and hold -38.8 ps at FF, whose partial sign-off is `top_full_02`; its final-database figures (clock skew 207.0 ps, `cfg_clk` pair skew, test-enable settling) are of that layout. The top's sign-off has not run on the current RTL. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks; it has not been run end to end.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Flat timing across the hierarchy | setup and hold met at SS and FF; test enables settled within one shift period; `cfg_clk` to `core_clk` skew of 40 ps tolerated | both final netlists with their parasitics: setup -477.2 ps at SS in func, capture and mbist, met in shift; hold -42.6 ps at FF in func and mbist and -38.8 ps in shift and capture, **missed**; `scan_en` and `test_mode` reach all 62,462 enable pins of both levels by 2,470.1 ps at SS, 2,844.7 ps inside 5 ns; `cfg_clk` tolerated 10.4 ps early and 23.3 ps late at FF (hold between the clocks -29.6 and -16.7 ps against the 40 ps) and not at all at SS (setup between the clocks -153.1 and -146.6 ps), **missed** | `make checks`, `check-settle-SS`, `check-pair-SS`, `check-pair-FF` on `lane_route_25` and `wla_top_final_02` |
 | Core clock skew across the hierarchy | at most 100 ps | 207.0 ps at SS and 145.4 ps at FF on the final netlists and parasitics of both levels, **missed**: each lane's tree spans 147.5 ps at SS, and the top's registers 146.6 ps (345.6 ps on `wla_top_final_01`) | `make checks` on `lane_route_25` and `wla_top_final_02` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | top 1.31% (VDD) and 1.30% (VSS) fed at the bumps, at 189.0 mW with the commit FIFO's SRAMs at their Liberty power (0.247 mW each); with them at 1.4 mW the top's power is 193.6 mW (`top_power_02`), and IR was not run again; maps in `runs/top_ir_VDD.png` and `runs/top_ir_VSS.png` (`make ir-maps-top`); lane 0.40% on the worse rail on the current RTL (`lane_signoff_04`), and 0.54% and 0.30% on `lane_route_11`, fed at the top's 624 M7 landing points a rail, maps of the latter in `runs/lane_ir_VDD.png` and `runs/lane_ir_VSS.png`; SRAM power is an estimate at both levels | `top_full_01`, `top_power_02`, `lane_signoff_02`, `lane_signoff_04` |
-| Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass in `lane_signoff_04`; on `lane_route_26` LVS passes and the router ends with no violation, slew over 200 ps on 55 pins at SS (worst 336.4 ps at a snapshot tree buffer) and 7 `scan_out` ports without a port buffer, **missed**; top: routing, DRC and LVS pass; 2,098 slew misses at SS and 159 port registers over the skew limit, **missed**; the kit has no antenna rules | `lane_signoff_05`, `lane_signoff_04`, `top_full_01` |
+| Routing, DRC, LVS, antennas | clean | lane: routing, LVS (traced, the kit has no deck) and DRC pass on `lane_route_26`; slew over 200 ps on 55 pins at SS (worst 336.4 ps at a snapshot tree buffer) and 7 `scan_out` ports without a port buffer, **missed**; top: routing, DRC and LVS pass; 2,098 slew misses at SS and 159 port registers over the skew limit, **missed**; the kit has no antenna rules | `lane_signoff_05`, `lane_signoff_04`, `top_full_01` |
 | Four-state outputs after reset | none unknown | pass on the current RTL, the top's synthesized netlist with the lane's RTL, and both synthesized netlists (400 core cycles each) | `make checks` (`check-fourstate-rtl`, `check-fourstate-top-netlist`, `check-fourstate-both-netlists`) on `8743c09` |
 
 `WQ_DEPTH` is 2. The crossbar's credits cover every unit in flight in its five-cycle loop plus `WQ_DEPTH` stripes of queue, so the depth sets only how many bank conflicts a lane absorbs. The lane die is 262.0 x 139.32 um, with the SRAM row 8.64 um north of the centre, and the top outline 1,208.0 x 241.38 um (aspect ratio 5.00) with a 99.9 um band, as derived in `flow/wla_lane/macros.tcl` and `flow/wla_top/floorplan.tcl`. The lane die is 36,502 um2 and the top outline 291,587 um2 (`lane_route_11`, `wla_top_place_25`).
