@@ -94,3 +94,4 @@ wla_top_grt_21,5_1 global route by resistance on the tree of wla_top_cts_13 (lan
 wla_top_route_03,5_2 detailed route of wla_top_grt_21 (one M4 spacing violation left at lane 2),,,,,1,
 wla_top_final_02,6 final on wla_top_route_03 (extracted),-477.2,-381821,-38.8,,1,
 wla_top_grt_22,5_1 global route of the RTL with the port reset copies (lane views of lane_route_26 after its tree),-212.7,-8763.4,-24.0,0,,
+wla_top_grt_23,5_1 global route of the RTL with the port reset copies (views of the routed lane_route_26),-96.4,-18737.4,-13.2,0,,

@@ -29,4 +29,4 @@ The bound from ``core_rst_n`` to every reset copy meets, lane 3's with 151.4 ps 
 
 The worst setup paths at SS are the release port's skid and head clock-gate enables (-212.7 and -140.4 ps), the commit FIFO's durable flags (-101.5 ps) and the release port's valid flags (-97.0 ps); on ``cfg_clk``, ``u_regfile/csr_bresp[1]`` at -39.1 ps.
 
-A second top run on the routed lane's views (``make top-global-route WLA_THREADS=8 TOP_THREADS=4``) was started afterwards; it had not reached global routing when this record was written.
+The top run on the routed lane's views that followed is ``wla_top_grt_23``.

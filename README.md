@@ -4,11 +4,11 @@ Nontronite-WLA is the write-ahead-log assembler of a database offload accelerato
 
 ![routed top](runs/wla_top_final.png)
 
-**Status: not signed off.** RTL, testbench and protocol models are complete and pass. The RTL was changed after the first layout for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The core-side ports now take their reset through a copy beside their pins (`54083a9`), so that no port path starts at the reset synchronizer or crosses a lane. The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles) and has a run for each fault. Its inputs reach the DUT 100 ps after it drives them (`14a6669`): driven in the time step of the clock edge, they had let the top's zero-delay netlist take a read's handshake and its address on different edges, which failed every gate-level run; the gate-level runs now pass all 12 test groups on the top's synthesized netlist of the current RTL, MBIST among them (`top_gatesim_01`). The top's RTL-to-netlist check is traced to one cause, a fault of the command with the top's register mapping (`top_rtl_01`, `signoff/pending`). The lane is routed from the current RTL with no violation (`lane_route_26`, commit `a03e775`); its sign-off (`lane_signoff_05`) passes 24 checks, the gate-level runs, rtl, DRC, LVS and IR (0.40%) among them, has `rec_tready` met and leaves setup -71.6 ps at SS (the packer into the done tracker's snapshots, worse than the -58.5 ps of `lane_signoff_04` and the -24.3 ps of `lane_signoff_03`), hold -19.1 ps at FF and 55 slew misses open. The top of the current RTL is laid out to global route only (`wla_top_grt_22`, on the lane's clock-tree views): setup -212.7 ps at SS with no overflow, and the reset's ways to its ports meet (`flush_tvalid` +91.1 ps, lane 3's reset copy +151.4 ps). The last finished top layout is of the RTL before the port reset copies: `wla_top_final_02` (commit `813d5c5`, flow of `6d71bd5`, on the lane of `lane_route_25`), setup -477.2 ps at SS and hold -38.8 ps at FF, whose partial sign-off is `top_full_02`; its final-database figures (clock skew 207.0 ps, `cfg_clk` pair skew, test-enable settling) are of that layout. The top's sign-off has not run on the current RTL. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks; it has not been run end to end.
+**Status: not signed off.** RTL, testbench and protocol models are complete and pass. The RTL was changed after the first layout for six faults that directed runs found (design review V1 to V6): every port that accepts a transfer closes at the fall of its domain's reset, `CTRL.ENABLE` = 0 lets every taken record finish, MBIST starts only on a drained block, commit tags any distance behind the watermark are released, the undone tracker handles a record exactly 128 KB below the tail, and the TAP captures a whole MBIST result. The core-side ports now take their reset through a copy beside their pins (`54083a9`), so that no port path starts at the reset synchronizer or crosses a lane. The bench passes with the same figures (63.43 B/cycle, 2.000 grants, 6 cycles) and has a run for each fault. Its inputs reach the DUT 100 ps after it drives them (`14a6669`): driven in the time step of the clock edge, they had let the top's zero-delay netlist take a read's handshake and its address on different edges, which failed every gate-level run; the gate-level runs now pass all 12 test groups on the top's synthesized netlist of the current RTL, MBIST among them (`top_gatesim_01`). The top's RTL-to-netlist check is traced to one cause, a fault of the command with the top's register mapping (`top_rtl_01`, `signoff/pending`). The lane is routed from the current RTL with no violation (`lane_route_26`, commit `a03e775`); its sign-off (`lane_signoff_05`) passes 24 checks, the gate-level runs, rtl, DRC, LVS and IR (0.40%) among them, has `rec_tready` met and leaves setup -71.6 ps at SS (the packer into the done tracker's snapshots, worse than the -58.5 ps of `lane_signoff_04` and the -24.3 ps of `lane_signoff_03`), hold -19.1 ps at FF and 55 slew misses open. The top of the current RTL is laid out to global route only, on the routed lane's views (`wla_top_grt_23`): setup -96.4 ps at SS and hold -13.2 ps at FF with no overflow, and the reset's ways to its ports meet (`flush_tvalid` +96.0 ps, lane 3's reset copy +73.8 ps of recovery). The last finished top layout is of the RTL before the port reset copies: `wla_top_final_02` (commit `813d5c5`, flow of `6d71bd5`, on the lane of `lane_route_25`), setup -477.2 ps at SS and hold -38.8 ps at FF, whose partial sign-off is `top_full_02`; its final-database figures (clock skew 207.0 ps, `cfg_clk` pair skew, test-enable settling) are of that layout. The top's sign-off has not run on the current RTL. `make signoff` builds every level to GDS, applies the ECOs, writes the hand-off views of both levels and runs every sign-off configuration and the project's own checks; it has not been run end to end.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), from `lane_route_12` to `lane_route_16` at global route, and from `lane_route_17`, the lane routed from synthesis on `dfd72e0` (RTL of `6495e9a`). The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_40` (commit `0355405`, on the views of `lane_route_11`), and of the RTL before it from `wla_top_place_39` (`dfd72e0`) with its clock tree and global route `wla_top_cts_11` and `wla_top_grt_11`. The lane's placement figure comes from the placement of `lane_route_17` (RTL of `6495e9a`, flow of `dfd72e0`). The current RTL's bench, mutant and coverage figures come from CI on `705826e` (`ci_11`), its size from CI on `0ef8076` (`ci_09`), the top's placement, tree and global route from `wla_top_place_43` and `wla_top_place_44` (trees of `705826e` and `8254032`, on the lane views of `lane_route_19`), the top's placement with the tag selects held from `wla_top_place_45` (`0d025f9`) and with the head registers held from `wla_top_place_46`, and the lane's tree and global route from `lane_route_19` to `lane_route_25` (flows of `8f63b0d`, `c6cafe1`, `37ab253` and `9815e42`). The figures of this stop come from `lane_route_26` and its sign-off `lane_signoff_05` (commit `a03e775`, RTL of `54083a9`), the top's global route `wla_top_grt_22` on the same commit, the gate-level runs `top_gatesim_01` and the check trace `top_rtl_01` on the top's synthesized netlist of `54083a9`, and `signoff --only bench` and `mutants` on `14a6669`; those of the stop before from `wla_top_route_03`, `wla_top_final_02` with `make checks` on it and on `lane_route_25`, the partial sign-off run `top_full_02` and `lane_eco_05`; and earlier from `lane_signoff_04` on `lane_route_25`, from `lane_eco_04` (flow of `5b3540f` and its repairs of `2cb53ba`), from `wla_top_cts_13` and `wla_top_grt_21` (flow of `dbc8849`, tree of `5b3540f`) and from `wla_top_grt_15`, `wla_top_grt_16` and `wla_top_grt_18` on the tree of `wla_top_place_46`. Earlier runs are named where they are cited. The design is not signed off.
+Figures come from the runs named in the last column (records in `runs/`). Layout figures of the lane come from `lane_route_11` and `lane_signoff_02` (commit `f2b4a91`, RTL of `0a827f9`), from `lane_route_12` to `lane_route_16` at global route, and from `lane_route_17`, the lane routed from synthesis on `dfd72e0` (RTL of `6495e9a`). The routed top's figures come from `wla_top_grt_08`, `wla_top_route_02`, `wla_top_final_01` and the sign-off run `top_full_01` (flow of `710b38f`, RTL of `35a9b1e`, on the views of `lane_route_11`), from the partial runs `top_structure_02`, `top_faults_02` and `top_power_02` on the same database, and from `make checks` on those final databases. Placement figures of the current RTL come from `wla_top_place_40` (commit `0355405`, on the views of `lane_route_11`), and of the RTL before it from `wla_top_place_39` (`dfd72e0`) with its clock tree and global route `wla_top_cts_11` and `wla_top_grt_11`. The lane's placement figure comes from the placement of `lane_route_17` (RTL of `6495e9a`, flow of `dfd72e0`). The current RTL's bench, mutant and coverage figures come from CI on `705826e` (`ci_11`), its size from CI on `0ef8076` (`ci_09`), the top's placement, tree and global route from `wla_top_place_43` and `wla_top_place_44` (trees of `705826e` and `8254032`, on the lane views of `lane_route_19`), the top's placement with the tag selects held from `wla_top_place_45` (`0d025f9`) and with the head registers held from `wla_top_place_46`, and the lane's tree and global route from `lane_route_19` to `lane_route_25` (flows of `8f63b0d`, `c6cafe1`, `37ab253` and `9815e42`). The figures of this stop come from `lane_route_26` and its sign-off `lane_signoff_05` (commit `a03e775`, RTL of `54083a9`), the top's global routes `wla_top_grt_22` (on the same commit) and `wla_top_grt_23` (`07d5dad`), local CI on `07d5dad` (`make ci JOBS=10`, 10 of 10 steps in 1,942 s), the gate-level runs `top_gatesim_01` and the check trace `top_rtl_01` on the top's synthesized netlist of `54083a9`, and `signoff --only bench` and `mutants` on `14a6669`; those of the stop before from `wla_top_route_03`, `wla_top_final_02` with `make checks` on it and on `lane_route_25`, the partial sign-off run `top_full_02` and `lane_eco_05`; and earlier from `lane_signoff_04` on `lane_route_25`, from `lane_eco_04` (flow of `5b3540f` and its repairs of `2cb53ba`), from `wla_top_cts_13` and `wla_top_grt_21` (flow of `dbc8849`, tree of `5b3540f`) and from `wla_top_grt_15`, `wla_top_grt_16` and `wla_top_grt_18` on the tree of `wla_top_place_46`. Earlier runs are named where they are cited. The design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,14 +24,14 @@ Figures come from the runs named in the last column (records in `runs/`). Layout
 | Lane cells after synthesis | 44,000 planned (66,000 at 1.5x) | 51,166 | `lane_signoff_02` (size check) |
 | Top cells after synthesis | 34,000 planned (51,000 at 1.5x) | 46,439 with the RTL of `0a827f9` (one crossbar arbiter, design review E7); 47,625 with the RTL of `35a9b1e`; 49,381 with the RTL of `0ef8076` | `signoff --only lock,size` on `0a827f9`, `top_full_01`, `signoff --only size` on CI's synthesis of `0ef8076` (`ci_09`) |
 | Lane setup WNS at SS | no worse than -47 ps at placement; 0 at sign-off | placed +103.5 ps (TNS 0) with the RTL of `6495e9a` and the flow of `dfd72e0`; routed on the current RTL -71.6 ps on 93 of 24,820 endpoints, the packer into the done tracker's snapshots, **missed**, worse than -58.5 ps (`lane_signoff_04`) and -24.3 ps (`lane_signoff_03`) before the port reset mends; `rec_tready` meets (252.0 ps at global route) | placement of `lane_route_17` (`make lane-report`), `lane_signoff_05` on `lane_route_26` |
-| Top setup WNS at SS, sign-off | 0 | current RTL at global route only: -212.7 ps, the release port's clock-gate enables (`wla_top_grt_22`); last finished layout (RTL before the port reset copies): -477.2 ps on 3,654 of 32,779 endpoints, from the arbiter's request mask into lane 2's destination selects, with no repair after the tree, **missed**; -555.8 ps on the RTL of `35a9b1e` | `wla_top_grt_22`, `top_full_02` (partial), `top_full_01` |
+| Top setup WNS at SS, sign-off | 0 | current RTL at global route only: -96.4 ps on the routed lane's views, the crossbar arbiter's request mask (`wla_top_grt_23`; -212.7 ps on the lane's clock-tree views, `wla_top_grt_22`); last finished layout (RTL before the port reset copies): -477.2 ps on 3,654 of 32,779 endpoints, from the arbiter's request mask into lane 2's destination selects, with no repair after the tree, **missed**; -555.8 ps on the RTL of `35a9b1e` | `wla_top_grt_23`, `wla_top_grt_22`, `top_full_02` (partial), `top_full_01` |
 | Top setup WNS at SS, placed | no worse than -47 ps at placement | -10.8 ps on one endpoint (TNS -10.8 ps) with the current RTL, port buffers at their pins and the register file's outputs held at the west pins, on the lane's clock-tree views (`wla_top_place_43`); 0.0 ps with the RTL before the reset and release repairs (`wla_top_place_40`) | `wla_top_place_43` on the tree of `705826e`, `wla_top_place_40` on `0355405` |
 | Utilization | lane 53% | lane 53% after placement (`lane_place_05`), 57.06% in the final database of `lane_route_11`, 56.17% in that of `lane_route_25` and 56% in the flow's report of `lane_route_26`, **missed** (at most 3 points off); top 56.19%, reported only | `make checks` on `lane_route_11` and `wla_top_final_01`, `lane_signoff_04` (placement check), `lane_route_26` |
 | Lane equivalence, RTL against final netlist, gate-level bench | pass | pass (33 of 36,669 compare points on random cycles) and 24 gate-level runs pass | `lane_signoff_02` |
 | Top equivalence, gate-level bench | pass | final netlist against synthesis: pass (6 of 6, `top_full_02`); gate-level bench on the synthesized netlist of the current RTL: 12 of 12 test groups from four starts each (`top_gatesim_01`), on its final netlist **not run** (no final top); RTL against the netlist: the command reports 773 of 783 outputs as different, traced to its reading of the top's register mapping, a fault of the command listed in `signoff/pending` (`top_rtl_01`) | `top_gatesim_01`, `top_rtl_01`, `top_full_02` (partial) |
 | Band capacity of the top (design review E6) | routable | the global route ends with no overflow and the detailed route with no violation after 14 passes | `wla_top_grt_08`, `wla_top_route_02` |
 | SLVT share per level | at most 28% | lane 0%, top 0% in the final databases (LVT and RVT only) | `make checks` on `lane_route_11` and `wla_top_final_01` |
-| Hold at FF and SS | no violation | lane -9.1 ps at SS and -19.1 ps at FF on the crossbar inputs, **missed**; top at global route on the current RTL -1.7 ps at SS and -24.0 ps at FF (`wla_top_grt_22`); last finished top -21.4 ps at SS and -38.8 ps at FF with no repair after the tree, **missed** | `lane_signoff_05`, `wla_top_grt_22`, `wla_top_final_02`, `top_full_02` (partial) |
+| Hold at FF and SS | no violation | lane -9.1 ps at SS and -19.1 ps at FF on the crossbar inputs, **missed**; top at global route on the current RTL -7.2 ps at SS and -13.2 ps at FF (`wla_top_grt_23`); last finished top -21.4 ps at SS and -38.8 ps at FF with no repair after the tree, **missed** | `lane_signoff_05`, `wla_top_grt_23`, `wla_top_final_02`, `top_full_02` (partial) |
 | Flat timing across the hierarchy | setup and hold met at SS and FF; test enables settled within one shift period; `cfg_clk` to `core_clk` skew of 40 ps tolerated | both final netlists with their parasitics: setup -477.2 ps at SS in func, capture and mbist, met in shift; hold -42.6 ps at FF in func and mbist and -38.8 ps in shift and capture, **missed**; `scan_en` and `test_mode` reach all 62,462 enable pins of both levels by 2,470.1 ps at SS, 2,844.7 ps inside 5 ns; `cfg_clk` tolerated 10.4 ps early and 23.3 ps late at FF (hold between the clocks -29.6 and -16.7 ps against the 40 ps) and not at all at SS (setup between the clocks -153.1 and -146.6 ps), **missed** | `make checks`, `check-settle-SS`, `check-pair-SS`, `check-pair-FF` on `lane_route_25` and `wla_top_final_02` |
 | Core clock skew across the hierarchy | at most 100 ps | 207.0 ps at SS and 145.4 ps at FF on the final netlists and parasitics of both levels, **missed**: each lane's tree spans 147.5 ps at SS, and the top's registers 146.6 ps (345.6 ps on `wla_top_final_01`) | `make checks` on `lane_route_25` and `wla_top_final_02` |
 | Static IR drop at virus power, top and lane | 1.7% and 0.7% | top 1.31% (VDD) and 1.30% (VSS) fed at the bumps, at 189.0 mW with the commit FIFO's SRAMs at their Liberty power (0.247 mW each); with them at 1.4 mW the top's power is 193.6 mW (`top_power_02`), and IR was not run again; maps in `runs/top_ir_VDD.png` and `runs/top_ir_VSS.png` (`make ir-maps-top`); lane 0.40% on the worse rail on the current RTL (`lane_signoff_04`), and 0.54% and 0.30% on `lane_route_11`, fed at the top's 624 M7 landing points a rail, maps of the latter in `runs/lane_ir_VDD.png` and `runs/lane_ir_VSS.png`; SRAM power is an estimate at both levels | `top_full_01`, `top_power_02`, `lane_signoff_02`, `lane_signoff_04` |
@@ -142,10 +142,10 @@ Closed:
 - `make check-pair-SS` and `check-pair-FF` give the skew between the `cfg_clk` and `core_clk` pins that the layout tolerates each way, as the 40 ps that the constraints carry plus the worst slack that each direction erodes, and fail below 40 ps; the check fails on its bad input (`make check-selftest-pair`).
 - The top of the current RTL is routed in detail on the routed lane's views in 2 h 45 min at 12 threads (`wla_top_route_03`) and has its final database, parasitics, netlist and merged GDS (`wla_top_final_02`).
 - `scan_en` and `test_mode` settle within one shift period from the top's pins to every scan-enable and clock-gate test-enable pin of both levels: 2,470.1 ps at SS over 62,462 pins on the final databases (`make check-settle-SS`).
-- The reset's ways to the ports: each core-side port that accepts a transfer passes its gate with a reset copy beside its pins, which its reset clears (`54083a9`). The lane's `rec_tready` meets with 252.0 ps at SS at global route and in sign-off, where it had missed by 48.8 ps (`lane_route_26`, `lane_signoff_05`); at the top's global route `flush_tvalid` has +91.1 ps (-61.5 ps before) and lane 3's reset copy +151.4 ps of recovery (-47.0 ps before) (`wla_top_grt_22`).
+- The reset's ways to the ports: each core-side port that accepts a transfer passes its gate with a reset copy beside its pins, which its reset clears (`54083a9`). The lane's `rec_tready` meets with 252.0 ps at SS at global route and in sign-off, where it had missed by 48.8 ps (`lane_route_26`, `lane_signoff_05`); at the top's global route on the routed lane's views `flush_tvalid` has +96.0 ps (-61.5 ps before) and lane 3's reset copy +73.8 ps of recovery (-47.0 ps before) (`wla_top_grt_23`); the top is not yet routed in detail on this RTL.
 - The top's gate-level runs: the bench drove inputs in the time step of the clock edge that samples them, which let the zero-delay netlist take a read's handshake at that edge but not its address, so every read answered with the previous one's data; the inputs now reach the DUT 100 ps after the bench drives them, and all 12 test groups pass on the top's synthesized netlist from four starts each (`top_gatesim_01`).
 Open, with the next work:
-- Top timing: the top of the current RTL reaches global route with no overflow at -212.7 ps at SS, on the release port's clock-gate enables and the commit FIFO's durable flags (`wla_top_grt_22`, on the lane's clock-tree views), and has not been routed in detail; its next run is on the routed lane's views. The last finished top (`wla_top_final_02`, RTL before the port reset copies) misses setup by 477.2 ps at SS, 171 ps more than its global route read (-306.1 ps, `wla_top_grt_21`), on the crossbar's buses from the destination selects at the band's centre to the end lanes (eight repeaters of about 45 ps into lane 3) and from the arbiter into the destination selects, and hold by 38.8 ps at FF, with no repair after the tree. A band crossing of up to 820 um with the destination's two-level select in one cycle, after 100 to 140 ps of on-chip variation on the tree's 1 ns insertion, does not fit the 75% of the period that the lane's budget leaves it; the next step is a register stage on the band between the destination select and the end lanes, or the select moved into the lanes, with the crossbar's credits extended to match. The lane of the current RTL (`lane_route_26`) is routed with no violation from a global route that missed setup by 109.6 ps at SS on the flush read data; its sign-off leaves setup -71.6 ps at SS from the packer into the done tracker's snapshot registers, hold -9.1 ps at SS and -19.1 ps at FF on the crossbar inputs and 55 slew misses (`lane_signoff_05`); no ECO has run on it. `rec_tready` meets from the record port's reset copy. On the routed lane's views the top's tree misses by 182.9 ps at SS after repair, on the crossbar's buses into lanes 0 and 3, the commit FIFO's head gates and head compare, the grants into lane 0 and the register file (`wla_top_cts_13`), and its global route by resistance reads -306.1 ps at SS with 2 of overflow (`wla_top_grt_21`). The top's clock reaches its registers about 1 ns after the pin, since they are balanced to the middle of the lanes' own trees (478 to 638 ps at SS), and at 5% derating each way a path between registers far apart on the strip loses 100 to 140 ps to the early and late spread of that latency. Earlier top placements on the lane's clock-tree views: -113.1 ps after the tree (`wla_top_place_43`), -259.4 ps with the tag selects held beside the release's group registers, on copies of the commit FIFO's head gates (`wla_top_place_45`), and -177.9 ps with the head registers held at the FIFO (`wla_top_place_46`). The flow's own repair after global routing took 153 minutes for -298.7 to -274.4 ps on the last (`wla_top_grt_18`), so the flow leaves it off.
+- Top timing: the top of the current RTL reaches global route on the routed lane's views with no overflow at -96.4 ps at SS, on the crossbar arbiter's request mask and head, the release port's skid valids and the crossbar buses into the lanes, and -13.2 ps of hold at FF (`wla_top_grt_23`; -212.7 ps on the lane's clock-tree views, `wla_top_grt_22`); it has not been routed in detail, and its database is the start for that. The last finished top (`wla_top_final_02`, RTL before the port reset copies) misses setup by 477.2 ps at SS, 171 ps more than its global route read (-306.1 ps, `wla_top_grt_21`), on the crossbar's buses from the destination selects at the band's centre to the end lanes (eight repeaters of about 45 ps into lane 3) and from the arbiter into the destination selects, and hold by 38.8 ps at FF, with no repair after the tree. A band crossing of up to 820 um with the destination's two-level select in one cycle, after 100 to 140 ps of on-chip variation on the tree's 1 ns insertion, does not fit the 75% of the period that the lane's budget leaves it; the next step is a register stage on the band between the destination select and the end lanes, or the select moved into the lanes, with the crossbar's credits extended to match. The lane of the current RTL (`lane_route_26`) is routed with no violation from a global route that missed setup by 109.6 ps at SS on the flush read data; its sign-off leaves setup -71.6 ps at SS from the packer into the done tracker's snapshot registers, hold -9.1 ps at SS and -19.1 ps at FF on the crossbar inputs and 55 slew misses (`lane_signoff_05`); no ECO has run on it. `rec_tready` meets from the record port's reset copy. On the routed lane's views the top's tree misses by 182.9 ps at SS after repair, on the crossbar's buses into lanes 0 and 3, the commit FIFO's head gates and head compare, the grants into lane 0 and the register file (`wla_top_cts_13`), and its global route by resistance reads -306.1 ps at SS with 2 of overflow (`wla_top_grt_21`). The top's clock reaches its registers about 1 ns after the pin, since they are balanced to the middle of the lanes' own trees (478 to 638 ps at SS), and at 5% derating each way a path between registers far apart on the strip loses 100 to 140 ps to the early and late spread of that latency. Earlier top placements on the lane's clock-tree views: -113.1 ps after the tree (`wla_top_place_43`), -259.4 ps with the tag selects held beside the release's group registers, on copies of the commit FIFO's head gates (`wla_top_place_45`), and -177.9 ps with the head registers held at the FIFO (`wla_top_place_46`). The flow's own repair after global routing took 153 minutes for -298.7 to -274.4 ps on the last (`wla_top_grt_18`), so the flow leaves it off.
 - The top's gate-level runs on the final netlist of the current RTL, and with them MBIST on the top's final netlist, wait for its layout; on its synthesized netlist they pass (`top_gatesim_01`). The top's sign-off has not run on the current RTL, so its layout checks (timing, power, IR, DRC, LVS, routing) have no result on it.
 - The `cfg_clk` to `core_clk` skew that the layout tolerates is below the 40 ps that the constraints and the integration notes state: 10.4 ps early and 23.3 ps late at FF, none at SS until setup between the clocks is met (`make check-pair-SS`, `check-pair-FF` on `wla_top_final_02`; `signoff/pending`, `cfg_core_skew`).
 - `make signoff` has not been run end to end. The ECO routes of both levels retry with the violations' nets cleared (`flow/eco_route.tcl`), which has not yet finished a route: the lane's third attempt was running at the stop (`lane_eco_05`), and the top's ECO has not run on `wla_top_final_02`. The top's detailed route leaves one M4 spacing violation between the abstract of lane 2 and a net of the release port, which sign-off's DRC on the merged GDS has not yet judged.
